@@ -2,7 +2,7 @@
 package lde_pkg;
 
   // Sizing: multipliers per shard, 8 or 16
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
 
   localparam int SLOT_CYCLES = 64 / LANES;

@@ -1,0 +1,41 @@
+include = "signoff/lde_engine.limits.toml"
+design = "designs/lde_engine.json"
+
+[files]
+synth = "build/lde_engine/results/1_2_yosys.v"
+odb = "build/lde_engine/results/6_final.odb"
+gds = "build/lde_engine/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Hardened partition, placed eight times
+[[macro]]
+name = "lde_shard"
+lef = "build/lde_shard/views/lde_shard.lef"
+gds = "build/lde_shard/results/6_final.gds"
+lib = { slow = "build/lde_shard/views/lde_shard_slow.lib", fast = "build/lde_shard/views/lde_shard_fast.lib" }
+
+[[inserted]]
+hold = { scan_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan segment is stitched after placement; the RTL ties scan_out low"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lde_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lde_engine.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lde_engine.capture.sdc"]
+
+# Peak decode: heads 1 and 2 of the 256-token step, compute at full rate with the next head's fill running
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -1,0 +1,1741 @@
+`timescale 1ns / 1ps
+
+// Thrift-LDE engine testbench: drives the engine at its ports and checks every output beat against tests/cases
+module lde_engine_tb;
+  import lde_pkg::*;
+
+  localparam int STREAM_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 1024;
+  localparam int COMMAND_DEPTH = 16;
+  localparam int JOB_DEPTH = 64;
+  localparam int MAX_ERRORS = 20;
+  localparam int MAX_MISMATCH_LINES = 12;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_CTRL = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_CMD = 12'h010;
+  localparam logic [11:0] REG_STEP_COUNT = 12'h014;
+  localparam logic [11:0] REG_PERF_LOGITS = 12'h018;
+  localparam logic [11:0] REG_PERF_LOGIT_CYCLES = 12'h01C;
+  localparam logic [11:0] REG_PERF_FILL_WAIT = 12'h020;
+  localparam logic [11:0] REG_PERF_HEAD_CYCLES = 12'h024;
+
+  // STATUS bits
+  localparam int STEP_ACTIVE = 0;
+  localparam int STEP_DONE = 1;
+  localparam int ORDER_ERROR = 2;
+  localparam int CMD_REFUSED = 3;
+  localparam int CORE_RESET = 4;
+  localparam int CMD_FULL = 5;
+
+  localparam logic [31:0] IRQ_DONE_EN = 32'h1;
+  localparam logic [31:0] IRQ_ERROR_EN = 32'h2;
+
+  // Stream and step sizes
+  localparam int VECTOR_BEATS = 16;
+  localparam int HEAD_LOAD_BEATS = VECTOR_BEATS + 64 * VECTOR_BEATS;
+  localparam int PAGE_TOKENS = 128;
+  localparam int RESIDENT_TOKENS = 256;
+  localparam int HEAD_BEATS = 8;
+
+  // Step time: the up-projection runs 64 slots, and ring, softmax and output add about 44 cycles
+  localparam int UPPROJ_CYCLES = 64 * SLOT_CYCLES + 44;
+  localparam real FORMULA_TOLERANCE = 0.10;
+
+  // PERF_HEAD_CYCLES starts at the pop, the bench at the command write, so they differ by the crossing
+  localparam int PERF_SLACK_CYCLES = 48;
+
+  // Minimum reset length is 8 hclk cycles. The resets are synchronized by two flip-flops and applied
+  // synchronously behind clock gates, so the ports are judged from a few edges after the assertion.
+  localparam real RESET_MIN_NS = 16.0;
+  localparam int CORE_RESET_EDGES = 7;
+  localparam int FABRIC_RESET_EDGES = 5;
+
+  localparam int STALL_LIMIT_CYCLES = 20000;
+  localparam int LONG_STALL_CYCLES = 3000;
+
+  // Engine ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic ahb_irq;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [255:0] s_axis_tdata;
+  logic [3:0] s_axis_tuser;
+  logic s_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic scan_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic scan_clk0;
+  logic scan_clk1;
+  logic scan_clk2;
+  logic scan_clk3;
+
+  // One slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  lde_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_irq(ahb_irq),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tlast(m_axis_tlast),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_clk0(scan_clk0),
+    .scan_clk1(scan_clk1),
+    .scan_clk2(scan_clk2),
+    .scan_clk3(scan_clk3)
+  );
+
+  // Run settings
+  string test_name;
+  string case_option;
+  int seed;
+  real clk_period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  real hclk_period_ns;
+  real hclk_offset_ns;
+  real watchdog_ns;
+  bit clocks_run;
+  int error_count;
+  int mismatch_count;
+  int clk_cycle;
+  int hclk_cycle;
+  bit started;
+  real run_start_ns;
+
+  // Vectors of one case
+  logic [263:0] stream_mem [STREAM_DEPTH];
+  logic [131:0] expect_mem [EXPECT_DEPTH];
+  logic [31:0] meta_mem [8];
+  logic [31:0] command_mem [COMMAND_DEPTH];
+  string case_name;
+  int case_beats;
+  int case_expected;
+  int case_commands;
+  int case_steps;
+  int step_tokens [2];
+  int step_heads [2];
+  int segment_start [2];
+  int segment_beats [2];
+  int expect_start [2];
+  int expect_beats [2];
+
+  // Stream source
+  int stream_job_start [JOB_DEPTH];
+  int stream_job_beats [JOB_DEPTH];
+  int stream_job_head;
+  int stream_job_tail;
+  int stream_index;
+  int stream_left;
+  int stream_accepted;
+  int stream_allow;
+  int stream_gap_percent;
+  int stream_last_cycle;
+  bit stream_flush_request;
+  bit stream_ready_seen;
+  bit order_error_state;
+
+  // Output sink
+  int expect_job_start [JOB_DEPTH];
+  int expect_job_beats [JOB_DEPTH];
+  int expect_job_head;
+  int expect_job_tail;
+  int expect_index;
+  int expect_left;
+  int expect_job_base;
+  int beats_received;
+  int output_last_cycle;
+  real beat_time_ns [EXPECT_DEPTH];
+  bit expect_flush_request;
+  bit output_valid_seen;
+  logic [127:0] output_data_seen;
+  logic output_last_seen;
+  bit output_reset_seen;
+  int output_ready_percent;
+  int output_stall_until;
+  bit long_stall_head [EXPECT_DEPTH / HEAD_BEATS];
+  bit long_stall_done [EXPECT_DEPTH / HEAD_BEATS];
+  int long_stall_count;
+
+  // Reset windows
+  int core_reset_edges;
+  int fabric_reset_edges;
+
+  // Bus master
+  bit ahb_busy;
+  real ahb_end_ns;
+  logic [31:0] ctrl_value;
+
+  // Step results; STEP_COUNT is open after a fabric reset alone until the next step reports it
+  int step_count_next;
+  int perf_logits;
+  int perf_logit_cycles;
+  int perf_fill_wait;
+  int perf_head_cycles;
+  int step_count;
+
+  // Reporting
+
+  function automatic void report_error(input string message);
+    error_count++;
+    $display("ERROR [%s] %0.3f ns, clk cycle %0d: %s", test_name, $realtime, clk_cycle, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Wrong output data is counted and the run goes on, so the step timing is still measured
+  function automatic void report_mismatch(input string message);
+    mismatch_count++;
+    if (mismatch_count <= MAX_MISMATCH_LINES)
+      $display("ERROR [%s] %0.3f ns, clk cycle %0d: %s", test_name, $realtime, clk_cycle, message);
+  endfunction
+
+  function automatic void check_equal(input string what, input longint got, input longint expected);
+    if (got != expected)
+      report_error($sformatf("%s: expected %0d (0x%0h), got %0d (0x%0h)", what, expected, expected, got, got));
+  endfunction
+
+  // Clocks
+
+  initial begin : core_clock
+    clk = 1'b0;
+    wait (clocks_run);
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : fabric_clock
+    hclk = 1'b0;
+    wait (clocks_run);
+    #(hclk_offset_ns);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_period_ns / 2.0);
+      hclk = 1'b0;
+      #(hclk_period_ns / 2.0);
+    end
+  end
+
+  initial begin : watchdog
+    wait (clocks_run);
+    #(watchdog_ns);
+    report_error($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Stream source, output sink and core-side port checks. Inputs change at the falling edge and
+  // outputs are sampled just after it, so nothing races the rising edge or the gated clocks behind it.
+  always @(negedge clk) begin : core_ports
+    bit stream_taken;
+    bit output_taken;
+    bit flushed;
+    int slot;
+    clk_cycle++;
+    if (!rst_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    // Handshakes of the rising edge just past
+    stream_taken = s_axis_tvalid && stream_ready_seen;
+    if (stream_taken) begin
+      stream_accepted++;
+      stream_last_cycle = clk_cycle;
+      if (stream_left > 0) begin
+        stream_index++;
+        stream_left--;
+      end
+    end
+    output_taken = started && output_valid_seen && m_axis_tready;
+    if (output_taken)
+      check_beat(output_data_seen, output_last_seen);
+
+    flushed = 1'b0;
+    if (stream_flush_request) begin
+      stream_job_head = stream_job_tail;
+      stream_left = 0;
+      stream_flush_request = 1'b0;
+      flushed = 1'b1;
+    end
+    if (expect_flush_request) begin
+      expect_job_head = expect_job_tail;
+      expect_left = 0;
+      expect_flush_request = 1'b0;
+    end
+    if (stream_left == 0 && stream_job_head != stream_job_tail) begin
+      slot = stream_job_head % JOB_DEPTH;
+      stream_index = stream_job_start[slot];
+      stream_left = stream_job_beats[slot];
+      stream_job_head++;
+    end
+
+    // Next stream beat; a beat on offer stays until it is taken
+    if (!(s_axis_tvalid && !stream_taken && !flushed)) begin
+      if (stream_left > 0 && stream_accepted < stream_allow && $urandom_range(99, 0) >= stream_gap_percent) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tuser = stream_mem[stream_index][263:260];
+        s_axis_tlast = stream_mem[stream_index][256];
+        s_axis_tdata = stream_mem[stream_index][255:0];
+      end else begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tuser = 4'($urandom());
+        s_axis_tlast = 1'($urandom());
+        for (int word = 0; word < 8; word++)
+          s_axis_tdata[32 * word +: 32] = $urandom();
+      end
+    end
+
+    // Output ready, with a long stall when the first beat of a marked head is offered
+    expect_load();
+    if (started && m_axis_tvalid && expect_left > 0 && (expect_index - expect_job_base) % HEAD_BEATS == 0) begin
+      slot = (expect_index - expect_job_base) / HEAD_BEATS;
+      if (slot < EXPECT_DEPTH / HEAD_BEATS && long_stall_head[slot] && !long_stall_done[slot]) begin
+        long_stall_done[slot] = 1'b1;
+        long_stall_count++;
+        output_stall_until = clk_cycle + LONG_STALL_CYCLES;
+      end
+    end
+    if (!started || clk_cycle < output_stall_until)
+      m_axis_tready = 1'b0;
+    else
+      m_axis_tready = ($urandom_range(99, 0) < output_ready_percent);
+
+    #0.001;
+
+    // An output beat that was not taken must stay as it was
+    if (started && rst_n && !output_reset_seen && output_valid_seen && !output_taken) begin
+      if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== output_data_seen || m_axis_tlast !== output_last_seen)
+        report_error("m_axis beat changed or withdrawn while m_axis_tready was low");
+    end
+    stream_ready_seen = (s_axis_tready === 1'b1);
+    output_valid_seen = (m_axis_tvalid === 1'b1);
+    output_data_seen = m_axis_tdata;
+    output_last_seen = m_axis_tlast;
+    output_reset_seen = !rst_n;
+
+    if (!rst_n && core_reset_edges >= CORE_RESET_EDGES) begin
+      if (s_axis_tready !== 1'b0)
+        report_error("s_axis_tready high while the core is in reset");
+      if (m_axis_tvalid !== 1'b0 || m_axis_tdata !== 128'h0 || m_axis_tlast !== 1'b0)
+        report_error("m_axis_tvalid, tdata or tlast not low while the core is in reset");
+    end
+    if (rst_n && order_error_state && s_axis_tready !== 1'b1)
+      report_error("s_axis_tready low in the order-error state");
+  end
+
+  // Fabric-side port checks
+  always @(negedge hclk) begin : fabric_ports
+    hclk_cycle++;
+    if (!hresetn)
+      fabric_reset_edges++;
+    else
+      fabric_reset_edges = 0;
+    #0.001;
+    if (!hresetn && fabric_reset_edges >= FABRIC_RESET_EDGES) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0 || ahb_irq !== 1'b0)
+        report_error($sformatf("AHB outputs not at reset values while hresetn is low (hreadyout %b hresp %b hrdata %h irq %b)",
+                               ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq));
+    end
+    if (started && hresetn && !ahb_busy && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      report_error($sformatf("idle bus without a zero-wait OKAY (hreadyout %b hresp %b)", ahb_hreadyout, ahb_hresp));
+  end
+
+  // Output beat check against the vectors
+  function automatic void expect_load();
+    int slot;
+    if (expect_left == 0 && expect_job_head != expect_job_tail) begin
+      slot = expect_job_head % JOB_DEPTH;
+      expect_index = expect_job_start[slot];
+      expect_left = expect_job_beats[slot];
+      expect_job_base = expect_index;
+      expect_job_head++;
+    end
+  endfunction
+
+  function automatic void check_beat(input logic [127:0] data, input logic last);
+    int position;
+    expect_load();
+    beats_received++;
+    output_last_cycle = clk_cycle;
+    if (expect_left == 0) begin
+      report_error($sformatf("unexpected m_axis beat %h, tlast %b", data, last));
+      return;
+    end
+    position = expect_index - expect_job_base;
+    if (data !== expect_mem[expect_index][127:0] || last !== expect_mem[expect_index][128])
+      report_mismatch($sformatf("case %s, beat %0d (head %0d, beat %0d of the head): expected %h tlast %b, got %h tlast %b",
+                             case_name, expect_index, position / HEAD_BEATS, position % HEAD_BEATS,
+                             expect_mem[expect_index][127:0], expect_mem[expect_index][128], data, last));
+    beat_time_ns[expect_index] = $realtime - clk_high_ns;
+    expect_index++;
+    expect_left--;
+  endfunction
+
+  // Jobs for the source and the sink
+
+  task automatic stream_push(input int start, input int beats);
+    if (beats <= 0)
+      return;
+    stream_job_start[stream_job_tail % JOB_DEPTH] = start;
+    stream_job_beats[stream_job_tail % JOB_DEPTH] = beats;
+    stream_job_tail++;
+  endtask
+
+  task automatic expect_push(input int start, input int beats);
+    if (beats <= 0)
+      return;
+    expect_job_start[expect_job_tail % JOB_DEPTH] = start;
+    expect_job_beats[expect_job_tail % JOB_DEPTH] = beats;
+    expect_job_tail++;
+  endtask
+
+  task automatic stream_flush();
+    stream_flush_request = 1'b1;
+    wait (!stream_flush_request);
+  endtask
+
+  task automatic expect_flush();
+    expect_flush_request = 1'b1;
+    wait (!expect_flush_request);
+  endtask
+
+  function automatic bit stream_idle();
+    return stream_left == 0 && stream_job_head == stream_job_tail && !s_axis_tvalid;
+  endfunction
+
+  function automatic bit expect_idle();
+    return expect_left == 0 && expect_job_head == expect_job_tail;
+  endfunction
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  // Waits until every expected beat has arrived and the stream has nothing left, or progress stops
+  task automatic wait_traffic_done(input string what);
+    int last_progress;
+    last_progress = clk_cycle;
+    while (!(expect_idle() && stream_idle())) begin
+      @(negedge clk);
+      if (stream_last_cycle > last_progress)
+        last_progress = stream_last_cycle;
+      if (output_last_cycle > last_progress)
+        last_progress = output_last_cycle;
+      if (clk_cycle - last_progress > STALL_LIMIT_CYCLES) begin
+        report_error($sformatf("%s: no progress for %0d cycles, %0d stream beats and %0d output beats outstanding",
+                               what, STALL_LIMIT_CYCLES, stream_left, expect_left));
+        stream_flush();
+        expect_flush();
+        return;
+      end
+    end
+  endtask
+
+  // AHB-Lite master. Address and data are driven at the falling edge of hclk (or at once, for an access
+  // in the first cycle after a reset) and the slave is sampled just after it. A fabric reset ends the
+  // transfer, as it would in the master.
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input bit immediate, output logic [31:0] read_data,
+                              output bit error_response, output bit aborted);
+    bit ready;
+    bit response;
+    bit error_first;
+    int waits;
+    read_data = 32'h0;
+    error_response = 1'b0;
+    aborted = 1'b0;
+    error_first = 1'b0;
+    ahb_busy = 1'b1;
+    if (!immediate)
+      @(negedge hclk);
+    if (!hresetn) begin
+      aborted = 1'b1;
+      ahb_busy = 1'b0;
+      return;
+    end
+
+    // Address phase
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    waits = 0;
+    forever begin
+      #0.001;
+      ready = (ahb_hreadyout === 1'b1);
+      @(posedge hclk);
+      if (!hresetn) begin
+        ahb_idle();
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+      if (ready)
+        break;
+      waits++;
+      if (waits > 64) begin
+        report_error("AHB address phase not taken within 64 cycles");
+        ahb_idle();
+        ahb_busy = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+    end
+
+    // Data phase
+    @(negedge hclk);
+    ahb_idle();
+    ahb_hwdata = write ? data : 32'($urandom());
+    waits = 0;
+    forever begin
+      if (!hresetn) begin
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+      #0.001;
+      ready = (ahb_hreadyout === 1'b1);
+      response = (ahb_hresp === 1'b1);
+      read_data = ahb_hrdata;
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+      if (ready)
+        break;
+      if (response)
+        error_first = 1'b1;
+      else if (error_first)
+        report_error("AHB ERROR response: first cycle not followed by the second");
+      waits++;
+      if (waits > 64) begin
+        report_error($sformatf("AHB data phase at 0x%03h held for more than 64 cycles", address));
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+      @(negedge hclk);
+    end
+    ahb_end_ns = $realtime;
+    if (response && !error_first)
+      report_error("AHB ERROR response without its first cycle");
+    if (!response && error_first)
+      report_error("AHB ERROR first cycle ended with OKAY");
+    error_response = response;
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit response;
+    bit aborted;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data, response, aborted);
+    if (response)
+      report_error($sformatf("read of 0x%03h got ERROR", address));
+    if (aborted)
+      report_error($sformatf("read of 0x%03h cut by a fabric reset", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused, response, aborted);
+    if (response)
+      report_error($sformatf("write of 0x%03h got ERROR", address));
+    if (aborted)
+      report_error($sformatf("write of 0x%03h cut by a fabric reset", address));
+    if (address == REG_CTRL)
+      ctrl_value = data;
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(REG_STATUS, status);
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    ahb_write(REG_CTRL, value);
+  endtask
+
+  function automatic logic [31:0] step_word(input int tokens, input int heads);
+    return {OP_STEP, 6'b0, 8'(heads - 1), 14'(tokens - 1)};
+  endfunction
+
+  function automatic logic [31:0] clear_word();
+    return {OP_CLEAR, 28'h0};
+  endfunction
+
+  // A command the engine must take
+  task automatic push_command(input logic [31:0] word);
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+    ahb_transfer(1'b1, REG_CMD, word, 3'd2, 1'b0, unused, response, aborted);
+    if (response || aborted)
+      report_error($sformatf("command %h refused", word));
+  endtask
+
+  // A command right after a reset. A core still in reset refuses it, with CMD_REFUSED set, and the
+  // bench then retries once CORE_RESET has cleared. A command taken with OKAY must run exactly once.
+  task automatic push_command_after_reset(input logic [31:0] word, input bit immediate);
+    logic [31:0] unused;
+    logic [31:0] status;
+    bit response;
+    bit aborted;
+    int polls;
+    ahb_transfer(1'b1, REG_CMD, word, 3'd2, immediate, unused, response, aborted);
+    if (!response && !aborted) begin
+      $display("[%s] %0.1f ns: command in the first cycle after reset taken with OKAY", test_name, $realtime);
+      return;
+    end
+    if (aborted)
+      $display("[%s] %0.1f ns: command in the first cycle after reset cut by the fabric reset", test_name, $realtime);
+    else
+      $display("[%s] %0.1f ns: command in the first cycle after reset refused with ERROR", test_name, $realtime);
+    if (response) begin
+      read_status(status);
+      if (!status[CMD_REFUSED])
+        report_error("command refused with ERROR but STATUS.CMD_REFUSED is clear");
+      ahb_write(REG_STATUS, 32'h1 << CMD_REFUSED);
+    end
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[CORE_RESET] && polls < 50);
+    if (status[CORE_RESET])
+      report_error("STATUS.CORE_RESET still set 50 reads after the reset ended");
+    push_command(word);
+  endtask
+
+  // Vectors
+
+  function automatic int step_stream_beats(input int tokens, input int heads);
+    if (tokens > RESIDENT_TOKENS)
+      return heads * (HEAD_LOAD_BEATS + VECTOR_BEATS * tokens);
+    return heads * HEAD_LOAD_BEATS + VECTOR_BEATS * tokens;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    bit bad_order;
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    bad_order = (name == "orderbad");
+    for (int i = 0; i < 8; i++)
+      meta_mem[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < COMMAND_DEPTH; i++)
+      command_mem[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < STREAM_DEPTH; i++)
+      stream_mem[i] = {4'hF, 260'h0};
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      expect_mem[i] = {4'hF, 128'h0};
+    $readmemh({folder, "meta.hex"}, meta_mem);
+    $readmemh({folder, "cmds.hex"}, command_mem);
+    $readmemh({folder, "stream.hex"}, stream_mem);
+    $readmemh({folder, "expect.hex"}, expect_mem);
+
+    case_beats = int'(meta_mem[0]);
+    case_expected = int'(meta_mem[1]);
+    case_commands = int'(meta_mem[2]);
+    case_steps = int'(meta_mem[3]);
+    step_tokens[0] = int'(meta_mem[4]);
+    step_heads[0] = int'(meta_mem[5]);
+    step_tokens[1] = int'(meta_mem[6]);
+    step_heads[1] = int'(meta_mem[7]);
+    if (meta_mem[7] === 32'hFFFF_FFFF || case_steps < 1 || case_steps > 2) begin
+      report_error($sformatf("case %s: meta.hex missing or unreadable", name));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (case_beats < 1 || case_beats > STREAM_DEPTH || case_expected < 0 || case_expected > EXPECT_DEPTH
+        || case_commands < 1 || case_commands > COMMAND_DEPTH) begin
+      report_error($sformatf("case %s: sizes in meta.hex out of range", name));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    if (stream_mem[case_beats - 1][263:260] == 4'hF && stream_mem[case_beats - 1][259:0] == 260'h0
+        || case_beats < STREAM_DEPTH && stream_mem[case_beats] != {4'hF, 260'h0})
+      report_error($sformatf("case %s: stream.hex does not hold %0d beats", name, case_beats));
+    if (case_expected > 0 && expect_mem[case_expected - 1][131:128] == 4'hF
+        || case_expected < EXPECT_DEPTH && expect_mem[case_expected] != {4'hF, 128'h0})
+      report_error($sformatf("case %s: expect.hex does not hold %0d beats", name, case_expected));
+    if (command_mem[case_commands - 1] == 32'hFFFF_FFFF)
+      report_error($sformatf("case %s: cmds.hex does not hold %0d commands", name, case_commands));
+
+    // Segments of the stream and of the expected beats, one per step
+    if (case_steps == 1) begin
+      segment_start[0] = 0;
+      segment_beats[0] = case_beats;
+      expect_start[0] = 0;
+      expect_beats[0] = case_expected;
+      step_tokens[1] = 0;
+      step_heads[1] = 0;
+      segment_beats[1] = 0;
+      expect_beats[1] = 0;
+    end else begin
+      segment_beats[1] = step_stream_beats(step_tokens[1], step_heads[1]);
+      segment_beats[0] = case_beats - segment_beats[1];
+      segment_start[0] = 0;
+      segment_start[1] = segment_beats[0];
+      expect_beats[1] = HEAD_BEATS * step_heads[1];
+      expect_beats[0] = case_expected - expect_beats[1];
+      expect_start[0] = 0;
+      expect_start[1] = expect_beats[0];
+    end
+    for (int step = 0; step < case_steps; step++) begin
+      if (!bad_order || step > 0) begin
+        check_equal($sformatf("case %s step %0d stream beats", name, step), segment_beats[step],
+                    step_stream_beats(step_tokens[step], step_heads[step]));
+        check_equal($sformatf("case %s step %0d output beats", name, step), expect_beats[step],
+                    HEAD_BEATS * step_heads[step]);
+      end
+    end
+    if (bad_order)
+      check_equal("orderbad output beats of the bad step", expect_beats[0], 0);
+    $display("[%s] case %s: %0d stream beats, %0d output beats, %0d steps (N %0d H %0d; N %0d H %0d)", test_name,
+             name, case_beats, case_expected, case_steps, step_tokens[0], step_heads[0], step_tokens[1], step_heads[1]);
+  endtask
+
+  // The command list of a case holds its STEP words in order, with CLEAR where the case needs it
+  function automatic logic [31:0] case_step_command(input int step);
+    int found;
+    found = 0;
+    for (int i = 0; i < case_commands; i++) begin
+      if (command_mem[i][31:28] == OP_STEP) begin
+        if (found == step)
+          return command_mem[i];
+        found++;
+      end
+    end
+    report_error($sformatf("case %s: no STEP command for step %0d in cmds.hex", case_name, step));
+    return step_word(step_tokens[step], step_heads[step]);
+  endfunction
+
+  // Step results
+
+  task automatic read_step_results();
+    logic [31:0] value;
+    ahb_read(REG_STEP_COUNT, value);
+    step_count = int'(value);
+    ahb_read(REG_PERF_LOGITS, value);
+    perf_logits = int'(value);
+    ahb_read(REG_PERF_LOGIT_CYCLES, value);
+    perf_logit_cycles = int'(value);
+    ahb_read(REG_PERF_FILL_WAIT, value);
+    perf_fill_wait = int'(value);
+    ahb_read(REG_PERF_HEAD_CYCLES, value);
+    perf_head_cycles = int'(value);
+  endtask
+
+  task automatic check_counters_zero(input string after);
+    read_step_results();
+    check_equal({"STEP_COUNT after ", after}, step_count, 0);
+    check_equal({"PERF_LOGITS after ", after}, perf_logits, 0);
+    check_equal({"PERF_LOGIT_CYCLES after ", after}, perf_logit_cycles, 0);
+    check_equal({"PERF_FILL_WAIT after ", after}, perf_fill_wait, 0);
+    check_equal({"PERF_HEAD_CYCLES after ", after}, perf_head_cycles, 0);
+  endtask
+
+  task automatic check_irq(input bit expected, input string when);
+    wait_hclk(2);
+    #0.001;
+    if (ahb_irq !== expected)
+      report_error($sformatf("ahb_irq %b %s, expected %b (CTRL %h)", ahb_irq, when, expected, ctrl_value));
+  endtask
+
+  // Waits for STEP_DONE, reads the step's counters and clears STEP_DONE
+  task automatic finish_step(input int tokens, input int heads);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (!status[STEP_DONE])
+        wait_hclk(16);
+    end while (!status[STEP_DONE] && polls < 400);
+    if (!status[STEP_DONE]) begin
+      report_error($sformatf("STEP_DONE not set after the last output beat (STATUS %h)", status));
+      return;
+    end
+    if (ctrl_value[0])
+      check_irq(1'b1, "with STEP_DONE set");
+    read_step_results();
+    if (step_count_next >= 0)
+      check_equal("STEP_COUNT", step_count, step_count_next);
+    else
+      $display("[%s] STEP_COUNT %0d at the first step end after a fabric reset", test_name, step_count);
+    step_count_next = step_count + 1;
+    check_equal("PERF_LOGITS", perf_logits, tokens * heads);
+    if (perf_logit_cycles < heads * (tokens - 1) * SLOT_CYCLES || perf_logit_cycles > heads * (tokens * SLOT_CYCLES + 2))
+      report_error($sformatf("PERF_LOGIT_CYCLES %0d outside %0d to %0d for N %0d H %0d", perf_logit_cycles,
+                             heads * (tokens - 1) * SLOT_CYCLES, heads * (tokens * SLOT_CYCLES + 2), tokens, heads));
+    if (perf_fill_wait > perf_head_cycles)
+      report_error($sformatf("PERF_FILL_WAIT %0d above PERF_HEAD_CYCLES %0d", perf_fill_wait, perf_head_cycles));
+    ahb_write(REG_STATUS, 32'h1 << STEP_DONE);
+    if (ctrl_value[0])
+      check_irq(1'b0, "after STEP_DONE was cleared");
+  endtask
+
+  // Checks that no further step starts on its own, which would be a replayed command
+  task automatic check_engine_idle(input string after);
+    logic [31:0] status;
+    int accepted;
+    accepted = stream_accepted;
+    wait_clk(300);
+    read_status(status);
+    if (status[STEP_ACTIVE])
+      report_error($sformatf("a step is running after %s although none was commanded", after));
+    if (status[CMD_FULL])
+      report_error($sformatf("STATUS.CMD_FULL set after %s", after));
+    if (stream_accepted != accepted)
+      report_error($sformatf("stream beats taken after %s with no step commanded", after));
+  endtask
+
+  // Step-time formulas of the specification (Step time). A head is bound by its W_UV and query fill,
+  // by compute (logit pass, value lag and up-projection), or, above 256 tokens, by its page stream.
+  // The step adds the one-time load of the resident pages and the tail of the last head.
+  function automatic int head_formula(input int tokens);
+    int compute;
+    if (tokens > RESIDENT_TOKENS)
+      return VECTOR_BEATS * tokens + HEAD_LOAD_BEATS;
+    compute = SLOT_CYCLES * (tokens + VALUE_LAG) + UPPROJ_CYCLES;
+    return (compute > HEAD_LOAD_BEATS) ? compute : HEAD_LOAD_BEATS;
+  endfunction
+
+  function automatic string regime_name(input int tokens);
+    if (tokens > RESIDENT_TOKENS)
+      return "streamed, 16N + 1040";
+    if (SLOT_CYCLES * (tokens + VALUE_LAG) + UPPROJ_CYCLES > HEAD_LOAD_BEATS)
+      return "resident compute, 4N + 4D + 300";
+    return "resident fill, 1040";
+  endfunction
+
+  function automatic int step_formula(input int tokens, input int heads);
+    int last_page;
+    int tail;
+    int compute;
+    last_page = tokens - PAGE_TOKENS * ((tokens - 1) / PAGE_TOKENS);
+    tail = SLOT_CYCLES * (last_page + VALUE_LAG) + UPPROJ_CYCLES;
+    compute = SLOT_CYCLES * (tokens + VALUE_LAG) + UPPROJ_CYCLES;
+    if (tokens > RESIDENT_TOKENS)
+      return heads * head_formula(tokens) + tail;
+    if (compute <= HEAD_LOAD_BEATS && heads > 1)
+      return heads * HEAD_LOAD_BEATS + VECTOR_BEATS * tokens + UPPROJ_CYCLES;
+    return HEAD_LOAD_BEATS + VECTOR_BEATS * tokens + tail + (heads - 1) * compute;
+  endfunction
+
+  function automatic bit within_tolerance(input real measured, input real formula);
+    return measured >= formula * (1.0 - FORMULA_TOLERANCE) && measured <= formula * (1.0 + FORMULA_TOLERANCE);
+  endfunction
+
+  // Timing of one step from the port times of its command (or the previous step's end) and its beats
+  task automatic judge_step_time(input int step, input real start_ns, input bit check_formula,
+                                 output real step_cycles);
+    real period_sum;
+    real period_mean;
+    int first;
+    int first_interval;
+    int tokens;
+    int heads;
+    tokens = step_tokens[step];
+    heads = step_heads[step];
+    first = expect_start[step];
+    step_cycles = (beat_time_ns[first + HEAD_BEATS * heads - 1] - start_ns) / clk_period_ns;
+    $display("[%s] step %0d (N %0d, H %0d), regime %s:", test_name, step, tokens, heads, regime_name(tokens));
+    $display("[%s]   step %0.0f cycles at the ports, %0d by PERF_HEAD_CYCLES, formula %0d; head_cycles %0.1f, formula %0.1f",
+             test_name, step_cycles, perf_head_cycles, step_formula(tokens, heads), step_cycles / heads,
+             real'(step_formula(tokens, heads)) / heads);
+    if (step_cycles < perf_head_cycles - 2 || step_cycles > perf_head_cycles + PERF_SLACK_CYCLES)
+      report_error($sformatf("step %0d: %0.0f cycles at the ports against PERF_HEAD_CYCLES %0d", step, step_cycles,
+                             perf_head_cycles));
+    if (check_formula && !within_tolerance(step_cycles, step_formula(tokens, heads)))
+      report_error($sformatf("step %0d: %0.0f cycles departs from the step formula %0d by more than %0.0f%%", step,
+                             step_cycles, step_formula(tokens, heads), 100.0 * FORMULA_TOLERANCE));
+    // Head 0 waits for the one-time page load, so the steady state starts at head 1. A two-head
+    // step gives no steady interval when it is bound by fill.
+    first_interval = (heads > 2) ? 2 : 1;
+    if (heads > 2 || heads == 2 && head_formula(tokens) > HEAD_LOAD_BEATS) begin
+      period_sum = 0.0;
+      for (int head = first_interval; head < heads; head++)
+        period_sum += beat_time_ns[first + HEAD_BEATS * head + HEAD_BEATS - 1] - beat_time_ns[first + HEAD_BEATS * head - 1];
+      period_mean = period_sum / (heads - first_interval) / clk_period_ns;
+      $display("[%s]   head period %0.1f cycles between last beats from head %0d on, formula %0d (tolerance %0.0f%%)",
+               test_name, period_mean, first_interval - 1, head_formula(tokens), 100.0 * FORMULA_TOLERANCE);
+      if (check_formula && !within_tolerance(period_mean, head_formula(tokens)))
+        report_error($sformatf("step %0d: head period %0.1f departs from the formula %0d", step, period_mean,
+                               head_formula(tokens)));
+    end
+    $display("[%s]   PERF_LOGITS %0d, PERF_LOGIT_CYCLES %0d, PERF_FILL_WAIT %0d, STEP_COUNT %0d", test_name, perf_logits,
+             perf_logit_cycles, perf_fill_wait, step_count);
+  endtask
+
+  // Runs every step of the loaded case, each started by its command on an idle engine
+  task automatic run_loaded_case(input bit check_formula);
+    real start_ns;
+    real cycles;
+    for (int step = 0; step < case_steps; step++) begin
+      stream_push(segment_start[step], segment_beats[step]);
+      expect_push(expect_start[step], expect_beats[step]);
+      push_command(case_step_command(step));
+      start_ns = ahb_end_ns;
+      wait_traffic_done($sformatf("case %s step %0d", case_name, step));
+      finish_step(step_tokens[step], step_heads[step]);
+      judge_step_time(step, start_ns, check_formula, cycles);
+    end
+  endtask
+
+  task automatic check_registers_after_reset();
+    logic [31:0] value;
+    ahb_read(REG_ID, value);
+    check_equal("ID", value, ENGINE_ID);
+    ahb_read(REG_CONFIG, value);
+    check_equal("CONFIG", value, {8'h0, 8'(CMD_FIFO_DEPTH), 8'(VALUE_LAG), 8'(LANES)});
+    ahb_read(REG_CTRL, value);
+    check_equal("CTRL after reset", value, 0);
+    ahb_read(REG_STATUS, value);
+    check_equal("STATUS after reset", value, 0);
+    check_counters_zero("reset");
+    ctrl_value = 32'h0;
+  endtask
+
+  // Both resets from power-up; the minimum length in the reset runs
+  task automatic power_on_reset(input real length_ns);
+    logic [31:0] status;
+    int polls;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait (core_reset_edges >= CORE_RESET_EDGES && fabric_reset_edges >= FABRIC_RESET_EDGES);
+    started = 1'b1;
+    if ($realtime < length_ns)
+      #(length_ns - $realtime);
+    if ($urandom_range(1, 0)) begin
+      #($urandom_range(3000, 0) * 0.001);
+      rst_n = 1'b1;
+      #($urandom_range(3000, 0) * 0.001);
+      hresetn = 1'b1;
+    end else begin
+      #($urandom_range(3000, 0) * 0.001);
+      hresetn = 1'b1;
+      #($urandom_range(3000, 0) * 0.001);
+      rst_n = 1'b1;
+    end
+    run_start_ns = $realtime;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[CORE_RESET] && polls < 50);
+    if (status[CORE_RESET])
+      report_error("STATUS.CORE_RESET still set after the power-on reset");
+    check_registers_after_reset();
+    step_count_next = 1;
+  endtask
+
+  // Resets driven at a random point and held for the given length
+  // The release is moved off the rising edge of hclk, so an access driven with it is not raced by the edge
+  task automatic core_reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    avoid_hclk_edge();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(input real length_ns);
+    hresetn = 1'b0;
+    #(length_ns);
+    avoid_hclk_edge();
+    hresetn = 1'b1;
+  endtask
+
+  task automatic avoid_hclk_edge();
+    real phase;
+    phase = $realtime - hclk_offset_ns;
+    phase = phase - hclk_period_ns * $floor(phase / hclk_period_ns);
+    if (phase < 0.010 || phase > hclk_period_ns - 0.010)
+      #0.025;
+  endtask
+
+  function automatic real random_ns(input real low_ns, input real high_ns);
+    return low_ns + (high_ns - low_ns) * $urandom_range(1000, 0) / 1000.0;
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    real start_ns [2];
+    real cycles [2];
+    real interval;
+    logic [31:0] value;
+    int heads_total;
+    int logit_cycles_total;
+    int logits_total;
+    int fill_wait_total;
+    load_case("workload");
+    check_equal("workload steps", case_steps, 2);
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+
+    // Both steps back to back, with the whole stream on offer and m_axis always ready
+    stream_push(0, case_beats);
+    expect_push(0, case_expected);
+    push_command(case_step_command(0));
+    start_ns[0] = ahb_end_ns;
+    push_command(case_step_command(1));
+    logit_cycles_total = 0;
+    logits_total = 0;
+    fill_wait_total = 0;
+    heads_total = 0;
+    for (int step = 0; step < 2; step++) begin
+      while (!(expect_index >= expect_start[step] + expect_beats[step] && expect_job_head == expect_job_tail)) begin
+        @(negedge clk);
+        if (clk_cycle - (stream_last_cycle > output_last_cycle ? stream_last_cycle : output_last_cycle) > STALL_LIMIT_CYCLES) begin
+          report_error($sformatf("workload step %0d: no progress", step));
+          return;
+        end
+      end
+      finish_step(step_tokens[step], step_heads[step]);
+      if (step == 1)
+        start_ns[1] = beat_time_ns[expect_start[1] - 1];
+      judge_step_time(step, start_ns[step], 1'b1, cycles[step]);
+      logit_cycles_total += perf_logit_cycles;
+      logits_total += perf_logits;
+      fill_wait_total += perf_fill_wait;
+      heads_total += step_heads[step];
+    end
+    wait_traffic_done("workload");
+
+    // Figures over both steps
+    ahb_read(REG_CONFIG, value);
+    interval = real'(logit_cycles_total) / real'(logits_total);
+    $display("FIGURE logit_interval %0.3f", interval);
+    $display("FIGURE lanes %0d", value[7:0]);
+    $display("FIGURE head_cycles %0.1f", (cycles[0] + cycles[1]) / heads_total);
+    $display("FIGURE fill_wait_cycles %0d", fill_wait_total);
+    $display("FIGURE cycles %0.0f", (beat_time_ns[case_expected - 1] - start_ns[0]) / clk_period_ns);
+    $display("FIGURE peak_start_ns %0.1f", beat_time_ns[expect_start[1] + HEAD_BEATS - 1]);
+    $display("FIGURE peak_end_ns %0.1f", beat_time_ns[case_expected - 1]);
+    $display("[%s] logit_interval * lanes = %0.2f (goal at most 64)", test_name, interval * value[7:0]);
+    if (interval > SLOT_CYCLES)
+      report_error($sformatf("logit interval %0.3f above the slot of %0d cycles", interval, SLOT_CYCLES));
+  endtask
+
+  task automatic test_single(input string name, input bit check_formula);
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    load_case(name);
+    run_loaded_case(check_formula);
+  endtask
+
+  task automatic test_flat();
+    write_ctrl(IRQ_DONE_EN);
+    load_case("flat8");
+    run_loaded_case(1'b0);
+    load_case("flat448");
+    run_loaded_case(1'b0);
+    load_case("flatstream");
+    run_loaded_case(1'b0);
+  endtask
+
+  // Register behaviour that no step shows
+  task automatic check_register_access();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+
+    // Sizes other than a word get ERROR and change nothing
+    ahb_transfer(1'b1, REG_CTRL, 32'h3, 3'd0, 1'b0, unused, response, aborted);
+    if (!response)
+      report_error("byte write to CTRL not answered with ERROR");
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'd1, 1'b0, unused, response, aborted);
+    if (!response)
+      report_error("halfword read of ID not answered with ERROR");
+    ahb_transfer(1'b1, REG_CMD, step_word(8, 1), 3'd0, 1'b0, unused, response, aborted);
+    if (!response)
+      report_error("byte write to CMD not answered with ERROR");
+    ahb_read(REG_CTRL, value);
+    check_equal("CTRL after refused byte write", value, 0);
+    ahb_read(REG_STATUS, value);
+    check_equal("STATUS after refused size accesses", value, 0);
+
+    // Read-only registers ignore writes, other addresses read 0, CMD reads 0
+    ahb_write(REG_ID, 32'h1234_5678);
+    ahb_write(REG_CONFIG, 32'hFFFF_FFFF);
+    ahb_write(REG_STEP_COUNT, 32'h5);
+    ahb_write(REG_PERF_LOGITS, 32'h7);
+    ahb_read(REG_ID, value);
+    check_equal("ID after a write", value, ENGINE_ID);
+    ahb_read(REG_CONFIG, value);
+    check_equal("CONFIG after a write", value, {8'h0, 8'(CMD_FIFO_DEPTH), 8'(VALUE_LAG), 8'(LANES)});
+    check_counters_zero("writes to read-only registers");
+    ahb_write(12'h028, 32'hFFFF_FFFF);
+    ahb_read(12'h028, value);
+    check_equal("unmapped 0x028", value, 0);
+    ahb_read(12'hFFC, value);
+    check_equal("unmapped 0xFFC", value, 0);
+    ahb_read(REG_CMD, value);
+    check_equal("CMD read", value, 0);
+
+    // CTRL keeps its two bits, and STATUS bits ignore writes of 0
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    ahb_read(REG_CTRL, value);
+    check_equal("CTRL after writing ones", value, 3);
+    ctrl_value = 32'h3;
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_read(REG_STATUS, value);
+    check_equal("STATUS after writing ones", value, 0);
+    check_irq(1'b0, "with no status bit set");
+  endtask
+
+  task automatic test_range();
+    check_register_access();
+    test_single("range", 1'b0);
+
+    // STEP_DONE reaches ahb_irq only through IRQ_DONE_EN
+    stream_push(segment_start[0], segment_beats[0]);
+    expect_push(expect_start[0], expect_beats[0]);
+    write_ctrl(IRQ_ERROR_EN);
+    push_command(case_step_command(0));
+    wait_traffic_done("range, second run");
+    begin
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (!status[STEP_DONE] && polls < 100);
+      if (!status[STEP_DONE])
+        report_error("STEP_DONE not set after the second run of range");
+      check_irq(1'b0, "with STEP_DONE set and IRQ_DONE_EN clear");
+      write_ctrl(IRQ_DONE_EN);
+      check_irq(1'b1, "once IRQ_DONE_EN is set with STEP_DONE pending");
+      ahb_write(REG_STATUS, 32'h1 << STEP_DONE);
+      check_irq(1'b0, "after STEP_DONE was cleared");
+    end
+    read_step_results();
+    check_equal("STEP_COUNT after two runs", step_count, step_count_next);
+    step_count_next = step_count + 1;
+  endtask
+
+  task automatic test_backpressure();
+    string name;
+    name = (case_option == "") ? "workload" : case_option;
+    load_case(name);
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    stream_gap_percent = $urandom_range(20, 5);
+    output_ready_percent = $urandom_range(80, 40);
+
+    // Long stalls when the first beat of these heads is offered, so the following heads queue behind them
+    for (int head = 0; head < EXPECT_DEPTH / HEAD_BEATS; head++)
+      long_stall_head[head] = 1'b0;
+    long_stall_head[0] = 1'b1;
+    if (case_expected / HEAD_BEATS > 2)
+      long_stall_head[2] = 1'b1;
+    if (case_expected / HEAD_BEATS > 5)
+      long_stall_head[5] = 1'b1;
+    $display("[%s] stream gaps %0d%%, m_axis ready %0d%%, long stalls of %0d cycles", test_name, stream_gap_percent,
+             output_ready_percent, LONG_STALL_CYCLES);
+
+    // All steps queued at once, with the whole stream on offer
+    stream_push(0, case_beats);
+    expect_push(0, case_expected);
+    for (int step = 0; step < case_steps; step++)
+      push_command(case_step_command(step));
+    for (int step = 0; step < case_steps; step++) begin
+      while (!(expect_index >= expect_start[step] + expect_beats[step] && expect_job_head == expect_job_tail)) begin
+        @(negedge clk);
+        if (clk_cycle - (stream_last_cycle > output_last_cycle ? stream_last_cycle : output_last_cycle) > STALL_LIMIT_CYCLES) begin
+          report_error($sformatf("backpressure step %0d: no progress", step));
+          return;
+        end
+      end
+      finish_step(step_tokens[step], step_heads[step]);
+      $display("[%s] step %0d done: PERF_HEAD_CYCLES %0d, PERF_FILL_WAIT %0d", test_name, step, perf_head_cycles,
+               perf_fill_wait);
+    end
+    wait_traffic_done("backpressure");
+    check_equal("long output stalls applied", long_stall_count,
+                (case_expected / HEAD_BEATS > 5) + (case_expected / HEAD_BEATS > 2) + 1);
+    check_engine_idle("the backpressure steps");
+  endtask
+
+  // A stream that breaks the packet order, then CLEAR and the small case
+  task automatic test_orderbad();
+    logic [31:0] status;
+    int polls;
+    load_case("orderbad");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+
+    // The bad stream is drained, with no output
+    stream_push(0, case_beats);
+    push_command(case_step_command(0));
+    wait_traffic_done("orderbad stream");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[ORDER_ERROR] && polls < 100);
+    if (!status[ORDER_ERROR]) begin
+      report_error($sformatf("ORDER_ERROR not set after the bad stream (STATUS %h)", status));
+      return;
+    end
+    if (status[STEP_ACTIVE] || status[STEP_DONE])
+      report_error($sformatf("STATUS %h after an order error, expected the step aborted and not done", status));
+    check_irq(1'b1, "with ORDER_ERROR set");
+    order_error_state = 1'b1;
+
+    // Further beats are discarded, and a STEP before CLEAR is popped and discarded
+    stream_push(0, 37);
+    wait_traffic_done("beats in the order-error state");
+    push_command(case_step_command(0));
+    wait_clk(300);
+    check_equal("output beats in the order-error state", beats_received, 0);
+    read_status(status);
+    if (status[STEP_ACTIVE])
+      report_error("a STEP written in the order-error state started");
+    order_error_state = 1'b0;
+    push_command(clear_word());
+    ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    check_irq(1'b0, "after ORDER_ERROR was cleared");
+
+    // Then a good step
+    load_case("small");
+    run_loaded_case(1'b0);
+    check_engine_idle("the good step after CLEAR");
+    read_status(status);
+    check_equal("STATUS after the good step", status, 0);
+  endtask
+
+  // Reset tests, on the small case: one head or two
+
+  int small_tokens;
+
+  function automatic int small_beats(input int heads);
+    return step_stream_beats(small_tokens, heads);
+  endfunction
+
+  task automatic small_start(input int heads);
+    stream_push(0, small_beats(heads));
+    expect_push(0, HEAD_BEATS * heads);
+    push_command(step_word(small_tokens, heads));
+  endtask
+
+  task automatic small_finish(input int heads, input string what);
+    wait_traffic_done(what);
+    finish_step(small_tokens, heads);
+  endtask
+
+  // During a long core reset the fabric side serves registers and refuses commands
+  task automatic reset_long_core();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+    $display("[%s] long core reset", test_name);
+    stream_push(0, small_beats(1));
+    rst_n = 1'b0;
+    wait_hclk(10);
+    ahb_read(REG_STATUS, value);
+    if (!value[CORE_RESET])
+      report_error($sformatf("STATUS.CORE_RESET clear during a core reset (STATUS %h)", value));
+    if (value[STEP_ACTIVE])
+      report_error("STATUS.STEP_ACTIVE set during a core reset");
+    ahb_read(REG_ID, value);
+    check_equal("ID during a core reset", value, ENGINE_ID);
+    ahb_transfer(1'b1, REG_CMD, step_word(small_tokens, 1), 3'd2, 1'b0, unused, response, aborted);
+    if (!response)
+      report_error("command during a core reset not refused with ERROR");
+    ahb_read(REG_STATUS, value);
+    if (!value[CMD_REFUSED])
+      report_error("STATUS.CMD_REFUSED clear after a command was refused in a core reset");
+    check_irq(1'b1, "with CMD_REFUSED set");
+    ahb_write(REG_STATUS, 32'h1 << CMD_REFUSED);
+    check_irq(1'b0, "after CMD_REFUSED was cleared");
+    wait_hclk(30);
+    rst_n = 1'b1;
+    step_count_next = 1;
+    wait_hclk(30);
+    ahb_read(REG_STATUS, value);
+    check_equal("STATUS after the long core reset", value, 0);
+    check_engine_idle("the long core reset");
+    expect_push(0, HEAD_BEATS);
+    push_command(step_word(small_tokens, 1));
+    small_finish(1, "step after the long core reset");
+  endtask
+
+  // rst_n alone in mid-traffic at its minimum length, then a beat and a command in the first cycle after it
+  task automatic reset_core_in_traffic();
+    real delay_ns;
+    delay_ns = random_ns(50.0, 2300.0) * clk_period_ns;
+    $display("[%s] core reset %0.1f ns into a two-head step", test_name, delay_ns);
+    small_start(2);
+    #(delay_ns);
+    fork
+      core_reset_pulse(RESET_MIN_NS);
+      begin
+        wait (core_reset_edges >= CORE_RESET_EDGES);
+        stream_flush();
+        expect_flush();
+        stream_push(0, small_beats(1));
+        expect_push(0, HEAD_BEATS);
+      end
+    join
+    step_count_next = 1;
+    push_command_after_reset(step_word(small_tokens, 1), 1'b1);
+    check_counters_zero("a core reset");
+    small_finish(1, "step after a core reset");
+    check_engine_idle("the step after a core reset");
+  endtask
+
+  // The engine runs a step with its stream held back and the command FIFO full
+  task automatic fill_command_fifo(output int accepted);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+    stream_allow = stream_accepted + $urandom_range(1100, 16);
+    small_start(2);
+    wait_clk(200);
+    accepted = 0;
+    response = 1'b0;
+    while (!response && accepted < 8) begin
+      if (accepted == CMD_FIFO_DEPTH) begin
+        read_status(status);
+        if (!status[CMD_FULL] && accepted == CMD_FIFO_DEPTH)
+          $display("[%s] CMD_FULL clear after %0d queued commands", test_name, accepted);
+      end
+      ahb_transfer(1'b1, REG_CMD, step_word(small_tokens, 1), 3'd2, 1'b0, unused, response, aborted);
+      if (!response)
+        accepted++;
+    end
+    $display("[%s] %0d commands taken behind a running step before ERROR", test_name, accepted);
+    if (accepted != CMD_FIFO_DEPTH && accepted != CMD_FIFO_DEPTH + 1)
+      report_error($sformatf("%0d commands taken behind a running step, expected the FIFO depth %0d (or one more held by the core)",
+                             accepted, CMD_FIFO_DEPTH));
+    read_status(status);
+    if (!status[CMD_FULL] || !status[CMD_REFUSED] || !status[STEP_ACTIVE])
+      report_error($sformatf("STATUS %h with the FIFO full after a refused command, expected STEP_ACTIVE, CMD_REFUSED and CMD_FULL",
+                             status));
+    check_irq(1'b1, "with CMD_REFUSED set");
+    ahb_write(REG_STATUS, 32'h1 << CMD_REFUSED);
+    check_irq(1'b0, "after CMD_REFUSED was cleared");
+  endtask
+
+  // hresetn alone with commands in flight: the running step finishes, queued commands are gone,
+  // and an access in the first cycle after the reset is held until the fabric side has left it
+  task automatic reset_fabric_with_queue();
+    logic [31:0] status;
+    int accepted;
+    int extra;
+    $display("[%s] fabric reset with the command FIFO full", test_name);
+    fill_command_fifo(accepted);
+    wait_hclk($urandom_range(200, 0));
+    #(random_ns(0.0, 2.0));
+    fabric_reset_pulse(RESET_MIN_NS);
+    push_command_after_reset(step_word(small_tokens, 1), 1'b1);
+    ctrl_value = 32'h0;
+    step_count_next = -1;
+    wait_hclk(10);
+    read_status(status);
+    if (!status[STEP_ACTIVE] || status[CMD_FULL] || status[CMD_REFUSED])
+      report_error($sformatf("STATUS %h after a fabric reset with a step running, expected STEP_ACTIVE only", status));
+    check_counters_zero("a fabric reset");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+
+    // The step that was running goes on
+    stream_allow = 32'h7FFF_FFFF;
+    wait_traffic_done("step running through a fabric reset");
+    finish_step(small_tokens, 2);
+
+    // The command written after the reset runs, and one command held by the core, if it held one
+    extra = 0;
+    forever begin
+      wait_hclk(40);
+      read_status(status);
+      if (!status[STEP_ACTIVE] || extra > accepted)
+        break;
+      stream_push(0, small_beats(1));
+      expect_push(0, HEAD_BEATS);
+      wait_traffic_done("step after a fabric reset");
+      finish_step(small_tokens, 1);
+      extra++;
+    end
+    check_equal("steps run after the fabric reset", extra, 1 + accepted - CMD_FIFO_DEPTH);
+    check_engine_idle("the fabric reset with the FIFO full");
+  endtask
+
+  // rst_n alone with commands in flight: nothing from before the reset runs
+  task automatic reset_core_with_queue();
+    int accepted;
+    $display("[%s] core reset with the command FIFO full", test_name);
+    fill_command_fifo(accepted);
+    wait_hclk($urandom_range(200, 0));
+    #(random_ns(0.0, 2.0));
+    fork
+      core_reset_pulse(RESET_MIN_NS);
+      begin
+        wait (core_reset_edges >= CORE_RESET_EDGES);
+        stream_flush();
+        expect_flush();
+        stream_allow = 32'h7FFF_FFFF;
+        stream_push(0, small_beats(1));
+      end
+    join
+    step_count_next = 1;
+    check_engine_idle("a core reset with the FIFO full");
+    check_counters_zero("a core reset with the FIFO full");
+    expect_push(0, HEAD_BEATS);
+    push_command(step_word(small_tokens, 1));
+    small_finish(1, "step after a core reset with the FIFO full");
+    check_engine_idle("the step after a core reset with the FIFO full");
+  endtask
+
+  // Both resets together from a random point in traffic, with an access as each one ends
+  task automatic reset_both_in_traffic();
+    real delay_ns;
+    real skew_ns;
+    delay_ns = random_ns(50.0, 2300.0) * clk_period_ns;
+    skew_ns = random_ns(-4.0, 4.0);
+    $display("[%s] both resets %0.1f ns into a step, hresetn %0.3f ns after rst_n", test_name, delay_ns, skew_ns);
+    small_start(2);
+    #(delay_ns);
+    fork
+      begin
+        if (skew_ns < 0.0)
+          #(-skew_ns);
+        core_reset_pulse(RESET_MIN_NS);
+      end
+      begin
+        if (skew_ns > 0.0)
+          #(skew_ns);
+        fabric_reset_pulse(RESET_MIN_NS);
+        ctrl_value = 32'h0;
+        push_command_after_reset(step_word(small_tokens, 1), 1'b1);
+      end
+      begin
+        wait (core_reset_edges >= CORE_RESET_EDGES);
+        stream_flush();
+        expect_flush();
+        stream_push(0, small_beats(1));
+        expect_push(0, HEAD_BEATS);
+      end
+    join
+    step_count_next = 1;
+    check_counters_zero("both resets");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    small_finish(1, "step after both resets");
+    check_engine_idle("the step after both resets");
+  endtask
+
+  // rst_n alone while idle with the clock gates closed, then a command in the first cycle after it
+  task automatic reset_core_idle();
+    $display("[%s] core reset while idle", test_name);
+    wait_clk($urandom_range(600, 300));
+    #(random_ns(0.0, 2.0));
+    core_reset_pulse(RESET_MIN_NS);
+    step_count_next = 1;
+    stream_push(0, small_beats(1));
+    expect_push(0, HEAD_BEATS);
+    push_command_after_reset(step_word(small_tokens, 1), 1'b1);
+    small_finish(1, "step after an idle core reset");
+    check_engine_idle("the step after an idle core reset");
+  endtask
+
+  // A reset in a given hclk cycle of a command's pointer update: the write, the crossing to clk,
+  // the pop and the crossing back. The command runs at most once; if it was lost it is sent again.
+  task automatic reset_in_pointer_update(input bit fabric, input int cycle);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+    int accepted_before;
+    $display("[%s] %s reset in hclk cycle %0d of a command", test_name, fabric ? "fabric" : "core", cycle);
+    stream_push(0, small_beats(1));
+    accepted_before = stream_accepted;
+    fork
+      ahb_transfer(1'b1, REG_CMD, step_word(small_tokens, 1), 3'd2, 1'b0, unused, response, aborted);
+      begin
+        @(negedge hclk);
+        repeat (cycle) @(negedge hclk);
+        #(random_ns(0.0, hclk_period_ns - 0.01));
+        if (fabric)
+          fabric_reset_pulse(RESET_MIN_NS);
+        else
+          fork
+            core_reset_pulse(RESET_MIN_NS);
+            begin
+              wait (core_reset_edges >= CORE_RESET_EDGES);
+              stream_flush();
+              stream_push(0, small_beats(1));
+            end
+          join
+      end
+    join
+    if (fabric) begin
+      ctrl_value = 32'h0;
+      step_count_next = -1;
+    end else
+      step_count_next = 1;
+    wait_hclk(30);
+    read_status(status);
+    if (status[CORE_RESET])
+      report_error("STATUS.CORE_RESET still set 30 cycles after the reset");
+    if (status[CMD_REFUSED])
+      ahb_write(REG_STATUS, 32'h1 << CMD_REFUSED);
+    if (status[STEP_ACTIVE] && !fabric)
+      report_error("a step runs after a core reset that should have ended it");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    expect_push(0, HEAD_BEATS);
+    if (status[STEP_ACTIVE]) begin
+      $display("[%s]   the command was popped before the reset and runs", test_name);
+    end else begin
+      if (response)
+        $display("[%s]   the command was refused, sent again", test_name);
+      else if (aborted)
+        $display("[%s]   the command was cut by the reset, sent again", test_name);
+      else
+        $display("[%s]   the command was taken and lost in the reset, sent again", test_name);
+      if (stream_accepted != accepted_before && fabric)
+        report_error("stream beats taken although no step is running");
+      push_command(step_word(small_tokens, 1));
+    end
+    small_finish(1, "step after a reset in a pointer update");
+    check_engine_idle("a reset in a pointer update");
+  endtask
+
+  task automatic test_resets();
+    int first;
+    load_case("small");
+    small_tokens = step_tokens[0];
+    check_equal("small case tokens within the resident range", small_tokens <= RESIDENT_TOKENS, 1);
+    check_equal("small case heads", step_heads[0], 2);
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+
+    small_start(2);
+    small_finish(2, "first step");
+    reset_core_in_traffic();
+    reset_fabric_with_queue();
+    reset_core_with_queue();
+    reset_both_in_traffic();
+    reset_core_idle();
+    reset_long_core();
+
+    // The pointer-update cycles are shared out over the seeds, two of each reset per run
+    first = 2 * ((seed - 1) % 4);
+    for (int cycle = first; cycle < first + 2; cycle++) begin
+      reset_in_pointer_update(1'b1, cycle);
+      reset_in_pointer_update(1'b0, cycle);
+    end
+
+    small_start(2);
+    small_finish(2, "last step");
+  endtask
+
+  // Run
+
+  initial begin : main
+    error_count = 0;
+    mismatch_count = 0;
+    clk_cycle = 0;
+    hclk_cycle = 0;
+    started = 1'b0;
+    clocks_run = 1'b0;
+    core_reset_edges = 0;
+    fabric_reset_edges = 0;
+    stream_job_head = 0;
+    stream_job_tail = 0;
+    stream_index = 0;
+    stream_left = 0;
+    stream_accepted = 0;
+    stream_allow = 32'h7FFF_FFFF;
+    stream_gap_percent = 0;
+    stream_last_cycle = 0;
+    stream_flush_request = 1'b0;
+    stream_ready_seen = 1'b0;
+    order_error_state = 1'b0;
+    expect_job_head = 0;
+    expect_job_tail = 0;
+    expect_index = 0;
+    expect_left = 0;
+    expect_job_base = 0;
+    beats_received = 0;
+    output_last_cycle = 0;
+    expect_flush_request = 1'b0;
+    output_valid_seen = 1'b0;
+    output_data_seen = 128'h0;
+    output_last_seen = 1'b0;
+    output_reset_seen = 1'b1;
+    output_ready_percent = 100;
+    output_stall_until = 0;
+    long_stall_count = 0;
+    for (int head = 0; head < EXPECT_DEPTH / HEAD_BEATS; head++) begin
+      long_stall_head[head] = 1'b0;
+      long_stall_done[head] = 1'b0;
+    end
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      beat_time_ns[i] = 0.0;
+    ahb_busy = 1'b0;
+    ahb_end_ns = 0.0;
+    ctrl_value = 32'h0;
+    step_count_next = 1;
+    run_start_ns = 0.0;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'h0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = 32'h0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 256'h0;
+    s_axis_tuser = 4'h0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    scan_clk0 = 1'b0;
+    scan_clk1 = 1'b0;
+    scan_clk2 = 1'b0;
+    scan_clk3 = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_option))
+      case_option = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.943;
+    if (!$value$plusargs("hclk_ns=%f", hclk_period_ns))
+      hclk_period_ns = 2.0;
+    void'($urandom(seed));
+    clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = clk_period_ns - clk_high_ns;
+    hclk_offset_ns = $urandom_range(1999, 0) * 0.001;
+    case (test_name)
+      "workload": watchdog_ns = 60000.0;
+      "stream384": watchdog_ns = 50000.0;
+      "flat": watchdog_ns = 70000.0;
+      "range": watchdog_ns = 20000.0;
+      "backpressure": watchdog_ns = 120000.0;
+      "resets": watchdog_ns = 120000.0;
+      "orderbad": watchdog_ns = 40000.0;
+      "case": watchdog_ns = 200000.0;
+      default: watchdog_ns = 10000.0;
+    endcase
+    $display("[%s] seed %0d, clk %0.3f ns, hclk %0.3f ns at offset %0.3f ns", test_name, seed, clk_period_ns,
+             hclk_period_ns, hclk_offset_ns);
+    clocks_run = 1'b1;
+
+    power_on_reset(test_name == "resets" ? RESET_MIN_NS : 40.0);
+    output_ready_percent = 100;
+
+    case (test_name)
+      "workload": test_workload();
+      "stream384": test_single("stream384", 1'b1);
+      "flat": test_flat();
+      "range": test_range();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "orderbad": test_orderbad();
+      "case": test_single(case_option, 1'b0);
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_traffic_done("end of run");
+    wait_clk(100);
+    if (!expect_idle())
+      report_error("expected output beats still missing at the end");
+    if (test_name != "workload")
+      $display("FIGURE cycles %0.0f", ($realtime - run_start_ns) / clk_period_ns);
+    $display("[%s] %0d output beats checked, %0d stream beats sent, %0.1f ns", test_name, beats_received,
+             stream_accepted, $realtime);
+    if (mismatch_count > 0)
+      $display("[%s] %0d output beats differ from the vectors", test_name, mismatch_count);
+    if (error_count == 0 && mismatch_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
