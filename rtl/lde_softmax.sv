@@ -1,9 +1,9 @@
 // Online softmax over the logits of one head.
-// Each logit updates the running maximum m and the running sum L (Q15.16), and the unit broadcasts
+// Each logit updates the running maximum m and the running sum L (Q15.32), and the unit broadcasts
 // p' = p / L as a 16-bit probability code together with a 16-bit dither word from an LFSR.
 // The exponent lookup runs ahead of the L recurrence and the normalization and division run behind
-// it, so only the L update (multiply, shift, add) sits in a loop, which takes four cycles.
-// A logit must therefore follow the previous one by at least four cycles (one slot at 16 lanes).
+// it, so only the L update (multiply, shift, add) forms a loop. The loop takes five cycles when a slot
+// has at least five and four otherwise, so a logit may follow the previous one after one slot.
 module lde_softmax
   import lde_pkg::*;
 (
@@ -19,13 +19,23 @@ module lde_softmax
   output logic [15:0] prob_r
 );
 
-  // Cycles from logit_valid to prob_valid
-  localparam int SOFTMAX_LATENCY = 19;
+  // Extra register inside the L * T compressor tree, when the slot leaves room for it
+  // The stage numbers below count it, as at 8 lanes. Without it, stage 8 and later come a cycle earlier.
+  localparam int SPLIT_PRODUCT = (SLOT_CYCLES >= 5) ? 1 : 0;
 
-  localparam int DIVIDE_STEPS = 6;
+  // Cycles from logit_valid to prob_valid
+  localparam int SOFTMAX_LATENCY = 21 + SPLIT_PRODUCT;
+
+  localparam int STAGE_PAIR = 7 + SPLIT_PRODUCT;
+  localparam int STAGE_OPERAND = STAGE_PAIR + 2;
+
+  localparam int DIGITS = 7;
 
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
   localparam logic [15:0] LFSR_TAPS = 16'hB400;
+
+  // log2(e) in Q1.14, with eight set bits
+  localparam logic [14:0] LOG2E = 15'd23637;
 
   // Exponent table entry, T[f] = round(32768 * 2^(-f/256))
   // A cast from real rounds to nearest, and no entry lies near a tie.
@@ -35,13 +45,42 @@ module lde_softmax
     return 16'(int'(scaled));
   endfunction
 
+  // Rows left after a number of levels of 3:2 compressors
+  function automatic int rows_after(int rows, int levels);
+    int left;
+    left = rows;
+    for (int level = 0; level < levels; level++) begin
+      left = left - left / 3;
+    end
+    return left;
+  endfunction
+
+  // Position of set bit number row of log2(e)
+  function automatic int log2e_shift(int row);
+    int seen;
+    seen = 0;
+    for (int position = 0; position < 15; position++) begin
+      if (LOG2E[position]) begin
+        if (seen == row) begin
+          return position;
+        end
+        seen++;
+      end
+    end
+    return 0;
+  endfunction
+
   // Stage n holds a logit when valid[n] is set
   logic [SOFTMAX_LATENCY:1] valid;
 
   // Running state
   logic               first_pending;
   logic [31:0]        max_logit;
-  logic [30:0]        sum;
+  logic [46:0]        running_sum;
+
+  // Input register
+  logic               input_first;
+  logic [31:0]        input_logit;
 
   // Difference s - m
   logic               diff_first;
@@ -52,11 +91,11 @@ module lde_softmax
   logic               mag_rising;
   logic [13:0]        mag_value;
 
-  // Product with log2(e), in two parts (23637 = 23 * 1024 + 85)
+  // |d| * log2(e) as sum and carry rows
   logic               part_first;
   logic               part_rising;
-  logic [18:0]        part_high;
-  logic [20:0]        part_low;
+  logic [27:0]        part_sum;
+  logic [27:0]        part_carry;
 
   // Exponent split into shift k and table index f
   logic               expo_first;
@@ -70,98 +109,59 @@ module lde_softmax
   logic [5:0]         table_shift;
   logic [15:0]        table_value;
 
-  // L recurrence: partial products, product, shifted sum, new L
-  logic               mul_first;
-  logic               mul_rising;
-  logic [5:0]         mul_shift;
-  logic [15:0]        mul_table;
-  logic [45:0]        mul_sum;
-  logic [45:0]        mul_carry;
+  // L * T: four rows, then two rows, then the product
+  logic               split_first;
+  logic               split_rising;
+  logic [5:0]         split_shift;
+  logic [15:0]        split_table;
+  logic [61:0]        split_rows [4];
+
+  logic               pair_first;
+  logic               pair_rising;
+  logic [5:0]         pair_shift;
+  logic [15:0]        pair_table;
+  logic [61:0]        pair_sum;
+  logic [61:0]        pair_carry;
 
   logic               prod_first;
   logic               prod_rising;
   logic [5:0]         prod_shift;
   logic [15:0]        prod_table;
-  logic [7:0]         prod_low;
-  logic               prod_carry;
-  logic [22:0]        prod_high;
-  logic [22:0]        prod_high_next;
+  logic [46:0]        prod_value;
 
-  logic               scale_first;
-  logic               scale_rising;
-  logic [5:0]         scale_shift;
-  logic [15:0]        scale_table;
-  logic [30:0]        scale_sum;
-  logic [16:0]        scale_addend;
+  // Adder operands for the new L, the dividend Tp and the exponent base kp + 2
+  logic               operand_first;
+  logic [46:0]        operand_value;
+  logic [32:0]        operand_addend;
+  logic [15:0]        operand_dividend;
+  logic [5:0]         operand_exponent;
 
   logic               sum_first;
-  logic               sum_rising;
-  logic [5:0]         sum_shift;
-  logic [15:0]        sum_table;
+  logic [15:0]        sum_dividend;
+  logic [5:0]         sum_exponent;
 
-  // Normalized sum Ln and its position
+  // Leading one of L, then Ln = L >> (a - 16)
+  logic               lead_first;
+  logic [15:0]        lead_dividend;
+  logic [5:0]         lead_exponent;
+  logic [3:0]         lead_position;
+
   logic               norm_first;
-  logic               norm_rising;
-  logic [5:0]         norm_shift;
-  logic [15:0]        norm_table;
-  logic [3:0]         norm_position;
+  logic [15:0]        norm_dividend;
+  logic [5:0]         norm_exponent;
   logic [15:0]        norm_value;
 
-  // Divider operands
-  logic               setup_first;
-  logic [15:0]        setup_dividend;
-  logic [15:0]        setup_divisor;
-  logic [17:0]        setup_divisor3;
-  logic [5:0]         setup_exponent;
-
-  // Radix-4 divider steps
-  logic               step_first [DIVIDE_STEPS];
-  logic [15:0]        step_rest [DIVIDE_STEPS];
-  logic [15:0]        step_divisor [DIVIDE_STEPS];
-  logic [17:0]        step_divisor3 [DIVIDE_STEPS];
-  logic [5:0]         step_exponent [DIVIDE_STEPS];
-  logic [13:0]        step_quotient [DIVIDE_STEPS];
-
-  // Quotient Q = floor(Tp * 8192 / Ln)
-  logic               quot_first;
-  logic [5:0]         quot_exponent;
-  logic [13:0]        quot_value;
+  // Radix-4 divider, index 0 holds the operands and index n the state after n digits
+  logic               divide_first [DIGITS + 1];
+  logic [17:0]        divide_partial [DIGITS + 1];
+  logic [15:0]        divide_divisor [DIGITS + 1];
+  logic [17:0]        divide_divisor3 [DIGITS + 1];
+  logic [5:0]         divide_exponent [DIGITS + 1];
+  logic [13:0]        divide_quotient [DIGITS + 1];
 
   logic [15:0]        lfsr;
 
   logic [15:0]        exp_table [256];
-
-  // Rows left after one level of 3:2 compressors
-  function automatic int rows_after(int level);
-    int rows;
-    rows = 16;
-    for (int index = 0; index < level; index++) begin
-      rows = rows - rows / 3;
-    end
-    return rows;
-  endfunction
-
-  // Radix-4 restoring division step: digit q in 0..3 with 0 <= x - q * d < d
-  function automatic logic [1:0] quotient_digit(logic [17:0] partial, logic [15:0] divisor, logic [17:0] divisor3);
-    if (partial >= divisor3) begin
-      return 2'd3;
-    end else if (partial >= {1'b0, divisor, 1'b0}) begin
-      return 2'd2;
-    end else if (partial >= {2'b00, divisor}) begin
-      return 2'd1;
-    end
-    return 2'd0;
-  endfunction
-
-  // The new remainder is below d, so 16 bits of the difference are enough
-  function automatic logic [15:0] partial_rest(logic [15:0] partial, logic [15:0] divisor, logic [15:0] divisor3, logic [1:0] digit);
-    case (digit)
-      2'd3: return partial - divisor3;
-      2'd2: return partial - {divisor[14:0], 1'b0};
-      2'd1: return partial - divisor;
-      default: return partial;
-    endcase
-  endfunction
 
   // Head control
   // A head start only sets the first flag, because the first logit of a head overwrites m and L.
@@ -177,9 +177,6 @@ module lde_softmax
     end
   end
 
-  // Stage 1: difference and new maximum
-  wire [32:0] difference = {logit[31], logit} - {max_logit[31], max_logit};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -190,253 +187,265 @@ module lde_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (logit_valid && (take_first || !difference[32])) begin
-      max_logit <= logit;
-    end
-  end
-
+  // Stage 1: input register
   always_ff @(posedge clk) begin
     if (logit_valid) begin
-      diff_first <= take_first;
-      diff_value <= difference;
+      input_first <= take_first;
+      input_logit <= logit;
     end
   end
 
-  // Stage 2: |s - m| clamped to 8192
+  // Stage 2: difference and new maximum
+  wire [32:0] difference = {input_logit[31], input_logit} - {max_logit[31], max_logit};
+
+  always_ff @(posedge clk) begin
+    if (valid[1] && (input_first || !difference[32])) begin
+      max_logit <= input_logit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    diff_first <= input_first;
+    diff_value <= difference;
+  end
+
+  // Stage 3: |s - m| clamped to 8192
   // A new maximum (s >= m) puts the exponent on r and leaves p = 1, otherwise the reverse.
   wire diff_negative = diff_value[32];
   wire diff_large = diff_negative ? !(&diff_value[32:13]) : (|diff_value[32:13]);
   wire [13:0] diff_small = diff_negative ? 14'(-diff_value[13:0]) : diff_value[13:0];
 
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      mag_first <= diff_first;
-      mag_rising <= !diff_negative;
-      mag_value <= diff_large ? 14'd8192 : diff_small;
+    mag_first <= diff_first;
+    mag_rising <= !diff_negative;
+    mag_value <= diff_large ? 14'd8192 : diff_small;
+  end
+
+  // Stage 4: |d| * 23637 reduced to two rows by four levels of 3:2 compressors
+  // The product is below 2^28, so no carry leaves the 28-bit rows.
+  for (genvar level = 0; level <= 4; level++) begin : g_log_tree
+    localparam int ROWS = rows_after(8, level);
+    logic [27:0] rows [ROWS];
+    if (level == 0) begin : g_product
+      for (genvar row = 0; row < 8; row++) begin : g_row
+        localparam int SHIFT = log2e_shift(row);
+        assign rows[row] = 28'(mag_value) << SHIFT;
+      end
+    end else begin : g_level
+      localparam int ABOVE = rows_after(8, level - 1);
+      localparam int TRIPLES = ABOVE / 3;
+      for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+        wire [27:0] first = g_log_tree[level - 1].rows[3 * triple];
+        wire [27:0] second = g_log_tree[level - 1].rows[3 * triple + 1];
+        wire [27:0] third = g_log_tree[level - 1].rows[3 * triple + 2];
+        assign rows[2 * triple] = first ^ second ^ third;
+        assign rows[2 * triple + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+      for (genvar row = 3 * TRIPLES; row < ABOVE; row++) begin : g_pass
+        assign rows[row - TRIPLES] = g_log_tree[level - 1].rows[row];
+      end
     end
   end
 
-  // Stage 3: partial products of |d| * 23637
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      part_first <= mag_first;
-      part_rising <= mag_rising;
-      part_high <= 19'(mag_value) * 19'd23;
-      part_low <= 21'(mag_value) * 21'd85;
-    end
+    part_first <= mag_first;
+    part_rising <= mag_rising;
+    part_sum <= g_log_tree[4].rows[0];
+    part_carry <= g_log_tree[4].rows[1];
   end
 
-  // Stage 4: u = (|d| * 23637) >> 14, k = u >> 8, f = u & 255
-  wire [13:0] log_product = 14'(({part_high, 10'b0} + 29'(part_low)) >> 14);
+  // Stage 5: u = (|d| * 23637) >> 14, k = u >> 8, f = u & 255
+  wire [13:0] log_product = 14'((part_sum + part_carry) >> 14);
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      expo_first <= part_first;
-      expo_rising <= part_rising;
-      expo_shift <= log_product[13:8];
-      expo_index <= log_product[7:0];
-    end
+    expo_first <= part_first;
+    expo_rising <= part_rising;
+    expo_shift <= log_product[13:8];
+    expo_index <= log_product[7:0];
   end
 
-  // Stage 5: table lookup
+  // Stage 6: table lookup
   for (genvar f = 0; f < 256; f++) begin : g_exp_table
     localparam logic [15:0] ENTRY = exp_entry(f);
     assign exp_table[f] = ENTRY;
   end
 
   always_ff @(posedge clk) begin
-    if (valid[4]) begin
-      table_first <= expo_first;
-      table_rising <= expo_rising;
-      table_shift <= expo_shift;
-      table_value <= exp_table[expo_index];
-    end
+    table_first <= expo_first;
+    table_rising <= expo_rising;
+    table_shift <= expo_shift;
+    table_value <= exp_table[expo_index];
   end
 
-  // Stage 6: L * T reduced to sum and carry rows by six levels of 3:2 compressors
-  // L < 2^31 and T <= 2^15, so 46 bits hold the product and every partial sum.
-  for (genvar level = 0; level <= 6; level++) begin : g_compress
-    localparam int ROWS = rows_after(level);
-    logic [45:0] rows [ROWS];
+  // Stage 7: L * T reduced to four rows by four levels of 3:2 compressors
+  // L < 2^47 and T <= 2^15, so 62 bits hold the product and every partial sum.
+  for (genvar level = 0; level <= 4; level++) begin : g_sum_tree
+    localparam int ROWS = rows_after(16, level);
+    logic [61:0] rows [ROWS];
     if (level == 0) begin : g_product
       for (genvar row = 0; row < 16; row++) begin : g_row
-        assign rows[row] = table_value[row] ? (46'(sum) << row) : 46'd0;
+        assign rows[row] = table_value[row] ? (62'(running_sum) << row) : 62'd0;
       end
     end else begin : g_level
-      localparam int ABOVE = rows_after(level - 1);
+      localparam int ABOVE = rows_after(16, level - 1);
       localparam int TRIPLES = ABOVE / 3;
       for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
-        wire [45:0] first = g_compress[level - 1].rows[3 * triple];
-        wire [45:0] second = g_compress[level - 1].rows[3 * triple + 1];
-        wire [45:0] third = g_compress[level - 1].rows[3 * triple + 2];
+        wire [61:0] first = g_sum_tree[level - 1].rows[3 * triple];
+        wire [61:0] second = g_sum_tree[level - 1].rows[3 * triple + 1];
+        wire [61:0] third = g_sum_tree[level - 1].rows[3 * triple + 2];
         assign rows[2 * triple] = first ^ second ^ third;
         assign rows[2 * triple + 1] = ((first & second) | (first & third) | (second & third)) << 1;
       end
       for (genvar row = 3 * TRIPLES; row < ABOVE; row++) begin : g_pass
-        assign rows[row - TRIPLES] = g_compress[level - 1].rows[row];
+        assign rows[row - TRIPLES] = g_sum_tree[level - 1].rows[row];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[5]) begin
-      mul_first <= table_first;
-      mul_rising <= table_rising;
-      mul_shift <= table_shift;
-      mul_table <= table_value;
-      mul_sum <= g_compress[6].rows[0];
-      mul_carry <= g_compress[6].rows[1];
+  if (SPLIT_PRODUCT == 1) begin : g_split
+    always_ff @(posedge clk) begin
+      split_first <= table_first;
+      split_rising <= table_rising;
+      split_shift <= table_shift;
+      split_table <= table_value;
+      for (int row = 0; row < 4; row++) begin
+        split_rows[row] <= g_sum_tree[4].rows[row];
+      end
+    end
+  end else begin : g_merge
+    assign split_first = table_first;
+    assign split_rising = table_rising;
+    assign split_shift = table_shift;
+    assign split_table = table_value;
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      assign split_rows[row] = g_sum_tree[4].rows[row];
     end
   end
 
-  // Stage 7: product, as a carry-select add of two 23-bit halves
-  // (L * T) >> 15 <= L, so only bits 45..15 are kept. Stage 8 picks the upper half by the carry.
-  wire [8:0]  product_low = 9'(({1'b0, mul_sum[22:0]} + {1'b0, mul_carry[22:0]}) >> 15);
-  wire [22:0] product_high = mul_sum[45:23] + mul_carry[45:23];
-  wire [22:0] product_high_next = mul_sum[45:23] + mul_carry[45:23] + 23'd1;
+  // Stage 8: four rows to two
+  wire [61:0] three_sum = split_rows[0] ^ split_rows[1] ^ split_rows[2];
+  wire [61:0] three_carry = ((split_rows[0] & split_rows[1]) | (split_rows[0] & split_rows[2]) | (split_rows[1] & split_rows[2])) << 1;
 
   always_ff @(posedge clk) begin
-    if (valid[6]) begin
-      prod_first <= mul_first;
-      prod_rising <= mul_rising;
-      prod_shift <= mul_shift;
-      prod_table <= mul_table;
-      prod_low <= product_low[7:0];
-      prod_carry <= product_low[8];
-      prod_high <= product_high;
-      prod_high_next <= product_high_next;
+    pair_first <= split_first;
+    pair_rising <= split_rising;
+    pair_shift <= split_shift;
+    pair_table <= split_table;
+    pair_sum <= three_sum ^ three_carry ^ split_rows[3];
+    pair_carry <= ((three_sum & three_carry) | (three_sum & split_rows[3]) | (three_carry & split_rows[3])) << 1;
+  end
+
+  // Stage 9: (L * T) >> 15
+  always_ff @(posedge clk) begin
+    prod_first <= pair_first;
+    prod_rising <= pair_rising;
+    prod_shift <= pair_shift;
+    prod_table <= pair_table;
+    prod_value <= 47'((pair_sum + pair_carry) >> 15);
+  end
+
+  // Stage 10: L_r + 2^32 on a new maximum, L + ((Tp << 17) >> kp) otherwise
+  // Both cases share one shifter, because a new maximum has Tp = 1.0 and every other logit Tr = 1.0.
+  wire [46:0] shift_source = prod_rising ? prod_value : {14'b0, prod_table, 17'b0};
+  wire [46:0] shift_result = shift_source >> prod_shift;
+
+  always_ff @(posedge clk) begin
+    operand_first <= prod_first;
+    operand_value <= prod_first ? 47'd0 : prod_rising ? shift_result : running_sum;
+    operand_addend <= (prod_first || prod_rising) ? 33'h1_0000_0000 : shift_result[32:0];
+    operand_dividend <= prod_rising ? 16'd32768 : prod_table;
+    operand_exponent <= (prod_rising ? 6'd0 : prod_shift) + 6'd2;
+  end
+
+  // Stage 11: L, which the loop reads again for the next logit
+  always_ff @(posedge clk) begin
+    if (valid[STAGE_OPERAND]) begin
+      running_sum <= operand_value + 47'(operand_addend);
     end
   end
 
-  // Stage 8: L_r = (L * Tr) >> (15 + kr) and the addend (Tp * 2) >> kp
-  // Without a new maximum Tr = 1.0, so L_r is L itself and the product is not used.
-  wire [30:0] product_value = {prod_carry ? prod_high_next : prod_high, prod_low};
-  wire [30:0] scaled_product = product_value >> prod_shift;
-  wire [16:0] doubled_table = {prod_table, 1'b0};
-  wire [16:0] shifted_table = doubled_table >> prod_shift;
-
   always_ff @(posedge clk) begin
-    if (valid[7]) begin
-      scale_first <= prod_first;
-      scale_rising <= prod_rising;
-      scale_shift <= prod_shift;
-      scale_table <= prod_table;
-      scale_sum <= prod_rising ? scaled_product : sum;
-      scale_addend <= prod_rising ? 17'd65536 : shifted_table;
-    end
+    sum_first <= operand_first;
+    sum_dividend <= operand_dividend;
+    sum_exponent <= operand_exponent;
   end
 
-  // Stage 9: L = L_r + P16, or 1.0 for the first logit of a head
-  // The 17-bit addend carries into the upper 14 bits, which are selected, not added.
-  wire [17:0] sum_low = {1'b0, scale_sum[16:0]} + {1'b0, scale_addend};
-  wire [13:0] sum_high_next = scale_sum[30:17] + 14'd1;
-  wire [13:0] sum_high = sum_low[17] ? sum_high_next : scale_sum[30:17];
-
-  always_ff @(posedge clk) begin
-    if (valid[8]) begin
-      sum_first <= scale_first;
-      sum_rising <= scale_rising;
-      sum_shift <= scale_shift;
-      sum_table <= scale_table;
-      sum <= scale_first ? 31'd65536 : {sum_high, sum_low[16:0]};
-    end
-  end
-
-  // Stage 10: Ln = L >> (a - 16), a = bit length of L (17..31)
+  // Stage 12: a - 33 from the leading one of L (a = 33..47)
+  // Stages 12 and 13 read L directly. It changes again only when the next logit leaves stage 10,
+  // at least one slot later.
   logic [3:0] leading_position;
 
   always_comb begin
     leading_position = 4'd0;
-    for (int bit_index = 16; bit_index < 31; bit_index++) begin
-      if (sum[bit_index]) begin
-        leading_position = 4'(bit_index - 15);
+    for (int bit_index = 33; bit_index < 47; bit_index++) begin
+      if (running_sum[bit_index]) begin
+        leading_position = 4'(bit_index - 32);
       end
     end
   end
 
-  wire [15:0] sum_aligned = 16'(sum >> leading_position);
-
   always_ff @(posedge clk) begin
-    if (valid[9]) begin
-      norm_first <= sum_first;
-      norm_rising <= sum_rising;
-      norm_shift <= sum_shift;
-      norm_table <= sum_table;
-      norm_position <= leading_position;
-      norm_value <= sum_aligned;
-    end
+    lead_first <= sum_first;
+    lead_dividend <= sum_dividend;
+    lead_exponent <= sum_exponent;
+    lead_position <= leading_position;
   end
 
-  // Stage 11: Tp, 3 * Ln and the exponent base a + kp - 15
-  wire [15:0] probability_table = norm_rising ? 16'd32768 : norm_table;
-  wire [5:0]  probability_shift = norm_rising ? 6'd0 : norm_shift;
-
+  // Stage 13: Ln and the exponent base a + kp - 31
   always_ff @(posedge clk) begin
-    if (valid[10]) begin
-      setup_first <= norm_first;
-      setup_dividend <= probability_table;
-      setup_divisor <= norm_value;
-      setup_divisor3 <= 18'(norm_value) + {1'b0, norm_value, 1'b0};
-      setup_exponent <= 6'(norm_position) + probability_shift + 6'd1;
-    end
+    norm_first <= lead_first;
+    norm_dividend <= lead_dividend;
+    norm_exponent <= lead_exponent + 6'(lead_position);
+    norm_value <= 16'(running_sum[46:17] >> lead_position);
   end
 
-  // Stages 12 to 17: two quotient bits each
-  // The first partial remainder is 2 * Tp, so Q = floor(2 * Tp * 4^6 / Ln) = floor(Tp * 8192 / Ln).
-  logic [17:0] step_partial [DIVIDE_STEPS + 1];
-  logic [1:0]  step_digit [DIVIDE_STEPS + 1];
-
-  assign step_partial[0] = {1'b0, setup_dividend, 1'b0};
-  assign step_digit[0] = quotient_digit(step_partial[0], setup_divisor, setup_divisor3);
-
-  for (genvar step = 1; step <= DIVIDE_STEPS; step++) begin : g_step_digit
-    assign step_partial[step] = {step_rest[step - 1], 2'b00};
-    assign step_digit[step] = quotient_digit(step_partial[step], step_divisor[step - 1], step_divisor3[step - 1]);
-  end
-
+  // Stage 14: divider operands, with 2 * Tp as the first partial remainder
   always_ff @(posedge clk) begin
-    if (valid[11]) begin
-      step_first[0] <= setup_first;
-      step_rest[0] <= partial_rest(step_partial[0][15:0], setup_divisor, setup_divisor3[15:0], step_digit[0]);
-      step_divisor[0] <= setup_divisor;
-      step_divisor3[0] <= setup_divisor3;
-      step_exponent[0] <= setup_exponent;
-      step_quotient[0] <= {12'b0, step_digit[0]};
-    end
+    divide_first[0] <= norm_first;
+    divide_partial[0] <= {1'b0, norm_dividend, 1'b0};
+    divide_divisor[0] <= norm_value;
+    divide_divisor3[0] <= 18'(norm_value) + {1'b0, norm_value, 1'b0};
+    divide_exponent[0] <= norm_exponent;
+    divide_quotient[0] <= 14'd0;
   end
 
-  for (genvar step = 1; step < DIVIDE_STEPS; step++) begin : g_step
+  // Stages 15 to 21: one radix-4 digit each
+  // Each digit comes from the signs of x - d, x - 2d and x - 3d, computed side by side. Seven digits
+  // from 2 * Tp give Q = floor(2 * Tp * 4^6 / Ln) = floor(Tp * 8192 / Ln).
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_divide
+    wire [17:0] partial = divide_partial[digit];
+    wire [15:0] divisor = divide_divisor[digit];
+
+    // A chosen difference is below d, so only its sign and low 16 bits are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [18:0] less1 = {1'b0, partial} - {3'b000, divisor};
+    wire [18:0] less2 = {1'b0, partial} - {2'b00, divisor, 1'b0};
+    wire [18:0] less3 = {1'b0, partial} - {1'b0, divide_divisor3[digit]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [1:0]  value = !less3[18] ? 2'd3 : !less2[18] ? 2'd2 : !less1[18] ? 2'd1 : 2'd0;
+    wire [15:0] rest = !less3[18] ? less3[15:0] : !less2[18] ? less2[15:0] : !less1[18] ? less1[15:0] : partial[15:0];
+
     always_ff @(posedge clk) begin
-      if (valid[11 + step]) begin
-        step_first[step] <= step_first[step - 1];
-        step_rest[step] <= partial_rest(step_partial[step][15:0], step_divisor[step - 1], step_divisor3[step - 1][15:0], step_digit[step]);
-        step_divisor[step] <= step_divisor[step - 1];
-        step_divisor3[step] <= step_divisor3[step - 1];
-        step_exponent[step] <= step_exponent[step - 1];
-        step_quotient[step] <= {step_quotient[step - 1][11:0], step_digit[step]};
-      end
+      divide_first[digit + 1] <= divide_first[digit];
+      divide_partial[digit + 1] <= {rest, 2'b00};
+      divide_divisor[digit + 1] <= divisor;
+      divide_divisor3[digit + 1] <= divide_divisor3[digit];
+      divide_exponent[digit + 1] <= divide_exponent[digit];
+      divide_quotient[digit + 1] <= {divide_quotient[digit][11:0], value};
     end
   end
 
-  // Stage 18: last quotient bits
-  always_ff @(posedge clk) begin
-    if (valid[11 + DIVIDE_STEPS]) begin
-      quot_first <= step_first[DIVIDE_STEPS - 1];
-      quot_exponent <= step_exponent[DIVIDE_STEPS - 1];
-      quot_value <= {step_quotient[DIVIDE_STEPS - 1][11:0], step_digit[DIVIDE_STEPS]};
-    end
-  end
-
-  // Stage 19: code {exp, mant - 2048}, with exp > 30 sent as zero
-  wire [1:0]  code_shift = quot_value[13] ? 2'd2 : quot_value[12] ? 2'd1 : 2'd0;
-  wire [10:0] code_fraction = 11'(quot_value >> code_shift);
-  wire [5:0]  code_exponent = quot_exponent - 6'(code_shift);
+  // Stage 22: code {exp, mant - 2048}, with exp > 30 sent as zero
+  wire [13:0] quotient = divide_quotient[DIGITS];
+  wire [1:0]  code_shift = quotient[13] ? 2'd2 : quotient[12] ? 2'd1 : 2'd0;
+  wire [10:0] code_fraction = 11'(quotient >> code_shift);
+  wire [5:0]  code_exponent = divide_exponent[DIGITS] - 6'(code_shift);
   wire [15:0] code = (code_exponent > 6'd30) ? 16'hF800 : {code_exponent[4:0], code_fraction};
 
   always_ff @(posedge clk) begin
     if (valid[SOFTMAX_LATENCY - 1]) begin
-      prob_p <= quot_first ? 16'h0000 : code;
+      prob_p <= divide_first[DIGITS] ? 16'h0000 : code;
     end
   end
 
