@@ -54,7 +54,7 @@ module lde_ring_stop
       arrive_data <= ring_in_data;
   end
 
-  // The first shard adds nothing from upstream; a register keeps the port off the sum path
+  // The first shard adds nothing from upstream; a register keeps the port off the sum and pop paths
   always_ff @(posedge clk) begin
     if (!rst_n)
       upstream_enable <= 1'b0;
@@ -66,7 +66,7 @@ module lde_ring_stop
   // own_occupied is a thermometer code of the entries in use, and only those entries shift.
   assign own_empty = !own_occupied[0];
   assign own_full = own_occupied[DEPTH-1];
-  assign take = ring_first ? !own_empty : arrive_valid;
+  assign take = upstream_enable ? arrive_valid : !own_empty;
   assign own_pop = take && !own_empty;
   assign own_push = own_valid && (!own_full || own_pop);
 

@@ -1,0 +1,278 @@
+# Thrift-LDE build
+# Every flow run starts in this folder, because the constraints and hooks name files from here.
+
+LDE_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD := $(LDE_ROOT)/build
+STAMP := $(LDE_ROOT)/scripts/stamp.sh
+OPENROAD ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# The platform's list, and DFFHQx4, which has no scan twin. Given on make's command line, because
+# the platform sets its own list.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: help
+help:
+	@echo "Flow targets (NUM_CORES=$(NUM_CORES)):"
+	@echo "  shard-synth shard-floorplan shard-place shard-cts shard-route shard-final"
+	@echo "                     lde_shard stages, in build/lde_shard"
+	@echo "  shard-views        lde_shard abstract: LEF and one Liberty view per corner"
+	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-route engine-final"
+	@echo "                     lde_engine stages on the shard abstract, in build/lde_engine"
+	@echo "  ci-flow            lde_shard through global placement, with the constraint, placement,"
+	@echo "                     grid and floorplan checks"
+	@echo "  check-floorplan    floorplan targets of both placed levels (check-floorplan-shard, -engine)"
+	@echo "  pads               bump pad feed points for the engine's grid analysis"
+	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
+	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
+	@echo "  clean-shard clean-engine"
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# lde_shard
+# ==============================================================================
+SHARD_DIR := $(BUILD)/lde_shard
+SHARD_RESULTS := $(SHARD_DIR)/results
+SHARD_KEYS := $(SHARD_DIR)/keys
+
+# The shard's RTL
+SHARD_UNITS := lde_pkg lde_shard lde_shard_ctrl lde_page_buf lde_query_buf lde_dot_array \
+	lde_value_array lde_ring_stop lde_sram_256x128 lde_clock_gate lde_sync
+SHARD_SOURCES ?= $(addprefix rtl/,$(addsuffix .sv,$(SHARD_UNITS)))
+
+ORFS_SHARD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LDE_ROOT)/flow/lde_shard/config.mk \
+	LDE_ROOT=$(LDE_ROOT) LDE_SHARD_SOURCES="$(abspath $(SHARD_SOURCES))" \
+	RESULTS_DIR=$(SHARD_RESULTS) LOG_DIR=$(SHARD_DIR)/logs \
+	REPORTS_DIR=$(SHARD_DIR)/reports OBJECTS_DIR=$(SHARD_DIR)/objects \
+	WORK_HOME=$(SHARD_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+SHARD_COMMON := flow/lde_shard/config.mk flow/common/asap7.mk constraints/lde_shard.flow.sdc
+
+# Stage keys: each holds a hash of its inputs and of the previous stage's key
+$(SHARD_KEYS)/synth.key: FORCE
+	@$(STAMP) $@ $(SHARD_SOURCES) $(SHARD_COMMON) flow/common/synth.tcl -- "$(DONT_USE)"
+$(SHARD_KEYS)/floorplan.key: $(SHARD_KEYS)/synth.key FORCE
+	@$(STAMP) $@ $< flow/lde_shard/size.tcl flow/lde_shard/floorplan.tcl flow/lde_shard/pdn.tcl \
+		scripts/scan_swap.tcl scripts/scan_stitch.tcl
+$(SHARD_KEYS)/place.key: $(SHARD_KEYS)/floorplan.key FORCE
+	@$(STAMP) $@ $< flow/lde_shard/place.tcl flow/lde_shard/place_repair.tcl \
+		scripts/scan_stitch.tcl
+$(SHARD_KEYS)/cts.key: $(SHARD_KEYS)/place.key FORCE
+	@$(STAMP) $@ $< flow/lde_shard/cts.tcl flow/lde_shard/cts_repair.tcl
+$(SHARD_KEYS)/route.key: $(SHARD_KEYS)/cts.key FORCE
+	@$(STAMP) $@ $<
+$(SHARD_KEYS)/final.key: $(SHARD_KEYS)/route.key FORCE
+	@$(STAMP) $@ $<
+
+# Synthesis
+.PHONY: shard-synth
+shard-synth: $(SHARD_KEYS)/synth.done
+$(SHARD_KEYS)/synth.done: $(SHARD_KEYS)/synth.key
+	$(ORFS_SHARD) clean_synth
+	$(ORFS_SHARD) synth
+	cp $< $@
+
+# Floorplan, SRAMs, pins, taps and grid
+.PHONY: shard-floorplan
+shard-floorplan: $(SHARD_KEYS)/floorplan.done
+$(SHARD_KEYS)/floorplan.done: $(SHARD_KEYS)/floorplan.key $(SHARD_KEYS)/synth.done
+	$(ORFS_SHARD) do-floorplan
+	cp $< $@
+
+# Placement
+.PHONY: shard-place
+shard-place: $(SHARD_KEYS)/place.done
+$(SHARD_KEYS)/place.done: $(SHARD_KEYS)/place.key $(SHARD_KEYS)/floorplan.done
+	$(ORFS_SHARD) do-place
+	cp $< $@
+
+# Clock tree and timing repair
+.PHONY: shard-cts
+shard-cts: $(SHARD_KEYS)/cts.done
+$(SHARD_KEYS)/cts.done: $(SHARD_KEYS)/cts.key $(SHARD_KEYS)/place.done
+	$(ORFS_SHARD) do-cts
+	cp $< $@
+
+# Routing
+.PHONY: shard-route
+shard-route: $(SHARD_KEYS)/route.done
+$(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/cts.done
+	$(ORFS_SHARD) do-route
+	cp $< $@
+
+# Final database and GDS
+.PHONY: shard-final
+shard-final: $(SHARD_KEYS)/final.done
+$(SHARD_KEYS)/final.done: $(SHARD_KEYS)/final.key $(SHARD_KEYS)/route.done
+	$(ORFS_SHARD) do-finish
+	cp $< $@
+
+# Abstract for the engine
+# SHARD_VIEW_STAGE names the database the views come from: the latest one by default
+SHARD_VIEW_STAGE ?= $(lastword $(sort $(notdir $(wildcard $(SHARD_RESULTS)/3_place.odb $(SHARD_RESULTS)/4_cts.odb $(SHARD_RESULTS)/5_route.odb $(SHARD_RESULTS)/6_final.odb))))
+SHARD_VIEWS := $(SHARD_DIR)/views
+
+.PHONY: shard-views
+shard-views:
+	@test -n "$(SHARD_VIEW_STAGE)" || { echo "shard-views: no placed lde_shard database"; exit 1; }
+	mkdir -p $(SHARD_VIEWS)
+	for corner in slow fast; do \
+		$(ORFS_SHARD) run CORNERS=$$corner RUN_SCRIPT=$(LDE_ROOT)/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=write_views_$$corner LDE_VIEW_DB=$(SHARD_RESULTS)/$(SHARD_VIEW_STAGE) \
+			LDE_VIEW_DIR=$(SHARD_VIEWS) LDE_VIEW_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc \
+			> /dev/null || exit 1; \
+	done
+	@ls -l $(SHARD_VIEWS)
+
+.PHONY: clean-shard
+clean-shard:
+	rm -rf $(SHARD_DIR)
+
+# ==============================================================================
+# lde_engine
+# ==============================================================================
+ENGINE_DIR := $(BUILD)/lde_engine
+ENGINE_RESULTS := $(ENGINE_DIR)/results
+ENGINE_KEYS := $(ENGINE_DIR)/keys
+
+# The engine's own RTL; the shard is a macro here, so its units stay out
+ENGINE_UNITS := lde_pkg lde_engine lde_ahb_regs lde_cdc lde_fill_dist lde_seq lde_softmax lde_out \
+	lde_clock_ctrl lde_reset_ctrl lde_clock_gate lde_clock_mux lde_sync lde_lockup_latch
+ENGINE_SOURCES ?= $(addprefix rtl/,$(addsuffix .sv,$(ENGINE_UNITS)))
+
+ORFS_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LDE_ROOT)/flow/lde_engine/config.mk \
+	LDE_ROOT=$(LDE_ROOT) LDE_ENGINE_SOURCES="$(abspath $(ENGINE_SOURCES))" \
+	LDE_SHARD_VIEWS=$(SHARD_VIEWS) \
+	RESULTS_DIR=$(ENGINE_RESULTS) LOG_DIR=$(ENGINE_DIR)/logs \
+	REPORTS_DIR=$(ENGINE_DIR)/reports OBJECTS_DIR=$(ENGINE_DIR)/objects \
+	WORK_HOME=$(ENGINE_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+ENGINE_COMMON := flow/lde_engine/config.mk flow/common/asap7.mk constraints/lde_engine.flow.sdc \
+	$(SHARD_VIEWS)/lde_shard.lef $(SHARD_VIEWS)/lde_shard_slow.lib $(SHARD_VIEWS)/lde_shard_fast.lib
+
+$(ENGINE_KEYS)/synth.key: FORCE
+	@$(STAMP) $@ $(ENGINE_SOURCES) $(ENGINE_COMMON) flow/common/synth.tcl -- "$(DONT_USE)"
+$(ENGINE_KEYS)/floorplan.key: $(ENGINE_KEYS)/synth.key FORCE
+	@$(STAMP) $@ $< flow/lde_engine/size.tcl flow/lde_engine/floorplan.tcl flow/lde_engine/pdn.tcl \
+		scripts/scan_swap.tcl scripts/scan_stitch.tcl
+$(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
+	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
+		scripts/scan_stitch.tcl
+$(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
+	@$(STAMP) $@ $< flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl
+$(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
+	@$(STAMP) $@ $<
+$(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
+	@$(STAMP) $@ $< flow/lde_engine/final.tcl
+
+.PHONY: engine-synth
+engine-synth: $(ENGINE_KEYS)/synth.done
+$(ENGINE_KEYS)/synth.done: $(ENGINE_KEYS)/synth.key
+	$(ORFS_ENGINE) clean_synth
+	$(ORFS_ENGINE) synth
+	cp $< $@
+
+.PHONY: engine-floorplan
+engine-floorplan: $(ENGINE_KEYS)/floorplan.done
+$(ENGINE_KEYS)/floorplan.done: $(ENGINE_KEYS)/floorplan.key $(ENGINE_KEYS)/synth.done
+	$(ORFS_ENGINE) do-floorplan
+	cp $< $@
+
+.PHONY: engine-place
+engine-place: $(ENGINE_KEYS)/place.done
+$(ENGINE_KEYS)/place.done: $(ENGINE_KEYS)/place.key $(ENGINE_KEYS)/floorplan.done
+	$(ORFS_ENGINE) do-place
+	cp $< $@
+
+.PHONY: engine-cts
+engine-cts: $(ENGINE_KEYS)/cts.done
+$(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
+	$(ORFS_ENGINE) do-cts
+	cp $< $@
+
+.PHONY: engine-route
+engine-route: $(ENGINE_KEYS)/route.done
+$(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/cts.done
+	$(ORFS_ENGINE) do-route
+	cp $< $@
+
+.PHONY: engine-final
+engine-final: $(ENGINE_KEYS)/final.done
+$(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/route.done
+	$(ORFS_ENGINE) do-finish
+	cp $< $@
+
+# Bump pads of the engine's M9 mesh, for the grid's feed points
+.PHONY: pads
+pads: $(ENGINE_DIR)/power_sources.toml
+$(ENGINE_DIR)/power_sources.toml: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
+	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$@ \
+		$(OPENROAD) -exit -no_splash scripts/bump_pads.tcl
+
+.PHONY: clean-engine
+clean-engine:
+	rm -rf $(ENGINE_DIR)
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+# Floorplan targets of each level's placed database
+SHARD_CHECK_DB ?= $(SHARD_RESULTS)/3_place.odb
+ENGINE_CHECK_DB ?= $(ENGINE_RESULTS)/3_place.odb
+.PHONY: check-floorplan check-floorplan-shard check-floorplan-engine
+check-floorplan: check-floorplan-shard check-floorplan-engine
+check-floorplan-shard:
+	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		LDE_DB=$(abspath $(SHARD_CHECK_DB))
+check-floorplan-engine:
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		LDE_DB=$(abspath $(ENGINE_CHECK_DB))
+
+# CI: lde_shard through global placement. Fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro and an unconnected supply, and on the floorplan targets.
+.PHONY: ci-flow
+ci-flow: $(SHARD_KEYS)/floorplan.done
+	$(ORFS_SHARD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory ci-checks
+
+.PHONY: ci-checks
+ci-checks:
+	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_grid \
+		LDE_DB=$(SHARD_RESULTS)/2_floorplan.odb LDE_CHECKS=grid
+	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+		LDE_DB=$(SHARD_RESULTS)/3_3_place_gp.odb LDE_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc \
+		LDE_CHECKS="constraints placement"
+	$(MAKE) --no-print-directory check-floorplan-shard SHARD_CHECK_DB=$(SHARD_RESULTS)/3_3_place_gp.odb
+
+# Timing and cell mix of a placed database: make report-shard STAGE=3_place
+STAGE ?= 3_place
+.PHONY: report-shard report-engine
+report-shard:
+	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+		LDE_DB=$(SHARD_RESULTS)/$(STAGE).odb LDE_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc > /dev/null
+	@grep -A3 "^corner\|^cells" $(SHARD_DIR)/logs/report_$(STAGE).log
+report-engine:
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+		LDE_DB=$(ENGINE_RESULTS)/$(STAGE).odb LDE_SDC=$(LDE_ROOT)/constraints/lde_engine.flow.sdc > /dev/null
+	@grep -A3 "^corner\|^cells" $(ENGINE_DIR)/logs/report_$(STAGE).log
+
+# Layout pictures for the run records: make picture LEVEL=lde_shard STAGE=3_place
+LEVEL ?= lde_shard
+PICTURE_STRAPS ?= $(if $(filter lde_engine,$(LEVEL)),none,M6)
+.PHONY: picture
+picture:
+	mkdir -p $(BUILD)/flow
+	LDE_DB=$(BUILD)/$(LEVEL)/results/$(STAGE).odb LDE_RECTS=$(BUILD)/flow/$(LEVEL)_$(STAGE).rects \
+		LDE_STRAPS="$(PICTURE_STRAPS)" $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/flow/$(LEVEL)_$(STAGE).rects runs/$(LEVEL)_$(STAGE).png
+
+# ==============================================================================
+# Verification and CI
+# ==============================================================================
+include mk/verify.mk

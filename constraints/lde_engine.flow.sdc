@@ -1,0 +1,82 @@
+# lde_engine implementation constraints (ps, fF)
+# The functional mode with scan_en left free, so that shift paths through the scan muxes and the
+# clock gates' test enables are timed and get hold repair. Sign-off holds scan_en in each mode.
+
+# Clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# Mode
+# Functional mode: the clock muxes select clk and hclk, the reset synchronizers are in use
+set_case_analysis 0 [get_ports scan_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+
+# Fill and query stream (clk)
+set core [at_mean_arrival clk]
+set fill_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]
+set_input_delay {*}$core -max 420 $fill_inputs
+set_input_delay {*}$core -min 0 $fill_inputs
+set_output_delay {*}$core -max 420 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# Output stream (clk)
+set_input_delay {*}$core -max 380 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+set output_stream [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_output_delay {*}$core -max 380 $output_stream
+set_output_delay {*}$core -min 0 $output_stream
+
+# AHB-Lite (hclk)
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
+  ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric -max 1000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+set_output_delay {*}$fabric -max 1000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Crossings between clk and hclk
+# The clocks are asynchronous. Commands cross in a FIFO with Gray pointers, status and resets
+# through two-flop synchronizers. Each crossing is bounded to one clk period, so that the bits of
+# a pointer or a FIFO word never arrive a destination cycle apart.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# hclk to clk: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# clk to hclk: status, performance counters and the core reset, bounded as above
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# clk to hclk: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Resets
+# rst_n and hresetn are asynchronous at the ports and reach only the first stages of their
+# synchronizers in this mode. Each is timed from its own domain's clock, which also keeps its
+# hold check, and the wire is bounded to one clk period whatever the clock phase.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+
+# Scan ports
+# Shift runs at 10 ns with a 4 ns tester budget. Here they are timed at clk, for hold repair, with
+# a quarter of the period outside, so that shift paths set no false setup target.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 236 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 236 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan_en holds still in the functional mode and changes only between shift and capture, on the
+# tester's 10 ns clock, which leaves it 6 ns after its 4 ns outside. Timed at clk it would grow a
+# buffer tree of no use, so its setup is bounded by those 6 ns; hold stays as above.
+set_max_delay 6000 -from [get_ports scan_en]

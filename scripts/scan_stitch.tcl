@@ -1,0 +1,151 @@
+# Scan chains: every SDFH flop of the block goes into one of 8 chains of equal length (within one
+# flop), from scan_in[k] to scan_out[k]. Where the RTL already runs a chain through other blocks,
+# LDE_SCAN_SEGMENT_END names the instance whose pin scan_in[k] the block's own segment feeds.
+# Placed flops are ordered along columns 10 um wide, south to north and back, so that each chain
+# covers one strip of the block. Unplaced flops go in name order.
+
+set block [ord::get_db_block]
+set chain_count 8
+set column_width [expr {10.0 * [$block getDbUnitsPerMicron]}]
+
+# Scan flops
+set entries {}
+set placed 1
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![$inst isPlaced]} {
+    set placed 0
+  }
+  lassign [$inst getLocation] x y
+  lappend entries [list $inst [$inst getName] $x $y]
+}
+set flop_count [llength $entries]
+if {$flop_count < $chain_count} {
+  utl::error FLW 911 "scan_stitch: $flop_count scan flops for $chain_count chains"
+}
+
+if {$placed} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst name x y
+    set column [expr {int($x / $column_width)}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $name $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 3]
+  }
+} else {
+  set order {}
+  foreach entry [lsort -dictionary -index 1 $entries] {
+    lappend order [lindex $entry 0]
+  }
+}
+
+# Port-side nets, past any port buffer
+proc lde_scan_input_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 912 "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+proc lde_remove_dead_driver {block net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set sinks 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 && $driver ne "" && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+      lde_remove_dead_driver $block $input
+    }
+  }
+}
+
+# Chain end: the port itself, or the input of its output buffer
+proc lde_scan_connect_output {block name net} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 913 "scan_stitch: no port $name"
+  }
+  set port_net [$bterm getNet]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          [string match "output*" [$inst getName]]} {
+        set input [$inst findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $net
+        lde_remove_dead_driver $block $old
+        return
+      }
+    }
+  }
+  $bterm disconnect
+  $bterm connect $net
+  lde_remove_dead_driver $block $port_net
+}
+
+# Stitch
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set index 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  lappend lengths $length
+  set previous [lde_scan_input_net $block "scan_in\[$chain\]"]
+  for {set k 0} {$k < $length} {incr k} {
+    set inst [lindex $order $index]
+    incr index
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  if {[info exists ::env(LDE_SCAN_SEGMENT_END)]} {
+    set next [[$block findInst $::env(LDE_SCAN_SEGMENT_END)] findITerm "scan_in\[$chain\]"]
+    $next disconnect
+    $next connect $previous
+  } else {
+    lde_scan_connect_output $block "scan_out\[$chain\]" $previous
+  }
+}
+
+puts "scan_stitch: $flop_count flops in $chain_count chains of [lsort -unique -integer $lengths], [expr {$placed ? {by placement} : {by name}}]"
