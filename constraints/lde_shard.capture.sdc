@@ -19,8 +19,10 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # fakeram_256x128 has a typical view only, so it carries twice the derate
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x128]
+# A check is pessimistic when it grows, so the hold check grows too
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Port budgets
 # The tester's 4 ns outside, as at the engine's ports

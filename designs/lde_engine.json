@@ -66,12 +66,13 @@
       "+test=flat",
       "+test=range",
       "+test=backpressure +seed=1",
-      "+test=backpressure +case=stream384 +seed=2",
+      "+test=backpressure +case=stream383 +seed=2",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
       "+test=resets +seed=4",
-      "+test=orderbad"
+      "+test=orderbad",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

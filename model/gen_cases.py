@@ -149,6 +149,8 @@ def generate(out, report=print, trace=None):
     cases = {
         "workload": [random_step(101, 64, 4), random_step(102, 256, 3)],
         "stream384": [random_step(103, 384, 2)],
+        # Last page of 127 tokens, three heads: the value pass ends on token 128p + 126
+        "stream383": [random_step(110, 383, 3)],
         "flat8": [flat_step(104, 256, EIGHT, True)],
         "flat448": [flat_step(105, 256, model.FP8_MAX_CODE, False)],
         "flatstream": [flat_step(106, 640, EIGHT, True)],

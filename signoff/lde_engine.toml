@@ -17,7 +17,7 @@ gds = "build/lde_shard/results/6_final.gds"
 lib = { slow = "build/lde_shard/views/lde_shard_slow.lib", fast = "build/lde_shard/views/lde_shard_fast.lib" }
 
 [[inserted]]
-hold = { scan_mode = 0, scan_en = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan segment is stitched after placement; the RTL ties scan_out low"

@@ -15,6 +15,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by placement; the RTL ties scan_out low"
 
+# Port budgets of the partition, from the engine's timing: every shard port is registered on both
+# sides, and the outside (far register, engine wire and repeaters) gets 60% of the period.
+# Scan ports are timed at clk in the functional mode with a quarter of the period outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.236]
+output_ns = [0.0, 0.236]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+
+# Tester budget for every timed port in the test modes
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads at every port, clocks included, as at the engine
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lde_shard.func.sdc"]

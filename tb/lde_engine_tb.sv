@@ -54,8 +54,20 @@ module lde_engine_tb;
   localparam int CORE_RESET_EDGES = 7;
   localparam int FABRIC_RESET_EDGES = 5;
 
+  // In scan_mode the reset synchronizers are bypassed, which takes two edges off each window above.
+  // The core reset still passes its three-stage pipeline, and STATUS.CORE_RESET may clear one register
+  // and one edge of margin after that.
+  localparam int SYNC_EDGES = 2;
+  localparam int CAPTURE_RELEASE_EDGES = 5;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
   localparam int STALL_LIMIT_CYCLES = 20000;
   localparam int LONG_STALL_CYCLES = 3000;
+
+  // With a streamed context a long stall lasts until the stream has been still for this long, so the
+  // next heads' buffers fill as far as the engine lets them before the stalled head's beats move
+  localparam int STREAM_QUIET_CYCLES = 1000;
+  localparam int QUIET_STALL_LIMIT_CYCLES = 40000;
 
   // Engine ports
   logic clk;
@@ -92,6 +104,13 @@ module lde_engine_tb;
   logic scan_clk1;
   logic scan_clk2;
   logic scan_clk3;
+
+  // Bench clocks, scan_clk0 for both sides in capture
+  bit capture_mode;
+  logic core_clk;
+  logic bus_clk;
+  assign core_clk = capture_mode ? scan_clk0 : clk;
+  assign bus_clk = capture_mode ? scan_clk0 : hclk;
 
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -204,14 +223,20 @@ module lde_engine_tb;
   bit long_stall_head [EXPECT_DEPTH / HEAD_BEATS];
   bit long_stall_done [EXPECT_DEPTH / HEAD_BEATS];
   int long_stall_count;
+  bit stall_until_quiet;
+  int long_stall_start;
+  int long_stall_accepted [EXPECT_DEPTH / HEAD_BEATS];
 
   // Reset windows
   int core_reset_edges;
   int fabric_reset_edges;
+  int core_reset_limit;
+  int fabric_reset_limit;
 
   // Bus master
   bit ahb_busy;
   real ahb_end_ns;
+  int ahb_data_waits;
   logic [31:0] ctrl_value;
 
   // Step results; STEP_COUNT is open after a fabric reset alone until the next step reports it
@@ -248,9 +273,20 @@ module lde_engine_tb;
 
   // Clocks
 
+  // In capture the four scan clocks run as one clock and clk and hclk are parked high, so a phase
+  // clock or the fabric clock that still followed its functional source would stop
   initial begin : core_clock
     clk = 1'b0;
     wait (clocks_run);
+    if (capture_mode) begin
+      clk = 1'b1;
+      forever begin
+        #(clk_low_ns);
+        {scan_clk3, scan_clk2, scan_clk1, scan_clk0} = 4'hF;
+        #(clk_high_ns);
+        {scan_clk3, scan_clk2, scan_clk1, scan_clk0} = 4'h0;
+      end
+    end
     forever begin
       #(clk_low_ns);
       clk = 1'b1;
@@ -262,6 +298,10 @@ module lde_engine_tb;
   initial begin : fabric_clock
     hclk = 1'b0;
     wait (clocks_run);
+    if (capture_mode) begin
+      hclk = 1'b1;
+      wait (1'b0);
+    end
     #(hclk_offset_ns);
     forever begin
       hclk = 1'b1;
@@ -281,7 +321,7 @@ module lde_engine_tb;
 
   // Stream source, output sink and core-side port checks. Inputs change at the falling edge and
   // outputs are sampled just after it, so nothing races the rising edge or the gated clocks behind it.
-  always @(negedge clk) begin : core_ports
+  always @(negedge core_clk) begin : core_ports
     bit stream_taken;
     bit output_taken;
     bit flushed;
@@ -348,8 +388,17 @@ module lde_engine_tb;
       if (slot < EXPECT_DEPTH / HEAD_BEATS && long_stall_head[slot] && !long_stall_done[slot]) begin
         long_stall_done[slot] = 1'b1;
         long_stall_count++;
-        output_stall_until = clk_cycle + LONG_STALL_CYCLES;
+        long_stall_start = clk_cycle;
+        output_stall_until = clk_cycle + (stall_until_quiet ? QUIET_STALL_LIMIT_CYCLES : LONG_STALL_CYCLES);
       end
+    end
+    if (stall_until_quiet && clk_cycle < output_stall_until && clk_cycle - long_stall_start >= STREAM_QUIET_CYCLES
+        && clk_cycle - stream_last_cycle >= STREAM_QUIET_CYCLES) begin
+      output_stall_until = clk_cycle;
+      if (long_stall_count - 1 < EXPECT_DEPTH / HEAD_BEATS)
+        long_stall_accepted[long_stall_count - 1] = stream_accepted;
+      $display("[%s] long stall %0d ended after %0d cycles, the stream still for %0d cycles after %0d beats", test_name,
+               long_stall_count - 1, clk_cycle - long_stall_start, clk_cycle - stream_last_cycle, stream_accepted);
     end
     if (!started || clk_cycle < output_stall_until)
       m_axis_tready = 1'b0;
@@ -369,7 +418,7 @@ module lde_engine_tb;
     output_last_seen = m_axis_tlast;
     output_reset_seen = !rst_n;
 
-    if (!rst_n && core_reset_edges >= CORE_RESET_EDGES) begin
+    if (!rst_n && core_reset_edges >= core_reset_limit) begin
       if (s_axis_tready !== 1'b0)
         report_error("s_axis_tready high while the core is in reset");
       if (m_axis_tvalid !== 1'b0 || m_axis_tdata !== 128'h0 || m_axis_tlast !== 1'b0)
@@ -380,14 +429,14 @@ module lde_engine_tb;
   end
 
   // Fabric-side port checks
-  always @(negedge hclk) begin : fabric_ports
+  always @(negedge bus_clk) begin : fabric_ports
     hclk_cycle++;
     if (!hresetn)
       fabric_reset_edges++;
     else
       fabric_reset_edges = 0;
     #0.001;
-    if (!hresetn && fabric_reset_edges >= FABRIC_RESET_EDGES) begin
+    if (!hresetn && fabric_reset_edges >= fabric_reset_limit) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0 || ahb_irq !== 1'b0)
         report_error($sformatf("AHB outputs not at reset values while hresetn is low (hreadyout %b hresp %b hrdata %h irq %b)",
                                ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq));
@@ -464,11 +513,11 @@ module lde_engine_tb;
   endfunction
 
   task automatic wait_clk(input int cycles);
-    repeat (cycles) @(negedge clk);
+    repeat (cycles) @(negedge core_clk);
   endtask
 
   task automatic wait_hclk(input int cycles);
-    repeat (cycles) @(negedge hclk);
+    repeat (cycles) @(negedge bus_clk);
   endtask
 
   // Waits until every expected beat has arrived and the stream has nothing left, or progress stops
@@ -476,7 +525,7 @@ module lde_engine_tb;
     int last_progress;
     last_progress = clk_cycle;
     while (!(expect_idle() && stream_idle())) begin
-      @(negedge clk);
+      @(negedge core_clk);
       if (stream_last_cycle > last_progress)
         last_progress = stream_last_cycle;
       if (output_last_cycle > last_progress)
@@ -514,7 +563,7 @@ module lde_engine_tb;
     error_first = 1'b0;
     ahb_busy = 1'b1;
     if (!immediate)
-      @(negedge hclk);
+      @(negedge bus_clk);
     if (!hresetn) begin
       aborted = 1'b1;
       ahb_busy = 1'b0;
@@ -533,7 +582,7 @@ module lde_engine_tb;
     forever begin
       #0.001;
       ready = (ahb_hreadyout === 1'b1);
-      @(posedge hclk);
+      @(posedge bus_clk);
       if (!hresetn) begin
         ahb_idle();
         aborted = 1'b1;
@@ -553,7 +602,7 @@ module lde_engine_tb;
     end
 
     // Data phase
-    @(negedge hclk);
+    @(negedge bus_clk);
     ahb_idle();
     ahb_hwdata = write ? data : 32'($urandom());
     waits = 0;
@@ -567,7 +616,7 @@ module lde_engine_tb;
       ready = (ahb_hreadyout === 1'b1);
       response = (ahb_hresp === 1'b1);
       read_data = ahb_hrdata;
-      @(posedge hclk);
+      @(posedge bus_clk);
       if (!hresetn) begin
         aborted = 1'b1;
         ahb_busy = 1'b0;
@@ -586,9 +635,10 @@ module lde_engine_tb;
         ahb_busy = 1'b0;
         return;
       end
-      @(negedge hclk);
+      @(negedge bus_clk);
     end
     ahb_end_ns = $realtime;
+    ahb_data_waits = waits;
     if (response && !error_first)
       report_error("AHB ERROR response without its first cycle");
     if (!response && error_first)
@@ -979,7 +1029,7 @@ module lde_engine_tb;
     int polls;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    wait (core_reset_edges >= CORE_RESET_EDGES && fabric_reset_edges >= FABRIC_RESET_EDGES);
+    wait (core_reset_edges >= core_reset_limit && fabric_reset_edges >= fabric_reset_limit);
     started = 1'b1;
     if ($realtime < length_ns)
       #(length_ns - $realtime);
@@ -1061,7 +1111,7 @@ module lde_engine_tb;
     heads_total = 0;
     for (int step = 0; step < 2; step++) begin
       while (!(expect_index >= expect_start[step] + expect_beats[step] && expect_job_head == expect_job_tail)) begin
-        @(negedge clk);
+        @(negedge core_clk);
         if (clk_cycle - (stream_last_cycle > output_last_cycle ? stream_last_cycle : output_last_cycle) > STALL_LIMIT_CYCLES) begin
           report_error($sformatf("workload step %0d: no progress", step));
           return;
@@ -1207,8 +1257,13 @@ module lde_engine_tb;
       long_stall_head[2] = 1'b1;
     if (case_expected / HEAD_BEATS > 5)
       long_stall_head[5] = 1'b1;
-    $display("[%s] stream gaps %0d%%, m_axis ready %0d%%, long stalls of %0d cycles", test_name, stream_gap_percent,
-             output_ready_percent, LONG_STALL_CYCLES);
+    stall_until_quiet = (case_steps == 1 && step_tokens[0] > RESIDENT_TOKENS);
+    if (stall_until_quiet)
+      $display("[%s] stream gaps %0d%%, m_axis ready %0d%%, long stalls until the stream is still for %0d cycles",
+               test_name, stream_gap_percent, output_ready_percent, STREAM_QUIET_CYCLES);
+    else
+      $display("[%s] stream gaps %0d%%, m_axis ready %0d%%, long stalls of %0d cycles", test_name, stream_gap_percent,
+               output_ready_percent, LONG_STALL_CYCLES);
 
     // All steps queued at once, with the whole stream on offer
     stream_push(0, case_beats);
@@ -1217,7 +1272,7 @@ module lde_engine_tb;
       push_command(case_step_command(step));
     for (int step = 0; step < case_steps; step++) begin
       while (!(expect_index >= expect_start[step] + expect_beats[step] && expect_job_head == expect_job_tail)) begin
-        @(negedge clk);
+        @(negedge core_clk);
         if (clk_cycle - (stream_last_cycle > output_last_cycle ? stream_last_cycle : output_last_cycle) > STALL_LIMIT_CYCLES) begin
           report_error($sformatf("backpressure step %0d: no progress", step));
           return;
@@ -1230,6 +1285,17 @@ module lde_engine_tb;
     wait_traffic_done("backpressure");
     check_equal("long output stalls applied", long_stall_count,
                 (case_expected / HEAD_BEATS > 5) + (case_expected / HEAD_BEATS > 2) + 1);
+
+    // While head 0's output is held, head 1 waits for its up-projection. The stream must still run on
+    // through head 2's query, W_UV and the pages that fit the two page buffers.
+    if (stall_until_quiet && step_heads[0] > 2) begin
+      int ahead;
+      ahead = 2 * (HEAD_LOAD_BEATS + VECTOR_BEATS * step_tokens[0]) + HEAD_LOAD_BEATS
+              + VECTOR_BEATS * ((step_tokens[0] < RESIDENT_TOKENS) ? step_tokens[0] : RESIDENT_TOKENS);
+      if (long_stall_accepted[0] < ahead)
+        report_error($sformatf("%0d stream beats taken while head 0's output was held, expected the stream to run to beat %0d",
+                               long_stall_accepted[0], ahead));
+    end
     check_engine_idle("the backpressure steps");
   endtask
 
@@ -1272,8 +1338,11 @@ module lde_engine_tb;
     ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
     check_irq(1'b0, "after ORDER_ERROR was cleared");
 
-    // Then a good step
+    // Then a good step, and an order error right behind another good step
     load_case("small");
+    run_loaded_case(1'b0);
+    small_tokens = step_tokens[0];
+    order_error_behind_step();
     run_loaded_case(1'b0);
     check_engine_idle("the good step after CLEAR");
     read_status(status);
@@ -1347,7 +1416,7 @@ module lde_engine_tb;
     fork
       core_reset_pulse(RESET_MIN_NS);
       begin
-        wait (core_reset_edges >= CORE_RESET_EDGES);
+        wait (core_reset_edges >= core_reset_limit);
         stream_flush();
         expect_flush();
         stream_push(0, small_beats(1));
@@ -1448,7 +1517,7 @@ module lde_engine_tb;
     fork
       core_reset_pulse(RESET_MIN_NS);
       begin
-        wait (core_reset_edges >= CORE_RESET_EDGES);
+        wait (core_reset_edges >= core_reset_limit);
         stream_flush();
         expect_flush();
         stream_allow = 32'h7FFF_FFFF;
@@ -1487,7 +1556,7 @@ module lde_engine_tb;
         push_command_after_reset(step_word(small_tokens, 1), 1'b1);
       end
       begin
-        wait (core_reset_edges >= CORE_RESET_EDGES);
+        wait (core_reset_edges >= core_reset_limit);
         stream_flush();
         expect_flush();
         stream_push(0, small_beats(1));
@@ -1529,8 +1598,8 @@ module lde_engine_tb;
     fork
       ahb_transfer(1'b1, REG_CMD, step_word(small_tokens, 1), 3'd2, 1'b0, unused, response, aborted);
       begin
-        @(negedge hclk);
-        repeat (cycle) @(negedge hclk);
+        @(negedge bus_clk);
+        repeat (cycle) @(negedge bus_clk);
         #(random_ns(0.0, hclk_period_ns - 0.01));
         if (fabric)
           fabric_reset_pulse(RESET_MIN_NS);
@@ -1538,7 +1607,7 @@ module lde_engine_tb;
           fork
             core_reset_pulse(RESET_MIN_NS);
             begin
-              wait (core_reset_edges >= CORE_RESET_EDGES);
+              wait (core_reset_edges >= core_reset_limit);
               stream_flush();
               stream_push(0, small_beats(1));
             end
@@ -1605,6 +1674,148 @@ module lde_engine_tb;
     small_finish(2, "last step");
   endtask
 
+  // A good step with a second STEP queued behind it whose stream starts with a W_UV beat where the
+  // QUERY belongs. The order error comes a few cycles after the first step's end, while its STEP_DONE
+  // is still on its way to the fabric side, and STATUS must show both events.
+  task automatic order_error_behind_step();
+    logic [31:0] status;
+    int polls;
+    $display("[%s] order error in the first beat of a step queued behind a good one", test_name);
+    write_ctrl(IRQ_ERROR_EN);
+    stream_push(0, small_beats(1));
+    expect_push(0, HEAD_BEATS);
+    stream_push(VECTOR_BEATS, 40);
+    push_command(step_word(small_tokens, 1));
+    push_command(step_word(small_tokens, 1));
+    wait_traffic_done("a step followed by a step with a bad first beat");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[ORDER_ERROR] && polls < 100);
+    check_equal("STATUS after a step and an order error in the next (STEP_DONE and ORDER_ERROR)", status,
+                (32'h1 << STEP_DONE) | (32'h1 << ORDER_ERROR));
+    order_error_state = status[ORDER_ERROR];
+    check_irq(1'b1, "with ORDER_ERROR set and IRQ_ERROR_EN");
+    read_step_results();
+    check_equal("STEP_COUNT of the step before the order error", step_count, step_count_next);
+    check_equal("PERF_LOGITS of the step before the order error", perf_logits, small_tokens);
+    step_count_next = step_count + 1;
+    ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    check_irq(1'b0, "after ORDER_ERROR was cleared, with STEP_DONE set and IRQ_DONE_EN clear");
+    read_status(status);
+    check_equal("STATUS after ORDER_ERROR was cleared", status, 32'h1 << STEP_DONE);
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    check_irq(1'b1, "with STEP_DONE set once IRQ_DONE_EN is set");
+    ahb_write(REG_STATUS, 32'h1 << STEP_DONE);
+    check_irq(1'b0, "after STEP_DONE was cleared");
+    order_error_state = 1'b0;
+    push_command(clear_word());
+
+    // Beats offered before the core pops CLEAR are discarded, so the next stream waits for it
+    wait_hclk(20);
+  endtask
+
+  // Capture runs with scan_mode high and scan_en low on one test clock. The small case must run as in
+  // function, and the port resets must act without synchronizer delay.
+
+  // rst_n falls in the address phase of a STATUS read, whose data phase then follows the first edge of
+  // the reset. It is held for 8 cycles, and its release is followed by back-to-back reads.
+  task automatic capture_core_reset();
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit response;
+    bit aborted;
+    real release_ns;
+    int edges;
+    int first_clear;
+    $display("[%s] core reset in a two-head step", test_name);
+    small_start(2);
+    wait_clk($urandom_range(1500, 100));
+    rst_n = 1'b0;
+    ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1, status, response, aborted);
+    check_equal("STATUS in the data phase after the first edge of a core reset in capture", status,
+                32'h1 << CORE_RESET);
+    ahb_transfer(1'b1, REG_CMD, step_word(small_tokens, 1), 3'd2, 1'b0, unused, response, aborted);
+    if (!response)
+      report_error("command in the second cycle of a core reset in capture not refused with ERROR");
+    read_status(status);
+    check_equal("STATUS after a refused command in a core reset in capture", status,
+                (32'h1 << CORE_RESET) | (32'h1 << CMD_REFUSED));
+    ahb_write(REG_STATUS, 32'h1 << CMD_REFUSED);
+    stream_flush();
+    expect_flush();
+    wait_clk(8);
+    rst_n = 1'b1;
+    release_ns = $realtime;
+    first_clear = -1;
+    for (int read = 0; read < 8 && first_clear < 0; read++) begin
+      ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, read == 0, status, response, aborted);
+      edges = int'((ahb_end_ns - release_ns - clk_low_ns) / clk_period_ns);
+      $display("[%s]   STATUS %h in the data phase after %0d edges from the release", test_name, status, edges);
+      if (!status[CORE_RESET])
+        first_clear = edges;
+    end
+    $display("[%s]   STATUS.CORE_RESET reads 0 after %0d edges from the release", test_name, first_clear);
+    if (first_clear < 0 || first_clear > CAPTURE_RELEASE_EDGES)
+      report_error($sformatf("STATUS.CORE_RESET still set %0d edges after the core reset was released in capture",
+                             CAPTURE_RELEASE_EDGES));
+    step_count_next = 1;
+    check_counters_zero("a core reset in capture");
+    check_engine_idle("a core reset in capture");
+    small_start(1);
+    small_finish(1, "step after a core reset in capture");
+  endtask
+
+  // hresetn falls with STEP_DONE and IRQ_DONE_EN set: ahb_irq is low after the first edge, and an
+  // access in the first cycle after the release completes without wait states
+  task automatic capture_fabric_reset();
+    logic [31:0] status;
+    bit response;
+    bit aborted;
+    int polls;
+    $display("[%s] fabric reset with ahb_irq high", test_name);
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    small_start(1);
+    wait_traffic_done("step before a fabric reset in capture");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[STEP_DONE] && polls < 100);
+    check_irq(1'b1, "with STEP_DONE set before a fabric reset in capture");
+    wait_hclk(1);
+    hresetn = 1'b0;
+    wait_hclk(1);
+    #0.001;
+    if (ahb_irq !== 1'b0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h0)
+      report_error($sformatf("AHB outputs one edge into a fabric reset in capture: irq %b hreadyout %b hresp %b hrdata %h, expected 0 1 0 0",
+                             ahb_irq, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    wait_hclk(8);
+    hresetn = 1'b1;
+    ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1, status, response, aborted);
+    check_equal("STATUS in the first access after a fabric reset in capture", status, 0);
+    check_equal("wait states of the first access after a fabric reset in capture", ahb_data_waits, 0);
+    ctrl_value = 32'h0;
+    step_count_next = -1;
+    check_counters_zero("a fabric reset in capture");
+    check_irq(1'b0, "after a fabric reset in capture");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+  endtask
+
+  task automatic test_capture();
+    load_case("small");
+    small_tokens = step_tokens[0];
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    small_start(2);
+    small_finish(2, "first step in capture");
+    capture_core_reset();
+    capture_fabric_reset();
+    small_start(2);
+    small_finish(2, "last step in capture");
+    check_engine_idle("the steps in capture");
+  endtask
+
   // Run
 
   initial begin : main
@@ -1642,14 +1853,18 @@ module lde_engine_tb;
     output_ready_percent = 100;
     output_stall_until = 0;
     long_stall_count = 0;
+    stall_until_quiet = 1'b0;
+    long_stall_start = 0;
     for (int head = 0; head < EXPECT_DEPTH / HEAD_BEATS; head++) begin
       long_stall_head[head] = 1'b0;
       long_stall_done[head] = 1'b0;
+      long_stall_accepted[head] = 0;
     end
     for (int i = 0; i < EXPECT_DEPTH; i++)
       beat_time_ns[i] = 0.0;
     ahb_busy = 1'b0;
     ahb_end_ns = 0.0;
+    ahb_data_waits = 0;
     ctrl_value = 32'h0;
     step_count_next = 1;
     run_start_ns = 0.0;
@@ -1688,22 +1903,40 @@ module lde_engine_tb;
     if (!$value$plusargs("hclk_ns=%f", hclk_period_ns))
       hclk_period_ns = 2.0;
     void'($urandom(seed));
+
+    // Capture mode from power-up
+    capture_mode = (test_name == "capture");
+    core_reset_limit = CORE_RESET_EDGES;
+    fabric_reset_limit = FABRIC_RESET_EDGES;
+    if (capture_mode) begin
+      if (!$value$plusargs("scan_ns=%f", clk_period_ns))
+        clk_period_ns = SCAN_PERIOD_NS;
+      hclk_period_ns = clk_period_ns;
+      core_reset_limit = CORE_RESET_EDGES - SYNC_EDGES;
+      fabric_reset_limit = FABRIC_RESET_EDGES - SYNC_EDGES;
+      scan_mode = 1'b1;
+    end
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
-    hclk_offset_ns = $urandom_range(1999, 0) * 0.001;
+    hclk_offset_ns = capture_mode ? clk_low_ns : $urandom_range(1999, 0) * 0.001;
     case (test_name)
       "workload": watchdog_ns = 60000.0;
-      "stream384": watchdog_ns = 50000.0;
+      "stream384": watchdog_ns = 80000.0;
       "flat": watchdog_ns = 70000.0;
       "range": watchdog_ns = 20000.0;
       "backpressure": watchdog_ns = 120000.0;
       "resets": watchdog_ns = 120000.0;
       "orderbad": watchdog_ns = 40000.0;
+      "capture": watchdog_ns = 25000.0 * clk_period_ns;
       "case": watchdog_ns = 200000.0;
       default: watchdog_ns = 10000.0;
     endcase
-    $display("[%s] seed %0d, clk %0.3f ns, hclk %0.3f ns at offset %0.3f ns", test_name, seed, clk_period_ns,
-             hclk_period_ns, hclk_offset_ns);
+    if (capture_mode)
+      $display("[%s] seed %0d, scan_mode 1, scan_en 0, scan_clk0 to 3 as one clock of %0.3f ns, clk and hclk parked high",
+               test_name, seed, clk_period_ns);
+    else
+      $display("[%s] seed %0d, clk %0.3f ns, hclk %0.3f ns at offset %0.3f ns", test_name, seed, clk_period_ns,
+               hclk_period_ns, hclk_offset_ns);
     clocks_run = 1'b1;
 
     power_on_reset(test_name == "resets" ? RESET_MIN_NS : 40.0);
@@ -1711,12 +1944,16 @@ module lde_engine_tb;
 
     case (test_name)
       "workload": test_workload();
-      "stream384": test_single("stream384", 1'b1);
+      "stream384": begin
+        test_single("stream384", 1'b1);
+        test_single("stream383", 1'b1);
+      end
       "flat": test_flat();
       "range": test_range();
       "backpressure": test_backpressure();
       "resets": test_resets();
       "orderbad": test_orderbad();
+      "capture": test_capture();
       "case": test_single(case_option, 1'b0);
       default: report_error($sformatf("unknown test %s", test_name));
     endcase

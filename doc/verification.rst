@@ -1,0 +1,85 @@
+Thrift-LDE verification
+=======================
+
+The engine is verified at its ports by one self-checking testbench, ``tb/lde_engine_tb.sv``, written
+from the specification and the interface document. Its expected results come from the reference model
+(``model/lde_model.py``), through vectors that ``model/gen_cases.py`` writes into ``tests/cases``. The
+shard has no bench of its own: it is tested where it stands, as ``dut.u_shard0`` and its seven copies.
+Sign-off runs the bench (``signoff run ... --only bench``), the mutants and, later, gate-level
+simulation and coverage.
+
+Reference model
+---------------
+
+The model is the specification's integer arithmetic, written plainly in Python. ``model/test_model.py``
+checks it in turn against independent references: FP8 decoding, requantization and BF16 rounding against
+nearest-even searches, the softmax and value update against a floating-point softmax on random contexts
+of 64 to 2,048 tokens, the two underflow cases of the review (45.06 against 44.97 in floating point, and
+271 LSB against 256 for the small-latent case, within the dither's spread), flat heads, the saturation
+limits of both ring formats, the stream layout, and that the committed vectors equal freshly generated
+ones. A perturbation option (``--perturb dither``, ``sum`` or ``log2e``) makes it fail, which was run
+once to see the checks catch a wrong constant.
+
+Testbench runs
+--------------
+
+The bench drives the fill stream and an AHB-Lite master (hclk at 2.0 ns, asynchronous to clk), compares
+every output beat and its ``tlast`` with the model, and has a watchdog in every run.
+
+==============================================  ====================================================
+Run                                             What it shows
+==============================================  ====================================================
+``test=workload``                               two steps back to back (N = 64, H = 4 and N = 256,
+                                                H = 3) with fill running; prints logit_interval,
+                                                lanes, head_cycles and fill_wait_cycles and compares
+                                                the step time with the specification's regimes (R2)
+``test=stream384``                              streamed contexts of 384 and 383 tokens (a short last
+                                                page): page stalls, the frozen slot grid, the weight
+                                                queue and the release of page buffers (R3)
+``test=flat``                                   flat heads with latents of 8.0 and 448 at 256 tokens
+                                                and a flat streamed head of 640 tokens (R1)
+``test=range``                                  saturating logits and outputs near 2^-10 (S5)
+``test=backpressure`` (two seeds and cases)     m_axis held low for long stretches while heads queue,
+                                                fill offered into buffers still in use; on the
+                                                383-token case the stream must keep running into the
+                                                next head while an output is held (S3)
+``test=resets`` (four seeds)                    each reset alone in mid-traffic, both together, at
+                                                the minimum length from random points and in each
+                                                hclk cycle of a pointer update, and an access in the
+                                                first cycle after each reset (R5, R6, S6)
+``test=orderbad``                               a page where a query is expected, and a W_UV beat
+                                                first behind a queued step: ORDER_ERROR in STATUS and
+                                                on ahb_irq, W1C, the drain, CLEAR and a correct step
+                                                after it (S4)
+``test=capture``                                the small case on the test clocks (scan_mode = 1,
+                                                scan_en = 0, the four phases in step), resets acting
+                                                without synchronizer delay, CMD refused in reset
+==============================================  ====================================================
+
+The page-SRAM conflict of R3 is an assertion in ``lde_page_buf``, and the value-pass lag is an
+assertion in ``lde_seq``: a value slot for a token whose weight has not been broadcast fires it. Both
+were seen to fire on a broken copy of the design (a fill into a buffer being read, and a lag of 13).
+
+Other checks
+------------
+
+``make lanes-check`` elaborates the shard with LANES = 12 and passes only if elaboration fails with the
+package's message (R4). It was seen to fail when given LANES = 16.
+
+``make reset-xsim`` runs the four-state reset simulation in Icarus (``tests/xsim``). Every register
+starts at X, both clocks run, and both resets are applied once at their minimum length. It passes when
+every control output is known from the first clock edge after release and holds its reset value, and
+every shard's and top unit's reset was seen low on a clean edge of its gated clock (R5). It was seen to
+fail with a 2-cycle reset, with the root gates forced closed, and with the reset-time gate opening
+removed.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The first draw caught 24 of the
+30 and passed the control draw. The survivors got the tests above (the 383-token stream, the queued
+order error, the capture run), after which 28 of 30 were caught, and 20 of 20 in control logic. Two
+survivors remain. A root clock gate's test enable stuck at 1 leaves the gate open, which changes
+nothing at the ports. A shard's ``value_idle`` stuck at 1 should let requantization start before the
+last value update, but the sequencer sends UPPROJ at least 8 cycles after the last slot and the value
+array itself waits for its pipeline, so no port-level test we found shows it.
