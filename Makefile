@@ -121,7 +121,7 @@ SHARD_VIEWS := $(SHARD_DIR)/views
 shard-views:
 	@test -n "$(SHARD_VIEW_STAGE)" || { echo "shard-views: no placed lde_shard database"; exit 1; }
 	mkdir -p $(SHARD_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(ORFS_SHARD) run CORNERS=$$corner RUN_SCRIPT=$(LDE_ROOT)/scripts/write_views.tcl \
 			RUN_LOG_NAME_STEM=write_views_$$corner LDE_VIEW_DB=$(SHARD_RESULTS)/$(SHARD_VIEW_STAGE) \
 			LDE_VIEW_DIR=$(SHARD_VIEWS) LDE_VIEW_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc \

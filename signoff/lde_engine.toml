@@ -14,13 +14,22 @@ name = "fakeram_256x128"
 name = "lde_shard"
 lef = "build/lde_shard/views/lde_shard.lef"
 gds = "build/lde_shard/results/6_final.gds"
-lib = { slow = "build/lde_shard/views/lde_shard_slow.lib", fast = "build/lde_shard/views/lde_shard_fast.lib" }
+lib = { slow = "build/lde_shard/views/lde_shard_slow.lib", typical = "build/lde_shard/views/lde_shard_typical.lib", fast = "build/lde_shard/views/lde_shard_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan segment is stitched after placement; the RTL ties scan_out low"
+
+# Scan ports in the functional mode: scan_en is held at 0, so scan_in reaches only the scan inputs
+# of the first flops and scan_out copies the last flop of each chain. They keep a quarter of the
+# period outside, as in the implementation constraints.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.236]
+output_ns = [0.0, 0.236]
 
 [[mode]]
 name = "func"
