@@ -1,5 +1,5 @@
-# Floorplan targets of a placed level and of the flow's settings: utilization, keep-outs, pin
-# sides, macro orientation and routing layers. Run through the ORFS 'run' target of the level, so
+# Floorplan and scan targets of a placed level and of the flow's settings: utilization, keep-outs,
+# pin sides, macro orientation, routing layers and scan chains. Run through the ORFS 'run' target of the level, so
 # that the level's settings are in the environment; LDE_DB names the database. Exits with an
 # error on the first list of failures.
 
@@ -231,6 +231,109 @@ if {$level eq "lde_shard"} {
   if {$ratio < 1.8 || $ratio > 2.2} {
     fail [format "die ratio %.2f:1, not about 2:1" $ratio]
   }
+}
+
+# Scan chains
+# Each chain runs from scan_in[k] through SI to QN of each scan flop, possibly through repair
+# buffers, to scan_out[k] (the shard) or to the first shard's scan_in[k] (the engine's own segment).
+# Every scan flop sits on exactly one chain, and the chains are equal within one flop.
+proc chain_next {net} {
+  # The scan flops and the chain's end that a net reaches through buffers and inverters
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match "scan_in*" $pin]} {
+          lappend found [list block "[$inst getName]/$pin"]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next_frontier [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chain_lengths {}
+set visited [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no net on scan_in\[$chain\]"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set ended 0
+  while {1} {
+    set reached [chain_next $net]
+    set flops [lsearch -all -inline -index 0 $reached flop]
+    set ends [concat [lsearch -all -inline -index 0 $reached port] [lsearch -all -inline -index 0 $reached block]]
+    if {[llength $flops] == 1 && [llength $ends] == 0} {
+      set inst [lindex $flops 0 1]
+      if {[dict exists $visited [$inst getName]]} {
+        fail "scan chain $chain passes [$inst getName] twice"
+        break
+      }
+      dict set visited [$inst getName] $chain
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        fail "scan chain $chain stops at [$inst getName]"
+        break
+      }
+      continue
+    }
+    if {[llength $flops] == 0 && [llength $ends] == 1} {
+      set ended 1
+      set end [lindex $ends 0 1]
+      set wanted [expr {$level eq "lde_shard" ? "scan_out\[$chain\]" : "u_shard0/scan_in\[$chain\]"}]
+      if {$end ne $wanted} {
+        fail "scan chain $chain ends on $end, not $wanted"
+      }
+      break
+    }
+    fail "scan chain $chain branches or stops after $length flops, at net [$net getName]"
+    break
+  }
+  lappend chain_lengths $length
+}
+if {[dict size $visited] != $scan_flops} {
+  fail "[dict size $visited] of $scan_flops scan flops are on a chain"
+}
+if {[llength $chain_lengths] == 8} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  if {$longest - $shortest > 1} {
+    fail "scan chains of $shortest to $longest flops, not equal within one"
+  }
+  puts "check_floorplan $level: scan chains of [lsort -integer -unique $chain_lengths] flops, $scan_flops scan flops"
 }
 
 puts [format "check_floorplan %s: utilization %.1f%%, %d macros, die %.1f x %.1f um" $level \
