@@ -27,7 +27,7 @@ sign-off runs are open (see *Status*).
 | Static IR drop | shard 0.4%, engine 2.0% | not run | | |
 | Idle power, gated flops | <= 15%, >= 95% | not run | | |
 | Hold buffers | < 8% of cell area | not run | | |
-| Scan chains within a partition | equal within one flop | 8 chains of 1,138 and 1,139 flops (placed shard) | `lde_shard_place_1` | eec3509 |
+| Scan chains within a partition | equal within one flop | shard: 8 chains of 1,138 and 1,139 flops; engine segments of 572 and 573 (placed, `make check-floorplan`) | `lde_shard_place_1`, `lde_engine_place_1` | 1c8e687 |
 
 ## Status
 
@@ -58,7 +58,8 @@ The test command, which CI runs:
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
 run --only lock,design,bench,mutants` on the engine and `lock,design,bench` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
-`signoff run --early` on both levels. `make help` lists the flow stages (`shard-synth` to
+`signoff run --early` on both levels. It took 23 minutes on a clean clone (commit 881af67), 12 of them
+in the mutants. `make help` lists the flow stages (`shard-synth` to
 `shard-final`, `shard-views`, `engine-synth` to `engine-final`).
 
 ## Layout of the repository
