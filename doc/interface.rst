@@ -16,7 +16,7 @@ Port                     Dir    Clock   Function
 ``hclk``                 in             fabric clock, 2.0 ns, asynchronous to ``clk``
 ``hresetn``              in     async   fabric reset, active low
 ``ahb_hsel``             in     hclk    AHB-Lite slave select
-``ahb_haddr[11:0]``      in     hclk    byte address; bits [1:0] are ignored
+``ahb_haddr[11:0]``      in     hclk    byte address of a word; bits [1:0] must be zero
 ``ahb_htrans[1:0]``      in     hclk    IDLE and BUSY are ignored, NONSEQ and SEQ start an access
 ``ahb_hwrite``           in     hclk    write when high
 ``ahb_hsize[2:0]``       in     hclk    must be 2 (word); other sizes get an ERROR response
@@ -66,8 +66,9 @@ specification's *Decode step* section. Beats offered while no step is active wai
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Only word accesses (``ahb_hsize`` = 2) are accepted; a
-byte or halfword access gets an ERROR response and changes nothing. Other addresses read 0 and ignore
+Registers are 32 bits wide at word addresses. Only aligned word accesses (``ahb_hsize`` = 2, address
+bits [1:0] zero) are accepted; a byte, halfword or misaligned access gets an ERROR response and changes
+nothing. Other addresses read 0 and ignore
 writes, with an OKAY response.
 
 =======  =================  ======  ============================================================
@@ -115,7 +116,10 @@ Bits      Field        Meaning
 ========  ===========  =======================================================================
 
 Commands run in order. A STEP that is popped while another step runs waits until that step ends.
-After an order error the core pops and discards every STEP until it pops a CLEAR.
+After an order error the core pops and discards every STEP until it pops a CLEAR. Beats offered before
+the CLEAR has been taken are still discarded, so software starts the next step's stream only once
+STATUS.STEP_ACTIVE shows that step running. Beats offered after the last packet of a step wait for the
+next step.
 
 Where requests meet
 -------------------
@@ -133,10 +137,16 @@ W1C write in the cycle the core sets the    the set wins: the bit stays 1
 same STATUS bit
 Write to a read-only register               ignored, OKAY
 Output stream held by the receiver          the up-projection of the next head waits until the
-                                            output unit has sent the whole previous head
+                                            output unit has sent the whole previous head; after a
+                                            stall the stored beats leave one every other cycle
 Access in the first hclk cycle after        the address phase is taken; HREADYOUT stays low in
 ``hresetn`` rises                           the data phase until the fabric side has left
-                                            reset, then the access completes
+                                            reset (one hclk cycle, two when the synchronizer's
+                                            first stage is metastable), then the access completes
+CMD write in the first few ns after         accepted with OKAY and then cleared with the FIFO
+``rst_n`` falls                             (up to 6 ns, before the reset reaches the fabric side)
+Status event at a reset                     a STEP_DONE or ORDER_ERROR in flight when either
+                                            domain enters reset may be lost
 Beat or command in the first clk cycle      taken as usual once ``s_axis_tready`` is high; a
 after ``rst_n`` ends                        command is popped as soon as both FIFO sides are
                                             out of reset
