@@ -157,27 +157,27 @@ Shard ports
 
 All shard ports are synchronous to the shard's ``clk`` and registered inside the shard.
 
-==========================================  =====  ================================================
-Port                                        Dir    Function
-==========================================  =====  ================================================
-``clk``                                     in     gated clock from the spine
-``rst_n``                                   in     synchronous reset, active low
-``ring_first``                              in     tied high on shard 0 only, which starts each sum
-``fill_valid``                              in     fill beat for this shard
-``fill_target[2:0]``                        in     0, 1 page buffer; 2, 3 W_UV slice; 4, 5 query
-``fill_addr[7:0]``                          in     page: {token in page[6:0], half};
-                                                   W_UV: {0, output[5:0], half}; query: {0, half}
-``fill_data[255:0]``                        in     beat data, shared by all shards
-``cmd_valid``, ``cmd_op[3:0]``,             in     command broadcast, see below
+============================================  =====  ================================================
+Port                                          Dir    Function
+============================================  =====  ================================================
+``clk``                                       in     gated clock from the spine
+``rst_n``                                     in     synchronous reset, active low
+``ring_first``                                in     tied high on shard 0 only, which starts each sum
+``fill_valid``                                in     fill beat for this shard
+``fill_target[2:0]``                          in     0, 1 page buffer; 2, 3 W_UV slice; 4, 5 query
+``fill_addr[7:0]``                            in     page: {token in page[6:0], half};
+                                                     W_UV: {0, output[5:0], half}; query: {0, half}
+``fill_data[255:0]``                          in     beat data, shared by all shards
+``cmd_valid``, ``cmd_op[3:0]``,               in     command broadcast, see below
 ``cmd_arg[15:0]``
-``prob_valid``, ``prob_p[15:0]``,           in     weight code p' and dither word of one token
+``prob_valid``, ``prob_p[15:0]``,             in     weight code p' and dither word of one token
 ``prob_r[15:0]``
-``ring_in_valid``, ``ring_in_data[31:0]``   in     ring sum from the previous shard
-``ring_out_valid``, ``ring_out_data[31:0]`` out    ring sum to the next shard or the top
-``busy``                                    out    a pass, up-projection or ring entry is pending
-``scan_en``, ``scan_in[7:0]``,              in,    scan; ``scan_en`` also holds every SRAM disabled
-``scan_out[7:0]``                           out
-==========================================  =====  ================================================
+``ring_in_valid``, ``ring_in_data[31:0]``     in     ring sum from the previous shard
+``ring_out_valid``, ``ring_out_data[31:0]``   out    ring sum to the next shard or the top
+``busy``                                      out    a pass, up-projection or ring entry is pending
+``scan_en``, ``scan_in[7:0]``,                in,    scan; ``scan_en`` also holds every SRAM disabled
+``scan_out[7:0]``                             out
+============================================  =====  ================================================
 
 A page or W_UV beat with half h is written as two SRAM rows, for row groups 2h and 2h+1: page rows
 4(u/2) + g of SRAM (u mod 2) for token u of the page, W_UV rows 4i + g for output i.

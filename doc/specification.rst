@@ -77,7 +77,7 @@ truncating the magnitude:
 
    P = (-1)^(sa xor sb) * floor(ma * mb * 2^(max(ea,1) + max(eb,1) - 4))
 
-|P| is below 2^34. A shard sums the 64 products of a token (or of an output) exactly; the sum S is
+The magnitude of P is below 2^34. A shard sums the 64 products of a token (or of an output) exactly, and the sum S is
 below 2^40 in magnitude. The shard's partial is then
 
 - a logit partial, sat32(floor(S / 2^8)): signed 32 bits with 8 fraction bits (Q23.8), or
@@ -261,18 +261,18 @@ Each reset must be held low for at least 8 hclk cycles (16 ns) with both clocks 
 the two-stage synchronizer, the two-stage synchronizer into the other domain, the three-stage shard
 pipeline and one gated clock edge, all counted in the slower hclk with margin.
 
-==================================  ==============================================================
-Port                                While the logic behind it is in reset
-==================================  ==============================================================
-``s_axis_tready``                   low (no beat is accepted)
-``m_axis_tvalid``, ``tdata``, ``tlast``  low
-``ahb_hreadyout``                   high while ``hresetn`` is low; an access that starts before the
-                                    fabric side has left reset is held in its data phase until it has
-``ahb_hresp``, ``ahb_hrdata``       OKAY and 0
-``ahb_irq``                         low
-CMD writes (core in reset)          ERROR response, CMD_REFUSED set
-shard ``ring_out_valid``, ``busy``  low
-==================================  ==============================================================
+========================================  ==============================================================
+Port                                      While the logic behind it is in reset
+========================================  ==============================================================
+``s_axis_tready``                         low (no beat is accepted)
+``m_axis_tvalid``, ``tdata``, ``tlast``   low
+``ahb_hreadyout``                         high while ``hresetn`` is low; an access that starts before the
+                                          fabric side has left reset is held in its data phase until it has
+``ahb_hresp``, ``ahb_hrdata``             OKAY and 0
+``ahb_irq``                               low
+CMD writes (core in reset)                ERROR response, CMD_REFUSED set
+shard ``ring_out_valid``, ``busy``        low
+========================================  ==============================================================
 
 A core reset alone ends any step in progress: its outputs are lost, the command FIFO is emptied, and
 the stream must be restarted from the first packet of a new step. A fabric reset alone clears the
