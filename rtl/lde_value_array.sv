@@ -1,7 +1,7 @@
 // Probability-weighted latent sum of one head in 64 Q10.14 accumulators.
 // Each update reads the LANES accumulators of one row group and computes A + floor((M * (C - A) + dither) / 2^sft)
-// from the latent C and the (p', dither) pair at the head of the pair FIFO; the result is written back
-// four cycles after the read, before the same group can be read again.
+// from the latent C and the (p', dither) pair at the head of the pair FIFO. The result is written back
+// before the same group can be read again: four cycles after the read with four groups, six with eight.
 // A requantization request waits for the update pipeline to drain and converts one row group to FP8 per cycle.
 module lde_value_array
   import lde_pkg::*;
@@ -107,6 +107,7 @@ module lde_value_array
   logic push_taken;
   logic pop_taken;
   logic [POINTER_BITS:0] count_next;
+  logic [POINTER_BITS-1:0] read_pointer_next;
 
   assign pair_pop = valid_i && last_i;
   assign pair_empty = pair_count == '0;
@@ -130,20 +131,33 @@ module lde_value_array
       pair_error <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push_taken);
-      read_pointer <= read_pointer + POINTER_BITS'(pop_taken);
+      read_pointer <= read_pointer_next;
       pair_count <= count_next;
       pair_available <= count_next != '0;
       pair_error <= pair_error || (pair_pop && pair_empty) || (pair_push && pair_full && !pair_pop);
     end
   end
 
-  // Head pair and latent decode
+  // Head pair in a register, loaded from the entry that becomes the head
+  logic [31:0] head_pair;
   logic [15:0] head_code;
   logic [15:0] head_dither;
   logic [40:0] dither_offset;
 
-  assign head_code = pair_memory[read_pointer][31:16];
-  assign head_dither = pair_memory[read_pointer][15:0];
+  assign read_pointer_next = read_pointer + POINTER_BITS'(pop_taken);
+
+  always_ff @(posedge clk) begin
+    if (push_taken || pop_taken) begin
+      if (push_taken && (write_pointer == read_pointer_next)) begin
+        head_pair <= pair_word;
+      end else begin
+        head_pair <= pair_memory[read_pointer_next];
+      end
+    end
+  end
+
+  assign head_code = head_pair[31:16];
+  assign head_dither = head_pair[15:0];
 
   // Offset is dither >> (5 - exp) or dither << (exp - 5), which is {dither, 26'b0} >> (31 - exp)
   assign dither_offset = 41'({head_dither, 26'b0} >> ~head_code[15:11]);
@@ -153,6 +167,8 @@ module lde_value_array
   logic [4:0] exp_p;
   logic [10:0] frac_p;
   logic [40:0] offset_p;
+  logic [13:0] triple_p;
+  logic [11:0] scale_m_p;
   logic [3:0] mantissa_p [LANES];
   logic [3:0] scale_p [LANES];
   logic [LANES-1:0] sign_p;
@@ -170,6 +186,7 @@ module lde_value_array
       group_p <= group_i;
       exp_p <= head_code[15:11];
       frac_p <= head_code[10:0];
+      triple_p <= 14'({1'b1, head_code[10:0]}) + 14'({1'b1, head_code[10:0], 1'b0});
       offset_p <= dither_offset;
     end
   end
@@ -189,7 +206,7 @@ module lde_value_array
     end
   end
 
-  // Booth digits of -frac, the shared row and M * m
+  // Booth digits of -frac and the shared row
   logic [12:0] frac_bits;
   logic [BOOTH_DIGITS-1:0] booth_one;
   logic [BOOTH_DIGITS-1:0] booth_two;
@@ -199,6 +216,7 @@ module lde_value_array
   logic [GROUPS-1:0] select_p;
 
   assign frac_bits = {1'b0, frac_p, 1'b0};
+  assign scale_m_p = {1'b1, frac_p};
   assign unit_p = (exp_p == 5'd0) && (frac_p == 11'd0);
 
   // Digit i of frac is -2 f[2i+1] + f[2i] + f[2i-1]; the row takes -digit * A
@@ -212,7 +230,8 @@ module lde_value_array
     end
   end
 
-  // Read select, empty for p' = 1 because that update sets A = C whatever A was
+  // Read select, empty for p' = 1: that update sets A = C whatever A was, and an accumulator
+  // that was never written then stays out of the arithmetic
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       select_p[group] = valid_p && !unit_p && (group_p == GROUP_BITS'(group));
@@ -252,26 +271,29 @@ module lde_value_array
     end
   end
 
+  // M * m from two 2-bit digits of m, each choosing 0, M, 2M or 3M
   for (genvar lane = 0; lane < LANES; lane++) begin : g_scale
-    logic [15:0] part [4];
-    logic [15:0] first_sum;
-    logic [15:0] first_carry;
-    logic [15:0] second_sum;
-    logic [15:0] second_carry;
+    logic [13:0] low;
+    logic [13:0] high;
 
-    // M * m with M = 2048 + frac
-    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_part
-      assign part[bit_index] = mantissa_p[lane][bit_index] ? (16'({1'b1, frac_p}) << bit_index) : 16'd0;
+    always_comb begin
+      case (mantissa_p[lane][1:0])
+        2'd0: low = 14'd0;
+        2'd1: low = 14'(scale_m_p);
+        2'd2: low = 14'({scale_m_p, 1'b0});
+        default: low = triple_p;
+      endcase
+      case (mantissa_p[lane][3:2])
+        2'd0: high = 14'd0;
+        2'd1: high = 14'(scale_m_p);
+        2'd2: high = 14'({scale_m_p, 1'b0});
+        default: high = triple_p;
+      endcase
     end
-
-    assign first_sum = part[0] ^ part[1] ^ part[2];
-    assign first_carry = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
-    assign second_sum = first_sum ^ first_carry ^ part[3];
-    assign second_carry = ((first_sum & first_carry) | (first_sum & part[3]) | (first_carry & part[3])) << 1;
 
     always_ff @(posedge clk) begin
       if (valid_p) begin
-        product_0[lane] <= second_sum + second_carry;
+        product_0[lane] <= 16'(low) + {high, 2'b00};
         scale_0[lane] <= scale_p[lane];
         sign_0[lane] <= sign_p[lane];
       end
@@ -281,13 +303,55 @@ module lde_value_array
   // Accumulators
   logic [23:0] accumulator [GROUPS][LANES];
   logic [GROUPS-1:0] select_rq;
-  logic [23:0] read_0 [LANES];
+  logic [23:0] value_0 [LANES];
+  logic [23:0] raw_q1 [LANES];
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_0[lane] = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        read_0[lane] = read_0[lane] | (accumulator[group][lane] & {24{select_0[group] || select_rq[group]}});
+  // With eight or more groups the same group returns no sooner than eight cycles later, so we read one
+  // stage early and keep the read multiplexer out of the product tree's cycle. With four groups the
+  // loop allows no extra stage and the tree reads the accumulators directly.
+  if (GROUPS >= 8) begin : g_early_read
+    logic [GROUPS-1:0] select;
+    logic [23:0] read_value [LANES];
+
+    assign select = select_p | select_rq;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_value[lane] = '0;
+        for (int group = 0; group < GROUPS; group++) begin
+          read_value[lane] = read_value[lane] | (accumulator[group][lane] & {24{select[group]}});
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (valid_p || (select_rq != '0)) begin
+          value_0[lane] <= read_value[lane];
+        end
+      end
+
+      assign raw_q1[lane] = value_0[lane];
+    end
+  end else begin : g_direct_read
+    logic [GROUPS-1:0] select;
+
+    assign select = select_0 | select_rq;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        value_0[lane] = '0;
+        for (int group = 0; group < GROUPS; group++) begin
+          value_0[lane] = value_0[lane] | (accumulator[group][lane] & {24{select[group]}});
+        end
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (select_rq != '0) begin
+          raw_q1[lane] <= value_0[lane];
+        end
       end
     end
   end
@@ -326,7 +390,7 @@ module lde_value_array
     term_t level4 [2];
     logic [29:0] latent_product;
 
-    assign value = read_0[lane];
+    assign value = value_0[lane];
 
     // Booth rows of -frac * A, sign bit inverted
     for (genvar digit = 0; digit < BOOTH_DIGITS; digit++) begin : g_booth
@@ -377,50 +441,118 @@ module lde_value_array
   logic [4:0] exp_2;
   logic [GROUPS-1:0] select_2;
   logic [31:0] scaled_2 [LANES];
+  logic add_busy;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_2 <= 1'b0;
-      select_2 <= '0;
-    end else begin
-      valid_2 <= valid_1 && !flush;
-      select_2 <= select_1;
+  // With eight or more groups the add is split at bit 22 over two cycles
+  if (GROUPS >= 8) begin : g_split_add
+    logic valid_h;
+    logic [GROUP_BITS-1:0] group_h;
+    logic [4:0] exp_h;
+    logic [GROUPS-1:0] select_h;
+    logic [10:0] low_h [LANES];
+    logic [LANES-1:0] carry_h;
+    logic [20:0] high_sum_h [LANES];
+    logic [20:0] high_carry_h [LANES];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_h <= 1'b0;
+        select_h <= '0;
+        valid_2 <= 1'b0;
+        select_2 <= '0;
+      end else begin
+        valid_h <= valid_1 && !flush;
+        select_h <= select_1;
+        valid_2 <= valid_h && !flush;
+        select_2 <= select_h;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      group_2 <= group_1;
-      exp_2 <= exp_1;
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_carry
-    term_t total;
-
-    assign total = tree_sum_1[lane] + tree_carry_1[lane];
 
     always_ff @(posedge clk) begin
       if (valid_1) begin
-        scaled_2[lane] <= 32'(total >> 11);
+        group_h <= group_1;
+        exp_h <= exp_1;
+      end
+      if (valid_h) begin
+        group_2 <= group_h;
+        exp_2 <= exp_h;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [22:0] low;
+
+      assign low = {1'b0, tree_sum_1[lane][21:0]} + {1'b0, tree_carry_1[lane][21:0]};
+
+      always_ff @(posedge clk) begin
+        if (valid_1) begin
+          low_h[lane] <= 11'(low >> 11);
+          carry_h[lane] <= low[22];
+          high_sum_h[lane] <= tree_sum_1[lane][42:22];
+          high_carry_h[lane] <= tree_carry_1[lane][42:22];
+        end
+        if (valid_h) begin
+          scaled_2[lane] <= {high_sum_h[lane] + high_carry_h[lane] + 21'(carry_h[lane]), low_h[lane]};
+        end
+      end
+    end
+
+    assign add_busy = valid_h;
+  end else begin : g_single_add
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_2 <= 1'b0;
+        select_2 <= '0;
+      end else begin
+        valid_2 <= valid_1 && !flush;
+        select_2 <= select_1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_1) begin
+        group_2 <= group_1;
+        exp_2 <= exp_1;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      term_t total;
+
+      assign total = tree_sum_1[lane] + tree_carry_1[lane];
+
+      always_ff @(posedge clk) begin
+        if (valid_1) begin
+          scaled_2[lane] <= 32'(total >> 11);
+        end
+      end
+    end
+
+    assign add_busy = 1'b0;
+  end
+
+  // Shift by exp, and read A again from the group, which is unchanged until this update writes it
+  logic valid_3;
+  logic skip_3;
+  logic [GROUP_BITS-1:0] group_3;
+  logic [27:0] increment_3 [LANES];
+  logic [23:0] value_3 [LANES];
+  logic [23:0] read_2 [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_2[lane] = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        read_2[lane] = read_2[lane] | (accumulator[group][lane] & {24{select_2[group]}});
       end
     end
   end
 
-  // Shift by exp
-  logic valid_3;
-  logic skip_3;
-  logic [GROUP_BITS-1:0] group_3;
-  logic [GROUPS-1:0] select_3;
-  logic [27:0] increment_3 [LANES];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
-      select_3 <= '0;
     end else begin
       valid_3 <= valid_2 && !flush;
-      select_3 <= select_2;
     end
   end
 
@@ -435,26 +567,71 @@ module lde_value_array
     always_ff @(posedge clk) begin
       if (valid_2) begin
         increment_3[lane] <= 28'($signed(scaled_2[lane]) >>> exp_2);
+        value_3[lane] <= read_2[lane];
       end
     end
   end
 
-  // Add A, read again from the unchanged group, clamp and write back
-  logic [23:0] read_3 [LANES];
+  // Add, clamp and write back
+  logic [27:0] sum_3 [LANES];
+  logic [27:0] write_sum [LANES];
+  logic write_valid;
+  logic [GROUP_BITS-1:0] write_index;
+  logic write_busy;
   logic [GROUPS-1:0] write_group;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_3[lane] = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        read_3[lane] = read_3[lane] | (accumulator[group][lane] & {24{select_3[group]}});
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sum
+    assign sum_3[lane] = 28'($signed(value_3[lane])) + increment_3[lane];
+  end
+
+  // With eight or more groups the clamp and write get a cycle of their own
+  if (GROUPS >= 8) begin : g_split_write
+    logic valid_4;
+    logic skip_4;
+    logic [GROUP_BITS-1:0] group_4;
+    logic [27:0] sum_4 [LANES];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_4 <= 1'b0;
+      end else begin
+        valid_4 <= valid_3 && !flush;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (valid_3) begin
+        skip_4 <= skip_3;
+        group_4 <= group_3;
+      end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (valid_3) begin
+          sum_4[lane] <= sum_3[lane];
+        end
+      end
+
+      assign write_sum[lane] = sum_4[lane];
+    end
+
+    assign write_valid = valid_4 && !skip_4;
+    assign write_index = group_4;
+    assign write_busy = valid_3;
+  end else begin : g_direct_write
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign write_sum[lane] = sum_3[lane];
+    end
+
+    assign write_valid = valid_3 && !skip_3;
+    assign write_index = group_3;
+    assign write_busy = 1'b0;
   end
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      write_group[group] = valid_3 && !skip_3 && (group_3 == GROUP_BITS'(group));
+      write_group[group] = write_valid && (write_index == GROUP_BITS'(group));
     end
   end
 
@@ -462,7 +639,7 @@ module lde_value_array
     logic [27:0] sum;
     logic [23:0] clamped;
 
-    assign sum = 28'($signed(read_3[lane])) + increment_3[lane];
+    assign sum = write_sum[lane];
 
     always_comb begin
       if (!sum[27] && (sum[26:23] != 4'd0)) begin
@@ -490,7 +667,7 @@ module lde_value_array
   logic [GROUPS-1:0] select_q1;
   logic [GROUPS-1:0] select_q2;
 
-  assign update_busy = upd_valid || valid_i || valid_p || valid_0 || valid_1 || valid_2;
+  assign update_busy = upd_valid || valid_i || valid_p || valid_0 || valid_1 || add_busy || valid_2 || write_busy;
   assign requant_start = (requant_req || requant_pending) && !update_busy && (select_rq == '0);
 
   always_ff @(posedge clk) begin
@@ -512,7 +689,6 @@ module lde_value_array
   // Requantization to E4M3, round to nearest even, clamp to 448.
   // A negative accumulator is converted from its ones' complement, which needs no carry chain; the missing
   // +1 either leaves the discarded bits nonzero or carries into the guard bit, which the rounding step adds.
-  logic [23:0] raw_q1 [LANES];
   logic [4:0] exp_q2 [LANES];
   logic [2:0] frac_q2 [LANES];
   logic [LANES-1:0] guard_q2;
@@ -526,19 +702,14 @@ module lde_value_array
     logic [3:0] shift;
     logic normal;
     logic [3:0] kept;
-    logic [23:0] low_mask;
-    logic [23:0] low_bits;
+    logic [23:0] any_below;
+    logic [23:0] all_below;
+    logic low_any;
     logic low_full;
     logic [8:0] extended;
     logic round_up;
     logic [7:0] rounded;
     logic [6:0] magnitude_code;
-
-    always_ff @(posedge clk) begin
-      if (select_rq != '0) begin
-        raw_q1[lane] <= read_0[lane];
-      end
-    end
 
     assign sign = raw_q1[lane][23];
     assign ones = raw_q1[lane] ^ {24{sign}};
@@ -556,16 +727,29 @@ module lde_value_array
     end
 
     assign kept = 4'((ones >> shift) >> 4);
-    assign low_mask = ~(24'hFF_FFFF << (5'(shift) + 5'd4));
-    assign low_bits = ones & low_mask;
-    assign low_full = (low_bits | ~low_mask) == 24'hFF_FFFF;
+    // Bits below the guard bit, from prefix OR and AND chosen by the shift
+    always_comb begin
+      logic any_so_far;
+      logic all_so_far;
+      any_so_far = 1'b0;
+      all_so_far = 1'b1;
+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
+        any_so_far = any_so_far || ones[bit_index];
+        all_so_far = all_so_far && ones[bit_index];
+        any_below[bit_index] = any_so_far;
+        all_below[bit_index] = all_so_far;
+      end
+    end
+
+    assign low_any = any_below[5'(shift) + 5'd3];
+    assign low_full = all_below[5'(shift) + 5'd3];
 
     always_ff @(posedge clk) begin
       if (select_q1 != '0) begin
         exp_q2[lane] <= normal ? 5'(shift) + 5'd1 : 5'd0;
         frac_q2[lane] <= kept[3:1];
         guard_q2[lane] <= kept[0];
-        sticky_q2[lane] <= sign ? !low_full : (low_bits != '0);
+        sticky_q2[lane] <= sign ? !low_full : low_any;
         carry_q2[lane] <= sign && low_full;
         sign_q2[lane] <= sign;
       end
