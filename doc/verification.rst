@@ -38,7 +38,10 @@ Run                                             What it shows
                                                 queue and the release of page buffers (R3)
 ``test=flat``                                   flat heads with latents of 8.0 and 448 at 256 tokens
                                                 and a flat streamed head of 640 tokens (R1)
-``test=range``                                  saturating logits and outputs near 2^-10 (S5)
+``test=range``                                  saturating logits and outputs near 2^-10 (S5), and a
+                                                rounding case: accumulators on and beside FP8
+                                                midpoints in every shard and lane group, each
+                                                passed to its own output (ties to even)
 ``test=backpressure`` (two seeds and cases)     m_axis held low for long stretches while heads queue,
                                                 fill offered into buffers still in use; on the
                                                 383-token case the stream must keep running into the
@@ -78,8 +81,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The first draw caught 24 of the
 30 and passed the control draw. The survivors got the tests above (the 383-token stream, the queued
-order error, the capture run), after which 28 of 30 were caught, and 20 of 20 in control logic. Two
-survivors remain. A root clock gate's test enable stuck at 1 leaves the gate open, which changes
+order error, the capture run, the rounding case), after which 27 to 28 of 30 were caught, and 20 of 20
+in control logic, depending on the value array's revision. Two survivors remain. A root clock gate's test enable stuck at 1 leaves the gate open, which changes
 nothing at the ports. A shard's ``value_idle`` stuck at 1 should let requantization start before the
 last value update, but the sequencer sends UPPROJ at least 8 cycles after the last slot and the value
 array itself waits for its pipeline, so no port-level test we found shows it.

@@ -105,6 +105,106 @@ def check_range(step, results):
     assert 2**3 <= np.median(tiny) <= 2**9, "head 1 outputs are not near 2^-10"
 
 
+# Rounding: four tokens with equal logits, so the p' codes and dither words are the same in every
+# dimension and each accumulator depends on its own latent column only
+ROUNDING_TOKENS = 4
+ONE = model.fp8_from_float(1.0)
+FINITE_CODES = np.array([c for c in range(256) if c not in (0x7F, 0x80, 0xFF)])
+
+
+def value_update(accumulator, target, code, dither):
+    scale = 2048 + (code & 2047)
+    shift = 11 + (code >> 11)
+    offset = dither >> (16 - shift) if shift <= 16 else dither << (shift - 16)
+    return accumulator + ((scale * (target - accumulator) + offset) >> shift)
+
+
+def rounding_target(shard, local, attempt):
+    # Kinds: 0 tie with an even code below, 1 tie with an odd code below, 2 and 5 above a tie by one
+    # low bit, 3 below a tie by a run of ones, 4 tie that carries into the next binade, 6 tie with an
+    # even code below in the top binade, 7 a lone low bit. A Latin square over local mod 8 and local
+    # div 8 gives each value of either index every kind in every shard. Kind 0 sits at 2^-4 and up,
+    # where the low accumulator bits are below the guard bit, and kind 6 has bits 0 to 17 below it.
+    lane, group = local % 8, local // 8
+    kind = (lane + group + shard) % 8
+    if kind == 0:
+        shift = 7 + (3 * lane + 5 * group + 2 * shard) % 13
+    elif kind == 6:
+        shift = 19
+    else:
+        shift = 5 + (4 * lane + 7 * group + 3 * shard + kind) % 15
+    top = 14 if shift == 19 else 16
+    bottom = 0 if shift == 5 else 8
+    mantissa = bottom + (5 * local + 3 * shard + attempt) % (top - bottom)
+    parity = [0, 1, 0, 1, 1, 1, 0, None][kind]
+    if parity is not None and mantissa % 2 != parity:
+        mantissa = mantissa + 1 if mantissa + 1 < top else mantissa - 1
+    if kind == 4:
+        mantissa = 15 if shift < 19 else 13
+    half = 1 << (shift - 1)
+    low = 1 << ((7 * local + 3 * shard + attempt) % (shift - 1))
+    remainder = [half, half, half + low, half - low, half, half + low, half, low][kind]
+    magnitude = (mantissa << shift) + remainder
+    return -magnitude if (3 * lane + group + shard) % 2 else magnitude
+
+
+class RoundingSearch:
+    # Tokens 0 and 1 give every mean of two codes and token 2 every update of those. Token 3 weighs
+    # 1/4, so for a target only accumulators near (4 * target - latent) / 3 are tried before it.
+    def __init__(self):
+        self.probs, self.dithers = model.softmax_codes(np.zeros(ROUNDING_TOKENS, np.int64))
+        assert self.probs[3] == 0x1000
+        self.latents = model.fp8_q14(FINITE_CODES)
+        first = value_update(self.latents[:, None], self.latents[None, :], self.probs[1], self.dithers[1])
+        self.first, self.first_index = np.unique(first.ravel(), return_index=True)
+        second = value_update(self.first[:, None], self.latents[None, :], self.probs[2], self.dithers[2])
+        self.second, self.second_index = np.unique(second.ravel(), return_index=True)
+
+    def column(self, target):
+        count = len(self.latents)
+        nearest = np.searchsorted(self.second, (4 * target - self.latents) // 3)
+        for step in range(-3, 4):
+            index = np.clip(nearest + step, 0, len(self.second) - 1)
+            reached = value_update(self.second[index], self.latents, self.probs[3], self.dithers[3])
+            hits = np.nonzero(reached == target)[0]
+            if len(hits):
+                last = hits[0]
+                before, third = divmod(self.second_index[index[last]], count)
+                zeroth, first = divmod(self.first_index[before], count)
+                return FINITE_CODES[[zeroth, first, third, last]]
+        return None
+
+
+def rounding_step():
+    # Head h passes shard h's 64 requantized latents to its 64 outputs with weight 1.0, so a latent
+    # one code off changes one output beat
+    search = RoundingSearch()
+    latents = np.zeros((ROUNDING_TOKENS, model.DIMS), np.uint8)
+    targets = np.zeros(model.DIMS, np.int64)
+    for shard in range(model.SHARDS):
+        for local, dim in enumerate(model.SHARD_DIMS[shard]):
+            for attempt in range(8):
+                targets[dim] = rounding_target(shard, local, attempt)
+                column = search.column(targets[dim])
+                if column is not None:
+                    break
+            assert column is not None, f"no latents reach {targets[dim]} in shard {shard} dimension {local}"
+            latents[:, dim] = column
+    wuvs = np.zeros((model.SHARDS, model.OUTPUTS, model.DIMS), np.uint8)
+    for head in range(model.SHARDS):
+        wuvs[head, np.arange(model.OUTPUTS), model.SHARD_DIMS[head]] = ONE
+    queries = np.zeros((model.SHARDS, model.DIMS), np.uint8)
+    step = dict(tokens=ROUNDING_TOKENS, heads=model.SHARDS, queries=queries, wuvs=wuvs, latents=latents)
+    return step, targets
+
+
+def check_rounding(targets, results):
+    for head, result in enumerate(results):
+        assert np.array_equal(result.accumulators, targets), "an accumulator missed its target"
+        passed = 4 * model.fp8_q14(result.requantized[model.SHARD_DIMS[head]])
+        assert np.array_equal(result.outputs, passed), f"head {head} outputs are not its shard's latents"
+
+
 def softmax_spread(logits):
     weights = np.exp((logits - logits.max()) / 256.0)
     weights /= weights.sum()
@@ -146,6 +246,7 @@ def write_case(directory, steps, stream=None, expect=None):
 
 
 def generate(out, report=print, trace=None):
+    rounding, rounding_targets = rounding_step()
     cases = {
         "workload": [random_step(101, 64, 4), random_step(102, 256, 3)],
         "stream384": [random_step(103, 384, 2)],
@@ -155,6 +256,7 @@ def generate(out, report=print, trace=None):
         "flat448": [flat_step(105, 256, model.FP8_MAX_CODE, False)],
         "flatstream": [flat_step(106, 640, EIGHT, True)],
         "range": [range_step(107)],
+        "rounding": [rounding],
         "small": [random_step(108, 8, 2)],
     }
     total = 0
@@ -166,6 +268,8 @@ def generate(out, report=print, trace=None):
             write_trace(trace / f"{name}.txt", results)
         if name == "range":
             check_range(steps[0], results[0])
+        if name == "rounding":
+            check_rounding(rounding_targets, results[0])
         spreads = [softmax_spread(head.logits.astype(float)) for heads in results for head in heads]
         summary = " ".join(f"{top:.2f}/{effective:.1f}" for top, effective in spreads)
         report(f"{name:11s} {beats:6d} beats  max weight/effective tokens per head: {summary}")

@@ -1239,6 +1239,9 @@ module lde_engine_tb;
     read_step_results();
     check_equal("STEP_COUNT after two runs", step_count, step_count_next);
     step_count_next = step_count + 1;
+
+    // Accumulators on and beside FP8 rounding midpoints, each latent passed to its own output
+    test_single("rounding", 1'b0);
   endtask
 
   task automatic test_backpressure();
@@ -1923,7 +1926,7 @@ module lde_engine_tb;
       "workload": watchdog_ns = 60000.0;
       "stream384": watchdog_ns = 80000.0;
       "flat": watchdog_ns = 70000.0;
-      "range": watchdog_ns = 20000.0;
+      "range": watchdog_ns = 40000.0;
       "backpressure": watchdog_ns = 120000.0;
       "resets": watchdog_ns = 120000.0;
       "orderbad": watchdog_ns = 40000.0;
