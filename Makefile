@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 .PHONY: help
 help:
 	@echo "Flow targets (NUM_CORES=$(NUM_CORES)):"
-	@echo "  shard-synth shard-floorplan shard-place shard-cts shard-route shard-final"
+	@echo "  shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-final"
 	@echo "                     lde_shard stages, in build/lde_shard"
 	@echo "  shard-views        lde_shard abstract: LEF and one Liberty view per corner"
 	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-route engine-final"
@@ -27,6 +27,7 @@ help:
 	@echo "  pads               bump pad feed points for the engine's grid analysis"
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
 	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
+	@echo "  congestion         congestion map of a global route into runs/ (LEVEL=lde_shard)"
 	@echo "  clean-shard clean-engine"
 
 .PHONY: FORCE
@@ -64,7 +65,9 @@ $(SHARD_KEYS)/place.key: $(SHARD_KEYS)/floorplan.key FORCE
 		scripts/scan_stitch.tcl
 $(SHARD_KEYS)/cts.key: $(SHARD_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_shard/cts.tcl flow/lde_shard/cts_repair.tcl
-$(SHARD_KEYS)/route.key: $(SHARD_KEYS)/cts.key FORCE
+$(SHARD_KEYS)/grt.key: $(SHARD_KEYS)/cts.key FORCE
+	@$(STAMP) $@ $<
+$(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 $(SHARD_KEYS)/final.key: $(SHARD_KEYS)/route.key FORCE
 	@$(STAMP) $@ $<
@@ -98,11 +101,18 @@ $(SHARD_KEYS)/cts.done: $(SHARD_KEYS)/cts.key $(SHARD_KEYS)/place.done
 	$(ORFS_SHARD) do-cts
 	cp $< $@
 
-# Routing
+# Global routing, judged by its overflow and congestion before detailed routing starts
+.PHONY: shard-grt
+shard-grt: $(SHARD_KEYS)/grt.done
+$(SHARD_KEYS)/grt.done: $(SHARD_KEYS)/grt.key $(SHARD_KEYS)/cts.done
+	$(ORFS_SHARD) do-5_1_grt
+	cp $< $@
+
+# Detailed routing
 .PHONY: shard-route
 shard-route: $(SHARD_KEYS)/route.done
-$(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/cts.done
-	$(ORFS_SHARD) do-route
+$(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
+	$(ORFS_SHARD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # Final database and GDS
@@ -261,6 +271,12 @@ report-engine:
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
 		LDE_DB=$(ENGINE_RESULTS)/$(STAGE).odb LDE_SDC=$(LDE_ROOT)/constraints/lde_engine.flow.sdc > /dev/null
 	@grep -A3 "^corner\|^cells" $(ENGINE_DIR)/logs/report_$(STAGE).log
+
+# Congestion map of a level's global route for the run records: make congestion LEVEL=lde_shard
+.PHONY: congestion
+congestion:
+	$(PYTHON_EXE) scripts/congestion_image.py $(BUILD)/$(LEVEL)/results/route.guide \
+		runs/$(LEVEL)_5_1_grt_congestion.png $(if $(filter lde_engine,$(LEVEL)),--top M7)
 
 # Layout pictures for the run records: make picture LEVEL=lde_shard STAGE=3_place
 LEVEL ?= lde_shard

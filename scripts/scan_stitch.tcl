@@ -1,8 +1,10 @@
 # Scan chains: every SDFH flop of the block goes into one of 8 chains of equal length (within one
 # flop), from scan_in[k] to scan_out[k]. Where the RTL already runs a chain through other blocks,
 # LDE_SCAN_SEGMENT_END names the instance whose pin scan_in[k] the block's own segment feeds.
-# Placed flops are ordered along columns 10 um wide, south to north and back, so that each chain
-# covers one strip of the block. Unplaced flops go in name order.
+# Placed flops go in groups, one for each clock gate and one for the ungated clock, so that a
+# scan hop seldom joins two gated subtrees, whose clocks the tree balances only coarsely. Groups
+# follow each other by their centres, and the flops of a group are ordered along columns 10 um
+# wide, south to north and back. Unplaced flops go in name order.
 
 set block [ord::get_db_block]
 set chain_count 8
@@ -24,17 +26,51 @@ if {$flop_count < $chain_count} {
   utl::error FLW 911 "scan_stitch: $flop_count scan flops for $chain_count chains"
 }
 
+proc lde_clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc lde_column_key {x y width} {
+  set column [expr {int($x / $width)}]
+  return [list $column [expr {$column % 2 ? -$y : $y}]]
+}
+
 if {$placed} {
-  set keyed {}
+  set groups {}
   foreach entry $entries {
-    lassign $entry inst name x y
-    set column [expr {int($x / $column_width)}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $name $inst]
+    dict lappend groups [lde_clock_group [lindex $entry 0]] $entry
+  }
+  set group_keys {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set count [llength $members]
+    lappend group_keys [list {*}[lde_column_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+      $column_width] $group]
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 3]
+  foreach group_key [lsort -real -index 0 [lsort -real -index 1 $group_keys]] {
+    set keyed {}
+    foreach entry [dict get $groups [lindex $group_key 2]] {
+      lassign $entry inst name x y
+      lappend keyed [list {*}[lde_column_key $x $y $column_width] $name $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $item 3]
+    }
   }
 } else {
   set order {}
@@ -148,4 +184,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-puts "scan_stitch: $flop_count flops in $chain_count chains of [lsort -unique -integer $lengths], [expr {$placed ? {by placement} : {by name}}]"
+puts "scan_stitch: $flop_count flops in $chain_count chains of [lsort -unique -integer $lengths], [expr {$placed ? "by placement in [dict size $groups] clock groups" : {by name}}]"

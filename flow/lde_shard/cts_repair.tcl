@@ -1,58 +1,5 @@
 # lde_shard after the tree: SRAM clocks, port budgets on the built tree, timing repair
 
-# SRAM clock pins
-# Each SRAM goes back on its own clock tree, on the leaf net that clocks most of the flops nearest
-# its clock pin, so that it is clocked with its interface registers. Tapped one level higher, on
-# a net that spans half the shard, its inputs missed hold by 400 ps.
-set block [ord::get_db_block]
-
-proc lde_buffer_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]} {
-        return [[$driver findITerm A] getNet]
-      }
-      return ""
-    }
-  }
-  return ""
-}
-
-proc lde_tree_root {net} {
-  while {[set input [lde_buffer_input $net]] ne ""} {
-    set net $input
-  }
-  return [$net getName]
-}
-
-foreach entry $::lde_sram_clocks {
-  lassign $entry name root_net
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest {}
-  foreach flop [$block getInsts] {
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    set net [[$flop findITerm CLK] getNet]
-    if {[lde_tree_root $net] ne $root_net} continue
-    lassign [$flop getLocation] x y
-    lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$net getName]]
-  }
-  if {![llength $nearest]} {
-    $pin connect [$block findNet $root_net]
-    puts "cts: $name has no flop on $root_net nearby and goes back on the root net"
-    continue
-  }
-  set votes {}
-  foreach item [lrange [lsort -integer -index 0 $nearest] 0 15] {
-    dict incr votes [lindex $item 1]
-  }
-  set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
-  $pin connect $leaf
-  puts "cts: $name clocked from [$leaf getName]"
-}
-
 # Port budgets
 # The SDC counts port delays from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
@@ -60,8 +7,163 @@ read_sdc $::env(LDE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clocks
+# fakeram_256x128 needs 50 ps of hold at every corner. Its inputs come straight from registers,
+# so the hold is met by skew: the SRAM clock pins are clocked about 60 ps ahead of the pair's
+# earliest interface register at the fast corner. Each SRAM pair gets a buffer of
+# its own between its two clock pins, at the top of the channel, fed over a trunk from a tap
+# buffer that sits beside a buffer of the ungated tree. The pins lie 90 um or more from the
+# tree, so the tap is chosen by timing each candidate net, and the tap buffer keeps the trunk's
+# load off the tree.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set sram_lead 60.0
+
+proc lde_clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+
+proc lde_ungated_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[lde_ungated_nets $output]
+    }
+  }
+  return $nets
+}
+
+proc lde_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+set srams {}
+foreach entry $::lde_sram_clocks {
+  lappend srams [lindex $entry 0]
+}
+set srams [lsort -dictionary $srams]
+set tree_nets {}
+foreach net [lde_ungated_nets [$block findNet [lindex $::lde_sram_clocks 0 1]]] {
+  if {[$net getFirstOutput] ne "NULL"} {
+    lappend tree_nets $net
+  }
+}
+
+set pair 0
+foreach {west east} $srams {
+  # Earliest interface register of the pair
+  set inputs [concat \
+    [get_pins -of_objects [get_cells $west] -filter "direction==input && name!=clk"] \
+    [get_pins -of_objects [get_cells $east] -filter "direction==input && name!=clk"]]
+  set register_arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set name [get_full_name $start]
+    if {[string first / $name] >= 0} {
+      lappend register_arrivals [lde_clock_arrival $name fast]
+    }
+  }
+  set target [expr {[tcl::mathfunc::min {*}$register_arrivals] - $sram_lead}]
+
+  # Pair buffer between the two clock pins, tap buffer to be placed beside the tree
+  set west_pin [[$block findInst $west] findITerm clk]
+  set east_pin [[$block findInst $east] findITerm clk]
+  lassign [$west_pin getAvgXY] found west_x pin_y
+  lassign [$east_pin getAvgXY] found east_x pin_y
+  set pair_buffer [lde_clock_buffer clkbuf_sram_$pair BUFx12_ASAP7_75t_L \
+    [expr {($west_x + $east_x) / 2}] [expr {$pin_y - int(1.0 * $units)}]]
+  $west_pin connect [[$pair_buffer findITerm Y] getNet]
+  $east_pin connect [[$pair_buffer findITerm Y] getNet]
+  set tap_buffer [lde_clock_buffer clkbuf_sram_tap_$pair BUFx8_ASAP7_75t_L 0 0]
+  [$pair_buffer findITerm A] connect [[$tap_buffer findITerm Y] getNet]
+  est::estimate_parasitic_net [get_nets clkbuf_sram_${pair}_net]
+
+  # Candidate taps: tree nets whose driver switches 30 to 130 ps before the target
+  set best {}
+  foreach candidate $tree_nets {
+    set driver [[$candidate getFirstOutput] getInst]
+    set source [lde_clock_arrival [$driver getName]/Y fast]
+    if {$source > $target - 30 || $source < $target - 130} continue
+    $tap_buffer setLocation {*}[$driver getLocation]
+    [$tap_buffer findITerm A] connect $candidate
+    est::estimate_parasitic_net [get_nets [$candidate getName]]
+    est::estimate_parasitic_net [get_nets clkbuf_sram_tap_${pair}_net]
+    set arrival [lde_clock_arrival $west/clk fast]
+    if {![llength $best] || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $candidate $arrival]
+    }
+    [$tap_buffer findITerm A] disconnect
+    est::estimate_parasitic_net [get_nets [$candidate getName]]
+  }
+  if {![llength $best]} {
+    utl::error FLW 941 "cts: no tree net within reach of $west and $east"
+  }
+  lassign $best tap arrival
+  $tap_buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+  [$tap_buffer findITerm A] connect $tap
+  est::estimate_parasitic_net [get_nets [$tap getName]]
+  est::estimate_parasitic_net [get_nets clkbuf_sram_tap_${pair}_net]
+  puts [format "cts: SRAM pair %d tapped from %s, pins at %.0f ps, registers from %.0f ps (fast)" \
+    $pair [$tap getName] $arrival [expr {$target + $sram_lead}]]
+  incr pair
+}
+detailed_placement
+estimate_parasitics -placement
+foreach sram $srams {
+  puts [format "cts: %s clock at %.0f ps (fast) %.0f ps (slow)" $sram \
+    [lde_clock_arrival $sram/clk fast] [lde_clock_arrival $sram/clk slow]]
+}
+
+# Timing repair at both corners
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Clock gates enabled from a port
+# The fill beat buffer's gates take fill_valid straight from the port. A gate is clocked one
+# gated subtree ahead of its registers, so after repair its setup still missed the port's inside
+# budget by about 50 ps at the slow corner. Each such gate gets buffers on its clock pin until
+# its enable meets setup with 10 ps to spare. Its registers move later by the same amount, which
+# the fill data inputs pay in hold, so timing is repaired once more.
+set delayed_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[get_property [get_pins $name/ENA] slack_max] >= 0} continue
+  set buffers 0
+  while {[get_property [get_pins $name/ENA] slack_max] < 10 && $buffers < 8} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay
+    estimate_parasitics -placement
+    incr buffers
+  }
+  puts [format "cts: clock gate %s delayed by %d buffers, enable slack %.1f ps" $name $buffers \
+    [get_property [get_pins $name/ENA] slack_max]]
+  incr delayed_gates
+}
+if {$delayed_gates} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+}
 check_placement -verbose
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

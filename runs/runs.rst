@@ -1,0 +1,132 @@
+Runs
+====
+
+One row per run that decided something, newest last at each level. Slack is at the slow corner
+unless marked, hold is the worst of both corners, and area is standard cells without taps. Each
+record holds the tool's lines and the reasons.
+
+lde_shard
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 16 lanes, stock place (``lde_shard_place_1.rst``)
+     - placement
+     - -318.6
+     - -25,332
+     - -5.3, ideal clocks
+     - not run
+     - not run
+     - 10,736 before repair
+   * - 16 lanes, setup repair (``lde_shard_place_1.rst``)
+     - placement
+     - -245.0
+     - -7,498
+     - -5.2, ideal clocks
+     - not run
+     - not run
+     - not read
+   * - 8 lanes, ``ring_first`` registered (``lde_shard_place_1.rst``)
+     - placement
+     - +8.3
+     - 0
+     - -5.3, ideal clocks
+     - not run
+     - not run
+     - not read
+   * - Tap one level above the leaf (``lde_shard_cts_1.rst``)
+     - clock tree, DPL-0036
+     - not read
+     - not read
+     - -400
+     - not run
+     - not run
+     - not read
+   * - Tap on the leaf (``lde_shard_cts_1.rst``)
+     - clock tree, ended in hold repair
+     - not read
+     - not read
+     - -133
+     - not run
+     - not run
+     - not read
+   * - Own SRAM buffers and fill gate delays (``lde_shard_cts_2.rst``)
+     - clock tree
+     - -7.3
+     - -120.5
+     - +10.0
+     - not run
+     - not run
+     - 8,705
+   * - Global route on that tree (``lde_shard_grt_1.rst``)
+     - global route
+     - +1.3
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 8,761
+   * - Chains stitched within clock groups, tree (``lde_shard_cts_2.rst``)
+     - clock tree
+     - +7.5
+     - 0
+     - +9.0
+     - not run
+     - not run
+     - 8,197
+   * - Chains stitched within clock groups, global route (``lde_shard_grt_1.rst``)
+     - global route
+     - +2.9
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 8,275
+
+lde_engine
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Own cell area (um2)
+   * - 16-lane shards, ``scan_en`` at clk (``lde_engine_place_1.rst``)
+     - placement
+     - -455.7
+     - -614,270
+     - +13.3, ideal clocks
+     - not run
+     - not run
+     - not read
+   * - 8-lane shard views, ``scan_en`` bounded (``lde_engine_place_1.rst``)
+     - placement
+     - +1.3
+     - 0
+     - +12.5, ideal clocks
+     - not run
+     - not run
+     - not read
+   * - Views with ``ring_first`` registered (``lde_engine_place_1.rst``)
+     - placement
+     - -1.3
+     - -2.9
+     - +12.5, ideal clocks
+     - not run
+     - not run
+     - not read

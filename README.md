@@ -9,8 +9,9 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 ![lde_engine placed (run lde_engine_place_1)](runs/lde_engine_3_place.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees, routing, GDS and the full
-sign-off runs are open (see *Status*).
+The design is **not signed off**. It is placed at both levels, and the shard has its clock tree and a
+global route with no overflow; detailed routing, GDS and the full sign-off runs are open (see *Status*).
+The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ sign-off runs are open (see *Status*).
 | Setup and hold, every mode, SS and FF | closed | not run (no routed database) | | |
 | Static IR drop | shard 0.4%, engine 2.0% | not run | | |
 | Idle power, gated flops | <= 15%, >= 95% | not run | | |
-| Hold buffers | < 8% of cell area | not run | | |
+| Hold buffers | < 8% of cell area | shard 3.3% at global route (3,779 cells); engine not run | `lde_shard_grt_1` | see runs |
 | Scan chains within a partition | equal within one flop | shard: 8 chains of 1,138 and 1,139 flops; engine segments of 572 and 573 (placed, `make check-floorplan`) | `lde_shard_place_1`, `lde_engine_place_1` | 1c8e687 |
 
 ## Status
@@ -36,10 +37,14 @@ full size, the engine testbench (15 items pass against the model), the four-stat
 constraints for every mode at both levels, and placement of both levels at slow-corner timing within
 the trial target.
 
-Open, in `signoff/pending` where sign-off reports them:
-- Clock tree of the shard: two attempts failed on SRAM input hold (run `lde_shard_cts_1`).
-- Routing, GDS, LEF and Liberty per corner from a routed shard, and the full `signoff run` of both
-  levels in every mode at SS and FF.
+Open:
+- The shard's clock tree is built (SRAM pins clocked about 60 ps ahead of their registers by a buffer
+  per SRAM pair, run `lde_shard_cts_2`) and globally routed with no overflow and +2.9 ps at SS (run
+  `lde_shard_grt_1`); detailed routing, GDS, LEF and Liberty per corner from the routed shard, the
+  engine's clock tree and routing, and the full `signoff run` of both levels in every mode at SS and
+  FF have not run.
+- `fill_valid` reaches the shard's fill-buffer clock gates without a register; the flow delays those
+  two gates' clocks, which costs about 1,000 hold buffers. The RTL fix is to register it.
 - Scan: chain descriptions, the shift simulation through every chain, and the shift sign-off SDC
   that holds the flops' scan-enable pins rather than the clock gates' test enables.
 - The project's own scripts for flat timing, SLVT share, hold-buffer area, idle power and shift IR.
