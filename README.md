@@ -28,7 +28,7 @@ The table of runs is `runs/runs.rst`.
 | Static IR drop | shard 0.4%, engine 2.0% | not run | | |
 | Idle power, gated flops | <= 15%, >= 95% | not run | | |
 | Hold buffers | < 8% of cell area | shard 3.3% at global route (3,779 cells); engine not run | `lde_shard_grt_1` | see runs |
-| Scan chains within a partition | equal within one flop | shard: 8 chains of 1,138 and 1,139 flops; engine segments of 572 and 573 (placed, `make check-floorplan`) | `lde_shard_place_1`, `lde_engine_place_1` | 1c8e687 |
+| Scan chains within a partition | equal within one flop | shard: 8 chains of 1,243 and 1,244 flops (globally placed in CI, 9,947 scan flops); engine segments of 572 and 573 (placed) | `make check-floorplan` | 4ac6afd |
 
 ## Status
 
