@@ -18,12 +18,13 @@ lanes-check:
 reset-xsim:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xsim.sh
 
-# Lock, design and testbench of both levels; the shard is tested where it stands in the engine
+# Lock, design, testbench and coverage of both levels, and mutants at the engine; the shard is
+# tested where it stands in the engine
 function:
-	$(SIGNOFF) run signoff/lde_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/lde_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 		--out $(CHECK_DIR)/function_engine
 function-shard:
-	$(SIGNOFF) run signoff/lde_shard.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	$(SIGNOFF) run signoff/lde_shard.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage \
 		--out $(CHECK_DIR)/function_shard
 
 # Constraints and taps before routing: the shard on its globally placed database from ci-flow,

@@ -48,7 +48,14 @@ Open:
 - Scan: chain descriptions, the shift simulation through every chain, and the shift sign-off SDC
   that holds the flops' scan-enable pins rather than the clock gates' test enables.
 - The project's own scripts for flat timing, SLVT share, hold-buffer area, idle power and shift IR.
-- Coverage and RTL freeze.
+
+## RTL freeze
+
+The RTL is frozen at commit 70aa9f9, the last change to `rtl/`, from which every layout of this
+pass is built. Coverage of the engine bench on that RTL is 98.5% of lines and 98.1% of branches at the
+engine, and 98.8% and 98.2% over the shard's units, with no exclusion (`signoff run --only coverage`,
+which CI runs). A later RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit and in `runs/runs.rst`.
 
 ## Using it
 
@@ -61,7 +68,7 @@ The test command, which CI runs:
     make ci
 
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
-run --only lock,design,bench,mutants` on the engine and `lock,design,bench` on the shard, the shard
+run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench,coverage` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
 `signoff run --early` on both levels. It took 23 minutes on a clean clone (commit 881af67), 12 of them
 in the mutants. `make help` lists the flow stages (`shard-synth` to
