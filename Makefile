@@ -24,6 +24,7 @@ help:
 	@echo "  ci-flow            lde_shard through global placement, with the constraint, placement,"
 	@echo "                     grid and floorplan checks"
 	@echo "  check-floorplan    floorplan targets of both placed levels (check-floorplan-shard, -engine)"
+	@echo "  check-shift-clocks every scan cell clocked in the shift mode (SHIFT_STAGE=6_final)"
 	@echo "  pads               bump pad feed points for the engine's grid analysis"
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
 	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
@@ -243,6 +244,20 @@ check-floorplan-shard:
 check-floorplan-engine:
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		LDE_DB=$(abspath $(ENGINE_CHECK_DB))
+
+# Every scan flop and lockup latch clocked in the shift mode (design review, finding S1), on a
+# database with its clock tree: make check-shift-clocks [SHIFT_STAGE=6_final]
+SHIFT_STAGE ?= 6_final
+.PHONY: check-shift-clocks check-shift-clocks-shard check-shift-clocks-engine
+check-shift-clocks: check-shift-clocks-shard check-shift-clocks-engine
+check-shift-clocks-shard:
+	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/check_shift_clocks.tcl \
+		RUN_LOG_NAME_STEM=check_shift_clocks LDE_DB=$(SHARD_RESULTS)/$(SHIFT_STAGE).odb \
+		LDE_SDC=$(LDE_ROOT)/constraints/lde_shard.shift.sdc
+check-shift-clocks-engine:
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/scripts/check_shift_clocks.tcl \
+		RUN_LOG_NAME_STEM=check_shift_clocks LDE_DB=$(ENGINE_RESULTS)/$(SHIFT_STAGE).odb \
+		LDE_SDC=$(LDE_ROOT)/constraints/lde_engine.shift.sdc
 
 # CI: lde_shard through global placement. Fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro and an unconnected supply, and on the floorplan targets.

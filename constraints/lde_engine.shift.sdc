@@ -13,8 +13,16 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 # Mode
 # Test mode: the clock muxes select the test clocks and the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: every flop takes scan_in, clock gates are open and the SRAMs are disabled
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop takes scan_in. The case value sits on the scan flops' scan-enable pins and
+# not on the scan_en port, so that the clock gates' test enables stay free: a gate whose test enable
+# is held at 1 passes no clock edge in timing, and its registers would go untimed. scan_en is then
+# timed from its port to the gates' test enables and the SRAM controls. Clock gates are open and the
+# SRAMs disabled, as scan_en makes them in silicon.
+set scan_enable_pins {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+  lappend scan_enable_pins [get_pins -of_objects $flop -filter "direction == input && name == SE"]
+}
+set_case_analysis 1 $scan_enable_pins
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -34,7 +42,7 @@ set last [at_mean_arrival scan_clk3]
 
 set inputs [get_ports {rst_n hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
   ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*]
-  s_axis_tlast m_axis_tready scan_in[*]}]
+  s_axis_tlast m_axis_tready scan_in[*] scan_en}]
 set_input_delay {*}$first -max 4000 $inputs
 set_input_delay {*}$first -min 0 $inputs
 

@@ -7,8 +7,16 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Mode
-# Shift: every flop takes scan_in, clock gates are open and the SRAMs are disabled
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop takes scan_in. The case value sits on the scan flops' scan-enable pins and
+# not on the scan_en port, so that the clock gates' test enables stay free: a gate whose test enable
+# is held at 1 passes no clock edge in timing, and its registers would go untimed. scan_en is then
+# timed from its port to the gates' test enables and the SRAM controls. Clock gates are open and the
+# SRAMs disabled, as scan_en makes them in silicon.
+set scan_enable_pins {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+  lappend scan_enable_pins [get_pins -of_objects $flop -filter "direction == input && name == SE"]
+}
+set_case_analysis 1 $scan_enable_pins
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -29,7 +37,7 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n ring_first fill_* cmd_* prob_* ring_in_* scan_in[*]}]
+set inputs [get_ports {rst_n ring_first fill_* cmd_* prob_* ring_in_* scan_in[*] scan_en}]
 set_input_delay {*}$test -max 4000 $inputs
 set_input_delay {*}$test -min 0 $inputs
 

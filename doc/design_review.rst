@@ -71,7 +71,10 @@ flow run that covers it; the runs are listed in *Thrift-LDE verification*.
      - high
      - The shift sign-off SDC sets the case value on the flip-flops' scan-enable pins and leaves the
        gates' test enables free; the run fails if a scan flop or lockup latch has no clock.
-     - sign-off timing in shift at both corners (open until scan is inserted)
+     - ``make check-shift-clocks`` (``scripts/check_shift_clocks.tcl``): on the shard's clock-tree
+       database the earlier SDC, with the case value on the scan_en port, left 9,731 of 9,947 scan
+       flops with no timed scan input, and the fixed SDC leaves none; sign-off timing in shift at both
+       corners
    * - S2
      - Weights in UQ1.15 round to zero: after one token at score 0, 16,384 tokens at -11.25 with latent
        256 should give about 45 and give 0; equal scores with small latents lose every increment.
