@@ -25,7 +25,8 @@ help:
 	@echo "                     grid and floorplan checks"
 	@echo "  check-floorplan    floorplan targets of both placed levels (check-floorplan-shard, -engine)"
 	@echo "  check-shift-clocks every scan cell clocked in the shift mode (SHIFT_STAGE=6_final)"
-	@echo "  pads               bump pad feed points for the engine's grid analysis"
+	@echo "  pads pads-check    bump pad feed points for the engine's grid analysis (committed), and"
+	@echo "                     their comparison with a fresh run"
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
 	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
 	@echo "  congestion         congestion map of a global route into runs/ (LEVEL=lde_shard)"
@@ -219,12 +220,18 @@ $(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/route.done
 	$(ORFS_ENGINE) do-finish
 	cp $< $@
 
-# Bump pads of the engine's M9 mesh, for the grid's feed points
-.PHONY: pads
-pads: $(ENGINE_DIR)/power_sources.toml
-$(ENGINE_DIR)/power_sources.toml: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
-	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$@ \
+# Bump pads of the engine's M9 mesh, the grid's feed points for sign-off. The file is generated from
+# the floorplan and committed, so that sign-off's configuration reads without a build; pads-check
+# fails when the committed file differs from one generated afresh.
+BUMPS := signoff/lde_engine.bumps.toml
+.PHONY: pads pads-check
+pads: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
+	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$(BUMPS) \
 		$(OPENROAD) -exit -no_splash scripts/bump_pads.tcl
+pads-check: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
+	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$(ENGINE_DIR)/bumps.toml \
+		$(OPENROAD) -exit -no_splash scripts/bump_pads.tcl
+	cmp $(BUMPS) $(ENGINE_DIR)/bumps.toml
 
 .PHONY: clean-engine
 clean-engine:

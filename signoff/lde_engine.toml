@@ -1,4 +1,6 @@
-include = "signoff/lde_engine.limits.toml"
+# The bump pads' feed points are generated from the floorplan by 'make pads'
+# (scripts/bump_pads.tcl): every M9 strap under a 16 um pad gets a point (design review, R8).
+include = ["signoff/lde_engine.limits.toml", "signoff/lde_engine.bumps.toml"]
 design = "designs/lde_engine.json"
 
 [files]
@@ -48,3 +50,4 @@ sdc = ["constraints/lde_engine.capture.sdc"]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+# Each shard adds the power of its own sign-off run, SRAMs at 4 mW each included

@@ -60,3 +60,7 @@ sdc = ["constraints/lde_shard.capture.sdc"]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+# SRAM power is the specification's estimate (Targets): 4 mW for each active macro. In the peak
+# window every one of the six is active: one page buffer and one W_UV slice are read while the
+# other two take their fill.
+macro_mw.fakeram_256x128 = 4.0
