@@ -226,7 +226,7 @@ $(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/route.done
 BUMPS := signoff/lde_engine.bumps.toml
 .PHONY: pads pads-check
 pads: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
-	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$(BUMPS) \
+	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$(BUMPS) LDE_PADS_CSV=$(ENGINE_DIR)/bumps.csv \
 		$(OPENROAD) -exit -no_splash scripts/bump_pads.tcl
 pads-check: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
 	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$(ENGINE_DIR)/bumps.toml \

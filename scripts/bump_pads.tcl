@@ -2,7 +2,7 @@
 # VDD and VSS bumps each stand on a 50 um grid, the VSS grid offset by 25 um in x and y, both
 # centred on the die. A bump is modelled by its 16 um pad: every M9 strap of the pad's net that
 # passes under it gets one feed point at the pad's centre line. Run in openroad with LDE_DB and
-# LDE_PADS (the TOML file to write; a CSV of the same points goes beside it).
+# LDE_PADS (the TOML file to write; a CSV of the same points goes to LDE_PADS_CSV, or beside it).
 
 read_db $::env(LDE_DB)
 set block [ord::get_db_block]
@@ -39,7 +39,11 @@ set x_start [expr {($die_width - $columns * $pitch) / 2.0}]
 set y_start [expr {($die_height - $rows * $pitch) / 2.0}]
 set offsets {VDD 0.0 VSS 25.0}
 
-set csv [open [file rootname $::env(LDE_PADS)].csv w]
+if {[info exists ::env(LDE_PADS_CSV)]} {
+  set csv [open $::env(LDE_PADS_CSV) w]
+} else {
+  set csv [open [file rootname $::env(LDE_PADS)].csv w]
+}
 puts $csv "net,pad_x,pad_y,layer,x,y"
 set points {VDD {} VSS {}}
 set pad_count {VDD 0 VSS 0}
