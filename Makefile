@@ -117,11 +117,11 @@ $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 	$(ORFS_SHARD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Final database and GDS
+# Final database, its report and the GDS
 .PHONY: shard-final
 shard-final: $(SHARD_KEYS)/final.done
 $(SHARD_KEYS)/final.done: $(SHARD_KEYS)/final.key $(SHARD_KEYS)/route.done
-	$(ORFS_SHARD) do-finish
+	$(ORFS_SHARD) do-finish do-gds
 	cp $< $@
 
 # Abstract for the engine
@@ -177,7 +177,8 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
 		scripts/scan_stitch.tcl
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl
+	@$(STAMP) $@ $< flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
+		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $<
 $(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
@@ -217,7 +218,7 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/cts.done
 .PHONY: engine-final
 engine-final: $(ENGINE_KEYS)/final.done
 $(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/route.done
-	$(ORFS_ENGINE) do-finish
+	$(ORFS_ENGINE) do-finish do-gds
 	cp $< $@
 
 # Bump pads of the engine's M9 mesh, the grid's feed points for sign-off. The file is generated from
