@@ -24,6 +24,8 @@ help:
 	@echo "  ci-flow            lde_shard through global placement, with the constraint, placement,"
 	@echo "                     grid and floorplan checks"
 	@echo "  check-floorplan    floorplan targets of both placed levels (check-floorplan-shard, -engine)"
+	@echo "  report-targets     SLVT share, hold-buffer area, gated flops, clock insertion of both"
+	@echo "                     routed levels (report-targets-shard, -engine)"
 	@echo "  check-shift-clocks every scan cell clocked in the shift mode (SHIFT_STAGE=6_final)"
 	@echo "  pads pads-check    bump pad feed points for the engine's grid analysis (committed), and"
 	@echo "                     their comparison with a fresh run"
@@ -315,3 +317,4 @@ picture:
 # Verification and CI
 # ==============================================================================
 include mk/verify.mk
+include mk/targets.mk

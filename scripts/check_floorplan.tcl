@@ -31,18 +31,83 @@ if {$::env(MIN_ROUTING_LAYER) ne $bottom_layer || $::env(MAX_ROUTING_LAYER) ne $
   fail "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not $bottom_layer to $top_layer"
 }
 set tech [[ord::get_db] getTech]
+set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [$net getName] routes on [[$shape getTechLayer] getName]"
-      break
+
+# Signal and clock wires stay between the bottom and top layers. Global route guides stay below
+# the top one; their M1 guides are pin access.
+proc wire_layers {wire} {
+  # Layers of a net's segments and patches. Opcodes of the wire decoder: 0 path, 1 junction,
+  # 2 short, 3 virtual wire, 4 and 5 point, 8 patch, 12 end. A via lands on a layer with no
+  # segment there, and a path's first point is where it starts.
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 - 2 - 3 {
+        set point {}
+      }
+      1 {
+        set point [$decoder getPoint]
+      }
+      4 - 5 {
+        set next [$decoder getPoint]
+        if {[llength $point] && $next ne $point} {
+          lappend layers [decoder_layer $decoder]
+        }
+        set point $next
+      }
+      8 {
+        lappend layers [decoder_layer $decoder]
+      }
+      12 {
+        break
+      }
     }
   }
+  return [lsort -unique $layers]
 }
+proc decoder_layer {decoder} {
+  set layer [$decoder getLayer]
+  return [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
+}
+
+set wired_nets 0
+set guided_nets 0
+set stray_layers [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set strays {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr wired_nets
+    foreach name [wire_layers $wire] {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level || [$layer getRoutingLevel] < $bottom_level} {
+        lappend strays "wire on $name"
+      }
+    }
+  }
+  set guides [$net getGuides]
+  if {[llength $guides]} {
+    incr guided_nets
+  }
+  foreach guide $guides {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      lappend strays "guide on [[$guide getLayer] getName]"
+    }
+  }
+  foreach stray [lsort -unique $strays] {
+    dict lappend stray_layers $stray [$net getName]
+  }
+}
+dict for {stray names} $stray_layers {
+  fail "$stray, outside $bottom_layer to $top_layer: [llength $names] nets, such as [lrange $names 0 2]"
+}
+puts "check_floorplan $level: $wired_nets nets with wires and $guided_nets with guides, held to $bottom_layer to $top_layer"
 
 # Supply pins and grid top
 set supply_pins 0
@@ -68,11 +133,12 @@ if {$supply_pins == 0} {
 
 # Utilization
 # Cells, taps and macros over the core: 53% at the start for a shard, and at most 65% once
-# placed, repaired and buffered
+# placed, repaired and buffered. Fillers and decaps of a routed database are left out.
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst

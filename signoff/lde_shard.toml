@@ -9,6 +9,15 @@ gds = "build/lde_shard/results/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The command broadcast carries the spine's 16-bit argument. A shard reads its low byte only: the
+# slot counter modulo 256 picks a token in its two 128-token pages, and HEAD and UPPROJ use bits 0
+# and 1 (the interface, shard commands).
+[[allow]]
+what = "unread_input"
+names = ["cmd_arg[8]", "cmd_arg[9]", "cmd_arg[10]", "cmd_arg[11]", "cmd_arg[12]", "cmd_arg[13]",
+  "cmd_arg[14]", "cmd_arg[15]"]
+reason = "the shard's commands read only the low byte of the 16-bit argument"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
