@@ -62,11 +62,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Resets
 # rst_n and hresetn are asynchronous at the ports and reach only the first stages of their
-# synchronizers in this mode. Each is timed from its own domain's clock, which also keeps its
-# hold check, and the wire is bounded to one clk period whatever the clock phase.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+# synchronizers in this mode. Each arrives at its own domain's clock edge, without the tree's
+# latency, and the wire is bounded to one clk period whatever the clock phase. An asynchronous
+# input has no hold relation to the clock that samples it: the synchronizer absorbs any arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# Asynchronous reset inputs: no hold relation, as above
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Scan ports
 # scan_en is held at 0, so scan_in reaches only scan inputs and scan_out copies the last flop of
@@ -75,3 +78,16 @@ set_input_delay {*}$core -max 236 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 236 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Lockup latches
+# In this mode every scan flop's scan-enable is 0, so no scan input is ever captured. A lockup
+# latch drives only the next shard's scan_in, which reaches only its chains' first scan inputs,
+# and it opens on the falling edge, which leaves it half a period here. Its setup is timed in the
+# shift mode, on the tester's clock; its hold stays timed here.
+set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
+# scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
+# deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
+# there. So the clk-to-hclk bound does not apply to it.
+# The hop exists once the chains are stitched, at placement.
+if {[llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]} {
+  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+}

@@ -16,7 +16,12 @@ set scan_enable_pins {}
 foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
   lappend scan_enable_pins [get_pins -of_objects $flop -filter "direction == input && name == SE"]
 }
-set_case_analysis 1 $scan_enable_pins
+if {[llength $scan_enable_pins]} {
+  set_case_analysis 1 $scan_enable_pins
+} else {
+  # Before scan insertion (the synthesized netlist) no flop has a scan-enable: the port is held
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

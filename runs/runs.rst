@@ -91,6 +91,14 @@ lde_shard
      - 0
      - not run
      - 8,275
+   * - Same tree again, detailed route and GDS (``lde_shard_route_1.rst``)
+     - GDS, first full sign-off (FAIL: ir, clocks, electrical, rtl, structure, record)
+     - +13.6 (sign-off, extracted)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router violations; deck passed
+     - 8,275
 
 lde_engine
 ----------
