@@ -32,6 +32,7 @@ help:
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
 	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
 	@echo "  congestion         congestion map of a global route into runs/ (LEVEL=lde_shard)"
+	@echo "  signoff            both levels to GDS, sign-off's full run of each, and the project's checks"
 	@echo "  clean-shard clean-engine"
 
 .PHONY: FORCE
@@ -179,7 +180,7 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
 		scripts/scan_stitch.tcl
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
+	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $<
@@ -314,7 +315,26 @@ picture:
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/flow/$(LEVEL)_$(STAGE).rects runs/$(LEVEL)_$(STAGE).png
 
 # ==============================================================================
+# Sign-off of both levels from a clean checkout
+# ==============================================================================
+# Every level to GDS, the shard's views, sign-off's full run of each level, and the project's own
+# checks of what sign-off does not measure. Each step stops the target on a failure; a sign-off
+# run stops it on FAIL, and goes on at OPEN, where every miss stands in signoff/pending.
+SIGNOFF_OWN_CHECKS ?= check-floorplan-shard check-shift-clocks report-targets
+.PHONY: signoff signoff-shard signoff-engine
+signoff: signoff-shard signoff-engine
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) SHARD_CHECK_DB=$(SHARD_RESULTS)/6_final.odb \
+		ENGINE_CHECK_DB=$(ENGINE_RESULTS)/6_final.odb
+signoff-shard: $(SHARD_KEYS)/final.done
+	$(MAKE) --no-print-directory shard-views
+	$(SIGNOFF) run signoff/lde_shard.toml -j $(SIGNOFF_CORES)
+signoff-engine: signoff-shard
+	$(MAKE) --no-print-directory engine-final pads-check
+	$(SIGNOFF) run signoff/lde_engine.toml -j $(SIGNOFF_CORES)
+
+# ==============================================================================
 # Verification and CI
 # ==============================================================================
 include mk/verify.mk
 include mk/targets.mk
+include mk/flat.mk

@@ -234,6 +234,16 @@ the spine, and the fill distributor, softmax and output unit have root gates of 
 sequencer opens them when a step starts and closes them when the engine is idle. The gates' test enable
 is ``scan_en``, so every gate is open in shift.
 
+Clock tree. A shard's registers are clocked its own mean insertion after its clock pin (326 ps at
+SS, 202 ps at FF on the routed shard, written with its views), and the shard's port budgets count
+from that mean. So the spine's registers are clocked that much after the shard pins: each shard's
+branch leaves its phase mux ahead of the spine's tree, crosses to the shard over BUFx12 repeaters
+every 100 um and ends in the shard's root gate beside its clock pin, padded so that the eight pins
+agree within 8 ps; each phase's own registers (the spine's on phase 0, the lockup latches on
+phases 1 and 2) follow a chain of delay buffers until their mean reaches the latest shard pin plus
+the shard's insertion (``flow/lde_engine/cts.tcl`` and ``cts_repair.tcl``). The root gates thus
+sit late in their branch, so that their enables, launched by the spine's registers, meet setup.
+
 ============  ==============  ===========  ==========================================
 Mode          ``scan_mode``   ``scan_en``  Use
 ============  ==============  ===========  ==========================================
