@@ -39,9 +39,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
 export POST_GLOBAL_PLACE_TCL = $(LDE_LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(LDE_LEVEL_DIR)/place_repair.tcl
 
-# Clock tree
-export PRE_CTS_TCL = $(LDE_LEVEL_DIR)/cts.tcl
-export POST_CTS_TCL = $(LDE_LEVEL_DIR)/cts_repair.tcl
+# Clock tree: settings in cts.mk, which only the clock-tree stage's key reads
+include $(LDE_LEVEL_DIR)/cts.mk
 
 # Final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = $(LDE_LEVEL_DIR)/final.tcl

@@ -1,4 +1,4 @@
-# lde_engine after the tree: port budgets on the built tree, timing repair
+# lde_engine after the tree: shard clock branches, port budgets on the built tree, timing repair
 
 # Port budgets
 # The SDC counts port delays from the mean clock arrival once the tree exists
@@ -7,8 +7,314 @@ read_sdc $::env(LDE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# The shard's mean register insertion at each corner, written with its views
+foreach corner {slow fast} {
+  set file $::env(LDE_SHARD_VIEWS)/lde_shard_${corner}_clock.tcl
+  if {![file exists $file]} {
+    utl::error FLW 952 "cts: $file is missing; write the shard's views from a database with its tree"
+  }
+  source $file
+}
+set shard_insertion $::lde_block_insertion(lde_shard,slow)
+
+proc lde_clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+
+proc lde_place_buffer {name master x y} {
+  # A placed clock buffer at x, y (database units), with its supplies and an output net
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc lde_insert_before {iterm master name} {
+  # One buffer between iterm and its driver, placed at the iterm
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  set buffer [lde_place_buffer $name $master $x $y]
+  [$buffer findITerm A] connect $net
+  $iterm connect [[$buffer findITerm Y] getNet]
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  est::estimate_parasitic_net [get_nets ${name}_net]
+  return $buffer
+}
+
+# Phase muxes
+# The muxes of phases 1 to 3 take the functional clock where phase 0's mux takes it, at the end of
+# the port's tree
+set mux0 [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} 0]]
+set clock_input [[$mux0 findITerm A1] getNet]
+foreach name $::lde_phase_muxes {
+  set mux [$block findInst $name]
+  [$mux findITerm A1] connect $clock_input
+  $mux setLocation {*}[$mux0 getLocation]
+}
+puts "cts: phase muxes fed from [$clock_input getName]"
+
+# Shard branches
+# Each shard gate takes its phase mux's output, ahead of the spine's tree, over BUFx12 repeaters
+# every 100 um, and sits at the end of that trunk beside the shard's clock pin, in place of the
+# placement's buffers. The gate is clocked late there, so that its enable, launched by the spine's
+# registers, meets setup.
+set repeater_pitch [expr {100.0 * $units}]
+foreach entry $::lde_shard_gates {
+  lassign $entry shard gate_name
+  set gate [$block findInst $gate_name]
+  set phase [expr {$shard % 4}]
+  set mux [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} $phase]]
+  if {$mux eq "NULL"} {
+    utl::error FLW 953 "cts: no clock mux for phase $phase"
+  }
+  lassign [$mux getLocation] mux_x mux_y
+
+  # Old buffers between the gate and the pin go
+  set pin [[$block findInst u_shard$shard] findITerm clk]
+  set net [$pin getNet]
+  while {[set driver [[$net getFirstOutput] getInst]] ne $gate} {
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 954 "cts: [$driver getName] between $gate_name and u_shard$shard/clk is no buffer"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    $pin connect $upstream
+    set net $upstream
+  }
+
+  # The gate beside the pin, repeaters from the mux to the gate
+  lassign [$pin getAvgXY] found pin_x pin_y
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin connect [[$mux findITerm Y] getNet]
+  set length [expr {abs($pin_x - $mux_x) + abs($pin_y - $mux_y)}]
+  set count [expr {max(1, int(ceil($length / $repeater_pitch)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set fraction [expr {double($step) / $count}]
+    set x [expr {$mux_x + $fraction * ($pin_x - $mux_x)}]
+    set y [expr {$mux_y + $fraction * ($pin_y - $mux_y)}]
+    set buffer [lde_place_buffer clkbuf_shard${shard}_$step BUFx12_ASAP7_75t_L $x $y]
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin connect [[$buffer findITerm Y] getNet]
+  }
+  puts [format "cts: shard %d gate %s on phase %d, %d repeaters over %.0f um" $shard $gate_name \
+    $phase $count [expr {$length / $units}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Spine delay
+# The spine's registers (lockup latches included) are to be clocked one shard insertion after the
+# latest shard pin. Each phase mux gets a chain of buffers ahead of its other loads, one at a time,
+# until its registers' mean reaches that.
+set shard_arrivals {}
+for {set shard 0} {$shard < 8} {incr shard} {
+  lappend shard_arrivals [lde_clock_arrival u_shard$shard/clk slow]
+}
+set latest [tcl::mathfunc::max {*}$shard_arrivals]
+set target [expr {$latest + $shard_insertion}]
+puts [format "cts: shard pins at %s ps (slow); shard insertion %.0f ps; spine target %.0f ps" \
+  [join [lmap a $shard_arrivals {format %.0f $a}] " "] $shard_insertion $target]
+
+set gate_names [lmap entry $::lde_shard_gates {lindex $entry 1}]
+proc lde_phase_registers {net} {
+  # Register clock pins below net, through buffers and clock gates, in this session's netlist
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[lde_phase_registers $output]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+proc lde_mean {pins} {
+  # Mean slow-corner arrival over at most 150 of the pins, evenly spread
+  set step [expr {max(1, [llength $pins] / 150)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [lde_clock_arrival [lindex $pins $index] slow]}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+proc lde_delay_buffer {mux net head name} {
+  # A buffer beside the mux, between net and the loads in head; returns the buffer's input
+  lassign [$mux getLocation] x y
+  set buffer [lde_place_buffer $name BUFx12_ASAP7_75t_L $x $y]
+  [$buffer findITerm A] connect $net
+  foreach iterm $head {
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  est::estimate_parasitic_net [get_nets ${name}_net]
+  return [list [$buffer findITerm A]]
+}
+for {set phase 0} {$phase < 4} {incr phase} {
+  set mux [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} $phase]]
+  set net [[$mux findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set load_name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] || $load_name in $gate_names || [string match clkbuf_shard* $load_name]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {![llength $loads]} continue
+  # This phase's registers, without the shards
+  set registers {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      lappend registers {*}[lde_phase_registers $output]
+    } else {
+      lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set registers [lsearch -all -inline -not -glob $registers */GCLK]
+  if {![llength $registers]} continue
+  # Buffers one at a time until the registers' mean reaches the target
+  set before [lde_mean $registers]
+  set added 0
+  set head $loads
+  while {[lde_mean $registers] < $target - 12 && $added < 40} {
+    set head [lde_delay_buffer $mux $net $head clkbuf_spine_delay_${phase}_$added]
+    incr added
+  }
+  puts [format "cts: phase %d, %d registers from %.0f to %.0f ps (slow) over %d delay buffers" \
+    $phase [llength $registers] $before [lde_mean $registers] $added]
+}
+
+# Shard pins to the latest
+# Buffers right before each early shard's gate bring its pin within 8 ps of the latest. They go
+# ahead of the gate, so that the gate is clocked as late as its shard and its enable has the time.
+array set gate_of {}
+foreach entry $::lde_shard_gates {
+  set gate_of([lindex $entry 0]) [lindex $entry 1]
+}
+for {set shard 0} {$shard < 8} {incr shard} {
+  set gate_clock [[$block findInst $gate_of($shard)] findITerm CLK]
+  set added 0
+  while {[lde_clock_arrival u_shard$shard/clk slow] < $latest - 8 && $added < 20} {
+    lde_insert_before $gate_clock BUFx4_ASAP7_75t_L clkbuf_shard${shard}_pad_$added
+    incr added
+  }
+  puts [format "cts: shard %d pin at %.0f ps (slow) %.0f ps (fast) after %d pad buffers" $shard \
+    [lde_clock_arrival u_shard$shard/clk slow] [lde_clock_arrival u_shard$shard/clk fast] $added]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: spine registers' mean %.0f ps (slow), %.0f ps (fast); shard insertion %.0f and %.0f" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] $shard_insertion \
+  $::lde_block_insertion(lde_shard,fast)]
+
+# Root-gate enables
+# A root gate is clocked ahead of the spine's registers: a shard's gate by about the shard's
+# insertion and its own delay, a unit's gate by its subtree. Its enable, launched by those
+# registers, then has far less than a period, and missed setup by up to 720 ps before repair. So
+# each register that starts a root gate's enable is clocked earlier, from the ungated tree, 100 ps
+# after the earliest root gate it feeds, but never more than 400 ps ahead of the spine's mean, so
+# that the register's own inputs keep most of the period; none is clocked later than before.
+proc lde_tree_nets {net} {
+  # Nets of the ungated tree below net, through buffers only
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[lde_tree_nets $output]
+    }
+  }
+  return $nets
+}
+set mux0 [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} 0]]
+set taps {}
+foreach net [lde_tree_nets [[$mux0 findITerm Y] getNet]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  if {[catch {lde_clock_arrival [$driver_inst getName]/Y slow} arrival]} continue
+  lappend taps [list $net $arrival]
+}
+set earliest {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {![string match *u_clock_ctrl.g_* $name]} continue
+  set enable [get_pins $name/ENA]
+  if {[get_property $enable slack_max] >= 0} continue
+  # Gates of the fabric domain (hclk) are left alone
+  if {[catch {lde_clock_arrival $name/CLK slow} gate_arrival]} continue
+  foreach start [get_fanin -to $enable -startpoints_only -flat] {
+    if {[string first / [get_full_name $start]] < 0} continue
+    set register [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+    if {![dict exists $earliest $register] || $gate_arrival < [dict get $earliest $register]} {
+      dict set earliest $register $gate_arrival
+    }
+  }
+}
+set spine_mean [mean_clock_arrival clk slow]
+dict for {register gate_arrival} $earliest {
+  set target [expr {max($gate_arrival + 100.0, $spine_mean - 400.0)}]
+  set best {}
+  foreach tap $taps {
+    if {![llength $best] || abs([lindex $tap 1] - $target) < abs([lindex $best 1] - $target)} {
+      set best $tap
+    }
+  }
+  set clock_pin [[$block findInst $register] findITerm CLK]
+  # A register of the fabric domain that reaches a core gate crosses by a synchronizer: left alone
+  if {[catch {lde_clock_arrival $register/CLK slow} before]} {
+    puts "cts: enable register $register is not on clk, left alone"
+    continue
+  }
+  if {[lindex $best 1] >= $before} continue
+  $clock_pin connect [lindex $best 0]
+  est::estimate_parasitic_net [get_nets [[lindex $best 0] getName]]
+  puts [format "cts: enable register %s clocked at %.0f ps (slow), was %.0f; its earliest gate at %.0f" \
+    $register [lde_clock_arrival $register/CLK slow] $before $gate_arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair at both corners. The port budgets' reference registers moved with the spine's tree.
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -format full_clock_expanded -digits 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
