@@ -84,6 +84,16 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # and it opens on the falling edge, which leaves it half a period here. Its setup is timed in the
 # shift mode, on the tester's clock; its hold stays timed here.
 set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
+# Scan inputs
+# Every scan flop's SE pin is on the scan_en net (scripts/scan_swap.tcl joins them at the
+# floorplan), which this mode holds at 0 by case analysis, so no value on a scan input is captured.
+# Chain hops between registers of different clock-gate groups, up to 400 ps apart in the spine's
+# tree, would otherwise set false setup targets. The shift mode times every hop at the tester's
+# clock; hold stays timed here.
+set scan_inputs_func [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+if {[llength $scan_inputs_func]} {
+  set_false_path -setup -to $scan_inputs_func
+}
 # scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
 # deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
 # there. So the clk-to-hclk bound does not apply to it.

@@ -86,3 +86,24 @@ in control logic, depending on the value array's revision. Two survivors remain.
 nothing at the ports. A shard's ``value_idle`` stuck at 1 should let requantization start before the
 last value update, but the sequencer sends UPPROJ at least 8 cycles after the last slot and the value
 array itself waits for its pipeline, so no port-level test we found shows it.
+
+Timing exceptions
+-----------------
+
+Every exception in ``constraints/`` has its reason beside it. Those between clocks (the clk and hclk
+crossings, ``scan_in`` to the fabric domain's scan inputs, ``scan_en`` to the later shift phases)
+need no proof beyond that reason. Three lie inside one clock, in the engine's functional mode:
+
+- ``set_false_path -setup -to`` the scan flops' SI pins. ``scripts/scan_swap.tcl`` joins every scan
+  flop's SE pin to the ``scan_en`` net, and the mode holds ``scan_en`` at 0 by case analysis, so no
+  scan input is captured; the shift mode times every chain hop at 10 ns.
+- ``set_false_path -setup -through`` the lockup latches' outputs. A lockup latch drives only the
+  next shard's ``scan_in`` port, which reaches only the scan inputs of that shard's first flops in
+  each chain, and in this mode every scan flop's scan-enable is 0, so no value on a scan input is
+  captured. The structure is what ``make scan-chains`` reads: the chain description traces each
+  latch from its launching shard's ``scan_out`` to the next shard's ``scan_in`` and fails on any
+  other load. The latches' setup is timed in the shift mode, at 10 ns, and their hold in every mode.
+- ``set_false_path -hold`` from ``rst_n`` and ``hresetn``. In this mode each is used only through
+  the first stage of a two-flop synchronizer (the bypass for scan mode is deselected by
+  ``scan_mode`` = 0; sign-off's crossing check reads the synchronizer's structure), where an
+  arrival at any time is resolved by the second stage; the ports keep a one-period bound on setup.

@@ -212,6 +212,34 @@ for {set phase 0} {$phase < 4} {incr phase} {
     $phase [llength $registers] $before [lde_mean $registers] $added]
 }
 
+# Lockup latches of phases 1 and 2
+# Their phases had no tree (the muxes were off the clock net), so the last delay buffer drives
+# latches spread over the die: 470 ps of wire at the fast corner. Long clock wires get repeaters.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 200
+estimate_parasitics -placement
+
+# Unit gates to the spine
+# The tree builder balances a gated subtree against the ungated registers only coarsely: the fill
+# distributor's registers came out 320 ps ahead of the spine's. Each unit root gate whose registers'
+# mean is early gets BUFx12 delay buffers on its clock pin until it is within 15 ps of the target.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_clock_ctrl.g_unit* $name]} {
+    continue
+  }
+  set registers [lsearch -all -inline -not -glob [lde_phase_registers [[$inst findITerm GCLK] getNet]] */GCLK]
+  if {![llength $registers]} continue
+  set before [lde_mean $registers]
+  set added 0
+  while {[lde_mean $registers] < $target - 15 && $added < 30} {
+    lde_insert_before [$inst findITerm CLK] BUFx12_ASAP7_75t_L clkbuf_unit_delay_${added}_[string map {. _ \\ {} \[ _ \] _} $name]
+    incr added
+  }
+  puts [format "cts: unit gate %s, %d registers from %.0f to %.0f ps (slow) over %d delay buffers" \
+    $name [llength $registers] $before [lde_mean $registers] $added]
+}
+
 # Shard pins to the latest
 # Buffers right before each early shard's gate bring its pin within 8 ps of the latest. They go
 # ahead of the gate, so that the gate is clocked as late as its shard and its enable has the time.
