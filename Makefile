@@ -183,7 +183,7 @@ $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $<
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl
 $(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/final.tcl
 
@@ -215,7 +215,7 @@ $(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
 .PHONY: engine-route
 engine-route: $(ENGINE_KEYS)/route.done
 $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/cts.done
-	$(ORFS_ENGINE) do-route
+	$(ORFS_ENGINE) do-route PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl
 	cp $< $@
 
 .PHONY: engine-final

@@ -138,3 +138,11 @@ lde_engine
      - not run
      - not run
      - not read
+   * - Clock tree on the routed shard's views (``lde_engine_cts_1.rst``)
+     - clock tree
+     - -325
+     - not read
+     - +10.0
+     - not run
+     - not run
+     - not read

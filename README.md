@@ -7,47 +7,64 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_engine placed (run lde_engine_place_1)](runs/lde_engine_3_place.png)
+![lde_shard routed (run lde_shard_route_1)](runs/lde_shard_6_final.png)
 
-The design is **not signed off**. It is placed at both levels, and the shard has its clock tree and a
-global route with no overflow; detailed routing, GDS and the full sign-off runs are open (see *Status*).
-The table of runs is `runs/runs.rst`.
+The design is **not signed off**. The shard is routed, streamed and has had its first full sign-off
+run (SIGNOFF FAIL: 22 checks pass, 6 fail, each a row in `signoff/pending`); the engine has its clock
+tree and is being routed (see *Status*). The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Placed setup slack, lde_shard, SS | WNS >= -47 ps (trial) | +8.3 ps, TNS 0 | `lde_shard_place_1` | eec3509 |
-| Placed setup slack, lde_engine, SS | WNS >= -47 ps (trial) | -1.3 ps, TNS -2.9 ps (shard views from placement: estimate) | `lde_engine_place_1` | eec3509 |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | closed: setup +13.6 ps (func, SS), hold +4.0 ps (FF), extracted | `signoff run` in `lde_shard_route_1` | 28b73ff |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: -325 ps setup, +10 ps hold after the clock tree (estimate) | `lde_engine_cts_1` | 8310243 |
+| Flat timing across the hierarchy | closed | not run on a routed engine (`make flat-timing`) | | |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
-| head_period (recorded) | none | 2,752 cycles (mean over the workload's 7 heads) | bench `test=workload` | 17bb4bc |
-| Shard cells at first synthesis | plan 27,000, limit 54,000 (x1.5 for synthesis) | 45,682 at LANES = 8 | `lde_shard_first_synthesis` | eec3509 |
-| Engine own cells | plan 15,000, limit 30,000 | 20,960 placed | `lde_engine_place_1` | eec3509 |
-| SLVT share | <= 32% of cells | 13% shard, 9% engine (placed) | `lde_shard_place_1`, `lde_engine_place_1` | eec3509 |
-| Setup and hold, every mode, SS and FF | closed | not run (no routed database) | | |
-| Static IR drop | shard 0.4%, engine 2.0% | not run | | |
-| Idle power, gated flops | <= 15%, >= 95% | not run | | |
-| Hold buffers | < 8% of cell area | shard 3.3% at global route (3,779 cells); engine not run | `lde_shard_grt_1` | see runs |
-| Scan chains within a partition | equal within one flop | shard: 8 chains of 1,243 and 1,244 flops (globally placed in CI, 9,947 scan flops); engine segments of 572 and 573 (placed) | `make check-floorplan` | 4ac6afd |
+| head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
+| Shard cells | plan 27,000, limit 54,000 | 45,993 synthesized, 51,290 placed | `lde_shard_route_1` | 28b73ff |
+| Engine own cells | plan 15,000, limit 30,000 | about 23,400 after the tree | `lde_engine_cts_1` | 8310243 |
+| SLVT share | <= 32% of cells | shard 15.0%; engine as built 14.8% (engine after its tree) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
+| Hold buffers | < 8% of cell area | shard 3.3%; engine own 6.4%, as built 3.5% (after its tree) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
+| Flops behind clock gates | >= 95% | 99.3% of the engine as built (shard 97.8% of its own) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: VDD 0.435% (open), VSS 0.389%; engine not run | `signoff run` in `lde_shard_route_1` | 28b73ff |
+| Static IR drop, shift workload | shard 0.4%, engine 2.0% | not run on routed databases | | |
+| Idle power | <= 15% of full load | not run on routed databases | | |
+| Shard power, peak decode window | recorded | 65.9 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_1` | 28b73ff |
+| Scan chains within a partition | equal within one flop | shard: 8 chains of 1,243 and 1,244 flops | `make check-floorplan` | 7915271 |
+| Every scan cell clocked in shift | all | shard: 9,947 of 9,947 (the earlier SDC left 9,731 untimed) | `make check-shift-clocks` | f137cbb |
 
 ## Status
 
 Closed: the specification with its review table, the reference model, the RTL of both levels at
-full size, the engine testbench (15 items pass against the model), the four-state reset simulation,
-constraints for every mode at both levels, and placement of both levels at slow-corner timing within
-the trial target.
+full size (frozen, see below), the engine testbench, coverage and mutants in CI, the four-state reset
+simulation, constraints for every mode at both levels, the shard's layout to GDS with DRC, LVS,
+routing, equivalence, gate-level simulation, power and timing in every mode passing sign-off, and
+the project's own checks for the SLVT share, hold-buffer area, gated flops, clock insertion, routing
+layers, floorplan targets and scan clocking.
 
-Open:
-- The shard's clock tree is built (SRAM pins clocked about 60 ps ahead of their registers by a buffer
-  per SRAM pair, run `lde_shard_cts_2`) and globally routed with no overflow and +2.9 ps at SS (run
-  `lde_shard_grt_1`); detailed routing, GDS, LEF and Liberty per corner from the routed shard, the
-  engine's clock tree and routing, and the full `signoff run` of both levels in every mode at SS and
-  FF have not run.
-- `fill_valid` reaches the shard's fill-buffer clock gates without a register; the flow delays those
-  two gates' clocks, which costs about 1,000 hold buffers. The RTL fix is to register it.
-- Scan: chain descriptions, the shift simulation through every chain, and the shift sign-off SDC
-  that holds the flops' scan-enable pins rather than the clock gates' test enables.
-- The project's own scripts for flat timing, SLVT share, hold-buffer area, idle power and shift IR.
+Open, each with its reason (`signoff/pending` holds the sign-off rows):
+- Shard `ir`: VDD drops 0.435% against its 0.4% share at the clock root. A scripted ECO on the
+  routed shard (`flow/lde_shard/eco.tcl`, `make shard-eco`) spreads the root buffers over the
+  rails; on a copy with its moves the same analysis read 0.33%, but its detailed route has not yet
+  finished, so it is not part of the flow.
+- Shard `electrical`: one net of 84 loads over the slew limit; the same ECO repairs it.
+- Shard `clocks`: the fill buffer's registers sit 63 ps off the mean clock arrival (47 ps allowed),
+  and 9 clock pins see 107 ps of slew, both from the delay buffers ahead of the two fill-buffer
+  clock gates, whose enable `fill_valid` comes straight from the port. The fix is an RTL change,
+  a register on `fill_valid`, with this report as its reason; it needs a new layout.
+- Shard `rtl`: synthesis names the bits of unpacked arrays as one vector, so sign-off pairs the
+  RTL's registers with the wrong netlist registers (equivalence with the synthesized netlist and
+  gate-level simulation pass). The fix is in synthesis and needs a new layout.
+- Engine: clock tree built with its own shard branches and balanced to the shards (spine registers
+  at 938 ps, shard pins 569 to 587 ps, shard insertion 326 ps, all at SS); its setup misses by up
+  to 325 ps after the tree, in the fill distributor's control and the root gates' enables, whose
+  registers sit in gated subtrees apart from the spine's mean. Routing, GDS, sign-off, flat timing,
+  idle power and both IR workloads at the engine are open.
+- Scan chain descriptions and the shift simulation through every chain of the flat netlist are
+  written but not yet part of the repository.
+- Flat timing found 32 scan flops in shard 0 that go untimed flat, because the engine ties shard
+  0's `ring_in_valid` low and the clock gate of those registers is then constant.
 
 ## RTL freeze
 
