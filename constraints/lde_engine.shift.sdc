@@ -64,7 +64,10 @@ set_output_delay {*}$last -min 0 [get_ports {scan_out[*]}]
 # changes it only between shift and capture, a full test cycle ahead of the next pulse on any
 # phase, so a change launched against scan_clk0 is first sampled by phase p at the edge after the
 # nearest one (2.5, 5 or 7.5 ns plus 10 ns), not within the same quarter-period.
-set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
-# With the setup edge moved, the hold check stays at the edge before it: scan_en still holds
-# against the same phase edge that it held against without the multicycle
-set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# (Before scan insertion the port is held, and these paths do not exist.)
+if {[llength $scan_enable_pins]} {
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+  # With the setup edge moved, the hold check stays at the edge before it: scan_en still holds
+  # against the same phase edge that it held against without the multicycle
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+}
