@@ -338,3 +338,4 @@ signoff-engine: signoff-shard
 include mk/verify.mk
 include mk/targets.mk
 include mk/flat.mk
+include mk/scan.mk

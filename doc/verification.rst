@@ -100,9 +100,10 @@ need no proof beyond that reason. Three lie inside one clock, in the engine's fu
 - ``set_false_path -setup -through`` the lockup latches' outputs. A lockup latch drives only the
   next shard's ``scan_in`` port, which reaches only the scan inputs of that shard's first flops in
   each chain, and in this mode every scan flop's scan-enable is 0, so no value on a scan input is
-  captured. The structure is what ``make scan-chains`` reads: the chain description traces each
-  latch from its launching shard's ``scan_out`` to the next shard's ``scan_in`` and fails on any
-  other load. The latches' setup is timed in the shift mode, at 10 ns, and their hold in every mode.
+  captured. The RTL (``lde_engine``, ``g_chain``) connects each latch's output to the next shard's
+  ``scan_in`` alone, and ``make scan-chains`` traces every chain of the engine through its three
+  latches on the layout (it fails on a phase change without a latch or a latch off the launching
+  phase). The latches' setup is timed in the shift mode, at 10 ns, and their hold in every mode.
 - ``set_false_path -hold`` from ``rst_n`` and ``hresetn``. In this mode each is used only through
   the first stage of a two-flop synchronizer (the bypass for scan mode is deselected by
   ``scan_mode`` = 0; sign-off's crossing check reads the synchronizer's structure), where an

@@ -87,9 +87,23 @@ The test command, which CI runs:
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
 run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench,coverage` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
-`signoff run --early` on both levels. It took 23 minutes on a clean clone (commit 881af67), 12 of them
-in the mutants. `make help` lists the flow stages (`shard-synth` to
-`shard-final`, `shard-views`, `engine-synth` to `engine-final`).
+`signoff run --early` on both levels. It took 29 minutes on a clean clone (commit 8310243), 14 of
+them in the mutants.
+
+Beyond CI (`make help` lists them all):
+
+- `make shard-final`, `make shard-views`, `make engine-final`: each level to GDS, stage by stage, in
+  `build/LEVEL`; a stage reruns when the content of its inputs changes (`scripts/stamp.sh`).
+- `make signoff`: both levels from a clean checkout to GDS, `signoff run` on each, and the project's
+  own checks below.
+- `make report-targets` (SLVT share, hold-buffer area, gated flops, clock insertion across the
+  levels), `make check-floorplan` (utilization, pin sides, macro orientation, routing layers, scan
+  chains), `make check-shift-clocks` (every scan cell clocked in the shift mode), `make flat-spef
+  flat-timing` (both netlists with every copy's parasitics, each mode at SS and FF), `make pads
+  pads-check` (the bump pads' feed points that sign-off's IR analysis of the engine reads).
+
+Sign-off, the project's own checks and what each measures are described in *Thrift-LDE
+verification*. No check of the `signoff` command is written, wrapped or copied here.
 
 ## Layout of the repository
 
