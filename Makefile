@@ -182,8 +182,12 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
+# The global route's timing repair stalled for 45 minutes on the engine's clock-skew misses (WNS
+# from -508 to -651 ps in 20 passes, runs/lde_engine_route_1.rst), which no buffering mends; it is
+# skipped until the spine's tree is balanced. Hold was met after the tree.
+ENGINE_GRT_SKIP_REPAIR ?= 1
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/grt.tcl
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR)"
 $(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/final.tcl
 
@@ -215,7 +219,8 @@ $(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
 .PHONY: engine-route
 engine-route: $(ENGINE_KEYS)/route.done
 $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/cts.done
-	$(ORFS_ENGINE) do-route PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl
+	$(ORFS_ENGINE) do-route PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl \
+		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR)
 	cp $< $@
 
 .PHONY: engine-final
