@@ -344,3 +344,4 @@ include mk/verify.mk
 include mk/targets.mk
 include mk/flat.mk
 include mk/scan.mk
+include mk/eco.mk

@@ -1,0 +1,382 @@
+# lde_shard ECO on the routed database: slew repair and clock buffers spread over the supply rails
+# Run through the ORFS 'run' target of the shard; LDE_ECO_IN and LDE_ECO_OUT name the databases.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+
+# Database, constraints and parasitics
+read_db $::env(LDE_ECO_IN)
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set ::clock_tree_built 1
+read_sdc $::env(LDE_ROOT)/constraints/lde_shard.flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LDE_ECO_SPEF)
+}
+source_env_var_if_exists FASTROUTE_TCL
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc report_timing_summary {label} {
+  foreach corner $::env(CORNERS) {
+    puts "eco: timing $label, corner $corner"
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+    report_clock_latency -clocks clk -scenes $corner
+  }
+  puts "eco: timing $label, both corners"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# The latest arrival comes from the slow corner and the earliest from the fast one
+proc clock_arrivals {names label} {
+  foreach name $names {
+    set pin [get_pins $name/Y]
+    puts [format "eco: %s %s/Y clock arrival %.1f ps (slow, late) %.1f ps (fast, early)" $label $name \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+report_timing_summary before
+set violators [slew_violations]
+puts "eco: [llength $violators] slew violations before repair (flow SDC, SPEF $::env(LDE_ECO_SPEF))"
+
+# Snapshot of the placement, to find what the edits change
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] \
+    [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Slew repair
+# Only the nets that miss the slew limit may change, so every other net is held while
+# repair_design runs. The margin leaves room for the routed wire of the new buffers.
+set repair_nets {}
+foreach pin $violators {
+  lappend repair_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+set repair_nets [lsort -unique $repair_nets]
+puts "eco: slew repair on nets $repair_nets"
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getName] in $repair_nets} continue
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -slew_margin 20
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Clock buffers on the supply rails
+# A cell draws its current along its VDD rail (M1 and M2 in parallel) to the nearest via stack
+# up to an M5 strap, one stack every 5.4 um on each rail. The BUFx8 and stronger buffers of the
+# ungated tree switch in every cycle and draw the most current in the shard. Static drop peaks
+# where several of them share one stack, as at the clock root, and where a rail ends at an SRAM
+# halo before it reaches its next stack. Where three or more share a stack, all but the strongest
+# move, and so does a buffer more than half a strap pitch from its stack. Each goes to the
+# nearest stack that has none, within four rails up or down and one strap pitch across. Two on
+# one stack read about 1 mV, well inside the shard's share, so they stay. Gated subtrees switch
+# far less and stay where they are.
+
+# Via stacks of each VDD rail, with rails numbered by the row boundary they lie on
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc rail_index {y} {
+  return [expr {int(round(double($y) / $::row_height))}]
+}
+set vdd [$block findNet VDD]
+set stacks {}
+foreach swire [$vdd getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} continue
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    if {[[$via getBottomLayer] getName] ne "M2"} continue
+    dict lappend stacks [rail_index [expr {([$box yMin] + [$box yMax]) / 2}]] \
+      [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set strap_pitch [expr {round(5.4 * $units)}]
+
+proc rail_of {inst} {
+  set box [[$inst findITerm VDD] getBBox]
+  return [rail_index [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc nearest_stack {rail x} {
+  if {![dict exists $::stacks $rail]} {
+    return {}
+  }
+  set best {}
+  foreach stack [dict get $::stacks $rail] {
+    if {![llength $best] || abs($stack - $x) < abs($best - $x)} {
+      set best $stack
+    }
+  }
+  return $best
+}
+proc center_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc row_at {x_min x_max y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x_min && [$box xMax] >= $x_max} {
+      return $row
+    }
+  }
+  return {}
+}
+
+# Buffers of the ungated tree, from the clock port down to the first gate, register or SRAM
+set strong {}
+set nets [list [$block findNet clk]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive]} continue
+    if {$drive >= 8} {
+      lappend strong $inst
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets $output
+    }
+  }
+}
+puts "eco: [llength $strong] buffers of BUFx8 or stronger in the ungated clock tree"
+
+# The strongest buffer of a shared stack stays
+set strong [lsort -decreasing -command {apply {{a b} {
+  expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+}}} [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $strong]]
+set occupied {}
+foreach inst $strong {
+  set rail [rail_of $inst]
+  set stack [nearest_stack $rail [center_x $inst]]
+  dict lappend occupied [list $rail $stack] $inst
+}
+set plan {}
+foreach inst $strong {
+  set x [center_x $inst]
+  set rail [rail_of $inst]
+  set stack [nearest_stack $rail $x]
+  set sharing [llength [dict get $occupied [list $rail $stack]]]
+  set distance [expr {$stack eq "" ? 1e9 : abs($stack - $x)}]
+  set kept [expr {[lindex [dict get $occupied [list $rail $stack]] 0] eq $inst}]
+  if {($sharing < 3 || $kept) && $distance <= $strap_pitch / 2} continue
+
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  foreach step {0 -2 2 -4 4 -6 6 -8 8} {
+    set target_rail [expr {$rail + $step}]
+    if {![dict exists $stacks $target_rail]} continue
+    foreach target_stack [dict get $stacks $target_rail] {
+      if {abs($target_stack - $x) > $strap_pitch} continue
+      if {[dict exists $occupied [list $target_rail $target_stack]]} continue
+      # The rail is shared by the row below (R0, VDD on top) and the row above (MX)
+      set rail_y [expr {$target_rail * $row_height}]
+      foreach row_y [list [expr {$rail_y - $height}] $rail_y] {
+        set x_min [expr {$target_stack - $width / 2}]
+        set row [row_at $x_min [expr {$x_min + $width}] $row_y]
+        if {$row eq ""} continue
+        set cost [expr {abs($target_stack - $x) + abs($row_y - [lindex [$inst getLocation] 1])}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $target_rail $target_stack $row $x_min $row_y]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    puts "eco: no free via stack near [$inst getName]"
+    continue
+  }
+  lassign $best cost target_rail target_stack row x_min row_y
+  set site [[$row getSite] getWidth]
+  set row_x [[$row getBBox] xMin]
+  set x_min [expr {$row_x + (($x_min - $row_x) / $site) * $site}]
+  dict lappend occupied [list $target_rail $target_stack] $inst
+  lappend plan [list $inst $x_min $row_y [$row getOrient]]
+  lassign [$inst getLocation] old_x old_y
+  puts [format "eco: move %s (%s) from (%.3f, %.3f), %d on its stack at %.3f, %.3f um away, to (%.3f, %.3f) on the stack at %.3f" \
+    [$inst getName] [[$inst getMaster] getName] [expr {$old_x / $units}] [expr {$old_y / $units}] \
+    $sharing [expr {$stack / $units}] [expr {$distance / $units}] [expr {$x_min / $units}] \
+    [expr {$row_y / $units}] [expr {$target_stack / $units}]]
+}
+set moves {}
+foreach move $plan {
+  lappend moves [[lindex $move 0] getName]
+}
+clock_arrivals $moves before
+foreach move $plan {
+  lassign $move inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
+
+# Legalization of the changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] location orient master status
+  if {$status ne "PLACED"} continue
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient ||
+      [[$inst getMaster] getName] ne $master} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name $moves {
+  set inst [$block findInst $name]
+  set rail [rail_of $inst]
+  set x [center_x $inst]
+  set stack [nearest_stack $rail $x]
+  if {$stack eq ""} {
+    utl::error FLW 943 "eco: $name legalized onto a rail without a via stack"
+  }
+  puts [format "eco: %s legalized at (%.3f, %.3f), %.3f um from its stack at %.3f on rail %.3f" $name \
+    {*}[lmap value [$inst getLocation] {expr {$value / $units}}] [expr {abs($stack - $x) / $units}] \
+    [expr {$stack / $units}] [expr {$rail * $row_height / $units}]]
+}
+
+# Wires of every net whose pins changed or moved
+set changed {}
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    lassign [dict get $placed $name] location orient master
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient &&
+        [[$inst getMaster] getName] eq $master} continue
+  }
+  lappend changed $name
+  puts [format "eco: %s (%s) at (%.3f, %.3f)" $name [[$inst getMaster] getName] \
+    {*}[lmap value [$inst getLocation] {expr {$value / $units}}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+puts "eco: [llength $changed] cells new, moved or resized: $changed"
+puts "eco: [dict size $rerouted] nets rerouted: [dict keys $rerouted]"
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+
+# Routing of the changed nets, on the layers that the floorplan set
+global_route -end_incremental
+
+set drt_args {}
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
+# touch. That net loses its wire as well, and routing starts again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$drt_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  incr attempts
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempts > 3 || ![llength $pins]} {
+    utl::error FLW 944 "eco: detailed routing failed: $message"
+  }
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 945 "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: no access point on $pin, wire of [$net getName] removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations after detailed routing"
+if {$violations > 0} {
+  utl::error FLW 942 "eco: $violations routing violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
+}
+
+# Fill, supplies and checks
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(LDE_ECO_OUT)
+puts "eco: wrote $::env(LDE_ECO_OUT)"
+
+# Timing after the ECO, extracted
+# Extraction drops the router's patches, so it follows write_db. Cut resistances are the
+# platform's, as for the parasitics read at the start.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(LDE_ECO_OUT)].spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set violators [slew_violations]
+puts "eco: [llength $violators] slew violations after the ECO (flow SDC, SPEF $spef)"
+clock_arrivals $moves after
+report_timing_summary after
+if {[llength $violators]} {
+  utl::error FLW 946 "eco: slew still over the limit on $violators"
+}

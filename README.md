@@ -46,8 +46,9 @@ layers, floorplan targets and scan clocking.
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - Shard `ir`: VDD drops 0.435% against its 0.4% share at the clock root. A scripted ECO on the
   routed shard (`flow/lde_shard/eco.tcl`, `make shard-eco`) spreads the root buffers over the
-  rails; on a copy with its moves the same analysis read 0.33%, but its detailed route has not yet
-  finished, so it is not part of the flow.
+  rails; on a copy with its moves the same analysis read 0.33%, but no run has yet finished its
+  detailed route (one stopped at DRT-1231 on a pin it had not touched, one was killed for memory
+  beside the engine's route), so it is not yet part of the flow.
 - Shard `electrical`: one net of 84 loads over the slew limit; the same ECO repairs it.
 - Shard `clocks`: the fill buffer's registers sit 63 ps off the mean clock arrival (47 ps allowed),
   and 9 clock pins see 107 ps of slew, both from the delay buffers ahead of the two fill-buffer
