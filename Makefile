@@ -188,8 +188,9 @@ $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 ENGINE_GRT_SKIP_REPAIR ?= 1
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR)"
+# The engine's GDS takes in the shard's
 $(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/final.tcl
+	@$(STAMP) $@ $< flow/lde_engine/final.tcl $(SHARD_RESULTS)/6_final.gds
 
 .PHONY: engine-synth
 engine-synth: $(ENGINE_KEYS)/synth.done
@@ -226,7 +227,7 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/cts.done
 .PHONY: engine-final
 engine-final: $(ENGINE_KEYS)/final.done
 $(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/route.done
-	$(ORFS_ENGINE) do-finish do-gds
+	$(ORFS_ENGINE) do-finish do-gds ADDITIONAL_GDS=$(SHARD_RESULTS)/6_final.gds
 	cp $< $@
 
 # Bump pads of the engine's M9 mesh, the grid's feed points for sign-off. The file is generated from

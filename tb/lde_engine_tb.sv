@@ -1963,6 +1963,11 @@ module lde_engine_tb;
 
     wait_traffic_done("end of run");
     wait_clk(100);
+    // Idle window for power: the last 80 cycles, after the root clock gates have closed
+    if (test_name == "workload") begin
+      $display("FIGURE idle_start_ns %0.1f", $realtime - 80 * clk_period_ns);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+    end
     if (!expect_idle())
       report_error("expected output beats still missing at the end");
     if (test_name != "workload")
