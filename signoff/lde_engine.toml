@@ -3,6 +3,10 @@
 include = ["signoff/lde_engine.limits.toml", "signoff/lde_engine.bumps.toml"]
 design = "designs/lde_engine.json"
 
+# The four test clocks are phases of one tester clock, a quarter period apart, which the shift and
+# capture SDCs time together
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [files]
 synth = "build/lde_engine/results/1_2_yosys.v"
 odb = "build/lde_engine/results/6_final.odb"
@@ -17,6 +21,66 @@ name = "lde_shard"
 lef = "build/lde_shard/views/lde_shard.lef"
 gds = "build/lde_shard/results/6_final.gds"
 lib = { slow = "build/lde_shard/views/lde_shard_slow.lib", typical = "build/lde_shard/views/lde_shard_typical.lib", fast = "build/lde_shard/views/lde_shard_fast.lib" }
+
+# Latches: the lockup latches at the three phase changes of every chain
+[[allow]]
+what = "latch"
+names = ["g_chain[*].u_lockup*.u_latch"]
+reason = "lockup latches where a scan chain crosses from one test-clock phase to the next"
+
+# Inputs that the engine does not read: the AHB-Lite slave takes single transfers and ignores
+# burst and protection, tells transfers from idle by htrans[1], and no register has a writable bit
+# in 27 to 22 (the command word has no field there; the interface, registers)
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]",
+  "ahb_hprot[3]", "ahb_htrans[0]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]"]
+reason = "AHB-Lite burst, protection and htrans[0] are not used, and no register bit lies in 27 to 22"
+
+# Crossings between clk and hclk (lde_cdc, lde_reset_ctrl, lde_ahb_regs)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.active_clk", "u_cdc.read_gray", "u_cdc.read_pointer[2]", "u_cdc.request",
+  "u_cdc.write_gray", "u_cdc.write_pointer[2]"]
+reason = "the command FIFO's Gray pointers and the status handshake's request, acknowledge and step-active level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.fifo_words"]
+reason = "FIFO words, read in clk only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.send_done", "u_cdc.send_error", "u_seq.step_count", "u_seq.perf_logits", "u_seq.perf_logit_cycles",
+  "u_seq.perf_head_cycles", "u_seq.perf_fill_wait"]
+reason = "status and step values held while the request is raised, taken in hclk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.data_phase"]
+modes = ["func"]
+reason = "the raw fabric reset clears the data-phase flag, which holds HREADYOUT low until the synchronized reset ends (the interface, the first access after reset); on release the flag takes 0 or the address phase, both answered correctly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "u_reset_ctrl.core_rst_n"]
+modes = ["func"]
+reason = "each reset reaches its domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in the test modes scan_mode bypasses the reset synchronizers and the tester drives both resets directly, on the test clock (the specification, resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cdc.snap_perf_head_cycles[30]"]
+to = ["u_shard0.scan_in"]
+modes = ["func"]
+reason = "the end of a scan segment of the fabric domain feeds the first shard's scan input, which scan_en = 0 leaves unread in this mode; in the test modes both run on scan_clk0"
 
 [[inserted]]
 hold = { scan_en = 0 }
