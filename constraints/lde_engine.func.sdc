@@ -91,8 +91,9 @@ set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
 # tree, would otherwise set false setup targets. The shift mode times every hop at the tester's
 # clock; hold stays timed here.
 set scan_inputs_func [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+# Paths from the fabric domain keep their crossing bound.
 if {[llength $scan_inputs_func]} {
-  set_false_path -setup -to $scan_inputs_func
+  set_false_path -setup -from [get_clocks clk] -to $scan_inputs_func
 }
 # scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
 # deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
