@@ -93,12 +93,14 @@ set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
 set scan_inputs_func [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 # Paths from the fabric domain keep their crossing bound.
 if {[llength $scan_inputs_func]} {
-  set_false_path -setup -from [get_clocks clk] -to $scan_inputs_func
+  set_false_path -setup -from [get_clocks clk] -through $scan_inputs_func -to [get_clocks clk]
 }
 # scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
 # deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
-# there. So the clk-to-hclk bound does not apply to it.
-# The hop exists once the chains are stitched, at placement.
+# there. So it is bounded at the tester's period rather than at one clk period, as a port that is
+# asynchronous to hclk. The hop exists once the chains are stitched, at placement.
 if {[llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]} {
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+  # scan_in to the fabric domain: no hold relation to a clock it is not timed against
+  set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
 }
