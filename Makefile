@@ -346,3 +346,4 @@ include mk/targets.mk
 include mk/flat.mk
 include mk/scan.mk
 include mk/eco.mk
+include mk/power.mk
