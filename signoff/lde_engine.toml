@@ -84,9 +84,9 @@ reason = "the end of a scan segment of the fabric domain feeds the first shard's
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_shard0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segment is stitched after placement, between the scan_in ports and the first shard's scan inputs; the RTL ties scan_out low"
+reason = "the top's scan segment is stitched after placement; the RTL ties scan_out low"
 
 # Scan ports in the functional mode: scan_en is held at 0, so scan_in reaches only the scan inputs
 # of the first flops and scan_out copies the last flop of each chain. They keep a quarter of the
