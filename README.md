@@ -9,17 +9,18 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 ![lde_shard routed (run lde_shard_route_1)](runs/lde_shard_6_final.png)
 
-The design is **not signed off**. The shard is routed, streamed and has had its first full sign-off
-run (SIGNOFF FAIL: 22 checks pass, 6 fail, each a row in `signoff/pending`); the engine has its clock
-tree and is being routed (see *Status*). The table of runs is `runs/runs.rst`.
+The design is **not signed off**. Both levels are routed with no violation and streamed to GDS, and
+each has had its first full sign-off run: the shard's is SIGNOFF OPEN (23 checks pass, and rtl, ir,
+clocks and electrical stand in `signoff/pending`), the engine's is SIGNOFF FAIL, its misses listed in
+`signoff/pending` with their causes (see *Status*). The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | closed: setup +13.6 ps (func, SS), hold +4.0 ps (FF), extracted | `signoff run` in `lde_shard_route_1` | 28b73ff |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: -325 ps setup, +10 ps hold after the clock tree (estimate) | `lde_engine_cts_1` | 8310243 |
-| Flat timing across the hierarchy | closed | not run on a routed engine (`make flat-timing`) | | |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -262 ps (SS), hold -40 ps (FF); shift and capture hold -787 ps (SS) | `signoff run` in `lde_engine_signoff_1` | fb8f320 |
+| Flat timing across the hierarchy | closed | open: func -262 ps setup, -64 ps hold; shift and capture -787 ps hold; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_1` | fb8f320 |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
 | Shard cells | plan 27,000, limit 54,000 | 45,993 synthesized, 51,290 placed | `lde_shard_route_1` | 28b73ff |
@@ -27,12 +28,12 @@ tree and is being routed (see *Status*). The table of runs is `runs/runs.rst`.
 | SLVT share | <= 32% of cells | shard 15.0%; engine as built 14.8% (engine after its tree) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
 | Hold buffers | < 8% of cell area | shard 3.3%; engine own 6.4%, as built 3.5% (after its tree) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
 | Flops behind clock gates | >= 95% | 99.3% of the engine as built (shard 97.8% of its own) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: VDD 0.435% (open), VSS 0.389%; engine not run | `signoff run` in `lde_shard_route_1` | 28b73ff |
-| Static IR drop, shift workload | shard 0.4%, engine 2.0% | not run on routed databases | | |
-| Idle power | <= 15% of full load | not run on routed databases | | |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: VDD 0.435% (open), VSS 0.389%; engine: VSS 22.7% (open, a grid defect), VDD passes | `signoff run` in `lde_shard_route_1`, `lde_engine_signoff_1` | 28b73ff, fb8f320 |
+| Static IR drop, shift workload | shard 0.4%, engine 2.0% | placed databases only: shard VDD 0.26%, VSS 0.28%; engine VDD 0.61%, VSS 1.15% (at 1.25 times the power); the routed levels need a shift simulation of their own netlists | `make shift-ir` | 7092436 |
+| Idle power | <= 15% of full load | 3.0% for the whole engine (6.16 of 204.8 mW at TT; shard 0.8%, the engine's own logic 31%) | `make idle-power` on both `6_final` databases | 7092436 |
 | Shard power, peak decode window | recorded | 65.9 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_1` | 28b73ff |
-| Scan chains within a partition | equal within one flop | shard: 8 chains of 1,243 and 1,244 flops | `make check-floorplan` | 7915271 |
-| Every scan cell clocked in shift | all | shard: 9,947 of 9,947 (the earlier SDC left 9,731 untimed) | `make check-shift-clocks` | f137cbb |
+| Scan chains within a partition | equal within one flop | shard: 1,243 and 1,244 flops; engine's own segments 572 and 573; shift simulation passes on all 8 chains of the routed shard and of the placed flat engine | `make scan-chains scan-sim` | 43f3e3c |
+| Every scan cell clocked in shift | all | shard 9,947 and engine 4,603 of all, on the routed databases (the earlier SDC left 9,731 of the shard's untimed) | `make check-shift-clocks` | fb8f320 |
 
 ## Status
 
@@ -46,7 +47,7 @@ layers, floorplan targets and scan clocking.
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - Shard `ir`: VDD drops 0.435% against its 0.4% share at the clock root. A scripted ECO on the
   routed shard (`flow/lde_shard/eco.tcl`, `make shard-eco`) spreads the root buffers over the
-  rails; on a copy with its moves the same analysis read 0.33%, but no run has yet finished its
+  rails; a scratch grid analysis of a copy with its moves read 0.33%, but no run has yet finished its
   detailed route (one stopped at DRT-1231 on a pin it had not touched, one was killed for memory
   beside the engine's route), so it is not yet part of the flow.
 - Shard `electrical`: one net of 84 loads over the slew limit; the same ECO repairs it.
@@ -57,15 +58,20 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - Shard `rtl`: synthesis names the bits of unpacked arrays as one vector, so sign-off pairs the
   RTL's registers with the wrong netlist registers (equivalence with the synthesized netlist and
   gate-level simulation pass). The fix is in synthesis and needs a new layout.
-- Engine: clock tree built with its own shard branches and balanced to the shards (spine registers
-  at 938 ps, shard pins 569 to 587 ps, shard insertion 326 ps, all at SS); its setup misses by up
-  to 325 ps after the tree, in the fill distributor's control and the root gates' enables, whose
-  registers sit in gated subtrees apart from the spine's mean. Routing, GDS, sign-off, flat timing,
-  idle power and both IR workloads at the engine are open.
-- Scan chain descriptions and the shift simulation through every chain of the flat netlist are
-  written but not yet part of the repository.
-- Flat timing found 32 scan flops in shard 0 that go untimed flat, because the engine ties shard
-  0's `ring_in_valid` low and the clock gate of those registers is then constant.
+- Engine (`lde_engine_signoff_1`, the first full run): lock, size, placement, design, grid,
+  parasitics, corners, macros, coverage, bench, power, exceptions, lvs, sdc and routing pass.
+  Structure and crossings failed for want of entries (the lockup latches, unread AHB inputs, the
+  CDC's schemes), now listed and passing with `--only structure,crossings`; constrained failed on
+  two exceptions that removed crossing bounds, now changed (not yet rerun). Open, in
+  `signoff/pending`: slack and clocks (the spine's registers spread 575 to 1,051 ps across gated
+  subtrees that the tree builder balances only coarsely, and the fabric tree is not balanced to the
+  core's in test), electrical (the skipped global-route repair), ir (VSS: the spine's M5 VSS straps
+  stop short of its last row under the upper shards), gatesim (an assertion in the shard RTL from
+  random starts), rtl and equiv (register names of unpacked arrays; the first shard's scan inputs).
+- Flat timing (`lde_engine_flat_1`) fails in every mode for the same causes, and finds 32 scan
+  flops in shard 0 that go untimed flat because the engine ties shard 0's `ring_in_valid` low.
+- The shift IR of the routed levels needs the shift simulation rerun on their own netlists (the
+  flat engine takes about 35 minutes to build in Verilator).
 
 ## RTL freeze
 
