@@ -146,3 +146,19 @@ lde_engine
      - not run
      - not run
      - not read
+   * - Detailed route and GDS (``lde_engine_route_1.rst``)
+     - GDS
+     - -262 (sign-off, extracted)
+     - -7,809 (305 endpoints)
+     - -40 (FF); -787 in shift
+     - 0
+     - 0 router violations
+     - not read
+   * - First full sign-off run (``lde_engine_signoff_1.rst``)
+     - sign-off: FAIL
+     - -262
+     - -7,809
+     - -787 (shift, SS)
+     - 0
+     - drc not finished when recorded
+     - not read
