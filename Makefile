@@ -69,9 +69,12 @@ $(SHARD_KEYS)/place.key: $(SHARD_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_shard/place.tcl flow/lde_shard/place_repair.tcl \
 		scripts/scan_stitch.tcl
 $(SHARD_KEYS)/cts.key: $(SHARD_KEYS)/place.key FORCE
-	@$(STAMP) $@ $< flow/lde_shard/cts.tcl flow/lde_shard/cts_repair.tcl
+	@$(STAMP) $@ $< flow/lde_shard/cts.tcl flow/lde_shard/cts_repair.tcl flow/lde_shard/clock_rails.tcl
+# The global route's design repair keeps a margin on slew: a placement buffer with 84 loads passed
+# it on the global route's estimate and missed the limit on the routed wire (lde_shard_route_1)
+SHARD_GRT_SLEW_MARGIN ?= 15
 $(SHARD_KEYS)/grt.key: $(SHARD_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $<
+	@$(STAMP) $@ $< -- "$(SHARD_GRT_SLEW_MARGIN)"
 $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 $(SHARD_KEYS)/final.key: $(SHARD_KEYS)/route.key FORCE
@@ -110,7 +113,7 @@ $(SHARD_KEYS)/cts.done: $(SHARD_KEYS)/cts.key $(SHARD_KEYS)/place.done
 .PHONY: shard-grt
 shard-grt: $(SHARD_KEYS)/grt.done
 $(SHARD_KEYS)/grt.done: $(SHARD_KEYS)/grt.key $(SHARD_KEYS)/cts.done
-	$(ORFS_SHARD) do-5_1_grt
+	$(ORFS_SHARD) do-5_1_grt SLEW_MARGIN=$(SHARD_GRT_SLEW_MARGIN)
 	cp $< $@
 
 # Detailed routing

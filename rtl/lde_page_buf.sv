@@ -103,14 +103,36 @@ module lde_page_buf
   assign beat_full = beat_count == 2'd2;
   assign beat_accept = fill_valid && !beat_full;
 
+  // A free entry takes the fill port on every cycle of its gated clock, and only the beat that
+  // is accepted moves the write pointer, so what a free entry holds is never read. The gate's
+  // enable comes from this unit's registers alone: fill_valid arrives late in the cycle from the
+  // engine, too late for a clock gate clocked ahead of its registers.
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
-    always_ff @(posedge clk) begin
-      if (beat_accept && beat_write_pointer == 1'(beat)) begin
-        beat_data[beat] <= fill_data;
-        beat_target[beat] <= fill_target;
-        beat_addr[beat] <= fill_addr;
-      end
+    logic beat_open;
+    logic beat_clk;
+
+    assign beat_open = !beat_full && beat_write_pointer == 1'(beat);
+
+    lde_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_open),
+      .test_enable (scan_en),
+      .gclk        (beat_clk)
+    );
+
+    logic [255:0] data;
+    logic [2:0]   target;
+    logic [7:0]   addr;
+
+    always_ff @(posedge beat_clk) begin
+      data <= fill_data;
+      target <= fill_target;
+      addr <= fill_addr;
     end
+
+    assign beat_data[beat] = data;
+    assign beat_target[beat] = target;
+    assign beat_addr[beat] = addr;
   end
 
   assign head_valid = beat_count != 2'd0;
@@ -306,9 +328,20 @@ module lde_page_buf
       protocol_error <= 1'b1;
   end
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset: a gate-level run starts from random register states, and
+  // the engine's reset synchronizer reaches this unit only a few cycles later
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on)
       assert (!collision) else $error("lde_page_buf: two requests on one SRAM in one cycle");
   end
+`endif
 
 endmodule

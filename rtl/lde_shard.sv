@@ -246,10 +246,21 @@ module lde_shard
     .protocol_error (ring_error)
   );
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset: a gate-level run starts from random register states, and
+  // the engine's reset synchronizer reaches this unit only a few cycles later
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Protocol errors have no shard port, so they stop simulation here
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_on)
       assert (!(page_error || pair_error || ring_error)) else $error("lde_shard: protocol error (page %0d, pair %0d, ring %0d)", page_error, pair_error, ring_error);
   end
+`endif
 
 endmodule

@@ -387,10 +387,21 @@ module lde_shard_ctrl
         || update_valid || ring_pending;
   end
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset: a gate-level run starts from random register states, and
+  // the engine's reset synchronizer reaches this unit only a few cycles later
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // The pair of a value token must be buffered before its first update
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checks_on)
       assert (!update_valid || pair_available) else $error("lde_shard_ctrl: value update without a pair");
   end
+`endif
 
 endmodule

@@ -162,3 +162,31 @@ lde_engine
      - 0
      - drc not finished when recorded
      - not read
+
+RTL changes after the freeze
+----------------------------
+
+Each change after the freeze at commit 70aa9f9, with the report that gave its reason. The bench
+(16 runs) and coverage (``signoff run signoff/lde_engine.toml --only lock,design,bench,coverage``)
+passed on the changed RTL before any layout was built from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``lde_page_buf``
+     - The fill beat buffer's two entries each get an explicit clock gate whose enable is the
+       unit's own registers (entry free and at the write pointer); a free entry takes the fill
+       port on every cycle of its gated clock. What is read from the buffer is unchanged.
+     - sign-off ``clocks`` of ``lde_shard_route_1``: the inferred gates took ``fill_valid`` from
+       the port as enable, whose setup the flow met only by delaying the gates' clocks, which put
+       the buffer's registers 63 ps off the mean clock arrival (47 ps allowed) with 107 ps of
+       clock slew.
+   * - ``lde_shard``, ``lde_shard_ctrl``, ``lde_page_buf``
+     - The simulation-only assertions start after the first reset (a ``checks_on`` flag outside
+       synthesis).
+     - sign-off ``gatesim`` of ``lde_engine_signoff_1``: from random starts, the engine's reset
+       synchronizer reaches the shards a few cycles after the run begins, and the assertion
+       ``value update without a pair`` fired on the random state before that first reset.

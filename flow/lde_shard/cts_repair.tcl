@@ -128,6 +128,12 @@ foreach sram $srams {
     [lde_clock_arrival $sram/clk fast] [lde_clock_arrival $sram/clk slow]]
 }
 
+# Strong clock buffers on the supply rails
+# Static IR drop on VDD peaked at the clock root, where the tree's BUFx8 and BUFx12 share via
+# stacks (0.435% on the routed shard of run lde_shard_route_1, against 0.4%).
+source $::env(LDE_ROOT)/flow/lde_shard/clock_rails.tcl
+estimate_parasitics -placement
+
 # Timing repair at both corners
 repair_timing_helper
 detailed_placement
