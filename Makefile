@@ -19,7 +19,7 @@ help:
 	@echo "  shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-final"
 	@echo "                     lde_shard stages, in build/lde_shard"
 	@echo "  shard-views        lde_shard abstract: LEF and one Liberty view per corner"
-	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-route engine-final"
+	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final"
 	@echo "                     lde_engine stages on the shard abstract, in build/lde_engine"
 	@echo "  ci-flow            lde_shard through global placement, with the constraint, placement,"
 	@echo "                     grid and floorplan checks"
@@ -183,14 +183,16 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
 		scripts/scan_stitch.tcl
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
+	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl flow/lde_engine/cts_balance.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
-# The global route's timing repair stalled for 45 minutes on the engine's clock-skew misses (WNS
-# from -508 to -651 ps in 20 passes, runs/lde_engine_route_1.rst), which no buffering mends; it is
-# skipped until the spine's tree is balanced. Hold was met after the tree.
-ENGINE_GRT_SKIP_REPAIR ?= 1
-$(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
+# The global route's repair: design repair in full, timing repair within a bounded number of
+# passes (grt.tcl), since it once stalled for 45 minutes on clock-skew misses that no buffering
+# mends (runs/lde_engine_route_1.rst). ENGINE_GRT_SKIP_REPAIR=1 skips both.
+ENGINE_GRT_SKIP_REPAIR ?= 0
+$(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR)"
+$(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
+	@$(STAMP) $@ $<
 # The engine's GDS takes in the shard's
 $(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/final.tcl $(SHARD_RESULTS)/6_final.gds
@@ -220,11 +222,18 @@ $(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
 	$(ORFS_ENGINE) do-cts
 	cp $< $@
 
+# Global routing, judged by its overflow and timing before detailed routing starts
+.PHONY: engine-grt
+engine-grt: $(ENGINE_KEYS)/grt.done
+$(ENGINE_KEYS)/grt.done: $(ENGINE_KEYS)/grt.key $(ENGINE_KEYS)/cts.done
+	$(ORFS_ENGINE) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl \
+		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR)
+	cp $< $@
+
 .PHONY: engine-route
 engine-route: $(ENGINE_KEYS)/route.done
-$(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/cts.done
-	$(ORFS_ENGINE) do-route PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl \
-		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR)
+$(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
+	$(ORFS_ENGINE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 .PHONY: engine-final

@@ -83,10 +83,10 @@ modes = ["func"]
 reason = "the end of a scan segment of the fabric domain feeds the first shard's scan input, which scan_en = 0 leaves unread in this mode; in the test modes both run on scan_clk0"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_shard0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segment is stitched after placement; the RTL ties scan_out low"
+reason = "the top's scan segment is stitched after placement, between scan_in and the first shard's scan inputs, which the shard leaves unread with scan_en = 0 (its own sign-off compares it so); the RTL ties scan_out low"
 
 # Scan ports in the functional mode: scan_en is held at 0, so scan_in reaches only the scan inputs
 # of the first flops and scan_out copies the last flop of each chain. They keep a quarter of the

@@ -13,28 +13,30 @@ proc dfflibmap {args} {
 
 # Register names of unpacked arrays
 # The front end reads an unpacked array such as exponent1[LANES] as a memory. Where one always
-# block writes every word, the coarse pass widens it to a single word, and its flops came out named
-# by the bit of the widened word (exponent1[0][5] for the RTL's exponent1[1][0]). Every memory is
-# mapped to flops before the first synth pass, after the steps of the coarse pass's memory script
-# but its widening, so that each word keeps its own register, named as in the RTL.
+# block writes every word, the memory script widens it to a single word, and its flops came out
+# named by the bit of the widened word (exponent1[0][5] for the RTL's exponent1[1][0]). The coarse
+# section runs here as in the stock script, with the memory script's widening left out
+# (memory_share -nowiden, no opt_mem_widen), and maps the memories to flops at its end, so that
+# each word keeps its own register, named as in the RTL. Mapping them before the coarse section
+# instead cost 1,700 cells in the shard (47,898 against 46,025).
 rename synth orfs_synth
-set lde_memories_mapped 0
 proc synth {args} {
-  if {!$::lde_memories_mapped} {
-    yosys proc
-    yosys opt_mem
-    yosys opt_mem_priority
-    yosys opt_mem_feedback
-    yosys memory_bmux2rom
-    yosys memory_dff
-    yosys opt_clean
-    yosys memory_share
-    yosys memory_collect
-    yosys memory_map
-    yosys opt_clean
-    set ::lde_memories_mapped 1
+  set run [lindex $args [expr {[lsearch -exact $args -run] + 1}]]
+  if {$run ne ":fine" || [lsearch -exact $args -flatten] < 0} {
+    return [orfs_synth {*}$args]
   }
-  orfs_synth {*}$args
+  # The begin section, then the coarse section as the stock script runs it, with the memory
+  # script's widening steps left out and the memories mapped at its end
+  set stock [lreplace $args [lsearch -exact $args -run] [expr {[lsearch -exact $args -run] + 1}] -run :coarse]
+  orfs_synth {*}$stock
+  foreach command {
+    proc check flatten opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce peepopt
+    opt_clean alumacc share opt
+    opt_mem opt_mem_priority opt_mem_feedback memory_bmux2rom memory_dff opt_clean
+    {memory_share -nowiden} opt_clean memory_collect memory_map opt_clean
+  } {
+    yosys {*}$command
+  }
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl

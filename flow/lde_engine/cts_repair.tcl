@@ -214,31 +214,25 @@ for {set phase 0} {$phase < 4} {incr phase} {
 
 # Lockup latches of phases 1 and 2
 # Their phases had no tree (the muxes were off the clock net), so the last delay buffer drives
-# latches spread over the die: 470 ps of wire at the fast corner. Long clock wires get repeaters.
+# latches spread over the die: 470 ps of wire at the fast corner. Long clock wires get repeaters
+# every 100 um (at 200 um the latches still saw 231 ps of clock slew, lde_engine_signoff_1).
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 200
+repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 
-# Unit gates to the spine
-# The tree builder balances a gated subtree against the ungated registers only coarsely: the fill
-# distributor's registers came out 320 ps ahead of the spine's. Each unit root gate whose registers'
-# mean is early gets BUFx12 delay buffers on its clock pin until it is within 15 ps of the target.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_clock_ctrl.g_unit* $name]} {
-    continue
-  }
-  set registers [lsearch -all -inline -not -glob [lde_phase_registers [[$inst findITerm GCLK] getNet]] */GCLK]
-  if {![llength $registers]} continue
-  set before [lde_mean $registers]
-  set added 0
-  while {[lde_mean $registers] < $target - 15 && $added < 30} {
-    lde_insert_before [$inst findITerm CLK] BUFx12_ASAP7_75t_L clkbuf_unit_delay_${added}_[string map {. _ \\ {} \[ _ \] _} $name]
-    incr added
-  }
-  puts [format "cts: unit gate %s, %d registers from %.0f to %.0f ps (slow) over %d delay buffers" \
-    $name [llength $registers] $before [lde_mean $registers] $added]
-}
+# Leaf groups to the spine's target
+# The tree builder balances a gated subtree against the ungated registers only coarsely (the
+# spine's registers spread from 575 to 1,051 ps in lde_engine_signoff_1). Every leaf group of
+# phase 0's tree is moved earlier or padded to the target (cts_balance.tcl). The shard branches
+# stay as built.
+source $::env(LDE_ROOT)/flow/lde_engine/cts_balance.tcl
+set spine_target $target
+set skip [concat $gate_names [lmap inst [$block getInsts] {
+  if {![string match clkbuf_shard* [$inst getName]]} continue
+  $inst getName
+}]]
+set mux0 [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} 0]]
+lde_balance_groups [[$mux0 findITerm Y] getNet] $spine_target $skip "phase 0"
 
 # Shard pins to the latest
 # Buffers right before each early shard's gate bring its pin within 8 ps of the latest. They go
@@ -332,6 +326,63 @@ dict for {register gate_arrival} $earliest {
   puts [format "cts: enable register %s clocked at %.0f ps (slow), was %.0f; its earliest gate at %.0f" \
     $register [lde_clock_arrival $register/CLK slow] $before $gate_arrival]
 }
+detailed_placement
+estimate_parasitics -placement
+
+# Fabric clock in the test modes
+# In shift and capture, scan_clk0 clocks the core's registers through phase 0's mux and the
+# spine's tree, and the fabric domain's registers through the hclk mux and their own, much
+# shallower tree. Scan chains and the CDC cross between the two, and shift hold missed by 787 ps
+# (lde_engine_signoff_1). hclk and clk are asynchronous in the functional mode, so the balance is
+# made on the hclk mux's test input alone: buffers go there until the fabric registers' mean
+# arrival from scan_clk0 is within 15 ps of the core's. The test clock is defined for this
+# measurement only and removed after it.
+proc lde_mean_of {pins clock} {
+  # Mean slow-corner arrival from clock over at most 150 of the pins, evenly spread
+  set step [expr {max(1, [llength $pins] / 150)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [lindex $pins $index]] vertices] 0] rise]
+    if {![dict exists $times $clock slow]} continue
+    set sum [expr {$sum + [dict get $times $clock slow] * 1e12}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 957 "cts: no pin of [lindex $pins 0] ... is clocked by $clock"
+  }
+  return [expr {$sum / $count}]
+}
+set hclk_mux [$block findInst {u_clock_ctrl.u_hclk_mux.u_mux}]
+if {$hclk_mux eq "NULL"} {
+  utl::error FLW 956 "cts: no hclk mux"
+}
+set fabric_registers [lsearch -all -inline -not -glob [lde_phase_registers [[$hclk_mux findITerm Y] getNet]] */GCLK]
+set core_registers [lsearch -all -inline -not -glob [lde_phase_registers [[$mux0 findITerm Y] getNet]] */GCLK]
+create_clock -name lde_test_probe -period 10000 [get_ports scan_clk0]
+set_propagated_clock [get_clocks lde_test_probe]
+set_case_analysis 1 [get_ports scan_mode]
+sta::worst_slack_cmd max
+set core_test [lde_mean_of $core_registers lde_test_probe]
+set fabric_before [lde_mean_of $fabric_registers lde_test_probe]
+set added 0
+while {[lde_mean_of $fabric_registers lde_test_probe] < $core_test - 15 && $added < 80} {
+  lde_insert_before [$hclk_mux findITerm B1] BUFx4_ASAP7_75t_L clkbuf_hclk_test_delay_$added
+  sta::worst_slack_cmd max
+  incr added
+}
+puts [format "cts: test mode, core registers at %.0f ps (slow); fabric registers from %.0f to %.0f ps over %d delay buffers" \
+  $core_test $fabric_before [lde_mean_of $fabric_registers lde_test_probe] $added]
+unset_case_analysis [get_ports scan_mode]
+delete_clock [get_clocks lde_test_probe]
+detailed_placement
+estimate_parasitics -placement
+
+# Design repair
+# The root gates moved beside the shard pins, 300 um from the registers that drive their enables
+# and from scan_en, and the stock step repaired no slew after that (1.27 ns at a gate's test enable
+# in lde_engine_signoff_1).
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 

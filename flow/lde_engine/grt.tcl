@@ -8,3 +8,13 @@ if {[info commands ::lde_detailed_placement_stock] eq ""} {
     ::lde_detailed_placement_stock -max_displacement {1000 700} {*}$args
   }
 }
+
+# Timing repair within bounds
+# The step's timing repair once ran 45 minutes on clock-skew misses that buffering cannot mend
+# (lde_engine_route_1). Its passes are bounded; what is left shows in the step's report.
+if {[info commands ::lde_repair_timing_stock] eq ""} {
+  rename ::repair_timing_helper ::lde_repair_timing_stock
+  proc ::repair_timing_helper {args} {
+    ::lde_repair_timing_stock -max_passes 10 {*}$args
+  }
+}

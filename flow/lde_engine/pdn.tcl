@@ -27,6 +27,9 @@ add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # Shards
-# Their supplies are M6 straps, which the engine's M7 straps cross
-define_pdn_grid -name shards -voltage_domains CORE -macro -cells lde_shard -halo {1.0 1.0 1.0 1.0}
+# Their supplies are M6 straps, which the engine's M7 straps cross. The halo is 0.5 um at the
+# shards' south and north edges: with 1 um, most of the spine's M5 VSS straps stopped at 214.4 um,
+# short of the last row's VSS rail at 214.92 um under the upper shards, which 6 vias fed over a
+# shard's width (VSS 22.7% in lde_engine_signoff_1); with 0.5 um all reach it (102 vias).
+define_pdn_grid -name shards -voltage_domains CORE -macro -cells lde_shard -halo {1.0 0.5 1.0 0.5}
 add_pdn_connect -grid shards -layers {M6 M7} -cut_pitch 0.078

@@ -3,6 +3,8 @@
 # $block and $units set. Sets $moves, the names of the buffers that moved. The rest of the placement
 # is held while the moved buffers are legalized.
 
+# The hook runs inside a procedure, so what the procedures below read is set in the global scope
+set ::block $block
 set rail_placed {}
 foreach inst [$block getInsts] {
   dict set rail_placed [$inst getName] [list [$inst getLocation] [$inst getOrient] \
@@ -20,12 +22,12 @@ foreach inst [$block getInsts] {
 # far less and stay where they are.
 
 # Via stacks of each VDD rail, with rails numbered by the row boundary they lie on
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc rail_index {y} {
   return [expr {int(round(double($y) / $::row_height))}]
 }
 set vdd [$block findNet VDD]
-set stacks {}
+set ::stacks {}
 foreach swire [$vdd getSWires] {
   foreach box [$swire getWires] {
     if {![$box isVia]} continue
@@ -34,7 +36,7 @@ foreach swire [$vdd getSWires] {
       set via [$box getBlockVia]
     }
     if {[[$via getBottomLayer] getName] ne "M2"} continue
-    dict lappend stacks [rail_index [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    dict lappend ::stacks [rail_index [expr {([$box yMin] + [$box yMax]) / 2}]] \
       [expr {([$box xMin] + [$box xMax]) / 2}]
   }
 }
@@ -116,12 +118,12 @@ foreach inst $strong {
   set best {}
   foreach step {0 -2 2 -4 4 -6 6 -8 8} {
     set target_rail [expr {$rail + $step}]
-    if {![dict exists $stacks $target_rail]} continue
-    foreach target_stack [dict get $stacks $target_rail] {
+    if {![dict exists $::stacks $target_rail]} continue
+    foreach target_stack [dict get $::stacks $target_rail] {
       if {abs($target_stack - $x) > $strap_pitch} continue
       if {[dict exists $occupied [list $target_rail $target_stack]]} continue
       # The rail is shared by the row below (R0, VDD on top) and the row above (MX)
-      set rail_y [expr {$target_rail * $row_height}]
+      set rail_y [expr {$target_rail * $::row_height}]
       foreach row_y [list [expr {$rail_y - $height}] $rail_y] {
         set x_min [expr {$target_stack - $width / 2}]
         set row [row_at $x_min [expr {$x_min + $width}] $row_y]
@@ -187,5 +189,5 @@ foreach name $moves {
   }
   puts [format "clock rails: %s legalized at (%.3f, %.3f), %.3f um from its stack at %.3f on rail %.3f" $name \
     {*}[lmap value [$inst getLocation] {expr {$value / $units}}] [expr {abs($stack - $x) / $units}] \
-    [expr {$stack / $units}] [expr {$rail * $row_height / $units}]]
+    [expr {$stack / $units}] [expr {$rail * $::row_height / $units}]]
 }
