@@ -44,6 +44,26 @@ routing, equivalence, gate-level simulation, power and timing in every mode pass
 the project's own checks for the SLVT share, hold-buffer area, gated flops, clock insertion, routing
 layers, floorplan targets and scan clocking.
 
+Second pass, in progress: the fixes below are committed and both levels are being rebuilt from
+them; no sign-off run has yet been made on the rebuilt layouts, so every figure in this file
+still names the first pass's runs.
+- RTL at 61ec082 (see *RTL freeze*): shard `clocks` and engine `gatesim`.
+- Synthesis keeps the RTL's word and bit names of unpacked arrays (`flow/common/synth.tcl`: the
+  coarse section without memory widening), for `rtl` at both levels; the shard synthesizes to
+  46,025 cells (45,993 before).
+- Shard: the strong buffers of the ungated clock tree spread over the VDD via stacks at the
+  clock-tree stage (`flow/lde_shard/clock_rails.tcl`, for `ir`), and the global route's design
+  repair keeps a 15% slew margin (`electrical`).
+- Engine: the shard grid's halo is 0.5 um at the pin edges, so that every spine VSS strap reaches
+  the last row's rail (102 vias on it under a shard against 6, read on the floorplan; `ir`); the
+  clock tree balances every leaf group of the spine to one target, moving late groups and gates to
+  earlier nets of their gated trees and padding early ones (`flow/lde_engine/cts_balance.tcl`),
+  and balances the fabric domain to the core in the test modes with buffers on the hclk mux's test
+  input (`slack`, `clocks`); repair_design after the root gates move and in the global route
+  (`electrical`); u_shard0's scan inputs held at 0 in the functional comparison (`rtl`,
+  `equiv`). The balancing was tried only at the clock-tree stage on trial shard views (see
+  `runs/lde_engine_cts_2.rst`).
+
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - Shard `ir`: VDD drops 0.435% against its 0.4% share at the clock root. A scripted ECO on the
   routed shard (`flow/lde_shard/eco.tcl`, `make shard-eco`) spreads the root buffers over the
@@ -75,11 +95,16 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
 
 ## RTL freeze
 
-The RTL is frozen at commit 70aa9f9, the last change to `rtl/`, from which every layout of this
-pass is built. Coverage of the engine bench on that RTL is 98.5% of lines and 98.1% of branches at the
-engine, and 98.8% and 98.2% over the shard's units, with no exclusion (`signoff run --only coverage`,
-which CI runs). A later RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit and in `runs/runs.rst`.
+The RTL was frozen at commit 70aa9f9, from which the layouts of the first pass are built
+(`lde_shard_route_1`, `lde_engine_route_1`). It changed once since, at commit 61ec082, for two
+sign-off reports of that pass (listed with their reasons in `runs/runs.rst`): the shard's fill
+buffer takes its gate enables from its own registers (shard `clocks`), and the shard's
+simulation-only assertions wait for the first reset (engine `gatesim`). The bench (16 runs) and
+coverage passed on the changed RTL (`signoff run signoff/lde_engine.toml --only
+lock,design,bench,coverage`). Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
+98.1% of branches at the engine, and 98.8% and 98.2% over the shard's units, with no exclusion
+(`signoff run --only coverage`, which CI runs). A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit and in `runs/runs.rst`.
 
 ## Using it
 
