@@ -162,6 +162,14 @@ lde_engine
      - 0
      - drc not finished when recorded
      - not read
+   * - Leaf groups balanced, trial shard views (``lde_engine_cts_2.rst``)
+     - clock tree, trial
+     - -442 (scan_mode unset, not a judgment)
+     - not read
+     - +9.9
+     - not run
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------

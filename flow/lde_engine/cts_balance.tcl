@@ -15,8 +15,8 @@
 # Only buffers and gates move or are added, so each register keeps the gates it had. Needs
 # lde_clock_arrival, lde_insert_before and lde_mean from cts_repair.tcl.
 
-set lde_late_tolerance 15.0
-set lde_early_tolerance 15.0
+set ::lde_late_tolerance 15.0
+set ::lde_early_tolerance 15.0
 
 proc lde_is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -90,6 +90,68 @@ proc lde_balance_groups {root_net target skip label} {
   }
   puts [format "cts: %s, %d leaf groups from %.0f to %.0f ps (slow), target %.0f" $label \
     [llength $groups] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $target]
+
+  # Late gates: a clock gate whose latest leaf group is late moves, with all below it, to an
+  # earlier net of its parent tree, chosen by the mean of all its registers
+  set gates_moved 0
+  set gate_list {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getName] in $skip} continue
+      if {[lde_is_buffer $inst] || [lde_is_gate $inst]} {
+        if {[lde_is_gate $inst]} {
+          lappend gate_list $inst
+        }
+        set output [lde_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  foreach gate $gate_list {
+    set below [lde_leaf_groups [lde_output_net $gate] $skip]
+    if {![llength $below]} continue
+    set registers {}
+    set latest 0.0
+    foreach group $below {
+      lappend registers {*}[lindex $group 2]
+      set latest [expr {max($latest, [lde_mean [lindex $group 2]])}]
+    }
+    if {$latest <= $target + $::lde_late_tolerance} continue
+    set mean [lde_mean $registers]
+    set wanted [expr {$mean - ($latest - $target)}]
+    set input [lde_clock_input $gate]
+    set home [$input getNet]
+    set best [list $home $mean]
+    foreach ancestor [lrange [lde_tree_ancestors $gate] 1 end] {
+      set candidate [lindex $ancestor 0]
+      $input connect $candidate
+      est::estimate_parasitic_net [get_nets [$candidate getName]]
+      est::estimate_parasitic_net [get_nets [$home getName]]
+      set trial [lde_mean $registers]
+      if {abs($trial - $wanted) < abs([lindex $best 1] - $wanted)} {
+        set best [list $candidate $trial]
+      }
+      $input connect $home
+      est::estimate_parasitic_net [get_nets [$candidate getName]]
+      est::estimate_parasitic_net [get_nets [$home getName]]
+    }
+    if {[lindex $best 0] ne $home} {
+      $input connect [lindex $best 0]
+      est::estimate_parasitic_net [get_nets [[lindex $best 0] getName]]
+      est::estimate_parasitic_net [get_nets [$home getName]]
+      incr gates_moved
+      puts [format "cts: %s gate %s (latest group %.0f ps, mean %.0f) moved to %s: mean %.0f ps" $label \
+        [$gate getName] $latest $mean [[lindex $best 0] getName] [lde_mean $registers]]
+    }
+  }
+  puts "cts: $label, $gates_moved clock gates moved earlier"
 
   # Late groups: the driver to an earlier net of its tree
   foreach group $groups {

@@ -156,8 +156,11 @@ proc lde_mean {pins} {
   set step [expr {max(1, [llength $pins] / 150)}]
   set sum 0.0
   set count 0
+  # One timing update, then the arrivals as they stand
+  sta::worst_slack_cmd max
   for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set sum [expr {$sum + [lde_clock_arrival [lindex $pins $index] slow]}]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [lindex $pins $index]] vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times clk slow] * 1e12}]
     incr count
   }
   return [expr {$sum / max(1, $count)}]
@@ -232,19 +235,36 @@ set skip [concat $gate_names [lmap inst [$block getInsts] {
   $inst getName
 }]]
 set mux0 [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} 0]]
+# The target is at least the latest tenth of the leaf groups: groups later than that would have to
+# leave their gated trees, while the shard pins below are padded to whatever the target asks.
+set means [lsort -real [lmap group [lde_leaf_groups [[$mux0 findITerm Y] getNet] $skip] {
+  lde_mean [lindex $group 2]
+}]]
+set late_tenth [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+if {$late_tenth > $spine_target} {
+  puts [format "cts: spine target raised from %.0f to %.0f ps (slow), the latest tenth of the leaf groups" \
+    $spine_target $late_tenth]
+  set spine_target $late_tenth
+}
 lde_balance_groups [[$mux0 findITerm Y] getNet] $spine_target $skip "phase 0"
+# A second pass: the nets that took moved groups load their other groups later (one pass left the
+# leaf groups at 1,017 to 1,194 ps against a target of 1,035 on trial views, lde_engine_cts_2)
+lde_balance_groups [[$mux0 findITerm Y] getNet] $spine_target $skip "phase 0, second pass"
 
 # Shard pins to the latest
-# Buffers right before each early shard's gate bring its pin within 8 ps of the latest. They go
+# Buffers right before each early shard's gate bring its pin within 8 ps of the latest, or of the
+# spine's target less the shard's insertion where that is later. They go
 # ahead of the gate, so that the gate is clocked as late as its shard and its enable has the time.
 array set gate_of {}
 foreach entry $::lde_shard_gates {
   set gate_of([lindex $entry 0]) [lindex $entry 1]
 }
+set shard_pin_target [expr {max($latest, $spine_target - $shard_insertion)}]
+puts [format "cts: shard pins to %.0f ps (slow)" $shard_pin_target]
 for {set shard 0} {$shard < 8} {incr shard} {
   set gate_clock [[$block findInst $gate_of($shard)] findITerm CLK]
   set added 0
-  while {[lde_clock_arrival u_shard$shard/clk slow] < $latest - 8 && $added < 20} {
+  while {[lde_clock_arrival u_shard$shard/clk slow] < $shard_pin_target - 8 && $added < 40} {
     lde_insert_before $gate_clock BUFx4_ASAP7_75t_L clkbuf_shard${shard}_pad_$added
     incr added
   }
@@ -373,7 +393,9 @@ while {[lde_mean_of $fabric_registers lde_test_probe] < $core_test - 15 && $adde
 }
 puts [format "cts: test mode, core registers at %.0f ps (slow); fabric registers from %.0f to %.0f ps over %d delay buffers" \
   $core_test $fabric_before [lde_mean_of $fabric_registers lde_test_probe] $added]
-unset_case_analysis [get_ports scan_mode]
+# Back to the functional mode of the SDC (scan_mode at 0), not merely unset: with scan_mode free,
+# the trial run timed the AHB outputs and the gate enables through the test paths (WNS -791 ps)
+set_case_analysis 0 [get_ports scan_mode]
 delete_clock [get_clocks lde_test_probe]
 detailed_placement
 estimate_parasitics -placement
