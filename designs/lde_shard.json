@@ -2,6 +2,7 @@
   "top": "lde_shard",
   "files": [
     "rtl/lde_pkg.sv",
+    "rtl/lde_clock_gate.sv",
     "rtl/lde_dot_array.sv",
     "rtl/lde_page_buf.sv",
     "rtl/lde_query_buf.sv",
