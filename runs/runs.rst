@@ -99,6 +99,14 @@ lde_shard
      - 0
      - 0 router violations; deck passed
      - 8,275
+   * - Rebuild on the changed RTL and synthesis (``lde_shard_route_2.rst``)
+     - detailed route, in progress
+     - +1.7 (global route estimate)
+     - not read
+     - +9.9 (clock tree)
+     - 0
+     - 1,248 after pass 2
+     - not read
 
 lde_engine
 ----------

@@ -1,0 +1,17 @@
+lde_shard: rebuild on the changed RTL and synthesis (in progress)
+================================================================
+
+Run: ``make shard-final NUM_CORES=8`` at commit df70b3b (RTL and synthesis of 61ec082, the shard's
+clock rails fix of df70b3b), from an empty build folder. Figures are read from the stage logs in
+``build/lde_shard/logs``. The run had reached the detailed router's third optimization pass when
+this record was written; there is no GDS, view or sign-off run of it yet.
+
+- Synthesis: 46,025 cells (45,993 in ``lde_shard_route_1``); flops of unpacked arrays named by
+  word and bit (``u_dot_array.exponent1[1][0]``, read in ``1_2_yosys.v``).
+- Clock tree: no clock gate delayed for its enable (the fill buffer's gates now take their enable
+  from the unit's registers); SRAM clock pins 155 to 166 ps at FF against their registers' 211 to
+  213 ps; two BUFx12 of the ungated tree moved onto free VDD via stacks (``clock rails:`` lines);
+  after repair setup +1.5 ps and hold +9.9 ps (estimate), 1,480 hold buffers, 49,000 cells.
+- Global route: no overflow on any layer (M2 30.5%, M3 27.0%, M4 19.5%); repair_design with the
+  15% slew margin, 191 hold buffers; clock slack +1.7 ps.
+- Detailed route: 17,148 violations after pass 0, 2,021 after pass 1, 1,248 after pass 2.
