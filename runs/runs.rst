@@ -100,12 +100,12 @@ lde_shard
      - 0 router violations; deck passed
      - 8,275
    * - Rebuild on the changed RTL and synthesis (``lde_shard_route_2.rst``)
-     - detailed route, in progress
+     - GDS; partial sign-off (slack and electrical pass)
      - +1.7 (global route estimate)
      - not read
      - +9.9 (clock tree)
      - 0
-     - 1,248 after pass 2
+     - 0 router violations
      - not read
 
 lde_engine

@@ -63,9 +63,11 @@ still names the first pass's runs.
   (`electrical`); u_shard0's scan inputs held at 0 in the functional comparison (`rtl`,
   `equiv`). The balancing was tried only at the clock-tree stage on trial shard views (see
   `runs/lde_engine_cts_2.rst`).
-- The shard's rebuild on all of this reached detailed routing with no global-route overflow and
-  +1.7 ps of setup slack on the global route's estimate (`runs/lde_shard_route_2.rst`); its
-  detailed route, views and sign-off run are the next steps, then the engine's rebuild on them.
+- The shard's rebuild on all of this reached GDS with no global-route overflow and no router
+  violation (`runs/lde_shard_route_2.rst`); a partial sign-off run on it (`--only
+  clocks,electrical,slack`) passed slack in every mode and electrical, so the shard's electrical
+  row left `signoff/pending`. Its full sign-off run, views and the engine's rebuild on them are
+  the next steps.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - Shard `ir`: VDD drops 0.435% against its 0.4% share at the clock root. A scripted ECO on the
