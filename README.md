@@ -7,7 +7,7 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_shard routed (run lde_shard_route_1)](runs/lde_shard_6_final.png)
+![lde_shard routed (run lde_shard_route_2)](runs/lde_shard_6_final.png)
 
 The design is **not signed off**. Both levels are routed with no violation and streamed to GDS, and
 each has had its first full sign-off run: the shard's is SIGNOFF OPEN (23 checks pass, and rtl, ir,
