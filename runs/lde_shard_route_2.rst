@@ -17,6 +17,6 @@ run was made on it.
 - Detailed route: 17,148 violations after pass 0, 2,021 after pass 1, 1,248 after pass 2.
 - Detailed route: 23 violations after pass 3, then 0; antenna check 0 net and 0 pin violations.
 - ``signoff run signoff/lde_shard.toml -j 6 --only clocks,electrical,slack`` on this GDS: slack
-  54 of 54 items pass; electrical passes every item of its own (19 of 20, the 20th being that
-  the pending row for it no longer has a failure, so the row was removed); clocks had not
-  finished when this record was written. This is a partial run, not the shard's sign-off.
+  54 of 54 items pass; electrical and clocks pass every item of their own (19 of 20 and 15 of 16, the last item of each
+  being that its pending row no longer has a failure, so both rows were removed); setup slack
+  +10.8 ps, hold +5.1 ps. This is a partial run, not the shard's sign-off.

@@ -100,10 +100,10 @@ lde_shard
      - 0 router violations; deck passed
      - 8,275
    * - Rebuild on the changed RTL and synthesis (``lde_shard_route_2.rst``)
-     - GDS; partial sign-off (slack and electrical pass)
-     - +1.7 (global route estimate)
+     - GDS; partial sign-off (slack, clocks and electrical pass)
+     - +10.8 (sign-off, extracted)
      - not read
-     - +9.9 (clock tree)
+     - +5.1 (sign-off)
      - 0
      - 0 router violations
      - not read

@@ -65,8 +65,8 @@ still names the first pass's runs.
   `runs/lde_engine_cts_2.rst`).
 - The shard's rebuild on all of this reached GDS with no global-route overflow and no router
   violation (`runs/lde_shard_route_2.rst`); a partial sign-off run on it (`--only
-  clocks,electrical,slack`) passed slack in every mode and electrical, so the shard's electrical
-  row left `signoff/pending`. Its full sign-off run, views and the engine's rebuild on them are
+  clocks,electrical,slack`) passed slack in every mode (setup +10.8 ps, hold +5.1 ps), clocks and
+  electrical, so the shard's clocks and electrical rows left `signoff/pending`. Its full sign-off run, views and the engine's rebuild on them are
   the next steps.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
