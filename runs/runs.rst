@@ -107,6 +107,14 @@ lde_shard
      - 0
      - 0 router violations
      - not read
+   * - Full sign-off of the rebuild, ``lde_shard_signoff_2`` (``lde_shard_route_2.rst``)
+     - sign-off: FAIL (ir 0.466%), rtl open, 25 checks pass
+     - +10.8 (sign-off, extracted)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 8,110
 
 lde_engine
 ----------
