@@ -17,6 +17,7 @@
 
 set ::lde_late_tolerance 15.0
 set ::lde_early_tolerance 15.0
+set ::lde_pad_count 0
 
 proc lde_is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -195,8 +196,9 @@ proc lde_balance_groups {root_net target skip label} {
     if {![lde_is_buffer $driver] && ![lde_is_gate $driver]} continue
     set added 0
     while {[lde_mean $registers] < $target - $::lde_early_tolerance && $added < 30} {
-      set safe [string map {. _ \\ {} \[ _ \] _ / _} $driver_name]
-      lde_insert_before [lde_clock_input $driver] BUFx4_ASAP7_75t_L clkbuf_leaf_delay_${added}_$safe
+      # Numbered across passes, since a group padded in the first pass can be padded again
+      lde_insert_before [lde_clock_input $driver] BUFx4_ASAP7_75t_L \
+        clkbuf_leaf_delay_[incr ::lde_pad_count]
       incr added
     }
     if {$added} {

@@ -30,6 +30,9 @@ proc lde_place_buffer {name master x y} {
   # A placed clock buffer at x, y (database units), with its supplies and an output net
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 958 "cts: cannot create clock buffer $name (name taken)"
+  }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm VDD] connect [$block findNet VDD]
