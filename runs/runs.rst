@@ -186,6 +186,14 @@ lde_engine
      - not run
      - not run
      - not read
+   * - Leaf groups balanced in two passes, routed shard's views (``lde_engine_cts_3.rst``)
+     - clock tree; stopped in global route
+     - -365
+     - -26,014
+     - +9.7 (6,612 hold buffers)
+     - not run
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------
