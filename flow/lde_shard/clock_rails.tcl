@@ -16,7 +16,9 @@ foreach inst [$block getInsts] {
 # ungated tree switch in every cycle and draw the most current in the shard. Static drop peaks
 # where several of them share one stack, as at the clock root, and where a rail ends at an SRAM
 # halo before it reaches its next stack. Where three or more share a stack, all but the strongest
-# move, and so does a buffer more than half a strap pitch from its stack. Each goes to the
+# move, and so does a buffer more than half a strap pitch from its stack. Beyond a rail's last
+# stack, where the current has one path only, the distance counts twice: a BUFx12 2.6 um past the
+# last stack before an SRAM halo read 0.46% on both rails (lde_shard_signoff_2). Each goes to the
 # nearest stack that has none, within four rails up or down and one strap pitch across. Two on
 # one stack read about 1 mV, well inside the shard's share, so they stay. Gated subtrees switch
 # far less and stay where they are.
@@ -42,6 +44,16 @@ foreach swire [$vdd getSWires] {
 }
 set strap_pitch [expr {round(5.4 * $units)}]
 
+# Extent of each VDD rail segment, from its M2 followpin, since rows stop at the SRAM halos
+set ::segments {}
+foreach swire [$vdd getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+    dict lappend ::segments [rail_index [expr {([$box yMin] + [$box yMax]) / 2}]] \
+      [list [$box xMin] [$box xMax]]
+  }
+}
+
 proc rail_of {inst} {
   set box [[$inst findITerm VDD] getBBox]
   return [rail_index [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -57,6 +69,25 @@ proc nearest_stack {rail x} {
     }
   }
   return $best
+}
+proc dead_end {rail x stack} {
+  # True when no stack lies between x and the end of its rail segment on the side away from
+  # stack, so that the cell's current reaches the strap from one side only
+  if {![dict exists $::segments $rail]} {
+    return 0
+  }
+  foreach segment [dict get $::segments $rail] {
+    lassign $segment low high
+    if {$x < $low || $x > $high} continue
+    foreach other [dict get $::stacks $rail] {
+      if {$other < $low || $other > $high} continue
+      if {($x > $stack && $other > $x) || ($x < $stack && $other < $x)} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
 }
 proc center_x {inst} {
   set box [$inst getBBox]
@@ -110,6 +141,9 @@ foreach inst $strong {
   set stack [nearest_stack $rail $x]
   set sharing [llength [dict get $occupied [list $rail $stack]]]
   set distance [expr {$stack eq "" ? 1e9 : abs($stack - $x)}]
+  if {$stack ne "" && [dead_end $rail $x $stack]} {
+    set distance [expr {2 * $distance}]
+  }
   set kept [expr {[lindex [dict get $occupied [list $rail $stack]] 0] eq $inst}]
   if {($sharing < 3 || $kept) && $distance <= $strap_pitch / 2} continue
 
