@@ -20,7 +20,10 @@ for file in "${files[@]}"; do
 done
 
 mkdir -p "$(dirname "$stamp")"
-new=$( { for file in "${files[@]}"; do printf '%s ' "$file"; sha256sum < "$file"; done; printf '%s\n' "$@"; } | sha256sum | cut -d' ' -f1)
+# Paths inside the checkout are hashed relative to it, so that a build folder keeps its keys in
+# another checkout of the same commit
+root=$(cd "$(dirname "$0")/.." && pwd)
+new=$( { for file in "${files[@]}"; do printf '%s ' "${file#"$root"/}"; sha256sum < "$file"; done; printf '%s\n' "$@"; } | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
   echo "$new" > "$stamp"
 fi
