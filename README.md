@@ -138,6 +138,10 @@ Beyond CI (`make help` lists them all):
   chains), `make check-shift-clocks` (every scan cell clocked in the shift mode), `make flat-spef
   flat-timing` (both netlists with every copy's parasitics, each mode at SS and FF), `make pads
   pads-check` (the bump pads' feed points that sign-off's IR analysis of the engine reads).
+- `make scan-chains scan-sim` (chain descriptions of each level and a shift simulation through
+  every chain, the shard in Icarus and Verilator, the flat engine in Verilator), `make shift-ir`
+  (static drop of both rails in the shift workload, from that simulation's activity), `make
+  idle-power` (standard-cell power in the workload's idle window against full load).
 
 Sign-off, the project's own checks and what each measures are described in *Thrift-LDE
 verification*. No check of the `signoff` command is written, wrapped or copied here.
