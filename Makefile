@@ -183,7 +183,7 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
 		scripts/scan_stitch.tcl
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl flow/lde_engine/cts_balance.tcl \
+	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
 # The global route's repair: design repair in full, timing repair within a bounded number of
 # passes (grt.tcl), since it once stalled for 45 minutes on clock-skew misses that no buffering

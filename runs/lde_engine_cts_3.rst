@@ -27,5 +27,5 @@ The worst path shows what went wrong. ``u_fill_dist.main_user[1]`` is clocked at
 548 ps, so the enable logic (783 ps of it, two long wires among it) has 943 - 621 ps. Padding leaf
 groups to a late target delays the registers that start clock-gate enables while their gates stay
 early, and in the second pass the moves of the first made many groups early again, so most of the
-pad buffers came then. The balancing by leaf group is given up. The next trial keeps the stock
-tree with its level balancing across the gates (``-balance_levels``) and no leaf padding.
+pad buffers came then. The balancing by leaf group was given up after this run; the trials that
+replaced it are in ``lde_engine_cts_4.rst``.

@@ -194,6 +194,14 @@ lde_engine
      - not run
      - not run
      - not read
+   * - Delay ahead of the gates, root gates ICGx4 (``lde_engine_cts_4.rst``)
+     - clock tree
+     - -313.5
+     - -944 (slow)
+     - +9.8 (3,937 hold buffers)
+     - not run
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------

@@ -5,3 +5,6 @@
 # stay off the tree (cts.tcl) and are built and balanced after it (cts_repair.tcl).
 export PRE_CTS_TCL = $(LDE_LEVEL_DIR)/cts.tcl
 export POST_CTS_TCL = $(LDE_LEVEL_DIR)/cts_repair.tcl
+
+# Levels balanced across the clock gates, so that gated and ungated registers sit at one depth
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}

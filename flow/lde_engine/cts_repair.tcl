@@ -119,6 +119,16 @@ foreach entry $::lde_shard_gates {
   puts [format "cts: shard %d gate %s on phase %d, %d repeaters over %.0f um" $shard $gate_name \
     $phase $count [expr {$length / $units}]]
 }
+
+# Root gates upsized
+# An ICGx1 at a shard pin takes 110 ps at SS and an ICGx4 50, so the gate can be clocked that much
+# later for the same pin arrival, and its enable gains the difference.
+foreach inst [$block getInsts] {
+  if {![string match *u_clock_ctrl.g_*.u_gate.u_icg [$inst getName]]} continue
+  if {![regexp {^ICGx1_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> flavor]} continue
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavor]
+  puts "cts: root gate [$inst getName] is now [[$inst getMaster] getName]"
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -226,33 +236,75 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 
-# Leaf groups to the spine's target
+# Gated subtrees to the spine's target
 # The tree builder balances a gated subtree against the ungated registers only coarsely (the
-# spine's registers spread from 575 to 1,051 ps in lde_engine_signoff_1). Every leaf group of
-# phase 0's tree is moved earlier or padded to the target (cts_balance.tcl). The shard branches
-# stay as built.
-source $::env(LDE_ROOT)/flow/lde_engine/cts_balance.tcl
-set spine_target $target
+# spine's registers spread from 575 to 1,051 ps in lde_engine_signoff_1). Pads go on each gate's
+# clock input, parents before children, so that the gate is clocked as late as its registers allow
+# and its enable keeps the time that the pads add. Padding the leaf groups below the gates instead
+# left the gates early and their enables' start registers late (lde_engine_cts_3).
 set skip [concat $gate_names [lmap inst [$block getInsts] {
   if {![string match clkbuf_shard* [$inst getName]]} continue
   $inst getName
 }]]
 set mux0 [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} 0]]
-# The target is at least the latest tenth of the leaf groups: groups later than that would have to
-# leave their gated trees, while the shard pins below are padded to whatever the target asks.
-set means [lsort -real [lmap group [lde_leaf_groups [[$mux0 findITerm Y] getNet] $skip] {
-  lde_mean [lindex $group 2]
-}]]
-set late_tenth [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+set gate_order {}
+set register_means {}
+set nets [list [[$mux0 findITerm Y] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] in $skip} continue
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      lappend gate_order [$inst getName]
+      lappend nets $output
+    } elseif {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    } elseif {![$master isBlock]} {
+      lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $registers]} {
+    lappend register_means [lde_mean $registers]
+  }
+}
+
+# The target is at least the latest tenth of the leaf groups, since no pad makes a group earlier
+set spine_target $target
+set register_means [lsort -real $register_means]
+set late_tenth [lindex $register_means [expr {int(0.9 * ([llength $register_means] - 1))}]]
 if {$late_tenth > $spine_target} {
   puts [format "cts: spine target raised from %.0f to %.0f ps (slow), the latest tenth of the leaf groups" \
     $spine_target $late_tenth]
   set spine_target $late_tenth
 }
-lde_balance_groups [[$mux0 findITerm Y] getNet] $spine_target $skip "phase 0"
-# A second pass: the nets that took moved groups load their other groups later (one pass left the
-# leaf groups at 1,017 to 1,194 ps against a target of 1,035 on trial views, lde_engine_cts_2)
-lde_balance_groups [[$mux0 findITerm Y] getNet] $spine_target $skip "phase 0, second pass"
+set gate_pads 0
+foreach gate_name $gate_order {
+  set gate [$block findInst $gate_name]
+  set registers [lsearch -all -inline -not -glob [lde_phase_registers [[$gate findITerm GCLK] getNet]] */GCLK]
+  if {![llength $registers]} continue
+  set before [lde_mean $registers]
+  set added 0
+  while {[lde_mean $registers] < $spine_target - 15 && $added < 30} {
+    lde_insert_before [$gate findITerm CLK] BUFx4_ASAP7_75t_L clkbuf_gate_delay_$gate_pads
+    incr gate_pads
+    incr added
+  }
+  if {$added} {
+    puts [format "cts: gate %s, %d registers from %.0f to %.0f ps (slow) over %d buffers" $gate_name \
+      [llength $registers] $before [lde_mean $registers] $added]
+  }
+}
+puts "cts: $gate_pads delay buffers ahead of [llength $gate_order] gates"
 
 # Shard pins to the latest
 # Buffers right before each early shard's gate bring its pin within 8 ps of the latest, or of the
@@ -331,19 +383,41 @@ foreach inst [$block getInsts] {
 set spine_mean [mean_clock_arrival clk slow]
 dict for {register gate_arrival} $earliest {
   set target [expr {max($gate_arrival + 100.0, $spine_mean - 400.0)}]
-  set best {}
-  foreach tap $taps {
-    if {![llength $best] || abs([lindex $tap 1] - $target) < abs([lindex $best 1] - $target)} {
-      set best $tap
-    }
-  }
   set clock_pin [[$block findInst $register] findITerm CLK]
   # A register of the fabric domain that reaches a core gate crosses by a synchronizer: left alone
   if {[catch {lde_clock_arrival $register/CLK slow} before]} {
     puts "cts: enable register $register is not on clk, left alone"
     continue
   }
-  if {[lindex $best 1] >= $before} continue
+  # Never earlier than the register's own input allows, with 50 ps kept: unbounded, the move of
+  # u_seq.unit_clk_en to 668 ps failed its input from u_cdc by 320 ps
+  set input_slack [get_property [get_pins $register/D] slack_max]
+  set earliest_allowed [expr {$before - ($input_slack - 50.0)}]
+  # The nearest taps by their driver's arrival are tried on the register itself, since a far tap
+  # adds its wire
+  set home [$clock_pin getNet]
+  set candidates [lsort -real -index 2 [lmap tap $taps {
+    list {*}$tap [expr {abs([lindex $tap 1] - $target)}]
+  }]]
+  set best [list $home $before]
+  foreach tap [lrange $candidates 0 11] {
+    $clock_pin connect [lindex $tap 0]
+    est::estimate_parasitic_net [get_nets [[lindex $tap 0] getName]]
+    est::estimate_parasitic_net [get_nets [$home getName]]
+    set trial [lde_clock_arrival $register/CLK slow]
+    if {$trial >= $earliest_allowed && $trial < $before - 20.0 &&
+        abs($trial - $target) < abs([lindex $best 1] - $target)} {
+      set best [list [lindex $tap 0] $trial]
+    }
+    $clock_pin connect $home
+    est::estimate_parasitic_net [get_nets [[lindex $tap 0] getName]]
+    est::estimate_parasitic_net [get_nets [$home getName]]
+  }
+  if {[lindex $best 1] >= $before} {
+    puts [format "cts: enable register %s left at %.0f ps (slow): input slack %.0f ps" $register \
+      $before $input_slack]
+    continue
+  }
   $clock_pin connect [lindex $best 0]
   est::estimate_parasitic_net [get_nets [[lindex $best 0] getName]]
   puts [format "cts: enable register %s clocked at %.0f ps (slow), was %.0f; its earliest gate at %.0f" \
@@ -410,6 +484,21 @@ estimate_parasitics -placement
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement
+
+# The flow's own clock buffers stay as built
+# Timing repair swapped the pads of two shard branches to SLVT to mend their gates' enables, which
+# moved those shard pins 70 ps earlier than the others.
+set held {}
+foreach inst [$block getInsts] {
+  foreach pattern {clkbuf_shard* clkbuf_gate_delay* clkbuf_spine_delay* clkbuf_hclk_test_delay*} {
+    if {[string match $pattern [$inst getName]]} {
+      lappend held [$inst getName]
+      break
+    }
+  }
+}
+set_dont_touch [get_cells $held]
+puts "cts: [llength $held] clock buffers of the flow held from timing repair"
 
 # Timing repair at both corners. The port budgets' reference registers moved with the spine's tree.
 report_worst_slack -max
