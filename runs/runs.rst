@@ -115,6 +115,14 @@ lde_shard
      - 0
      - 0 (sign-off drc)
      - 8,110
+   * - Rebuild with the synthesis and rail fixes, ``lde_shard_signoff_3`` (``lde_shard_route_3.rst``)
+     - sign-off: FAIL (ir VDD 0.464%, hold, slew, port skew), rtl passes, 24 checks pass
+     - +21.3 (sign-off, extracted)
+     - 0
+     - -4.8 (FF, 6 endpoints)
+     - 0
+     - 0 (sign-off drc)
+     - 8,395
 
 lde_engine
 ----------
