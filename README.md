@@ -7,31 +7,33 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_shard routed (run lde_shard_route_2)](runs/lde_shard_6_final.png)
+![lde_shard routed (run lde_shard_route_3)](runs/lde_shard_6_final.png)
 
-The design is **not signed off**. Both levels are routed with no violation and streamed to GDS, and
-each has had its first full sign-off run: the shard's is SIGNOFF OPEN (23 checks pass, and rtl, ir,
-clocks and electrical stand in `signoff/pending`), the engine's is SIGNOFF FAIL, its misses listed in
+The design is **not signed off**. The shard's third layout (`lde_shard_route_3`) had a full
+sign-off run with SIGNOFF FAIL: 24 checks pass, and VDD IR drop, fast-corner hold at six
+endpoints, five slew pins and port-register skew stand in `signoff/pending`. The engine's last
+full run (`lde_engine_signoff_1`, on the first pass's layouts) failed; its rebuild has reached the
+clock-tree stage with the new tree (`lde_engine_cts_4`), and its misses are listed in
 `signoff/pending` with their causes (see *Status*). The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | closed: setup +13.6 ps (func, SS), hold +4.0 ps (FF), extracted | `signoff run` in `lde_shard_route_1` | 28b73ff |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup +21.3 ps (func, SS); hold -4.8 ps at 6 FF endpoints (closed in `lde_shard_route_1` and `_2`: +4.0 and +5.1 ps) | `signoff run` in `lde_shard_route_3` | fd1067f |
 | Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -262 ps (SS), hold -40 ps (FF); shift and capture hold -787 ps (SS) | `signoff run` in `lde_engine_signoff_1` | fb8f320 |
 | Flat timing across the hierarchy | closed | open: func -262 ps setup, -64 ps hold; shift and capture -787 ps hold; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_1` | fb8f320 |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
-| Shard cells | plan 27,000, limit 54,000 | 45,993 synthesized, 51,290 placed | `lde_shard_route_1` | 28b73ff |
-| Engine own cells | plan 15,000, limit 30,000 | about 23,400 after the tree | `lde_engine_cts_1` | 8310243 |
-| SLVT share | <= 32% of cells | shard 15.0%; engine as built 14.8% (engine after its tree) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
-| Hold buffers | < 8% of cell area | shard 3.3%; engine own 6.4%, as built 3.5% (after its tree) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
-| Flops behind clock gates | >= 95% | 99.3% of the engine as built (shard 97.8% of its own) | `make report-targets`, `lde_engine_cts_1` | 8310243 |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: VDD 0.435% (open), VSS 0.389%; engine: VSS 22.7% (open, a grid defect), VDD passes | `signoff run` in `lde_shard_route_1`, `lde_engine_signoff_1` | 28b73ff, fb8f320 |
+| Shard cells | plan 27,000, limit 54,000 | 47,000 synthesized, 51,304 placed | `lde_shard_route_3` | fd1067f |
+| Engine own cells | plan 15,000, limit 30,000 | 28,194 after the tree (the detailed placer's count) | `lde_engine_cts_4` | 9001e61 |
+| SLVT share | <= 32% of cells | shard 11.4% (`lde_shard_route_3`); engine as built 14.8% (after its first tree) | `make report-targets`, `lde_engine_cts_1` | fd1067f, 8310243 |
+| Hold buffers | < 8% of cell area | shard 2.3% (`lde_shard_route_3`); engine 6.9% after the new tree (`lde_engine_cts_4`) | `make report-targets`; a placement-estimate measurement | fd1067f, 9001e61 |
+| Flops behind clock gates | >= 95% | shard 97.7% of its own (`lde_shard_route_3`); 99.3% of the engine as built (`lde_engine_cts_1`) | `make report-targets` | fd1067f, 8310243 |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: VDD 0.464% (open; best 0.435% in `lde_shard_route_1`), VSS 0.368%; engine: VSS 22.7% (open, a grid defect), VDD passes | `signoff run` in `lde_shard_route_3`, `lde_engine_signoff_1` | fd1067f, fb8f320 |
 | Static IR drop, shift workload | shard 0.4%, engine 2.0% | placed databases only: shard VDD 0.26%, VSS 0.28%; engine VDD 0.61%, VSS 1.15% (at 1.25 times the power); the routed levels need a shift simulation of their own netlists | `make shift-ir` | 7092436 |
 | Idle power | <= 15% of full load | 3.0% for the whole engine (6.16 of 204.8 mW at TT; shard 0.8%, the engine's own logic 31%) | `make idle-power` on both `6_final` databases | 7092436 |
-| Shard power, peak decode window | recorded | 65.9 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_1` | 28b73ff |
+| Shard power, peak decode window | recorded | 67.1 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_3` | fd1067f |
 | Scan chains within a partition | equal within one flop | shard: 1,243 and 1,244 flops; engine's own segments 572 and 573; shift simulation passes on all 8 chains of the routed shard and of the placed flat engine | `make scan-chains scan-sim` | 43f3e3c |
 | Every scan cell clocked in shift | all | shard 9,947 and engine 4,603 of all, on the routed databases (the earlier SDC left 9,731 of the shard's untimed) | `make check-shift-clocks` | fb8f320 |
 
@@ -39,64 +41,47 @@ clocks and electrical stand in `signoff/pending`), the engine's is SIGNOFF FAIL,
 
 Closed: the specification with its review table, the reference model, the RTL of both levels at
 full size (frozen, see below), the engine testbench, coverage and mutants in CI, the four-state reset
-simulation, constraints for every mode at both levels, the shard's layout to GDS with DRC, LVS,
-routing, equivalence, gate-level simulation, power and timing in every mode passing sign-off, and
-the project's own checks for the SLVT share, hold-buffer area, gated flops, clock insertion, routing
-layers, floorplan targets and scan clocking.
+simulation, constraints for every mode at both levels, and the project's own checks for the SLVT
+share, hold-buffer area, gated flops, clock insertion, routing layers, floorplan targets, scan
+clocking and the shard's shift simulation. At the shard, the third layout passes every sign-off
+check but four: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc,
+constrained, exceptions and setup in every mode.
 
-Second pass, in progress: the fixes below are committed and both levels are being rebuilt from
-them; no sign-off run has yet been made on the rebuilt layouts, so every figure in this file
-still names the first pass's runs.
-- RTL at 61ec082 (see *RTL freeze*): shard `clocks` and engine `gatesim`.
-- Synthesis keeps the RTL's word and bit names of unpacked arrays (`flow/common/synth.tcl`: the
-  coarse section without memory widening), for `rtl` at both levels; the shard synthesizes to
-  46,025 cells (45,993 before).
-- Shard: the strong buffers of the ungated clock tree spread over the VDD via stacks at the
-  clock-tree stage (`flow/lde_shard/clock_rails.tcl`, for `ir`), and the global route's design
-  repair keeps a 15% slew margin (`electrical`).
-- Engine: the shard grid's halo is 0.5 um at the pin edges, so that every spine VSS strap reaches
-  the last row's rail (102 vias on it under a shard against 6, read on the floorplan; `ir`); the
-  clock tree balances every leaf group of the spine to one target, moving late groups and gates to
-  earlier nets of their gated trees and padding early ones (`flow/lde_engine/cts_balance.tcl`),
-  and balances the fabric domain to the core in the test modes with buffers on the hclk mux's test
-  input (`slack`, `clocks`); repair_design after the root gates move and in the global route
-  (`electrical`); u_shard0's scan inputs held at 0 in the functional comparison (`rtl`,
-  `equiv`). The balancing was tried only at the clock-tree stage on trial shard views (see
-  `runs/lde_engine_cts_2.rst`).
-- The shard's rebuild on all of this reached GDS with no global-route overflow and no router
-  violation (`runs/lde_shard_route_2.rst`); a partial sign-off run on it (`--only
-  clocks,electrical,slack`) passed slack in every mode (setup +10.8 ps, hold +5.1 ps), clocks and
-  electrical, so the shard's clocks and electrical rows left `signoff/pending`. Its full sign-off run, views and the engine's rebuild on them are
-  the next steps.
+Changed in this pass, with the runs that judged them:
+- Synthesis keeps every flop that the RTL names (`flow/common/synth.tcl`: no `opt_mem`, whose
+  dropped constant bit made `memory_map` rename the others one place off, and `-keepdc` on every
+  `opt`, so that no flop is merged or replaced by a constant). The shard's `rtl` check went from
+  1,872 differing registers (`lde_shard_signoff_2`) to a pass (`lde_shard_signoff_3`), for 981 more
+  cells (47,006).
+- The shard's clock-rail step counts a buffer's distance twice past its rail's last via stack.
+  VSS drop now passes; VDD still misses (below).
+- The engine's clock tree balances levels across the clock gates and pads ahead of each gate
+  instead of below it, with ICGx4 root gates and the enable re-clocking bounded by each register's
+  input slack (`lde_engine_cts_4`): setup at the clock-tree stage -313.5 ps (was -365), hold met
+  with 3,937 buffers (was 6,612), 28,194 cells, and 9 minutes for the stage (was 69).
+- Stage keys hash paths relative to the checkout (`scripts/stamp.sh`).
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Shard `ir`: VDD drops 0.435% against its 0.4% share at the clock root. A scripted ECO on the
-  routed shard (`flow/lde_shard/eco.tcl`, `make shard-eco`) spreads the root buffers over the
-  rails; a scratch grid analysis of a copy with its moves read 0.33%, but no run has yet finished its
-  detailed route (one stopped at DRT-1231 on a pin it had not touched, one was killed for memory
-  beside the engine's route), so it is not yet part of the flow.
-- Shard `electrical`: one net of 84 loads over the slew limit; the same ECO repairs it.
-- Shard `clocks`: the fill buffer's registers sit 63 ps off the mean clock arrival (47 ps allowed),
-  and 9 clock pins see 107 ps of slew, both from the delay buffers ahead of the two fill-buffer
-  clock gates, whose enable `fill_valid` comes straight from the port. The fix is an RTL change,
-  a register on `fill_valid`, with this report as its reason; it needs a new layout.
-- Shard `rtl`: synthesis names the bits of unpacked arrays as one vector, so sign-off pairs the
-  RTL's registers with the wrong netlist registers (equivalence with the synthesized netlist and
-  gate-level simulation pass). The fix is in synthesis and needs a new layout.
-- Engine (`lde_engine_signoff_1`, the first full run): lock, size, placement, design, grid,
-  parasitics, corners, macros, coverage, bench, power, exceptions, lvs, sdc and routing pass.
-  Structure and crossings failed for want of entries (the lockup latches, unread AHB inputs, the
-  CDC's schemes), now listed and passing with `--only structure,crossings`; constrained failed on
-  two exceptions that removed crossing bounds, now changed (not yet rerun). Open, in
-  `signoff/pending`: slack and clocks (the spine's registers spread 575 to 1,051 ps across gated
-  subtrees that the tree builder balances only coarsely, and the fabric tree is not balanced to the
-  core's in test), electrical (the skipped global-route repair), ir (VSS: the spine's M5 VSS straps
-  stop short of its last row under the upper shards), gatesim (an assertion in the shard RTL from
-  random starts), rtl and equiv (register names of unpacked arrays; the first shard's scan inputs).
-- Flat timing (`lde_engine_flat_1`) fails in every mode for the same causes, and finds 32 scan
-  flops in shard 0 that go untimed flat because the engine ties shard 0's `ring_in_valid` low.
-- The shift IR of the routed levels needs the shift simulation rerun on their own netlists (the
-  flat engine takes about 35 minutes to build in Verilator).
+- Shard `ir`: VDD 0.464% against its 0.4% share at a strong clock buffer. Three layouts with
+  different spreading of the clock buffers missed it (best 0.435%, `lde_shard_route_1`). The drop
+  sits in the M1 and M2 rails between via stacks 5.4 um apart, so the next attempt is a denser M5
+  strap pitch.
+- Shard `slack`, `electrical` and `clocks` of `lde_shard_signoff_3`: hold -4.8 ps at six FF
+  endpoints of the fill buffer, five pins at 342 ps against the 320 ps slew limit, and 15 port
+  registers up to 53.7 ps off the mean clock arrival (47.2 ps allowed). They are for a scripted ECO
+  on the routed database (`flow/lde_shard/eco.tcl` repairs slew, not yet hold), not run yet.
+- Engine: not rebuilt to GDS in this pass. At its clock-tree stage the worst setup path is the
+  scan inputs' functional-mode budget (`scan_in[0]`, -313.5 ps), then the phase 1 and 2 lockup
+  latches (-98 ps), `s_axis_tvalid` (-87 ps) and one inferred gate's enable (-72 ps). The shard's
+  new layout is larger (31,950 um2 against 31,256), so the engine's floorplan must take its new
+  views. Its sign-off rows (`slack`, `clocks`, `electrical`, `ir`, `gatesim`, `rtl`, `equiv`) still
+  carry the figures of `lde_engine_signoff_1` and the fixes made since.
+- Flat timing (`lde_engine_flat_1`) failed in every mode for the engine's causes, and finds 32 scan
+  flops in shard 0 that go untimed flat because the engine ties shard 0's `ring_in_valid` low, so
+  that OpenSTA takes their clock gate's output as constant; the shard's own sign-off times them.
+- The shift simulation of the flat routed engine and the shift IR of the routed levels wait for
+  the engine's route (the shift IR figures below are from placed databases).
 
 ## RTL freeze
 
