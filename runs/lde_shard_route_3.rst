@@ -51,5 +51,9 @@ Sign-off: SIGNOFF FAIL, 24 checks pass.
 
 The hold, slew and port-skew misses are small and local; they are left for a scripted ECO on this
 routed database (``flow/lde_shard/eco.tcl`` repairs slew today and would need hold repair), which
-was not run in this session. No own check (targets, scan simulation, flat timing) was run on this
-database yet.
+was not run in this session.
+
+Own checks on this database: ``make report-targets-shard`` passes (SLVT 11.4% of logic cells,
+hold buffers 2.3% of cell area, 97.7% of flops gated, register insertion 261 to 384 ps at SS), and
+``make scan-sim-shard`` passes in Icarus and in Verilator (8 chains of 1,271 and 1,272 flops,
+10,171 in all, no mismatch and no unknown). Flat timing was not run on it.

@@ -34,7 +34,7 @@ clock-tree stage with the new tree (`lde_engine_cts_4`), and its misses are list
 | Static IR drop, shift workload | shard 0.4%, engine 2.0% | placed databases only: shard VDD 0.26%, VSS 0.28%; engine VDD 0.61%, VSS 1.15% (at 1.25 times the power); the routed levels need a shift simulation of their own netlists | `make shift-ir` | 7092436 |
 | Idle power | <= 15% of full load | 3.0% for the whole engine (6.16 of 204.8 mW at TT; shard 0.8%, the engine's own logic 31%) | `make idle-power` on both `6_final` databases | 7092436 |
 | Shard power, peak decode window | recorded | 67.1 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_3` | fd1067f |
-| Scan chains within a partition | equal within one flop | shard: 1,243 and 1,244 flops; engine's own segments 572 and 573; shift simulation passes on all 8 chains of the routed shard and of the placed flat engine | `make scan-chains scan-sim` | 43f3e3c |
+| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops, shift simulation passes on all 8 chains (`lde_shard_route_3`); engine's own segments 572 and 573, shift simulation of the placed flat engine passes (first pass) | `make scan-chains scan-sim` | fd1067f, 43f3e3c |
 | Every scan cell clocked in shift | all | shard 9,947 and engine 4,603 of all, on the routed databases (the earlier SDC left 9,731 of the shard's untimed) | `make check-shift-clocks` | fb8f320 |
 
 ## Status
