@@ -87,5 +87,12 @@ What is still open after the stage (T3, SS):
   (10.6% in ``lde_engine_cts_3``, against a target below 8%).
 
 A fifth trial (T4a: ``-no_insertion_delay`` with pads ahead of the ungated subtrees) lowered the
-spine mean by only 55 ps for 287 pads and was not taken further. No global or detailed route was
-run on these databases when this record was written.
+spine mean by only 55 ps for 287 pads and was not taken further.
+
+Global route of the committed stage's database (the engine's ``do-5_1_grt`` with its hook
+``flow/lde_engine/grt.tcl``, 8 threads): no overflow on M2 to M7 after 19 extra iterations (M2
+23.3%, M3 5.8%); repair_design put 131 buffers on 130 nets over the slew limit; setup before the
+stage's timing repair -548.2 ps (TNS -32.6 ns, 731 endpoints), the worst again at
+``u_fill_dist.skid_data[15]``, so the global route's parasitics cost about 230 ps against the
+placement estimate. The timing repair had not ended when the session's runs were stopped, and no
+detailed route was started on it: timing is far from met.
