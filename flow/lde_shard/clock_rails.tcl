@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
 }
 
 # A cell draws its current along its VDD rail (M1 and M2 in parallel) to the nearest via stack
-# up to an M5 strap, one stack every 5.4 um on each rail. The BUFx8 and stronger buffers of the
+# up to an M5 strap, one stack every strap pitch on each rail (read from the grid). The BUFx8 and stronger buffers of the
 # ungated tree switch in every cycle and draw the most current in the shard. Static drop peaks
 # where several of them share one stack, as at the clock root, and where a rail ends at an SRAM
 # halo before it reaches its next stack. Where three or more share a stack, all but the strongest
@@ -42,7 +42,19 @@ foreach swire [$vdd getSWires] {
       [expr {([$box xMin] + [$box xMax]) / 2}]
   }
 }
-set strap_pitch [expr {round(5.4 * $units)}]
+# The strap pitch: the median gap between neighbouring stacks on one rail
+set gaps {}
+dict for {rail xs} $::stacks {
+  set xs [lsort -integer -unique $xs]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    lappend gaps [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]]}]
+  }
+}
+if {![llength $gaps]} {
+  utl::error FLW 947 "clock_rails: no two VDD via stacks on one rail"
+}
+set strap_pitch [lindex [lsort -integer $gaps] [expr {[llength $gaps] / 2}]]
+puts [format "clock_rails: VDD via stacks %.2f um apart" [expr {$strap_pitch / $units}]]
 
 # Extent of each VDD rail segment, from its M2 followpin, since rows stop at the SRAM halos
 set ::segments {}

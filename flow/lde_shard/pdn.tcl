@@ -7,12 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M6 straps are the shard's supply pins, where the engine's M7 straps land. Straps at a
-# 5.4 um pitch keep the drop inside the shard near 0.2%, half of its 0.4% share.
+# The M6 straps are the shard's supply pins, where the engine's M7 straps land, 5.4 um apart.
+# The M5 straps lie at half that pitch, 2.7 um, so that each M1/M2 rail reaches a via stack every
+# 2.7 um on each supply: with stacks 5.4 um apart, three layouts with different clock-buffer
+# spreading read 0.435% to 0.464% on VDD against the shard's 0.4% share, the drop being in the
+# rails between stacks at strong clock buffers (lde_shard_route_1, lde_shard_signoff_2 and _3).
 define_pdn_grid -name shard -voltage_domains CORE -pins M6
 add_pdn_stripe -grid shard -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid shard -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid shard -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid shard -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid shard -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid shard -layers {M1 M2}
 add_pdn_connect -grid shard -layers {M2 M5}
