@@ -72,8 +72,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Scan ports
-# Shift runs at 10 ns with a 4 ns tester budget. Here they are timed at clk, for hold repair, with
-# a quarter of the period outside, so that shift paths set no false setup target.
+# Shift runs at 10 ns with a 4 ns tester budget. Here they are timed at clk for hold repair; their
+# setup is bounded below by the shift budget.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max 236 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
@@ -92,4 +92,16 @@ set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
 # scan_en holds still in the functional mode and changes only between shift and capture, on the
 # tester's 10 ns clock, which leaves it 6 ns after its 4 ns outside. Timed at clk it would grow a
 # buffer tree of no use, so its setup is bounded by those 6 ns; hold stays as above.
-set_max_delay 6000 -from [get_ports scan_en]
+# scan_in reaches only the chains' first scan inputs and scan_out comes only from their last
+# flops, which shift alone uses, on the same 10 ns clock with 4 ns outside (the shift mode's
+# constraints). Timed at clk with a quarter period outside, scan_in[0] to the fill distributor's
+# first chain flop set the worst setup path of the whole engine, -313 ps at the clock tree
+# (lde_engine_cts_4), a target no mode has. Their setup is bounded by the same 6 ns; hold stays.
+set_max_delay 6000 -from [get_ports {scan_en scan_in[*]}]
+set_max_delay 6000 -to [get_ports {scan_out[*]}]
+# Scan hops into the shards
+# A shard's scan_in reaches only the scan inputs of its chains' first flops, which shift alone
+# uses. The shards of one phase are joined directly (u_shard0 to 3 drive u_shard4 to 7), and
+# u_shard1's scan_out to u_shard5's scan_in missed setup by 270 ps at 943 ps in the global
+# route's repair. The shift mode times every such hop at 10 ns; hold stays timed here.
+set_false_path -setup -to [get_pins {u_shard*/scan_in[*]}]

@@ -84,6 +84,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # and it opens on the falling edge, which leaves it half a period here. Its setup is timed in the
 # shift mode, on the tester's clock; its hold stays timed here.
 set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
+# Scan hops into the shards
+# A shard's scan_in reaches only the scan inputs of its chains' first flops, which scan_en = 0
+# deselects in this mode. The shards of one phase are joined directly (u_shard0 to 3 drive
+# u_shard4 to 7), so u_shard1's scan_out to u_shard5's scan_in would set a setup target across
+# the whole engine at 943 ps. The shift mode times every such hop at 10 ns; hold stays timed.
+set_false_path -setup -to [get_pins {u_shard*/scan_in[*]}]
 # Scan inputs
 # Every scan flop's SE pin is on the scan_en net (scripts/scan_swap.tcl joins them at the
 # floorplan), which this mode holds at 0 by case analysis, so no value on a scan input is captured.

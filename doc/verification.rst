@@ -92,7 +92,7 @@ Timing exceptions
 
 Every exception in ``constraints/`` has its reason beside it. Those between clocks (the clk and hclk
 crossings, ``scan_in`` to the fabric domain's scan inputs, ``scan_en`` to the later shift phases)
-need no proof beyond that reason. Three lie inside one clock, in the engine's functional mode:
+need no proof beyond that reason. Four lie inside one clock, in the engine's functional mode:
 
 - ``set_false_path -setup -to`` the scan flops' SI pins. ``scripts/scan_swap.tcl`` joins every scan
   flop's SE pin to the ``scan_en`` net, and the mode holds ``scan_en`` at 0 by case analysis, so no
@@ -104,6 +104,12 @@ need no proof beyond that reason. Three lie inside one clock, in the engine's fu
   ``scan_in`` alone, and ``make scan-chains`` traces every chain of the engine through its three
   latches on the layout (it fails on a phase change without a latch or a latch off the launching
   phase). The latches' setup is timed in the shift mode, at 10 ns, and their hold in every mode.
+- ``set_false_path -setup -to`` the shards' ``scan_in`` pins. The RTL (``lde_engine``) joins
+  ``u_shard0`` to ``u_shard3``'s ``scan_out`` to ``u_shard4`` to ``u_shard7``'s ``scan_in`` directly,
+  and the other shards' ``scan_in`` to a lockup latch or the top's own segment. Inside a shard,
+  ``scan_in`` is unread in the RTL and ``scripts/scan_stitch.tcl`` joins each bit to the scan input
+  of its chain's first flop alone, so with ``scan_en`` at 0 no value on it is captured. The shift
+  mode times the hop at 10 ns, and hold is timed in every mode.
 - ``set_false_path -hold`` from ``rst_n`` and ``hresetn``. In this mode each is used only through
   the first stage of a two-flop synchronizer (the bypass for scan mode is deselected by
   ``scan_mode`` = 0; sign-off's crossing check reads the synchronizer's structure), where an

@@ -190,7 +190,10 @@ proc lde_delay_buffer {mux net head name} {
   est::estimate_parasitic_net [get_nets ${name}_net]
   return [list [$buffer findITerm A]]
 }
-for {set phase 0} {$phase < 4} {incr phase} {
+proc lde_delay_phase {phase target gate_names} {
+  # Buffers ahead of the phase mux's own loads, one at a time, until its registers' mean (the
+  # shards left out) reaches the target
+  set block [ord::get_db_block]
   set mux [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} $phase]]
   set net [[$mux findITerm Y] getNet]
   set loads {}
@@ -201,8 +204,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
     }
     lappend loads $iterm
   }
-  if {![llength $loads]} continue
-  # This phase's registers, without the shards
+  if {![llength $loads]} return
   set registers {}
   foreach iterm $loads {
     set inst [$iterm getInst]
@@ -215,17 +217,21 @@ for {set phase 0} {$phase < 4} {incr phase} {
     }
   }
   set registers [lsearch -all -inline -not -glob $registers */GCLK]
-  if {![llength $registers]} continue
-  # Buffers one at a time until the registers' mean reaches the target
+  if {![llength $registers]} return
   set before [lde_mean $registers]
   set added 0
   set head $loads
   while {[lde_mean $registers] < $target - 12 && $added < 40} {
-    set head [lde_delay_buffer $mux $net $head clkbuf_spine_delay_${phase}_$added]
+    set head [lde_delay_buffer $mux $net $head clkbuf_spine_delay_${phase}_$::lde_spine_delays]
+    incr ::lde_spine_delays
     incr added
   }
   puts [format "cts: phase %d, %d registers from %.0f to %.0f ps (slow) over %d delay buffers" \
     $phase [llength $registers] $before [lde_mean $registers] $added]
+}
+set ::lde_spine_delays 0
+for {set phase 0} {$phase < 4} {incr phase} {
+  lde_delay_phase $phase $target $gate_names
 }
 
 # Lockup latches of phases 1 and 2
@@ -286,6 +292,16 @@ if {$late_tenth > $spine_target} {
   puts [format "cts: spine target raised from %.0f to %.0f ps (slow), the latest tenth of the leaf groups" \
     $spine_target $late_tenth]
   set spine_target $late_tenth
+
+  # The lockup latches of phases 1 to 3 follow the raised target, since they take the data of
+  # the spine's late groups: aimed at the first target, those of phases 1 and 2 missed setup by
+  # 98 ps (lde_engine_cts_4)
+  for {set phase 1} {$phase < 4} {incr phase} {
+    lde_delay_phase $phase $spine_target $gate_names
+  }
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 100
+  estimate_parasitics -placement
 }
 set gate_pads 0
 foreach gate_name $gate_order {

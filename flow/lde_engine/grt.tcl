@@ -18,3 +18,14 @@ if {[info commands ::lde_repair_timing_stock] eq ""} {
     ::lde_repair_timing_stock -max_passes 10 {*}$args
   }
 }
+
+# The test clock's delay ahead of the hclk mux
+# In the functional mode scan_clk0 is no clock, so the step's design repair buffers its port net
+# as a long signal wire, and stops with RSZ-3006 where a load is held (clkbuf_hclk_test_delay_0).
+# These buffers matter only in the test modes, where a buffer more moves the fabric registers by
+# a few ps against the 15 ps of their balance, so the hold on them is lifted here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_hclk_test_delay* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
