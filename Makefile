@@ -16,7 +16,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 .PHONY: help
 help:
 	@echo "Flow targets (NUM_CORES=$(NUM_CORES)):"
-	@echo "  shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-final"
+	@echo "  shard-synth shard-floorplan shard-place shard-cts shard-grt shard-route shard-eco-stage"
+	@echo "  shard-final"
 	@echo "                     lde_shard stages, in build/lde_shard"
 	@echo "  shard-views        lde_shard abstract: LEF and one Liberty view per corner"
 	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final"
@@ -77,7 +78,11 @@ $(SHARD_KEYS)/grt.key: $(SHARD_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $< -- "$(SHARD_GRT_SLEW_MARGIN)"
 $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
-$(SHARD_KEYS)/final.key: $(SHARD_KEYS)/route.key FORCE
+# The ECO on the routed database (mk/eco.mk): hold, slew and the clock buffers on the rails
+$(SHARD_KEYS)/eco.key: $(SHARD_KEYS)/route.key FORCE
+	@$(STAMP) $@ $< flow/lde_shard/eco.tcl flow/lde_shard/clock_rails.tcl mk/eco.mk \
+		scripts/extract_spef.tcl
+$(SHARD_KEYS)/final.key: $(SHARD_KEYS)/eco.key FORCE
 	@$(STAMP) $@ $<
 
 # Synthesis
@@ -116,17 +121,25 @@ $(SHARD_KEYS)/grt.done: $(SHARD_KEYS)/grt.key $(SHARD_KEYS)/cts.done
 	$(ORFS_SHARD) do-5_1_grt SLEW_MARGIN=$(SHARD_GRT_SLEW_MARGIN)
 	cp $< $@
 
-# Detailed routing
+# Detailed routing; the router's database is kept as 5_route_unpatched.odb for the ECO
 .PHONY: shard-route
 shard-route: $(SHARD_KEYS)/route.done
 $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 	$(ORFS_SHARD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SHARD_RESULTS)/5_route.odb $(SHARD_RESULTS)/5_route_unpatched.odb
+	cp $< $@
+
+# ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb
+.PHONY: shard-eco-stage
+shard-eco-stage: $(SHARD_KEYS)/eco.done
+$(SHARD_KEYS)/eco.done: $(SHARD_KEYS)/eco.key $(SHARD_KEYS)/route.done
+	$(MAKE) --no-print-directory shard-eco ECO_CORES=$(NUM_CORES)
 	cp $< $@
 
 # Final database, its report and the GDS
 .PHONY: shard-final
 shard-final: $(SHARD_KEYS)/final.done
-$(SHARD_KEYS)/final.done: $(SHARD_KEYS)/final.key $(SHARD_KEYS)/route.done
+$(SHARD_KEYS)/final.done: $(SHARD_KEYS)/final.key $(SHARD_KEYS)/eco.done
 	$(ORFS_SHARD) do-finish do-gds
 	cp $< $@
 
@@ -189,8 +202,13 @@ $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 # passes (grt.tcl), since it once stalled for 45 minutes on clock-skew misses that no buffering
 # mends (runs/lde_engine_route_1.rst). ENGINE_GRT_SKIP_REPAIR=1 skips both.
 ENGINE_GRT_SKIP_REPAIR ?= 0
+# Layer assignment by timing and wire resistance: with the stock assignment the fill bus to the far
+# shards ran on M2 to M6 and left M7 all but empty (0.01%), and setup missed by 199 ps at 520
+# endpoints; with the critical tenth of the nets raised, 85 endpoints missed by 18 ps
+ENGINE_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
+ENGINE_GRT_RESISTANCE_AWARE ?= 1
 $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR)"
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The engine's GDS takes in the shard's
@@ -227,7 +245,8 @@ $(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
 engine-grt: $(ENGINE_KEYS)/grt.done
 $(ENGINE_KEYS)/grt.done: $(ENGINE_KEYS)/grt.key $(ENGINE_KEYS)/cts.done
 	$(ORFS_ENGINE) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl \
-		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR)
+		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR) GLOBAL_ROUTE_ARGS="$(ENGINE_GRT_ARGS)" \
+		ENABLE_RESISTANCE_AWARE=$(ENGINE_GRT_RESISTANCE_AWARE)
 	cp $< $@
 
 .PHONY: engine-route

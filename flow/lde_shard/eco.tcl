@@ -1,4 +1,5 @@
-# lde_shard ECO on the routed database: slew repair and clock buffers spread over the supply rails
+# lde_shard ECO on the routed database: slew and hold repair, and clock buffers spread over the
+# supply rails
 # Run through the ORFS 'run' target of the shard; LDE_ECO_IN and LDE_ECO_OUT name the databases.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -93,6 +94,14 @@ repair_design -slew_margin 20
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# Hold repair
+# The global route's repair keeps 10 ps of hold margin on its own estimate; on the routed wire,
+# six fast-corner endpoints from the fill buffer's address registers still missed by up to
+# 4.8 ps (lde_shard_signoff_3). Here the repair works on the extracted routed parasitics with
+# the same margin, and setup may not get worse.
+puts "eco: hold repair, margin $::env(HOLD_SLACK_MARGIN) ps"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Clock buffers on the supply rails, as after the clock tree (a database from before that step)
 source $::env(LDE_ROOT)/flow/lde_shard/clock_rails.tcl
