@@ -123,6 +123,14 @@ lde_shard
      - 0
      - 0 (sign-off drc)
      - 8,395
+   * - M5 straps at 2.7 um, ECO stage with hold repair (``lde_shard_route_4.rst``)
+     - routed; ECO route unfinished; sign-off of slack, electrical, clocks before the ECO
+     - passes (sign-off, extracted)
+     - 0
+     - -0.65 (FF, 3 endpoints, before the ECO)
+     - 0
+     - 0 (router)
+     - not read
 
 lde_engine
 ----------
@@ -208,6 +216,22 @@ lde_engine
      - -944 (slow)
      - +9.8 (3,937 hold buffers)
      - not run
+     - not run
+     - not read
+   * - Scan constraints, lockup trees, shard's tree views, stock layers (``lde_engine_grt_1.rst``)
+     - global route
+     - -198.9
+     - -21,470
+     - +7.6
+     - 0
+     - not run
+     - not read
+   * - G1: critical nets on upper layers, resistance-aware (``lde_engine_grt_1.rst``)
+     - global route
+     - +0.2
+     - 0
+     - +10.0
+     - 0
      - not run
      - not read
 

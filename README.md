@@ -9,19 +9,21 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 ![lde_shard routed (run lde_shard_route_3)](runs/lde_shard_6_final.png)
 
-The design is **not signed off**. The shard's third layout (`lde_shard_route_3`) had a full
-sign-off run with SIGNOFF FAIL: 24 checks pass, and VDD IR drop, fast-corner hold at six
-endpoints, five slew pins and port-register skew stand in `signoff/pending`. The engine's last
-full run (`lde_engine_signoff_1`, on the first pass's layouts) failed; its rebuild has reached the
-clock-tree stage with the new tree (`lde_engine_cts_4`), and its misses are listed in
-`signoff/pending` with their causes (see *Status*). The table of runs is `runs/runs.rst`.
+The design is **not signed off**. The shard's last full sign-off run (`lde_shard_route_3`) gave
+SIGNOFF FAIL with 24 checks passing. Its fourth layout (`lde_shard_route_4`, M5 straps at half
+the pitch) is routed clean, and its ECO stage (hold and slew repair on the routed database) had
+not finished routing when this pass ended, so it has no full sign-off run yet. The engine's last
+full run (`lde_engine_signoff_1`) failed; its rebuild met timing at the global route on views of
+the shard's clock-tree database (`lde_engine_grt_1`) and has not been routed since. Every miss
+stands in `signoff/pending` with its figure and cause (see *Status*). The table of runs is
+`runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup +21.3 ps (func, SS); hold -4.8 ps at 6 FF endpoints (closed in `lde_shard_route_1` and `_2`: +4.0 and +5.1 ps) | `signoff run` in `lde_shard_route_3` | fd1067f |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -262 ps (SS), hold -40 ps (FF); shift and capture hold -787 ps (SS) | `signoff run` in `lde_engine_signoff_1` | fb8f320 |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup passes; hold -0.65 ps at 3 FF endpoints before the ECO (`lde_shard_route_4`; -4.8 ps at 6 in `lde_shard_route_3`, closed in `_1` and `_2`) | `signoff run --only slack` in `lde_shard_route_4` | 2267f41 |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -262 ps (SS), hold -40 ps (FF); shift and capture hold -787 ps (SS) in the last sign-off; the rebuild meets setup (+0.2 ps) and hold at the global route's own estimate, on the shard's clock-tree views (`lde_engine_grt_1`) | `signoff run` in `lde_engine_signoff_1`; the flow's report | fb8f320, 2267f41 |
 | Flat timing across the hierarchy | closed | open: func -262 ps setup, -64 ps hold; shift and capture -787 ps hold; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_1` | fb8f320 |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
@@ -49,34 +51,38 @@ crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitic
 constrained, exceptions and setup in every mode.
 
 Changed in this pass, with the runs that judged them:
-- Synthesis keeps every flop that the RTL names (`flow/common/synth.tcl`: no `opt_mem`, whose
-  dropped constant bit made `memory_map` rename the others one place off, and `-keepdc` on every
-  `opt`, so that no flop is merged or replaced by a constant). The shard's `rtl` check went from
-  1,872 differing registers (`lde_shard_signoff_2`) to a pass (`lde_shard_signoff_3`), for 981 more
-  cells (47,006).
-- The shard's clock-rail step counts a buffer's distance twice past its rail's last via stack.
-  VSS drop now passes; VDD still misses (below).
-- The engine's clock tree balances levels across the clock gates and pads ahead of each gate
-  instead of below it, with ICGx4 root gates and the enable re-clocking bounded by each register's
-  input slack (`lde_engine_cts_4`): setup at the clock-tree stage -313.5 ps (was -365), hold met
-  with 3,937 buffers (was 6,612), 28,194 cells, and 9 minutes for the stage (was 69).
-- Stage keys hash paths relative to the checkout (`scripts/stamp.sh`).
+- The shard's M5 straps are at 2.7 um instead of 5.4 um, so that every rail reaches a via stack
+  twice as often, since three layouts with different spreading of the clock buffers missed the VDD
+  share with the drop in the rails between stacks. The shard was rebuilt on it
+  (`lde_shard_route_4`): no global-route overflow, setup +6.2 ps at the global route's estimate,
+  and a clean detailed route (0 violations) in 141 minutes at 8 threads beside other runs.
+- The shard's flow has an ECO stage on the routed database (`make shard-eco-stage`, between the
+  route and the final stage), which repairs slew and, new, hold on the extracted parasitics with
+  10 ps of margin. On `lde_shard_route_4` it found one slew net and 290 fast-corner endpoints under
+  the margin and put in 258 hold buffers.
+- The engine's flow constraints bound the scan ports by the shift budget, the shards' `scan_in`
+  hops are false for setup in the functional mode (reason in `doc/verification.rst`), the lockup
+  latches of phases 1 to 3 follow the spine's raised target, and the global route puts the
+  critical tenth of the nets on the upper layers. On views of the shard's clock-tree database the
+  engine's global route met setup (+0.2 ps) and hold (+10.0 ps) at its own estimate, where the
+  stock layer assignment left -198.9 ps at 474 endpoints (`lde_engine_grt_1`).
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Shard `ir`: VDD 0.464% against its 0.4% share at a strong clock buffer. Three layouts with
-  different spreading of the clock buffers missed it (best 0.435%, `lde_shard_route_1`). The drop
-  sits in the M1 and M2 rails between via stacks 5.4 um apart, so the next attempt is a denser M5
-  strap pitch.
-- Shard `slack`, `electrical` and `clocks` of `lde_shard_signoff_3`: hold -4.8 ps at six FF
-  endpoints of the fill buffer, five pins at 342 ps against the 320 ps slew limit, and 15 port
-  registers up to 53.7 ps off the mean clock arrival (47.2 ps allowed). They are for a scripted ECO
-  on the routed database (`flow/lde_shard/eco.tcl` repairs slew, not yet hold), not run yet.
-- Engine: not rebuilt to GDS in this pass. At its clock-tree stage the worst setup path is the
-  scan inputs' functional-mode budget (`scan_in[0]`, -313.5 ps), then the phase 1 and 2 lockup
-  latches (-98 ps), `s_axis_tvalid` (-87 ps) and one inferred gate's enable (-72 ps). The shard's
-  new layout is larger (31,950 um2 against 31,256), so the engine's floorplan must take its new
-  views. Its sign-off rows (`slack`, `clocks`, `electrical`, `ir`, `gatesim`, `rtl`, `equiv`) still
-  carry the figures of `lde_engine_signoff_1` and the fixes made since.
+- Shard `ir`: VDD 0.464% against its 0.4% share at a strong clock buffer in `lde_shard_route_3`.
+  Three layouts with different spreading of the clock buffers missed it (best 0.435%,
+  `lde_shard_route_1`). The fourth layout has the M5 straps at 2.7 um, but its `ir` check had not
+  ended when the pass's runs stopped, so the grid change is not yet judged.
+- Shard `slack`, `electrical` and `clocks`: before its ECO, `lde_shard_route_4` misses hold by
+  0.65 ps at three FF endpoints, slew by 11.9 ps at one clock gate's enable, and port-register
+  skew by 17.9 ps (SRAM read-data registers clocked early, 10 of 859). The ECO stage repairs hold
+  and slew; its detailed route had not converged when the runs stopped, because its retry on a pin
+  without an access point (DRT-1231) removed two whole scan-enable nets. The skew has no fix yet.
+- Engine: not rebuilt to GDS in this pass. Its global route met setup and hold at its own
+  estimate on views of the shard's clock-tree database (`lde_engine_grt_1`); it must be built again
+  on the routed shard's views. The spine's clock tree still gets wire buffers from the design
+  repair that follows the balancing steps. Its sign-off rows (`slack`, `clocks`, `electrical`,
+  `ir`, `gatesim`, `rtl`, `equiv`) still carry the figures of `lde_engine_signoff_1` and the fixes
+  made since, none of them yet run on a routed engine.
 - Flat timing (`lde_engine_flat_1`) failed in every mode for the engine's causes, and finds 32 scan
   flops in shard 0 that go untimed flat because the engine ties shard 0's `ring_in_valid` low, so
   that OpenSTA takes their clock gate's output as constant; the shard's own sign-off times them.
@@ -109,8 +115,8 @@ The test command, which CI runs:
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
 run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench,coverage` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
-`signoff run --early` on both levels. It took 29 minutes on a clean clone (commit f675178), 14 of
-them in the mutants.
+`signoff run --early` on both levels. It took 52 minutes on a clean clone of commit 2267f41 with an empty HOME, beside layout runs
+(29 minutes on an idle machine at commit f675178, 14 of them in the mutants).
 
 Beyond CI (`make help` lists them all):
 
