@@ -81,7 +81,7 @@ $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 # The ECO on the routed database (mk/eco.mk): hold, slew and the clock buffers on the rails
 $(SHARD_KEYS)/eco.key: $(SHARD_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< flow/lde_shard/eco.tcl flow/lde_shard/clock_rails.tcl mk/eco.mk \
-		scripts/extract_spef.tcl
+		scripts/extract_spef.tcl -- "skip $(SHARD_SKIP_ECO)"
 $(SHARD_KEYS)/final.key: $(SHARD_KEYS)/eco.key FORCE
 	@$(STAMP) $@ $<
 
@@ -129,11 +129,18 @@ $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 	cp $(SHARD_RESULTS)/5_route.odb $(SHARD_RESULTS)/5_route_unpatched.odb
 	cp $< $@
 
-# ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb
+# ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb.
+# SHARD_SKIP_ECO=1 passes the router's database on unchanged: the ECO's detailed route stops on
+# pins without an access point (DRT-1231) on this layout, see mk/eco.mk and runs/runs.rst.
+SHARD_SKIP_ECO ?= 0
 .PHONY: shard-eco-stage
 shard-eco-stage: $(SHARD_KEYS)/eco.done
 $(SHARD_KEYS)/eco.done: $(SHARD_KEYS)/eco.key $(SHARD_KEYS)/route.done
+ifeq ($(SHARD_SKIP_ECO),1)
+	cp $(SHARD_RESULTS)/5_route_unpatched.odb $(SHARD_RESULTS)/5_route.odb
+else
 	$(MAKE) --no-print-directory shard-eco ECO_CORES=$(NUM_CORES)
+endif
 	cp $< $@
 
 # Final database, its report and the GDS

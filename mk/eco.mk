@@ -18,6 +18,12 @@ LDE_ECO_OUT ?= $(SHARD_RESULTS)/5_route.odb
 ECO_SPEF_DIR ?= $(ECO_DIR)/eco_parasitics
 ECO_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_CORES ?= 4
+# Nets whose pins the router found without an access point (eco.tcl, FLW-947): each attempt adds
+# to the list and the next one starts again from the routed database. ECO_RETRY_SEED names a list
+# to start from, such as one kept from an earlier run on the same database.
+ECO_RETRY_NETS ?= $(ECO_DIR)/eco_retry_nets.txt
+ECO_RETRY_SEED ?=
+ECO_ATTEMPTS ?= 1 2 3 4 5
 
 # Parasitics of the routed database, then the ECO in a session of its own
 .PHONY: shard-eco
@@ -29,10 +35,18 @@ shard-eco:
 	FLAT_DB=$(abspath $(LDE_ECO_IN)) FLAT_OUT=$(ECO_SPEF_DIR) FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 1 scripts/extract_spef.tcl \
 		> $(ECO_DIR)/logs/eco_parasitics.log 2>&1 || { tail -5 $(ECO_DIR)/logs/eco_parasitics.log; exit 1; }
-	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/flow/lde_shard/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects \
-		RESULTS_DIR=$(ECO_DIR)/results NUM_CORES=$(ECO_CORES) \
-		LDE_ECO_IN=$(abspath $(LDE_ECO_IN)) LDE_ECO_OUT=$(abspath $(LDE_ECO_OUT)) \
-		LDE_ECO_SPEF=$(ECO_SPEF_DIR)/lde_shard_slow.spef > /dev/null
+	rm -f $(ECO_RETRY_NETS)
+	$(if $(ECO_RETRY_SEED),cp $(ECO_RETRY_SEED) $(ECO_RETRY_NETS))
+	for attempt in $(ECO_ATTEMPTS); do \
+		$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/flow/lde_shard/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+			LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects \
+			RESULTS_DIR=$(ECO_DIR)/results NUM_CORES=$(ECO_CORES) \
+			LDE_ECO_IN=$(abspath $(LDE_ECO_IN)) LDE_ECO_OUT=$(abspath $(LDE_ECO_OUT)) \
+			LDE_ECO_SPEF=$(ECO_SPEF_DIR)/lde_shard_slow.spef LDE_ECO_RETRY_NETS=$(abspath $(ECO_RETRY_NETS)) \
+			> /dev/null && break; \
+		cp $(ECO_DIR)/logs/5_eco.log $(ECO_DIR)/logs/5_eco_attempt$$attempt.log; \
+		grep -q "FLW-0947" $(ECO_DIR)/logs/5_eco.log || { grep "ERROR" $(ECO_DIR)/logs/5_eco.log; exit 1; }; \
+		echo "shard-eco: attempt $$attempt stopped at a pin without an access point, nets rerouted in full: `sort -u $(ECO_RETRY_NETS) | tr '\n' ' '`"; \
+	done
 	@grep "^eco:" $(ECO_DIR)/logs/5_eco.log
 	@test -f $(LDE_ECO_OUT) || { echo "shard-eco: no database written"; exit 1; }

@@ -37,18 +37,16 @@ moved two BUFx12 of the ungated tree.
        10 ps hold margin on the routed parasitics, 258 hold buffers
    * - ECO, detailed route
      - stopped after 60 min
-     - DRT-1231 twice, on scan-enable pins next to new hold buffers; the script then removed
-       the wires of those two scan-enable nets and the router worked through 5,004 and 4,294
-       violations in its first two passes
+     - DRT-1231 twice, on scan-enable pins; the script then removed the wires of those two
+       scan-enable nets and the router worked through 5,004 and 4,294 violations in its first
+       two passes
 
 The ECO's hold margin is the same as the global route's, and its repair shows why it is needed:
 290 endpoints sat under 10 ps on the routed wire (six of them below zero in
-``lde_shard_signoff_3``). Its routing did not converge in the time left. The retry on DRT-1231
-destroys the whole net of the pin without an access point, and here those were two nets of the
-scan-enable buffer tree, each with many pins spread over the shard, so the ECO became close to
-a full reroute. The next attempt should
-legalize the new buffers away from the blocked pins, or reroute only the blocked pin's branch,
-before the whole net goes.
+``lde_shard_signoff_3``). Its routing did not converge in the time left. This record first read the stops as pins
+blocked by new hold buffers on large scan-enable nets; ``lde_shard_eco_1`` found that reading
+wrong (the nets have 53 and 54 pins in under 9 um, and no new cell stands near either pin) and
+sets the ECO aside for this layout.
 
 Sign-off of the routed database before the ECO
 ----------------------------------------------

@@ -131,6 +131,23 @@ lde_shard
      - 0
      - 0 (router)
      - not read
+   * - ECO with legalized buffers and restarts on DRT-1231 (``lde_shard_eco_1.rst``)
+     - ECO route stopped (DRT-1231 in pass 2), set aside
+     - not read
+     - not read
+     - not read
+     - 0
+     - 817 after pass 1
+     - not read
+   * - Final stage on the router's database, ``lde_shard_signoff_4`` (``lde_shard_eco_1.rst``)
+     - sign-off: FAIL (only for the ir pending row, now removed; ir VDD 0.223%, VSS 0.217%);
+       open: hold, slew, port skew; 23 checks pass
+     - +23.6 (sign-off, extracted)
+     - 0
+     - -0.65 (FF, 3 endpoints)
+     - 0
+     - 0 (sign-off drc)
+     - 8,402
 
 lde_engine
 ----------

@@ -103,6 +103,32 @@ foreach net $held {
 puts "eco: hold repair, margin $::env(HOLD_SLACK_MARGIN) ps"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Legalization of the new and resized cells only
+# repair_design and repair_timing leave their buffers where the estimate put them, off the rows
+# and over other cells. In lde_shard_route_4 that stopped the router twice with DRT-1231 on scan
+# enables of flops far from any new cell (pin access is worked out once for each kind of placed
+# instance). Every unchanged cell is locked while the placer runs, so that only new and resized
+# cells move, and unlocked afterwards. The clock-rail step then locks these in their turn.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] location orient master status
+  if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # Clock buffers on the supply rails, as after the clock tree (a database from before that step)
 source $::env(LDE_ROOT)/flow/lde_shard/clock_rails.tcl
 
@@ -126,6 +152,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells new, moved or resized: $changed"
+# Nets on which an earlier attempt's router found a pin without an access point
+if {[file exists $::env(LDE_ECO_RETRY_NETS)]} {
+  set in [open $::env(LDE_ECO_RETRY_NETS)]
+  foreach name [lsort -unique [split [string trim [read $in]] "\n"]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 948 "eco: no net $name (from $::env(LDE_ECO_RETRY_NETS))"
+    }
+    puts "eco: $name rerouted in full (a pin without an access point in an earlier attempt)"
+    dict set rerouted $name $net
+  }
+  close $in
+}
 puts "eco: [dict size $rerouted] nets rerouted: [dict keys $rerouted]"
 dict for {name net} $rerouted {
   set wire [$net getWire]
@@ -148,18 +187,20 @@ append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
-# touch. That net loses its wire as well, and routing starts again.
-set attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$drt_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  incr attempts
+# touch, always at the same pins of this database (lde_shard_route_4: scan enables of two flops in
+# the value array, on nets of 53 and 54 pins). Routing again in the same session, from the state
+# that the stopped router left, went on with thousands of violations. So the session stops with
+# FLW-947 after adding those nets to LDE_ECO_RETRY_NETS, and mk/eco.mk starts the ECO again from
+# the routed database, with their wires removed from the start.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$drt_args} message]
+set text [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempts > 3 || ![llength $pins]} {
+  if {![llength $pins]} {
     utl::error FLW 944 "eco: detailed routing failed: $message"
   }
+  set out [open $::env(LDE_ECO_RETRY_NETS) a]
   foreach {match pin} $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -170,11 +211,11 @@ while {1} {
       utl::error FLW 945 "eco: no instance for pin $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: no access point on $pin, wire of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts "eco: no access point on $pin, net [$net getName] to be rerouted in full"
+    puts $out [$net getName]
   }
+  close $out
+  utl::error FLW 947 "eco: pins without an access point; their nets are listed in $::env(LDE_ECO_RETRY_NETS)"
 }
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations after detailed routing"
