@@ -130,9 +130,10 @@ $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 	cp $< $@
 
 # ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb.
-# SHARD_SKIP_ECO=1 passes the router's database on unchanged: the ECO's detailed route stops on
-# pins without an access point (DRT-1231) on this layout, see mk/eco.mk and runs/runs.rst.
-SHARD_SKIP_ECO ?= 0
+# The router's database goes on unchanged by default, because the ECO's detailed route stops on
+# pins without an access point (DRT-1231) on this layout (runs/lde_shard_eco_1.rst).
+# SHARD_SKIP_ECO=0 runs the ECO.
+SHARD_SKIP_ECO ?= 1
 .PHONY: shard-eco-stage
 shard-eco-stage: $(SHARD_KEYS)/eco.done
 $(SHARD_KEYS)/eco.done: $(SHARD_KEYS)/eco.key $(SHARD_KEYS)/route.done

@@ -79,6 +79,32 @@ if {$placed} {
   }
 }
 
+# Chain ends
+# The last flop of a chain drives a port or the next block's scan input, where the block's own
+# scan enable cannot hold it off. A synchronizer's first stage there gets a second load from
+# another clock domain, which crossings fails, so it trades places with the nearest earlier
+# flop of its chain that is not one.
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [expr {$first + $base + ($chain < $extra ? 1 : 0) - 1}]
+  set position $last
+  while {$position >= $first && [string match *first_stage* [[lindex $order $position] getName]]} {
+    incr position -1
+  }
+  if {$position < $first} {
+    utl::error FLW 912 "scan_stitch: chain $chain holds only synchronizer first stages"
+  }
+  if {$position != $last} {
+    set end [lindex $order $last]
+    lset order $last [lindex $order $position]
+    lset order $position $end
+    puts "scan_stitch: chain $chain ends on [[lindex $order $last] getName] in place of [$end getName]"
+  }
+  set first [expr {$last + 1}]
+}
+
 # Port-side nets, past any port buffer
 proc lde_scan_input_net {block name} {
   set bterm [$block findBTerm $name]
