@@ -38,10 +38,12 @@ Run                                             What it shows
                                                 queue and the release of page buffers (R3)
 ``test=flat``                                   flat heads with latents of 8.0 and 448 at 256 tokens
                                                 and a flat streamed head of 640 tokens (R1)
-``test=range``                                  saturating logits and outputs near 2^-10 (S5), and a
+``test=range``                                  saturating logits and outputs near 2^-10 (S5), a
                                                 rounding case: accumulators on and beside FP8
                                                 midpoints in every shard and lane group, each
-                                                passed to its own output (ties to even)
+                                                passed to its own output (ties to even), and a
+                                                Booth case: a last p' with a Booth digit of -2,
+                                                every accumulator on a rounding edge after it
 ``test=backpressure`` (two seeds and cases)     m_axis held low for long stretches while heads queue,
                                                 fill offered into buffers still in use; on the
                                                 383-token case the stream must keep running into the
@@ -86,6 +88,17 @@ in control logic, depending on the value array's revision. Two survivors remain.
 nothing at the ports. A shard's ``value_idle`` stuck at 1 should let requantization start before the
 last value update, but the sequencer sends UPPROJ at least 8 cycles after the last slot and the value
 array itself waits for its pipeline, so no port-level test we found shows it.
+
+The shard's draw (default seed) left one survivor in the value array's arithmetic: in lane 7, bit 7 of
+the accumulator read as 0 in the row of Booth digit 1, when that digit of p' is 2 or -2. That row then
+changes the product sum by 2^10, which moves an update by one accumulator LSB at most, and only when
+the sum lies near a multiple of 2^(11 + exponent). A random context seldom does that, and even then the
+requantized latent rarely changes. The Booth case in ``test=range`` does both in every accumulator. Nine
+tokens with equal logits give token 8 a p' of 1/9 (code 0x2638, digit 1 of its fraction is -2), every
+accumulator has bit 7 set before token 8, and the model picks token 8's latent so that 2^10 less in the
+sum moves the FP8 result by one code. ``model/gen_cases.py`` checks that each of the 512 latents changes
+under that fault. With the case added, ``signoff run signoff/lde_shard.toml --only mutants`` catches the
+mutant in ``test=range``, and 28 of 30 and 19 of 20 in control logic are caught.
 
 Timing exceptions
 -----------------

@@ -205,6 +205,83 @@ def check_rounding(targets, results):
         assert np.array_equal(result.outputs, passed), f"head {head} outputs are not its shard's latents"
 
 
+# Booth digits: nine tokens with equal logits. Token 8 gets p' = 1/9, whose fraction has Booth digit
+# -2 in position 1, so the value array adds 2A in that row. Every accumulator reaches token 8 with
+# bit 7 set, and token 8 moves it onto an FP8 rounding edge where 2^10 less in the product sum, which
+# is what that row gives with bit 7 of A lost, changes the code.
+BOOTH_TOKENS = 9
+BOOTH_DIGIT = 1
+BOOTH_BIT = 7
+SMALL_CODES = FINITE_CODES[(FINITE_CODES & 0x78) <= 0x18]
+
+
+def booth_digits(code):
+    bits = (code & 2047) << 1
+    return [((bits >> 2 * digit) & 1) + ((bits >> (2 * digit + 1)) & 1) - 2 * ((bits >> (2 * digit + 2)) & 1)
+            for digit in range(6)]
+
+
+def stuck_update(accumulator, target, code, dither, digit, bit):
+    # One update with bit 'bit' of A read as 0 in the row of Booth digit 'digit', where that digit is 2 or -2
+    weight = booth_digits(code)[digit]
+    weight_of_bit = -(1 << bit) if bit == 23 else 1 << bit
+    lost = np.where((accumulator >> bit) & 1, weight_of_bit, 0) if abs(weight) == 2 else 0
+    scale = 2048 + (code & 2047)
+    shift = 11 + (code >> 11)
+    offset = dither >> (16 - shift) if shift <= 16 else dither << (shift - 16)
+    product = scale * (target - accumulator) + offset + weight * lost * 4**digit
+    return np.clip(accumulator + (product >> shift), model.INT24_MIN, model.INT24_MAX)
+
+
+def stuck_value_pass(latents, codes, dithers, digit, bit):
+    targets = model.fp8_q14(latents)
+    accumulator = np.zeros(targets.shape[1], dtype=np.int64)
+    for target, code, dither in zip(targets, codes, dithers):
+        if code >> 11 != 31:
+            accumulator = stuck_update(accumulator, target, code, dither, digit, bit)
+    return accumulator
+
+
+def booth_column(rng, probs, dithers):
+    # Random small histories for tokens 0 to 7, then every finite code for token 8
+    values = model.fp8_q14(FINITE_CODES)
+    while True:
+        history = rng.choice(SMALL_CODES, (BOOTH_TOKENS - 1, 64))
+        before = model.value_pass(history, probs[:-1], dithers[:-1])
+        for candidate in np.nonzero((before >> BOOTH_BIT) & 1)[0]:
+            start = np.full(len(values), before[candidate])
+            good = np.clip(value_update(start, values, probs[-1], dithers[-1]), model.INT24_MIN, model.INT24_MAX)
+            bad = stuck_update(start, values, probs[-1], dithers[-1], BOOTH_DIGIT, BOOTH_BIT)
+            for last in np.nonzero(good != bad)[0]:
+                if model.requantize(good[last]) != model.requantize(bad[last]):
+                    return np.append(history[:, candidate], FINITE_CODES[last])
+
+
+def booth_step(seed):
+    # Head h passes shard h's 64 requantized latents to its outputs, as in the rounding case
+    rng = np.random.default_rng(seed)
+    probs, dithers = model.softmax_codes(np.zeros(BOOTH_TOKENS, np.int64))
+    assert abs(booth_digits(probs[-1])[BOOTH_DIGIT]) == 2
+    latents = np.zeros((BOOTH_TOKENS, model.DIMS), np.uint8)
+    for dim in range(model.DIMS):
+        latents[:, dim] = booth_column(rng, probs, dithers)
+    wuvs = np.zeros((model.SHARDS, model.OUTPUTS, model.DIMS), np.uint8)
+    for head in range(model.SHARDS):
+        wuvs[head, np.arange(model.OUTPUTS), model.SHARD_DIMS[head]] = ONE
+    queries = np.zeros((model.SHARDS, model.DIMS), np.uint8)
+    return dict(tokens=BOOTH_TOKENS, heads=model.SHARDS, queries=queries, wuvs=wuvs, latents=latents)
+
+
+def check_booth(step, results):
+    first = results[0]
+    stuck = stuck_value_pass(step["latents"], first.codes, first.dithers, BOOTH_DIGIT, BOOTH_BIT)
+    codes = np.array([model.requantize(a) for a in stuck], dtype=np.uint8)
+    assert np.all(codes != first.requantized), "a latent does not show bit 7 lost in Booth digit 1"
+    for head, result in enumerate(results):
+        passed = 4 * model.fp8_q14(result.requantized[model.SHARD_DIMS[head]])
+        assert np.array_equal(result.outputs, passed), f"head {head} outputs are not its shard's latents"
+
+
 def softmax_spread(logits):
     weights = np.exp((logits - logits.max()) / 256.0)
     weights /= weights.sum()
@@ -247,6 +324,7 @@ def write_case(directory, steps, stream=None, expect=None):
 
 def generate(out, report=print, trace=None):
     rounding, rounding_targets = rounding_step()
+    booth = booth_step(111)
     cases = {
         "workload": [random_step(101, 64, 4), random_step(102, 256, 3)],
         "stream384": [random_step(103, 384, 2)],
@@ -257,6 +335,7 @@ def generate(out, report=print, trace=None):
         "flatstream": [flat_step(106, 640, EIGHT, True)],
         "range": [range_step(107)],
         "rounding": [rounding],
+        "booth": [booth],
         "small": [random_step(108, 8, 2)],
     }
     total = 0
@@ -270,6 +349,8 @@ def generate(out, report=print, trace=None):
             check_range(steps[0], results[0])
         if name == "rounding":
             check_rounding(rounding_targets, results[0])
+        if name == "booth":
+            check_booth(booth, results[0])
         spreads = [softmax_spread(head.logits.astype(float)) for heads in results for head in heads]
         summary = " ".join(f"{top:.2f}/{effective:.1f}" for top, effective in spreads)
         report(f"{name:11s} {beats:6d} beats  max weight/effective tokens per head: {summary}")

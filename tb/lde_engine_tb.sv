@@ -1242,6 +1242,9 @@ module lde_engine_tb;
 
     // Accumulators on and beside FP8 rounding midpoints, each latent passed to its own output
     test_single("rounding", 1'b0);
+
+    // Booth digit 2 of p' against accumulators with bit 7 set, each ending on a rounding edge
+    test_single("booth", 1'b0);
   endtask
 
   task automatic test_backpressure();
