@@ -100,6 +100,28 @@ sum moves the FP8 result by one code. ``model/gen_cases.py`` checks that each of
 under that fault. With the case added, ``signoff run signoff/lde_shard.toml --only mutants`` catches the
 mutant in ``test=range``, and 28 of 30 and 19 of 20 in control logic are caught.
 
+Three survivors of that draw stay open. No stimulus at the engine's ports can show two of them, and the
+third shows only as latency that the specification leaves free. The two are in the ring stop's partial
+FIFO: bit 14 of a partial inverted when it is written into entry 3 (mutant
+26), and entry 3 loaded with the dot array's result in every cycle (``own_write[3]`` stuck at 1,
+mutant 111). Entry 3 only counts once four partials wait in one shard. Every shard gets each command
+in the same cycle and pushes its partial of a token in the same cycle. The sum of that token leaves
+shard 0 one cycle later and takes two cycles a hop, so shard k holds the partial for 2k + 1 cycles,
+15 in shard 7. The spine sends at most one command per slot of 8 cycles, and the up-projection makes
+one output per slot as well, so no shard ever holds more than two partials. A probe of the FIFOs over
+every bench run (not part of the bench) saw at most two in shards 4 to 7 and one in shards 0 to 3.
+Entry 3 is read only when it is occupied, to move into entry 2, so neither mutant changes an output
+of the engine. At the shard's own ports both would show if its ring input were held back by three
+slots, which needs a bench of the shard alone.
+
+The third (mutant 24) drops ``requant_req`` from the start condition of requantization in the value
+array. ``requant_pending`` still follows the request, so requantization starts one cycle later with
+the same data. The value pipeline is empty by then, and no command but ABORT reaches a shard between
+UPPROJ and the head's last output sum, so every head's outputs arrive one cycle late with the same
+values. An ABORT in that window cancels both versions alike. The specification gives the head time only
+approximately, and the bench checks it against the step formula with a tolerance, so catching this
+mutant would need a head latency fixed to the cycle, which the specification does not state.
+
 Timing exceptions
 -----------------
 
