@@ -251,6 +251,32 @@ lde_engine
      - 0
      - not run
      - not read
+   * - Rebuild on the routed shard's views (``lde_engine_route_2.rst``)
+     - GDS
+     - -3.1 (global route's estimate)
+     - not read
+     - +9.96 (clock tree)
+     - 0
+     - 0 (router)
+     - 4,122 own cells
+   * - Sign-off of the rebuild, ``lde_engine_signoff_2`` (``lde_engine_signoff_2.txt``)
+     - sign-off in two parts; FAIL (pending rows for ir, gatesim, equiv and rtl, which now pass;
+       crossings, constrained, exceptions); open: slack, clocks, electrical; drc and mutants
+       unfinished at the record
+     - func setup passes at every register; ``scan_out[4]`` -45.7
+     - not read
+     - -19.9 (FF, func), -121.5 (SS, shift)
+     - 0
+     - not finished
+     - 4,122 own cells
+   * - Flat timing of the rebuild (``lde_engine_flat_2.rst``)
+     - flat STA, every mode at SS and FF
+     - -264 (fill bus, flat only)
+     - -4,151
+     - -116 (SS, shift)
+     - 0
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------

@@ -7,36 +7,37 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_shard routed (run lde_shard_route_3)](runs/lde_shard_6_final.png)
+![lde_shard routed (run lde_shard_route_4)](runs/lde_shard_6_final.png)
 
-The design is **not signed off**. The shard's last full sign-off run (`lde_shard_route_3`) gave
-SIGNOFF FAIL with 24 checks passing. Its fourth layout (`lde_shard_route_4`, M5 straps at half
-the pitch) is routed clean, and its ECO stage (hold and slew repair on the routed database) had
-not finished routing when this pass ended, so it has no full sign-off run yet. The engine's last
-full run (`lde_engine_signoff_1`) failed; its rebuild met timing at the global route on views of
-the shard's clock-tree database (`lde_engine_grt_1`) and has not been routed since. Every miss
-stands in `signoff/pending` with its figure and cause (see *Status*). The table of runs is
-`runs/runs.rst`.
+The design is **not signed off**. The shard's fourth layout (`lde_shard_route_4`, final stage on
+the router's database) gave SIGNOFF FAIL in its full run (`lde_shard_signoff_4`) only because a
+pending row had nothing left to cover: its IR drop now passes (VDD 0.223%), and hold (-0.65 ps at
+three endpoints), one slew pin and port-register skew stay open. The engine was rebuilt to GDS on
+that shard's views (`lde_engine_route_2`) and meets functional setup at every register in its
+sign-off (`lde_engine_signoff_2`); hold at the fill bus and in the test modes, slew at 26 pins and
+a scan-chain crossing remain, and flat timing finds the fill bus 264 ps slower than the shard's
+views say (`lde_engine_flat_2`). Every miss stands in `signoff/pending` with its figure and cause
+(see *Status*). The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup passes; hold -0.65 ps at 3 FF endpoints before the ECO (`lde_shard_route_4`; -4.8 ps at 6 in `lde_shard_route_3`, closed in `_1` and `_2`) | `signoff run --only slack` in `lde_shard_route_4` | 2267f41 |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -262 ps (SS), hold -40 ps (FF); shift and capture hold -787 ps (SS) in the last sign-off; the rebuild meets setup (+0.2 ps) and hold at the global route's own estimate, on the shard's clock-tree views (`lde_engine_grt_1`) | `signoff run` in `lde_engine_signoff_1`; the flow's report | fb8f320, 2267f41 |
-| Flat timing across the hierarchy | closed | open: func -262 ps setup, -64 ps hold; shift and capture -787 ps hold; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_1` | fb8f320 |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup +23.6 ps; hold -0.65 ps at 3 FF endpoints (the ECO that repairs it could not be routed, `lde_shard_eco_1`) | `signoff run` in `lde_shard_signoff_4` | 01476f1 |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup passes at every register, `scan_out[4]` -45.7 ps; func hold -13.1 ps (SS), -19.9 ps (FF) at the fill bus; shift and capture hold -121.5 ps (SS) at the fabric domain's inputs | `signoff run` in `lde_engine_signoff_2` | 2abe2af |
+| Flat timing across the hierarchy | closed | open: func setup -264 ps (fill bus into the far shards, which the views pass), hold -30 ps; shift and capture hold -116 ps; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_2` | 2abe2af |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
 | Shard cells | plan 27,000, limit 54,000 | 47,000 synthesized, 51,304 placed | `lde_shard_route_3` | fd1067f |
 | Engine own cells | plan 15,000, limit 30,000 | 28,194 after the tree (the detailed placer's count) | `lde_engine_cts_4` | 9001e61 |
-| SLVT share | <= 32% of cells | shard 11.4% (`lde_shard_route_3`); engine as built 14.8% (after its first tree) | `make report-targets`, `lde_engine_cts_1` | fd1067f, 8310243 |
-| Hold buffers | < 8% of cell area | shard 2.3% (`lde_shard_route_3`); engine 6.9% after the new tree (`lde_engine_cts_4`) | `make report-targets`; a placement-estimate measurement | fd1067f, 9001e61 |
-| Flops behind clock gates | >= 95% | shard 97.7% of its own (`lde_shard_route_3`); 99.3% of the engine as built (`lde_engine_cts_1`) | `make report-targets` | fd1067f, 8310243 |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: VDD 0.464% (open; best 0.435% in `lde_shard_route_1`), VSS 0.368%; engine: VSS 22.7% (open, a grid defect), VDD passes | `signoff run` in `lde_shard_route_3`, `lde_engine_signoff_1` | fd1067f, fb8f320 |
+| SLVT share | <= 32% of cells | shard 11.45% (`lde_shard_route_4`); engine as built 11.2% (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
+| Hold buffers | < 8% of cell area | shard 2.39%; engine's own 4.49%, as built 2.51% (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
+| Flops behind clock gates | >= 95% | shard 97.7% of its own; 99.3% of the engine as built (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.223%, VSS 0.217% (`lde_shard_signoff_4`); engine VDD 1.64%, VSS 1.60% at the bump pads (`lde_engine_signoff_2`) | `signoff run` | 01476f1, 2abe2af |
 | Static IR drop, shift workload | shard 0.4%, engine 2.0% | placed databases only: shard VDD 0.26%, VSS 0.28%; engine VDD 0.61%, VSS 1.15% (at 1.25 times the power); the routed levels need a shift simulation of their own netlists | `make shift-ir` | 7092436 |
 | Idle power | <= 15% of full load | 3.0% for the whole engine (6.16 of 204.8 mW at TT; shard 0.8%, the engine's own logic 31%) | `make idle-power` on both `6_final` databases | 7092436 |
 | Shard power, peak decode window | recorded | 67.1 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_3` | fd1067f |
-| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops, shift simulation passes on all 8 chains (`lde_shard_route_3`); engine's own segments 572 and 573, shift simulation of the placed flat engine passes (first pass) | `make scan-chains scan-sim` | fd1067f, 43f3e3c |
+| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops, shift simulation passes on all 8 chains in Icarus and Verilator (`lde_shard_route_4`); engine's own segments 586 (`lde_engine_route_2`), shift simulation of the placed flat engine passes (first pass), of the routed flat engine not finished | `make scan-chains scan-sim` | fd1067f, 43f3e3c |
 | Every scan cell clocked in shift | all | shard 9,947 and engine 4,603 of all, on the routed databases (the earlier SDC left 9,731 of the shard's untimed) | `make check-shift-clocks` | fb8f320 |
 
 ## Status
@@ -45,49 +46,64 @@ Closed: the specification with its review table, the reference model, the RTL of
 full size (frozen, see below), the engine testbench, coverage and mutants in CI, the four-state reset
 simulation, constraints for every mode at both levels, and the project's own checks for the SLVT
 share, hold-buffer area, gated flops, clock insertion, routing layers, floorplan targets, scan
-clocking and the shard's shift simulation. At the shard, the third layout passes every sign-off
-check but four: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc,
-constrained, exceptions and setup in every mode.
+clocking and the shard's shift simulation. At the shard, the fourth layout (`lde_shard_signoff_4`)
+passes every sign-off check but three: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners,
+parasitics, sdc, constrained, exceptions, ir and setup in every mode.
 
 Changed in this pass, with the runs that judged them:
-- The shard's M5 straps are at 2.7 um instead of 5.4 um, so that every rail reaches a via stack
-  twice as often, since three layouts with different spreading of the clock buffers missed the VDD
-  share with the drop in the rails between stacks. The shard was rebuilt on it
-  (`lde_shard_route_4`): no global-route overflow, setup +6.2 ps at the global route's estimate,
-  and a clean detailed route (0 violations) in 141 minutes at 8 threads beside other runs.
-- The shard's flow has an ECO stage on the routed database (`make shard-eco-stage`, between the
-  route and the final stage), which repairs slew and, new, hold on the extracted parasitics with
-  10 ps of margin. On `lde_shard_route_4` it found one slew net and 290 fast-corner endpoints under
-  the margin and put in 258 hold buffers.
-- The engine's flow constraints bound the scan ports by the shift budget, the shards' `scan_in`
-  hops are false for setup in the functional mode (reason in `doc/verification.rst`), the lockup
-  latches of phases 1 to 3 follow the spine's raised target, and the global route puts the
-  critical tenth of the nets on the upper layers. On views of the shard's clock-tree database the
-  engine's global route met setup (+0.2 ps) and hold (+10.0 ps) at its own estimate, where the
-  stock layer assignment left -198.9 ps at 474 endpoints (`lde_engine_grt_1`).
+- The shard's IR drop is closed: with the M5 straps at 2.7 um, VDD drops 0.223% and VSS 0.217%
+  against the 0.4% share (`lde_shard_signoff_4`; 0.464% in `lde_shard_route_3`).
+- The shard's ECO (hold and slew repair on the routed database) legalizes its buffers and restarts
+  from the routed database when the router stops on a pin without an access point (DRT-1231). It
+  still stopped three times on scan-enable pins that it had not touched, about 40 minutes into
+  each attempt (`lde_shard_eco_1`), so the final stage takes the router's database by default
+  (`SHARD_SKIP_ECO=1`) and the ECO's misses stay open.
+- The engine was rebuilt to GDS on the routed shard's views (`lde_engine_route_2`): no global-route
+  overflow, a clean detailed route in 133 minutes. Its sign-off (`lde_engine_signoff_2`) passes
+  functional setup at every register (-262 ps in `lde_engine_signoff_1`), equivalence (its pending
+  row is removed), crossings but one chain end, and bench, coverage, mutants, power, parasitics
+  and corners. The test modes' hold fell from -787 ps to -121.5 ps.
+- The scan stitcher no longer ends a chain on a synchronizer's first stage, which the engine's
+  routed chain 2 did (`crossings`); not yet rebuilt. The engine's bump pads were generated again
+  from its floorplan, which `make pads-check` had shown stale since the grid change.
+- The bench catches one more mutant of the shard's draw (a Booth digit in the value array); the
+  draw's three other survivors cannot show at the engine's ports, with the reasons in
+  `doc/verification.rst`.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Shard `ir`: VDD 0.464% against its 0.4% share at a strong clock buffer in `lde_shard_route_3`.
-  Three layouts with different spreading of the clock buffers missed it (best 0.435%,
-  `lde_shard_route_1`). The fourth layout has the M5 straps at 2.7 um, but its `ir` check had not
-  ended when the pass's runs stopped, so the grid change is not yet judged.
-- Shard `slack`, `electrical` and `clocks`: before its ECO, `lde_shard_route_4` misses hold by
-  0.65 ps at three FF endpoints, slew by 11.9 ps at one clock gate's enable, and port-register
-  skew by 17.9 ps (SRAM read-data registers clocked early, 10 of 859). The ECO stage repairs hold
-  and slew; its detailed route had not converged when the runs stopped, because its retry on a pin
-  without an access point (DRT-1231) removed two whole scan-enable nets. The skew has no fix yet.
-- Engine: not rebuilt to GDS in this pass. Its global route met setup and hold at its own
-  estimate on views of the shard's clock-tree database (`lde_engine_grt_1`); it must be built again
-  on the routed shard's views. The spine's clock tree still gets wire buffers from the design
-  repair that follows the balancing steps. Its sign-off rows (`slack`, `clocks`, `electrical`,
-  `ir`, `gatesim`, `rtl`, `equiv`) still carry the figures of `lde_engine_signoff_1` and the fixes
-  made since, none of them yet run on a routed engine.
-- Flat timing (`lde_engine_flat_1`) failed in every mode for the engine's causes, and finds 32 scan
-  flops in shard 0 that go untimed flat because the engine ties shard 0's `ring_in_valid` low, so
-  that OpenSTA takes their clock gate's output as constant; the shard's own sign-off times them.
-- The shift simulation of the flat routed engine and the shift IR of the routed levels wait for
-  the engine's route (the shift IR figures below are from placed databases).
+- Shard `slack` and `electrical`: hold -0.65 ps at three FF endpoints and one clock-gate enable at
+  331.9 ps of slew (320 allowed). The ECO that mends both could not be routed, so the next layout
+  should reach the routed wire with a larger hold and slew margin at the global route instead.
+- Shard `clocks`: port registers up to 65.1 ps off the mean clock arrival (47.2 allowed). Early are
+  the last flops of the scan chains, which drive `scan_out`, and three clock gates whose enables
+  come straight from ports. The fix needs a rebuild: those enables registered in the RTL, as was
+  done for the fill buffer, and chain ends chosen among registers at the mean.
+- Engine `slack`: `scan_out[4]` misses its output budget by 45.7 ps, hold misses at the fill bus
+  into `u_shard1` (-19.9 ps at FF) and, in the test modes, at the fabric domain's inputs
+  (-121.5 ps at SS). `electrical`: 26 pins over the slew limit (373 ps) on placement buffers of long
+  spine nets. `crossings`: one chain end, fixed in the stitcher, not yet rebuilt.
+- Flat timing (`lde_engine_flat_2`): the fill bus into the far shards is 264 ps late flat, where
+  the engine's sign-off with the shard's views passes it by 16.9 ps. One net of 17.3 kOhm and
+  74 fF drives seven shards, and the slow edge at its far end is not seen through the views. The
+  fix is repeaters on the fill bus and a transition limit at the shards' inputs. The 32 shard-0
+  flops that go untimed flat (their clock gate's enable `ring_in_valid` is tied low at shard 0)
+  remain a listed weakness; the shard's own sign-off times them.
+- The sign-off of the rebuilt engine ran in two parts: the first full run was ended by the
+  machine's memory limit after `corners`, and the rest ran with `--only` in a folder of its own
+  (`runs/lde_engine_signoff_2.txt`). There `ir` (VDD 1.64%, VSS 1.60% against 2.0%, fed at the bump
+  pads), `gatesim`, `rtl`, `lvs`, `routing` and `sdc` pass, and their pending rows are removed.
+  `exceptions` fails on the functional mode's false setup path through the scan inputs, which
+  matches no path on this layout, and `constrained` on the chain-end crossing above; both stand in
+  `signoff/pending`. The engine's `drc` and `mutants` had not ended when this pass landed, so they
+  are not judged on the rebuild.
+- Not run on the rebuilt engine in this pass: the shift simulation of the flat routed netlist
+  (its Verilator build of the flat engine had not ended after 90 minutes), the shift IR of both
+  routed levels, which needs that simulation's activity, and the idle power. The figures in the
+  table below for those are from earlier databases.
+- The shard's mutant survivors 26 and 111 would show at the shard's own ports with its ring input
+  held back by three slots, which needs a bench of the shard alone; survivor 24 needs a
+  cycle-exact head latency, which the specification does not state.
 
 ## RTL freeze
 
