@@ -90,17 +90,6 @@ set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
 # u_shard4 to 7), so u_shard1's scan_out to u_shard5's scan_in would set a setup target across
 # the whole engine at 943 ps. The shift mode times every such hop at 10 ns; hold stays timed.
 set_false_path -setup -to [get_pins {u_shard*/scan_in[*]}]
-# Scan inputs
-# Every scan flop's SE pin is on the scan_en net (scripts/scan_swap.tcl joins them at the
-# floorplan), which this mode holds at 0 by case analysis, so no value on a scan input is captured.
-# Chain hops between registers of different clock-gate groups, up to 400 ps apart in the spine's
-# tree, would otherwise set false setup targets. The shift mode times every hop at the tester's
-# clock; hold stays timed here.
-set scan_inputs_func [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-# Paths from the fabric domain keep their crossing bound.
-if {[llength $scan_inputs_func]} {
-  set_false_path -setup -from [get_clocks clk] -through $scan_inputs_func -to [get_clocks clk]
-}
 # scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
 # deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
 # there. So it is bounded at the tester's period rather than at one clk period, as a port that is

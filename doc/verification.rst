@@ -127,11 +127,11 @@ Timing exceptions
 
 Every exception in ``constraints/`` has its reason beside it. Those between clocks (the clk and hclk
 crossings, ``scan_in`` to the fabric domain's scan inputs, ``scan_en`` to the later shift phases)
-need no proof beyond that reason. Four lie inside one clock, in the engine's functional mode:
+need no proof beyond that reason. Three lie inside one clock, in the engine's functional mode. A
+fourth, a false setup path through the scan flops' SI pins, was removed after the routed engine of
+``lde_engine_route_2`` showed that it matched no path: with ``scan_en`` held at 0 by case analysis, no
+arc through a scan input is timed in this mode.
 
-- ``set_false_path -setup -to`` the scan flops' SI pins. ``scripts/scan_swap.tcl`` joins every scan
-  flop's SE pin to the ``scan_en`` net, and the mode holds ``scan_en`` at 0 by case analysis, so no
-  scan input is captured; the shift mode times every chain hop at 10 ns.
 - ``set_false_path -setup -through`` the lockup latches' outputs. A lockup latch drives only the
   next shard's ``scan_in`` port, which reaches only the scan inputs of that shard's first flops in
   each chain, and in this mode every scan flop's scan-enable is 0, so no value on a scan input is

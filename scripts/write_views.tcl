@@ -40,8 +40,84 @@ if {$stage >= 4} {
 
 # The model holds the block's own insertion delay, not the source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name ${design}_$corner \
-  $::env(LDE_VIEW_DIR)/${design}_$corner.lib
+
+# Input edges
+# The model's setup and hold checks are scalars, taken at one input edge. Flat timing of the engine
+# found a shard's fill input 280 ps slower than the view said (lde_engine_flat_2), behind a slow
+# edge that the view neither modelled nor limited. So setup is taken at the slowest edge that the
+# view allows, hold at an ideal edge, and each data input carries that limit as max_transition,
+# which the level above then repairs and checks.
+set input_transition_limit 100.0
+set data_inputs [all_inputs -no_clocks]
+set view $::env(LDE_VIEW_DIR)/${design}_$corner.lib
+set_input_transition 0 $data_inputs
+write_timing_model -scene $corner -library_name ${design}_$corner $view.ideal
+set_input_transition $input_transition_limit $data_inputs
+write_timing_model -scene $corner -library_name ${design}_$corner $view.slow_edge
+
+proc read_lines {file} {
+  set channel [open $file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  return $lines
+}
+set slow_edge [read_lines $view.slow_edge]
+set ideal [read_lines $view.ideal]
+if {[llength $slow_edge] != [llength $ideal]} {
+  utl::error FLW 960 "write_views: the two models of $corner differ in length"
+}
+
+# Both models have the same groups in the same order. Hold groups come from the ideal edge's model,
+# everything else from the slow edge's, and each data pin gets its limit.
+set merged {}
+set group {}
+set group_ideal {}
+set depth 0
+set data_names [lmap port $data_inputs {get_name $port}]
+set clock_pins [lmap port [all_inputs] {
+  if {[get_name $port] in $data_names} continue
+  get_name $port
+}]
+for {set index 0} {$index < [llength $slow_edge]} {incr index} {
+  set line [lindex $slow_edge $index]
+  set line_ideal [lindex $ideal $index]
+  if {[regsub -all {[-0-9.e]+} $line #] ne [regsub -all {[-0-9.e]+} $line_ideal #]} {
+    utl::error FLW 961 "write_views: the two models of $corner differ at line [expr {$index + 1}]: $line"
+  }
+  if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
+    set depth 1
+    set group [list $line]
+    set group_ideal [list $line_ideal]
+    continue
+  }
+  if {$depth > 0} {
+    lappend group $line
+    lappend group_ideal $line_ideal
+    incr depth [regexp -all {\{} $line]
+    incr depth -[regexp -all {\}} $line]
+    if {$depth == 0} {
+      if {[regexp {timing_type : hold_} [join $group \n]]} {
+        lappend merged {*}$group_ideal
+      } else {
+        lappend merged {*}$group
+      }
+    }
+    continue
+  }
+  lappend merged $line
+  if {[regexp {^\s*direction : input;} $line] &&
+      [regexp {^\s*pin\("?([^")]+)"?\) \{} [lindex $slow_edge [expr {$index - 1}]] -> pin] &&
+      [lsearch -exact $clock_pins $pin] < 0} {
+    lappend merged [format "%smax_transition : %.1f;" [lindex [regexp -inline {^\s*} $line] 0] \
+      $input_transition_limit]
+  }
+}
+set channel [open $view w]
+puts $channel [join $merged \n]
+close $channel
+file delete $view.ideal $view.slow_edge
+puts [format "write_views: %s, setup at a %.0f ps input edge, hold at an ideal edge, %d pins limited" \
+  [file tail $view] $input_transition_limit [regexp -all {max_transition} [join $merged \n]]]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(LDE_VIEW_DIR)/$design.lef
 }
