@@ -3,7 +3,7 @@
 SCAN_SHARD_DB ?= $(SHARD_RESULTS)/6_final.odb
 SCAN_ENGINE_DB ?= $(ENGINE_RESULTS)/6_final.odb
 SCAN_DIR ?= $(BUILD)/scan
-SCAN_THREADS ?= 2
+SCAN_THREADS ?= 4
 SCAN_WINDOW ?= 32
 
 .PHONY: scan-chains scan-chains-shard scan-chains-engine scan-sim scan-sim-shard scan-sim-engine

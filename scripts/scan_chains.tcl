@@ -435,8 +435,24 @@ if {[llength $failures]} {
 close $stream
 
 # Netlist for the shift simulation, from the same database
+# Taps, fill and decap have no signal pin, so they are left out. They made up 890,000 of the flat
+# engine's 1.24 million instances, and the simulator elaborated every one of them.
 if {[info exists ::env(LDE_SCAN_NETLIST)] && $::env(LDE_SCAN_NETLIST) ne ""} {
-  write_verilog $::env(LDE_SCAN_NETLIST)
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(LDE_SCAN_NETLIST)
   puts "scan_chains: netlist of $level written to $::env(LDE_SCAN_NETLIST)"
 }
 

@@ -246,9 +246,11 @@ module lde_scan_tb;
       // Activity window: the last shifts, with every chain full of the pattern
       if (k == total_shifts - window) begin
         window_start = $realtime;
+        // Every scope is dumped. Verilator 5.046 crashed in a hierarchical block's trace when the
+        // dump was limited to dut.
         if (vcd_file != "") begin
           $dumpfile(vcd_file);
-          $dumpvars(0, dut);
+          $dumpvars;
         end
       end
     end
