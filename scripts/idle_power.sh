@@ -21,12 +21,12 @@
 # Environment: LDE_SHARD_DB, LDE_ENGINE_DB, LDE_SHARD_LIB (the shard's Liberty view, for its pin
 # loads at the engine), LDE_LIBS (typical Liberty files of the cells), LDE_SRAM_LIB, LDE_OUT;
 # optional LDE_SHARD_SPEF, LDE_ENGINE_SPEF, LDE_RATIO_MAX (default 0.15), LDE_IDLE_FROM_NS and
-# LDE_IDLE_TO_NS (a window of one's own in place of the testbench's idle figures).
+# LDE_IDLE_TO_NS (a window of one's own in place of the testbench's idle figures), LDE_THREADS (default 2).
 set -euo pipefail
 
 out=$LDE_OUT
 openroad=${OPENROAD:-openroad}
-threads=2
+threads=${LDE_THREADS:-2}
 mkdir -p "$out"
 
 fail() {
