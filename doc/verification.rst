@@ -78,6 +78,24 @@ every shard's and top unit's reset was seen low on a clean edge of its gated clo
 fail with a 2-cycle reset, with the root gates forced closed, and with the reset-time gate opening
 removed.
 
+``make scan-chains scan-sim`` traces every scan chain of both levels on their databases and then
+shifts through each chain of the netlists written from them (``tb/scan/lde_scan_tb.sv``): the shard
+alone in Icarus and in Verilator, and the engine with its eight shards in Verilator, on the four test
+clocks a quarter period apart. Every chain is first flushed with zeros and then loaded with a
+pseudo-random pattern of its own. A chain passes when its output shows the length and inversion of
+its description, every bit of the pattern in order and no unknown. At the engine this covers the
+top's own segment, the three lockup latches and the chains of all eight shards. The engine's last 32
+shifts are dumped for the shift IR analysis.
+
+Verilator builds the engine with ``lde_shard`` as a hierarchical block, verilated and compiled once
+and instantiated eight times, since a single model of the eight copies took about 90 minutes and
+9 GB to build. A hierarchical block is not traced, so ``u_shard0`` is given a renamed copy of the
+shard's netlist that stays in the top model and in the dump. Taps, fill and decap cells have no
+signal pin and are left out of the netlists. The check was seen to fail at the engine when the scan
+inputs of two shard flops on different chains were exchanged in the shard's netlist (chain 0
+position 100 and chain 3 position 90, so chains 0 and 3 failed in length and contents), and when a
+chain was described one flop longer than it is (``lde_engine_scan_sim_1``).
+
 Mutants
 -------
 
