@@ -205,6 +205,7 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 		scripts/scan_stitch.tcl
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
+		flow/lde_engine/clock_balance.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
 # The global route's repair: design repair in full, timing repair within a bounded number of
 # passes (grt.tcl), since it once stalled for 45 minutes on clock-skew misses that no buffering
@@ -215,8 +216,11 @@ ENGINE_GRT_SKIP_REPAIR ?= 0
 # endpoints; with the critical tenth of the nets raised, 85 endpoints missed by 18 ps
 ENGINE_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 ENGINE_GRT_RESISTANCE_AWARE ?= 1
+# Slew margin of the global route's design repair: 26 placement buffers on long spine nets passed
+# the global route's estimate and missed the 320 ps limit on the routed wire (lde_engine_signoff_2)
+ENGINE_GRT_SLEW_MARGIN ?= 15
 $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE)"
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The engine's GDS takes in the shard's
@@ -254,7 +258,7 @@ engine-grt: $(ENGINE_KEYS)/grt.done
 $(ENGINE_KEYS)/grt.done: $(ENGINE_KEYS)/grt.key $(ENGINE_KEYS)/cts.done
 	$(ORFS_ENGINE) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl \
 		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR) GLOBAL_ROUTE_ARGS="$(ENGINE_GRT_ARGS)" \
-		ENABLE_RESISTANCE_AWARE=$(ENGINE_GRT_RESISTANCE_AWARE)
+		ENABLE_RESISTANCE_AWARE=$(ENGINE_GRT_RESISTANCE_AWARE) SLEW_MARGIN=$(ENGINE_GRT_SLEW_MARGIN)
 	cp $< $@
 
 .PHONY: engine-route
@@ -365,7 +369,8 @@ picture:
 # Every level to GDS, the shard's views, sign-off's full run of each level, and the project's own
 # checks of what sign-off does not measure. Each step stops the target on a failure; a sign-off
 # run stops it on FAIL, and goes on at OPEN, where every miss stands in signoff/pending.
-SIGNOFF_OWN_CHECKS ?= check-floorplan-shard check-shift-clocks report-targets
+SIGNOFF_OWN_CHECKS ?= check-floorplan-shard check-floorplan-engine check-shift-clocks report-targets \
+	reset-xsim flat-spef flat-timing scan-sim shift-ir idle-power
 .PHONY: signoff signoff-shard signoff-engine
 signoff: signoff-shard signoff-engine
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) SHARD_CHECK_DB=$(SHARD_RESULTS)/6_final.odb \

@@ -21,6 +21,14 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Hold into the shards
+# The fill bus into u_shard1 missed hold by 20 ps at FF on the routed wire after repair with the
+# flow's 10 ps margin (lde_engine_signoff_2), and flat timing reads hold across a shard's edge a
+# few ps worse again. Hold at the shards' clock pins is repaired with 15 ps more. A margin of
+# 25 ps everywhere instead took 8,202 hold buffers, 12% of the engine's cell area, almost all on
+# scan inputs (lde_engine_route_3, clock tree).
+set_clock_uncertainty -hold 23 [get_pins u_shard*/clk]
+
 source /opt/signoff/sdc.tcl
 
 # Fill and query stream (clk)
@@ -43,7 +51,13 @@ set fabric [at_mean_arrival hclk]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
   ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$fabric -max 1000 $ahb_inputs
-set_input_delay {*}$fabric -min 0 $ahb_inputs
+# In the test modes these inputs are held against a register near the mean of every register on
+# scan_clk0, over 800 ps of clock path that shares nothing with the fabric registers' own. The early
+# and late derates alone then put a fabric register up to 85 ps after that reference, and the
+# balance of the two trees leaves 10 ps more (the inputs missed hold by 121 ps in
+# lde_engine_signoff_2). Their hold is repaired here as if they came 120 ps early, which the
+# functional mode's 1 ns of slack absorbs.
+set_input_delay {*}$fabric -min -120 $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
@@ -88,17 +102,21 @@ set_false_path -setup -through [get_pins {g_chain*.u_lockup*.u_latch/Q}]
 # scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
 # deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
 # there. So the clk-to-hclk bound does not apply to it.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+# Its hold into them is taken against hclk with the AHB inputs' margin, for the test modes, where
+# the chains that start in the fabric domain shift on scan_clk0
+set_input_delay {*}$fabric -min -120 -add_delay [get_ports {scan_in[*]}]
 # scan_en holds still in the functional mode and changes only between shift and capture, on the
 # tester's 10 ns clock, which leaves it 6 ns after its 4 ns outside. Timed at clk it would grow a
 # buffer tree of no use, so its setup is bounded by those 6 ns; hold stays as above.
-# scan_in reaches only the chains' first scan inputs and scan_out comes only from their last
-# flops, which shift alone uses, on the same 10 ns clock with 4 ns outside (the shift mode's
-# constraints). Timed at clk with a quarter period outside, scan_in[0] to the fill distributor's
-# first chain flop set the worst setup path of the whole engine, -313 ps at the clock tree
-# (lde_engine_cts_4), a target no mode has. Their setup is bounded by the same 6 ns; hold stays.
+# scan_in reaches only the chains' first scan inputs, which shift alone uses, on the same 10 ns
+# clock with 4 ns outside (the shift mode's constraints). Timed at clk with a quarter period
+# outside, scan_in[0] to the fill distributor's first chain flop set the worst setup path of the
+# whole engine, -313 ps at the clock tree (lde_engine_cts_4), a target no mode has. Its setup is
+# bounded by the same 6 ns; hold stays. scan_out keeps the functional mode's quarter period, which
+# sign-off times from the chains' last flops (scan_out[4] missed it by 46 ps in
+# lde_engine_signoff_2 while this file bounded it at 6 ns).
 set_max_delay 6000 -from [get_ports {scan_en scan_in[*]}]
-set_max_delay 6000 -to [get_ports {scan_out[*]}]
 # Scan hops into the shards
 # A shard's scan_in reaches only the scan inputs of its chains' first flops, which shift alone
 # uses. The shards of one phase are joined directly (u_shard0 to 3 drive u_shard4 to 7), and

@@ -41,8 +41,7 @@ reason = "AHB-Lite burst, protection and htrans[0] are not used, and no register
 # Crossings between clk and hclk (lde_cdc, lde_reset_ctrl, lde_ahb_regs)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.acknowledge", "u_cdc.active_clk", "u_cdc.read_gray", "u_cdc.read_pointer[2]", "u_cdc.request",
-  "u_cdc.write_gray", "u_cdc.write_pointer[2]"]
+from = ["u_cdc.acknowledge", "u_cdc.active_clk", "u_cdc.read_gray", "u_cdc.request", "u_cdc.write_gray"]
 reason = "the command FIFO's Gray pointers and the status handshake's request, acknowledge and step-active level, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -77,7 +76,7 @@ reason = "in the test modes scan_mode bypasses the reset synchronizers and the t
 
 [[crossing]]
 scheme = "other"
-from = ["u_cdc.snap_perf_head_cycles[30]"]
+from = ["u_cdc.snap_perf_fill_wait[0]"]
 to = ["u_shard0.scan_in"]
 modes = ["func"]
 reason = "the end of a scan segment of the fabric domain feeds the first shard's scan input, which scan_en = 0 leaves unread in this mode; in the test modes both run on scan_clk0"

@@ -1,5 +1,7 @@
 # lde_engine after the tree: shard clock branches, port budgets on the built tree, timing repair
 
+source $::env(LDE_ROOT)/flow/lde_engine/clock_balance.tcl
+
 # Port budgets
 # The SDC counts port delays from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
@@ -26,35 +28,7 @@ proc lde_clock_arrival {pin corner} {
   return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
-proc lde_place_buffer {name master x y} {
-  # A placed clock buffer at x, y (database units), with its supplies and an output net
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 958 "cts: cannot create clock buffer $name (name taken)"
-  }
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm VDD] connect [$block findNet VDD]
-  [$inst findITerm VSS] connect [$block findNet VSS]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $inst
-}
 
-proc lde_insert_before {iterm master name} {
-  # One buffer between iterm and its driver, placed at the iterm
-  set block [ord::get_db_block]
-  lassign [$iterm getAvgXY] found x y
-  set net [$iterm getNet]
-  set buffer [lde_place_buffer $name $master $x $y]
-  [$buffer findITerm A] connect $net
-  $iterm connect [[$buffer findITerm Y] getNet]
-  est::estimate_parasitic_net [get_nets [$net getName]]
-  est::estimate_parasitic_net [get_nets ${name}_net]
-  return $buffer
-}
 
 # Phase muxes
 # The muxes of phases 1 to 3 take the functional clock where phase 0's mux takes it, at the end of
@@ -146,24 +120,6 @@ puts [format "cts: shard pins at %s ps (slow); shard insertion %.0f ps; spine ta
   [join [lmap a $shard_arrivals {format %.0f $a}] " "] $shard_insertion $target]
 
 set gate_names [lmap entry $::lde_shard_gates {lindex $entry 1}]
-proc lde_phase_registers {net} {
-  # Register clock pins below net, through buffers and clock gates, in this session's netlist
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
-      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-      if {$output ne "NULL"} {
-        lappend pins {*}[lde_phase_registers $output]
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $pins
-}
 proc lde_mean {pins} {
   # Mean slow-corner arrival over at most 150 of the pins, evenly spread
   set step [expr {max(1, [llength $pins] / 150)}]
@@ -355,20 +311,6 @@ puts [format "cts: spine registers' mean %.0f ps (slow), %.0f ps (fast); shard i
 # each register that starts a root gate's enable is clocked earlier, from the ungated tree, 100 ps
 # after the earliest root gate it feeds, but never more than 400 ps ahead of the spine's mean, so
 # that the register's own inputs keep most of the period; none is clocked later than before.
-proc lde_tree_nets {net} {
-  # Nets of the ungated tree below net, through buffers only
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend nets {*}[lde_tree_nets $output]
-    }
-  }
-  return $nets
-}
 set mux0 [$block findInst [format {u_clock_ctrl.g_phase\[%d\].u_mux.u_mux} 0]]
 set taps {}
 foreach net [lde_tree_nets [[$mux0 findITerm Y] getNet]] {
@@ -447,49 +389,16 @@ estimate_parasitics -placement
 # spine's tree, and the fabric domain's registers through the hclk mux and their own, much
 # shallower tree. Scan chains and the CDC cross between the two, and shift hold missed by 787 ps
 # (lde_engine_signoff_1). hclk and clk are asynchronous in the functional mode, so the balance is
-# made on the hclk mux's test input alone: buffers go there until the fabric registers' mean
-# arrival from scan_clk0 is within 15 ps of the core's. The test clock is defined for this
-# measurement only and removed after it.
-proc lde_mean_of {pins clock} {
-  # Mean slow-corner arrival from clock over at most 150 of the pins, evenly spread
-  set step [expr {max(1, [llength $pins] / 150)}]
-  set sum 0.0
-  set count 0
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins [lindex $pins $index]] vertices] 0] rise]
-    if {![dict exists $times $clock slow]} continue
-    set sum [expr {$sum + [dict get $times $clock slow] * 1e12}]
-    incr count
-  }
-  if {!$count} {
-    utl::error FLW 957 "cts: no pin of [lindex $pins 0] ... is clocked by $clock"
-  }
-  return [expr {$sum / $count}]
-}
-set hclk_mux [$block findInst {u_clock_ctrl.u_hclk_mux.u_mux}]
-if {$hclk_mux eq "NULL"} {
-  utl::error FLW 956 "cts: no hclk mux"
-}
-set fabric_registers [lsearch -all -inline -not -glob [lde_phase_registers [[$hclk_mux findITerm Y] getNet]] */GCLK]
-set core_registers [lsearch -all -inline -not -glob [lde_phase_registers [[$mux0 findITerm Y] getNet]] */GCLK]
-create_clock -name lde_test_probe -period 10000 [get_ports scan_clk0]
-set_propagated_clock [get_clocks lde_test_probe]
-set_case_analysis 1 [get_ports scan_mode]
-sta::worst_slack_cmd max
-set core_test [lde_mean_of $core_registers lde_test_probe]
-set fabric_before [lde_mean_of $fabric_registers lde_test_probe]
-set added 0
-while {[lde_mean_of $fabric_registers lde_test_probe] < $core_test - 15 && $added < 80} {
-  lde_insert_before [$hclk_mux findITerm B1] BUFx4_ASAP7_75t_L clkbuf_hclk_test_delay_$added
-  sta::worst_slack_cmd max
-  incr added
-}
-puts [format "cts: test mode, core registers at %.0f ps (slow); fabric registers from %.0f to %.0f ps over %d delay buffers" \
-  $core_test $fabric_before [lde_mean_of $fabric_registers lde_test_probe] $added]
-# Back to the functional mode of the SDC (scan_mode at 0), not merely unset: with scan_mode free,
-# the trial run timed the AHB outputs and the gate enables through the test paths (WNS -791 ps)
-set_case_analysis 0 [get_ports scan_mode]
-delete_clock [get_clocks lde_test_probe]
+# made on the hclk mux's test input alone. Its reference is the mean over every register on
+# scan_clk0, which the test modes' port budgets count from: balanced to the core's registers
+# alone, the fabric registers sat 178 ps after that reference on the routed layout, and the
+# inputs into them missed hold by 121 ps (lde_engine_signoff_2).
+lde_balance_fabric 15
+
+# Port registers to the mean
+# The fill distributor's port registers sat up to 68 ps before the mean of every register on the
+# routed layout (lde_engine_signoff_2), against 47 ps allowed
+lde_balance_port_groups 10
 detailed_placement
 estimate_parasitics -placement
 
