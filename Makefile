@@ -220,7 +220,7 @@ ENGINE_GRT_RESISTANCE_AWARE ?= 1
 # the global route's estimate and missed the 320 ps limit on the routed wire (lde_engine_signoff_2)
 ENGINE_GRT_SLEW_MARGIN ?= 15
 $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The engine's GDS takes in the shard's

@@ -277,6 +277,22 @@ lde_engine
      - 0
      - not run
      - not read
+   * - Bounded shard input edges, hold margin 25 ps (``lde_engine_route_3.rst``)
+     - clock tree, dropped
+     - -59.9
+     - not read
+     - +24.7 (clock tree), 8,202 hold buffers, 12.0% of the area
+     - not run
+     - not run
+     - 5,027 um2
+   * - Bounded shard input edges, test clock tapped from the tree (``lde_engine_route_3.rst``)
+     - global route; detailed route started
+     - 0.0 (global route's estimate; -96.3 after the tree)
+     - 0
+     - +9.0 (global route)
+     - 0
+     - see the record
+     - 4,773 um2
 
 RTL changes after the freeze
 ----------------------------

@@ -39,6 +39,14 @@ names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb
 reason = "AHB-Lite burst, protection and htrans[0] are not used, and no register bit lies in 27 to 22"
 
 # Crossings between clk and hclk (lde_cdc, lde_reset_ctrl, lde_ahb_regs)
+# Ahead of the synchronizers' entry, which would otherwise take this path from the same register
+[[crossing]]
+scheme = "other"
+from = ["u_cdc.acknowledge"]
+to = ["u_shard0.scan_in"]
+modes = ["func"]
+reason = "the end of a scan segment of the fabric domain feeds the first shard's scan input, which scan_en = 0 leaves unread in this mode; in the test modes both run on scan_clk0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge", "u_cdc.active_clk", "u_cdc.read_gray", "u_cdc.request", "u_cdc.write_gray"]
@@ -73,13 +81,6 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift", "capture"]
 reason = "in the test modes scan_mode bypasses the reset synchronizers and the tester drives both resets directly, on the test clock (the specification, resets)"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cdc.snap_perf_fill_wait[0]"]
-to = ["u_shard0.scan_in"]
-modes = ["func"]
-reason = "the end of a scan segment of the fabric domain feeds the first shard's scan input, which scan_en = 0 leaves unread in this mode; in the test modes both run on scan_clk0"
 
 [[inserted]]
 hold = { scan_en = 0, "u_shard0/scan_in*" = 0 }

@@ -1,5 +1,10 @@
 # lde_engine clock balance, sourced by the clock tree's and the global route's steps
 
+# The mean arrival as the SDCs take it; later stages read the flow's written SDC, which lacks it
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
 proc lde_place_buffer {name master x y} {
   # A placed clock buffer at x, y (database units), with its supplies and an output net
   set block [ord::get_db_block]

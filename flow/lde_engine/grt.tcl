@@ -30,23 +30,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Clock balance on the global route's wire
-# The tree's step balances on placement estimates, which put the spine's mean clock arrival 32 ps
-# later than sign-off's extraction of the same routed database did (848 against 816 ps at SS,
-# lde_engine_route_2), while the fabric's test path, mostly cells, moved by 3 ps. Both balances
-# are made again here, on the global route's parasitics, ahead of the step's repair. A port group
-# gets a pad only when it is more than 20 ps early, since one pad with its routed wire moved a
-# group by up to 48 ps in a trial on the global route of lde_engine_route_2.
-source $::env(LDE_ROOT)/flow/lde_engine/clock_balance.tcl
-if {[info commands ::lde_repair_design_stock] eq ""} {
-  rename ::repair_design_helper ::lde_repair_design_stock
-  proc ::repair_design_helper {args} {
-    global_route -start_incremental
-    lde_balance_fabric 10
-    lde_balance_port_groups 20
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    ::lde_repair_design_stock {*}$args
-  }
-}
