@@ -49,9 +49,11 @@ module lde_ring_stop
       arrive_valid <= ring_in_valid && !ring_first && !flush;
   end
 
+  // Loaded on every cycle: the output register takes a sum with it only after arrive_valid.
+  // An enable from ring_in_valid would become a clock gate whose enable comes straight from the
+  // port, and such a gate is clocked ahead of its registers.
   always_ff @(posedge clk) begin
-    if (ring_in_valid && !ring_first)
-      arrive_data <= ring_in_data;
+    arrive_data <= ring_in_data;
   end
 
   // The first shard adds nothing from upstream; a register keeps the port off the sum and pop paths

@@ -107,11 +107,12 @@ module lde_shard
       pair_valid <= prob_valid;
   end
 
+  // The pair registers load on every cycle and are read only with pair_valid. With prob_valid
+  // as their enable, synthesis gave them a clock gate whose enable came straight from the port,
+  // and that gate is clocked ahead of its registers.
   always_ff @(posedge clk) begin
-    if (prob_valid) begin
-      pair_p <= prob_p;
-      pair_r <= prob_r;
-    end
+    pair_p <= prob_p;
+    pair_r <= prob_r;
   end
 
   lde_shard_ctrl u_ctrl (

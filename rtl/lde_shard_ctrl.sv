@@ -131,11 +131,11 @@ module lde_shard_ctrl
       command_valid <= cmd_valid;
   end
 
+  // Loaded on every cycle and read only with command_valid, so that no clock gate takes its
+  // enable straight from the cmd_valid port
   always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      command_op <= cmd_op;
-      command_arg <= cmd_arg;
-    end
+    command_op <= cmd_op;
+    command_arg <= cmd_arg;
   end
 
   // Decode

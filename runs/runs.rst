@@ -305,3 +305,11 @@ passed on the changed RTL before any layout was built from it.
      - sign-off ``gatesim`` of ``lde_engine_signoff_1``: from random starts, the engine's reset
        synchronizer reaches the shards a few cycles after the run begins, and the assertion
        ``value update without a pair`` fired on the random state before that first reset.
+   * - ``lde_shard``, ``lde_shard_ctrl``, ``lde_ring_stop``
+     - The probability pair (``pair_p``, ``pair_r``), the command (``command_op``,
+       ``command_arg``) and the ring input (``arrive_data``) registers load on every cycle, without
+       an enable. Each is read only in the cycle that its valid register marks, so what leaves the
+       shard is unchanged in every cycle. 76 flops are no longer behind a clock gate.
+     - sign-off ``clocks`` of ``lde_shard_signoff_4``: synthesis had given each of these register
+       groups a clock gate whose enable came straight from a port (``prob_valid``, ``cmd_valid``,
+       ``ring_in_valid``), and such a gate is clocked ahead of its registers in the tree.
