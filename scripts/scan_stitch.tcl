@@ -79,32 +79,6 @@ if {$placed} {
   }
 }
 
-# Chain ends
-# The last flop of a chain drives a port or the next block's scan input, where the block's own
-# scan enable cannot hold it off. A synchronizer's first stage there gets a second load from
-# another clock domain, which crossings fails, so it trades places with the nearest earlier
-# flop of its chain that is not one.
-set base [expr {$flop_count / $chain_count}]
-set extra [expr {$flop_count % $chain_count}]
-set first 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set last [expr {$first + $base + ($chain < $extra ? 1 : 0) - 1}]
-  set position $last
-  while {$position >= $first && [string match *first_stage* [[lindex $order $position] getName]]} {
-    incr position -1
-  }
-  if {$position < $first} {
-    utl::error FLW 912 "scan_stitch: chain $chain holds only synchronizer first stages"
-  }
-  if {$position != $last} {
-    set end [lindex $order $last]
-    lset order $last [lindex $order $position]
-    lset order $position $end
-    puts "scan_stitch: chain $chain ends on [[lindex $order $last] getName] in place of [$end getName]"
-  }
-  set first [expr {$last + 1}]
-}
-
 # Port-side nets, past any port buffer
 proc lde_scan_input_net {block name} {
   set bterm [$block findBTerm $name]
@@ -128,6 +102,93 @@ proc lde_scan_input_net {block name} {
     }
   }
   return $net
+}
+
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set chain_ends {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [expr {$first + $base + ($chain < $extra ? 1 : 0) - 1}]
+  lappend chain_ends $last
+  set first [expr {$last + 1}]
+}
+
+# Chain ends at scan_out
+# The flop that drives scan_out becomes a port register, and sign-off holds every port register
+# to within 5% of the period of the mean clock arrival. An end left where the placement order
+# stops was 65 ps early in lde_shard_signoff_4 (a page read-data register). So each chain ends on
+# the flop nearest its scan_out pin whose D comes straight from an input port: it is a port
+# register already, and the scan port adds none to the set.
+if {$placed && ![info exists ::env(LDE_SCAN_SEGMENT_END)]} {
+  set position_of {}
+  set index 0
+  foreach inst $order {
+    dict set position_of [$inst getName] $index
+    incr index
+  }
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[lde_scan_input_net $block [$bterm getName]] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $position_of [$inst getName]] &&
+          [lsearch -exact $chain_ends [dict get $position_of [$inst getName]]] < 0} {
+        lappend port_registers $inst
+      }
+    }
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin [$block findBTerm "scan_out\[$chain\]"]
+    if {$pin eq "NULL" || ![llength $port_registers]} {
+      utl::error FLW 914 "scan_stitch: no port register left to end chain $chain on scan_out"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst $port_registers {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set port_registers [lsearch -all -inline -not -exact $port_registers $best]
+    set last [lindex $chain_ends $chain]
+    set position [dict get $position_of [$best getName]]
+    set end [lindex $order $last]
+    lset order $last $best
+    lset order $position $end
+    dict set position_of [$best getName] $last
+    dict set position_of [$end getName] $position
+    puts "scan_stitch: chain $chain ends on port register [$best getName] in place of [$end getName]"
+  }
+}
+
+# Chain ends on synchronizers
+# The last flop of a chain drives a port or the next block's scan input, where the block's own
+# scan enable cannot hold it off. A synchronizer's first stage there gets a second load from
+# another clock domain, which crossings fails, so it trades places with the nearest earlier
+# flop of its chain that is not one.
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [expr {$first + $base + ($chain < $extra ? 1 : 0) - 1}]
+  set position $last
+  while {$position >= $first && [string match *first_stage* [[lindex $order $position] getName]]} {
+    incr position -1
+  }
+  if {$position < $first} {
+    utl::error FLW 912 "scan_stitch: chain $chain holds only synchronizer first stages"
+  }
+  if {$position != $last} {
+    set end [lindex $order $last]
+    lset order $last [lindex $order $position]
+    lset order $position $end
+    puts "scan_stitch: chain $chain ends on [[lindex $order $last] getName] in place of [$end getName]"
+  }
+  set first [expr {$last + 1}]
 }
 
 proc lde_remove_dead_driver {block net} {
