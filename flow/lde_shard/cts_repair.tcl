@@ -1,23 +1,8 @@
-# lde_shard after the tree: SRAM clocks, port budgets on the built tree, timing repair
+# lde_shard after the tree: the ungated registers' delay, SRAM clocks, port budgets on the built
+# tree, timing repair
 
-# Port budgets
-# The SDC counts port delays from the mean clock arrival once the tree exists
-set ::clock_tree_built 1
-read_sdc $::env(LDE_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# SRAM clocks
-# fakeram_256x128 needs 50 ps of hold at every corner. Its inputs come straight from registers,
-# so the hold is met by skew: the SRAM clock pins are clocked about 60 ps ahead of the pair's
-# earliest interface register at the fast corner. Each SRAM pair gets a buffer of
-# its own between its two clock pins, at the top of the channel, fed over a trunk from a tap
-# buffer that sits beside a buffer of the ungated tree. The pins lie 90 um or more from the
-# tree, so the tap is chosen by timing each candidate net, and the tap buffer keeps the trunk's
-# load off the tree.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
-set sram_lead 60.0
 
 proc lde_clock_arrival {pin corner} {
   sta::worst_slack_cmd max
@@ -51,6 +36,93 @@ proc lde_clock_buffer {name master x y} {
   [$inst findITerm Y] connect $net
   return $inst
 }
+
+# Ungated register tree
+# The tree builder puts the ungated registers behind a chain of delay buffers, to meet the gated
+# subtrees. In lde_shard_route_4 they came 9 ps after the mean clock arrival on average at this
+# stage, and 32 ps after it on the routed wire (lde_shard_signoff_4), up to 57 ps. Those with a
+# synchronous reset take rst_n and so are port registers, which sign-off holds to 47 ps of the
+# mean. Buffers of that chain are taken out, nearest the tree first, until the ungated registers
+# come at least 8 ps before the mean here, which leaves the routed wire's 22 ps inside the limit.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_net [[$block findBTerm clk] getNet]
+set ungated_pins {}
+foreach net [lde_ungated_nets $clock_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend ungated_pins [$inst getName]/CLK
+    }
+  }
+}
+
+proc lde_ungated_lateness {pins} {
+  set mean [mean_clock_arrival clk slow]
+  set offsets {}
+  foreach pin $pins {
+    lappend offsets [expr {[lde_clock_arrival $pin slow] - $mean}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+lassign [lde_ungated_lateness $ungated_pins] lateness earliest latest
+puts [format "cts: %d ungated registers %.1f ps after the mean arrival (%.1f to %.1f, slow)" \
+  [llength $ungated_pins] $lateness $earliest $latest]
+while {$lateness > -8.0} {
+  set chain {}
+  set net $clock_net
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  if {![llength $chain]} break
+  set buffer [lindex $chain end]
+  set name [$buffer getName]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  est::estimate_parasitic_net [get_nets [$input getName]]
+  lassign [lde_ungated_lateness $ungated_pins] lateness earliest latest
+  puts [format "cts: %s taken out, ungated registers %.1f ps after the mean (%.1f to %.1f)" \
+    $name $lateness $earliest $latest]
+}
+
+# Port budgets
+# The SDC counts port delays from the mean clock arrival once the tree exists, so it is read after
+# the ungated registers have their delay
+set ::clock_tree_built 1
+read_sdc $::env(LDE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks
+# fakeram_256x128 needs 50 ps of hold at every corner. Its inputs come straight from registers,
+# so the hold is met by skew: the SRAM clock pins are clocked about 60 ps ahead of the pair's
+# earliest interface register at the fast corner. Each SRAM pair gets a buffer of
+# its own between its two clock pins, at the top of the channel, fed over a trunk from a tap
+# buffer that sits beside a buffer of the ungated tree. The pins lie 90 um or more from the
+# tree, so the tap is chosen by timing each candidate net, and the tap buffer keeps the trunk's
+# load off the tree.
+set sram_lead 60.0
 
 set srams {}
 foreach entry $::lde_sram_clocks {
