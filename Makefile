@@ -71,11 +71,9 @@ $(SHARD_KEYS)/place.key: $(SHARD_KEYS)/floorplan.key FORCE
 		scripts/scan_stitch.tcl
 $(SHARD_KEYS)/cts.key: $(SHARD_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_shard/cts.tcl flow/lde_shard/cts_repair.tcl flow/lde_shard/clock_rails.tcl
-# The global route's design repair keeps a margin on slew: a placement buffer with 84 loads passed
-# it on the global route's estimate and missed the limit on the routed wire (lde_shard_route_1)
-SHARD_GRT_SLEW_MARGIN ?= 15
+# The global route's repair margins for hold and slew are set in flow/lde_shard/grt.tcl
 $(SHARD_KEYS)/grt.key: $(SHARD_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< -- "$(SHARD_GRT_SLEW_MARGIN)"
+	@$(STAMP) $@ $< flow/lde_shard/grt.tcl
 $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The ECO on the routed database (mk/eco.mk): hold, slew and the clock buffers on the rails
@@ -118,7 +116,7 @@ $(SHARD_KEYS)/cts.done: $(SHARD_KEYS)/cts.key $(SHARD_KEYS)/place.done
 .PHONY: shard-grt
 shard-grt: $(SHARD_KEYS)/grt.done
 $(SHARD_KEYS)/grt.done: $(SHARD_KEYS)/grt.key $(SHARD_KEYS)/cts.done
-	$(ORFS_SHARD) do-5_1_grt SLEW_MARGIN=$(SHARD_GRT_SLEW_MARGIN)
+	$(ORFS_SHARD) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_shard/grt.tcl
 	cp $< $@
 
 # Detailed routing; the router's database is kept as 5_route_unpatched.odb for the ECO
