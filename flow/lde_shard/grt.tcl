@@ -2,10 +2,14 @@
 
 # Hold
 # From this stage's estimate to sign-off's extracted wire, hold at a data input fell by up to
-# 14.8 ps in lde_shard_route_4 (u_ctrl.requant_req), and three endpoints left at 8.3 to 11.9 ps
-# missed by 0.65 ps in lde_shard_signoff_4. The engine's flat timing reads hold inside a shard
-# 4 to 6 ps worse again, so this stage repairs to 20 ps, where the clock-tree stage keeps 10.
-set ::env(HOLD_SLACK_MARGIN) 20
+# 14.8 ps in lde_shard_route_4 (u_ctrl.requant_req), and at a scan input by up to 7.5 ps. Three
+# endpoints left at 8.3 to 11.9 ps missed by 0.65 ps in lde_shard_signoff_4. So this stage repairs
+# to 16 ps, where the clock-tree stage keeps 10. A margin of 20 ps would also cover the 4 to 6 ps
+# that the engine's flat timing loses inside a shard, but in lde_shard_route_5 it put 7,942
+# endpoints under it at one buffer each, and was stopped after 2,257 buffers: the hold buffers
+# were heading for the specification's 8% of the cell area. Most such endpoints are scan hops
+# (5,845 of the 8,110 under 20 ps at this stage of lde_shard_route_4).
+set ::env(HOLD_SLACK_MARGIN) 16
 
 # Slew, in percent of the limit
 # The enable of clock gate _80030_ (u_ctrl.issue_value) was estimated at 266.6 ps here and came
