@@ -3,8 +3,9 @@ lde_engine: views that bound the shards' input edges, and the test clock tapped 
 
 Runs: ``make engine-cts`` and ``make engine-grt`` at 8 threads from synthesis, on the views of the
 routed shard of ``lde_shard_route_4`` written again with ``scripts/write_views.tcl`` as changed
-below, then ``make engine-route`` at 8 threads. The detailed route ran beside the shard's own, and
-its outcome is at the end of this record.
+below, then ``make engine-route`` at 8 threads. The detailed route was stopped 14 minutes in, 30% into
+its first pass with 1,915 violations, when the machine had 5 GB of memory left beside the shard's
+detailed route (21 GB) and a CI run, so that the shard's route would not be the one ended.
 
 Causes
 ------

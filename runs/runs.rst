@@ -286,12 +286,12 @@ lde_engine
      - not run
      - 5,027 um2
    * - Bounded shard input edges, test clock tapped from the tree (``lde_engine_route_3.rst``)
-     - global route; detailed route started
+     - global route; detailed route stopped for memory
      - 0.0 (global route's estimate; -96.3 after the tree)
      - 0
      - +9.0 (global route)
      - 0
-     - see the record
+     - not run
      - 4,773 um2
 
 RTL changes after the freeze
