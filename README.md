@@ -9,22 +9,23 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 ![lde_shard routed (run lde_shard_route_4)](runs/lde_shard_6_final.png)
 
-The design is **not signed off**. The shard's fourth layout (`lde_shard_route_4`, final stage on
-the router's database) gave SIGNOFF FAIL in its full run (`lde_shard_signoff_4`) only because a
-pending row had nothing left to cover: its IR drop now passes (VDD 0.223%), and hold (-0.65 ps at
-three endpoints), one slew pin and port-register skew stay open. The engine was rebuilt to GDS on
-that shard's views (`lde_engine_route_2`) and meets functional setup at every register in its
-sign-off (`lde_engine_signoff_2`); hold at the fill bus and in the test modes, slew at 26 pins and
-a scan-chain crossing remain, and flat timing finds the fill bus 264 ps slower than the shard's
-views say (`lde_engine_flat_2`). Every miss stands in `signoff/pending` with its figure and cause
-(see *Status*). The table of runs is `runs/runs.rst`.
+The design is **not signed off**. The last full sign-off of each level is still that of the
+previous pass: the shard's fourth layout (`lde_shard_signoff_4`) misses hold by 0.65 ps at three
+endpoints, one slew pin and port-register skew, and the engine built on its views
+(`lde_engine_signoff_2`) misses hold at the fill bus and in the test modes, slew at 26 pins, port
+skew and a scan-chain crossing, while flat timing finds the fill bus 264 ps late
+(`lde_engine_flat_2`). This pass fixed the causes in the RTL, the views and the flows and rebuilt
+both levels on them: the shard as `lde_shard_route_5`, and the engine through global route as
+`lde_engine_route_3`, where it meets setup with no overflow and hold +9.0 ps. Neither new layout
+has been signed off yet (see *Status*). Every miss stands in `signoff/pending` with its figure and
+cause. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup +23.6 ps; hold -0.65 ps at 3 FF endpoints (the ECO that repairs it could not be routed, `lde_shard_eco_1`) | `signoff run` in `lde_shard_signoff_4` | 01476f1 |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup passes at every register, `scan_out[4]` -45.7 ps; func hold -13.1 ps (SS), -19.9 ps (FF) at the fill bus; shift and capture hold -121.5 ps (SS) at the fabric domain's inputs | `signoff run` in `lde_engine_signoff_2` | 2abe2af |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup passes at every register, `scan_out[4]` -45.7 ps; func hold -13.1 ps (SS), -19.9 ps (FF) at the fill bus; shift and capture hold -121.5 ps (SS) at the fabric domain's inputs; the next layout `lde_engine_route_3`, on the previous shard's views, has no setup miss and hold +9.0 ps at its global route's estimate and is not signed off | `signoff run` in `lde_engine_signoff_2` | 2abe2af |
 | Flat timing across the hierarchy | closed | open: func setup -264 ps (fill bus into the far shards, which the views pass), hold -30 ps; shift and capture hold -116 ps; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_2` | 2abe2af |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
@@ -34,10 +35,10 @@ views say (`lde_engine_flat_2`). Every miss stands in `signoff/pending` with its
 | Hold buffers | < 8% of cell area | shard 2.39%; engine's own 4.49%, as built 2.51% (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
 | Flops behind clock gates | >= 95% | shard 97.7% of its own; 99.3% of the engine as built (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
 | Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.223%, VSS 0.217% (`lde_shard_signoff_4`); engine VDD 1.64%, VSS 1.60% at the bump pads (`lde_engine_signoff_2`) | `signoff run` | 01476f1, 2abe2af |
-| Static IR drop, shift workload | shard 0.4%, engine 2.0% | placed databases only: shard VDD 0.26%, VSS 0.28%; engine VDD 0.61%, VSS 1.15% (at 1.25 times the power); the routed levels need a shift simulation of their own netlists | `make shift-ir` | 7092436 |
-| Idle power | <= 15% of full load | 3.0% for the whole engine (6.16 of 204.8 mW at TT; shard 0.8%, the engine's own logic 31%) | `make idle-power` on both `6_final` databases | 7092436 |
+| Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power (0.4% and 2.0% at its own) | closed on the routed levels of the last pass: shard VDD 0.073%, VSS 0.088%; engine VDD 0.259%, VSS 0.251% | `make shift-ir` in `lde_engine_scan_sim_1` (`lde_engine_route_2`, `lde_shard_route_4`) | a928237 |
+| Idle power | <= 15% of full load | 2.7% for the whole engine (5.89 of 216.9 mW at TT) | `make idle-power` in `lde_engine_scan_sim_1` (`lde_engine_route_2`, `lde_shard_route_4`) | a928237 |
 | Shard power, peak decode window | recorded | 67.1 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_3` | fd1067f |
-| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops, shift simulation passes on all 8 chains in Icarus and Verilator (`lde_shard_route_4`); engine's own segments 586 (`lde_engine_route_2`), shift simulation of the placed flat engine passes (first pass), of the routed flat engine not finished | `make scan-chains scan-sim` | fd1067f, 43f3e3c |
+| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops; the flat routed engine's 8 chains of 10,762 and 10,754 cells (586 of the top, 3 lockup latches, a shard chain in each of the 8 shards) pass the shift simulation with the four phases (`lde_engine_scan_sim_1`), the shard alone in Icarus and Verilator | `make scan-chains scan-sim` | a928237 |
 | Every scan cell clocked in shift | all | shard 9,947 and engine 4,603 of all, on the routed databases (the earlier SDC left 9,731 of the shard's untimed) | `make check-shift-clocks` | fb8f320 |
 
 ## Status
@@ -46,74 +47,68 @@ Closed: the specification with its review table, the reference model, the RTL of
 full size (frozen, see below), the engine testbench, coverage and mutants in CI, the four-state reset
 simulation, constraints for every mode at both levels, and the project's own checks for the SLVT
 share, hold-buffer area, gated flops, clock insertion, routing layers, floorplan targets, scan
-clocking and the shard's shift simulation. At the shard, the fourth layout (`lde_shard_signoff_4`)
+clocking and the shift simulations of the shard and the flat engine. At the shard, the fourth layout (`lde_shard_signoff_4`)
 passes every sign-off check but three: lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners,
 parasitics, sdc, constrained, exceptions, ir and setup in every mode.
 
 Changed in this pass, with the runs that judged them:
-- The shard's IR drop is closed: with the M5 straps at 2.7 um, VDD drops 0.223% and VSS 0.217%
-  against the 0.4% share (`lde_shard_signoff_4`; 0.464% in `lde_shard_route_3`).
-- The shard's ECO (hold and slew repair on the routed database) legalizes its buffers and restarts
-  from the routed database when the router stops on a pin without an access point (DRT-1231). It
-  still stopped three times on scan-enable pins that it had not touched, about 40 minutes into
-  each attempt (`lde_shard_eco_1`), so the final stage takes the router's database by default
-  (`SHARD_SKIP_ECO=1`) and the ECO's misses stay open.
-- The engine was rebuilt to GDS on the routed shard's views (`lde_engine_route_2`): no global-route
-  overflow, a clean detailed route in 133 minutes. Its sign-off (`lde_engine_signoff_2`) passes
-  functional setup at every register (-262 ps in `lde_engine_signoff_1`), equivalence (its pending
-  row is removed), crossings but one chain end, and bench, coverage, mutants, power, parasitics
-  and corners. The test modes' hold fell from -787 ps to -121.5 ps.
-- The scan stitcher no longer ends a chain on a synchronizer's first stage, which the engine's
-  routed chain 2 did (`crossings`); not yet rebuilt. The engine's bump pads were generated again
-  from its floorplan, which `make pads-check` had shown stale since the grid change.
-- The bench catches one more mutant of the shard's draw (a Booth digit in the value array); the
-  draw's three other survivors cannot show at the engine's ports, with the reasons in
-  `doc/verification.rst`.
+- The shard's views take setup at a 100 ps input edge and hold at an ideal edge, and each data
+  input carries that edge as its transition limit, so that the engine buffers and checks the edges
+  it brings to a shard. Flat timing had found the fill bus 280 ps slower into a shard than the
+  scalar views said. The engine's placement now puts 2,429 buffers on the nets over the limits
+  (`lde_engine_route_3`).
+- The engine's hclk mux takes its test clock from a tap of phase 0's tree instead of a chain of
+  25 delay buffers from the port, whose cells, derated apart from the core's tree, had put the
+  fabric registers 178 ps after the test modes' reference. Port-register groups are padded to the
+  mean of every register, `scan_out` keeps its functional budget in the flow, and the AHB and scan
+  inputs get hold repair for the test modes. At the global route of `lde_engine_route_3` the
+  engine has no overflow, no setup miss and hold +9.0 ps, with hold buffers at 5.7% of the area.
+  A hold margin of 25 ps everywhere cost 12% and was dropped. The layout stands on the views of the
+  previous shard and is not the one to sign off.
+- The functional mode's false path through the scan inputs is removed, since it matched no path,
+  and the crossing entries follow the new chain ends.
+- The shard (`lde_shard_route_5`): its probability pair, command and ring input registers load
+  on every cycle, so that no clock gate takes an enable straight from a port; each chain ends on
+  the flop nearest its `scan_out` pin whose data comes straight from an input port; the ungated
+  register tree is brought to the mean arrival; and the global route repairs hold with 16 ps and
+  slew with 25% of margin. Its detailed route was still running when this pass landed.
+- The shift simulation of the flat routed engine now builds in about 15 minutes (93 before) and
+  passes on every chain; shift IR and idle power were measured on the routed levels
+  (`lde_engine_scan_sim_1`). `make signoff` now runs every own check after the two sign-off runs.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Shard `slack` and `electrical`: hold -0.65 ps at three FF endpoints and one clock-gate enable at
-  331.9 ps of slew (320 allowed). The ECO that mends both could not be routed, so the next layout
-  should reach the routed wire with a larger hold and slew margin at the global route instead.
-- Shard `clocks`: port registers up to 65.1 ps off the mean clock arrival (47.2 allowed). Early are
-  the last flops of the scan chains, which drive `scan_out`, and three clock gates whose enables
-  come straight from ports. The fix needs a rebuild: those enables registered in the RTL, as was
-  done for the fill buffer, and chain ends chosen among registers at the mean.
-- Engine `slack`: `scan_out[4]` misses its output budget by 45.7 ps, hold misses at the fill bus
-  into `u_shard1` (-19.9 ps at FF) and, in the test modes, at the fabric domain's inputs
-  (-121.5 ps at SS). `electrical`: 26 pins over the slew limit (373 ps) on placement buffers of long
-  spine nets. `crossings`: one chain end, fixed in the stitcher, not yet rebuilt.
-- Flat timing (`lde_engine_flat_2`): the fill bus into the far shards is 264 ps late flat, where
-  the engine's sign-off with the shard's views passes it by 16.9 ps. One net of 17.3 kOhm and
-  74 fF drives seven shards, and the slow edge at its far end is not seen through the views. The
-  fix is repeaters on the fill bus and a transition limit at the shards' inputs. The 32 shard-0
-  flops that go untimed flat (their clock gate's enable `ring_in_valid` is tied low at shard 0)
-  remain a listed weakness; the shard's own sign-off times them.
-- The sign-off of the rebuilt engine ran in two parts: the first full run was ended by the
-  machine's memory limit after `corners`, and the rest ran with `--only` in a folder of its own
-  (`runs/lde_engine_signoff_2.txt`). There `ir` (VDD 1.64%, VSS 1.60% against 2.0%, fed at the bump
-  pads), `gatesim`, `rtl`, `lvs`, `routing` and `sdc` pass, and their pending rows are removed.
-  `exceptions` fails on the functional mode's false setup path through the scan inputs, which
-  matches no path on this layout, and `constrained` on the chain-end crossing above; both stand in
-  `signoff/pending`. The engine's `drc` and `mutants` had not ended when this pass landed, so they
-  are not judged on the rebuild.
-- Not run on the rebuilt engine in this pass: the shift simulation of the flat routed netlist
-  (its Verilator build of the flat engine had not ended after 90 minutes), the shift IR of both
-  routed levels, which needs that simulation's activity, and the idle power. The figures in the
-  table below for those are from earlier databases.
+- Both levels need sign-off on the new layouts: the shard's `lde_shard_route_5` to its final
+  stage, views and full run, then the engine built again on those views with the flow of
+  `lde_engine_route_3` and routed, its full run, flat timing, the shift simulation, shift IR and
+  idle power. Until then the rows of `lde_shard_signoff_4`, `lde_engine_signoff_2` and
+  `lde_engine_flat_2` stand, each with the fix that has been made for it.
+- The engine's clock tree is about 100 ps deeper than in `lde_engine_route_2` (mean 969 against
+  865 ps at SS), and on-chip variation over that latency narrows the stream inputs' window between
+  hold and setup. The global route's repair closed it on its estimate; the routed wire is not yet
+  judged. Placement estimates put the spine's clock about 32 ps later than sign-off's extraction
+  does, which the balances cannot see until the global route. A re-balance there stopped the
+  step's design repair (`EST-0104`) and was dropped.
+- The engine's detailed route of `lde_engine_route_3` was stopped 14 minutes in, to keep the
+  machine's memory for the shard's route beside CI. The engine's `drc` and `mutants`, unfinished in
+  `lde_engine_signoff_2`, have not been judged on a rebuilt layout.
 - The shard's mutant survivors 26 and 111 would show at the shard's own ports with its ring input
   held back by three slots, which needs a bench of the shard alone; survivor 24 needs a
   cycle-exact head latency, which the specification does not state.
+- Idle power takes about 85 minutes, most of it compiling the testbench's workload; it was not
+  made faster.
 
 ## RTL freeze
 
 The RTL was frozen at commit 70aa9f9, from which the layouts of the first pass are built
-(`lde_shard_route_1`, `lde_engine_route_1`). It changed once since, at commit 61ec082, for two
-sign-off reports of that pass (listed with their reasons in `runs/runs.rst`): the shard's fill
-buffer takes its gate enables from its own registers (shard `clocks`), and the shard's
-simulation-only assertions wait for the first reset (engine `gatesim`). The bench (16 runs) and
-coverage passed on the changed RTL (`signoff run signoff/lde_engine.toml --only
-lock,design,bench,coverage`). Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
+(`lde_shard_route_1`, `lde_engine_route_1`). It changed twice since, each change listed with its
+reason in `runs/runs.rst`. At commit 61ec082, for two sign-off reports of the first pass, the
+shard's fill buffer takes its gate enables from its own registers (shard `clocks`), and the shard's
+simulation-only assertions wait for the first reset (engine `gatesim`). At commit 1d953a3, for the
+shard's `clocks` in `lde_shard_signoff_4`, the probability pair, command and ring input registers
+load on every cycle, so that no clock gate takes its enable straight from a port; what leaves the
+shard is unchanged in every cycle. The bench (16 runs), coverage and mutants passed on the changed
+RTL in the CI run on a clean clone of f230509. Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
 98.1% of branches at the engine, and 98.8% and 98.2% over the shard's units, with no exclusion
 (`signoff run --only coverage`, which CI runs). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit and in `runs/runs.rst`.
@@ -131,7 +126,7 @@ The test command, which CI runs:
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
 run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench,coverage` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
-`signoff run --early` on both levels. It took 52 minutes on a clean clone of commit 2267f41 with an empty HOME, beside layout runs
+`signoff run --early` on both levels. It took 55 minutes on a clean clone of commit f230509 with an empty HOME, beside layout runs
 (29 minutes on an idle machine at commit f675178, 14 of them in the mutants).
 
 Beyond CI (`make help` lists them all):
