@@ -95,6 +95,31 @@ A re-balance on the global route's parasitics was tried and dropped. It ran (the
 moved from 885 to 1,014 ps against 1,011), but the step's design repair then stopped with
 ``EST-0104 inconsistent parasitics state`` after the incremental route that it needed.
 
+Trial on the new shard's views
+------------------------------
+
+To see whether the engine's flow holds on the interface of the rebuilt shard before that shard
+is routed, views were written from the global route of ``lde_shard_route_5`` (placement-estimated
+parasitics, shard insertion 334.5 ps at SS against 284.5 ps routed in ``lde_shard_route_4``), and the
+engine was built again from synthesis to global route on them at 6 threads (``make engine-grt
+SHARD_VIEWS=...``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result read from the log
+   * - Clock tree
+     - setup -298.2 ps before repair, -57.9 ps after; hold +9.4 ps with 3,911 hold buffers; fabric
+       registers at 1,145 ps against 1,160 ps for every register on ``scan_clk0``
+   * - Global route
+     - no overflow (10.6% of the resources used); 406 buffers on 322 nets over the slew limits;
+       setup -23.6 ps before repair (``u_shard6/fill_data[130]``), +0.1 ps after, no violating
+       endpoint; hold +10.1 ps after 16 buffers
+
+This is a trial on views from an unrouted shard. The engine to sign off is to be built on the views
+of the routed shard.
+
 Not judged in this record
 -------------------------
 

@@ -293,6 +293,14 @@ lde_engine
      - 0
      - not run
      - 4,773 um2
+   * - Trial on views of the new shard's global route (``lde_engine_route_3.rst``)
+     - global route
+     - +0.1 (global route's estimate; -57.9 after the tree)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------
