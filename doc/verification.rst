@@ -87,7 +87,12 @@ order error, the capture run, the rounding case), after which 27 to 28 of 30 wer
 in control logic, depending on the value array's revision. Two survivors remain. A root clock gate's test enable stuck at 1 leaves the gate open, which changes
 nothing at the ports. A shard's ``value_idle`` stuck at 1 should let requantization start before the
 last value update, but the sequencer sends UPPROJ at least 8 cycles after the last slot and the value
-array itself waits for its pipeline, so no port-level test we found shows it.
+array itself waits for its pipeline, so no port-level test we found shows it. Since the shard's
+port registers load without an enable (``runs/runs.rst``, RTL changes after the freeze), the draw
+holds a third survivor (mutant 8): shard 0's ring output data loading in every cycle (``take`` stuck
+at 1 as its enable). The next shard reads it only in the cycle that ``ring_out_valid`` marks, and
+in that cycle it holds the same sum, so no port shows it either. That draw catches 27 of 30, and 20
+of 20 in control logic.
 
 The shard's draw (default seed) left one survivor in the value array's arithmetic: in lane 7, bit 7 of
 the accumulator read as 0 in the row of Booth digit 1, when that digit of p' is 2 or -2. That row then
