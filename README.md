@@ -92,6 +92,10 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - The engine's detailed route of `lde_engine_route_3` was stopped 14 minutes in, to keep the
   machine's memory for the shard's route beside CI. The engine's `drc` and `mutants`, unfinished in
   `lde_engine_signoff_2`, have not been judged on a rebuilt layout.
+- On the changed shard RTL the engine's mutant draw catches 27 of 30 (28 before) and 20 of 20 in
+  control logic. The new survivor (shard 0's ring output data loading in every cycle) shows at no
+  port, because the next shard reads that register only under `ring_out_valid`, with the reasons
+  in *Thrift-LDE verification*; no test for it exists.
 - The shard's mutant survivors 26 and 111 would show at the shard's own ports with its ring input
   held back by three slots, which needs a bench of the shard alone; survivor 24 needs a
   cycle-exact head latency, which the specification does not state.
