@@ -148,6 +148,32 @@ lde_shard
      - 0
      - 0 (sign-off drc)
      - 8,402
+   * - Port registers without enables, chain ends on port registers, ungated tree shortened
+       (``lde_shard_route_5.rst``)
+     - clock tree
+     - +0.2
+     - not read
+     - +10.0 (1,409 hold buffers)
+     - not run
+     - not run
+     - not read
+   * - Same, global route with 20 ps of hold margin (``lde_shard_route_5.rst``)
+     - global route, stopped in hold repair (2,257 buffers for 7,942 endpoints)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - Same, global route with 16 ps of hold margin and 25% slew margin (``lde_shard_route_5.rst``)
+     - GDS; partial sign-off (slack passes; electrical fails at port_buffers, scan_out[2]; clocks
+       not judged at the record); full run lde_shard_signoff_5 not ended
+     - +14.5 (sign-off, extracted)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 (router)
+     - not read
 
 lde_engine
 ----------

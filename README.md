@@ -72,13 +72,13 @@ Changed in this pass, with the runs that judged them:
   `doc/verification.rst`.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Shard `slack` and `electrical`: hold -0.65 ps at three FF endpoints and one clock-gate enable at
-  331.9 ps of slew (320 allowed). The ECO that mends both could not be routed, so the next layout
-  should reach the routed wire with a larger hold and slew margin at the global route instead.
-- Shard `clocks`: port registers up to 65.1 ps off the mean clock arrival (47.2 allowed). Early are
-  the last flops of the scan chains, which drive `scan_out`, and three clock gates whose enables
-  come straight from ports. The fix needs a rebuild: those enables registered in the RTL, as was
-  done for the fill buffer, and chain ends chosen among registers at the mean.
+- Shard, fifth layout (`lde_shard_route_5`, routed clean with hold and slew margins of 16 ps and
+  25% at the global route, no ECO): a partial sign-off passes `slack` (setup +14.5 ps, hold
+  +10.5 ps) and slew (worst 297.3 ps), so the `slack` row is removed. `electrical` now fails on
+  `scan_out[2]`, which its chain end drives with no output buffer, and `clocks` (65.1 ps in
+  `lde_shard_signoff_4`, from two early chain ends and eight late ungated registers with a
+  synchronous reset) had not been judged on it. The full sign-off `lde_shard_signoff_5` had not
+  ended at this record.
 - Engine `slack`: `scan_out[4]` misses its output budget by 45.7 ps, hold misses at the fill bus
   into `u_shard1` (-19.9 ps at FF) and, in the test modes, at the fabric domain's inputs
   (-121.5 ps at SS). `electrical`: 26 pins over the slew limit (373 ps) on placement buffers of long
@@ -113,7 +113,11 @@ sign-off reports of that pass (listed with their reasons in `runs/runs.rst`): th
 buffer takes its gate enables from its own registers (shard `clocks`), and the shard's
 simulation-only assertions wait for the first reset (engine `gatesim`). The bench (16 runs) and
 coverage passed on the changed RTL (`signoff run signoff/lde_engine.toml --only
-lock,design,bench,coverage`). Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
+lock,design,bench,coverage`). It changed again at commit 1d953a3 for the shard's `clocks` report of
+`lde_shard_signoff_4`: the shard's probability pair, command and ring input registers load on every
+cycle, so that no clock gate takes its enable straight from a port. On that RTL the engine's lock,
+design, bench, coverage (98.5% of lines, 98.1% of branches) and mutants (27 of 30, 20 of 20 in
+control logic) pass, and so do the shard's bench and coverage (98.8%, 98.2%). Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
 98.1% of branches at the engine, and 98.8% and 98.2% over the shard's units, with no exclusion
 (`signoff run --only coverage`, which CI runs). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit and in `runs/runs.rst`.
