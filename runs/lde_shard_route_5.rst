@@ -134,7 +134,9 @@ judged two of the three:
   stitcher joins the chain end to it; some later repair step removed this one, which we had not
   traced at this record. The fix belongs in the flow (keep the scan output buffers, or put one back
   after the last repair), and needs a rebuild from placement.
-- ``clocks`` was still running.
+- ``clocks`` was still running. Our own reading of that run's SS arrivals (its timing tables, not
+  its verdict) puts the 853 port registers at -30.8 to +40.0 ps of the mean of 342.5 ps, none
+  beyond 47.2 ps; TT and FF had not been written.
 
 After the partial run, a script in the build folder goes on with the picture and congestion map,
 ``make shard-views`` and the project's own checks (``check-floorplan-shard`` on ``6_final.odb``,
