@@ -72,14 +72,21 @@ Changed in this pass, with the runs that judged them:
   on every cycle, so that no clock gate takes an enable straight from a port; each chain ends on
   the flop nearest its `scan_out` pin whose data comes straight from an input port; the ungated
   register tree is brought to the mean arrival; and the global route repairs hold with 16 ps and
-  slew with 25% of margin. Its detailed route was still running when this pass landed.
+  slew with 25% of margin. It routed clean without an ECO (19,019 violations after the first pass, then 0, in 169 minutes) and was streamed to GDS; its full sign-off was still running when this pass landed.
 - The shift simulation of the flat routed engine now builds in about 15 minutes (93 before) and
   passes on every chain; shift IR and idle power were measured on the routed levels
   (`lde_engine_scan_sim_1`). `make signoff` now runs every own check after the two sign-off runs.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Both levels need sign-off on the new layouts: the shard's `lde_shard_route_5` to its final
-  stage, views and full run, then the engine built again on those views with the flow of
+- Shard, fifth layout (`lde_shard_route_5`, routed clean with hold and slew margins of 16 ps and
+  25% at the global route, no ECO): a partial sign-off passes `slack` (setup +14.5 ps, hold
+  +10.5 ps) and slew (worst 297.3 ps), so the `slack` row is removed. `electrical` now fails on
+  `scan_out[2]`, which its chain end drives with no output buffer, and `clocks` (65.1 ps in
+  `lde_shard_signoff_4`, from two early chain ends and eight late ungated registers with a
+  synchronous reset) had not been judged on it. The full sign-off `lde_shard_signoff_5` had not
+  ended at this record.
+- Both levels need sign-off on the new layouts: the shard's `lde_shard_route_5` its views and
+  full run, then the engine built again on those views with the flow of
   `lde_engine_route_3` and routed, its full run, flat timing, the shift simulation, shift IR and
   idle power. Until then the rows of `lde_shard_signoff_4`, `lde_engine_signoff_2` and
   `lde_engine_flat_2` stand, each with the fix that has been made for it.
