@@ -24,7 +24,7 @@ cause. The table of runs is `runs/runs.rst`.
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | open: setup +23.6 ps; hold -0.65 ps at 3 FF endpoints (the ECO that repairs it could not be routed, `lde_shard_eco_1`) | `signoff run` in `lde_shard_signoff_4` | 01476f1 |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met on the fifth layout in a partial run (`slack`, `clocks`, `electrical` only): setup +14.5 ps, hold +10.5 ps (`lde_shard_route_5`); the last full run had hold -0.65 ps at 3 FF endpoints (`lde_shard_signoff_4`) | `signoff run --only` in `lde_shard_route_5` | 6f6d9c8 |
 | Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup passes at every register, `scan_out[4]` -45.7 ps; func hold -13.1 ps (SS), -19.9 ps (FF) at the fill bus; shift and capture hold -121.5 ps (SS) at the fabric domain's inputs; the next layout `lde_engine_route_3`, on the previous shard's views, has no setup miss and hold +9.0 ps at its global route's estimate and is not signed off | `signoff run` in `lde_engine_signoff_2` | 2abe2af |
 | Flat timing across the hierarchy | closed | open: func setup -264 ps (fill bus into the far shards, which the views pass), hold -30 ps; shift and capture hold -116 ps; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_2` | 2abe2af |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
@@ -85,7 +85,7 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
   `lde_shard_signoff_4`, from two early chain ends and eight late ungated registers with a
   synchronous reset) had not been judged on it. The full sign-off `lde_shard_signoff_5` had not
   ended at this record.
-- Both levels need sign-off on the new layouts: the shard's `lde_shard_route_5` its views and
+- Both levels need sign-off on the new layouts: the shard's `lde_shard_route_5` needs its views and
   full run, then the engine built again on those views with the flow of
   `lde_engine_route_3` and routed, its full run, flat timing, the shift simulation, shift IR and
   idle power. Until then the rows of `lde_shard_signoff_4`, `lde_engine_signoff_2` and
