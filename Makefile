@@ -79,7 +79,7 @@ $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 # The ECO on the routed database (mk/eco.mk): hold, slew and the clock buffers on the rails
 $(SHARD_KEYS)/eco.key: $(SHARD_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< flow/lde_shard/eco.tcl flow/lde_shard/clock_rails.tcl mk/eco.mk \
-		scripts/extract_spef.tcl -- "skip $(SHARD_SKIP_ECO)"
+		scripts/extract_spef.tcl -- "skip $(SHARD_SKIP_ECO) steps $(SHARD_ECO_STEPS)"
 $(SHARD_KEYS)/final.key: $(SHARD_KEYS)/eco.key FORCE
 	@$(STAMP) $@ $<
 
@@ -128,10 +128,15 @@ $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 	cp $< $@
 
 # ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb.
-# The router's database goes on unchanged by default, because the ECO's detailed route stops on
-# pins without an access point (DRT-1231) on this layout (runs/lde_shard_eco_1.rst).
-# SHARD_SKIP_ECO=0 runs the ECO.
-SHARD_SKIP_ECO ?= 1
+# SHARD_ECO_STEPS names its steps (flow/lde_shard/eco.tcl): ports buffers every output port that a
+# non-buffer drives, slew and hold repair on the extracted wire, rails the clock buffers on the
+# supply rails. The repairs stay out by default: on lde_shard_route_4 the ECO's detailed route
+# stopped on pins without an access point (DRT-1231) after ripping up 516 nets
+# (runs/lde_shard_eco_1.rst), and the flow now reaches the routed wire with its own margins
+# (lde_shard_route_5). The port step adds one cell where the stitcher left a chain end driving its
+# port (scan_out[2] in lde_shard_route_5). SHARD_SKIP_ECO=1 passes the router's database on.
+SHARD_SKIP_ECO ?= 0
+SHARD_ECO_STEPS ?= ports
 .PHONY: shard-eco-stage
 shard-eco-stage: $(SHARD_KEYS)/eco.done
 $(SHARD_KEYS)/eco.done: $(SHARD_KEYS)/eco.key $(SHARD_KEYS)/route.done

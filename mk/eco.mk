@@ -1,5 +1,6 @@
 # lde_shard ECO on the routed database, between the route and the final stage
-#   make shard-eco   slew repair and clock buffers spread over the supply rails (flow/lde_shard/eco.tcl)
+#   make shard-eco   the steps of SHARD_ECO_STEPS (flow/lde_shard/eco.tcl): output buffers at the
+#                    ports, slew and hold repair, clock buffers spread over the supply rails
 #
 # In the stage chain, the route stage keeps its own database as 5_route_unpatched.odb and the ECO
 # writes 5_route.odb, which the final stage reads unchanged:
@@ -42,7 +43,7 @@ shard-eco:
 			LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects \
 			RESULTS_DIR=$(ECO_DIR)/results NUM_CORES=$(ECO_CORES) \
 			LDE_ECO_IN=$(abspath $(LDE_ECO_IN)) LDE_ECO_OUT=$(abspath $(LDE_ECO_OUT)) \
-			LDE_ECO_SPEF=$(ECO_SPEF_DIR)/lde_shard_slow.spef LDE_ECO_RETRY_NETS=$(abspath $(ECO_RETRY_NETS)) \
+			LDE_ECO_SPEF=$(ECO_SPEF_DIR)/lde_shard_slow.spef LDE_ECO_STEPS="$(SHARD_ECO_STEPS)" LDE_ECO_RETRY_NETS=$(abspath $(ECO_RETRY_NETS)) \
 			> /dev/null && break; \
 		cp $(ECO_DIR)/logs/5_eco.log $(ECO_DIR)/logs/5_eco_attempt$$attempt.log; \
 		grep -q "FLW-0947" $(ECO_DIR)/logs/5_eco.log || { grep "ERROR" $(ECO_DIR)/logs/5_eco.log; exit 1; }; \

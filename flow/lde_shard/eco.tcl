@@ -1,6 +1,7 @@
-# lde_shard ECO on the routed database: slew and hold repair, and clock buffers spread over the
-# supply rails
-# Run through the ORFS 'run' target of the shard; LDE_ECO_IN and LDE_ECO_OUT name the databases.
+# lde_shard ECO on the routed database: output buffers at the ports, slew and hold repair, and
+# clock buffers spread over the supply rails
+# Run through the ORFS 'run' target of the shard; LDE_ECO_IN and LDE_ECO_OUT name the databases,
+# LDE_ECO_STEPS the steps (ports, slew, hold, rails) that this run takes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -22,6 +23,14 @@ source_env_var_if_exists FASTROUTE_TCL
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+set steps $::env(LDE_ECO_STEPS)
+foreach step $steps {
+  if {$step ni {ports slew hold rails}} {
+    utl::error FLW 949 "eco: unknown step $step in LDE_ECO_STEPS"
+  }
+}
+puts "eco: steps $steps"
 
 proc report_timing_summary {label} {
   foreach corner $::env(CORNERS) {
@@ -72,6 +81,43 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Output buffers at the ports
+# The scan stitcher joins each chain's last flop to its scan_out port at placement, after the
+# flow has buffered the ports. The global route's design repair buffered every such net but one:
+# in lde_shard_route_5 the flop u_page_buf.g_beat[0].data[247] lies next to scan_out[2] and drives
+# it directly. Sign-off wants a buffer at every port that switches, so each output port whose
+# driver is not a buffer gets one, placed at its driver and legalized below.
+set port_buffers 0
+if {"ports" in $steps} {
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {[string match BUF* [$driver_master getName]]} continue
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$port_buffers"]
+    set port_net [odb::dbNet_create $block "port_net_$port_buffers"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: output buffer [$buffer getName] at $name, driven by [[$driver getInst] getName] ([$driver_master getName])"
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers output buffers added at the ports"
+
 # Slew repair
 # Only the nets that miss the slew limit may change, so every other net is held while
 # repair_design runs. The margin leaves room for the routed wire of the new buffers.
@@ -80,19 +126,21 @@ foreach pin $violators {
   lappend repair_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
 set repair_nets [lsort -unique $repair_nets]
-puts "eco: slew repair on nets $repair_nets"
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[$net getName] in $repair_nets} continue
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
+if {"slew" in $steps} {
+  puts "eco: slew repair on nets $repair_nets"
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getName] in $repair_nets} continue
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
-}
-repair_design -slew_margin 20
-foreach net $held {
-  $net setDoNotTouch 0
+  repair_design -slew_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
 
 # Hold repair
@@ -100,8 +148,10 @@ foreach net $held {
 # six fast-corner endpoints from the fill buffer's address registers still missed by up to
 # 4.8 ps (lde_shard_signoff_3). Here the repair works on the extracted routed parasitics with
 # the same margin, and setup may not get worse.
-puts "eco: hold repair, margin $::env(HOLD_SLACK_MARGIN) ps"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {"hold" in $steps} {
+  puts "eco: hold repair, margin $::env(HOLD_SLACK_MARGIN) ps"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # Legalization of the new and resized cells only
 # repair_design and repair_timing leave their buffers where the estimate put them, off the rows
@@ -130,7 +180,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # Clock buffers on the supply rails, as after the clock tree (a database from before that step)
-source $::env(LDE_ROOT)/flow/lde_shard/clock_rails.tcl
+set moves {}
+if {"rails" in $steps} {
+  source $::env(LDE_ROOT)/flow/lde_shard/clock_rails.tcl
+}
 
 # Wires of every net whose pins changed or moved
 set changed {}
