@@ -130,10 +130,10 @@ judged two of the three:
 - ``electrical``: slew passes (worst 297.3 ps at SS, ``_60654_/A2``). A new failure takes its place:
   ``scan_out[2]`` is driven straight by its chain end, ``u_page_buf.g_beat[0].data[247]``, with no
   output buffer between (``assign scan_out[2] = _00834_`` in the exported netlist, with a
-  ``load_slew`` buffer on the same net). The placement put a buffer on every output port, and the
-  stitcher joins the chain end to it; some later repair step removed this one, which we had not
-  traced at this record. The fix belongs in the flow (keep the scan output buffers, or put one back
-  after the last repair), and needs a rebuild from placement.
+  ``load_slew`` buffer on the same net). Traced later (``lde_shard_eco_2``): the stitcher found
+  no output buffer on the nets of ``scan_out[1]`` and ``scan_out[2]`` at placement and joined both
+  ports to their chain ends; the global route's repair then buffered ``scan_out[1]`` for its load
+  and not ``scan_out[2]``. No repair step removed a buffer, as this record first said.
 - ``clocks`` was still running. Our own reading of that run's SS arrivals (its timing tables, not
   its verdict) puts the 853 port registers at -30.8 to +40.0 ps of the mean of 342.5 ps, none
   beyond 47.2 ps; TT and FF had not been written.
@@ -142,6 +142,37 @@ After the partial run, a script in the build folder goes on with the picture and
 ``make shard-views`` and the project's own checks (``check-floorplan-shard`` on ``6_final.odb``,
 ``report-targets-shard``, ``check-shift-clocks-shard``, ``scan-sim-shard``), whose logs are in
 ``build/`` beside the stage logs.
+
+Full sign-off (lde_shard_signoff_5)
+-----------------------------------
+
+``signoff run signoff/lde_shard.toml -j 4`` on this layout as routed (no ECO, see
+``lde_shard_eco_2``), beside the engine's placement and routes; 2 h 30 min. Excerpt:
+``lde_shard_signoff_5.txt``. The verdict is FAIL:
+
+- 23 checks pass, among them slack in every mode and corner (setup +14.5 ps at SS, hold +10.5 ps
+  at FF), crossings, drc (69 of 342 windows, as the deck samples them), lvs, gatesim, mutants,
+  equiv, rtl, bench and coverage.
+- ``clocks`` (open): port registers now pass at every corner. The clock-pin slew at TT fails:
+  130.5 ps at the ``read_data[2]`` registers (60 allowed, 21 pins). The tree builder put that
+  read-data gate's two leaf buffers (``clkbuf_4_6_0__42743_``, ``clkbuf_4_7_0__42743_``, BUFx8) at
+  x = 51 um, y = 106 to 110 um, and their 9 and 12 registers at x = 80 to 89 um, y = 80 to 88 um,
+  across an SRAM; the buffers' outputs switch in 21 ps and the wire takes the edge to 130 ps
+  (our own reading with the TT Liberty files and ``6_final.spef``). ``lde_shard_route_4`` had no
+  such pin.
+- ``electrical`` (open): ``scan_out[2]`` as above; slew and capacitance pass.
+- ``power`` and ``ir`` (error): the activity simulation's Verilator build of the flat shard had
+  not ended after 60 minutes beside the engine's detailed route. ``record`` then fails because the
+  power figure was not measured. The configuration now triples every time-out (``patience = 3``),
+  and power and IR were run again on their own (``--only power,ir``, see below).
+
+The project's own checks on ``6_final.odb``: ``check-floorplan-shard`` (utilization 55.4%, 6
+macros, 52,979 nets held to M2 to M6, chains of 1,271 and 1,272 flops: all targets met),
+``report-targets-shard`` (SLVT 9.79%, hold buffers 3.70% of the cell area with 4,312 buffers,
+96.93% of the flops gated, clock insertion 256.7 to 377.7 ps, mean 294.1), ``check-shift-clocks-shard``
+(0 of 10,171 scan cells unclocked) and ``scan-sim-shard`` (8 chains of 1,271 and 1,272 cells pass
+in Icarus and Verilator): all pass. Shift IR of the shard, from the flat engine's shift simulation
+(``lde_engine_scan_sim_2``): VDD 0.073%, VSS 0.084% (limit 0.5%).
 
 Before and after
 ----------------

@@ -166,13 +166,21 @@ lde_shard
      - not run
      - not read
    * - Same, global route with 16 ps of hold margin and 25% slew margin (``lde_shard_route_5.rst``)
-     - GDS; partial sign-off (slack passes; electrical fails at port_buffers, scan_out[2]; clocks
-       not judged at the record); full run lde_shard_signoff_5 not ended
+     - GDS; full sign-off ``lde_shard_signoff_5``: FAIL (power and ir timed out, record); open:
+       clock-pin slew at TT (130.5 ps, 21 pins), port buffer at scan_out[2]; 23 checks pass
      - +14.5 (sign-off, extracted)
      - 0
      - +10.5 (FF)
      - 0
-     - 0 (router)
+     - 0 (sign-off drc)
+     - 8,489
+   * - Ports ECO on the routed database (``lde_shard_eco_2.rst``)
+     - detailed route, stopped 10 minutes into pass 1
+     - not read
+     - not read
+     - not read
+     - not run
+     - 694 after pass 0
      - not read
 
 lde_engine
@@ -327,6 +335,16 @@ lde_engine
      - 0
      - not run
      - not read
+   * - Flow of ``lde_engine_route_3`` on the routed shard of ``lde_shard_route_5``
+       (``lde_engine_route_4.rst``)
+     - GDS; full sign-off ``lde_engine_signoff_3`` (see the record for its verdict); flat timing
+       ``lde_engine_flat_3``; shift simulation and shift IR ``lde_engine_scan_sim_2``
+     - -43.3 (sign-off, SS, stream inputs); -121 flat
+     - -403 (sign-off, SS)
+     - -4.8 (FF, func), -100.7 (SS, shift and capture, rst_n)
+     - 0
+     - 0 (router)
+     - 4,709 um2
 
 RTL changes after the freeze
 ----------------------------

@@ -7,39 +7,36 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_shard routed (run lde_shard_route_4)](runs/lde_shard_6_final.png)
+![lde_engine routed with its eight shards (run lde_engine_route_4)](runs/lde_engine_6_final.png)
 
-The design is **not signed off**. The last full sign-off of each level is still that of the
-previous pass: the shard's fourth layout (`lde_shard_signoff_4`) misses hold by 0.65 ps at three
-endpoints, one slew pin and port-register skew, and the engine built on its views
-(`lde_engine_signoff_2`) misses hold at the fill bus and in the test modes, slew at 26 pins, port
-skew and a scan-chain crossing, while flat timing finds the fill bus 264 ps late
-(`lde_engine_flat_2`). This pass fixed the causes in the RTL, the views and the flows and rebuilt
-both levels on them: the shard as `lde_shard_route_5`, and the engine through global route as
-`lde_engine_route_3`, where it meets setup with no overflow and hold +9.0 ps. Neither new layout
-has been signed off yet (see *Status*). Every miss stands in `signoff/pending` with its figure and
-cause. The table of runs is `runs/runs.rst`.
+The design is **not signed off**. Both levels were rebuilt in this pass and run through sign-off
+in full: the shard's fifth layout (`lde_shard_signoff_5`) meets setup and hold in every mode and
+corner and misses clock-pin slew at TT on 21 registers, one port buffer, and its power and IR
+checks timed out; the engine built on that shard's views (`lde_engine_signoff_3`) misses setup
+by 43 ps at the stream inputs, hold by 4.8 ps at the fill bus and by 101 ps at `rst_n` in the
+test modes, slew on the scan-mode select nets, and port skew by 2 ps. Flat timing of both netlists
+(`lde_engine_flat_3`) improved from -264 to -121 ps of setup. Every miss stands in
+`signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met on the fifth layout in a partial run (`slack`, `clocks`, `electrical` only): setup +14.5 ps, hold +10.5 ps (`lde_shard_route_5`); the last full run had hold -0.65 ps at 3 FF endpoints (`lde_shard_signoff_4`) | `signoff run --only` in `lde_shard_route_5` | 6f6d9c8 |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup passes at every register, `scan_out[4]` -45.7 ps; func hold -13.1 ps (SS), -19.9 ps (FF) at the fill bus; shift and capture hold -121.5 ps (SS) at the fabric domain's inputs; the next layout `lde_engine_route_3`, on the previous shard's views, has no setup miss and hold +9.0 ps at its global route's estimate and is not signed off | `signoff run` in `lde_engine_signoff_2` | 2abe2af |
-| Flat timing across the hierarchy | closed | open: func setup -264 ps (fill bus into the far shards, which the views pass), hold -30 ps; shift and capture hold -116 ps; 32 untimed shard-0 flops | `make flat-timing` in `lde_engine_flat_2` | 2abe2af |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +14.5 ps (SS), hold +10.5 ps (FF) | `signoff run` in `lde_shard_signoff_5` | see runs.rst |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -43.3 ps at `s_axis_tdata` (25 endpoints); func hold -4.8 ps at FF at the fill bus into `u_shard1` (17); shift and capture hold -100.7 ps at SS from `rst_n` into the core reset synchronizer (9); every other item met | `signoff run` in `lde_engine_signoff_3` | see runs.rst |
+| Flat timing across the hierarchy | closed | open: func setup -121 ps on a scan hop that the functional constraints declare false but flat timing cannot (see pending), -87 ps at `s_axis_tdata`; func hold -13 ps (FF); shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_3` | see runs.rst |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
-| head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_route_1` | 70aa9f9 |
-| Shard cells | plan 27,000, limit 54,000 | 47,000 synthesized, 51,304 placed | `lde_shard_route_3` | fd1067f |
-| Engine own cells | plan 15,000, limit 30,000 | 28,194 after the tree (the detailed placer's count) | `lde_engine_cts_4` | 9001e61 |
-| SLVT share | <= 32% of cells | shard 11.45% (`lde_shard_route_4`); engine as built 11.2% (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
-| Hold buffers | < 8% of cell area | shard 2.39%; engine's own 4.49%, as built 2.51% (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
-| Flops behind clock gates | >= 95% | shard 97.7% of its own; 99.3% of the engine as built (`lde_engine_route_2`) | `make report-targets` | 2abe2af |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.223%, VSS 0.217% (`lde_shard_signoff_4`); engine VDD 1.64%, VSS 1.60% at the bump pads (`lde_engine_signoff_2`) | `signoff run` | 01476f1, 2abe2af |
-| Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power (0.4% and 2.0% at its own) | closed on the routed levels of the last pass: shard VDD 0.073%, VSS 0.088%; engine VDD 0.259%, VSS 0.251% | `make shift-ir` in `lde_engine_scan_sim_1` (`lde_engine_route_2`, `lde_shard_route_4`) | a928237 |
-| Idle power | <= 15% of full load | 2.7% for the whole engine (5.89 of 216.9 mW at TT) | `make idle-power` in `lde_engine_scan_sim_1` (`lde_engine_route_2`, `lde_shard_route_4`) | a928237 |
-| Shard power, peak decode window | recorded | 67.1 mW (41.9 mW in the SRAMs) | `signoff run` in `lde_shard_route_3` | fd1067f |
-| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops; the flat routed engine's 8 chains of 10,762 and 10,754 cells (586 of the top, 3 lockup latches, a shard chain in each of the 8 shards) pass the shift simulation with the four phases (`lde_engine_scan_sim_1`), the shard alone in Icarus and Verilator | `make scan-chains scan-sim` | a928237 |
-| Every scan cell clocked in shift | all | shard 9,947 and engine 4,603 of all, on the routed databases (the earlier SDC left 9,731 of the shard's untimed) | `make check-shift-clocks` | fb8f320 |
+| head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
+| Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,738 routed | sign-off `size` in `lde_shard_signoff_5` | see runs.rst |
+| Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_3`); 32,391 cells as routed, with 4,199 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
+| SLVT share | <= 32% of cells | shard 9.79%; engine's own 7.96%, as built 9.66% | `make report-targets` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
+| Hold buffers | < 8% of cell area | shard 3.70%; engine's own 6.59%, as built 3.89% | `make report-targets` | see runs.rst |
+| Flops behind clock gates | >= 95% | shard 96.93% of its own; 99.28% of the engine as built | `make report-targets` | see runs.rst |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: not measured on this layout (time-out, run again on its own, see *Status*); engine: passes in `lde_engine_signoff_3`, but with the bump pads of the earlier floorplan, run again on its own | `signoff run` | see runs.rst |
+| Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make shift-ir` in `lde_engine_scan_sim_2` | see runs.rst |
+| Idle power | <= 15% of full load | 2.7% on the levels of the previous pass (`lde_engine_scan_sim_1`); on this pass's layouts see *Status* | `make idle-power` | a928237 |
+| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops; the flat routed engine's 8 chains of 10,762 and 10,754 cells (586 of the top, 3 lockup latches, a shard chain in each of the 8 shards) pass the shift simulation with the four phases | `make scan-sim` in `lde_engine_scan_sim_2` | see runs.rst |
+| Every scan cell clocked in shift | all | shard 10,171 and engine 4,712 of all, on the routed databases | `make check-shift-clocks` | see runs.rst |
 
 ## Status
 
@@ -47,67 +44,50 @@ Closed: the specification with its review table, the reference model, the RTL of
 full size (frozen, see below), the engine testbench, coverage and mutants in CI, the four-state reset
 simulation, constraints for every mode at both levels, and the project's own checks for the SLVT
 share, hold-buffer area, gated flops, clock insertion, routing layers, floorplan targets, scan
-clocking and the shift simulations of the shard and the flat engine. At the shard, the fourth layout (`lde_shard_signoff_4`)
-passes every sign-off check but three: lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners,
-parasitics, sdc, constrained, exceptions, ir and setup in every mode.
+clocking and the shift simulations of the shard and the flat engine.
 
-Changed in this pass, with the runs that judged them:
-- The shard's views take setup at a 100 ps input edge and hold at an ideal edge, and each data
-  input carries that edge as its transition limit, so that the engine buffers and checks the edges
-  it brings to a shard. Flat timing had found the fill bus 280 ps slower into a shard than the
-  scalar views said. The engine's placement now puts 2,429 buffers on the nets over the limits
-  (`lde_engine_route_3`).
-- The engine's hclk mux takes its test clock from a tap of phase 0's tree instead of a chain of
-  25 delay buffers from the port, whose cells, derated apart from the core's tree, had put the
-  fabric registers 178 ps after the test modes' reference. Port-register groups are padded to the
-  mean of every register, `scan_out` keeps its functional budget in the flow, and the AHB and scan
-  inputs get hold repair for the test modes. At the global route of `lde_engine_route_3` the
-  engine has no overflow, no setup miss and hold +9.0 ps, with hold buffers at 5.7% of the area.
-  A hold margin of 25 ps everywhere cost 12% and was dropped. The layout stands on the views of the
-  previous shard and is not the one to sign off.
-- The functional mode's false path through the scan inputs is removed, since it matched no path,
-  and the crossing entries follow the new chain ends.
-- The shard (`lde_shard_route_5`): its probability pair, command and ring input registers load
-  on every cycle, so that no clock gate takes an enable straight from a port; each chain ends on
-  the flop nearest its `scan_out` pin whose data comes straight from an input port; the ungated
-  register tree is brought to the mean arrival; and the global route repairs hold with 16 ps and
-  slew with 25% of margin. It routed clean without an ECO (19,019 violations after the first pass, then 0, in 169 minutes) and was streamed to GDS; its full sign-off was still running when this pass landed.
-- The shift simulation of the flat routed engine now builds in about 15 minutes (93 before) and
-  passes on every chain; shift IR and idle power were measured on the routed levels
-  (`lde_engine_scan_sim_1`). `make signoff` now runs every own check after the two sign-off runs.
+This pass, with the runs that judged it:
+- The shard's fifth layout (`lde_shard_route_5`: port-enabled clock gates out of the RTL, chains
+  ending on port registers, the ungated tree brought to the mean, 16 ps hold and 25% slew margins
+  at the global route) was signed off in full (`lde_shard_signoff_5`). Slack passes in every mode
+  and corner, and port-register skew now passes too (65.1 ps before). It fails clock-pin slew at
+  TT at 21 `read_data[2]` registers, whose two leaf buffers the tree builder placed across an SRAM
+  from them, and `port_buffers` at `scan_out[2]`: the scan stitcher found no output buffer on that
+  port's net and joined the port to its chain end. An ECO that adds the buffer (`make shard-final
+  SHARD_SKIP_ECO=0`, step `ports`) made the router work over the whole shard again, 694 violations
+  after a 48-minute first pass, and was stopped (`lde_shard_eco_2`). The power and IR checks
+  timed out at 60 minutes beside the engine's route; both configurations now triple the
+  time-outs.
+- The engine was built from synthesis on that shard's views and routed clean in 105 minutes
+  (`lde_engine_route_4`). Its sign-off (`lde_engine_signoff_3`) passes crossings, exceptions,
+  sdc, power and most of timing; the test-mode hold miss fell from -121.5 to -100.7 ps and moved
+  to `rst_n`, whose hold the flow constraints set false; the functional hold miss fell from -19.9
+  to -4.8 ps; port skew from 68.3 to 49.3 ps. New misses: the `scan_mode` net and the phase
+  muxes' select inverters are unbuffered over 170 um (slew up to 0.92 ns), since the flow holds
+  `scan_mode` constant and its design repair leaves such nets; 29 shard inputs over the views'
+  100 ps edge limit.
+- Flat timing (`lde_engine_flat_3`): the fill bus, 264 ps late before, is no longer among the
+  worst paths.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- Shard, fifth layout (`lde_shard_route_5`, routed clean with hold and slew margins of 16 ps and
-  25% at the global route, no ECO): a partial sign-off passes `slack` (setup +14.5 ps, hold
-  +10.5 ps) and slew (worst 297.3 ps), so the `slack` row is removed. `electrical` now fails on
-  `scan_out[2]`, which its chain end drives with no output buffer, and `clocks` (65.1 ps in
-  `lde_shard_signoff_4`, from two early chain ends and eight late ungated registers with a
-  synchronous reset) had not been judged on it. The full sign-off `lde_shard_signoff_5` had not
-  ended at this record.
-- Both levels need sign-off on the new layouts: the shard's `lde_shard_route_5` needs its views and
-  full run, then the engine built again on those views with the flow of
-  `lde_engine_route_3` and routed, its full run, flat timing, the shift simulation, shift IR and
-  idle power. Until then the rows of `lde_shard_signoff_4`, `lde_engine_signoff_2` and
-  `lde_engine_flat_2` stand, each with the fix that has been made for it.
-- The engine's clock tree is about 100 ps deeper than in `lde_engine_route_2` (mean 969 against
-  865 ps at SS), and on-chip variation over that latency narrows the stream inputs' window between
-  hold and setup. The global route's repair closed it on its estimate; the routed wire is not yet
-  judged. Placement estimates put the spine's clock about 32 ps later than sign-off's extraction
-  does, which the balances cannot see until the global route. A re-balance there stopped the
-  step's design repair (`EST-0104`) and was dropped.
-- The engine's detailed route of `lde_engine_route_3` was stopped 14 minutes in, to keep the
-  machine's memory for the shard's route beside CI. The engine's `drc` and `mutants`, unfinished in
-  `lde_engine_signoff_2`, have not been judged on a rebuilt layout.
-- On the changed shard RTL the engine's mutant draw catches 27 of 30 (28 before) and 20 of 20 in
-  control logic. The new survivor (shard 0's ring output data loading in every cycle) shows at no
-  port, because the next shard reads that register only under `ring_out_valid`, with the reasons
-  in *Thrift-LDE verification*; no test for it exists.
-- The shard's mutant survivors 26 and 111 would show at the shard's own ports with its ring input
-  held back by three slots, which needs a bench of the shard alone; survivor 24 needs a
+- No ECO was made on either routed level: on this machine an ECO's detailed route reworks the
+  whole layout, at the cost of a full route (`lde_shard_eco_1`, `lde_shard_eco_2`). The fixes
+  wait for the next layouts: an output buffer added by the stitcher, leaf clock buffers next to
+  their registers, `scan_mode` buffered and the select inverters placed at their muxes, the reset
+  inputs in the test-mode hold repair, setup margin at the stream inputs, and a hold false path
+  from hclk to the shards' scan inputs once chain ends are fixed.
+- The engine's IR in `lde_engine_signoff_3` read the bump pads of the earlier floorplan (2.16 um
+  off); `make pads` regenerated them, and power and IR of both levels were run again on their own
+  (see `runs/runs.rst` for whether they ended).
+- Flat timing's script lets OpenSTA's warning that a constraint names no endpoint pass (the
+  functional false path `-to` the shards' `scan_in` pins, which are hierarchical pins in the flat
+  netlist), so its worst functional setup path is one that the constraints declare false.
+- On the changed shard RTL the engine's mutant draw catches 27 of 30 and 20 of 20 in control
+  logic; the survivors are argued invisible at every port in *Thrift-LDE verification*, with no
+  test for them. The shard's survivors 26 and 111 need a bench of the shard alone; 24 needs a
   cycle-exact head latency, which the specification does not state.
-- Idle power takes about 85 minutes, most of it compiling the testbench's workload; it was not
-  made faster.
+- Idle power takes about 85 minutes, most of it compiling the testbench's workload; on this
+  pass's layouts its build was stopped twice by memory beside the sign-off runs.
 
 ## RTL freeze
 
