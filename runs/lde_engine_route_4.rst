@@ -68,3 +68,33 @@ Own checks on the routed levels
      - failed first: every committed bump pad stood 2.16 um off in y from those of this floorplan
        (the cause in the floorplan was not traced). Regenerated with ``make pads``; ``pads-check`` then
        passes
+
+Sign-off (lde_engine_signoff_3)
+-------------------------------
+
+``signoff run signoff/lde_engine.toml -j 4`` from 00:26, beside the own checks below. At this
+record (after 1 h 52 min) it had judged every check but ``drc``, ``mutants`` and ``record``, so the
+run's report and excerpt are not committed; the verdicts below are read from its log
+(``runs/lde_engine_signoff_3.txt`` follows only if the run ends before the record lands).
+
+::
+
+    PASS  lock size placement design structure equiv grid macros parasitics corners bench power
+          lvs sdc ir coverage routing gatesim
+    FAIL  crossings    11 of 12   (only: the pending row lde_engine:crossings is no longer needed)
+    FAIL  exceptions    3 of 4    (only: the pending row lde_engine:exceptions is no longer needed)
+    OPEN  electrical   10 of 19   slew: 56 pins at SS, worst 0.92 ns at the phase muxes' selects
+    OPEN  slack        37 of 45   func setup -43.3 ps (SS), func hold -4.8 ps (FF), test hold -100.7 ps
+    OPEN  constrained  25 of 26   hclk to clk into u_shard0/scan_in[2]: no hold bound
+    OPEN  clocks       14 of 18   port skew 49.3 ps at SS (47.2), lockup-latch clock slew 60.86 ps at TT
+    FAIL  rtl           6 of 7    16 cycle-0 differences at u_shard*/cmd_arg[15] and cmd_op[3]
+
+Both removed pending rows are gone from ``signoff/pending``; every other miss has its row, with
+its cause.
+
+The run's ``ir`` used the bump pads of the earlier floorplan (its script's source boxes stand at
+y = 21.56 um and so on, 2.16 um off those of this floorplan). ``power`` and ``ir`` were run again
+on their own after ``make pads`` (``signoff run signoff/lde_engine.toml --only power,ir --out
+build/signoff/engine4_ir -j 2``, excerpt ``lde_engine_ir_3.txt``): decode-workload drop VDD 0.914%,
+VSS 0.983% at the bump pads (limit 2.0%), both at ``clkbuf_spine_delay_2_58``; 15.4 mW of the
+engine's own cells on the workload at TT.

@@ -228,3 +228,13 @@ Not run or open
   bench and coverage, ``ci-checks`` on this layout's global placement and ``early-shard``, all
   passing. ``early-engine`` was not run.
 - The stitcher's error when no port register is left for a chain end (FLW-914) was not forced.
+
+Power and IR, run again (lde_shard_power_5)
+--------------------------------------------
+
+``signoff run signoff/lde_shard.toml --only power,ir --out build/signoff/shard5_power -j 2``
+with ``patience = 3``, beside the engine's sign-off: both pass (excerpt ``lde_shard_power_5.txt``).
+67.27 mW on the decode workload at TT, 41.95 of it in the SRAMs; every pin annotated; static drop
+VDD 0.174%, VSS 0.172% at ``clkbuf_sram_2`` (limit 0.4%; 0.223% and 0.217% in
+``lde_shard_signoff_4``). The full run's ``record`` failure, a power figure not measured, is thereby
+measured, but not in a full run.

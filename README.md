@@ -10,13 +10,15 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 ![lde_engine routed with its eight shards (run lde_engine_route_4)](runs/lde_engine_6_final.png)
 
 The design is **not signed off**. Both levels were rebuilt in this pass and run through sign-off
-in full: the shard's fifth layout (`lde_shard_signoff_5`) meets setup and hold in every mode and
-corner and misses clock-pin slew at TT on 21 registers, one port buffer, and its power and IR
-checks timed out; the engine built on that shard's views (`lde_engine_signoff_3`) misses setup
-by 43 ps at the stream inputs, hold by 4.8 ps at the fill bus and by 101 ps at `rst_n` in the
-test modes, slew on the scan-mode select nets, and port skew by 2 ps. Flat timing of both netlists
-(`lde_engine_flat_3`) improved from -264 to -121 ps of setup. Every miss stands in
-`signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
+in full. The shard's fifth layout (`lde_shard_signoff_5`) meets setup and hold in every mode and
+corner and port-register skew, and misses clock-pin slew at TT on 21 registers and one port
+buffer; its power and IR checks timed out there and pass when run again on their own. The engine
+built on that shard's views (`lde_engine_signoff_3`, not ended at this record: drc and mutants
+outstanding) misses setup by 43 ps at the stream inputs, hold by 4.8 ps at the fill bus and by
+101 ps at `rst_n` in the test modes, slew on the scan-mode select nets, port skew by 2 ps, one hold
+bound and the random RTL comparison in cycle 0. Flat timing of both netlists (`lde_engine_flat_3`)
+improved from -264 to -121 ps of setup. Every miss stands in `signoff/pending` with its figure and
+cause. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
@@ -32,7 +34,7 @@ test modes, slew on the scan-mode select nets, and port skew by 2 ps. Flat timin
 | SLVT share | <= 32% of cells | shard 9.79%; engine's own 7.96%, as built 9.66% | `make report-targets` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
 | Hold buffers | < 8% of cell area | shard 3.70%; engine's own 6.59%, as built 3.89% | `make report-targets` | see runs.rst |
 | Flops behind clock gates | >= 95% | shard 96.93% of its own; 99.28% of the engine as built | `make report-targets` | see runs.rst |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | shard: not measured on this layout (time-out, run again on its own, see *Status*); engine: passes in `lde_engine_signoff_3`, but with the bump pads of the earlier floorplan, run again on its own | `signoff run` | see runs.rst |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.174%, VSS 0.172% (`lde_shard_power_5`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`) | `signoff run --only power,ir` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make shift-ir` in `lde_engine_scan_sim_2` | see runs.rst |
 | Idle power | <= 15% of full load | 2.7% on the levels of the previous pass (`lde_engine_scan_sim_1`); on this pass's layouts see *Status* | `make idle-power` | a928237 |
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops; the flat routed engine's 8 chains of 10,762 and 10,754 cells (586 of the top, 3 lockup latches, a shard chain in each of the 8 shards) pass the shift simulation with the four phases | `make scan-sim` in `lde_engine_scan_sim_2` | see runs.rst |
@@ -77,8 +79,12 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
   inputs in the test-mode hold repair, setup margin at the stream inputs, and a hold false path
   from hclk to the shards' scan inputs once chain ends are fixed.
 - The engine's IR in `lde_engine_signoff_3` read the bump pads of the earlier floorplan (2.16 um
-  off); `make pads` regenerated them, and power and IR of both levels were run again on their own
-  (see `runs/runs.rst` for whether they ended).
+  off); `make pads` regenerated them, and power and IR were run again on their own and pass
+  (`lde_engine_ir_3`), as did the shard's, whose full run had timed out (`lde_shard_power_5`).
+- The engine's `rtl` check finds cycle-0 differences at the shards' `cmd_arg[15]` and `cmd_op[3]`:
+  unreset registers only ever written with 0, which synthesis ties to 0. After reset no port shows
+  it; the fix is an RTL change, not made in this pass.
+- The engine's full sign-off had not ended at this record (drc, mutants and record outstanding).
 - Flat timing's script lets OpenSTA's warning that a constraint names no endpoint pass (the
   functional false path `-to` the shards' `scan_in` pins, which are hierarchical pins in the flat
   netlist), so its worst functional setup path is one that the constraints declare false.
