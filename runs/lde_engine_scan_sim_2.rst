@@ -38,4 +38,12 @@ Idle power
 
 ``make idle-power`` was stopped twice by the machine's memory: its Verilator build (5.5 GB) was
 the process chosen when the engine's sign-off and the flat timing sessions (7 GB each) ran beside
-it. See the status at the end of this record.
+it. The third run passed (76 minutes, beside the engine's sign-off):
+
+::
+
+    lde_engine busy 13099.7 to 18278.6 ns: own cells 15.352 mW; idle 18374.4 to 18449.8 ns: 4.705 mW
+    lde_shard cells 0.151 mW idle, 25.212 mW full load, ratio 0.006
+    engine (8 shards and top) cells 5.917 mW idle, 217.046 mW full load
+    SRAM estimate, not in the ratio: 24.0 mW idle, 192.0 mW full load (48 macros)
+    engine idle/full 0.027, limit 0.150: PASS

@@ -13,8 +13,7 @@ The design is **not signed off**. Both levels were rebuilt in this pass and run 
 in full. The shard's fifth layout (`lde_shard_signoff_5`) meets setup and hold in every mode and
 corner and port-register skew, and misses clock-pin slew at TT on 21 registers and one port
 buffer; its power and IR checks timed out there and pass when run again on their own. The engine
-built on that shard's views (`lde_engine_signoff_3`, not ended at this record: drc and mutants
-outstanding) misses setup by 43 ps at the stream inputs, hold by 4.8 ps at the fill bus and by
+built on that shard's views (`lde_engine_signoff_3`, not ended at this record: drc outstanding) misses setup by 43 ps at the stream inputs, hold by 4.8 ps at the fill bus and by
 101 ps at `rst_n` in the test modes, slew on the scan-mode select nets, port skew by 2 ps, one hold
 bound and the random RTL comparison in cycle 0. Flat timing of both netlists (`lde_engine_flat_3`)
 improved from -264 to -121 ps of setup. Every miss stands in `signoff/pending` with its figure and
@@ -36,7 +35,7 @@ cause. The table of runs is `runs/runs.rst`.
 | Flops behind clock gates | >= 95% | shard 96.93% of its own; 99.28% of the engine as built | `make report-targets` | see runs.rst |
 | Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.174%, VSS 0.172% (`lde_shard_power_5`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`) | `signoff run --only power,ir` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make shift-ir` in `lde_engine_scan_sim_2` | see runs.rst |
-| Idle power | <= 15% of full load | 2.7% on the levels of the previous pass (`lde_engine_scan_sim_1`); on this pass's layouts see *Status* | `make idle-power` | a928237 |
+| Idle power | <= 15% of full load | 2.7% for the whole engine (5.92 of 217.0 mW at TT; the top's own cells 4.71 of 15.35 mW, a shard 0.15 of 25.21 mW) | `make idle-power` in `lde_engine_scan_sim_2` | see runs.rst |
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops; the flat routed engine's 8 chains of 10,762 and 10,754 cells (586 of the top, 3 lockup latches, a shard chain in each of the 8 shards) pass the shift simulation with the four phases | `make scan-sim` in `lde_engine_scan_sim_2` | see runs.rst |
 | Every scan cell clocked in shift | all | shard 10,171 and engine 4,712 of all, on the routed databases | `make check-shift-clocks` | see runs.rst |
 
@@ -84,7 +83,8 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - The engine's `rtl` check finds cycle-0 differences at the shards' `cmd_arg[15]` and `cmd_op[3]`:
   unreset registers only ever written with 0, which synthesis ties to 0. After reset no port shows
   it; the fix is an RTL change, not made in this pass.
-- The engine's full sign-off had not ended at this record (drc, mutants and record outstanding).
+- The engine's full sign-off had not ended at this record (drc and record outstanding; mutants
+  passed).
 - Flat timing's script lets OpenSTA's warning that a constraint names no endpoint pass (the
   functional false path `-to` the shards' `scan_in` pins, which are hierarchical pins in the flat
   netlist), so its worst functional setup path is one that the constraints declare false.
@@ -93,7 +93,8 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
   test for them. The shard's survivors 26 and 111 need a bench of the shard alone; 24 needs a
   cycle-exact head latency, which the specification does not state.
 - Idle power takes about 85 minutes, most of it compiling the testbench's workload; on this
-  pass's layouts its build was stopped twice by memory beside the sign-off runs.
+  pass's layouts its build was stopped twice by memory beside the sign-off runs before the third
+  run passed.
 
 ## RTL freeze
 
