@@ -73,7 +73,7 @@ Sign-off (lde_engine_signoff_3)
 -------------------------------
 
 ``signoff run signoff/lde_engine.toml -j 4`` from 00:26, beside the own checks below. At this
-record (after 1 h 52 min) it had judged every check but ``drc``, ``mutants`` and ``record``, so the
+record (after 2 h 13 min) it had judged every check but ``drc`` and ``record`` (``mutants`` passed), so the
 run's report and excerpt are not committed; the verdicts below are read from its log
 (``runs/lde_engine_signoff_3.txt`` follows only if the run ends before the record lands).
 
