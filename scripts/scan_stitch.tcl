@@ -238,9 +238,40 @@ proc lde_scan_connect_output {block name net} {
       }
     }
   }
+  # No output buffer on the port: one is added at the pin, of the kind that the port buffering
+  # gave the other outputs. A port joined straight to its chain end got none later either, and
+  # sign-off's port_buffers failed at scan_out[2] of lde_shard_route_5 (lde_shard_signoff_5).
+  set master ""
+  foreach inst [$block getInsts] {
+    if {[string match "output*" [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      break
+    }
+  }
+  if {$master eq ""} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  }
   $bterm disconnect
-  $bterm connect $net
   lde_remove_dead_driver $block $port_net
+  set safe [regsub -all {[\[\]]} $name _]
+  set buffer [odb::dbInst_create $block $master "output_stitch_$safe"]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_side [odb::dbNet_create $block "net_stitch_$safe"]
+  $bterm connect $port_side
+  [$buffer findITerm Y] connect $port_side
+  [$buffer findITerm A] connect $net
+  foreach supply {VDD VSS} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net ne "NULL"} {
+      [$buffer findITerm $supply] connect $supply_net
+    }
+  }
+  puts "scan_stitch: $name had no output buffer; [$buffer getName] ([$master getName]) added at the pin"
 }
 
 # Stitch

@@ -37,6 +37,80 @@ proc lde_clock_buffer {name master x y} {
   return $inst
 }
 
+# Leaf clock buffers at their registers
+# The tree builder placed the two leaf buffers of one gated group (clkbuf_4_6_0 and clkbuf_4_7_0
+# of the read-data gate) about 40 um from their 9 and 12 registers, across an SRAM, and the routed
+# wire took their clock pins to 130.5 ps of slew at TT (lde_shard_signoff_5, 60 ps allowed). A tree
+# buffer that drives only register clock pins (and the tree's dummy loads) moves to the centre of
+# its registers, dummy loads with it, when it stands more than 20 um from it; its input wire,
+# driven by a buffer a level up, takes the distance.
+proc lde_leaf_buffers {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst} continue
+      if {[string match clkload* [$sink getName]]} {
+        lappend dummies $sink
+        continue
+      }
+      if {![string match SDFH* [[$sink getMaster] getName]]} {
+        set xs {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lappend leaves [list $inst [llength $xs] $centre_x $centre_y \
+      [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $dummies]
+  }
+  return $leaves
+}
+set leaf_reach [expr {20.0 * $units}]
+set moved 0
+foreach leaf [lde_leaf_buffers $block] {
+  lassign $leaf inst sinks centre_x centre_y distance dummies
+  if {$distance <= $leaf_reach} continue
+  # The tree's dummy loads on the leaf net go along with their buffer
+  foreach cell [list $inst {*}$dummies] {
+    set master [$cell getMaster]
+    $cell setLocation [expr {int($centre_x - [$master getWidth] / 2)}] \
+      [expr {int($centre_y - [$master getHeight] / 2)}]
+  }
+  puts [format "cts: leaf buffer %s moved %.1f um to its %d registers" [$inst getName] \
+    [expr {$distance / $units}] $sinks]
+  incr moved
+}
+if {$moved} {
+  detailed_placement
+}
+set far 0
+set farthest 0.0
+foreach leaf [lde_leaf_buffers $block] {
+  set distance [expr {[lindex $leaf 4] / $units}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 1.5 * $leaf_reach / $units} {
+    incr far
+    puts [format "cts: leaf buffer %s still %.1f um from its registers after legalisation" \
+      [[lindex $leaf 0] getName] $distance]
+  }
+}
+puts [format "cts: %d leaf buffers moved to their registers; the farthest now %.1f um away, %d over %.0f um" \
+  $moved $farthest $far [expr {1.5 * $leaf_reach / $units}]]
+
 # Ungated register tree
 # The tree builder puts the ungated registers behind a chain of delay buffers, to meet the gated
 # subtrees. In lde_shard_route_4 they came 9 ps after the mean clock arrival on average at this
