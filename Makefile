@@ -223,8 +223,10 @@ ENGINE_GRT_SKIP_REPAIR ?= 0
 ENGINE_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 ENGINE_GRT_RESISTANCE_AWARE ?= 1
 # Slew margin of the global route's design repair: 26 placement buffers on long spine nets passed
-# the global route's estimate and missed the 320 ps limit on the routed wire (lde_engine_signoff_2)
-ENGINE_GRT_SLEW_MARGIN ?= 15
+# the global route's estimate and missed the 320 ps limit on the routed wire (lde_engine_signoff_2).
+# At a margin of 15, 5 spine buffers still reached 322 to 371 ps, and 29 shard inputs 105 to 261 ps
+# against their views' 100 ps (lde_engine_signoff_3).
+ENGINE_GRT_SLEW_MARGIN ?= 30
 $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE

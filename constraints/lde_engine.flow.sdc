@@ -27,7 +27,9 @@ set_timing_derate -late 1.05
 # few ps worse again. Hold at the shards' clock pins is repaired with 15 ps more. A margin of
 # 25 ps everywhere instead took 8,202 hold buffers, 12% of the engine's cell area, almost all on
 # scan inputs (lde_engine_route_3, clock tree).
-set_clock_uncertainty -hold 23 [get_pins u_shard*/clk]
+# The same bus still missed by 4.8 ps at FF with it (lde_engine_signoff_3), and by 13 ps in flat
+# timing (lde_engine_flat_3): 10 ps more.
+set_clock_uncertainty -hold 33 [get_pins u_shard*/clk]
 
 source /opt/signoff/sdc.tcl
 
@@ -79,11 +81,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # synchronizers in this mode. Each arrives at its own domain's clock edge, without the tree's
 # latency, and the wire is bounded to one clk period whatever the clock phase. An asynchronous
 # input has no hold relation to the clock that samples it: the synchronizer absorbs any arrival.
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock hclk 0 [get_ports hresetn]
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock hclk -max 0 [get_ports hresetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Asynchronous reset inputs: no hold relation, as above
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# In the test modes the tester drives both resets against scan_clk0, and the paths into the
+# synchronizers' first stages then have a hold check: rst_n missed it by 100.7 ps at SS while
+# this file set its hold false (lde_engine_signoff_3). Their hold is repaired here like the AHB
+# inputs', as if they came 120 ps before the mean register; the functional mode, whose
+# constraints keep them asynchronous, loses nothing by it.
+set_input_delay {*}$core -min -120 -add_delay [get_ports rst_n]
+set_input_delay {*}$fabric -min -120 -add_delay [get_ports hresetn]
 
 # Scan ports
 # Shift runs at 10 ns with a 4 ns tester budget. Here they are timed at clk for hold repair; their

@@ -116,6 +116,11 @@ module lde_engine
   logic              bcast_cmd_valid;
   logic [3:0]        bcast_cmd_op;
   logic [15:0]       bcast_cmd_arg;
+  // The top bits of the command fields are constant 0 (lde_seq) and have no register here either
+  logic [2:0]        bcast_cmd_op_q;
+  logic [14:0]       bcast_cmd_arg_q;
+  assign bcast_cmd_op = {1'b0, bcast_cmd_op_q};
+  assign bcast_cmd_arg = {1'b0, bcast_cmd_arg_q};
   logic              softmax_head_start;
   logic              softmax_logit_valid;
   logic [31:0]       softmax_logit;
@@ -329,8 +334,8 @@ module lde_engine
       bcast_cmd_valid <= seq_cmd_valid;
     end
     if (seq_cmd_valid) begin
-      bcast_cmd_op <= seq_cmd_op;
-      bcast_cmd_arg <= seq_cmd_arg;
+      bcast_cmd_op_q <= seq_cmd_op[2:0];
+      bcast_cmd_arg_q <= seq_cmd_arg[14:0];
     end
   end
 

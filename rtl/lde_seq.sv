@@ -99,6 +99,18 @@ module lde_seq
   head_state_t head_state;
 
   // Step shape
+  // Shard command fields: every op code is below 8 and every argument below 2^15, so the top bit
+  // of each field is a constant 0 and has no register. As registers written only with 0 they
+  // started at an unknown value until the first command, while synthesis tied them to 0, and the
+  // random comparison of the netlist with the RTL found the difference at every shard's cmd_arg[15]
+  // and cmd_op[3] in cycle 0 (lde_engine_signoff_3, rtl).
+  logic [2:0]  cmd_op_q;
+  logic [14:0] cmd_arg_q;
+  logic [2:0]  slot_op;
+  assign shard_cmd_op = {1'b0, cmd_op_q};
+  assign shard_cmd_arg = {1'b0, cmd_arg_q};
+  assign slot_op = slot_logit ? (slot_value ? CMD_SLOT_LV[2:0] : CMD_SLOT_L[2:0]) : CMD_SLOT_V[2:0];
+
   logic [13:0] last_token;
   logic [7:0]  last_head;
   logic [14:0] last_slot_before;
@@ -353,8 +365,8 @@ module lde_seq
         route_logit <= 1'b1;
         route_output <= 1'b0;
         shard_cmd_valid <= 1'b1;
-        shard_cmd_op <= CMD_HEAD;
-        shard_cmd_arg <= {14'd0, head[0], head[0]};
+        cmd_op_q <= CMD_HEAD[2:0];
+        cmd_arg_q <= {13'd0, head[0], head[0]};
         softmax_head_start <= 1'b1;
       end
 
@@ -367,8 +379,8 @@ module lde_seq
         page_start <= slot_logit & (slot != {1'b0, last_token}) & (slot[6:0] == 7'h7F);
         grid <= GRID_LAST;
         shard_cmd_valid <= slot_logit | slot_value;
-        shard_cmd_op <= slot_logit ? (slot_value ? CMD_SLOT_LV : CMD_SLOT_L) : CMD_SLOT_V;
-        shard_cmd_arg <= {1'b0, slot};
+        cmd_op_q <= slot_op;
+        cmd_arg_q <= slot;
         if (slot_last) begin
           head_state <= HEAD_UPPROJ;
         end
@@ -378,8 +390,8 @@ module lde_seq
         head_state <= HEAD_FINISH;
         grid <= GRID_LAST;
         shard_cmd_valid <= 1'b1;
-        shard_cmd_op <= CMD_UPPROJ;
-        shard_cmd_arg <= {14'd0, head[0], 1'b0};
+        cmd_op_q <= CMD_UPPROJ[2:0];
+        cmd_arg_q <= {13'd0, head[0], 1'b0};
       end
 
       // Ring sums of the current head
@@ -417,8 +429,8 @@ module lde_seq
         route_logit <= 1'b0;
         route_output <= 1'b0;
         shard_cmd_valid <= 1'b1;
-        shard_cmd_op <= CMD_ABORT;
-        shard_cmd_arg <= 16'd0;
+        cmd_op_q <= CMD_ABORT[2:0];
+        cmd_arg_q <= 15'd0;
         softmax_head_start <= 1'b1;
         out_flush <= 1'b1;
       end

@@ -172,15 +172,63 @@ if {$placed && ![info exists ::env(LDE_SCAN_SEGMENT_END)]} {
 # scan enable cannot hold it off. A synchronizer's first stage there gets a second load from
 # another clock domain, which crossings fails, so it trades places with the nearest earlier
 # flop of its chain that is not one.
+# A segment that ends on the next block's scan input ends on a register of that block's clock. In
+# lde_engine_route_4 chain 2's spine segment ended on a fabric-domain register
+# (u_cdc.snap_perf_head_cycles[28]), and the hclk to clk paths into u_shard0/scan_in[2] then had
+# no hold bound in the functional mode (lde_engine_signoff_3, constrained). The clock ports behind
+# a register are traced back through buffers, inverters, clock gates and the clock muxes' clock
+# inputs; LDE_SCAN_SEGMENT_AVOID names the ports whose registers may not end a segment.
+proc lde_clock_ports {inst} {
+  set ports {}
+  set pending [list [[$inst findITerm CLK] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend pending [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      lappend pending [[$cell findITerm CLK] getNet]
+    } elseif {[string match AO22* $master]} {
+      lappend pending [[$cell findITerm A1] getNet] [[$cell findITerm B1] getNet]
+    }
+  }
+  return [lsort -unique $ports]
+}
+set avoid_ports {}
+if {[info exists ::env(LDE_SCAN_SEGMENT_END)] && [info exists ::env(LDE_SCAN_SEGMENT_AVOID)]} {
+  set avoid_ports $::env(LDE_SCAN_SEGMENT_AVOID)
+}
+proc lde_bad_chain_end {inst avoid_ports} {
+  if {[string match *first_stage* [$inst getName]]} {
+    return 1
+  }
+  foreach port [lde_clock_ports $inst] {
+    if {[lsearch -exact $avoid_ports $port] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {$first + $base + ($chain < $extra ? 1 : 0) - 1}]
   set position $last
-  while {$position >= $first && [string match *first_stage* [[lindex $order $position] getName]]} {
+  while {$position >= $first && [lde_bad_chain_end [lindex $order $position] $avoid_ports]} {
     incr position -1
   }
   if {$position < $first} {
-    utl::error FLW 912 "scan_stitch: chain $chain holds only synchronizer first stages"
+    utl::error FLW 915 "scan_stitch: chain $chain holds no register that may end it"
   }
   if {$position != $last} {
     set end [lindex $order $last]

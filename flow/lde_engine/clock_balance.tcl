@@ -216,10 +216,28 @@ proc lde_port_registers {} {
   return [dict keys $names]
 }
 
-proc lde_balance_port_groups {tolerance} {
+proc lde_range_of {pins clock} {
+  # Earliest and latest slow-corner arrival from clock over the pins
+  set arrivals {}
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {[dict exists $times $clock slow]} {
+      lappend arrivals [expr {[dict get $times $clock slow] * 1e12}]
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 964 "cts: no pin of [lindex $pins 0] ... is clocked by $clock"
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc lde_balance_port_groups {early late} {
   # Port budgets count from the mean arrival over every register of clk, and each port register
   # must sit within 5% of the period of it. Each clock gate whose registers include port registers
-  # gets buffers on its clock input until their mean is no more than tolerance early.
+  # gets buffers on its clock input until its earliest port register is no more than early ps
+  # before the mean, or its latest would pass late ps after it. Padded by their mean to 10 ps,
+  # the groups' earliest registers were still 49.3 ps early on the routed wire
+  # (lde_engine_signoff_3, 47.2 allowed), and the fill inputs into them missed setup by 43 ps.
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set reference [mean_clock_arrival clk slow]
@@ -240,9 +258,11 @@ proc lde_balance_port_groups {tolerance} {
   set padded 0
   dict for {gate pins} $groups {
     set clock_pin [[$block findInst $gate] findITerm CLK]
-    set before [lde_mean_of $pins clk]
+    lassign [lde_range_of $pins clk] first_before last_before
     set added 0
-    while {[lde_mean_of $pins clk] < $reference - $tolerance && $added < 10} {
+    while {1} {
+      lassign [lde_range_of $pins clk] first last
+      if {$first >= $reference - $early || $last >= $reference + $late - 10 || $added >= 10} break
       set index 0
       while {[$block findInst clkbuf_port_delay_$index] ne "NULL"} {
         incr index
@@ -252,8 +272,9 @@ proc lde_balance_port_groups {tolerance} {
       incr added
       incr padded
     }
-    puts [format "clock balance: gate %s, %d port registers from %.0f to %.0f ps (slow) over %d buffers; all registers at %.0f" \
-      $gate [llength $pins] $before [lde_mean_of $pins clk] $added $reference]
+    lassign [lde_range_of $pins clk] first last
+    puts [format "clock balance: gate %s, %d port registers from %.0f..%.0f to %.0f..%.0f ps (slow) over %d buffers; all registers at %.0f" \
+      $gate [llength $pins] $first_before $last_before $first $last $added $reference]
   }
   return $padded
 }

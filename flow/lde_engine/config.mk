@@ -23,6 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LDE_SHARD_VIEWS)/lde_shard_fast.l
 # The spine's own scan segment of chain k ends on u_shard0's scan_in[k], where the RTL's chain
 # through the shards begins
 export LDE_SCAN_SEGMENT_END = u_shard0
+# and on a register of the core clock: a fabric register there left hclk to clk paths into
+# u_shard0's scan_in without a hold bound in the functional mode
+export LDE_SCAN_SEGMENT_AVOID = hclk
 export PRE_FLOORPLAN_TCL = $(LDE_LEVEL_DIR)/size.tcl
 export FOOTPRINT_TCL = $(LDE_LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LDE_LEVEL_DIR)/pdn.tcl

@@ -42,6 +42,65 @@ foreach name $::lde_phase_muxes {
 }
 puts "cts: phase muxes fed from [$clock_input getName]"
 
+# Mode select at the clock muxes
+# scan_mode drove its 16 pins unbuffered from the top edge, and each clock mux's select inverter
+# (INVx1) stayed by the port while the phase muxes sit 170 um below it: their select pins reached
+# 0.92 ns of slew at SS (lde_engine_signoff_3, 320 ps allowed). The flow's design repair leaves
+# the net, which its constraints hold constant. Each select inverter moves to its mux, a buffer by
+# the phase muxes drives their selects and inverters, and a buffer at the port drives the rest.
+proc lde_mode_buffer {name master x y loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 965 "cts: cannot create buffer $name (name taken)"
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  set input_net [[lindex $loads 0] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input_net
+  return $inst
+}
+set mode_net [[$block findBTerm scan_mode] getNet]
+set phase_selects {}
+foreach mux_name [list [$mux0 getName] {*}$::lde_phase_muxes u_clock_ctrl.u_hclk_mux.u_mux] {
+  set mux [$block findInst $mux_name]
+  set inverter [$block findInst [regsub {u_mux$} $mux_name u_select_inv]]
+  if {$mux eq "NULL" || $inverter eq "NULL"} {
+    utl::error FLW 966 "cts: no clock mux or select inverter at $mux_name"
+  }
+  lassign [$mux getLocation] x y
+  $inverter setLocation $x $y
+  if {$mux_name ne "u_clock_ctrl.u_hclk_mux.u_mux"} {
+    foreach iterm [list [$mux findITerm B2] [$inverter findITerm A]] {
+      if {[$iterm getNet] ne $mode_net} {
+        utl::error FLW 967 "cts: the select of $mux_name is not on scan_mode"
+      }
+      lappend phase_selects $iterm
+    }
+  }
+}
+lassign [$mux0 getLocation] x y
+lde_mode_buffer scan_mode_phase_buffer BUFx4_ASAP7_75t_R $x $y $phase_selects
+set port_loads {}
+foreach iterm [$mode_net getITerms] {
+  lappend port_loads $iterm
+}
+set port_box [[$block findBTerm scan_mode] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+lde_mode_buffer scan_mode_port_buffer BUFx4_ASAP7_75t_R $x $y $port_loads
+puts "cts: scan_mode buffered at the port ([llength $port_loads] loads) and at the phase muxes\
+  ([llength $phase_selects] loads); select inverters at their muxes"
+
 # Shard branches
 # Each shard gate takes its phase mux's output, ahead of the spine's tree, over BUFx12 repeaters
 # every 100 um, and sits at the end of that trunk beside the shard's clock pin, in place of the
@@ -193,9 +252,11 @@ for {set phase 0} {$phase < 4} {incr phase} {
 # Lockup latches of phases 1 and 2
 # Their phases had no tree (the muxes were off the clock net), so the last delay buffer drives
 # latches spread over the die: 470 ps of wire at the fast corner. Long clock wires get repeaters
-# every 100 um (at 200 um the latches still saw 231 ps of clock slew, lde_engine_signoff_1).
+# every 70 um (at 200 um the latches still saw 231 ps of clock slew, lde_engine_signoff_1, and at
+# 100 um 60.86 ps at TT, lde_engine_signoff_3, against 60 allowed).
+set ::lde_clock_wire_length 70
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 100
+repair_clock_nets -max_wire_length $::lde_clock_wire_length
 estimate_parasitics -placement
 
 # Gated subtrees to the spine's target
@@ -256,7 +317,7 @@ if {$late_tenth > $spine_target} {
     lde_delay_phase $phase $spine_target $gate_names
   }
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 100
+  repair_clock_nets -max_wire_length $::lde_clock_wire_length
   estimate_parasitics -placement
 }
 set gate_pads 0
@@ -397,8 +458,10 @@ lde_balance_fabric 15
 
 # Port registers to the mean
 # The fill distributor's port registers sat up to 68 ps before the mean of every register on the
-# routed layout (lde_engine_signoff_2), against 47 ps allowed
-lde_balance_port_groups 10
+# routed layout (lde_engine_signoff_2), and 49.3 ps before it with the groups' mean padded to 10 ps
+# (lde_engine_signoff_3), against 47 ps allowed. Each group's earliest register now goes to 15 ps
+# of the mean, its latest staying 25 ps inside it.
+lde_balance_port_groups 15 25
 detailed_placement
 estimate_parasitics -placement
 
