@@ -172,3 +172,24 @@ arc through a scan input is timed in this mode.
   the first stage of a two-flop synchronizer (the bypass for scan mode is deselected by
   ``scan_mode`` = 0; sign-off's crossing check reads the synchronizer's structure), where an
   arrival at any time is resolved by the second stage; the ports keep a one-period bound on setup.
+  The implementation constraints (``constraints/lde_engine.flow.sdc``) keep this exception out:
+  there both inputs have a hold check against the mean register of their clock, 120 ps early, so
+  that the flow repairs the hold that the test modes time (the tester drives the resets on
+  ``scan_clk0``; ``rst_n`` missed it by 100.7 ps at SS in ``lde_engine_signoff_3`` while the flow
+  held it false).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` (``make flat-timing``) times both netlists together, every copy of the
+shard with its own parasitics, one OpenSTA session for each mode and corner. It reads the engine's
+mode constraints as written, with one translation: an exception ``-to`` pins that are all
+hierarchical in the flat netlist (the shards' ``scan_in``, endpoints at the engine's own level,
+where the shard is a macro) is applied ``-through`` them, which selects the same paths. Any warning
+while the constraints are read fails the session. Until this was added, OpenSTA dropped that false
+path with a warning (1551, 'not a valid endpoint') and the script let it pass, so the worst
+functional setup path of ``lde_engine_flat_3`` (-121 ps) was a scan hop that the constraints declare
+false. The check was seen to fail on a copy of the functional constraints with one more exception
+``-to`` a shard's ``scan_in`` pin (``set_multicycle_path``, which is not translated): 'does not apply
+as written: Warning 1551', FAIL. On the netlists of ``lde_engine_route_4`` with ideal clocks and no
+parasitics (a development run), the translated constraints read without a warning.

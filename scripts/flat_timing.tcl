@@ -229,6 +229,34 @@ if {$period_scale != 1} {
     uplevel 1 [list create_clock_as_written {*}$args]
   }
 }
+# The engine's constraints name a few pins of the shards, which are endpoints at the engine's own
+# level (the shard is a macro there) and hierarchical pins in the flat netlist, where no path
+# ends. An exception -to such pins is applied -through them here, which selects the same paths:
+# read as written, OpenSTA dropped the functional mode's false path into the shards' scan inputs
+# with a warning (1551, 'not a valid endpoint') and timed those hops at 943 ps
+# (lde_engine_flat_3).
+set ::through_translations 0
+rename set_false_path set_false_path_as_written
+proc set_false_path {args} {
+  set index [lsearch -exact $args -to]
+  if {$index >= 0} {
+    set objects [lindex $args $index+1]
+    set hierarchical 0
+    foreach object $objects {
+      if {![catch {get_property $object is_hierarchical} value] && $value} {
+        incr hierarchical
+      }
+    }
+    if {$hierarchical && $hierarchical == [llength $objects]} {
+      lset args $index -through
+      incr ::through_translations
+      puts "constraints: set_false_path -to $hierarchical hierarchical pins applied -through them"
+    }
+  }
+  # OpenSTA reads each calling frame's command as a list to name the constraint's file and line,
+  # so this command is written without an argument expansion
+  uplevel 1 [linsert $args 0 set_false_path_as_written]
+}
 need_file $::env(FLAT_ENGINE_SDC)
 need_file $::env(FLAT_SHARD_SDC)
 set here [pwd]
@@ -237,13 +265,18 @@ sta::redirect_string_begin
 set status [catch {source $::env(FLAT_ENGINE_SDC)} message]
 set sdc_output [sta::redirect_string_end]
 cd $here
+rename set_false_path {}
+rename set_false_path_as_written set_false_path
 puts -nonewline $sdc_output
 if {$status} {
   stop "$::env(FLAT_ENGINE_SDC): $message"
 }
+# Any warning while the constraints are read means a constraint that does not apply as written
 foreach line [split $sdc_output "\n"] {
   if {[regexp -nocase {not found|matches nothing|no match} $line]} {
     fail "$::env(FLAT_ENGINE_SDC) names an object that the flat netlist does not have: $line"
+  } elseif {[regexp {^Warning} $line]} {
+    fail "$::env(FLAT_ENGINE_SDC) does not apply as written: $line"
   }
 }
 puts "constraints: $::env(FLAT_ENGINE_SDC)[expr {$period_scale != 1 ? ", periods scaled by $period_scale" : ""}]"
