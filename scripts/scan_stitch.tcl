@@ -266,7 +266,7 @@ proc lde_remove_dead_driver {block net} {
 }
 
 # Chain end: the port itself, or the input of its output buffer
-proc lde_scan_connect_output {block name net} {
+proc lde_scan_connect_output {block name net add_buffer} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     utl::error FLW 913 "scan_stitch: no port $name"
@@ -286,9 +286,18 @@ proc lde_scan_connect_output {block name net} {
       }
     }
   }
-  # No output buffer on the port: one is added at the pin, of the kind that the port buffering
-  # gave the other outputs. A port joined straight to its chain end got none later either, and
-  # sign-off's port_buffers failed at scan_out[2] of lde_shard_route_5 (lde_shard_signoff_5).
+  # Before placement (the floorplan's stitch, by name) the port takes the chain end directly; the
+  # placement's port buffering follows
+  if {!$add_buffer} {
+    $bterm disconnect
+    $bterm connect $net
+    lde_remove_dead_driver $block $port_net
+    return
+  }
+  # No output buffer on the port after placement: one is added at the pin, of the kind that the
+  # port buffering gave the other outputs. A port joined straight to its chain end got none later
+  # either, and sign-off's port_buffers failed at scan_out[2] of lde_shard_route_5
+  # (lde_shard_signoff_5).
   set master ""
   foreach inst [$block getInsts] {
     if {[string match "output*" [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -301,7 +310,16 @@ proc lde_scan_connect_output {block name net} {
   }
   $bterm disconnect
   lde_remove_dead_driver $block $port_net
+  # Names are taken afresh: a net of an earlier stitch may keep its name after its buffer is gone
   set safe [regsub -all {[\[\]]} $name _]
+  set suffix ""
+  set index 0
+  while {[$block findInst "output_stitch_$safe$suffix"] ne "NULL" ||
+         [$block findNet "net_stitch_$safe$suffix"] ne "NULL"} {
+    incr index
+    set suffix "_$index"
+  }
+  set safe $safe$suffix
   set buffer [odb::dbInst_create $block $master "output_stitch_$safe"]
   set box [$bterm getBBox]
   set core [$block getCoreArea]
@@ -346,7 +364,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $next disconnect
     $next connect $previous
   } else {
-    lde_scan_connect_output $block "scan_out\[$chain\]" $previous
+    lde_scan_connect_output $block "scan_out\[$chain\]" $previous $placed
   }
 }
 
