@@ -81,16 +81,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # synchronizers in this mode. Each arrives at its own domain's clock edge, without the tree's
 # latency, and the wire is bounded to one clk period whatever the clock phase. An asynchronous
 # input has no hold relation to the clock that samples it: the synchronizer absorbs any arrival.
-set_input_delay -clock clk -max 0 [get_ports rst_n]
-set_input_delay -clock hclk -max 0 [get_ports hresetn]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # In the test modes the tester drives both resets against scan_clk0, and the paths into the
-# synchronizers' first stages then have a hold check: rst_n missed it by 100.7 ps at SS while
-# this file set its hold false (lde_engine_signoff_3). Their hold is repaired here like the AHB
-# inputs', as if they came 120 ps before the mean register; the functional mode, whose
-# constraints keep them asynchronous, loses nothing by it.
-set_input_delay {*}$core -min -120 -add_delay [get_ports rst_n]
-set_input_delay {*}$fabric -min -120 -add_delay [get_ports hresetn]
+# synchronizers' first stages then have a hold check: rst_n missed it by 100.7 ps at SS with
+# 125 ps of wire and port buffer, while this file set its hold false (lde_engine_signoff_3). Here
+# each path gets a minimum delay of its own, 200 ps at either corner (about 330 ps at SS), which
+# the flow's hold repair meets and the one-period bound above leaves room for. (A hold check
+# against the mean register, as for the AHB inputs, also moved the setup bound to that register's
+# clock arrival: setup -176 ps at the tree, lde_engine_cts_5.) The functional mode's constraints
+# keep both inputs asynchronous.
+set_min_delay 200 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 
 # Scan ports
 # Shift runs at 10 ns with a 4 ns tester budget. Here they are timed at clk for hold repair; their
