@@ -36,7 +36,11 @@ source /opt/signoff/sdc.tcl
 # Fill and query stream (clk)
 set core [at_mean_arrival clk]
 set fill_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]
-set_input_delay {*}$core -max 420 $fill_inputs
+# The specification's budget is 420 ps outside. The flow repairs against 480: on the routed wire
+# these inputs came 43 ps short of what the global route had met (+0.1 ps there, -43.3 ps in
+# lde_engine_signoff_3, -87 ps in flat timing, lde_engine_flat_3), where the spine's 900 ps of clock
+# latency under on-chip variation takes most of the window.
+set_input_delay {*}$core -max 480 $fill_inputs
 set_input_delay {*}$core -min 0 $fill_inputs
 set_output_delay {*}$core -max 420 [get_ports s_axis_tready]
 set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
