@@ -345,6 +345,16 @@ lde_engine
      - 0
      - 0 (router)
      - 4,709 um2
+   * - Flat timing of ``lde_engine_route_4`` again, the script's constraint reading corrected
+       (``lde_engine_flat_4.rst``)
+     - flat STA, every mode at SS and FF; the functional false path into the shards' ``scan_in``
+       applied
+     - -87 (``s_axis_tdata``; the -121 of ``lde_engine_flat_3`` was a declared-false hop)
+     - -8,856
+     - -13 (FF, func), -74 (SS, shift and capture)
+     - 0
+     - not run
+     - 4,709 um2
 
 RTL changes after the freeze
 ----------------------------
@@ -381,3 +391,14 @@ passed on the changed RTL before any layout was built from it.
      - sign-off ``clocks`` of ``lde_shard_signoff_4``: synthesis had given each of these register
        groups a clock gate whose enable came straight from a port (``prob_valid``, ``cmd_valid``,
        ``ring_in_valid``), and such a gate is clocked ahead of its registers in the tree.
+   * - ``lde_seq``, ``lde_engine``
+     - The top bit of the shard command's op code (``cmd_op[3]``) and argument (``cmd_arg[15]``) is
+       a constant 0 and no longer a register, in the sequencer and in the broadcast stage. Every op
+       code is below 8 and every argument below 2^15, so the values driven after the first command
+       are unchanged; 4 flops fewer (4,684 scan flops in the spine, was 4,688).
+     - sign-off ``rtl`` of ``lde_engine_signoff_3``: the random comparison with the netlist found
+       16 differences, all in cycle 0, at every shard's ``cmd_arg[15]`` and ``cmd_op[3]``:
+       registers without reset, only ever written with 0, which synthesis tied to 0 while the RTL
+       started them at a random value. Bench, coverage and mutants passed on the changed RTL
+       (``signoff run signoff/lde_engine.toml --only lock,design,bench,coverage,mutants``); that
+       run ended while the first placement of it (``lde_engine_cts_5``) was being built.

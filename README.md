@@ -25,7 +25,7 @@ cause. The table of runs is `runs/runs.rst`.
 |---|---|---|---|---|
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +14.5 ps (SS), hold +10.5 ps (FF) | `signoff run` in `lde_shard_signoff_5` | see runs.rst |
 | Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -43.3 ps at `s_axis_tdata` (25 endpoints); func hold -4.8 ps at FF at the fill bus into `u_shard1` (17); shift and capture hold -100.7 ps at SS from `rst_n` into the core reset synchronizer (9); every other item met | `signoff run` in `lde_engine_signoff_3` | see runs.rst |
-| Flat timing across the hierarchy | closed | open: func setup -121 ps on a scan hop that the functional constraints declare false but flat timing cannot (see pending), -87 ps at `s_axis_tdata`; func hold -13 ps (FF); shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_3` | see runs.rst |
+| Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
 | Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,738 routed | sign-off `size` in `lde_shard_signoff_5` | see runs.rst |
@@ -85,9 +85,14 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
   it; the fix is an RTL change, not made in this pass.
 - The engine's full sign-off had not ended at this record (drc and record outstanding; mutants
   passed).
-- Flat timing's script lets OpenSTA's warning that a constraint names no endpoint pass (the
-  functional false path `-to` the shards' `scan_in` pins, which are hierarchical pins in the flat
-  netlist), so its worst functional setup path is one that the constraints declare false.
+- Flat timing's script let OpenSTA's warning that a constraint names no endpoint pass (the
+  functional false path `-to` the shards' `scan_in` pins, hierarchical pins in the flat netlist),
+  so the worst functional setup path of `lde_engine_flat_3` (-121 ps) was one that the constraints
+  declare false. The script now applies such an exception `-through` the pins and fails on any
+  warning while the constraints are read (seen to fail on an untranslated one); run again on the
+  same layout (`lde_engine_flat_4`) the worst functional setup path is `s_axis_tdata`, -87 ps. It
+  still lists a functional setup check at the first chain flop's scan input (`scan_in[1]`, -75 ps)
+  that sign-off's functional timing does not; the cause was not traced.
 - On the changed shard RTL the engine's mutant draw catches 27 of 30 and 20 of 20 in control
   logic; the survivors are argued invisible at every port in *Thrift-LDE verification*, with no
   test for them. The shard's survivors 26 and 111 need a bench of the shard alone; 24 needs a
@@ -99,14 +104,18 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
 ## RTL freeze
 
 The RTL was frozen at commit 70aa9f9, from which the layouts of the first pass are built
-(`lde_shard_route_1`, `lde_engine_route_1`). It changed twice since, each change listed with its
-reason in `runs/runs.rst`. At commit 61ec082, for two sign-off reports of the first pass, the
+(`lde_shard_route_1`, `lde_engine_route_1`). It changed three times since, each change listed with
+its reason in `runs/runs.rst`. At commit 61ec082, for two sign-off reports of the first pass, the
 shard's fill buffer takes its gate enables from its own registers (shard `clocks`), and the shard's
 simulation-only assertions wait for the first reset (engine `gatesim`). At commit 1d953a3, for the
 shard's `clocks` in `lde_shard_signoff_4`, the probability pair, command and ring input registers
 load on every cycle, so that no clock gate takes its enable straight from a port; what leaves the
 shard is unchanged in every cycle. The bench (16 runs), coverage and mutants passed on the changed
-RTL in the CI run on a clean clone of f230509. Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
+RTL in the CI run on a clean clone of f230509. At commit d44f45c, for the engine's `rtl` in
+`lde_engine_signoff_3` (cycle-0 differences at the shards' `cmd_arg[15]` and `cmd_op[3]`), the
+top bit of each command field is a constant and no register; bench, coverage and mutants passed on
+it (`signoff run signoff/lde_engine.toml --only lock,design,bench,coverage,mutants`); no layout of
+it is routed yet. Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
 98.1% of branches at the engine, and 98.8% and 98.2% over the shard's units, with no exclusion
 (`signoff run --only coverage`, which CI runs). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit and in `runs/runs.rst`.
