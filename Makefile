@@ -383,12 +383,14 @@ SIGNOFF_OWN_CHECKS ?= check-floorplan-shard check-floorplan-engine check-shift-c
 signoff: signoff-shard signoff-engine
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) SHARD_CHECK_DB=$(SHARD_RESULTS)/6_final.odb \
 		ENGINE_CHECK_DB=$(ENGINE_RESULTS)/6_final.odb
+# The full runs record their main figures in runs/signoff.csv (--record), which is committed with
+# the run's record; sign-off's record check compares later runs with it
 signoff-shard: $(SHARD_KEYS)/final.done
 	$(MAKE) --no-print-directory shard-views
-	$(SIGNOFF) run signoff/lde_shard.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lde_shard.toml -j $(SIGNOFF_CORES) --record
 signoff-engine: signoff-shard
 	$(MAKE) --no-print-directory engine-final pads-check
-	$(SIGNOFF) run signoff/lde_engine.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lde_engine.toml -j $(SIGNOFF_CORES) --record
 
 # ==============================================================================
 # Verification and CI

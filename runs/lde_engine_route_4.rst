@@ -98,3 +98,30 @@ on their own after ``make pads`` (``signoff run signoff/lde_engine.toml --only p
 build/signoff/engine4_ir -j 2``, excerpt ``lde_engine_ir_3.txt``): decode-workload drop VDD 0.914%,
 VSS 0.983% at the bump pads (limit 2.0%), both at ``clkbuf_spine_delay_2_58``; 15.4 mW of the
 engine's own cells on the workload at TT.
+
+Sign-off in full (lde_engine_signoff_4)
+---------------------------------------
+
+``lde_engine_signoff_3`` was ended by the end of its session with ``drc`` unfinished. The same
+layout was signed off again in full, from a checkout of commit c388ab2 (the configuration and
+pending rows of that run): ``signoff run signoff/lde_engine.toml -j 8 --out
+build/signoff/lde_engine_signoff_4``, 03:55 to 06:20, beside the shard's next layout. Excerpt:
+``lde_engine_signoff_4.txt``.
+
+::
+
+    SIGNOFF FAIL lde_engine (not signed off): 23 passed; failed: rtl, levels, record;
+      open: slack, clocks, electrical, constrained
+    PASS  drc          3 of 3   (the deck on 609 of the die's 3,042 windows, 9,109 s)
+    PASS  crossings exceptions power ir lvs routing gatesim mutants coverage bench sdc ...
+    FAIL  rtl           7 of 8   only the pending row: this draw found no difference
+    FAIL  levels        0 of 1   the shard's own report (lde_shard_signoff_5) says FAIL
+    ERROR record        0 of 1   runs/signoff.csv had no lde_engine row
+    OPEN  slack, clocks, electrical, constrained: the figures of lde_engine_signoff_3
+
+- ``rtl``: the random comparison of this run found no difference at the four constant command bits
+  that ``lde_engine_signoff_3`` found in cycle 0; it notes that they rest on 20,000 random cycles,
+  not a proof. The RTL no longer has those registers (commit d44f45c); the pending row is removed.
+- ``levels`` and ``record`` have pending rows; ``make signoff`` now runs both full sign-offs with
+  ``--record``.
+- ``ir`` read the bump pads regenerated for this floorplan and passes, as ``lde_engine_ir_3`` did.

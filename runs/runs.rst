@@ -337,8 +337,10 @@ lde_engine
      - not read
    * - Flow of ``lde_engine_route_3`` on the routed shard of ``lde_shard_route_5``
        (``lde_engine_route_4.rst``)
-     - GDS; full sign-off ``lde_engine_signoff_3`` (see the record for its verdict); flat timing
-       ``lde_engine_flat_3``; shift simulation and shift IR ``lde_engine_scan_sim_2``
+     - GDS; full sign-off ``lde_engine_signoff_3`` (ended before drc) and ``lde_engine_signoff_4``
+       (in full: FAIL on rtl's stale pending row, levels and record; open: slack, clocks,
+       electrical, constrained; drc passes); flat timing ``lde_engine_flat_3`` and
+       ``lde_engine_flat_4``; shift simulation and shift IR ``lde_engine_scan_sim_2``
      - -43.3 (sign-off, SS, stream inputs); -121 flat
      - -403 (sign-off, SS)
      - -4.8 (FF, func), -100.7 (SS, shift and capture, rst_n)
