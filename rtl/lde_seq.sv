@@ -98,7 +98,6 @@ module lde_seq
   phase_t      phase;
   head_state_t head_state;
 
-  // Step shape
   // Shard command fields: every op code is below 8 and every argument below 2^15, so the top bit
   // of each field is a constant 0 and has no register. As registers written only with 0 they
   // started at an unknown value until the first command, while synthesis tied them to 0, and the
@@ -109,8 +108,8 @@ module lde_seq
   logic [2:0]  slot_op;
   assign shard_cmd_op = {1'b0, cmd_op_q};
   assign shard_cmd_arg = {1'b0, cmd_arg_q};
-  assign slot_op = slot_logit ? (slot_value ? CMD_SLOT_LV[2:0] : CMD_SLOT_L[2:0]) : CMD_SLOT_V[2:0];
 
+  // Step shape
   logic [13:0] last_token;
   logic [7:0]  last_head;
   logic [14:0] last_slot_before;
@@ -170,6 +169,8 @@ module lde_seq
   logic       head_ready;
   logic       slot_logit;
   logic       slot_value;
+  // Op code of a slot command (see the command fields above)
+  assign slot_op = slot_logit ? (slot_value ? CMD_SLOT_LV[2:0] : CMD_SLOT_L[2:0]) : CMD_SLOT_V[2:0];
   logic       slot_last;
   logic       page_start;
   logic [7:0] value_token;
