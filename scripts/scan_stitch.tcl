@@ -165,6 +165,39 @@ if {$placed && ![info exists ::env(LDE_SCAN_SEGMENT_END)]} {
     dict set position_of [$end getName] $position
     puts "scan_stitch: chain $chain ends on port register [$best getName] in place of [$end getName]"
   }
+
+  # Chain starts at scan_in
+  # The flop that scan_in feeds is a port register too. Left where the placement order begins,
+  # the first flop of chain 7 (u_page_buf.read_data[5][67]) was 64.9 ps before the mean clock
+  # arrival in lde_shard_signoff_6_partial (47.2 ps allowed). So each chain starts on the flop
+  # nearest its scan_in pin whose D comes straight from an input port, as its end does.
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set start [expr {$chain == 0 ? 0 : [lindex $chain_ends [expr {$chain - 1}]] + 1}]
+    set pin [$block findBTerm "scan_in\[$chain\]"]
+    if {$pin eq "NULL" || ![llength $port_registers]} {
+      utl::error FLW 916 "scan_stitch: no port register left to start chain $chain at scan_in"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst $port_registers {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set port_registers [lsearch -all -inline -not -exact $port_registers $best]
+    set position [dict get $position_of [$best getName]]
+    set first_flop [lindex $order $start]
+    lset order $start $best
+    lset order $position $first_flop
+    dict set position_of [$best getName] $start
+    dict set position_of [$first_flop getName] $position
+    puts "scan_stitch: chain $chain starts on port register [$best getName] in place of [$first_flop getName]"
+  }
 }
 
 # Chain ends on synchronizers
