@@ -182,6 +182,15 @@ lde_shard
      - not run
      - 694 after pass 0
      - not read
+   * - Stitcher's port buffer, leaf clock buffers at their registers (``lde_shard_route_6.rst``)
+     - GDS and views; partial sign-off ``lde_shard_signoff_6_partial``: slack and electrical pass;
+       open: port skew 64.9 ps (a chain start), clock-pin slew 65.4 ps at TT (1 pin)
+     - +20.4 (sign-off, extracted)
+     - 0
+     - +0.8 (SS)
+     - 0
+     - 0 (router)
+     - 8,478
 
 lde_engine
 ----------
@@ -357,6 +366,14 @@ lde_engine
      - 0
      - not run
      - 4,709 um2
+   * - Fixes from ``lde_engine_signoff_3`` on the same shard views (``lde_engine_route_5.rst``)
+     - GDS; partial sign-off ``lde_engine_signoff_5_partial``
+     - -59.5 (sign-off, SS, ``scan_in`` into a scan input); stream inputs pass
+     - -192 (sign-off, SS)
+     - -3.7 (FF, func), -42.9 (SS, shift and capture)
+     - 0
+     - 0 (router)
+     - 4,685 um2
 
 RTL changes after the freeze
 ----------------------------

@@ -42,14 +42,6 @@ names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb
 reason = "AHB-Lite burst, protection and htrans[0] are not used, and no register bit lies in 27 to 22"
 
 # Crossings between clk and hclk (lde_cdc, lde_reset_ctrl, lde_ahb_regs)
-# Chain 2's top segment ends on a fabric-domain register, placed by the stitcher (lde_engine_route_4)
-[[crossing]]
-scheme = "other"
-from = ["u_cdc.snap_perf_head_cycles[28]"]
-to = ["u_shard0.scan_in"]
-modes = ["func"]
-reason = "the end of a scan segment of the fabric domain feeds the first shard's scan input, which scan_en = 0 leaves unread in this mode; in the test modes both run on scan_clk0"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge", "u_cdc.active_clk", "u_cdc.read_gray", "u_cdc.request", "u_cdc.write_gray"]
