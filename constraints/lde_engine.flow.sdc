@@ -122,14 +122,13 @@ set_input_delay {*}$fabric -min -120 -add_delay [get_ports {scan_in[*]}]
 # scan_en holds still in the functional mode and changes only between shift and capture, on the
 # tester's 10 ns clock, which leaves it 6 ns after its 4 ns outside. Timed at clk it would grow a
 # buffer tree of no use, so its setup is bounded by those 6 ns; hold stays as above.
-# scan_in reaches only the chains' first scan inputs, which shift alone uses, on the same 10 ns
-# clock with 4 ns outside (the shift mode's constraints). Timed at clk with a quarter period
-# outside, scan_in[0] to the fill distributor's first chain flop set the worst setup path of the
-# whole engine, -313 ps at the clock tree (lde_engine_cts_4), a target no mode has. Its setup is
-# bounded by the same 6 ns; hold stays. scan_out keeps the functional mode's quarter period, which
-# sign-off times from the chains' last flops (scan_out[4] missed it by 46 ps in
-# lde_engine_signoff_2 while this file bounded it at 6 ns).
-set_max_delay 6000 -from [get_ports {scan_en scan_in[*]}]
+# scan_in keeps the functional mode's quarter period outside, as scan_out does: sign-off times
+# scan_in into the chains' first scan inputs at that budget in the functional mode, and missed it
+# by 59.5 ps at scan_in[0] (lde_engine_signoff_5_partial) while this file bounded it at 6 ns. Timed
+# so once before, scan_in[0] to a first chain flop placed far from the port missed by 313 ps at
+# the clock tree (lde_engine_cts_4); the stitcher now starts each chain on the port register
+# nearest its scan_in pin.
+set_max_delay 6000 -from [get_ports scan_en]
 # Scan hops into the shards
 # A shard's scan_in reaches only the scan inputs of its chains' first flops, which shift alone
 # uses. The shards of one phase are joined directly (u_shard0 to 3 drive u_shard4 to 7), and

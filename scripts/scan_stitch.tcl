@@ -114,97 +114,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$last + 1}]
 }
 
-# Chain ends at scan_out
-# The flop that drives scan_out becomes a port register, and sign-off holds every port register
-# to within 5% of the period of the mean clock arrival. An end left where the placement order
-# stops was 65 ps early in lde_shard_signoff_4 (a page read-data register). So each chain ends on
-# the flop nearest its scan_out pin whose D comes straight from an input port: it is a port
-# register already, and the scan port adds none to the set.
-if {$placed && ![info exists ::env(LDE_SCAN_SEGMENT_END)]} {
-  set position_of {}
-  set index 0
-  foreach inst $order {
-    dict set position_of [$inst getName] $index
-    incr index
-  }
-  set port_registers {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[lde_scan_input_net $block [$bterm getName]] getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $position_of [$inst getName]] &&
-          [lsearch -exact $chain_ends [dict get $position_of [$inst getName]]] < 0} {
-        lappend port_registers $inst
-      }
-    }
-  }
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set pin [$block findBTerm "scan_out\[$chain\]"]
-    if {$pin eq "NULL" || ![llength $port_registers]} {
-      utl::error FLW 914 "scan_stitch: no port register left to end chain $chain on scan_out"
-    }
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach inst $port_registers {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    set port_registers [lsearch -all -inline -not -exact $port_registers $best]
-    set last [lindex $chain_ends $chain]
-    set position [dict get $position_of [$best getName]]
-    set end [lindex $order $last]
-    lset order $last $best
-    lset order $position $end
-    dict set position_of [$best getName] $last
-    dict set position_of [$end getName] $position
-    puts "scan_stitch: chain $chain ends on port register [$best getName] in place of [$end getName]"
-  }
-
-  # Chain starts at scan_in
-  # The flop that scan_in feeds is a port register too. Left where the placement order begins,
-  # the first flop of chain 7 (u_page_buf.read_data[5][67]) was 64.9 ps before the mean clock
-  # arrival in lde_shard_signoff_6_partial (47.2 ps allowed). So each chain starts on the flop
-  # nearest its scan_in pin whose D comes straight from an input port, as its end does.
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set start [expr {$chain == 0 ? 0 : [lindex $chain_ends [expr {$chain - 1}]] + 1}]
-    set pin [$block findBTerm "scan_in\[$chain\]"]
-    if {$pin eq "NULL" || ![llength $port_registers]} {
-      utl::error FLW 916 "scan_stitch: no port register left to start chain $chain at scan_in"
-    }
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach inst $port_registers {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    set port_registers [lsearch -all -inline -not -exact $port_registers $best]
-    set position [dict get $position_of [$best getName]]
-    set first_flop [lindex $order $start]
-    lset order $start $best
-    lset order $position $first_flop
-    dict set position_of [$best getName] $start
-    dict set position_of [$first_flop getName] $position
-    puts "scan_stitch: chain $chain starts on port register [$best getName] in place of [$first_flop getName]"
-  }
-}
-
-# Chain ends on synchronizers
-# The last flop of a chain drives a port or the next block's scan input, where the block's own
-# scan enable cannot hold it off. A synchronizer's first stage there gets a second load from
-# another clock domain, which crossings fails, so it trades places with the nearest earlier
-# flop of its chain that is not one.
 # A segment that ends on the next block's scan input ends on a register of that block's clock. In
 # lde_engine_route_4 chain 2's spine segment ended on a fabric-domain register
 # (u_cdc.snap_perf_head_cycles[28]), and the hclk to clk paths into u_shard0/scan_in[2] then had
@@ -253,6 +162,103 @@ proc lde_bad_chain_end {inst avoid_ports} {
   return 0
 }
 
+# Chain ends at scan_out
+# The flop that drives scan_out becomes a port register, and sign-off holds every port register
+# to within 5% of the period of the mean clock arrival. An end left where the placement order
+# stops was 65 ps early in lde_shard_signoff_4 (a page read-data register). So each chain ends on
+# the flop nearest its scan_out pin whose D comes straight from an input port: it is a port
+# register already, and the scan port adds none to the set.
+if {$placed} {
+  set position_of {}
+  set index 0
+  foreach inst $order {
+    dict set position_of [$inst getName] $index
+    incr index
+  }
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[lde_scan_input_net $block [$bterm getName]] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $position_of [$inst getName]] &&
+          [lsearch -exact $chain_ends [dict get $position_of [$inst getName]]] < 0} {
+        lappend port_registers $inst
+      }
+    }
+  }
+  for {set chain 0} {$chain < $chain_count && ![info exists ::env(LDE_SCAN_SEGMENT_END)]} {incr chain} {
+    set pin [$block findBTerm "scan_out\[$chain\]"]
+    if {$pin eq "NULL" || ![llength $port_registers]} {
+      utl::error FLW 914 "scan_stitch: no port register left to end chain $chain on scan_out"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst $port_registers {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set port_registers [lsearch -all -inline -not -exact $port_registers $best]
+    set last [lindex $chain_ends $chain]
+    set position [dict get $position_of [$best getName]]
+    set end [lindex $order $last]
+    lset order $last $best
+    lset order $position $end
+    dict set position_of [$best getName] $last
+    dict set position_of [$end getName] $position
+    puts "scan_stitch: chain $chain ends on port register [$best getName] in place of [$end getName]"
+  }
+
+  # Chain starts at scan_in
+  # The flop that scan_in feeds is a port register too. Left where the placement order begins,
+  # the first flop of chain 7 (u_page_buf.read_data[5][67]) was 64.9 ps before the mean clock
+  # arrival in lde_shard_signoff_6_partial (47.2 ps allowed). So each chain starts on the flop
+  # nearest its scan_in pin whose D comes straight from an input port, as its end does; in a
+  # block whose segments end on another block (the engine), on one of that block's clock, which
+  # scan_in is timed against.
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set start [expr {$chain == 0 ? 0 : [lindex $chain_ends [expr {$chain - 1}]] + 1}]
+    set pin [$block findBTerm "scan_in\[$chain\]"]
+    if {$pin eq "NULL" || ![llength $port_registers]} {
+      utl::error FLW 916 "scan_stitch: no port register left to start chain $chain at scan_in"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst $port_registers {
+      if {[lde_bad_chain_end $inst $avoid_ports]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 917 "scan_stitch: no port register of the right clock to start chain $chain"
+    }
+    set port_registers [lsearch -all -inline -not -exact $port_registers $best]
+    set position [dict get $position_of [$best getName]]
+    set first_flop [lindex $order $start]
+    lset order $start $best
+    lset order $position $first_flop
+    dict set position_of [$best getName] $start
+    dict set position_of [$first_flop getName] $position
+    puts "scan_stitch: chain $chain starts on port register [$best getName] in place of [$first_flop getName]"
+  }
+}
+
+# Chain ends on synchronizers
+# The last flop of a chain drives a port or the next block's scan input, where the block's own
+# scan enable cannot hold it off. A synchronizer's first stage there gets a second load from
+# another clock domain, which crossings fails, so it trades places with the nearest earlier
+# flop of its chain that is not one.
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {$first + $base + ($chain < $extra ? 1 : 0) - 1}]

@@ -88,7 +88,7 @@ foreach mux_name [list [$mux0 getName] {*}$::lde_phase_muxes u_clock_ctrl.u_hclk
   }
 }
 lassign [$mux0 getLocation] x y
-lde_mode_buffer scan_mode_phase_buffer BUFx4_ASAP7_75t_R $x $y $phase_selects
+set phase_buffer [lde_mode_buffer scan_mode_phase_buffer BUFx4_ASAP7_75t_R $x $y $phase_selects]
 set port_loads {}
 foreach iterm [$mode_net getITerms] {
   lappend port_loads $iterm
@@ -98,8 +98,13 @@ set core [$block getCoreArea]
 set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
 set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
 lde_mode_buffer scan_mode_port_buffer BUFx4_ASAP7_75t_R $x $y $port_loads
-puts "cts: scan_mode buffered at the port ([llength $port_loads] loads) and at the phase muxes\
-  ([llength $phase_selects] loads); select inverters at their muxes"
+# A repeater halfway along the 170 um to the phase muxes: driven from the port's buffer alone, the
+# phase muxes' buffer saw 0.448 ns of slew at SS (lde_engine_signoff_5_partial)
+lassign [$phase_buffer getLocation] phase_x phase_y
+lde_mode_buffer scan_mode_mid_buffer BUFx4_ASAP7_75t_R [expr {($x + $phase_x) / 2}] \
+  [expr {($y + $phase_y) / 2}] [list [$phase_buffer findITerm A]]
+puts "cts: scan_mode buffered at the port ([llength $port_loads] loads), halfway and at the phase\
+  muxes ([llength $phase_selects] loads); select inverters at their muxes"
 
 # Shard branches
 # Each shard gate takes its phase mux's output, ahead of the spine's tree, over BUFx12 repeaters
