@@ -7,31 +7,35 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_engine routed with its eight shards (run lde_engine_route_4)](runs/lde_engine_6_final.png)
+![lde_engine routed with its eight shards (run lde_engine_route_5)](runs/lde_engine_6_final.png)
 
-The design is **not signed off**. Both levels were rebuilt in this pass and run through sign-off
-in full. The shard's fifth layout (`lde_shard_signoff_5`) meets setup and hold in every mode and
-corner and port-register skew, and misses clock-pin slew at TT on 21 registers and one port
-buffer; its power and IR checks timed out there and pass when run again on their own. The engine
-built on that shard's views (`lde_engine_signoff_3`, not ended at this record: drc outstanding) misses setup by 43 ps at the stream inputs, hold by 4.8 ps at the fill bus and by
-101 ps at `rst_n` in the test modes, slew on the scan-mode select nets, port skew by 2 ps, one hold
-bound and the random RTL comparison in cycle 0. Flat timing of both netlists (`lde_engine_flat_3`)
-improved from -264 to -121 ps of setup. Every miss stands in `signoff/pending` with its figure and
-cause. The table of runs is `runs/runs.rst`.
+The design is **not signed off**. Both levels have been through sign-off in full: the shard's
+fifth layout (`lde_shard_signoff_5`) and the engine built on it (`lde_engine_signoff_4`, which
+passes drc, crossings, exceptions, power, IR, LVS and most of timing). Their misses were mended in
+the flow and the RTL and checked in a sixth shard layout (`lde_shard_route_6`) and a fifth engine
+layout on the same shard views (`lde_engine_route_5`), each routed clean and signed off in part:
+the shard now meets slack and the electrical checks and misses port skew at one chain start and
+clock slew at one pin; the engine closes the stream-input setup, the reset's test-mode hold, the
+latches' clock slew, the scan-mode selects and the missing hold bound, and misses setup at a scan
+input by 59.5 ps, test-mode hold into a synchronizer by 42.9 ps, port skew by 3 ps and slew on
+one long wire. Fixes for the scan-input setup, the long wire and the shard's chain start are
+in the flow but in no layout yet; the rest is open with its cause. Flat timing of both netlists
+(`lde_engine_flat_4`) reads -87 ps of setup on the earlier engine. Every miss stands in
+`signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +14.5 ps (SS), hold +10.5 ps (FF) | `signoff run` in `lde_shard_signoff_5` | see runs.rst |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: func setup -43.3 ps at `s_axis_tdata` (25 endpoints); func hold -4.8 ps at FF at the fill bus into `u_shard1` (17); shift and capture hold -100.7 ps at SS from `rst_n` into the core reset synchronizer (9); every other item met | `signoff run` in `lde_engine_signoff_3` | see runs.rst |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +20.4 ps (SS), hold +0.8 ps (SS) on `lde_shard_route_6`; +14.5 and +10.5 ps in the full run on `lde_shard_route_5` | `signoff run` in `lde_shard_signoff_6_partial` and `lde_shard_signoff_5` | see runs.rst |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: in the full run on `lde_engine_route_4`, func setup -43.3 ps at `s_axis_tdata`, func hold -4.8 ps (FF), test-mode hold -100.7 ps at `rst_n`; on `lde_engine_route_5` (partial run), func setup -59.5 ps at `scan_in[0]` into a scan input (7 endpoints), func hold -3.7 ps (FF) inside the fill distributor, test-mode hold -42.9 ps into a synchronizer's first stage | `signoff run` in `lde_engine_signoff_4` and `lde_engine_signoff_5_partial` | see runs.rst |
 | Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
 | Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,738 routed | sign-off `size` in `lde_shard_signoff_5` | see runs.rst |
-| Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_3`); 32,391 cells as routed, with 4,199 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
-| SLVT share | <= 32% of cells | shard 9.79%; engine's own 7.96%, as built 9.66% | `make report-targets` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
-| Hold buffers | < 8% of cell area | shard 3.70%; engine's own 6.59%, as built 3.89% | `make report-targets` | see runs.rst |
+| Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_4`, `lde_engine_signoff_5_partial`); 31,613 cells as routed in `lde_engine_route_5`, with 3,148 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
+| SLVT share | <= 32% of cells | shard 9.85% (`lde_shard_route_6`); engine's own 9.18%, as built 9.75% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
+| Hold buffers | < 8% of cell area | shard 3.63% (`lde_shard_route_6`); engine's own 4.91%, as built 3.78% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
 | Flops behind clock gates | >= 95% | shard 96.93% of its own; 99.28% of the engine as built | `make report-targets` | see runs.rst |
 | Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.174%, VSS 0.172% (`lde_shard_power_5`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`) | `signoff run --only power,ir` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make shift-ir` in `lde_engine_scan_sim_2` | see runs.rst |
@@ -48,51 +52,41 @@ share, hold-buffer area, gated flops, clock insertion, routing layers, floorplan
 clocking and the shift simulations of the shard and the flat engine.
 
 This pass, with the runs that judged it:
-- The shard's fifth layout (`lde_shard_route_5`: port-enabled clock gates out of the RTL, chains
-  ending on port registers, the ungated tree brought to the mean, 16 ps hold and 25% slew margins
-  at the global route) was signed off in full (`lde_shard_signoff_5`). Slack passes in every mode
-  and corner, and port-register skew now passes too (65.1 ps before). It fails clock-pin slew at
-  TT at 21 `read_data[2]` registers, whose two leaf buffers the tree builder placed across an SRAM
-  from them, and `port_buffers` at `scan_out[2]`: the scan stitcher found no output buffer on that
-  port's net and joined the port to its chain end. An ECO that adds the buffer (`make shard-final
-  SHARD_SKIP_ECO=0`, step `ports`) made the router work over the whole shard again, 694 violations
-  after a 48-minute first pass, and was stopped (`lde_shard_eco_2`). The power and IR checks
-  timed out at 60 minutes beside the engine's route; both configurations now triple the
-  time-outs.
-- The engine was built from synthesis on that shard's views and routed clean in 105 minutes
-  (`lde_engine_route_4`). Its sign-off (`lde_engine_signoff_3`) passes crossings, exceptions,
-  sdc, power and most of timing; the test-mode hold miss fell from -121.5 to -100.7 ps and moved
-  to `rst_n`, whose hold the flow constraints set false; the functional hold miss fell from -19.9
-  to -4.8 ps; port skew from 68.3 to 49.3 ps. New misses: the `scan_mode` net and the phase
-  muxes' select inverters are unbuffered over 170 um (slew up to 0.92 ns), since the flow holds
-  `scan_mode` constant and its design repair leaves such nets; 29 shard inputs over the views'
-  100 ps edge limit.
-- Flat timing (`lde_engine_flat_3`): the fill bus, 264 ps late before, is no longer among the
-  worst paths.
+- The engine's full sign-off on `lde_engine_route_4` ended (`lde_engine_signoff_4`): drc passes
+  on its 609 windows; it fails `levels` (the shard's own report says FAIL), `record` (no engine row
+  in `runs/signoff.csv` yet; `make signoff` now records) and `rtl` on a pending row that this
+  draw did not need; slack, clocks, electrical and constrained stay open as in
+  `lde_engine_signoff_3`.
+- Flat timing's script applies an exception `-to` hierarchical pins `-through` them and fails on
+  any warning while the constraints are read. Before, OpenSTA dropped the functional false path
+  into the shards' `scan_in` with a warning that the script let pass, so `lde_engine_flat_3`'s
+  worst setup path (-121 ps) was a declared-false hop; `lde_engine_flat_4` reads -87 ps at
+  `s_axis_tdata` on the same layout.
+- The shard's sixth layout (`lde_shard_route_6`): the stitcher adds the missing port buffer on
+  `scan_out`, and the tree step moves leaf clock buffers to their registers. Routed clean in 149
+  minutes; partial sign-off: slack (+20.4 ps setup, +0.8 ps hold) and electrical pass; open: port
+  skew 64.9 ps at the first flop of chain 7 (a port register by its `scan_in`) and clock slew
+  65.4 ps at TT at one register hung on a mid-level tree net. The full run was not made.
+- The engine's fixes (one RTL change after the freeze, see below; the stitcher; the tree step;
+  the flow constraints) on the same shard views (`lde_engine_route_5`), routed clean in 129
+  minutes; partial sign-off as above.
 
 Open, each with its reason (`signoff/pending` holds the sign-off rows):
+- No layout carries the fixes made after `lde_shard_route_6` and `lde_engine_route_5` (commits
+  a5dfa6d and f1e861b): chains start on the port register nearest their `scan_in` pin, the engine
+  times `scan_in` at the functional quarter period as sign-off does, and `scan_mode` gets a
+  repeater. Not yet addressed: the test-mode hold into the synchronizers' first stages (the flow's
+  functional constraints keep the two domains apart), the register on a mid-level tree net in the
+  shard, the shard inputs' 100 ps edge (166.5 ps), and port skew at the fill distributor's skid
+  registers (50.0 ps against 47.2).
+- The engine is not yet built on the views of `lde_shard_route_6`, and neither new layout has a
+  full sign-off run; the next pass builds the shard with the chain-start fix, the engine on its
+  views, and signs both off in full.
 - No ECO was made on either routed level: on this machine an ECO's detailed route reworks the
-  whole layout, at the cost of a full route (`lde_shard_eco_1`, `lde_shard_eco_2`). The fixes
-  wait for the next layouts: an output buffer added by the stitcher, leaf clock buffers next to
-  their registers, `scan_mode` buffered and the select inverters placed at their muxes, the reset
-  inputs in the test-mode hold repair, setup margin at the stream inputs, and a hold false path
-  from hclk to the shards' scan inputs once chain ends are fixed.
-- The engine's IR in `lde_engine_signoff_3` read the bump pads of the earlier floorplan (2.16 um
-  off); `make pads` regenerated them, and power and IR were run again on their own and pass
-  (`lde_engine_ir_3`), as did the shard's, whose full run had timed out (`lde_shard_power_5`).
-- The engine's `rtl` check finds cycle-0 differences at the shards' `cmd_arg[15]` and `cmd_op[3]`:
-  unreset registers only ever written with 0, which synthesis ties to 0. After reset no port shows
-  it; the fix is an RTL change, not made in this pass.
-- The engine's full sign-off had not ended at this record (drc and record outstanding; mutants
-  passed).
-- Flat timing's script let OpenSTA's warning that a constraint names no endpoint pass (the
-  functional false path `-to` the shards' `scan_in` pins, hierarchical pins in the flat netlist),
-  so the worst functional setup path of `lde_engine_flat_3` (-121 ps) was one that the constraints
-  declare false. The script now applies such an exception `-through` the pins and fails on any
-  warning while the constraints are read (seen to fail on an untranslated one); run again on the
-  same layout (`lde_engine_flat_4`) the worst functional setup path is `s_axis_tdata`, -87 ps. It
-  still lists a functional setup check at the first chain flop's scan input (`scan_in[1]`, -75 ps)
-  that sign-off's functional timing does not; the cause was not traced.
+  whole layout, at the cost of a full route (`lde_shard_eco_1`, `lde_shard_eco_2`).
+- Flat timing lists a functional setup check at the first chain flop's scan input (`scan_in[1]`,
+  -75 ps in `lde_engine_flat_4`) that sign-off's functional timing of that layout did not; the
+  cause was not traced.
 - On the changed shard RTL the engine's mutant draw catches 27 of 30 and 20 of 20 in control
   logic; the survivors are argued invisible at every port in *Thrift-LDE verification*, with no
   test for them. The shard's survivors 26 and 111 need a bench of the shard alone; 24 needs a
@@ -114,8 +108,9 @@ shard is unchanged in every cycle. The bench (16 runs), coverage and mutants pas
 RTL in the CI run on a clean clone of f230509. At commit d44f45c, for the engine's `rtl` in
 `lde_engine_signoff_3` (cycle-0 differences at the shards' `cmd_arg[15]` and `cmd_op[3]`), the
 top bit of each command field is a constant and no register; bench, coverage and mutants passed on
-it (`signoff run signoff/lde_engine.toml --only lock,design,bench,coverage,mutants`); no layout of
-it is routed yet. Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
+it (`signoff run signoff/lde_engine.toml --only lock,design,bench,coverage,mutants`), and
+`lde_engine_route_5` is built from it; at commit 1f572c5 one of its assignments moved below the
+declarations it reads, for Icarus, with no change in function. Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
 98.1% of branches at the engine, and 98.8% and 98.2% over the shard's units, with no exclusion
 (`signoff run --only coverage`, which CI runs). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit and in `runs/runs.rst`.
