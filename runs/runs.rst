@@ -374,6 +374,14 @@ lde_engine
      - 0
      - 0 (router)
      - 4,685 um2
+   * - Flow of d7af9f9 on the views of ``lde_shard_route_6`` (``lde_engine_grt_2.rst``)
+     - clock tree; global route running at the record
+     - -91.9 (clock tree, fill stream against 480 ps outside)
+     - -177 (clock tree)
+     - +10.0 (clock tree)
+     - not read
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------
