@@ -128,7 +128,7 @@ The test command, which CI runs:
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
 run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench,coverage` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
-`signoff run --early` on both levels. It took 57 minutes on a clean clone of commit 66200ae with an empty HOME, beside layout runs
+`signoff run --early` on both levels. It took 57 minutes on a clean clone of commit f1e861b with an empty HOME, beside an engine layout run
 (29 minutes on an idle machine at commit f675178, 14 of them in the mutants).
 
 Beyond CI (`make help` lists them all):
