@@ -32,9 +32,17 @@ set width [expr {4 * $shard_width + 2 * $channel + $middle_channel + 2 * $margin
 set spine [expr {max(40.0, 262 * 0.144 + 4.0, $cell_area / 0.5 / ($width - 2 * $margin))}]
 set height [expr {2 * $shard_height + $spine + 2 * $margin}]
 
-# Die on the placement grid: 1.728 um steps across and 2.16 um steps up
-set die_width [expr {ceil($width / 1.728) * 1.728}]
-set die_height [expr {ceil($height / 2.16) * 2.16}]
+# Die
+# The outline is fixed at RTL freeze (Thrift-LDE specification, Floorplan): 777.6 x 388.8 um, on
+# the placement grid (1.728 um steps across, 2.16 um up). It no longer follows the synthesized
+# area. The floorplan stops when the shards, channels and spine computed above would not fit in it.
+set die_width 777.6
+set die_height 388.8
+if {$width > $die_width + 1e-3 || $height > $die_height + 1e-3} {
+  utl::error FLW 932 [format "size: shards, channels and spine need %.3f x %.3f um, more than the fixed %.3f x %.3f um" \
+    $width $height $die_width $die_height]
+}
+set spine [expr {$die_height - 2 * $shard_height - 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

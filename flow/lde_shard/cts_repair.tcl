@@ -111,6 +111,58 @@ foreach leaf [lde_leaf_buffers $block] {
 puts [format "cts: %d leaf buffers moved to their registers; the farthest now %.1f um away, %d over %.0f um" \
   $moved $farthest $far [expr {1.5 * $leaf_reach / $units}]]
 
+# Registers on inner tree nets
+# The tree builder can hang a register on a net whose other loads are clock buffers: in
+# lde_shard_route_6, u_dot_array.complete sat on clkbuf_2_0__f_clk_regs, a mid-level net of the
+# ungated tree whose other loads were leaf buffers up to 60 um apart, and its clock pin reached
+# 65.4 ps of slew at TT (60 allowed). Every register belongs on a leaf buffer: the registers of such
+# a net get a leaf buffer of their own at their centre, which also brings their arrival nearer to
+# that of the leaves beside them.
+set inner_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver [$driver getInst]
+  if {![string match clkbuf_* [$driver getName]] && ![string match ICG* [[$driver getMaster] getName]]} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      if {![string match clkload* [[$iterm getInst] getName]]} {
+        incr buffers
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set leaf [lde_clock_buffer clkbuf_inner_leaf_$inner_leaves BUFx4_ASAP7_75t_L $x $y]
+  [$leaf findITerm A] connect $net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+  }
+  puts [format "cts: %d registers on %s (with %d clock buffers) moved to leaf buffer %s" \
+    [llength $registers] [$net getName] $buffers [$leaf getName]]
+  incr inner_leaves
+}
+if {$inner_leaves} {
+  detailed_placement
+}
+puts "cts: $inner_leaves inner tree nets given a leaf buffer for their registers"
+
 # Ungated register tree
 # The tree builder puts the ungated registers behind a chain of delay buffers, to meet the gated
 # subtrees. In lde_shard_route_4 they came 9 ps after the mean clock arrival on average at this
