@@ -30,6 +30,7 @@ help:
 	@echo "  check-shift-clocks every scan cell clocked in the shift mode (SHIFT_STAGE=6_final)"
 	@echo "  pads pads-check    bump pad feed points for the engine's grid analysis (committed), and"
 	@echo "                     their comparison with a fresh run"
+	@echo "  pins               the engine's pin table for the integration notes (committed; RUN=name)"
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
 	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
 	@echo "  congestion         congestion map of a global route into runs/ (LEVEL=lde_shard)"
@@ -293,6 +294,16 @@ pads-check: $(ENGINE_KEYS)/floorplan.done scripts/bump_pads.tcl
 	LDE_DB=$(ENGINE_RESULTS)/2_floorplan.odb LDE_PADS=$(ENGINE_DIR)/bumps.toml \
 		$(OPENROAD) -exit -no_splash scripts/bump_pads.tcl
 	cmp $(BUMPS) $(ENGINE_DIR)/bumps.toml
+
+# Pin map of the engine for the integration notes, committed. RUN names the run that built the
+# database, for the table's header.
+PINS := doc/lde_engine_pins.inc
+PINS_DB ?= $(ENGINE_RESULTS)/6_final.odb
+.PHONY: pins
+pins: scripts/pin_table.tcl
+	@test -n "$(RUN)" || { echo "pins: give RUN, the run that built $(PINS_DB)"; exit 1; }
+	LDE_DB=$(PINS_DB) LDE_PINS=$(PINS) LDE_RUN=$(RUN) \
+		$(OPENROAD) -exit -no_splash -threads 1 scripts/pin_table.tcl
 
 .PHONY: clean-engine
 clean-engine:
