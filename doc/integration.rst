@@ -1,33 +1,152 @@
 Thrift-LDE integration notes
 ============================
 
-These notes are for the team that places the engine on the chip. They give the sizes that the
-floorplan was derived from, the timing budgets between the levels, and the views handed over. Figures
-name the run that made them; runs are recorded under ``runs/``.
+The chip carries four Thrift-LDE engines, each serving its own group of attention heads. An engine
+is one hard block, ``lde_engine``, with eight copies of the ``lde_shard`` partition inside, and the
+four copies share nothing. Each has its own clocks, resets, AHB-Lite slave, streams, scan ports and
+supply bumps, so the chip places and connects the same block four times. These notes give what the
+chip needs for that. Every figure names the run that made it, and the runs are recorded under
+``runs/``. The engine is not signed off yet, and the misses that stand are listed at the end.
 
-Size
+Outline
+-------
+
+The outline was fixed at RTL freeze: 777.6 x 388.8 um (302,331 um2, 2:1), with the core 2.16 um
+inside the die on every side. The eight shards stand in two rows of four, and the spine between
+them, 43.2 um tall, runs the whole width at mid-height (y = 172.8 to 216.0 um). In the placement of
+``lde_engine_route_4`` the fill distributor sits at the west end of the spine, the softmax just east
+of its centre and the output unit at the east end. The sequencer, the clock-domain crossing and the
+AHB-Lite registers stand in the middle channel between the upper shards, on the way to the north
+pins. The derivation of these sizes is in *Thrift-LDE specification*, Floorplan.
+
+Signals are routed on M2 to M7, and the supply mesh covers the whole block on M8 and M9. The chip
+therefore routes around the engine and not across it.
+
+.. figure:: ../runs/lde_engine_6_final.png
+   :width: 100%
+
+   The routed engine of ``lde_engine_route_5``, north up.
+
+Pins
 ----
 
-The shard was sized from its first synthesis (run ``lde_shard_first_synthesis``), flat, at the slow
-corner, with clock gates inferred and LVT, RVT and SLVT cells allowed.
+The 514 signal pins stand on three edges, each on a track of its layer, 0.024 um wide and
+0.192 um deep. The fill and query stream enters on the west edge (262 pins on M4 at 0.144 um),
+centred on the spine. The output stream leaves on the east edge (131 pins on M4 at 0.144 um), also
+centred on the spine. Clocks, resets, AHB-Lite and scan are on the north edge (121 pins on M5 at
+0.096 um), over the 12 um channel between the second and third columns of shards, where they come
+down to the spine centre. The six clock pins sit together in the middle of that group. The south
+edge has no pins.
 
-=======  ========  ======  ==============  ===============
-LANES    Cells     Flops   Cell area um2   SRAM area um2
-=======  ========  ======  ==============  ===============
-16       71,343    11,226  9,918           8,256
-8        45,682    9,021   6,651           8,256
-=======  ========  ======  ==============  ===============
+In the table a position is measured from the die's lower left corner, along y on the west and east
+edges and along x on the north edge. ``flow/lde_engine/floorplan.tcl`` places the pins by name and
+has not changed since the first floorplan, so the table holds for every layout.
 
-The plan expected about 27,000 cells per shard. We set ``LANES`` to 8, which comes nearest: the value
-array's sixteen rescale lanes (a 12-bit by 26-bit multiply, a shift and a dithered add each) dominate
-the 16-lane shard. Eight lanes give one logit every 8 cycles, which still meets the throughput goal
-(logit_interval x lanes <= 64), and double the compute-bound part of the step time.
+.. include:: lde_engine_pins.inc
 
-With scan flops swapped in (SDFHx1, 0.36 um2 against 0.29 um2 for the plain flop), the shard holds
-about 7,700 um2 of cells and 8,427 um2 of SRAM. At 53% utilization of the core, cells, taps and
-macros together, that gives a partition of 181.4 x 168.5 um, against 165 x 148 um in the plan's first
-estimate. The spine logic is about 3,300 um2. Four columns of shards with the channels and a 43 um
-spine make an engine of 763.8 x 384.5 um (1.99:1), from run ``lde_engine_place_1``.
+Supplies and bumps
+------------------
+
+The engine has one supply, VDD and VSS, shared by the standard cells and the 48 SRAMs. Timing is
+signed off at 0.63 V and 100 C for the slow corner. The supply pins are the vertical M9 straps of
+the mesh. VDD and VSS alternate, each 1.6 um wide and every 5.0 um for each net, over the height of
+the core.
+
+The engine expects bumps straight above it at a 50 um pitch, a VDD array and a VSS array offset by
+25 um in x and y. Each bump lands on a 16 um pad, and three M9 straps of its net pass under every
+pad. Only whole pads inside the die count, so the VSS array has one column and one row fewer.
+
+=====  ====  ==============================  ============================  ===========
+Net    Pads  Pad centres in x (um)           Pad centres in y (um)         Feed points
+=====  ====  ==============================  ============================  ===========
+VDD    128   13.8 + 50i, i = 0 to 15         19.4 + 50j, j = 0 to 7        384
+VSS    105   38.8 + 50i, i = 0 to 14         44.4 + 50j, j = 0 to 6        315
+=====  ====  ==============================  ============================  ===========
+
+``scripts/bump_pads.tcl`` (``make pads``) derives the pads from the floorplan database and writes
+their feed points, one on every M9 strap under a pad, into ``signoff/lde_engine.bumps.toml``, where
+sign-off's grid analysis reads them. ``make pads-check`` compares the committed file with a fresh
+one.
+
+If the chip's bumps stand on one 50 um grid, each engine must sit where its own pads meet them, so
+its origin lies 13.8 um west and 19.4 um south of a chip VDD bump. Because
+777.6 um and 388.8 um are not multiples of 50 um, two engines side by side stand 800 um apart
+origin to origin (22.4 um between them), and two engines one above the other 400 um apart
+(11.2 um between them).
+
+The engine's static drop is measured from these pads, so the drop in the package, the bumps and
+the chip's own distribution lies outside the engine's share (see Power below) and belongs to the
+chip's budget.
+
+Clocks
+------
+
+=============  ========================  ==============  ===========================
+Clock port     Period                    Modes           Mean arrival at the port
+                                                         registers, SS, TT and FF (ps)
+=============  ========================  ==============  ===========================
+``clk``        943 ps                    func            877.7, 660.3, 539.9
+``hclk``       2.0 ns, asynchronous      func            225.9, 161.7, 126.6
+               to clk
+``scan_clk0``  10 ns, rising at 0        shift, capture  963.5, 723.1, 586.5
+``scan_clk1``  10 ns, rising at 2.5 ns   shift, capture  1,122.9, 816.4, 651.8
+``scan_clk2``  10 ns, rising at 5.0 ns   shift, capture  1,115.6, 810.6, 646.3
+``scan_clk3``  10 ns, rising at 7.5 ns   shift, capture  none at the engine's own
+                                                         level
+=============  ========================  ==============  ===========================
+
+The arrivals are sign-off's mean clock arrival at the engine's own level, from the clock pin with
+extracted parasitics, measured on ``lde_engine_route_4`` (``lde_engine_signoff_4``). It is the
+reference from which the port budgets count. At that level scan_clk1 and scan_clk2 clock only the
+lockup latches, and scan_clk3 clocks only shards 3 and 7, whose registers sit inside the shard
+view. Around the mean,
+the engine's own registers on clk are clocked 605.9 to 946.9 ps after the pin and the shard clock
+pins 608.3 to 667.2 ps after it (``make report-targets`` on ``lde_engine_route_4``). Inside a shard
+the registers follow the shard's clock pin by 287.2 ps at SS on average (``lde_shard_route_5``).
+
+Every port budget below counts from the mean arrival and not from the clock pin. A chip register
+that talks to the engine gets the whole outside budget only when its own clock arrives with the
+engine's port registers, that is about 878 ps after the engine's ``clk`` pin at SS. The budget for
+this latency is given in *Thrift-LDE specification*, Clocks and modes. Every clock pin, like every
+other input, is assumed to be driven by a BUFx4 cell and to see 10 fF from outside.
+
+Port budgets
+------------
+
+The outside delay is the time a port leaves to the chip, counted from the mean arrival of its
+clock at the engine's port registers. The minimum outside delay is 0 on every port.
+
+==================================  ===============  =============  =============  ================
+Ports                               Clock            Input, max     Output, max    Modes
+==================================  ===============  =============  =============  ================
+``s_axis_*``                        clk              420 ps         420 ps         func
+``m_axis_*``                        clk              380 ps         380 ps         func
+``ahb_*``                           hclk             1.0 ns         1.0 ns         func
+``scan_in``, ``scan_out``           clk              236 ps         236 ps         func
+``rst_n``, ``hresetn``              own clock,       asynchronous                  func
+                                    at the pin
+``scan_mode``, ``scan_en``          none             static (0)                    func
+every other timed port              scan_clk0        4 ns           4 ns           shift, capture
+                                    (``scan_out``:
+                                    scan_clk3)
+==================================  ===============  =============  =============  ================
+
+The stream budgets are given for each interface, so the fill stream's ``s_axis_tready`` takes
+420 ps and the output stream's ``m_axis_tready`` takes 380 ps. Both streams are registered at the
+die edge, which leaves more than half a cycle inside. In the functional mode ``scan_en`` is 0, so
+``scan_in`` reaches only the scan inputs of the first flops and ``scan_out`` shows the last flop of
+each chain. These ports keep a quarter of the period outside. The resets are asynchronous at the
+pins and reach only the first stage of their synchronizers, so they have no hold check and their
+arrival is bounded to one clk period. In the test modes the tester's 4 ns apply to every timed
+port, ``scan_en`` and the resets included, and ``scan_en`` to the shards on later phases has one
+test cycle more.
+
+The limits stand in ``signoff/lde_engine.limits.toml``, with the scan ports' functional budget in
+``signoff/lde_engine.toml``, and the mode constraints ``constraints/lde_engine.func.sdc``,
+``.shift.sdc`` and ``.capture.sdc`` apply them. The flow repairs the fill inputs against 480 ps
+outside in place of 420 (``constraints/lde_engine.flow.sdc``). On the routed wire of
+``lde_engine_route_4`` they came 43 ps short of what the global route had met, because on-chip
+variation over the spine's clock latency takes most of their window.
 
 Timing budgets between the levels
 ---------------------------------
@@ -40,9 +159,170 @@ centre are the long wires this budget covers. ``scan_en`` changes only between s
 the tester's 10 ns clock, so its setup is bounded to the 6 ns that the tester's 4 ns leave, and its
 hold check stays.
 
-The engine's stream ports are registered at the die edge. The fill stream's 420 ps and the output
-stream's 380 ps of outside delay leave more than half a cycle inside. AHB-Lite has 1.0 ns in each
-direction on the 2.0 ns hclk.
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized by two flops in its
+own clock and applied synchronously, and each is also synchronized into the other clock, so that
+the command FIFO and the status crossing stay in reset while either reset is active. Both clocks
+must run while a reset is applied, since nothing is reset without a clock edge.
+
+============  ================  =========================================================
+Reset         Minimum length    Applied alone
+============  ================  =========================================================
+``rst_n``     16 ns (8 hclk     Ends any step in progress and drops its outputs. Clears
+              cycles), both     the core, the shards, the command FIFO and the status
+              clocks running    crossing, so the copied counters read 0. CTRL and the STATUS
+                                flags keep their values, STATUS shows CORE_RESET, and CMD
+                                writes get an ERROR response until the core has left reset.
+                                ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+                                sixth clk edge after the pin falls (the seventh when the
+                                synchronizer's first stage resolves late).
+``hresetn``   16 ns (8 hclk     Clears the AHB-Lite registers, the status flags, the copied
+              cycles), both     counters and the command FIFO, so queued commands are lost.
+              clocks running    A running step goes on and sends its outputs. Its STEP_DONE
+                                is reported only if it ends after the fabric side has left
+                                reset. The AHB-Lite outputs are at their reset values from
+                                the third hclk edge after the pin falls (the fourth when the
+                                synchronizer's first stage resolves late).
+============  ================  =========================================================
+
+The minimum length covers the synchronizer in the reset's own clock, the one into the other clock,
+the three-stage pipeline to the shards and one gated clock edge, counted in the slower hclk
+(*Thrift-LDE specification*, Resets). The two resets may overlap in any way and be released in
+either order, and commands flow again once the later one has been released. What the ports show in
+the first cycles after each reset is given in *Thrift-LDE interface*, Where requests meet. In
+``scan_mode`` the synchronizers are bypassed and the tester drives both resets on scan_clk0
+directly, within the 4 ns of the test modes.
+
+Test access
+-----------
+
+The chip's test clock controller supplies four test clocks of 10 ns, phases of one tester clock a
+quarter period apart, so that the shards never shift all at once. Phase p clocks shards p and
+p + 4, and phase 0 also clocks the spine, its fabric side included.
+
+============  ============  =====================================================
+Clock         Rising edge   Clocks
+============  ============  =====================================================
+scan_clk0     0 ns          the spine, shards 0 and 4, the first lockup latches
+scan_clk1     2.5 ns        shards 1 and 5, the second lockup latches
+scan_clk2     5.0 ns        shards 2 and 6, the third lockup latches
+scan_clk3     7.5 ns        shards 3 and 7
+============  ============  =====================================================
+
+``scan_mode`` selects the test clocks in place of clk and hclk and bypasses the reset
+synchronizers. It is static, 0 in function and 1 for the whole test, in shift and capture. The
+clock selects are AND-OR cells without glitch protection, so ``scan_mode`` may change only while
+clk, hclk and the test clocks are all low, and the engine needs both resets after it returns to
+function. ``scan_en`` is 1 in shift and 0 in capture. In shift it holds every clock
+gate open and every SRAM disabled, so shift never reads or writes an SRAM. It changes only between
+shift and capture, a full test cycle ahead of the next pulse on any phase.
+
+The engine has eight chains, each from ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the
+spine's own segment j, then chain j of shards 0 and 4 (phase 0), 1 and 5 (phase 1), 2 and 6
+(phase 2) and 3 and 7 (phase 3). A lockup latch, clocked by the launching phase and transparent
+while its clock is low, sits at each of the three phase changes. ``scan_in`` is timed against
+scan_clk0 and ``scan_out`` against scan_clk3.
+
+=========  ===========  =============  ===============  ======================
+Chains     Spine flops  Shard chains   Shift length     From scan_in to
+                                                        scan_out
+=========  ===========  =============  ===============  ======================
+0 to 2     586          8 x 1,272      10,762           not inverted
+3 to 7     586          8 x 1,271      10,754           not inverted
+=========  ===========  =============  ===============  ======================
+
+These are the chains of ``lde_engine_route_4`` on the shard of ``lde_shard_route_5``, traced by
+``make scan-chains`` and shifted through in ``lde_engine_scan_sim_2``. The latches add no shift
+cycle. The spine's segments are stitched after placement, so their length can change by a flop
+from one layout to the next (585 and 586 in ``lde_engine_route_5``), and the chain descriptions
+handed over with a layout are the reference for its test patterns.
+
+In capture the four phases pulse in the same order as in shift, so a path from a phase to a later
+one captures in the same test cycle. Sign-off's capture mode times the phases staggered in this
+way. The testbench's capture run drives the four phases as one clock, so the staggered capture was
+timed but not simulated.
+
+SRAM model
+----------
+
+Every SRAM is the platform's ``fakeram_256x128`` (16.72 x 84.0 um, all pins on M4 along one
+edge), six in each shard. It is a placeholder. Its only timing view has one typical corner (0.7 V,
+25 C) and constant tables: 218 ps from clock to read data at any slew and load, 50 ps of setup and
+hold on every input, and 128.9 uW of leakage. Sign-off therefore times the SRAMs with that view at
+SS, TT and FF alike, and the shard's constraints derate it by 10% (0.90 early, 1.10 late, on delays
+and checks), twice the standard cells' derate, as sign-off requires for an instance with only a
+typical view. For power, sign-off and the project's scripts count each SRAM as 4 mW while active
+and 0.5 mW while idle, the specification's estimate, in place of the view's energies.
+
+Every figure that rests on the SRAMs is therefore an estimate: the slack of the paths to and from
+their pins, the decode workload's power and static drop, and the SRAMs' part of idle power (24 mW
+idle and 192 mW at full load for the 48, left out of the idle ratio in ``lde_engine_scan_sim_2``).
+A real 256x128 macro must take its place before tape-out, and the shard must then be built and
+signed off again.
+
+Misses that stand
+-----------------
+
+Both levels have been through sign-off in full, the shard in ``lde_shard_signoff_5`` and the engine
+on that shard in ``lde_engine_signoff_4``, and later layouts (``lde_shard_route_6``,
+``lde_engine_route_5``) in part. Every miss stands in ``signoff/pending`` with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 20 22
+
+   * - Check
+     - Figure
+     - Run
+     - State
+   * - Engine setup, functional
+     - -43.3 ps at SS from ``s_axis_tdata[24]`` (25 endpoints); on the next layout the stream
+       inputs pass and ``scan_in[0]`` misses by 59.5 ps into a first chain flop (7 endpoints)
+     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
+     - the flow now times ``scan_in`` as sign-off does (f1e861b), in no layout yet
+   * - Engine hold, functional
+     - -4.8 ps at FF at the fill bus into ``u_shard1`` (17 endpoints); -3.7 ps at FF inside the
+       fill distributor on the next layout (5)
+     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
+     - open
+   * - Engine hold, shift and capture
+     - -100.7 ps at SS from ``rst_n`` into the core synchronizer; on the next layout the resets
+       pass and ``u_cdc.acknowledge`` misses by 42.9 ps into its synchronizer
+     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
+     - the flow does not yet repair this hold
+   * - Engine port skew
+     - port registers up to 49.3 ps from the mean at SS (47.2 allowed), 50.0 ps on the next layout
+     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
+     - open
+   * - Engine clock slew
+     - 60.86 ps at TT at the lockup latches (60 allowed)
+     - ``lde_engine_signoff_4``
+     - closed on ``lde_engine_route_5``
+   * - Engine slew
+     - 56 pins at SS, worst 0.92 ns at the phase muxes' selects; on the next layout 24 pins, worst
+       0.448 ns on the ``scan_mode`` wire, and shard inputs up to 166.5 ps against 100 ps
+     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
+     - ``scan_mode`` gets a repeater (f1e861b), in no layout yet; shard inputs open
+   * - Flat timing of both levels
+     - setup -87 ps at SS at ``s_axis_tdata``, hold -13 ps at FF at the fill bus into ``u_shard1``,
+       hold -74 ps at SS in shift and capture into the synchronizers
+     - ``lde_engine_flat_4`` on ``lde_engine_route_4``
+     - open
+   * - Shard port skew and clock slew
+     - 64.9 ps at SS at the first flop of chain 7 (47.2 allowed), clock-pin slew 65.4 ps at TT at
+       one register (60 allowed)
+     - ``lde_shard_signoff_6_partial``
+     - both fixed in the flow (a5dfa6d, eecf113), in no layout yet
+   * - Engine levels and record
+     - the shard's own sign-off says FAIL, and ``runs/signoff.csv`` has no engine row yet
+     - ``lde_engine_signoff_4``
+     - follow the shard and the next full run
+
+Beyond these, no layout is built on the views of ``lde_shard_route_6`` yet, neither new layout has
+had a full sign-off run, and no ECO was made on either routed level. The README gives the status
+of each.
 
 Power
 -----
