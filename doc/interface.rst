@@ -1,9 +1,12 @@
 Thrift-LDE interface
 ====================
 
-This document gives what is seen at the ports and registers of ``lde_engine`` and ``lde_shard``, with
-the outcome wherever two requests meet on one address or resource. Number formats and the order of a
-decode step are in *Thrift-LDE specification*.
+Software runs the engine through a small AHB-Lite register slave on hclk and feeds it through a
+256-bit AXI4-Stream on clk. For each decode step it writes a STEP command, streams every head's
+query, W_UV slice and pages in a fixed order, and receives eight 128-bit beats of BF16 outputs per
+head on the output stream. This document gives what is seen at the ports and registers of
+``lde_engine`` and of its partition ``lde_shard``. Number formats and the order of a decode step
+are in *Thrift-LDE specification*.
 
 Engine ports
 ------------
@@ -44,9 +47,10 @@ Port                     Dir    Clock   Function
 ``scan_clk0`` to ``3``   in             test clocks, 10 ns, a quarter period apart
 =======================  =====  ======  ===========================================================
 
-Both streams follow the AXI4-Stream rules: a beat moves in a cycle with valid and ready both high,
+Both streams follow the AXI4-Stream rules. A beat moves in a cycle with valid and ready both high,
 ``m_axis_tvalid`` never waits for ``m_axis_tready``, and the output data stays unchanged while valid is
-high and ready is low.
+high and ready is low. The one exception is an order error while an output beat waits, which
+withdraws the beat (see Where requests meet).
 
 Fill stream packets
 ~~~~~~~~~~~~~~~~~~~
@@ -59,27 +63,30 @@ tuser   Kind   Beats
 3       PAGE   16 per token: page p holds tokens 128p to min(128p+127, N-1), token by token
 ======  =====  ================================================================================
 
-``tlast`` is high on exactly the last beat of each packet. The packet order of a step is given in the
-specification's *Decode step* section. Beats offered while no step is active wait, with
+``tlast`` is high on exactly the last beat of each packet. The packet order of a step is given in
+*Thrift-LDE specification*, Decode step. For example, a resident step of N = 256 and H = 2 sends
+the query (16 beats) and W_UV (1,024) of head 0, pages 0 and 1 (2,048 each), and then the query and
+W_UV of head 1, 6,176 beats in all. Beats offered while no step is active wait, with
 ``s_axis_tready`` low.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Only aligned word accesses (``ahb_hsize`` = 2, address
-bits [1:0] zero) are accepted; a byte, halfword or misaligned access gets an ERROR response and changes
-nothing. Other addresses read 0 and ignore
-writes, with an OKAY response.
+bits [1:0] zero) are accepted. A byte, halfword or misaligned access gets an ERROR response and
+changes nothing. Other addresses read 0 and ignore writes, with an OKAY response. Every access
+completes without wait states, except the first one after a fabric reset.
 
 =======  =================  ======  ============================================================
 Offset   Name               Access  Fields
 =======  =================  ======  ============================================================
 0x000    ID                 RO      0x4C44_4510
-0x004    CONFIG             RO      [7:0] LANES, [15:8] VALUE_LAG, [23:16] command FIFO depth (4)
+0x004    CONFIG             RO      [7:0] LANES, [15:8] VALUE_LAG, [23:16] command FIFO depth;
+                                    0x0004_0F08 as built (8 lanes, lag 15, depth 4)
 0x008    CTRL               RW      [0] IRQ_DONE_EN, [1] IRQ_ERROR_EN
 0x00C    STATUS             RO/W1C  see below
 0x010    CMD                WO      command word, pushed into the command FIFO; reads return 0
-0x014    STEP_COUNT         RO      steps completed since reset, wraps at 2^32
+0x014    STEP_COUNT         RO      steps completed since the last core reset, wraps at 2^32
 0x018    PERF_LOGITS        RO      logits that entered the softmax in the last step
 0x01C    PERF_LOGIT_CYCLES  RO      cycles of the last step's logit passes, from the first to the
                                     last logit slot of each head, less the cycles frozen at a page
@@ -96,13 +103,14 @@ Bit    STATUS field    Access  Meaning
 2      ORDER_ERROR     W1C     the fill stream broke the packet order; the step was aborted
 3      CMD_REFUSED     W1C     a CMD write was refused (FIFO full or core in reset)
 4      CORE_RESET      RO      the core domain is in reset
-5      CMD_FULL        RO      the command FIFO is full
+5      CMD_FULL        RO      the command FIFO is full, as the fabric side sees it
 =====  ==============  ======  ================================================================
 
-``ahb_irq`` is high while (STEP_DONE and IRQ_DONE_EN) or ((ORDER_ERROR or CMD_REFUSED) and
-IRQ_ERROR_EN). STEP_COUNT and the PERF registers are counted in the core clock and copied to the fabric
-side when a step ends, before STEP_DONE is set there, so a read during a step returns the previous
-step's values. All of them read 0 after either reset.
+``ahb_irq`` is a register that follows (STEP_DONE and IRQ_DONE_EN) or ((ORDER_ERROR or
+CMD_REFUSED) and IRQ_ERROR_EN) one hclk cycle later. STEP_COUNT and the PERF registers are counted
+in the core clock and copied to the fabric side when a step ends, one hclk cycle before STEP_DONE
+is set there, so a read during a step returns the previous step's values. All of them read 0 after
+either reset. An aborted step copies nothing.
 
 Command word
 ~~~~~~~~~~~~
@@ -110,47 +118,171 @@ Command word
 ========  ===========  =======================================================================
 Bits      Field        Meaning
 ========  ===========  =======================================================================
-[31:28]   op           1 STEP, 2 CLEAR; other values are popped and ignored
-[13:0]    N - 1        STEP: context length, 1 to 16,384 tokens
+[31:28]   op           1 STEP, 2 CLEAR, other values are popped and ignored
+[27:22]   reserved     ignored
 [21:14]   H - 1        STEP: number of heads, 1 to 256
+[13:0]    N - 1        STEP: context length, 1 to 16,384 tokens
 ========  ===========  =======================================================================
 
-Commands run in order. A STEP that is popped while another step runs waits until that step ends.
-After an order error the core pops and discards every STEP until it pops a CLEAR. Beats offered before
-the CLEAR has been taken are still discarded, so software starts the next step's stream only once
-STATUS.STEP_ACTIVE shows that step running. Beats offered after the last packet of a step wait for the
-next step.
+For example, a STEP of N = 256 tokens and H = 3 heads is 0x1000_80FF, and CLEAR is 0x2000_0000.
+Commands run in order. A command written while a step runs waits in the FIFO until that step
+ends. After an order error the core pops and discards every command until it pops a CLEAR, and a
+CLEAR popped without an order error has no effect. Beats offered before the CLEAR has been taken
+are still discarded, so software starts the next step's stream only once STATUS.STEP_ACTIVE shows
+that step running. Beats offered after the last packet of a step wait for the next step.
 
 Where requests meet
 -------------------
 
-==========================================  ===================================================
-Case                                        Outcome
-==========================================  ===================================================
-Fill into a buffer still in use             ``s_axis_tready`` stays low until the buffer is
-                                            free; no beat is lost or reordered
-STEP written while a step runs              queued in the command FIFO and started after it
-CMD write with the FIFO full                ERROR response, CMD_REFUSED set, FIFO unchanged
-CMD write while the core is in reset        ERROR response, CMD_REFUSED set
-Other register access during a core reset   served normally; STATUS.CORE_RESET reads 1
-W1C write in the cycle the core sets the    the set wins: the bit stays 1
-same STATUS bit
-Write to a read-only register               ignored, OKAY
-Output stream held by the receiver          the up-projection of the next head waits until the
-                                            output unit has sent the whole previous head; after a
-                                            stall the stored beats leave one every other cycle
-Access in the first hclk cycle after        the address phase is taken; HREADYOUT stays low in
-``hresetn`` rises                           the data phase until the fabric side has left
-                                            reset (one hclk cycle, two when the synchronizer's
-                                            first stage is metastable), then the access completes
-CMD write in the first few ns after         accepted with OKAY and then cleared with the FIFO
-``rst_n`` falls                             (up to 6 ns, before the reset reaches the fabric side)
-Status event at a reset                     a STEP_DONE or ORDER_ERROR in flight when either
-                                            domain enters reset may be lost
-Beat or command in the first clk cycle      taken as usual once ``s_axis_tready`` is high; a
-after ``rst_n`` ends                        command is popped as soon as both FIFO sides are
-                                            out of reset
-==========================================  ===================================================
+The tables below give the outcome wherever two requests can meet on one register, buffer, port or
+reset, or state that the order is free. A cycle is an hclk cycle on the register side and a clk
+cycle on the core side.
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - W1C write to STATUS in the cycle the core sets the same bit
+     - The set wins and the bit stays 1.
+   * - STATUS read in the cycle a flag is set
+     - The read returns the old value. The next read shows the flag.
+   * - STEP_COUNT or a PERF register read while a step ends
+     - The core publishes the step's counts one clk cycle after the step ends, and the fabric side
+       copies all five registers in one hclk edge, one cycle before it sets STEP_DONE. A read
+       returns either the old or the new value of a register, never a mix of bits. Registers read
+       after STEP_DONE was seen belong to that step until the next step ends.
+   * - A counter increment during a step against the copy
+     - The order is free. The core counts into working registers and publishes them only when the
+       step ends, so a copy never holds a partial count.
+   * - CTRL write that enables an interrupt while its flag is set
+     - ``ahb_irq`` rises one cycle after the write completes.
+   * - W1C write that clears the last flag behind ``ahb_irq``
+     - ``ahb_irq`` falls one cycle after the write completes.
+   * - Write to a read-only register or an unused address
+     - Ignored, OKAY.
+   * - CMD write with the FIFO full
+     - ERROR response, CMD_REFUSED set, FIFO unchanged. CMD_FULL trails a pop by about two cycles,
+       so a write made once CMD_FULL reads 0 is accepted.
+   * - CMD write while the core is in reset
+     - ERROR response, CMD_REFUSED set.
+   * - Other register access while the core is in reset
+     - Served normally. STATUS.CORE_RESET reads 1, and STEP_COUNT and the PERF registers read 0.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - STEP written while a step runs
+     - It waits in the command FIFO and is popped in the clk cycle after the running step ends.
+       Up to four commands wait.
+   * - STATUS.STEP_ACTIVE between two queued steps
+     - It can stay 1 from one step into the next, since the core is idle for one clk cycle only.
+       Software counts steps by STEP_DONE or STEP_COUNT.
+   * - STEP_ACTIVE and STEP_DONE at the end of a step
+     - STEP_ACTIVE falls a few cycles before STEP_DONE is set, so a poll can see both at 0.
+       Software waits for STEP_DONE.
+   * - CLEAR written during a step
+     - It waits in the FIFO behind the step. If the step ends normally, CLEAR is popped and has
+       no effect. If the step is aborted by an order error, CLEAR is popped at once and ends the
+       error state, and the commands queued before it are discarded.
+   * - Command popped in the error state
+     - Discarded, unless it is a CLEAR.
+   * - ORDER_ERROR in STATUS against the CLEAR command
+     - The order is free. The W1C write clears the flag and ``ahb_irq``, and CLEAR ends the core's
+       error state. Each needs its own request.
+   * - A step ends and the next step's first beat is out of order
+     - STEP_DONE and ORDER_ERROR are both set, and the copied counters belong to the step that
+       ended.
+
+Fill stream
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Packets for the next head while a head computes
+     - Taken as soon as their buffer is free. The query half and W_UV slice of head h are free
+       once head h - 2 is done with them. A query half is freed when the last logit of its head
+       has reached the softmax, and a W_UV slice when the last output sum of its head has arrived. A
+       streamed page is free 32 cycles after the value pass has issued its last token, and
+       resident pages stay held until the step ends. Fill writes only a free buffer, so it never
+       meets a pass on an SRAM.
+   * - Packet for a buffer still in use
+     - The engine takes at most two beats of it into its edge buffer and then holds
+       ``s_axis_tready`` low until the buffer is free. No beat is lost or reordered.
+   * - Beats offered while no step runs, or after the last packet of a step
+     - At most two are taken, and they wait for the next step. ``s_axis_tready`` is low otherwise.
+   * - Beats offered in the error state
+     - ``s_axis_tready`` is high and every beat is dropped until the core pops CLEAR. After that,
+       ``s_axis_tready`` stays low until the next step runs.
+
+Output stream
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Output stream held by the receiver
+     - The up-projection of the next head waits until the output unit has sent the whole previous
+       head. Beats leave at most one every other cycle.
+   * - Order error while an output beat waits for ``m_axis_tready``
+     - The step is aborted and the output unit is emptied. The waiting beat is withdrawn, with
+       ``m_axis_tvalid`` falling without a handshake, and the rest of its head is not sent. This
+       is the only case outside reset in which valid falls before ready.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Stream ports after ``rst_n`` falls
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are low from
+       the sixth clk edge after the fall (the seventh when the synchronizer's first stage resolves
+       late). Beats taken before then are lost with the step.
+   * - CMD write in the first cycles after ``rst_n`` falls
+     - Accepted with OKAY until the third hclk edge after the fall (the fourth when the
+       synchronizer resolves late), and then lost, because the reset clears the FIFO or ends the
+       step that the command started.
+   * - Access in the first hclk cycle after ``hresetn`` rises
+     - The address phase is taken. HREADYOUT stays low in the data phase until the fabric side
+       has left reset (one cycle, two when the synchronizer's first stage resolves late), and then
+       the access completes.
+   * - Access while ``hresetn`` is low
+     - Ignored, with HREADYOUT high and an OKAY response.
+   * - Beat or command in the first clk cycle after ``rst_n`` ends
+     - A beat is taken once ``s_axis_tready`` is high. A command is popped as soon as both sides
+       of the FIFO are out of reset, and a CMD write gets ERROR until STATUS.CORE_RESET reads 0.
+   * - ``rst_n`` and ``hresetn`` together
+     - Any overlap and either order of release. The FIFO and the status crossing stay in reset
+       until both are released. While only ``hresetn`` is still low, the core is idle and gets no
+       command. While only ``rst_n`` is still low, the fabric side serves its registers and
+       refuses commands.
+   * - A reset in any cycle of a FIFO pointer update
+     - Both sides of the FIFO clear, so no stale entry is replayed.
+   * - Status event at a reset
+     - A STEP_DONE or ORDER_ERROR raised while either side of the crossing is in reset, or in
+       flight when it enters reset, is lost. After ``hresetn`` alone, STEP_COUNT reads 0 until the
+       next STEP_DONE, and then counts the steps since the last core reset.
 
 Shard ports
 -----------
@@ -194,6 +326,11 @@ op     Command    cmd_arg
 =====  =========  ===========================================================================
 
 The spine issues at most one command per slot. A command that arrives before the previous slot has
-ended starts at once and cuts the earlier slot short; the spine never does this. The weight words
+ended starts at once and cuts the earlier slot short, which the spine never does. The weight words
 arrive in token order and are queued in the shard (32 entries), one consumed per value token. A ring
-hop takes two cycles: the input register and then the add into the output register.
+hop takes two cycles, the input register and then the add into the output register.
+
+A shard does not arbitrate between a fill and a read of one SRAM, nor check the order of its
+commands. The spine never fills a buffer that a pass reads and never sends a value slot before the
+token's weight word, and simulation assertions report either (``lde_page_buf``,
+``lde_shard_ctrl``, ``lde_seq``).
