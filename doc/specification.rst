@@ -6,14 +6,14 @@ Thrift-LDE computes latent attention for one decode step of a group of heads. It
 built once and placed eight times (``u_shard0`` to ``u_shard7``), and ``lde_engine``, which holds the
 spine logic and the eight shards. Each shard holds 64 of the 512 latent dimensions of every cached token,
 computes partial logits and partial outputs, and passes them on a ring that ends at the softmax in the
-spine. Ports and registers are specified in *Thrift-LDE interface*; this document describes the function,
-the number formats, the timing regimes, the floorplan and the clocking.
+spine. Ports and registers are specified in *Thrift-LDE interface*.
 
 Function
 --------
 
 A head is processed in four passes. We describe them for 16 lanes per shard (``LANES`` = 16), where one
-token takes a slot of 4 cycles. With 8 lanes a slot is 8 cycles and everything else is unchanged.
+token takes a slot of 4 cycles. With 8 lanes a slot is 8 cycles and everything else is unchanged. The
+engine is built with 8 lanes (Floorplan, Sizes).
 
 1. **Load.** The absorbed query of the head (512 FP8 values) and its value up-projection slice W_UV
    (64 outputs by 512 latents, FP8) arrive on the fill stream and are written into the idle half of
@@ -195,9 +195,9 @@ pass then waits at every page for the fill, and those waits are counted separate
 Floorplan
 ---------
 
-The engine is a rectangle of about 2:1 with two rows of four shards on either side of a 40 um spine.
-Shard positions follow the ring, so that every hop joins neighbours and the ring ends at the centre of
-the spine, where the softmax sits.
+The engine is 777.6 x 388.8 um (2:1), with two rows of four shards on either side of a 43.2 um
+spine that runs the whole width at mid-height. Shard positions follow the ring, so that every hop
+joins neighbours and the ring ends at the centre of the spine, where the softmax sits.
 
 ==========================  ========  ========  ========  ========
 Column (west to east)       0         1         2         3
@@ -207,14 +207,168 @@ Lower row (mirrored, MX)    shard 2   shard 3   shard 4   shard 5
 ==========================  ========  ========  ========  ========
 
 Each phase pair of the scan clocks (shards p and p+4) has one shard in each row and in different
-columns, which spreads the shift current. Inside a shard the six SRAMs stand in a row along the edge
-away from the spine, in three mirrored pairs (page 0, page 1, W_UV) whose pin edges face a shared
-channel for the read and write registers. The dot array, value array and query buffer fill the band
-between the SRAMs and the spine edge, and the ring stop and control sit at the spine edge, where every
-shard pin is placed. The fill stream enters on the west edge of the engine and its bus runs east along
-the spine, with register stages at the west end and the centre. The output unit sits at the east end.
-Clocks, resets, AHB-Lite and scan enter on the north edge near its centre. Sizes are derived from the
-first synthesis in *Thrift-LDE integration notes*.
+columns, which spreads the shift current. The outline of both levels was fixed at RTL freeze, and
+each level's limits hold it as a goal on die_area_um2 (31,551 um2 for the shard, 302,331 um2 for the
+engine). ``flow/lde_shard/size.tcl`` and ``flow/lde_engine/size.tcl`` set these outlines and stop the
+floorplan when the netlist no longer fits them.
+
+Sizes
+~~~~~
+
+The shard was sized from its first synthesis (``lde_shard_first_synthesis``), flat, at the slow
+corner, with clock gates inferred and LVT, RVT and SLVT cells allowed.
+
+=======  ========  ======  ==============  ===============
+LANES    Cells     Flops   Cell area um2   SRAM area um2
+=======  ========  ======  ==============  ===============
+16       71,343    11,226  9,918           8,256
+8        45,682    9,021   6,651           8,256
+=======  ========  ======  ==============  ===============
+
+The SRAM area is the Liberty's, and the six outlines take 8,427 um2. The plan expected about 27,000
+cells per shard. We set ``LANES`` to 8, which comes nearest. The
+value array's sixteen rescale lanes (a 12-bit by 26-bit multiply, a shift and a dithered add each)
+dominate the 16-lane shard. Eight lanes give one logit every 8 cycles, which still meets the
+throughput goal (logit_interval x lanes <= 64), and double the compute-bound part of the step time.
+
+The shard's size step then fills its core with the synthesized cells, scan flops included, the six
+SRAMs and an estimate of the taps. In ``lde_shard_route_6`` it printed::
+
+    lde_shard size: cells 7745 um2, SRAMs 8427 um2, taps about 183 um2
+    lde_shard size: die 184.896 x 170.640 um, core 1.080 1.080 183.816 169.560, 53.1% of the core at start
+
+The core is the die less 1.08 um on every side, 182.736 x 168.480 um or 30,787 um2, and the
+16,355 um2 to place fill 53.1% of it against the 53% target. The clock tree, repair and hold
+buffers raise that to 55.4% as routed (``make check-floorplan`` on ``lde_shard_route_6``). The size
+step stops at 56% at the start, which leaves about 880 um2 for a later netlist. The die is 107
+steps of 1.728 um across (the M3, M5 and M7 pitch and a whole number of sites) and 79 steps of
+2.16 um (eight rows) up, so that the engine can place every copy on its tracks.
+
+The engine's width is four shards, two 10 um channels, the 12 um middle channel that takes the north
+pins down to the spine, and a 2.16 um margin on each side: 4 x 184.896 + 2 x 10 + 12 + 2 x 2.16 =
+775.90 um, rounded up to 450 steps of 1.728 um, 777.6 um. Its height is two shards, the margins
+and a spine of at least 41.7 um, which the 262 fill pins set (262 x 0.144 um + 4 um). The spine
+logic would need far less: 3,352 um2 at 50% of a 773 um row is 8.7 um (``lde_engine_route_5``'s
+size step). That gives 2 x 170.64 + 41.73 + 4.32 = 387.33 um, rounded up to 180 steps of 2.16 um,
+388.8 um.
+
+==============================  ==================  ==================================================
+Size                            As built (um)       Margin
+==============================  ==================  ==================================================
+Shard                           184.896 x 170.640   53.1% at the start against a stop at 56%
+Channels, west to east          9.936, 11.952,      each under the 12 um limit
+                                9.936
+Spine                           43.2                2.7 um above and below the west pin row
+North pin row                   11.4 long           inside the 11.952 um middle channel
+East margin                     4.03                the width rounded up to the 1.728 um grid
+Engine                          777.6 x 388.8       2.00:1
+==============================  ==================  ==================================================
+
+The shards stand on 0.144 um steps in x, so that their M3 and M5 pins fall on the engine's tracks,
+and on whole rows in y. Each channel is rounded down to that step, which makes them 9.936 and
+11.952 um, and the spine takes what is left of the fixed height, 43.2 um. In ``lde_engine_route_4``
+the cells, taps and shards fill 86.6% of the engine's core, of which the engine's own cells are
+4,709 um2 beside the shards' 252,405 um2.
+
+Engine
+~~~~~~
+
+The upper row is placed as drawn (R0) and the lower row mirrored about the x axis (MX), so that
+every shard's pin edge faces the spine. The shards' placement is fixed before the cells are placed,
+with a 1 um halo.
+
+The fill stream enters on the west edge, its 262 pins on M4 centred on the spine (y = 175.5 to
+213.3 um), and its bus runs east along the spine with register stages at the west end and at the
+centre. The output stream leaves on the east edge (131 pins on M4, y = 185.1 to 203.8 um). Clocks,
+resets, AHB-Lite and scan (121 pins on M5, x = 382.2 to 393.6 um) are on the north edge over the
+middle channel, with the six clock pins together in the middle of the row. *Thrift-LDE integration
+notes* list every pin. In the placement of ``lde_engine_route_4`` the fill distributor sits at the
+west end of the spine, the softmax just east of its centre and the output unit at the east end. The
+sequencer, the clock-domain crossing and the AHB-Lite registers stand in the middle channel
+between the upper shards, close to the north pins. The engine routes signals on M2 to M7.
+
+Shard
+~~~~~
+
+The six SRAMs stand in a row along the edge away from the spine (the north edge of the shard's own
+frame), in three mirrored pairs: page 0, page 1 and the W_UV slices. In each pair the west SRAM is
+mirrored (MY), so that the two pin edges face a shared 12 um channel where the read and write
+registers go, and the pairs stand back to back. The row is 6 x 16.72 + 3 x 12 = 136.32 um long,
+centred in the core with about 23 um to spare on each side, and its SRAMs span y = 85.32 to
+169.32 um, at the top of the core. The dot array, value array and query buffer fill the 84.2 um
+band between the SRAMs and the spine edge, and the ring stop and control sit at the spine edge.
+
+All 409 signal pins are on the spine edge (south in the shard's own frame) on M5 at 0.432 um,
+176.3 um from end to end. The clock pin is at the middle, with the ring, reset and status pins
+beside it. The fill bus spreads to both sides, the commands on the west half and the probability
+broadcast on the east half, and the scan ports sit at the two ends. The shard routes signals on M2
+to M6.
+
+Power grid
+----------
+
+Partitions route signals up to M6 and the engine up to M7, which leaves M8 and M9 to the supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Layer
+     - Shard
+     - Engine
+     - Use
+   * - M1, M2
+     - 0.018 um rails on the rows
+     - 0.018 um rails on the rows of the spine and channels
+     - standard-cell rails
+   * - M5
+     - 0.12 um straps, 2.7 um pitch
+     - 0.12 um straps, 5.4 um pitch
+     - via stacks to the rails, and in the shard across the SRAMs' M4 supply bars
+   * - M6
+     - 0.288 um straps, 5.4 um pitch
+     - 0.288 um straps, 5.4 um pitch
+     - the shard's supply pins
+   * - M7
+     - none
+     - 0.544 um straps, 5.4 um pitch, over the whole engine
+     - joins the shards' M6 pins
+   * - M8, M9
+     - none
+     - 1.6 um straps, 5.0 um pitch
+     - the mesh under the bumps, whose M9 straps are the engine's supply pins
+
+The grids are built by ``flow/lde_shard/pdn.tcl`` and ``flow/lde_engine/pdn.tcl``. The pitches give a pair of VDD and VSS straps. The shard's M5 straps stand at half the M6 pitch, so
+that every rail reaches a via stack on each supply every 2.7 um. At 5.4 um, three layouts with
+different clock-buffer spreading read 0.435% to 0.464% on VDD against the shard's 0.4% share, the
+drop lying in the rails between stacks at strong clock buffers (``lde_shard_route_1``,
+``lde_shard_signoff_2`` and ``_3``). The SRAMs' M4 supply bars are joined by the M5 straps that cross
+them. The engine's halo around each shard is 0.5 um at its north and south edges, so that the
+spine's M5 VSS straps reach the last row's rail under the shards (with 1 um most of them stopped
+short, and VSS read 22.7% in ``lde_engine_signoff_1``).
+
+The bumps stand at a 50 um pitch over the whole engine, one VDD and one VSS array offset by 25 um
+in x and y, and centred on the die: 128 VDD pads and 105 VSS pads, since only whole pads inside the
+die count. A bump is modelled by its 16 um pad, with a feed point on every M9 strap of its net under
+it. At a 5.0 um strap pitch three straps pass under each pad, so sign-off reads 384 VDD and 315 VSS
+feed points (``signoff/lde_engine.bumps.toml``, written by ``scripts/bump_pads.tcl``). One point per
+bump would read about twice the drop of the real pad (review finding R8).
+
+The IR target is 3% per rail at 1.25 times each workload's power. Static drop scales with power, so
+the limit at the workload's own power is 2.4%, shared as 0.4% inside a shard and 2.0% in the
+engine's grid. The shift workload is judged at 1.25 times its power against 0.5% and 2.5%.
+
+========  ========  ======  ======  ======  =============================================
+Level     Workload  VDD     VSS     Limit   Run
+========  ========  ======  ======  ======  =============================================
+shard     decode    0.174%  0.172%  0.4%    ``lde_shard_power_5`` on ``lde_shard_route_5``
+engine    decode    0.914%  0.983%  2.0%    ``lde_engine_ir_3`` on ``lde_engine_route_4``
+shard     shift     0.073%  0.084%  0.5%    ``lde_engine_scan_sim_2``
+engine    shift     0.278%  0.275%  2.5%    ``lde_engine_scan_sim_2`` on ``lde_engine_route_4``
+========  ========  ======  ======  ======  =============================================
+
+The decode figures count every SRAM at 4 mW, the specification's estimate for the typical-only SRAM
+model, and are estimates. The worst, VSS at the engine level, leaves 1.0 point of its 2.0% share.
 
 Clocks and modes
 ----------------
