@@ -438,7 +438,8 @@ CMD writes (core in reset)                ERROR response, CMD_REFUSED set
 shard ``ring_out_valid``, ``busy``        low
 ========================================  ==============================================================
 
-A core reset alone ends any step in progress: its outputs are lost, the command FIFO is emptied, and
+A core reset alone ends any step in progress. Its outputs are lost, the command FIFO is emptied, and
 the stream must be restarted from the first packet of a new step. A fabric reset alone clears the
-registers and the FIFO but lets a running step finish; its STEP_DONE is reported after the fabric side
-has left reset.
+registers and the FIFO but lets a running step finish. Its STEP_DONE is reported if the step ends
+after the status crossing has left reset, and is lost if the step ends before. STEP_COUNT, copied at
+the next STEP_DONE, still counts it.
