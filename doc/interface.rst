@@ -74,8 +74,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Only aligned word accesses (``ahb_hsize`` = 2, address
 bits [1:0] zero) are accepted. A byte, halfword or misaligned access gets an ERROR response and
-changes nothing. Other addresses read 0 and ignore writes, with an OKAY response. Every access
-completes without wait states, except the first one after a fabric reset.
+changes nothing. Other addresses read 0 and ignore writes, with an OKAY response. An access with an
+OKAY response has no wait state, unless it starts in the first cycle after a fabric reset.
 
 =======  =================  ======  ============================================================
 Offset   Name               Access  Fields
