@@ -11,7 +11,7 @@ chip needs for that. Every figure names the run that made it, and the runs are r
 Outline
 -------
 
-The outline was fixed at RTL freeze: 777.6 x 388.8 um (302,331 um2, 2:1), with the core 2.16 um
+The outline was fixed at RTL freeze at 777.6 x 388.8 um (302,331 um2, 2:1), with the core 2.16 um
 inside the die on every side. The eight shards stand in two rows of four, and the spine between
 them, 43.2 um tall, runs the whole width at mid-height (y = 172.8 to 216.0 um). In the placement of
 ``lde_engine_route_4`` the fill distributor sits at the west end of the spine, the softmax just east
@@ -278,17 +278,17 @@ on that shard in ``lde_engine_signoff_4``, and later layouts (``lde_shard_route_
      - Run
      - State
    * - Engine setup, functional
-     - -43.3 ps at SS from ``s_axis_tdata[24]`` (25 endpoints); on the next layout the stream
+     - -43.3 ps at SS from ``s_axis_tdata[24]`` (25 endpoints). On the next layout the stream
        inputs pass and ``scan_in[0]`` misses by 59.5 ps into a first chain flop (7 endpoints)
      - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
      - the flow now times ``scan_in`` as sign-off does (f1e861b), in no layout yet
    * - Engine hold, functional
-     - -4.8 ps at FF at the fill bus into ``u_shard1`` (17 endpoints); -3.7 ps at FF inside the
-       fill distributor on the next layout (5)
+     - -4.8 ps at FF at the fill bus into ``u_shard1`` (17 endpoints), and -3.7 ps at FF inside
+       the fill distributor on the next layout (5)
      - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
      - open
    * - Engine hold, shift and capture
-     - -100.7 ps at SS from ``rst_n`` into the core synchronizer; on the next layout the resets
+     - -100.7 ps at SS from ``rst_n`` into the core synchronizer. On the next layout the resets
        pass and ``u_cdc.acknowledge`` misses by 42.9 ps into its synchronizer
      - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
      - the flow does not yet repair this hold
@@ -301,10 +301,10 @@ on that shard in ``lde_engine_signoff_4``, and later layouts (``lde_shard_route_
      - ``lde_engine_signoff_4``
      - closed on ``lde_engine_route_5``
    * - Engine slew
-     - 56 pins at SS, worst 0.92 ns at the phase muxes' selects; on the next layout 24 pins, worst
+     - 56 pins at SS, worst 0.92 ns at the phase muxes' selects. On the next layout 24 pins, worst
        0.448 ns on the ``scan_mode`` wire, and shard inputs up to 166.5 ps against 100 ps
      - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
-     - ``scan_mode`` gets a repeater (f1e861b), in no layout yet; shard inputs open
+     - ``scan_mode`` gets a repeater (f1e861b), in no layout yet, and the shard inputs are open
    * - Flat timing of both levels
      - setup -87 ps at SS at ``s_axis_tdata``, hold -13 ps at FF at the fill bus into ``u_shard1``,
        hold -74 ps at SS in shift and capture into the synchronizers

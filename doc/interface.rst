@@ -81,7 +81,7 @@ OKAY response has no wait state, unless it starts in the first cycle after a fab
 Offset   Name               Access  Fields
 =======  =================  ======  ============================================================
 0x000    ID                 RO      0x4C44_4510
-0x004    CONFIG             RO      [7:0] LANES, [15:8] VALUE_LAG, [23:16] command FIFO depth;
+0x004    CONFIG             RO      [7:0] LANES, [15:8] VALUE_LAG, [23:16] command FIFO depth,
                                     0x0004_0F08 as built (8 lanes, lag 15, depth 4)
 0x008    CTRL               RW      [0] IRQ_DONE_EN, [1] IRQ_ERROR_EN
 0x00C    STATUS             RO/W1C  see below

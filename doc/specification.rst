@@ -245,12 +245,12 @@ steps of 1.728 um across (the M3, M5 and M7 pitch and a whole number of sites) a
 2.16 um (eight rows) up, so that the engine can place every copy on its tracks.
 
 The engine's width is four shards, two 10 um channels, the 12 um middle channel that takes the north
-pins down to the spine, and a 2.16 um margin on each side: 4 x 184.896 + 2 x 10 + 12 + 2 x 2.16 =
-775.90 um, rounded up to 450 steps of 1.728 um, 777.6 um. Its height is two shards, the margins
-and a spine of at least 41.7 um, which the 262 fill pins set (262 x 0.144 um + 4 um). The spine
-logic would need far less: 3,352 um2 at 50% of a 773 um row is 8.7 um (``lde_engine_route_5``'s
-size step). That gives 2 x 170.64 + 41.73 + 4.32 = 387.33 um, rounded up to 180 steps of 2.16 um,
-388.8 um.
+pins down to the spine, and a 2.16 um margin on each side, so 4 x 184.896 + 2 x 10 + 12 + 2 x 2.16 =
+775.90 um, rounded up to 450 steps of 1.728 um, 777.6 um. Its height is two shards, the margins and
+a spine of at least 41.7 um, which the 262 fill pins set (262 x 0.144 um + 4 um). That gives
+2 x 170.64 + 41.73 + 4.32 = 387.33 um, rounded up to 180 steps of 2.16 um, 388.8 um. The spine's
+logic needs far less height, since 3,352 um2 at 50% of a 773 um row is 8.7 um (the size step of
+``lde_engine_route_5``).
 
 ==============================  ==================  ==================================================
 Size                            As built (um)       Margin
@@ -348,8 +348,8 @@ spine's M5 VSS straps reach the last row's rail under the shards (with 1 um most
 short, and VSS read 22.7% in ``lde_engine_signoff_1``).
 
 The bumps stand at a 50 um pitch over the whole engine, one VDD and one VSS array offset by 25 um
-in x and y, and centred on the die: 128 VDD pads and 105 VSS pads, since only whole pads inside the
-die count. A bump is modelled by its 16 um pad, with a feed point on every M9 strap of its net under
+in x and y, and centred on the die. There are 128 VDD pads and 105 VSS pads, since only whole pads
+inside the die count. A bump is modelled by its 16 um pad, with a feed point on every M9 strap of its net under
 it. At a 5.0 um strap pitch three straps pass under each pad, so sign-off reads 384 VDD and 315 VSS
 feed points (``signoff/lde_engine.bumps.toml``, written by ``scripts/bump_pads.tcl``). One point per
 bump would read about twice the drop of the real pad (review finding R8).
