@@ -69,10 +69,9 @@ sign-off's grid analysis reads them. ``make pads-check`` compares the committed 
 one.
 
 If the chip's bumps stand on one 50 um grid, each engine must sit where its own pads meet them, so
-its origin lies 13.8 um west and 19.4 um south of a chip VDD bump. Because
-777.6 um and 388.8 um are not multiples of 50 um, two engines side by side stand 800 um apart
-origin to origin (22.4 um between them), and two engines one above the other 400 um apart
-(11.2 um between them).
+its origin lies 13.8 um west and 19.4 um south of a chip VDD bump. Because 777.6 um and 388.8 um are
+not multiples of 50 um, two engines side by side stand 800 um apart origin to origin (22.4 um
+between them), and two engines one above the other 400 um apart (11.2 um between them).
 
 The engine's static drop is measured from these pads, so the drop in the package, the bumps and
 the chip's own distribution lies outside the engine's share (see Power below) and belongs to the
@@ -96,13 +95,13 @@ Clock port     Period                    Modes           Mean arrival at the por
 =============  ========================  ==============  ===========================
 
 The arrivals are sign-off's mean clock arrival at the engine's own level, from the clock pin with
-extracted parasitics, measured on ``lde_engine_route_4`` (``lde_engine_signoff_4``). It is the
+extracted parasitics, measured on ``lde_engine_route_4`` (``lde_engine_signoff_4``). They are the
 reference from which the port budgets count. At that level scan_clk1 and scan_clk2 clock only the
 lockup latches, and scan_clk3 clocks only shards 3 and 7, whose registers sit inside the shard
-view. Around the mean,
-the engine's own registers on clk are clocked 605.9 to 946.9 ps after the pin and the shard clock
-pins 608.3 to 667.2 ps after it (``make report-targets`` on ``lde_engine_route_4``). Inside a shard
-the registers follow the shard's clock pin by 287.2 ps at SS on average (``lde_shard_route_5``).
+view. Around the mean, the engine's own registers on clk are clocked 605.9 to 946.9 ps after the
+pin at SS and the shard clock pins 608.3 to 667.2 ps after it (``make report-targets`` on
+``lde_engine_route_4``). Inside a shard the registers follow the shard's clock pin by 287.2 ps at
+SS on average (``lde_shard_route_5``).
 
 Every port budget below counts from the mean arrival and not from the clock pin. A chip register
 that talks to the engine gets the whole outside budget only when its own clock arrives with the
@@ -181,8 +180,8 @@ Reset         Minimum length    Applied alone
 ``hresetn``   16 ns (8 hclk     Clears the AHB-Lite registers, the status flags, the copied
               cycles), both     counters and the command FIFO, so queued commands are lost.
               clocks running    A running step goes on and sends its outputs. Its STEP_DONE
-                                is reported only if it ends after the fabric side has left
-                                reset. The AHB-Lite outputs are at their reset values from
+                                is reported only if it ends after the status crossing has
+                                left reset. The AHB-Lite outputs are at their reset values from
                                 the third hclk edge after the pin falls (the fourth when the
                                 synchronizer's first stage resolves late).
 ============  ================  =========================================================
@@ -214,10 +213,10 @@ scan_clk3     7.5 ns        shards 3 and 7
 ``scan_mode`` selects the test clocks in place of clk and hclk and bypasses the reset
 synchronizers. It is static, 0 in function and 1 for the whole test, in shift and capture. The
 clock selects are AND-OR cells without glitch protection, so ``scan_mode`` may change only while
-clk, hclk and the test clocks are all low, and the engine needs both resets after it returns to
-function. ``scan_en`` is 1 in shift and 0 in capture. In shift it holds every clock
-gate open and every SRAM disabled, so shift never reads or writes an SRAM. It changes only between
-shift and capture, a full test cycle ahead of the next pulse on any phase.
+clk, hclk and the test clocks are all low. Both resets are applied after a return to function,
+since the state left by the test is arbitrary. ``scan_en`` is 1 in shift and 0 in capture. In shift
+it holds every clock gate open and every SRAM disabled, so shift never reads or writes an SRAM. It
+changes only between shift and capture, a full test cycle ahead of the next pulse on any phase.
 
 The engine has eight chains, each from ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the
 spine's own segment j, then chain j of shards 0 and 4 (phase 0), 1 and 5 (phase 1), 2 and 6
@@ -239,10 +238,10 @@ cycle. The spine's segments are stitched after placement, so their length can ch
 from one layout to the next (585 and 586 in ``lde_engine_route_5``), and the chain descriptions
 handed over with a layout are the reference for its test patterns.
 
-In capture the four phases pulse in the same order as in shift, so a path from a phase to a later
-one captures in the same test cycle. Sign-off's capture mode times the phases staggered in this
-way. The testbench's capture run drives the four phases as one clock, so the staggered capture was
-timed but not simulated.
+Sign-off's capture mode times the four phases a quarter period apart, as in shift, so a path from
+one phase to a later one captures in the same test cycle, and the pattern generator must model the
+clocks the same way. The testbench's capture run drives the four phases as one clock, so the
+staggered capture was timed but not simulated.
 
 SRAM model
 ----------
