@@ -338,21 +338,22 @@ Partitions route signals up to M6 and the engine up to M7, which leaves M8 and M
      - 1.6 um straps, 5.0 um pitch
      - the mesh under the bumps, whose M9 straps are the engine's supply pins
 
-The grids are built by ``flow/lde_shard/pdn.tcl`` and ``flow/lde_engine/pdn.tcl``. The pitches give a pair of VDD and VSS straps. The shard's M5 straps stand at half the M6 pitch, so
-that every rail reaches a via stack on each supply every 2.7 um. At 5.4 um, three layouts with
-different clock-buffer spreading read 0.435% to 0.464% on VDD against the shard's 0.4% share, the
-drop lying in the rails between stacks at strong clock buffers (``lde_shard_route_1``,
-``lde_shard_signoff_2`` and ``_3``). The SRAMs' M4 supply bars are joined by the M5 straps that cross
-them. The engine's halo around each shard is 0.5 um at its north and south edges, so that the
-spine's M5 VSS straps reach the last row's rail under the shards (with 1 um most of them stopped
-short, and VSS read 22.7% in ``lde_engine_signoff_1``).
+The grids are built by ``flow/lde_shard/pdn.tcl`` and ``flow/lde_engine/pdn.tcl``, and each pitch
+holds a pair of VDD and VSS straps. The shard's M5 straps stand at half the M6 pitch, so that every
+rail reaches a via stack on each supply every 2.7 um. At 5.4 um, three layouts with different
+clock-buffer spreading read 0.435% to 0.464% on VDD against the shard's 0.4% share, the drop lying
+in the rails between stacks at strong clock buffers (``lde_shard_route_1``, ``lde_shard_signoff_2``
+and ``_3``). The engine's halo around each shard is 0.5 um at its north and south edges, so that the
+spine's M5 VSS straps reach the last row's rail under the shards. With 1 um most of them stopped
+short, and VSS read 22.7% in ``lde_engine_signoff_1``.
 
 The bumps stand at a 50 um pitch over the whole engine, one VDD and one VSS array offset by 25 um
 in x and y, and centred on the die. There are 128 VDD pads and 105 VSS pads, since only whole pads
-inside the die count. A bump is modelled by its 16 um pad, with a feed point on every M9 strap of its net under
-it. At a 5.0 um strap pitch three straps pass under each pad, so sign-off reads 384 VDD and 315 VSS
-feed points (``signoff/lde_engine.bumps.toml``, written by ``scripts/bump_pads.tcl``). One point per
-bump would read about twice the drop of the real pad (review finding R8).
+inside the die count. A bump is modelled by its 16 um pad, with a feed point on every M9 strap of
+its net under it. At a 5.0 um strap pitch three straps pass under each pad, so sign-off reads 384
+VDD and 315 VSS feed points (``signoff/lde_engine.bumps.toml``, written by
+``scripts/bump_pads.tcl``). One point per bump would read about twice the drop of the real pad
+(review finding R8).
 
 The IR target is 3% per rail at 1.25 times each workload's power. Static drop scales with power, so
 the limit at the workload's own power is 2.4%, shared as 0.4% inside a shard and 2.0% in the
@@ -367,8 +368,9 @@ shard     shift     0.073%  0.084%  0.5%    ``lde_engine_scan_sim_2``
 engine    shift     0.278%  0.275%  2.5%    ``lde_engine_scan_sim_2`` on ``lde_engine_route_4``
 ========  ========  ======  ======  ======  =============================================
 
-The decode figures count every SRAM at 4 mW, the specification's estimate for the typical-only SRAM
-model, and are estimates. The worst, VSS at the engine level, leaves 1.0 point of its 2.0% share.
+SRAM power is estimated at 4 mW for each active macro and 0.5 mW for each idle one, because the
+SRAM model has a typical view only. The decode figures count every SRAM as active and are therefore
+estimates. The worst, VSS at the engine level, leaves 1.0 point of its 2.0% share.
 
 Clocks and modes
 ----------------
