@@ -28,6 +28,8 @@ help:
 	@echo "  report-targets     SLVT share, hold-buffer area, gated flops, clock insertion of both"
 	@echo "                     routed levels (report-targets-shard, -engine)"
 	@echo "  check-shift-clocks every scan cell clocked in the shift mode (SHIFT_STAGE=6_final)"
+	@echo "  clock-segments     clock arrival at each segment boundary of the routed levels, one"
+	@echo "                     session a level and corner (SEGMENTS_CORNERS=\"slow fast\")"
 	@echo "  pads pads-check    bump pad feed points for the engine's grid analysis (committed), and"
 	@echo "                     their comparison with a fresh run"
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"

@@ -53,3 +53,38 @@ report-targets-shard:
 report-targets-engine:
 	@mkdir -p $(TARGETS_DIR)
 	@$(TARGETS_ENGINE)
+
+# Clock arrival by segment, on the routed databases with their extraction: one session for each
+# level and corner, the shard first, since the engine adds the shard's own tree to its pins.
+# make clock-segments [SEGMENTS_CORNERS="slow fast"]
+SEGMENTS_DIR := $(BUILD)/clock_segments
+SEGMENTS_CORNERS ?= slow fast
+SEGMENTS_SHARD_DB ?= $(SHARD_RESULTS)/6_final.odb
+SEGMENTS_ENGINE_DB ?= $(ENGINE_RESULTS)/6_final.odb
+SEGMENTS_SHARD_SPEF ?= $(SEGMENTS_SHARD_DB:.odb=.spef)
+SEGMENTS_ENGINE_SPEF ?= $(SEGMENTS_ENGINE_DB:.odb=.spef)
+
+SEGMENTS_RUN = run NUM_CORES=2 RUN_SCRIPT=$(LDE_ROOT)/scripts/clock_segments.tcl \
+	WORK_HOME=$(SEGMENTS_DIR) RESULTS_DIR=$(SEGMENTS_DIR)/work LOG_DIR=$(SEGMENTS_DIR)/logs \
+	REPORTS_DIR=$(SEGMENTS_DIR)/work OBJECTS_DIR=$(SEGMENTS_DIR)/work
+
+.PHONY: clock-segments
+clock-segments:
+	@mkdir -p $(SEGMENTS_DIR)
+	@for corner in $(SEGMENTS_CORNERS); do \
+		$(ORFS_SHARD) $(SEGMENTS_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=clock_segments_lde_shard_$$corner \
+			LDE_SEGMENTS_DB=$(abspath $(SEGMENTS_SHARD_DB)) LDE_SEGMENTS_SPEF=$(abspath $(SEGMENTS_SHARD_SPEF)) \
+			LDE_SEGMENTS_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc \
+			LDE_SEGMENTS_REPORT=$(SEGMENTS_DIR)/lde_shard_$$corner.txt > /dev/null \
+		|| { grep -E "^\[ERROR|^Error" $(SEGMENTS_DIR)/logs/clock_segments_lde_shard_$$corner.log; exit 1; }; \
+		$(ORFS_ENGINE) $(SEGMENTS_RUN) CORNERS=$$corner RUN_LOG_NAME_STEM=clock_segments_lde_engine_$$corner \
+			LDE_SEGMENTS_DB=$(abspath $(SEGMENTS_ENGINE_DB)) LDE_SEGMENTS_SPEF=$(abspath $(SEGMENTS_ENGINE_SPEF)) \
+			LDE_SEGMENTS_SDC=$(LDE_ROOT)/constraints/lde_engine.flow.sdc \
+			LDE_SEGMENTS_SHARD_REPORT=$(SEGMENTS_DIR)/lde_shard_$$corner.txt \
+			LDE_SEGMENTS_VIEW_CLOCK=$(SHARD_VIEWS)/lde_shard_$${corner}_clock.tcl \
+			LDE_SEGMENTS_REPORT=$(SEGMENTS_DIR)/lde_engine_$$corner.txt > /dev/null \
+		|| { grep -E "^\[ERROR|^Error" $(SEGMENTS_DIR)/logs/clock_segments_lde_engine_$$corner.log; exit 1; }; \
+		sed -n '/clock segments at/,/^$$/p' $(SEGMENTS_DIR)/logs/clock_segments_lde_shard_$$corner.log \
+			$(SEGMENTS_DIR)/logs/clock_segments_lde_engine_$$corner.log; \
+		grep "^BOUNDARY" $(SEGMENTS_DIR)/lde_engine_$$corner.txt; \
+	done
