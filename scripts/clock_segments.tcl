@@ -280,6 +280,25 @@ proc padding {chain patterns} {
   return $total
 }
 
+# Registers by the number of clock gates on their path: the arrival without delay buffers, whose
+# latest is the path that the tree balances to
+proc emit_depths {depths} {
+  foreach gates [lsort -integer [dict keys $depths]] {
+    lassign [summary [dict get $depths $gates]] count mean minimum maximum
+    emit DEPTH $::level gates $gates registers $count unpadded_mean $mean unpadded_max $maximum
+  }
+}
+
+proc gate_count {chain} {
+  set count 0
+  foreach inst $chain {
+    if {[kind $inst] eq "gate"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set table {}
 emit_boundary clk_port $port_time
 
@@ -293,6 +312,7 @@ if {$level eq "lde_shard"} {
   set stages {}
   set tree_delays {}
   set unpadded {}
+  set depths [dict create]
   foreach register $registers {
     lassign $register name time chain
     lappend all [expr {$time - $port_time}]
@@ -300,6 +320,7 @@ if {$level eq "lde_shard"} {
     set tree_delay [padding $chain $tree_pads]
     lappend tree_delays $tree_delay
     lappend unpadded [expr {$time - $port_time - $tree_delay}]
+    dict lappend depths [gate_count $chain] [lindex $unpadded end]
     set gate [root_gate $chain]
     if {$gate eq ""} {
       lappend ungated [expr {$time - $port_time}]
@@ -318,6 +339,7 @@ if {$level eq "lde_shard"} {
   emit_segment shard_tree clk_port registers $all
   emit_segment tree_delay_buffers clk_port registers $tree_delays
   emit_segment shard_tree_unpadded clk_port registers $unpadded
+  emit_depths $depths
   lassign [summary $stages] count mean minimum maximum
   emit STAGES $level registers $count mean $mean min $minimum max $maximum
 }
@@ -398,6 +420,7 @@ if {$level eq "lde_engine"} {
   set spine_padding {}
   set spine_tree_delays {}
   set spine_unpadded {}
+  set depths [dict create]
   set stages {}
   foreach register $registers {
     lassign $register name time chain
@@ -414,6 +437,7 @@ if {$level eq "lde_engine"} {
     lappend spine_padding $flow_delay
     lappend spine_tree_delays $tree_delay
     lappend spine_unpadded [expr {$time - [arrival_at [output_pin $mux]] - $flow_delay - $tree_delay}]
+    dict lappend depths [gate_count $chain] [lindex $spine_unpadded end]
     set gate [root_gate $chain]
     if {$gate eq ""} {
       lappend ungated [expr {$time - [arrival_at [output_pin $mux]]}]
@@ -494,6 +518,7 @@ if {$level eq "lde_engine"} {
   emit_segment spine_padding clk_port registers $spine_padding
   emit_segment tree_delay_buffers clk_port registers $spine_tree_delays
   emit_segment spine_tree_unpadded mux_out registers $spine_unpadded
+  emit_depths $depths
   lassign [summary $stages] count mean minimum maximum
   emit STAGES $level registers $count mean $mean min $minimum max $maximum
   lassign [summary $shard_buffers] count mean minimum maximum
