@@ -244,6 +244,39 @@ phases 1 and 2) follow a chain of delay buffers until their mean reaches the lat
 the shard's insertion (``flow/lde_engine/cts.tcl`` and ``cts_repair.tcl``). The root gates thus
 sit late in their branch, so that their enables, launched by the spine's registers, meet setup.
 
+Clock latency budget. Every port budget, and every spine-to-shard path past the test mux, loses 5%
+of the clock latency to on-chip variation, so the tree is built to 655 ps at SS at both the spine's
+and the shards' registers, which costs 33 ps at a port against 45 ps at the 894.5 ps measured (54
+against 74 ps over the two sides of a spine-to-shard path). The spine's tree is the largest segment
+because every register is padded to its deepest path, 578.9 ps from the mux through a unit's root
+gate and a second gate at the west end of the fill distributor, against at most 426.8 ps behind one
+gate, and centred test muxes, root gates on the straight path to their units and one level of
+gating bring it to the budget. The shard branches carry 271 ps of pads that lift their pins to the
+spine's target and go with it, and the shard's own tree (294 ps, a top tree to its 101 clock gates
+and a subtree below each) keeps its figure until the next shard layout. The limit is shift hold at
+the phase hops, where a shard's last flop and the lockup latch behind it take the same phase over
+different branches, so a segment must come out of both and the hop's hold at FF must pass again.
+
+==========================================  ===========  =================================================
+Segment                                     Budget (SS)  Measured, ``lde_engine_route_4`` (SS, mean)
+==========================================  ===========  =================================================
+``clk`` port to test mux output             120 ps       177.0 ps (phase 3: 203.2 ps)
+Test mux to shard root gate                 180 ps       406.0 ps (380.7 to 442.8), 271.1 ps of it pads
+Shard root gate (ICGx4)                     50 ps        45.9 ps
+Root gate to shard clock pin                5 ps         1.4 ps
+Shard tree, clock pin to registers          300 ps       294.1 ps (256.7 to 377.7), estimate
+Shard registers                             655 ps       931.5 ps, estimate
+Test mux to spine registers                 535 ps       717.5 ps (428.9 to 902.0)
+Spine registers                             655 ps       894.5 ps (605.9 to 1,079.0)
+==========================================  ===========  =================================================
+
+The measured figures are nominal arrivals without derate (``make clock-segments``). The shard's rows
+are estimates that rest on its abstract: its tree is timed in the shard's own database
+(``lde_shard_route_5``) from an ideal edge at the clock pin, as its view assumes, and added to the pin
+arrivals in the engine. The branch budget is that of the farthest shard, about 315 um from centred
+muxes at the 0.54 to 0.59 ps/um of today's longer repeater branches, and nearer shards are padded to
+the same pin arrival.
+
 ============  ==============  ===========  ==========================================
 Mode          ``scan_mode``   ``scan_en``  Use
 ============  ==============  ===========  ==========================================
