@@ -250,8 +250,8 @@ and the shards' registers, which costs 33 ps at a port against 45 ps at the 894.
 against 74 ps over the two sides of a spine-to-shard path). The spine's tree is the largest segment
 because every register is padded to its deepest path, 578.9 ps from the mux through a unit's root
 gate and a second gate at the west end of the fill distributor, against at most 426.8 ps behind one
-gate, and centred test muxes, root gates on the straight path to their units and one level of
-gating bring it to the budget. The shard branches carry 271 ps of pads that lift their pins to the
+gate, and the budget assumes test muxes centred under the ``clk`` port, root gates on the straight
+path to their units and one level of gating. The shard branches carry 271 ps of pads that lift their pins to the
 spine's target and go with it, and the shard's own tree (294 ps, a top tree to its 101 clock gates
 and a subtree below each) keeps its figure until the next shard layout. The limit is shift hold at
 the phase hops, where a shard's last flop and the lockup latch behind it take the same phase over

@@ -382,6 +382,16 @@ lde_engine
      - not read
      - not run
      - not read
+   * - Clock latency by segment on ``lde_engine_route_4`` and ``lde_shard_route_5``
+       (``lde_engine_clock_segments_4.rst``)
+     - measurement of the routed layouts (``make clock-segments``); registers at 894.5 ps (spine)
+       and 931.5 ps (shards, estimate) at SS against a budget of 655 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
 
 RTL changes after the freeze
 ----------------------------
