@@ -486,7 +486,9 @@ if {$level eq "lde_engine"} {
       $shard_text -> shard_count shard_mean shard_min shard_max]} {
     fail "no shard tree in $shard_report"
   }
-  regexp -line {^SOURCE db (\S+)} $shard_text -> shard_database
+  if {![regexp -line {^SOURCE db (\S+)} $shard_text -> shard_database]} {
+    fail "$shard_report names no shard database"
+  }
   emit SOURCE shard_database $shard_database
 
   # The shard's mean insertion as its views give it, which the spine's tree was built to
@@ -531,7 +533,6 @@ if {$level eq "lde_engine"} {
   emit BOUNDARY $level shard_clk count $count mean $mean min $minimum max $maximum
   lassign [summary $spine] count mean minimum maximum
   emit BOUNDARY $level spine_registers count $count mean $mean min $minimum max $maximum
-  set spine_mean $mean
   emit BOUNDARY $level shard_registers mean [format %.1f [expr {[tcl::mathop::+ {*}$shard_registers] / [llength $shard_registers]}]] \
     min [format %.1f [expr {[tcl::mathfunc::min {*}$pin_values] + $shard_min}]] \
     max [format %.1f [expr {[tcl::mathfunc::max {*}$pin_values] + $shard_max}]] estimate lde_shard_database
