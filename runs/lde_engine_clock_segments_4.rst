@@ -1,7 +1,7 @@
 lde_engine: clock latency by segment on lde_engine_route_4
 ==========================================================
 
-Run: ``make clock-segments`` (commit 270e50f) on copies of the routed engine of
+Run: ``make clock-segments`` (commit 270e50f, again with 76657fb and the same figures) on copies of the routed engine of
 ``lde_engine_route_4`` and of the routed shard of ``lde_shard_route_5`` beneath it, each with the
 final report's extraction (``6_final.spef``; the engine's differs from the one that sign-off read
 in ``lde_engine_signoff_4`` only in its date line), and with the shard views that the engine was
