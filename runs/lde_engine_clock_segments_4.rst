@@ -1,14 +1,14 @@
 lde_engine: clock latency by segment on lde_engine_route_4
 ==========================================================
 
-Run: ``make clock-segments`` (commit 270e50f, again with 76657fb and the same figures) on copies of the routed engine of
-``lde_engine_route_4`` and of the routed shard of ``lde_shard_route_5`` beneath it, each with the
-final report's extraction (``6_final.spef``; the engine's differs from the one that sign-off read
-in ``lde_engine_signoff_4`` only in its date line), and with the shard views that the engine was
-built on. One OpenROAD session for each level and corner, the shard first. Arrivals are nominal,
-without derate, from the ``clk`` edge. The shard's tree is timed in its own database from an ideal
-edge at its clock pin, as its view assumes, so every figure that adds it to the engine is an
-estimate resting on the shard's abstract.
+Run: ``make clock-segments`` (commit 270e50f, again with 76657fb and the same figures) on copies of
+the routed engine of ``lde_engine_route_4`` and of the routed shard of ``lde_shard_route_5``
+beneath it, each with the final report's extraction (``6_final.spef``; the engine's differs from
+the one that sign-off read in ``lde_engine_signoff_4`` only in its date line), and with the shard
+views that the engine was built on. One OpenROAD session for each level and corner, the shard
+first. Arrivals are nominal, without derate, from the ``clk`` edge. The shard's tree is timed in
+its own database from an ideal edge at its clock pin, as its view assumes, so every figure that
+adds it to the engine is an estimate resting on the shard's abstract.
 
 We wanted to know where the spine's 894.5 ps of mean latency at SS goes before writing a budget
 for it, because every port budget and every spine-to-shard path pays 5% of it to on-chip
