@@ -252,7 +252,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       fail "chain $chain broken: net [$net getName] is driven by $name ($master) pin $pin"
       break
     }
-    lappend items [list $kind $inst]
+    lappend items [list $kind $inst $next_pin]
     set net [input_net $inst $next_pin]
     if {$net eq "NULL"} {
       fail "chain $chain broken: $name ($master) pin $next_pin is unconnected"
@@ -311,7 +311,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set shards_seen {}
   set body {}
   foreach item $items {
-    lassign $item kind inst
+    lassign $item kind inst scan_pin
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {$kind eq "inverter"} {
@@ -330,7 +330,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       }
       set latch_clock $clock
       incr lockups
-      lappend body [format "lockup %d - %s %s %s %d" $chain $name $master $clock $inverted]
+      lappend body [format "lockup %d - %s %s %s %s %d" $chain $name $master $scan_pin $clock $inverted]
       continue
     }
     if {$previous_clock ne "" && $clock ne $previous_clock && $latch_clock eq ""} {
@@ -342,15 +342,16 @@ foreach chain [lsort -integer [dict keys $chains]] {
       incr position
       incr own
       set inverted [expr {!$inverted}]
-      lappend body [format "cell %d %d %s %s %s %d" $chain $position $name $master $clock $inverted]
+      lappend body [format "cell %d %d %s %s %s %s %d" $chain $position $name $master $scan_pin $clock \
+        $inverted]
     } else {
       lassign [dict get $shard_chains $chain] length shard_inverted
       set first [expr {$position + 1}]
       incr position $length
       set entry $inverted
       set inverted [expr {$inverted ^ $shard_inverted}]
-      lappend body [format "shard %d %d-%d %s %s chain %d %s %d %d" $chain $first $position $name \
-        $master $chain $clock $entry $inverted]
+      lappend body [format "shard %d %d-%d %s %s %s %s %d %d" $chain $first $position $name \
+        $master $scan_pin $clock $entry $inverted]
       lappend shards_seen $name
     }
     set previous_clock $clock
@@ -402,10 +403,10 @@ puts $stream "# Shift with scan_en = 1[expr {$level eq "lde_engine" ? " and scan
 puts $stream "# at scan_in before the first of them is held by the cell at position n. 'inverted' is 1 where"
 puts $stream "# the cell's output (QN of a scan flop, Q of a lockup latch) is the complement of that bit."
 puts $stream "# chain J scan_in\[J\] scan_out\[J\] length L inverted I own N lockups K status"
-puts $stream "# cell CHAIN POSITION INSTANCE MASTER CLOCK INVERTED"
-puts $stream "# lockup CHAIN - INSTANCE MASTER CLOCK INVERTED (no shift cycle of its own)"
+puts $stream "# cell CHAIN POSITION INSTANCE MASTER SCAN_PIN CLOCK INVERTED"
+puts $stream "# lockup CHAIN - INSTANCE MASTER SCAN_PIN CLOCK INVERTED (no shift cycle of its own)"
 if {$level eq "lde_engine"} {
-  puts $stream "# shard CHAIN FIRST-LAST INSTANCE MASTER chain J CLOCK INVERTED_IN INVERTED_OUT"
+  puts $stream "# shard CHAIN FIRST-LAST INSTANCE MASTER scan_in\[J\] CLOCK INVERTED_IN INVERTED_OUT"
   puts $stream "#   positions FIRST to LAST are chain J of lde_shard, described in [file tail $shard_file]."
   puts $stream "#   A shard cell at shard position p is at engine position FIRST + p - 1, inverted"
   puts $stream "#   when its shard inversion differs from INVERTED_IN."
