@@ -13,8 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_inputs]
+# The timing views are written without drivers and input loads, as the shard's are
+if {![info exists ::lde_timing_views] || !$::lde_timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

@@ -316,9 +316,9 @@ if {$level eq "lde_engine"} {
 # Clock insertion delay
 # Propagated clocks at the slow corner without derates, measured from each clock's source port.
 # Port budgets don't matter here, so the SDC is read as before the tree, which skips its search
-# for the mean arrival. It is also read as for the timing views, without the port drivers where
-# it allows that (the shard's), so that the shard's insertion counts from an ideal edge at its
-# clock pin, as its view does, and adds to that pin's arrival in the engine.
+# for the mean arrival. It is also read as for the timing views, without the port drivers, so
+# that a level's insertion counts from an ideal edge at its clock pin, as its view does, and the
+# shard's adds to that pin's arrival in the engine.
 emit SOURCE sdc [file_stamp $::env(LDE_TARGETS_SDC)]
 set ::lde_timing_views 1
 read_sdc $::env(LDE_TARGETS_SDC)

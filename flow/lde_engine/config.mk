@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(LDE_SHARD_VIEWS)/lde_shard.lef
 export ADDITIONAL_LIBS = $(LDE_SHARD_VIEWS)/lde_shard_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LDE_SHARD_VIEWS)/lde_shard_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LDE_SHARD_VIEWS)/lde_shard_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LDE_SHARD_VIEWS)/lde_shard_typical.lib
 
 # Floorplan
 # The spine's own scan segment of chain k ends on u_shard0's scan_in[k], where the RTL's chain
