@@ -34,6 +34,8 @@ help:
 	@echo "  picture            layout picture into runs/ (LEVEL=lde_shard STAGE=3_place)"
 	@echo "  congestion         congestion map of a global route into runs/ (LEVEL=lde_shard)"
 	@echo "  signoff            both levels to GDS, sign-off's full run of each, and the project's checks"
+	@echo "  handoff            views, netlists, parasitics, constraints and chains for chip integration,"
+	@echo "                     from the final databases, in build/handoff with its MANIFEST"
 	@echo "  clean-shard clean-engine"
 
 .PHONY: FORCE
@@ -162,16 +164,18 @@ $(SHARD_KEYS)/final.done: $(SHARD_KEYS)/final.key $(SHARD_KEYS)/eco.done
 SHARD_VIEW_STAGE ?= $(lastword $(sort $(notdir $(wildcard $(SHARD_RESULTS)/3_place.odb $(SHARD_RESULTS)/4_cts.odb $(SHARD_RESULTS)/5_route.odb $(SHARD_RESULTS)/6_final.odb))))
 SHARD_VIEWS := $(SHARD_DIR)/views
 
+# A level's views, one ORFS session a corner: $(call WRITE_VIEWS,ORFS command,database,folder,SDC)
+WRITE_VIEWS = for corner in slow fast typical; do \
+		$(1) run CORNERS=$$corner RUN_SCRIPT=$(LDE_ROOT)/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=write_views_$$corner LDE_VIEW_DB=$(2) LDE_VIEW_DIR=$(3) LDE_VIEW_SDC=$(4) \
+			> /dev/null || exit 1; \
+	done
+
 .PHONY: shard-views
 shard-views:
 	@test -n "$(SHARD_VIEW_STAGE)" || { echo "shard-views: no placed lde_shard database"; exit 1; }
 	mkdir -p $(SHARD_VIEWS)
-	for corner in slow fast typical; do \
-		$(ORFS_SHARD) run CORNERS=$$corner RUN_SCRIPT=$(LDE_ROOT)/scripts/write_views.tcl \
-			RUN_LOG_NAME_STEM=write_views_$$corner LDE_VIEW_DB=$(SHARD_RESULTS)/$(SHARD_VIEW_STAGE) \
-			LDE_VIEW_DIR=$(SHARD_VIEWS) LDE_VIEW_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc \
-			> /dev/null || exit 1; \
-	done
+	$(call WRITE_VIEWS,$(ORFS_SHARD),$(SHARD_RESULTS)/$(SHARD_VIEW_STAGE),$(SHARD_VIEWS),$(LDE_ROOT)/constraints/lde_shard.flow.sdc)
 	@ls -l $(SHARD_VIEWS)
 
 .PHONY: clean-shard
@@ -401,3 +405,4 @@ include mk/flat.mk
 include mk/scan.mk
 include mk/eco.mk
 include mk/power.mk
+include mk/handoff.mk
