@@ -147,6 +147,11 @@ Beyond CI (`make help` lists them all):
   (static drop of both rails in the shift workload, from that simulation's activity), `make
   idle-power` (standard-cell power in the workload's idle window against full load).
 
+`make handoff` writes what chip integration takes from the final databases into `build/handoff`:
+views, GDS, scan-inserted netlists, SPEF, SDC and chain descriptions of both levels, with a
+`MANIFEST` of sizes and hashes. `HANDOFF_SHARD_RESULTS`, `HANDOFF_SHARD_VIEWS` and
+`HANDOFF_ENGINE_RESULTS` point it at other databases. *Thrift-LDE integration notes* list every file.
+
 Sign-off, the project's own checks and what each measures are described in *Thrift-LDE
 verification*. No check of the `signoff` command is written, wrapped or copied here.
 
