@@ -240,4 +240,4 @@ So the shard flop at position 10 of ``lde_shard.chains`` chain 0 sits at engine 
 no shift cycle.
 
 On the layouts of ``lde_shard_route_5`` and ``lde_engine_route_4``, ``make -j2 handoff
-NUM_CORES=1`` took 5 minutes and wrote 37 files, 825 MB in all (``runs/lde_handoff_1.rst``).
+NUM_CORES=1`` took 5 minutes and wrote 37 files, 658 MB in all (``runs/lde_handoff_1.rst``).
