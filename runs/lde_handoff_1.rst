@@ -58,6 +58,24 @@ sign-off's did on the same layouts: +14.5 ps at ``u_value_array.sticky_q2[7]`` i
 in the engine, against -43.3 ps in ``lde_engine_signoff_4``. That reading was a one-off script and
 is not part of the target.
 
+Engine clock insertion in report-targets
+----------------------------------------
+
+``make report-targets`` reads the flow SDC as the timing views do, so the engine's insertion now
+counts from an ideal edge at its clock ports, as the shard's always did. On
+``lde_engine_route_4``, ``make report-targets-engine`` with the engine SDC of eecf113 and then of
+this change:
+
+::
+
+    REPORT insertion_ps lde_engine clk sinks 4378 min 605.9 mean 893.7 max 946.9 skew 341.0
+    REPORT insertion_ps lde_engine clk sinks 4378 min 571.7 mean 859.4 max 912.7 skew 341.0
+    REPORT insertion_ps lde_engine hclk sinks 310 min 227.4 mean 232.0 max 238.9 skew 11.5
+    REPORT insertion_ps lde_engine hclk sinks 310 min 182.4 mean 187.0 max 193.9 skew 11.5
+
+Every clk arrival drops by 34.3 ps and every hclk arrival by 45.0 ps, the port driver's delay.
+Skews, the share of SLVT cells, hold buffers and gated flops are unchanged.
+
 Failures, each seen once
 ------------------------
 
