@@ -161,6 +161,9 @@ sign-off) and MODE for ``func``, ``shift`` and ``capture``.
    * - ``lde_engine/lde_engine.chains``
      - Scan chains of the engine, which refer to the shard's
      - engine ``6_final.odb`` and ``lde_shard.chains``
+   * - ``lde_engine/lde_engine_flat.chains``
+     - The same chains with every shard cell in place, for ``lde_engine_flat.v``
+     - the same
    * - ``MANIFEST``
      - Size and SHA-256 of every file above, and of the two databases
      - ``scripts/handoff_manifest.sh``
@@ -238,6 +241,14 @@ at ``scan_in``. Chain 0 of the engine from ``lde_handoff_1`` begins:
 So the shard flop at position 10 of ``lde_shard.chains`` chain 0 sits at engine position 1,868 in
 ``u_shard4``. The lockup latch after each phase pair is clocked by the launching phase and takes
 no shift cycle.
+
+``lde_engine_flat.chains`` has that composition done. It holds no ``shard`` records. Every shard
+cell is a ``cell`` record at its engine position, named through its shard instance and clocked by
+the shard's phase, so the example above reads there:
+
+::
+
+    cell 0 1868 u_shard4/u_dot_array.out_sum\[24\]$_SDFFCE_PP1P_ SDFHx1_ASAP7_75t_L SI scan_clk0 0
 
 On the layouts of ``lde_shard_route_5`` and ``lde_engine_route_4``, ``make -j2 handoff
 NUM_CORES=1`` took 5 minutes and wrote 37 files, 658 MB in all (``runs/lde_handoff_1.rst``).

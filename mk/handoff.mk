@@ -15,7 +15,7 @@ HANDOFF_LEVEL_FILES = $(addprefix $(1)/,$(call HANDOFF_VIEWS,$(1)) $(1).gds $(1)
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES) flow,$(1).$(mode).sdc) sdc.tcl $(1).chains)
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_LEVEL_FILES,$(level))) \
-	lde_engine/lde_engine_flat.v
+	lde_engine/lde_engine_flat.v lde_engine/lde_engine_flat.chains
 
 .PHONY: handoff handoff-files handoff-abstract handoff-engine-views handoff-gds handoff-netlists \
 	handoff-sdc handoff-chains handoff-manifest
@@ -82,9 +82,8 @@ handoff-chains: | $(HANDOFF_DIR)/lde_shard $(HANDOFF_DIR)/lde_engine $(HANDOFF_D
 		SCAN_SHARD_DB=$(HANDOFF_SHARD_RESULTS)/6_final.odb SCAN_ENGINE_DB=$(HANDOFF_ENGINE_RESULTS)/6_final.odb \
 		> $(HANDOFF_DIR)/logs/scan_chains.log 2>&1 || { tail -5 $(HANDOFF_DIR)/logs/scan_chains.log; exit 1; }
 	@grep "^scan_chains: PASS\|from .*chains" $(HANDOFF_DIR)/logs/scan_chains.log
-	for level in $(HANDOFF_LEVELS); do \
-		mv $(HANDOFF_DIR)/work/$$level.chains $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
+	mv $(HANDOFF_DIR)/work/lde_shard.chains $(HANDOFF_DIR)/lde_shard/
+	mv $(HANDOFF_DIR)/work/lde_engine.chains $(HANDOFF_DIR)/work/lde_engine_flat.chains $(HANDOFF_DIR)/lde_engine/
 
 handoff-manifest:
 	HANDOFF_SOURCES="$(abspath $(HANDOFF_SHARD_RESULTS)/6_final.odb $(HANDOFF_ENGINE_RESULTS)/6_final.odb)" \

@@ -8,7 +8,8 @@ SCAN_WINDOW ?= 32
 
 .PHONY: scan-chains scan-chains-shard scan-chains-engine scan-sim scan-sim-shard scan-sim-engine
 
-# Chain descriptions, and each level's netlist from the same database
+# Chain descriptions (the engine's also with the shard cells in place), and each level's netlist
+# from the same database
 scan-chains: scan-chains-shard scan-chains-engine
 scan-chains-shard:
 	LDE_SCAN_DB=$(abspath $(SCAN_SHARD_DB)) LDE_SCAN_OUT=$(SCAN_DIR)/lde_shard.chains \
@@ -16,6 +17,7 @@ scan-chains-shard:
 		$(OPENROAD) -exit -no_splash -threads 1 scripts/scan_chains.tcl
 scan-chains-engine: scan-chains-shard
 	LDE_SCAN_DB=$(abspath $(SCAN_ENGINE_DB)) LDE_SCAN_OUT=$(SCAN_DIR)/lde_engine.chains \
+		LDE_SCAN_FLAT_OUT=$(SCAN_DIR)/lde_engine_flat.chains \
 		LDE_SCAN_SHARD_CHAINS=$(SCAN_DIR)/lde_shard.chains LDE_SCAN_NETLIST=$(SCAN_DIR)/lde_engine.v \
 		$(OPENROAD) -exit -no_splash -threads 1 scripts/scan_chains.tcl
 

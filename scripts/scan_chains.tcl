@@ -30,8 +30,11 @@ if {$chain_count == 0} {
   exit 1
 }
 
-# Shard chains by reference: length and output inversion of each chain
+# Shard chains by reference: length and output inversion of each chain, and their cells for the
+# engine's flat description (LDE_SCAN_FLAT_OUT)
 set shard_chains {}
+set shard_cells {}
+set flat_output ""
 if {$level eq "lde_engine"} {
   if {![info exists ::env(LDE_SCAN_SHARD_CHAINS)] || ![file readable $::env(LDE_SCAN_SHARD_CHAINS)]} {
     puts "scan_chains: the engine needs LDE_SCAN_SHARD_CHAINS, the shard's description"
@@ -44,6 +47,9 @@ if {$level eq "lde_engine"} {
         chain length inverted]} {
       dict set shard_chains $chain [list $length $inverted]
     }
+    if {[regexp {^cell (\d+) \d+ (\S+) (\S+) (\S+) \S+ ([01])$} $line -> chain name master pin inverted]} {
+      dict lappend shard_cells $chain [list $name $master $pin $inverted]
+    }
     if {[regexp {^result FAIL} $line]} {
       close $stream
       puts "scan_chains: $shard_file records a failed trace"
@@ -51,9 +57,17 @@ if {$level eq "lde_engine"} {
     }
   }
   close $stream
+  if {[info exists ::env(LDE_SCAN_FLAT_OUT)]} {
+    set flat_output $::env(LDE_SCAN_FLAT_OUT)
+  }
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {![dict exists $shard_chains $chain]} {
       puts "scan_chains: $shard_file has no chain $chain"
+      exit 1
+    }
+    set listed [expr {[dict exists $shard_cells $chain] ? [llength [dict get $shard_cells $chain]] : 0}]
+    if {$flat_output ne "" && $listed != [lindex [dict get $shard_chains $chain] 0]} {
+      puts "scan_chains: $shard_file lists $listed cells of chain $chain, not [lindex [dict get $shard_chains $chain] 0]"
       exit 1
     }
   }
@@ -297,6 +311,7 @@ foreach inst [$block getInsts] {
 # Positions, inversion and clocks, from scan_in forward. A position counts shift cycles from
 # scan_in, so a lockup latch, which adds none, has no position of its own.
 set lines {}
+set flat_lines {}
 set summary {}
 set own_lengths {}
 foreach chain [lsort -integer [dict keys $chains]] {
@@ -310,6 +325,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set latch_clock ""
   set shards_seen {}
   set body {}
+  set flat_body {}
   foreach item $items {
     lassign $item kind inst scan_pin
     set name [$inst getName]
@@ -331,6 +347,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       set latch_clock $clock
       incr lockups
       lappend body [format "lockup %d - %s %s %s %s %d" $chain $name $master $scan_pin $clock $inverted]
+      lappend flat_body [lindex $body end]
       continue
     }
     if {$previous_clock ne "" && $clock ne $previous_clock && $latch_clock eq ""} {
@@ -344,6 +361,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       set inverted [expr {!$inverted}]
       lappend body [format "cell %d %d %s %s %s %s %d" $chain $position $name $master $scan_pin $clock \
         $inverted]
+      lappend flat_body [lindex $body end]
     } else {
       lassign [dict get $shard_chains $chain] length shard_inverted
       set first [expr {$position + 1}]
@@ -352,6 +370,15 @@ foreach chain [lsort -integer [dict keys $chains]] {
       set inverted [expr {$inverted ^ $shard_inverted}]
       lappend body [format "shard %d %d-%d %s %s %s %s %d %d" $chain $first $position $name \
         $master $scan_pin $clock $entry $inverted]
+      if {$flat_output ne ""} {
+        set flat_position $first
+        foreach cell [dict get $shard_cells $chain] {
+          lassign $cell cell_name cell_master cell_pin cell_inverted
+          lappend flat_body [format "cell %d %d %s/%s %s %s %s %d" $chain $flat_position $name $cell_name \
+            $cell_master $cell_pin $clock [expr {$cell_inverted ^ $entry}]]
+          incr flat_position
+        }
+      }
       lappend shards_seen $name
     }
     set previous_clock $clock
@@ -369,6 +396,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   lappend summary [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d inverted %d own %d lockups %d %s" \
     $chain $chain $chain $position $inverted $own $lockups $status]
   lappend lines {*}$body
+  lappend flat_lines {*}$flat_body
 }
 
 # Balance of the level's own segments (the specification, Targets: chains within each partition
@@ -394,46 +422,56 @@ if {$level eq "lde_engine"} {
   }
 }
 
-# Description
+# Description, and the engine's flat one with every shard cell in place
 set output $::env(LDE_SCAN_OUT)
-file mkdir [file dirname $output]
-set stream [open $output w]
-puts $stream "# Scan chains of $level, traced from $db_path by scripts/scan_chains.tcl"
-puts $stream "# Shift with scan_en = 1[expr {$level eq "lde_engine" ? " and scan_mode = 1" : ""}]. A position counts the shift cycles from scan_in: after n shifts, the bit applied"
-puts $stream "# at scan_in before the first of them is held by the cell at position n. 'inverted' is 1 where"
-puts $stream "# the cell's output (QN of a scan flop, Q of a lockup latch) is the complement of that bit."
-puts $stream "# chain J scan_in\[J\] scan_out\[J\] length L inverted I own N lockups K status"
-puts $stream "# cell CHAIN POSITION INSTANCE MASTER SCAN_PIN CLOCK INVERTED"
-puts $stream "# lockup CHAIN - INSTANCE MASTER SCAN_PIN CLOCK INVERTED (no shift cycle of its own)"
-if {$level eq "lde_engine"} {
-  puts $stream "# shard CHAIN FIRST-LAST INSTANCE MASTER scan_in\[J\] CLOCK INVERTED_IN INVERTED_OUT"
-  puts $stream "#   positions FIRST to LAST are chain J of lde_shard, described in [file tail $shard_file]."
-  puts $stream "#   A shard cell at shard position p is at engine position FIRST + p - 1, inverted"
-  puts $stream "#   when its shard inversion differs from INVERTED_IN."
-}
-foreach line $summary {
-  puts $stream $line
-}
 set lengths {}
 foreach line $summary {
   regexp {length (\d+)} $line -> length
   lappend lengths $length
 }
-puts $stream [format "summary level %s chains %d scan_flops %d lengths %d-%d own %d-%d shards %d unscanned_registers %d" \
+set summary_record [format "summary level %s chains %d scan_flops %d lengths %d-%d own %d-%d shards %d unscanned_registers %d" \
   $level $chain_count $flop_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
   $own_min $own_max [llength $shard_insts] $other_registers]
-foreach line $lines {
-  puts $stream $line
-}
-if {[llength $failures]} {
-  foreach failure $failures {
+
+proc write_description {path title notes lines} {
+  file mkdir [file dirname $path]
+  set stream [open $path w]
+  puts $stream "# $title"
+  puts $stream "# Shift with scan_en = 1[expr {$::level eq "lde_engine" ? " and scan_mode = 1" : ""}]. A position counts the shift cycles from scan_in: after n shifts, the bit applied"
+  puts $stream "# at scan_in before the first of them is held by the cell at position n. 'inverted' is 1 where"
+  puts $stream "# the cell's output (QN of a scan flop, Q of a lockup latch) is the complement of that bit."
+  puts $stream "# chain J scan_in\[J\] scan_out\[J\] length L inverted I own N lockups K status"
+  puts $stream "# cell CHAIN POSITION INSTANCE MASTER SCAN_PIN CLOCK INVERTED"
+  puts $stream "# lockup CHAIN - INSTANCE MASTER SCAN_PIN CLOCK INVERTED (no shift cycle of its own)"
+  foreach note $notes {
+    puts $stream "# $note"
+  }
+  foreach line [list {*}$::summary $::summary_record {*}$lines] {
+    puts $stream $line
+  }
+  foreach failure $::failures {
     puts $stream "fail $failure"
   }
-  puts $stream "result FAIL [llength $failures]"
-} else {
-  puts $stream "result PASS"
+  puts $stream [expr {[llength $::failures] ? "result FAIL [llength $::failures]" : "result PASS"}]
+  close $stream
 }
-close $stream
+
+set notes {}
+if {$level eq "lde_engine"} {
+  set notes [list \
+    "shard CHAIN FIRST-LAST INSTANCE MASTER scan_in\[J\] CLOCK INVERTED_IN INVERTED_OUT" \
+    "  positions FIRST to LAST are chain J of lde_shard, described in [file tail $shard_file]." \
+    "  A shard cell at shard position p is at engine position FIRST + p - 1, inverted" \
+    "  when its shard inversion differs from INVERTED_IN."]
+}
+write_description $output "Scan chains of $level, traced from $db_path by scripts/scan_chains.tcl" \
+  $notes $lines
+if {$flat_output ne ""} {
+  write_description $flat_output \
+    "Scan chains of $level with the shard chains in place, from $db_path and [file tail $shard_file] by scripts/scan_chains.tcl" \
+    [list "A shard cell's instance is named through its shard (u_shard4/...) and clocked by the shard's phase."] \
+    $flat_lines
+}
 
 # Netlist for the shift simulation, from the same database
 # Taps, fill and decap have no signal pin, so they are left out. They made up 890,000 of the flat
@@ -461,6 +499,9 @@ foreach line $summary {
   puts "scan_chains: $line"
 }
 puts "scan_chains: $level from $db_path: $chain_count chains, $flop_count scan flops, own segments $own_min to $own_max, written to $output"
+if {$flat_output ne ""} {
+  puts "scan_chains: shard cells in place written to $flat_output"
+}
 if {[llength $failures]} {
   puts "scan_chains: FAILED with [llength $failures] errors"
   exit 1
