@@ -224,7 +224,7 @@ The engine file describes each shard's part of a chain by reference. Engine chai
 of every shard, and a ``shard`` record covers positions FIRST to LAST. A cell at position p of the
 shard's chain J is at engine position FIRST + p - 1, its instance is prefixed with the shard's
 (``u_shard4/``), and it is inverted where its shard INVERTED differs from the record's INVERTED
-at ``scan_in``. Chain 0 of the engine from ``lde_handoff_1`` begins:
+at ``scan_in``. Chain 0 of the engine from ``lde_handoff_2`` begins:
 
 ::
 
@@ -251,4 +251,5 @@ the shard's phase, so the example above reads there:
     cell 0 1868 u_shard4/u_dot_array.out_sum\[24\]$_SDFFCE_PP1P_ SDFHx1_ASAP7_75t_L SI scan_clk0 0
 
 On the layouts of ``lde_shard_route_5`` and ``lde_engine_route_4``, ``make -j2 handoff
-NUM_CORES=1`` took 5 minutes and wrote 37 files, 658 MB in all (``runs/lde_handoff_1.rst``).
+NUM_CORES=1`` took 5.5 minutes and wrote 38 files, 666 MB in all (run ``lde_handoff_2``, recorded
+in ``runs/lde_handoff_1.rst``).

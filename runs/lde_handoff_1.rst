@@ -76,6 +76,17 @@ this change:
 Every clk arrival drops by 34.3 ps and every hclk arrival by 45.0 ps, the port driver's delay.
 Skews, the share of SLVT cells, hold buffers and gated flops are unchanged.
 
+Second run with the flat chain description
+------------------------------------------
+
+``lde_handoff_2``: the same command at commit e26e6cf, which adds
+``lde_engine/lde_engine_flat.chains`` (86,056 cell records, 8,396,631 bytes). It took 5 minutes
+28 seconds and wrote 38 files, 666 MB in all. The referring descriptions of both levels were
+identical byte for byte to those of ``lde_handoff_1``. In the flat file every
+chain runs from position 1 to its length without a gap, its last cell carries the chain's
+inversion, and the shard cell at position 10 of chain 0 stands at 1,868 in ``u_shard4`` (a
+one-off Python check).
+
 Failures, each seen once
 ------------------------
 
