@@ -28,6 +28,9 @@ help:
 	@echo "  report-targets     SLVT share, hold-buffer area, gated flops, clock insertion of both"
 	@echo "                     routed levels (report-targets-shard, -engine)"
 	@echo "  check-shift-clocks every scan cell clocked in the shift mode (SHIFT_STAGE=6_final)"
+	@echo "  power-reports      IR drop of the decode and shift workloads at both levels, idle power and"
+	@echo "                     gated flops, into build/power/reports with excerpts and drop maps in runs/"
+	@echo "                     (POWER_SHARD_DB, POWER_ENGINE_DB, POWER_SHARD_RUN, POWER_ENGINE_RUN)"
 	@echo "  pads pads-check    bump pad feed points for the engine's grid analysis (committed), and"
 	@echo "                     their comparison with a fresh run"
 	@echo "  report-shard report-engine   timing and cell mix of a placed stage (STAGE=3_place)"
@@ -378,7 +381,7 @@ picture:
 # checks of what sign-off does not measure. Each step stops the target on a failure; a sign-off
 # run stops it on FAIL, and goes on at OPEN, where every miss stands in signoff/pending.
 SIGNOFF_OWN_CHECKS ?= check-floorplan-shard check-floorplan-engine check-shift-clocks report-targets \
-	reset-xsim flat-spef flat-timing scan-sim shift-ir idle-power
+	reset-xsim flat-spef flat-timing scan-sim idle-power power-reports
 .PHONY: signoff signoff-shard signoff-engine
 signoff: signoff-shard signoff-engine
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) SHARD_CHECK_DB=$(SHARD_RESULTS)/6_final.odb \

@@ -1,6 +1,7 @@
 # Standard-cell power of one level in the full-load and idle windows, from the gate-level dumps that
 # scripts/idle_power.sh writes. Run in openroad with LDE_LEVEL, LDE_DB, LDE_SDC, LDE_LIBS,
 # LDE_EXTRA_LIBS, LDE_SCOPE, LDE_OUT, LDE_BUSY_NS and LDE_IDLE_NS, and LDE_SPEF if there is one.
+# LDE_BUSY_VCD and LDE_IDLE_VCD name dumps elsewhere than LDE_OUT.
 
 set level $::env(LDE_LEVEL)
 set out $::env(LDE_OUT)
@@ -47,8 +48,16 @@ foreach inst [$block getInsts] {
 }
 
 set figures [open $out/$level.figures w]
+puts $figures "database [file normalize $::env(LDE_DB)]"
 foreach window {busy idle} {
   set vcd $out/$window.vcd
+  set dump_variable [string toupper "LDE_${window}_VCD"]
+  if {[info exists ::env($dump_variable)] && $::env($dump_variable) ne ""} {
+    set vcd $::env($dump_variable)
+  }
+  if {![file exists $vcd]} {
+    utl::error FLW 971 "idle_power: no $window dump at $vcd"
+  }
   lassign $::env([string toupper "LDE_${window}_NS"]) from_ns to_ns
 
   # Activity

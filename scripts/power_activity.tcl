@@ -1,5 +1,5 @@
 # Net activity from a simulation dump, set on the pins of the loaded database's nets. Sourced by
-# scripts/idle_power.tcl and scripts/shift_ir.tcl.
+# scripts/idle_power.tcl and scripts/workload_ir.tcl.
 #
 # OpenSTA's own read_vcd annotates cell pins only and needs the SDC's clocks while it reads, so the
 # rates come from scripts/power_activity.py.
