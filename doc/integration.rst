@@ -52,6 +52,27 @@ M7 straps over the whole die and M8 and M9 meshes fed from bumps at a 50 um pitc
 VSS array offset by 25 um. The IR-drop target of 3% per rail at 1.25 times each workload's power is
 2.4% at the workload's own power, shared as 0.4% inside a shard and 2.0% for the engine's grid.
 
+The table gives the supply current of each workload, its mean power over the workload's window
+divided by the 0.70 V of the typical corner. The figures come from ``make power-reports`` on
+``lde_shard_route_5`` and ``lde_engine_route_4`` (``runs/power_decode.txt`` and
+``runs/power_shift.txt``). They are estimates, because the SRAMs count at the specification's 4 mW
+active and 0.5 mW idle (192 of the decode workload's 409 mW) and the engine carries each shard as
+its abstract. Current peaks within a cycle were not analysed.
+
+==========  =========  ==========  ============  ============  ==================
+Workload    Engine mW  Current mA  x1.25 mW      x1.25 mA      Shard mW, x1.25
+==========  =========  ==========  ============  ============  ==================
+Decode      409.0      584         511.3         730           61.5
+Shift       75.9       108         94.9          136           11.3
+Idle        29.9       43
+==========  =========  ==========  ============  ============  ==================
+
+The decode workload sets the grid. At 1.25 times its power the engine's grid reads 2.38% on VDD
+and 2.46% on VSS against its 2.5%, in the spine below ``u_shard7`` at a cluster of clock buffers
+(``clkbuf_shard5_0``, ``clkbuf_spine_delay_2_58``). Where the shards draw their current it reads at
+most 1.43%, and a shard's own grid adds 0.41%, so a shard's cells see about 1.8%. Shift reads below
+0.3% at either level.
+
 Hand-off views
 --------------
 

@@ -96,6 +96,36 @@ inputs of two shard flops on different chains were exchanged in the shard's netl
 position 100 and chain 3 position 90, so chains 0 and 3 failed in length and contents), and when a
 chain was described one flop longer than it is (``lde_engine_scan_sim_1``).
 
+Power reports
+-------------
+
+``make power-reports`` reports the specification's IR-drop and idle-power targets for both
+workloads at 1.25 times their power, at both levels. Sign-off's own power and IR checks run the
+decode window at its own power only. The decode workload is the peak window of ``test=workload``
+on the netlists, as ``make idle-power`` dumps it, with every SRAM at 4 mW. The shift workload is
+the last 32 shifts of the engine's shift simulation (``make scan-sim-engine``), with every SRAM at
+0.5 mW. ``scripts/workload_ir.tcl`` gives every cell its power at the typical corner from the
+activity of its nets and solves the shard's grid first, fed where the engine's M7 straps cross
+its M6 straps. It then solves the engine's grid, fed at the bump pads, with each shard as a macro
+that carries the shard's power. The idle window of the same testbench run gives the idle power
+(``scripts/idle_power.tcl``), and ``make report-targets`` on the same databases gives the gated
+flops. ``scripts/power_report.py`` writes a report for each workload under ``build/power/reports``,
+and an excerpt and the engine's drop map of each to ``runs/`` (``power_decode.txt`` and
+``power_decode_ir.png``, and the same for shift).
+
+Each level's worst drop is judged against its share of the 3% (0.5% in a shard, 2.5% in the
+engine's grid), and the two worst drops of a rail, added, against 3%. The idle power is judged
+against the decode workload's full load. The shift report shows it against the shift load for
+comparison only. Figures that rest on the SRAM estimate or on the shard's abstract are marked as
+estimates in the excerpts.
+
+The target fails when a dump is missing or covers less than 95% of a level's nets, when a tool
+session stops, when a figure or report line is missing or cannot be read, when a report is of
+another database than the one given, and when a limit is looser than the specification's. It was
+seen to fail on a dump that does not exist (``FLW-0981`` in the shard's session), on the engine's
+decode figures with one line cut short ('drop_VSS unreadable'), on figures of another database
+and on an idle limit of 0.2.
+
 Mutants
 -------
 

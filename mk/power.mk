@@ -142,10 +142,11 @@ power-gated:
 # runs/. POWER_SHARD_RUN and POWER_ENGINE_RUN name the layouts in the excerpts.
 POWER_SHARD_RUN ?= $(POWER_SHARD_DB)
 POWER_ENGINE_RUN ?= $(POWER_ENGINE_DB)
-IDLE_GATED_MIN ?= 0.95
+# Tighter limits for a trial; the report refuses looser ones than the specification's
+POWER_GATED_MIN ?= 0.95
 .PHONY: power-reports
 power-reports: decode-ir shift-ir power-idle-shard power-idle-engine power-gated
 	$(PYTHON_EXE) scripts/power_report.py --reports $(POWER_REPORTS) --targets $(TARGETS_DIR) \
 		--shard-db $(POWER_SHARD_DB) --engine-db $(POWER_ENGINE_DB) \
 		--shard-run "$(POWER_SHARD_RUN)" --engine-run "$(POWER_ENGINE_RUN)" \
-		--idle-max $(IDLE_RATIO_MAX) --gated-min $(IDLE_GATED_MIN) --runs runs
+		--idle-max $(IDLE_RATIO_MAX) --gated-min $(POWER_GATED_MIN) --runs runs

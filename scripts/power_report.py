@@ -30,6 +30,11 @@ IDLE_KEYS = ("database", "busy_cells_mw", "busy_sram_mw", "busy_nets_pct", "idle
 NUMBERS = ("nets_pct", "nets_missing", "power_mw", "cells_mw", "sequential_mw", "combinational_mw", "srams",
            "sram_mw", "shards", "shard_mw", "scale", "supply_v", "limit_pct") + IDLE_KEYS[1:]
 SHARDS = 8
+# The specification's targets, which a run may tighten and never loosen
+SPEC_SCALE = 1.25
+SPEC_TOTAL_PCT = 3.0
+SPEC_IDLE_MAX = 0.15
+SPEC_GATED_MIN = 0.95
 ESTIMATES = {
     "E1": "SRAM power is the specification's estimate (4 mW active, 0.5 mW idle per macro), and the "
           "SRAM's Liberty model is typical only",
@@ -167,6 +172,11 @@ def report(workload, arguments, idle, targets, notes):
         if ir[level]["workload"] != workload or ir[level]["level"] != level:
             raise Missing(f"{directory}/{level}.figures is of {ir[level]['workload']} {ir[level]['level']}")
     shard, engine = ir["lde_shard"], ir["lde_engine"]
+    if shard["scale"] != engine["scale"] or shard["scale"] < SPEC_SCALE:
+        raise Missing(f"power scaled by {shard['scale']:g} and {engine['scale']:g}, not at least {SPEC_SCALE:g}")
+    if (shard["limit_pct"] + engine["limit_pct"]) * SPEC_SCALE > SPEC_TOTAL_PCT + 1e-9:
+        raise Missing(f"shares of {shard['limit_pct']:g}% and {engine['limit_pct']:g}% are looser than "
+                      f"{SPEC_TOTAL_PCT:g}% at {SPEC_SCALE:g} times the power")
     if abs(engine["shard_mw"] - shard["power_mw"]) > 1e-3 * max(shard["power_mw"], 1.0):
         raise Missing(f"the engine's {workload} run carries shards of {engine['shard_mw']} mW, "
                       f"the shard's own run gives {shard['power_mw']} mW")
@@ -229,7 +239,10 @@ def report(workload, arguments, idle, targets, notes):
               f"({arguments.shard_db}) and {runs['lde_engine']} ({arguments.engine_db})")
     head = textwrap.wrap(source, 100) + textwrap.wrap(
         f"{workload.capitalize()} workload: {WORKLOADS[workload]}, at {scale:g} times its power, "
-        f"typical corner, {shard['supply_v']:.2f} V", 100) + [
+        f"typical corner, {shard['supply_v']:.2f} V", 100) + textwrap.wrap(
+        f"Activity: {os.path.relpath(engine['activity'].split()[0])}, {engine['activity'].split(', ', 1)[1]}, "
+        f"{shard['nets_pct']:.1f}% of the shard's nets under {shard['activity'].split()[2].rstrip(',')} and "
+        f"{engine['nets_pct']:.1f}% of the engine's under {engine['activity'].split()[2].rstrip(',')}", 100) + [
         "",
         f"{'Level':<22} {'power mW':>9} {'scaled mW':>10}   SRAMs and shards",
     ]
@@ -334,11 +347,15 @@ def main():
     parser.add_argument("--engine-db", required=True)
     parser.add_argument("--shard-run", required=True)
     parser.add_argument("--engine-run", required=True)
-    parser.add_argument("--idle-max", type=float, required=True)
-    parser.add_argument("--gated-min", type=float, required=True)
+    parser.add_argument("--idle-max", type=float, default=SPEC_IDLE_MAX)
+    parser.add_argument("--gated-min", type=float, default=SPEC_GATED_MIN)
     parser.add_argument("--runs", required=True)
     arguments = parser.parse_args()
 
+    if arguments.idle_max > SPEC_IDLE_MAX or arguments.gated_min < SPEC_GATED_MIN:
+        print(f"power_report: FAIL: limits {arguments.idle_max:g} and {arguments.gated_min:g} are looser than "
+              f"the specification's {SPEC_IDLE_MAX:g} and {SPEC_GATED_MIN:g}", file=sys.stderr)
+        return 2
     failed = []
     try:
         idle = {level: read_figures(os.path.join(arguments.reports, "idle", level + ".figures"), IDLE_KEYS)
