@@ -29,7 +29,6 @@ IDLE_KEYS = ("database", "busy_cells_mw", "busy_sram_mw", "busy_nets_pct", "idle
              "idle_nets_pct")
 NUMBERS = ("nets_pct", "nets_missing", "power_mw", "cells_mw", "sequential_mw", "combinational_mw", "srams",
            "sram_mw", "shards", "shard_mw", "scale", "supply_v", "limit_pct") + IDLE_KEYS[1:]
-SHARDS = 8
 # The specification's targets, which a run may tighten and never loosen
 SPEC_SCALE = 1.25
 SPEC_TOTAL_PCT = 3.0
@@ -43,7 +42,7 @@ ESTIMATES = {
 }
 
 
-class Missing(Exception):
+class Unreadable(Exception):
     pass
 
 
@@ -53,29 +52,29 @@ def same_file(first, second):
 
 def read_figures(path, keys):
     if not os.path.isfile(path):
-        raise Missing(f"no figures at {path}")
+        raise Unreadable(f"no figures at {path}")
     figures = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
             key, _, value = line.partition(" ")
             if key not in keys or not value:
-                raise Missing(f"{path} line {number} unreadable: {line!r}")
+                raise Unreadable(f"{path} line {number} unreadable: {line!r}")
             figures[key] = value
     absent = [key for key in keys if key not in figures]
     if absent:
-        raise Missing(f"{path} lacks {', '.join(absent)}")
+        raise Unreadable(f"{path} lacks {', '.join(absent)}")
     for key in NUMBERS:
         if key in figures:
             try:
                 figures[key] = float(figures[key])
             except ValueError:
-                raise Missing(f"{path}: {key} is not a number: {figures[key]!r}")
+                raise Unreadable(f"{path}: {key} is not a number: {figures[key]!r}")
     for key in [prefix + rail for prefix in ("drop_", "shard_drop_") for rail in RAILS]:
         if key in figures:
             match = re.fullmatch(r"(\S+) mV (\S+) % at (.+)", figures[key])
             if not match:
-                raise Missing(f"{path}: {key} unreadable: {figures[key]!r}")
+                raise Unreadable(f"{path}: {key} unreadable: {figures[key]!r}")
             figures[key] = (float(match.group(1)), float(match.group(2)), match.group(3))
     return figures
 
@@ -83,13 +82,13 @@ def read_figures(path, keys):
 def read_targets(path, database):
     """Gated flops of one level's report-targets file, which must name the same database."""
     if not os.path.isfile(path):
-        raise Missing(f"no report-targets file at {path}")
+        raise Unreadable(f"no report-targets file at {path}")
     lines = [line.split() for line in open(path) if line.strip()]
     sources = [line[2] for line in lines if line[:2] == ["SOURCE", "database"]]
     if not sources or not same_file(sources[0], database):
-        raise Missing(f"{path} is of {sources[0] if sources else 'no database'}, not of {database}")
+        raise Unreadable(f"{path} is of {sources[0] if sources else 'no database'}, not of {database}")
     if not any(line[0] == "RESULT" for line in lines):
-        raise Missing(f"{path} has no RESULT line")
+        raise Unreadable(f"{path} has no RESULT line")
     found = {}
     for line in lines:
         if line[:2] == ["REPORT", "flops"] and len(line) >= 7:
@@ -115,15 +114,15 @@ def drop_map(paths, png, supply, bin_um=3.0, zoom=2):
         with open(path) as handle:
             header = handle.readline()
             if not header.startswith("Instance"):
-                raise Missing(f"{path} has no header")
+                raise Unreadable(f"{path} has no header")
             for number, line in enumerate(handle, 2):
                 fields = line.rstrip("\n").split(",")
                 try:
                     points.append((float(fields[3]), float(fields[4]), float(fields[5])))
                 except (IndexError, ValueError):
-                    raise Missing(f"{path} line {number} unreadable: {line.strip()!r}")
+                    raise Unreadable(f"{path} line {number} unreadable: {line.strip()!r}")
         if not points:
-            raise Missing(f"{path} holds no node")
+            raise Unreadable(f"{path} holds no node")
         panels.append(points)
     width_um = max(x for points in panels for x, _, _ in points)
     height_um = max(y for points in panels for _, y, _ in points)
@@ -168,19 +167,20 @@ def report(workload, arguments, idle, targets, notes):
     runs = {"lde_shard": arguments.shard_run, "lde_engine": arguments.engine_run}
     for level in LEVELS:
         if not same_file(ir[level]["database"], databases[level]):
-            raise Missing(f"{directory}/{level}.figures is of {ir[level]['database']}, not {databases[level]}")
+            raise Unreadable(f"{directory}/{level}.figures is of {ir[level]['database']}, not {databases[level]}")
         if ir[level]["workload"] != workload or ir[level]["level"] != level:
-            raise Missing(f"{directory}/{level}.figures is of {ir[level]['workload']} {ir[level]['level']}")
+            raise Unreadable(f"{directory}/{level}.figures is of {ir[level]['workload']} {ir[level]['level']}")
     shard, engine = ir["lde_shard"], ir["lde_engine"]
     if shard["scale"] != engine["scale"] or shard["scale"] < SPEC_SCALE:
-        raise Missing(f"power scaled by {shard['scale']:g} and {engine['scale']:g}, not at least {SPEC_SCALE:g}")
+        raise Unreadable(f"power scaled by {shard['scale']:g} and {engine['scale']:g}, not at least {SPEC_SCALE:g}")
     if (shard["limit_pct"] + engine["limit_pct"]) * SPEC_SCALE > SPEC_TOTAL_PCT + 1e-9:
-        raise Missing(f"shares of {shard['limit_pct']:g}% and {engine['limit_pct']:g}% are looser than "
+        raise Unreadable(f"shares of {shard['limit_pct']:g}% and {engine['limit_pct']:g}% are looser than "
                       f"{SPEC_TOTAL_PCT:g}% at {SPEC_SCALE:g} times the power")
     if abs(engine["shard_mw"] - shard["power_mw"]) > 1e-3 * max(shard["power_mw"], 1.0):
-        raise Missing(f"the engine's {workload} run carries shards of {engine['shard_mw']} mW, "
+        raise Unreadable(f"the engine's {workload} run carries shards of {engine['shard_mw']} mW, "
                       f"the shard's own run gives {shard['power_mw']} mW")
     scale = shard["scale"]
+    shards = int(engine["shards"])
     failed = []
 
     # IR drop
@@ -218,8 +218,8 @@ def report(workload, arguments, idle, targets, notes):
         full_shard, full_top = shard["cells_mw"], engine["cells_mw"]
         full_source = "the shift workload's cell power above"
     idle_shard, idle_top = idle["lde_shard"]["idle_cells_mw"], idle["lde_engine"]["idle_cells_mw"]
-    idle_total = SHARDS * idle_shard + idle_top
-    full_total = SHARDS * full_shard + full_top
+    idle_total = shards * idle_shard + idle_top
+    full_total = shards * full_shard + full_top
     ratio = idle_total / full_total
     judged = workload == "decode"
     if judged and ratio > arguments.idle_max:
@@ -281,7 +281,7 @@ def report(workload, arguments, idle, targets, notes):
         f"{'':<28} {'idle mW':>8} {'load mW':>8} {'ratio':>6}",
         f"{'lde_shard, own cells':<28} {idle_shard:8.3f} {full_shard:8.3f} {idle_shard / full_shard:6.3f}",
         f"{'lde_engine, own cells':<28} {idle_top:8.3f} {full_top:8.3f} {idle_top / full_top:6.3f}  (E2)",
-        f"{'engine, 8 shards and top':<28} {idle_total:8.3f} {full_total:8.3f} {ratio:6.3f}  (E2)"
+        f"{f'engine, {shards} shards and top':<28} {idle_total:8.3f} {full_total:8.3f} {ratio:6.3f}  (E2)"
         + (f"  {verdict(ratio <= arguments.idle_max)}" if judged else ""),
     ] + textwrap.wrap(
         f"Flops behind clock gates: {gated_share:.2%} of the engine as built (limit {gated_bound:.0%}, "
@@ -315,8 +315,9 @@ def report(workload, arguments, idle, targets, notes):
         f"  idle figures from {arguments.reports}/idle (scripts/idle_power.tcl): busy dump "
         f"{idle['lde_shard']['busy_nets_pct']:.1f}% and {idle['lde_engine']['busy_nets_pct']:.1f}% of nets, "
         f"idle dump {idle['lde_shard']['idle_nets_pct']:.1f}% and {idle['lde_engine']['idle_nets_pct']:.1f}%",
-        f"  SRAM estimate, not in the ratio: {SHARDS * idle['lde_shard']['idle_sram_mw']:.1f} mW idle, "
-        f"{SHARDS * idle['lde_shard']['busy_sram_mw']:.1f} mW in the peak window (48 macros, E1)",
+        f"  SRAM estimate, not in the ratio: {shards * idle['lde_shard']['idle_sram_mw']:.1f} mW idle, "
+        f"{shards * idle['lde_shard']['busy_sram_mw']:.1f} mW in the peak window "
+        f"({shards * int(shard['srams'])} macros, E1)",
         f"  full load taken from {full_source}",
     ]
     flops = targets["lde_engine"].get(("flops", "lde_engine_built"))
@@ -363,17 +364,17 @@ def main():
         databases = {"lde_shard": arguments.shard_db, "lde_engine": arguments.engine_db}
         for level in LEVELS:
             if not same_file(idle[level]["database"], databases[level]):
-                raise Missing(f"idle figures of {level} are of {idle[level]['database']}")
+                raise Unreadable(f"idle figures of {level} are of {idle[level]['database']}")
         targets = {level: read_targets(os.path.join(arguments.targets, level + ".txt"), databases[level])
                    for level in LEVELS}
         if ("target", "lde_engine_built") not in targets["lde_engine"] or \
                 ("share", "lde_shard") not in targets["lde_shard"] or \
                 ("share", "lde_engine") not in targets["lde_engine"]:
-            raise Missing(f"no gated share in {arguments.targets}")
+            raise Unreadable(f"no gated share in {arguments.targets}")
         for workload in WORKLOADS:
             print(f"power_report: {workload}")
             report(workload, arguments, idle, targets, failed)
-    except (Missing, OSError) as error:
+    except (Unreadable, OSError) as error:
         print(f"power_report: FAIL: {error}", file=sys.stderr)
         return 2
     return 1 if failed else 0
