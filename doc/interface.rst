@@ -197,3 +197,35 @@ The spine issues at most one command per slot. A command that arrives before the
 ended starts at once and cuts the earlier slot short; the spine never does this. The weight words
 arrive in token order and are queued in the shard (32 entries), one consumed per value token. A ring
 hop takes two cycles: the input register and then the add into the output register.
+
+Shard timing
+~~~~~~~~~~~~
+
+The shard keeps fixed latencies, so a shard alone can be checked to the cycle. Edges below are rising
+edges of ``clk``, counted from the edge that takes the command (``cmd_valid`` high), for the built
+``LANES`` = 8 and its slot of 8 cycles.
+
+=============================================  ==========================================================
+Event                                          Timing
+=============================================  ==========================================================
+Logit partial of SLOT_L or SLOT_LV at edge C   ready at edge C + 22
+Output i of UPPROJ at edge U, the head's       ready at edge max(U + 36, V + 55) + 8i; the second term
+last value slot at edge V                      holds while the last value updates drain
+Ring sum taken from ``ring_in`` at edge R      leaves on ``ring_out`` at edge R + 1, added to the oldest
+                                               waiting partial
+Weight word of token t                         taken no later than the edge before the value slot of t
+Page or W_UV fill beat                         written as two rows in two cycles; beats for one shard
+                                               come at least two edges apart
+=============================================  ==========================================================
+
+With ``ring_first`` high a partial leaves on ``ring_out`` at the edge at which it is ready, and
+``ring_in`` is not read. Otherwise each partial waits for its ring sum, which may be taken from the
+edge after the partial is ready. Up to eight partials can wait, in order, so the ring input of a shard
+may fall behind its own partials by up to eight. A sum that arrives with no partial waiting, or a
+ninth partial, is a protocol error. In the engine, shard k takes the sum 2k - 1 edges after its
+partial is ready, so no shard holds more than two.
+
+``ring_out_data`` keeps the last sum sent until the next one, so the ring wires between partitions
+only switch with a sum. It is undefined from reset until the first sum, and an ABORT may change it
+once. ``busy`` is high while a partial waits for its ring sum and low once a head's last sum has
+left, until the next slot command.

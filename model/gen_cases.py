@@ -322,6 +322,54 @@ def write_case(directory, steps, stream=None, expect=None):
     return results, len(stream)
 
 
+# Shard alone: one shard's share of a resident step, its fill beats as {target, address, data} (head
+# 0's query half, W_UV slice and pages, then each later head's query half and W_UV slice), the weight
+# words of every token, and the shard's own partials (each head's logits, then its outputs)
+SHARD_FILL_WUV = 2
+SHARD_FILL_QUERY = 4
+
+
+def shard_beats(vector, shard):
+    beats = model.packet(model.QUERY, vector)
+    return [beats[shard + model.SHARDS * half][2] for half in range(2)]
+
+
+def write_shard_case(directory, step, shard):
+    tokens, heads = step["tokens"], step["heads"]
+    assert tokens <= model.RESIDENT_TOKENS
+    results = model.run_heads(step["queries"], step["wuvs"], step["latents"])
+    fill = []
+    probs = []
+    partials = []
+    for head, result in enumerate(results):
+        buffer = head % 2
+        fill += [(SHARD_FILL_QUERY + buffer, half, data)
+                 for half, data in enumerate(shard_beats(step["queries"][head], shard))]
+        for output in range(model.OUTPUTS):
+            fill += [(SHARD_FILL_WUV + buffer, 2 * output + half, data)
+                     for half, data in enumerate(shard_beats(step["wuvs"][head][output], shard))]
+        if head == 0:
+            for token in range(tokens):
+                page, position = divmod(token, model.PAGE_TOKENS)
+                fill += [(page, 2 * position + half, data)
+                         for half, data in enumerate(shard_beats(step["latents"][token], shard))]
+        probs += list(zip(result.codes, result.dithers))
+        partials += list(model.logit_partials(step["queries"][head], step["latents"])[shard])
+        partials += list(model.output_partials(step["wuvs"][head], result.requantized)[shard])
+    directory.mkdir(parents=True, exist_ok=True)
+    meta = [tokens, heads, shard, len(fill), len(probs), len(partials)]
+    write_lines(directory / "meta.hex", [f"{word:08x}" for word in meta])
+    write_lines(directory / "fill.hex", [f"{target:x}{address:02x}{data:064x}" for target, address, data in fill])
+    write_lines(directory / "prob.hex", [f"{code:04x}{dither:04x}" for code, dither in probs])
+    write_lines(directory / "partial.hex", [f"{int(value) & 0xFFFFFFFF:08x}" for value in partials])
+    return partials
+
+
+def check_shard(partials):
+    assert any(value != 0 for value in partials), "every partial is zero"
+    assert len(set(int(value) for value in partials)) > len(partials) // 2, "partials repeat too often"
+
+
 def generate(out, report=print, trace=None):
     rounding, rounding_targets = rounding_step()
     booth = booth_step(111)
@@ -354,6 +402,11 @@ def generate(out, report=print, trace=None):
         spreads = [softmax_spread(head.logits.astype(float)) for heads in results for head in heads]
         summary = " ".join(f"{top:.2f}/{effective:.1f}" for top, effective in spreads)
         report(f"{name:11s} {beats:6d} beats  max weight/effective tokens per head: {summary}")
+
+    # Shard 5 alone, three heads over 140 tokens, so that page 1 and both buffer halves are used
+    partials = write_shard_case(out / "shard", random_step(112, 140, 3), 5)
+    check_shard(partials)
+    report(f"{'shard':11s} {len(partials):6d} partials of shard 5")
 
     # A PAGE where the QUERY is expected, then the QUERY, all of it discarded by the engine
     bad = random_step(109, 8, 1)

@@ -21,6 +21,14 @@ names = ["cmd_arg[8]", "cmd_arg[9]", "cmd_arg[10]", "cmd_arg[11]", "cmd_arg[12]"
   "cmd_arg[14]", "cmd_arg[15]"]
 reason = "the shard's commands read only the low byte of the 16-bit argument"
 
+# The shard alone at its ports, from the interface's shard timing: each partial to the cycle with
+# ring_first, and the ring input held back by up to seven slots without it
+[[extra_bench]]
+top = "lde_shard_tb"
+files = ["tb/lde_shard_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=first +seed=1", "+test=ring +seed=1", "+test=ring +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
