@@ -51,7 +51,7 @@ if ! iverilog -g2012 -s lde_reset_xsim_tb -o "$image" "${sources[@]}" "${librari
   fail "build failed, see $build_log"
 fi
 
-# Plusargs: +reset_ps=N (reset length), +reset_start_ps=N, +gates_closed, +no_gates_open
+# Plusargs: +reset_ps=N (reset length), +reset_start_ps=N, +gates_closed, +no_gates_open, +gate_held_open
 plusargs=()
 for option in "$@"; do
   plusargs+=("+${option#+}")

@@ -20,6 +20,10 @@ module lde_reset_xsim_tb;
   localparam int KNOWN_FROM_EDGE = 1;
 
   localparam int IDLE_CLK_CYCLES = 64;
+
+  // The root gates close once the reset has passed the synchronizer, the shard pipeline and the
+  // cycle after it, and no step runs, so no gated clock may rise from this clk edge after the release on
+  localparam int STILL_FROM_EDGE = 7;
   localparam int TAIL_HCLK_CYCLES = 16;
   localparam int AHB_TIMEOUT_CYCLES = 32;
 
@@ -124,6 +128,7 @@ module lde_reset_xsim_tb;
   int reset_start_ps;
   bit gates_closed;
   bit no_gates_open;
+  bit gate_held_open;
 
   initial begin
     if (!$value$plusargs("reset_ps=%d", reset_ps)) begin
@@ -134,10 +139,11 @@ module lde_reset_xsim_tb;
     end
     gates_closed = $test$plusargs("gates_closed");
     no_gates_open = $test$plusargs("no_gates_open");
+    gate_held_open = $test$plusargs("gate_held_open");
   end
 
-  // Faults for seeing the check fail: every root gate held closed, or the gates left to the
-  // sequencer's enables alone, without the reset override
+  // Faults for seeing the check fail: every root gate held closed, the gates left to the
+  // sequencer's enables alone, without the reset override, or shard 5's root gate held open
   initial begin
     #1;
     if (gates_closed) begin
@@ -146,6 +152,9 @@ module lde_reset_xsim_tb;
     end
     if (no_gates_open) begin
       force dut.gates_open = 1'b0;
+    end
+    if (gate_held_open) begin
+      force dut.u_clock_ctrl.shard_enable[5] = 1'b1;
     end
   end
 
@@ -244,12 +253,26 @@ module lde_reset_xsim_tb;
   int shard_reset_edges [SHARDS];
   int unit_reset_edges [UNITS];
 
+  // Gated clock edges while the engine is idle, from STILL_FROM_EDGE after the release
+  bit still;
+  int shard_idle_edges [SHARDS];
+  int unit_idle_edges [UNITS];
+
+  always @(posedge clk) begin
+    if (released && clk_edges - clk_release_edge >= STILL_FROM_EDGE) begin
+      still <= 1'b1;
+    end
+  end
+
   for (genvar shard = 0; shard < SHARDS; shard++) begin : g_shard_edges
     logic previous;
 
     always @(dut.shard_clk[shard]) begin
       if (previous === 1'b0 && dut.shard_clk[shard] === 1'b1 && dut.shard_rst_n[shard] === 1'b0) begin
         shard_reset_edges[shard] = shard_reset_edges[shard] + 1;
+      end
+      if (previous === 1'b0 && dut.shard_clk[shard] !== 1'b0 && still) begin
+        shard_idle_edges[shard] = shard_idle_edges[shard] + 1;
       end
       previous = dut.shard_clk[shard];
     end
@@ -261,6 +284,9 @@ module lde_reset_xsim_tb;
     always @(dut.unit_clk[unit]) begin
       if (previous === 1'b0 && dut.unit_clk[unit] === 1'b1 && dut.core_rst_n === 1'b0) begin
         unit_reset_edges[unit] = unit_reset_edges[unit] + 1;
+      end
+      if (previous === 1'b0 && dut.unit_clk[unit] !== 1'b0 && still) begin
+        unit_idle_edges[unit] = unit_idle_edges[unit] + 1;
       end
       previous = dut.unit_clk[unit];
     end
@@ -322,8 +348,8 @@ module lde_reset_xsim_tb;
   task automatic report();
     int known_from;
 
-    $display("XSIM reset_start_ps=%0d reset_ps=%0d gates_closed=%0d no_gates_open=%0d", reset_start_ps, reset_ps,
-             gates_closed, no_gates_open);
+    $display("XSIM reset_start_ps=%0d reset_ps=%0d gates_closed=%0d no_gates_open=%0d gate_held_open=%0d",
+             reset_start_ps, reset_ps, gates_closed, no_gates_open, gate_held_open);
     $display("XSIM release at %0.3f ns, clk edge %0d, hclk edge %0d", (reset_start_ps + reset_ps) / 1000.0,
              clk_release_edge, hclk_release_edge);
     $display("XSIM required: known from edge %0d after the later release in each signal's clock", KNOWN_FROM_EDGE);
@@ -368,6 +394,22 @@ module lde_reset_xsim_tb;
       $display("XSIM reset  %-11s core_rst_n low on %0d gated clock edges   %s", unit_names[unit],
                unit_reset_edges[unit], (unit_reset_edges[unit] > 0) ? "ok" : "NONE");
       if (unit_reset_edges[unit] == 0) begin
+        failures = failures + 1;
+      end
+    end
+
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      $display("XSIM idle   u_shard%0d  %0d gated clock edges from clk edge %0d after the release   %s", shard,
+               shard_idle_edges[shard], STILL_FROM_EDGE, (shard_idle_edges[shard] == 0) ? "ok" : "TOGGLES");
+      if (shard_idle_edges[shard] != 0) begin
+        failures = failures + 1;
+      end
+    end
+
+    for (int unit = 0; unit < UNITS; unit++) begin
+      $display("XSIM idle   %-11s %0d gated clock edges from clk edge %0d after the release   %s", unit_names[unit],
+               unit_idle_edges[unit], STILL_FROM_EDGE, (unit_idle_edges[unit] == 0) ? "ok" : "TOGGLES");
+      if (unit_idle_edges[unit] != 0) begin
         failures = failures + 1;
       end
     end
