@@ -22,7 +22,7 @@ names = ["cmd_arg[8]", "cmd_arg[9]", "cmd_arg[10]", "cmd_arg[11]", "cmd_arg[12]"
 reason = "the shard's commands read only the low byte of the 16-bit argument"
 
 # The shard alone at its ports, from the interface's shard timing: each partial to the cycle with
-# ring_first, and the ring input held back by up to seven slots without it
+# ring_first, and the ring input up to seven partials behind without it
 [[extra_bench]]
 top = "lde_shard_tb"
 files = ["tb/lde_shard_tb.sv"]

@@ -22,10 +22,10 @@ module lde_shard_tb;
   localparam int QUERY_BEATS = 2;
   localparam int WUV_BEATS = 2 * OUTPUTS;
 
-  // Ring input held back, in slots, for runs of tokens in the ring run; 3 and more keep four or
-  // more partials waiting
+  // Ring input held back in the ring run, as partials behind, for runs of tokens; 3 and more keep
+  // four or more partials waiting, and 7 all eight
   localparam int HOLD_PATTERN = 8;
-  localparam int HOLD_SLOTS [HOLD_PATTERN] = '{0, 3, 4, 0, 6, 1, 5, 3};
+  localparam int HOLD_BEHIND [HOLD_PATTERN] = '{0, 3, 7, 1, 5, 0, 7, 4};
   localparam int HOLD_RUN = 12;
 
   // Shard ports
@@ -241,9 +241,9 @@ module lde_shard_tb;
     int upproj;
     int first_output;
     int base;
-    int ready;
+    int ready [PARTIAL_DEPTH];
     int send;
-    int hold;
+    int behind;
     at = start;
     schedule_command(at, CMD_HEAD, {head[0], head[0]});
     for (int slot = 0; slot < tokens + VALUE_LAG; slot++) begin
@@ -282,22 +282,26 @@ module lde_shard_tb;
       previous = word;
     end
 
-    // Sums: with ring_first each partial leaves when it is ready. Otherwise the bench sends a ring sum
-    // from one edge after that on, held back by some slots for runs of tokens, and it leaves an edge
-    // after it was taken.
+    // Sums: with ring_first each partial leaves when it is ready. Otherwise the bench sends the ring
+    // sum of a partial one edge after a later partial is ready, up to seven partials later for runs of
+    // tokens, and the sum leaves an edge after it was taken.
     base = head * head_partials;
-    previous = start;
     for (int index = 0; index < head_partials; index++) begin
       if (index < tokens)
-        ready = slot_edge[index] + LOGIT_LATENCY;
+        ready[index] = slot_edge[index] + LOGIT_LATENCY;
       else
-        ready = first_output + SLOT_CYCLES * (index - tokens);
+        ready[index] = first_output + SLOT_CYCLES * (index - tokens);
+    end
+    previous = start;
+    for (int index = 0; index < head_partials; index++) begin
       if (!ring_mode) begin
-        expect_sum(base + index, ready, ready, partial_mem[base + index]);
+        expect_sum(base + index, ready[index], ready[index], partial_mem[base + index]);
         continue;
       end
-      hold = HOLD_SLOTS[(index / HOLD_RUN + head) % HOLD_PATTERN];
-      send = ready + 1 + SLOT_CYCLES * hold + (($urandom_range(3, 0) == 0) ? $urandom_range(SLOT_CYCLES - 1, 1) : 0);
+      behind = HOLD_BEHIND[(index / HOLD_RUN + head) % HOLD_PATTERN];
+      send = ready[(index + behind < head_partials) ? index + behind : head_partials - 1] + 1;
+      if (behind < PARTIAL_WAITING - 1 && $urandom_range(3, 0) == 0)
+        send += $urandom_range(SLOT_CYCLES - 1, 1);
       if (send <= previous)
         send = previous + 1;
       ring_at[send] = base + index;
@@ -306,7 +310,7 @@ module lde_shard_tb;
         1: ring_data[base + index] = 32'h8000_0000 + $urandom_range(15, 0);
         default: ring_data[base + index] = 32'(signed'($urandom_range(2000000, 0)) - 1000000);
       endcase
-      expect_sum(base + index, ready, send + 1, sat32(ring_data[base + index], partial_mem[base + index]));
+      expect_sum(base + index, ready[index], send + 1, sat32(ring_data[base + index], partial_mem[base + index]));
       previous = send;
     end
     return expect_edge[base + head_partials - 1];
