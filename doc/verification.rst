@@ -4,9 +4,12 @@ Thrift-LDE verification
 The engine is verified at its ports by one self-checking testbench, ``tb/lde_engine_tb.sv``, written
 from the specification and the interface document. Its expected results come from the reference model
 (``model/lde_model.py``), through vectors that ``model/gen_cases.py`` writes into ``tests/cases``. The
-shard has no bench of its own: it is tested where it stands, as ``dut.u_shard0`` and its seven copies.
+shard is tested where it stands, as ``dut.u_shard0`` and its seven copies, and also alone by
+``tb/lde_shard_tb.sv``, which drives one shard at its ports from the interface's shard timing.
 Sign-off runs the bench (``signoff run ... --only bench``), the mutants and, later, gate-level
-simulation and coverage.
+simulation and coverage. The shard's bench is an extra bench of the shard's configuration. Sign-off
+runs it in the shard's coverage and mutant checks, while the shard's bench check runs the engine's
+bench alone, and the engine's sign-off does not run it.
 
 Reference model
 ---------------
@@ -61,6 +64,32 @@ Run                                             What it shows
                                                 without synchronizer delay, CMD refused in reset
 ==============================================  ====================================================
 
+The shard's bench plays the spine for shard 5's share of three heads of 140 tokens (page 1 and both
+halves of the query and W_UV buffers in use), with vectors from the model in ``tests/cases/shard``. It
+sends the commands on the slot grid, now and then holding a slot up to 16 cycles longer as at a page
+freeze, each weight word at a random edge between its token's logit slot and the edge before its value
+slot, fill beats two or more edges apart, and random data on every input whose valid is low. Every
+sum is checked for its value and for the edge at which it leaves, and ``ring_out_data`` must not change
+between sums.
+
+============================  ==========================================================================
+Run                           What it shows
+============================  ==========================================================================
+``test=first``                ``ring_first`` high: every logit at C + 22 and every output at
+                              max(U + 36, V + 55) + 8i, with UPPROJ one slot after the last value slot
+                              in head 0 (the drain sets the time) and four slots after it in head 1
+                              (UPPROJ sets it)
+``test=ring`` (two seeds)     ``ring_first`` low: the ring input held 0 to 7 partials behind for runs
+                              of 12 tokens, so that up to eight partials wait, then released one an
+                              edge; each sum is the saturated sum of input and partial and leaves an
+                              edge after its input; inputs near both limits saturate
+============================  ==========================================================================
+
+``busy`` is checked in reset, between heads and while a partial waits for its ring sum. It was seen to
+drop for one cycle while a logit left the dot array with no slot running (a held slot), so the bench
+does not judge it between a command and its partial. The spine reads ``busy`` only to keep the root
+gates open after a step, when every partial has left.
+
 The page-SRAM conflict of R3 is an assertion in ``lde_page_buf``, and the value-pass lag is an
 assertion in ``lde_seq``: a value slot for a token whose weight has not been broadcast fires it. Both
 were seen to fire on a broken copy of the design (a fill into a buffer being read, and a lag of 13).
@@ -76,7 +105,13 @@ starts at X, both clocks run, and both resets are applied once at their minimum 
 every control output is known from the first clock edge after release and holds its reset value, and
 every shard's and top unit's reset was seen low on a clean edge of its gated clock (R5). It was seen to
 fail with a 2-cycle reset, with the root gates forced closed, and with the reset-time gate opening
-removed.
+removed. The engine then stays idle, and every root gated clock (eight shards, fill distributor,
+softmax, output unit) must stay still from the seventh clk edge after the release, since the gates
+close one cycle after the reset has passed the two synchronizer stages and the three pipeline stages.
+The last gated edge comes at the fifth. This part was seen to fail with shard 5's gate forced open
+(``+gate_held_open``, 97 edges) and on copies of ``lde_clock_ctrl`` with the shard gates' or the unit
+gates' test enable tied to 1 (98 edges on each gated clock). The simulation looks inside the engine,
+which sign-off's bench may not, and it runs on the RTL only.
 
 ``make scan-chains scan-sim`` traces every scan chain of both levels on their databases and then
 shifts through each chain of the netlists written from them (``tb/scan/lde_scan_tb.sv``): the shard
@@ -99,51 +134,65 @@ chain was described one flop longer than it is (``lde_engine_scan_sim_1``).
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. The first draw caught 24 of the
-30 and passed the control draw. The survivors got the tests above (the 383-token stream, the queued
-order error, the capture run, the rounding case), after which 27 to 28 of 30 were caught, and 20 of 20
-in control logic, depending on the value array's revision. Two survivors remain. A root clock gate's test enable stuck at 1 leaves the gate open, which changes
-nothing at the ports. A shard's ``value_idle`` stuck at 1 should let requantization start before the
-last value update, but the sequencer sends UPPROJ at least 8 cycles after the last slot and the value
-array itself waits for its pipeline, so no port-level test we found shows it. Since the shard's
-port registers load without an enable (``runs/runs.rst``, RTL changes after the freeze), the draw
-holds a third survivor (mutant 8): shard 0's ring output data loading in every cycle (``take`` stuck
-at 1 as its enable). The next shard reads it only in the cycle that ``ring_out_valid`` marks, and
-in that cycle it holds the same sum, so no port shows it either. That draw catches 27 of 30, and 20
-of 20 in control logic.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, for each level. The first
+engine draw caught 24 of the 30 and passed the control draw. The survivors got the tests above (the
+383-token stream, the queued order error, the capture run, the rounding case), after which 27 to 28 of
+30 were caught, and 20 of 20 in control logic, depending on the value array's revision.
 
-The shard's draw (default seed) left one survivor in the value array's arithmetic: in lane 7, bit 7 of
-the accumulator read as 0 in the row of Booth digit 1, when that digit of p' is 2 or -2. That row then
-changes the product sum by 2^10, which moves an update by one accumulator LSB at most, and only when
-the sum lies near a multiple of 2^(11 + exponent). A random context seldom does that, and even then the
-requantized latent rarely changes. The Booth case in ``test=range`` does both in every accumulator. Nine
-tokens with equal logits give token 8 a p' of 1/9 (code 0x2638, digit 1 of its fraction is -2), every
-accumulator has bit 7 set before token 8, and the model picks token 8's latent so that 2^10 less in the
-sum moves the FP8 result by one code. ``model/gen_cases.py`` checks that each of the 512 latents changes
-under that fault. With the case added, ``signoff run signoff/lde_shard.toml --only mutants`` catches the
-mutant in ``test=range``, and 28 of 30 and 19 of 20 in control logic are caught.
+The shard's draw (default seed) once left a survivor in the value array's arithmetic: in lane 7, bit 7
+of the accumulator read as 0 in the row of Booth digit 1, when that digit of p' is 2 or -2. That row
+then changes the product sum by 2^10, which moves an update by one accumulator LSB at most, and only
+when the sum lies near a multiple of 2^(11 + exponent). A random context seldom does that, and even
+then the requantized latent rarely changes. The Booth case in ``test=range`` does both in every
+accumulator. Nine tokens with equal logits give token 8 a p' of 1/9 (code 0x2638, digit 1 of its
+fraction is -2), every accumulator has bit 7 set before token 8, and the model picks token 8's latent
+so that 2^10 less in the sum moves the FP8 result by one code. ``model/gen_cases.py`` checks that each
+of the 512 latents changes under that fault, and the shard's draw catches the mutant in ``test=range``.
 
-Three survivors of that draw stay open. No stimulus at the engine's ports can show two of them, and the
-third shows only as latency that the specification leaves free. The two are in the ring stop's partial
-FIFO: bit 14 of a partial inverted when it is written into entry 3 (mutant
-26), and entry 3 loaded with the dot array's result in every cycle (``own_write[3]`` stuck at 1,
-mutant 111). Entry 3 only counts once four partials wait in one shard. Every shard gets each command
-in the same cycle and pushes its partial of a token in the same cycle. The sum of that token leaves
-shard 0 one cycle later and takes two cycles a hop, so shard k holds the partial for 2k + 1 cycles,
-15 in shard 7. The spine sends at most one command per slot of 8 cycles, and the up-projection makes
-one output per slot as well, so no shard ever holds more than two partials. A probe of the FIFOs over
-every bench run (not part of the bench) saw at most two in shards 4 to 7 and one in shards 0 to 3.
-Entry 3 is read only when it is occupied, to move into entry 2, so neither mutant changes an output
-of the engine. At the shard's own ports both would show if its ring input were held back by three
-slots, which needs a bench of the shard alone.
+The present figures come from these runs. Before is the state of commit eecf113, with each run given
+its own ``--out`` folder, and after adds the shard's bench. The RTL and the engine's bench are the same
+in both.
 
-The third (mutant 24) drops ``requant_req`` from the start condition of requantization in the value
-array. ``requant_pending`` still follows the request, so requantization starts one cycle later with
-the same data. The value pipeline is empty by then, and no command but ABORT reaches a shard between
-UPPROJ and the head's last output sum, so every head's outputs arrive one cycle late with the same
-values. An ABORT in that window cancels both versions alike. The specification gives the head time only
-approximately, and the bench checks it against the step formula with a tolerance, so catching this
-mutant would need a head latency fixed to the cycle, which the specification does not state.
+.. code-block:: sh
+
+   signoff run signoff/lde_engine.toml --only bench,mutants --out build/checks/mut_engine -j 4
+   signoff run signoff/lde_shard.toml --only bench,mutants --out build/checks/mut_shard -j 4
+
+======================  ===============  ===============  ==================================
+Draw                    Before           After            Survivors after
+======================  ===============  ===============  ==================================
+engine, all modules     27 of 30         27 of 30         8, 19, 31
+engine, control logic   20 of 20         20 of 20         none
+shard, all modules      28 of 30         30 of 30         none
+shard, control logic    19 of 20         20 of 20         none
+======================  ===============  ===============  ==================================
+
+The shard's survivors before were mutants 24, 26 and 109. Mutant 24 drops ``requant_req`` from the
+start condition of requantization, so requantization starts one cycle later with the same data. It
+shows only where UPPROJ sets the output time, not where the drain of the last value updates sets it,
+and the engine's bench judges the head time within a tolerance. The interface now states both
+latencies, and ``test=first`` fails on the mutant with head 1's outputs one edge late. Mutants 26 (bit 14 of a partial inverted as it is written
+into one entry of the ring stop's partial FIFO) and 109 (entry 2 of that FIFO loaded in every cycle)
+need more partials waiting than the engine ever holds: a shard holds its partial for 2k + 1 cycles, 15
+in shard 7, so no more than two wait. ``test=ring`` holds the ring input up to seven partials behind
+and catches both. Extra benches do not count at a release, where the engine's bench alone binds (28 of
+30 and 19 of 20 in this draw, above the bars).
+
+The engine's three survivors stay, because none of them changes what the engine's ports show and the
+draw runs only the engine's bench:
+
+- Mutant 8 loads shard 0's ``ring_out_data`` in every cycle (``take`` stuck at 1 as its enable). No
+  specified behaviour is broken: with ``ring_first`` high a partial leaves in the cycle after it is
+  written, so the register only reloads the sum it holds. In a shard without ``ring_first`` the same
+  fault changes ``ring_out_data`` between sums, which ``test=ring`` of the shard's bench catches (seen
+  on a copy with the fault in the ring stop, while ``test=first`` passed on it).
+- Mutant 19 ties the test enable of shard 1's root clock gate to 1, so that gate never closes. This
+  breaks the closing of the root gates when the engine is idle (*Thrift-LDE specification*, Clocks and
+  modes), which changes nothing at the engine's ports. The four-state reset simulation checks it
+  (``make reset-xsim``, see above); sign-off's mutant run does not include that simulation.
+- Mutant 31 holds shard 4's ``value_idle`` at 1. No specified behaviour is broken: with UPPROJ at least
+  a slot after the last value slot, as the interface requires, the value array waits for its own
+  pipeline before it requantizes. The shard's bench passes on a copy with this fault.
 
 Timing exceptions
 -----------------
