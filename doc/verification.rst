@@ -9,7 +9,10 @@ shard is tested where it stands, as ``dut.u_shard0`` and its seven copies, and a
 Sign-off runs the bench (``signoff run ... --only bench``), the mutants and, later, gate-level
 simulation and coverage. The shard's bench is an extra bench of the shard's configuration. Sign-off
 runs it in the shard's coverage and mutant checks, while the shard's bench check runs the engine's
-bench alone, and the engine's sign-off does not run it.
+bench alone, and the engine's sign-off does not run it. A failing run of it fails the shard's coverage
+check, which CI runs: with the logit latency one edge late in a copy of the bench, ``signoff run
+signoff/lde_shard.toml --only coverage`` gave 'run test=first,seed=1 of lde_shard_tb does not pass'
+and SIGNOFF FAIL.
 
 Reference model
 ---------------
