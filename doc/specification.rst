@@ -187,9 +187,9 @@ Streamed, N above 256         fill of pages, W_UV and query       about 16N + 1,
 ============================  ==================================  ========================================
 
 In the resident regime a head spends 4N cycles in its logit pass, 4D more until the value pass ends,
-256 in the up-projection, and about 45 for the ring and output. The shard's part of these latencies, for the built
-8 lanes, is given to the cycle in *Thrift-LDE interface*, Shard timing. The two bounds meet where
-4N + 360 = 1,040, at N = 170. A streamed head must receive 16 beats for each of its N tokens. The logit
+256 in the up-projection, and about 45 for the ring and output. The shard's part of these latencies,
+for the built 8 lanes, is given to the cycle in *Thrift-LDE interface*, Shard timing. The two bounds
+meet where 4N + 360 = 1,040, at N = 170. A streamed head must receive 16 beats for each of its N tokens. The logit
 pass then waits at every page for the fill, and those waits are counted separately, so the pass rate
 (one logit every 4 cycles) does not hide them.
 
