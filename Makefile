@@ -79,8 +79,9 @@ $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The ECO on the routed database (mk/eco.mk): hold, slew and the clock buffers on the rails
 # A skipped ECO passes the router's database on, so its scripts are no input then
-SHARD_ECO_INPUTS = $(if $(filter 1,$(SHARD_SKIP_ECO)),,flow/lde_shard/eco.tcl flow/lde_shard/clock_rails.tcl \
-	mk/eco.mk scripts/extract_spef.tcl)
+SHARD_ECO_INPUTS = $(if $(filter 1,$(SHARD_SKIP_ECO)),,flow/lde_shard/eco.tcl flow/lde_shard/eco_route.tcl \
+	flow/lde_shard/eco_check.tcl flow/lde_shard/clock_rails.tcl mk/eco.mk scripts/eco_def.py \
+	scripts/extract_spef.tcl)
 $(SHARD_KEYS)/eco.key: $(SHARD_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< $(SHARD_ECO_INPUTS) -- "skip $(SHARD_SKIP_ECO)$(if $(filter 1,$(SHARD_SKIP_ECO)),, steps $(SHARD_ECO_STEPS))"
 $(SHARD_KEYS)/final.key: $(SHARD_KEYS)/eco.key FORCE
@@ -133,11 +134,11 @@ $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 # ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb.
 # SHARD_ECO_STEPS names its steps (flow/lde_shard/eco.tcl): ports buffers every output port that a
 # non-buffer drives, slew and hold repair on the extracted wire, rails the clock buffers on the
-# supply rails. The router's database goes on unchanged by default: the ECO's detailed route
-# reworks the whole shard, however small the change. On lde_shard_route_4 it stopped on pins
-# without an access point (DRT-1231) after ripping up 516 nets (runs/lde_shard_eco_1.rst); on
-# lde_shard_route_5 the ports step alone (one buffer at scan_out[2]) left 694 violations after a
-# first pass of 48 minutes and was stopped (runs/lde_shard_eco_2.rst).
+# supply rails. Only the changed nets are routed, against the fixed wiring of every other net: the
+# hold step's 12 buffers on lde_shard_route_6 routed in minutes without a new violation
+# (runs/lde_shard_eco_3.rst), where the router given the whole database had worked through the
+# entire shard for two nets (runs/lde_shard_eco_2.rst). The router's database still goes on
+# unchanged by default, because the final stage and sign-off have not been run on an ECO's output.
 # SHARD_SKIP_ECO=0 runs the ECO.
 SHARD_SKIP_ECO ?= 1
 SHARD_ECO_STEPS ?= ports

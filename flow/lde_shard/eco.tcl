@@ -205,7 +205,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells new, moved or resized: $changed"
-# Nets on which an earlier attempt's router found a pin without an access point
+# Nets listed by an earlier attempt (a pin without an access point, or a held net at a violation)
 if {[file exists $::env(LDE_ECO_RETRY_NETS)]} {
   set in [open $::env(LDE_ECO_RETRY_NETS)]
   foreach name [lsort -unique [split [string trim [read $in]] "\n"]] {
@@ -213,7 +213,7 @@ if {[file exists $::env(LDE_ECO_RETRY_NETS)]} {
     if {$net eq "NULL"} {
       utl::error FLW 948 "eco: no net $name (from $::env(LDE_ECO_RETRY_NETS))"
     }
-    puts "eco: $name rerouted in full (a pin without an access point in an earlier attempt)"
+    puts "eco: $name rerouted in full (listed by an earlier attempt)"
     dict set rerouted $name $net
   }
   close $in
@@ -227,53 +227,212 @@ dict for {name net} $rerouted {
 }
 global_connect
 
-# Routing of the changed nets, on the layers that the floorplan set
+# Guides of the changed nets, on the layers that the floorplan set
 global_route -end_incremental
 
-set drt_args {}
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args OR_SEED -or_seed 1
-append_env_var drt_args OR_K -or_k 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
-# touch, always at the same pins of this database (lde_shard_route_4: scan enables of two flops in
-# the value array, on nets of 53 and 54 pins). Routing again in the same session, from the state
-# that the stopped router left, went on with thousands of violations. So the session stops with
-# FLW-947 after adding those nets to LDE_ECO_RETRY_NETS, and mk/eco.mk starts the ECO again from
-# the routed database, with their wires removed from the start.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$drt_args} message]
-set text [utl::teeStringEnd]
-if {$failed} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {![llength $pins]} {
-    utl::error FLW 944 "eco: detailed routing failed: $message"
+# Routing of the changed nets against the fixed wiring of every other net
+# Given the whole routed database, the router keeps the other nets' wiring but still works through
+# every window of the shard in its first pass, and finds hundreds of spacing violations in wiring
+# that it had left clean (lde_shard_eco_2: 48 minutes and 694 violations for two nets). So the
+# changed nets are routed in a session of their own, on a DEF in which every other net is a special
+# net with fixed wiring (scripts/eco_def.py), and their wiring is copied back from there.
+if {![dict size $rerouted]} {
+  puts "eco: no net to route"
+} else {
+  set route_dir $::env(OBJECTS_DIR)/eco_route
+  file mkdir $route_dir
+  set nets_file $route_dir/nets.txt
+  set out [open $nets_file w]
+  puts $out [join [dict keys $rerouted] "\n"]
+  close $out
+  write_def $route_dir/eco_in.def
+  set widths {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend widths "[$layer getName]=[$layer getWidth]"
+    }
   }
-  set out [open $::env(LDE_ECO_RETRY_NETS) a]
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in.def $nets_file \
+    $route_dir/eco_held.def --width {*}$widths
+  set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held.def
+  set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed.def
+  set route_log $::env(LOG_DIR)/5_eco_route.log
+  set start [clock seconds]
+  set failed [catch {exec $::env(LDE_OPENROAD) -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(LDE_ROOT)/flow/lde_shard/eco_route.tcl > $route_log 2>@1} message]
+  set in [open $route_log]
+  set text [read $in]
+  close $in
+  puts "eco: routing of [dict size $rerouted] nets took [expr {[clock seconds] - $start}] s, log $route_log"
+
+  # The router can stop with DRT-1231 (a pin without an access point). On the whole shard this
+  # happened at pins of nets that the ECO did not touch (lde_shard_route_4: scan enables of two flops
+  # in the value array, on nets of 53 and 54 pins), and routing again in the same session went on
+  # with thousands of violations. So the session stops with FLW-947 after adding those nets to
+  # LDE_ECO_RETRY_NETS, and mk/eco.mk starts the ECO again from the routed database, with their
+  # wires removed from the start.
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      utl::error FLW 944 "eco: detailed routing failed, see $route_log: $message"
     }
-    if {$inst eq "NULL"} {
-      utl::error FLW 945 "eco: no instance for pin $pin"
+    set out [open $::env(LDE_ECO_RETRY_NETS) a]
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 945 "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "eco: no access point on $pin, net [$net getName] to be rerouted in full"
+      puts $out [$net getName]
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: no access point on $pin, net [$net getName] to be rerouted in full"
-    puts $out [$net getName]
+    close $out
+    utl::error FLW 947 "eco: pins without an access point; their nets are listed in $::env(LDE_ECO_RETRY_NETS)"
+  }
+  if {![regexp {eco_route: (\d+) routing violations} $text match violations]} {
+    utl::error FLW 943 "eco: no violation count in $route_log"
+  }
+  puts "eco: $violations routing violations after detailed routing"
+  if {$violations > 0} {
+    utl::error FLW 942 "eco: $violations routing violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
+  }
+
+  # Wiring of the changed nets, copied into the database
+  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py wires $route_dir/eco_routed.def \
+    $nets_file $route_dir/wires.txt
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  set wire NULL
+  set boxes {}
+  set in [open $route_dir/wires.txt]
+  while {[gets $in line] >= 0} {
+    set fields [split $line]
+    if {[lindex $fields 0] eq "net"} {
+      if {$wire ne "NULL"} {
+        $encoder end
+      }
+      set name [lindex $fields 1]
+      set wire [odb::dbWire_create [$block findNet $name]]
+      $encoder begin $wire
+      dict set boxes $name {1e9 1e9 -1e9 -1e9}
+      continue
+    }
+    lassign $fields kind layer x y
+    set box [dict get $boxes $name]
+    dict set boxes $name [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+      [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    switch $kind {
+      path {
+        lassign [lrange $fields 2 end] x1 y1 ext1 x2 y2 ext2
+        foreach {x y ext} [list $x1 $y1 $ext1 $x2 $y2 $ext2] {
+          if {$ext < 0} {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $ext
+          }
+        }
+      }
+      via {
+        $encoder addPoint $x $y
+        set via [$tech findVia [lindex $fields 4]]
+        if {$via eq "NULL"} {
+          utl::error FLW 941 "eco: via [lindex $fields 4] of the routed wiring is not a via of the technology"
+        }
+        $encoder addTechVia $via
+      }
+      rect {
+        $encoder addPoint $x $y
+        $encoder addRect {*}[lrange $fields 4 7]
+      }
+    }
+  }
+  if {$wire ne "NULL"} {
+    $encoder end
+  }
+  close $in
+
+  # Rule check of the copied wiring on the database
+  # The router of the held session checks its wiring against the held nets, but in lde_shard_eco_3
+  # it left one corner spacing (M2) between a new via and a held net's via, which the router's own
+  # check on the database finds. Each violation at a rerouted net sends its other nets to
+  # LDE_ECO_RETRY_NETS (FLW-947), so that the next attempt routes them together.
+  set check_dir $route_dir/check
+  file delete -force $check_dir
+  file mkdir $check_dir
+  set out [open $check_dir/boxes.txt w]
+  dict for {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    puts $out "[expr {int($x0 - $units)}] [expr {int($y0 - $units)}] [expr {int($x1 + $units)}] [expr {int($y1 + $units)}]"
   }
   close $out
-  utl::error FLW 947 "eco: pins without an access point; their nets are listed in $::env(LDE_ECO_RETRY_NETS)"
-}
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations after detailed routing"
-if {$violations > 0} {
-  utl::error FLW 942 "eco: $violations routing violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
+  write_db $check_dir/eco_check.odb
+  set ::env(LDE_ECO_CHECK_DB) $check_dir/eco_check.odb
+  set ::env(LDE_ECO_CHECK_BOXES) $check_dir/boxes.txt
+  set ::env(LDE_ECO_CHECK_DIR) $check_dir
+  set check_log $::env(LOG_DIR)/5_eco_check.log
+  if {[catch {exec $::env(LDE_OPENROAD) -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(LDE_ROOT)/flow/lde_shard/eco_check.tcl > $check_log 2>@1} message]} {
+    utl::error FLW 940 "eco: rule check failed, see $check_log: $message"
+  }
+  set found {}
+  foreach report [lsort [glob -nocomplain $check_dir/box_*.rpt]] {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    foreach {match type sources where} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+      dict set found "$type $sources $where" [split [string trim $sources] " "]
+    }
+  }
+  if {[dict size $boxes] != [llength [glob -nocomplain $check_dir/box_*.rpt]]} {
+    utl::error FLW 939 "eco: the rule check wrote no report for some of the [dict size $boxes] boxes"
+  }
+  set routed_names {}
+  foreach name [dict keys $rerouted] {
+    lappend routed_names $name [string map {\\ {}} $name]
+  }
+  set held {}
+  set stuck 0
+  set violations 0
+  dict for {key sources} $found {
+    set own {}
+    set others {}
+    foreach source $sources {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      if {$name in $routed_names || [string map {\\ {}} $name] in $routed_names} {
+        lappend own $name
+      } else {
+        lappend others $name
+      }
+    }
+    if {![llength $own]} continue
+    incr violations
+    puts "eco: violation at a rerouted net: $key"
+    if {[llength $others]} {
+      lappend held {*}$others
+    } else {
+      incr stuck
+    }
+  }
+  puts "eco: $violations rule violations at the rerouted nets ([dict size $found] in [dict size $boxes] boxes, see $check_dir)"
+  if {$stuck} {
+    utl::error FLW 938 "eco: $stuck rule violations of rerouted nets alone, see $check_dir"
+  }
+  if {[llength $held]} {
+    set out [open $::env(LDE_ECO_RETRY_NETS) a]
+    foreach name [lsort -unique $held] {
+      puts "eco: $name to be rerouted with the changed nets"
+      puts $out $name
+    }
+    close $out
+    utl::error FLW 947 "eco: held nets at violations; they are listed in $::env(LDE_ECO_RETRY_NETS)"
+  }
 }
 
 # Fill, supplies and checks

@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""DEF steps of the ECO's routing, which routes only the changed nets.
+
+hold:  every routed signal net of a DEF that is not in the list becomes a special net whose
+       wiring is kept as rectangles and vias, so that the router sees it as fixed metal. Nets in
+       the list stay ordinary nets, without wiring.
+wires: the wiring of the listed nets in a routed DEF, one shape a line, for dbWireEncoder.
+
+Usage: eco_def.py hold DEF NETS OUT --width M2=18 ...
+       eco_def.py wires DEF NETS OUT
+"""
+import argparse
+import re
+import sys
+
+
+def read_nets(lines):
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    nets, entry = [], []
+    for line in lines[start + 1:end]:
+        entry.append(line)
+        if line.rstrip().endswith(";"):
+            nets.append("\n".join(entry))
+            entry = []
+    return start, end, nets
+
+
+def shapes(name, text):
+    """Wiring elements of one net: path, via or rect, with the coordinates that DEF gives."""
+    result = []
+    for part in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
+        part = part.strip().rstrip(";").strip()
+        layer, rest = part.split(None, 1)
+        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+        points, previous_x, previous_y = [], None, None
+        for x, y, ext in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)", rest.split("RECT")[0]):
+            x = previous_x if x == "*" else int(x)
+            y = previous_y if y == "*" else int(y)
+            points.append((x, y, None if ext == "" else int(ext)))
+            previous_x, previous_y = x, y
+        if rect:
+            result.append(("rect", layer, points[0][0], points[0][1], *map(int, rect.groups())))
+        elif len(points) == 1:
+            result.append(("via", layer, points[0][0], points[0][1], rest.split(")")[-1].split()[0]))
+        elif len(points) == 2:
+            result.append(("path", layer, *points[0], *points[1]))
+        else:
+            sys.exit(f"eco_def: unread wiring of {name}: {part}")
+    return result
+
+
+def hold(args):
+    width = dict(item.split("=") for item in args.width)
+    width = {layer: int(value) for layer, value in width.items()}
+    route = set(line.strip() for line in open(args.nets) if line.strip())
+    lines = open(args.deffile).read().split("\n")
+    start, end, nets = read_nets(lines)
+    special_start = next(i for i, line in enumerate(lines) if line.startswith("SPECIALNETS "))
+    special_end = next(i for i, line in enumerate(lines) if line.startswith("END SPECIALNETS"))
+    ordinary, special, found = [], [], set()
+    for text in nets:
+        name = text.split()[1]
+        if re.search(r"\+ (FIXED|COVER|SHIELD)", text):
+            sys.exit(f"eco_def: {name} has wiring other than ROUTED")
+        found.add(name)
+        head = text.split("+ ROUTED")[0].rstrip()
+        supply = "USE POWER" in text or "USE GROUND" in text
+        if "+ ROUTED" not in text or name in route or supply:
+            ordinary.append(head if head.endswith(";") else head + " ;")
+            continue
+        # Path ends extend by half the width unless DEF gives the extension
+        vias, rects = [], []
+        for shape in shapes(name, text):
+            kind, layer = shape[0], shape[1]
+            if kind == "via":
+                vias.append(f"{layer} 0 ( {shape[2]} {shape[3]} ) {shape[4]}")
+            elif kind == "rect":
+                x, y, left, bottom, right, top = shape[2:]
+                rects.append((layer, x + left, y + bottom, x + right, y + top))
+            else:
+                x1, y1, ext1, x2, y2, ext2 = shape[2:]
+                if layer not in width:
+                    sys.exit(f"eco_def: no width given for {layer}")
+                half = width[layer] // 2
+                ext1 = half if ext1 is None else ext1
+                ext2 = half if ext2 is None else ext2
+                if y1 == y2:
+                    (low, low_ext), (high, high_ext) = sorted([(x1, ext1), (x2, ext2)])
+                    rects.append((layer, low - low_ext, y1 - half, high + high_ext, y1 + half))
+                else:
+                    (low, low_ext), (high, high_ext) = sorted([(y1, ext1), (y2, ext2)])
+                    rects.append((layer, x1 - half, low - low_ext, x1 + half, high + high_ext))
+        # odb reads a via of a special net only inside a routing statement
+        body = []
+        if vias:
+            body.append("      + ROUTED " + vias[0])
+            body.extend("      NEW " + via for via in vias[1:])
+        body.extend("      + RECT %s ( %d %d ) ( %d %d )" % rect for rect in rects)
+        head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
+        special.append(head + "\n" + "\n".join(body) + " ;")
+    missing = route - found
+    if missing:
+        sys.exit(f"eco_def: not in {args.deffile}: {' '.join(sorted(missing))}")
+    count = int(lines[special_start].split()[1]) + len(special)
+    out = lines[:special_start] + [f"SPECIALNETS {count} ;"] + lines[special_start + 1:special_end]
+    out += special + lines[special_end:start] + [f"NETS {len(ordinary)} ;"] + ordinary + lines[end:]
+    open(args.out, "w").write("\n".join(out))
+    print(f"eco_def: {len(special)} nets held, {len(ordinary)} ordinary nets")
+
+
+def wires(args):
+    names = set(line.strip() for line in open(args.nets) if line.strip())
+    lines = open(args.deffile).read().split("\n")
+    _, _, nets = read_nets(lines)
+    out, found = [], set()
+    for text in nets:
+        name = text.split()[1]
+        if name not in names:
+            continue
+        if "+ ROUTED" not in text:
+            sys.exit(f"eco_def: {name} has no wiring in {args.deffile}")
+        found.add(name)
+        out.append(f"net {name}")
+        for shape in shapes(name, text):
+            if shape[0] == "path":
+                shape = tuple(-1 if value is None else value for value in shape)
+            out.append(" ".join(str(value) for value in shape))
+    missing = names - found
+    if missing:
+        sys.exit(f"eco_def: not in {args.deffile}: {' '.join(sorted(missing))}")
+    open(args.out, "w").write("\n".join(out) + "\n")
+    print(f"eco_def: wiring of {len(found)} nets, {len(out) - len(found)} shapes")
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("step", choices=["hold", "wires"])
+parser.add_argument("deffile")
+parser.add_argument("nets")
+parser.add_argument("out")
+parser.add_argument("--width", nargs="*", default=[])
+args = parser.parse_args()
+hold(args) if args.step == "hold" else wires(args)
