@@ -40,7 +40,7 @@ shard-eco:
 	FLAT_DB=$(abspath $(LDE_ECO_IN)) FLAT_OUT=$(ECO_SPEF_DIR) FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 1 scripts/extract_spef.tcl \
 		> $(ECO_DIR)/logs/eco_parasitics.log 2>&1 || { tail -5 $(ECO_DIR)/logs/eco_parasitics.log; exit 1; }
-	rm -f $(ECO_RETRY_NETS)
+	rm -f $(ECO_RETRY_NETS) $(ECO_DIR)/logs/5_eco_route.log $(ECO_DIR)/logs/5_eco_check.log
 	$(if $(ECO_RETRY_SEED),cp $(ECO_RETRY_SEED) $(ECO_RETRY_NETS))
 	for attempt in $(ECO_ATTEMPTS); do \
 		$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/flow/lde_shard/eco.tcl RUN_LOG_NAME_STEM=5_eco \
@@ -51,6 +51,8 @@ shard-eco:
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
 		cp $(ECO_DIR)/logs/5_eco.log $(ECO_DIR)/logs/5_eco_attempt$$attempt.log; \
+		test ! -f $(ECO_DIR)/logs/5_eco_route.log || \
+			cp $(ECO_DIR)/logs/5_eco_route.log $(ECO_DIR)/logs/5_eco_route_attempt$$attempt.log; \
 		grep -q "FLW-0947" $(ECO_DIR)/logs/5_eco.log || { grep "ERROR" $(ECO_DIR)/logs/5_eco.log; exit 1; }; \
 		echo "shard-eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(ECO_RETRY_NETS) | tr '\n' ' '`"; \
 	done

@@ -191,6 +191,15 @@ lde_shard
      - 0
      - 0 (router)
      - 8,478
+   * - Hold ECO on ``lde_shard_route_6``, changed nets routed alone against the held wiring
+       (``lde_shard_eco_3.rst``)
+     - ECO database written in 19 min (2 attempts); not taken to the final stage
+     - +23.9 (ECO's extraction)
+     - 0
+     - +10.05 (FF; -3.07 at SS before the ECO)
+     - not run
+     - 0 (router), 0 at the rerouted nets (router's check on the database)
+     - not read
 
 lde_engine
 ----------

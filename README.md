@@ -82,8 +82,11 @@ Open, each with its reason (`signoff/pending` holds the sign-off rows):
 - The engine is not yet built on the views of `lde_shard_route_6`, and neither new layout has a
   full sign-off run; the next pass builds the shard with the chain-start fix, the engine on its
   views, and signs both off in full.
-- No ECO was made on either routed level: on this machine an ECO's detailed route reworks the
-  whole layout, at the cost of a full route (`lde_shard_eco_1`, `lde_shard_eco_2`).
+- No ECO was made on either routed level. Given the whole routed database, the router reworked
+  the layout at the cost of a full route (`lde_shard_eco_1`, `lde_shard_eco_2`). The shard's ECO
+  now routes only its changed nets against the fixed wiring of the others, and on a copy of
+  `lde_shard_route_6` its hold step routed 12 buffers in minutes without a new violation
+  (`lde_shard_eco_3`). No ECO database has been through the final stage and sign-off yet.
 - Flat timing lists a functional setup check at the first chain flop's scan input (`scan_in[1]`,
   -75 ps in `lde_engine_flat_4`) that sign-off's functional timing of that layout did not; the
   cause was not traced.
