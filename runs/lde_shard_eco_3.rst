@@ -159,6 +159,9 @@ the routed wire, moved as follows.
      - 0
      - 0
 
+Written out as DEF, the ECO's database has for each of the 25 rerouted nets exactly the wiring
+that the routing session wrote, and every other net's wiring is as in the input database.
+
 A scratch run of the routing session alone, with only ``net_stitch_scan_out_2_`` rerouted on the
 unchanged database, took 45 s with no violation.
 
