@@ -162,6 +162,9 @@ the routed wire, moved as follows.
 Written out as DEF, the ECO's database has for each of the 25 rerouted nets exactly the wiring
 that the routing session wrote, and every other net's wiring is as in the input database.
 
+With the default steps (``ports`` alone), which find nothing on ``lde_shard_route_6``, the ECO
+routes nothing (``eco: no net to route``) and wrote its database in 5 minutes.
+
 A scratch run of the routing session alone, with only ``net_stitch_scan_out_2_`` rerouted on the
 unchanged database, took 45 s with no violation.
 

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""DEF steps of the ECO's routing, which routes only the changed nets.
-
-hold:  every routed signal net of a DEF that is not in the list becomes a special net whose
-       wiring is kept as rectangles and vias, so that the router sees it as fixed metal. Nets in
-       the list stay ordinary nets, without wiring.
-wires: the wiring of the listed nets in a routed DEF, one shape a line, for dbWireEncoder.
-
-Usage: eco_def.py hold DEF NETS OUT --width M2=18 ...
-       eco_def.py wires DEF NETS OUT
-"""
+"""DEF steps of the ECO's routing: the other nets held as fixed wiring, and the new wiring read back."""
 import argparse
 import re
 import sys
@@ -133,11 +124,12 @@ def wires(args):
     print(f"eco_def: wiring of {len(found)} nets, {len(out) - len(found)} shapes")
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("step", choices=["hold", "wires"])
-parser.add_argument("deffile")
-parser.add_argument("nets")
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("step", choices=["hold", "wires"],
+                    help="hold: DEF for the routing session; wires: one shape a line for dbWireEncoder")
+parser.add_argument("deffile", help="DEF of the edited design (hold) or of the routing session (wires)")
+parser.add_argument("nets", help="file with the names of the nets to route, one a line")
 parser.add_argument("out")
-parser.add_argument("--width", nargs="*", default=[])
+parser.add_argument("--width", nargs="*", default=[], help="default wire width of each layer, M2=18")
 args = parser.parse_args()
 hold(args) if args.step == "hold" else wires(args)

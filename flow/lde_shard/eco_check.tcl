@@ -1,5 +1,4 @@
 # lde_shard ECO: the router's rule check around the rerouted nets, in a session of its own
-# LDE_ECO_CHECK_BOXES lists one box a line, in database units.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)

@@ -1,6 +1,4 @@
 # lde_shard ECO: routing of the changed nets, in a session of its own
-# eco.tcl writes LDE_ECO_HELD_DEF, where every other net is a special net with fixed wiring, and
-# reads the changed nets' wiring back from LDE_ECO_ROUTED_DEF.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
