@@ -159,6 +159,11 @@ the routed wire, moved as follows.
      - 0
      - 0
 
+After a fix to the boxes of the check (a path's far end had been left out), the ECO was run
+once more with ``ECO_RETRY_SEED`` naming ``_26281_``. It routed the same 25 nets in 170 s, found
+no violation at them and finished in 10 minutes in one attempt, with the same timing. The ECO's
+own session stayed at 2.3 GB and the routing session at 3.1 GB.
+
 Written out as DEF, the ECO's database has for each of the 25 rerouted nets exactly the wiring
 that the routing session wrote, and every other net's wiring is as in the input database.
 

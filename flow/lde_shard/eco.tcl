@@ -322,18 +322,24 @@ if {![dict size $rerouted]} {
       continue
     }
     lassign $fields kind layer x y
-    set box [dict get $boxes $name]
-    dict set boxes $name [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
-      [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]
+    set points [list $x $y]
+    if {$kind eq "path"} {
+      lappend points {*}[lrange $fields 5 6]
+    }
+    foreach {px py} $points {
+      lassign [dict get $boxes $name] x0 y0 x1 y1
+      dict set boxes $name [list [expr {min($x0, $px)}] [expr {min($y0, $py)}] \
+        [expr {max($x1, $px)}] [expr {max($y1, $py)}]]
+    }
     $encoder newPath [$tech findLayer $layer] ROUTED
     switch $kind {
       path {
         lassign [lrange $fields 2 end] x1 y1 ext1 x2 y2 ext2
-        foreach {x y ext} [list $x1 $y1 $ext1 $x2 $y2 $ext2] {
+        foreach {px py ext} [list $x1 $y1 $ext1 $x2 $y2 $ext2] {
           if {$ext < 0} {
-            $encoder addPoint $x $y
+            $encoder addPoint $px $py
           } else {
-            $encoder addPoint $x $y $ext
+            $encoder addPoint $px $py $ext
           }
         }
       }
