@@ -46,10 +46,10 @@ Hypotheses that did not hold
   ``fastroute.tcl``, ``global_route -start_incremental`` and ``-end_incremental`` with no netlist
   change left all 515,822 guides of the 52,864 nets exactly as they were (each guide's layer and
   box compared). Those guides are also exactly the ones in ``5_1_grt.odb`` that the route used.
-  With the test buffer, the router read 515,829 guides, 7 more, all of the new net. The level's
-  ``grt.tcl`` sets only the repair margins, and the layer adjustment (0.25) and routing layers
-  come from ``fastroute.tcl``, which the floorplan and the ECO both read, so there were no other
-  settings to source.
+  With the test buffer, the router read 515,829 guides, 7 more than before, but the guides were
+  not compared one by one after that change. The level's ``grt.tcl`` sets only the repair
+  margins, and the layer adjustment (0.25) and routing layers come from ``fastroute.tcl``, which
+  the floorplan and the ECO both read, so there were no other settings to source.
 - The ECO's ``detailed_route`` call. Its arguments come from the same variables as the flow's
   ``detail_route.tcl``. Only ``-output_maze`` and ``-drc_report_iter_step`` are left out, and
   neither changes the routing. The scratch test above ran without the ECO's parasitics, timing,
