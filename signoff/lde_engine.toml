@@ -3,7 +3,7 @@
 include = ["signoff/lde_engine.limits.toml", "signoff/lde_engine.bumps.toml"]
 # Every tool time-out counts three times: the shard's power check timed out at 60 minutes beside
 # layout runs (lde_shard_signoff_5), and the engine's flat activity build is larger
-patience = 3
+patience = 6
 design = "designs/lde_engine.json"
 
 # The four test clocks are phases of one tester clock, a quarter period apart, which the shift and

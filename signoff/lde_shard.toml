@@ -1,8 +1,8 @@
 include = "signoff/lde_shard.limits.toml"
 design = "designs/lde_shard.json"
-# Every tool time-out counts three times: the power check's Verilator build of the flat shard had
+# Every tool time-out counts six times: the power check's Verilator build of the flat shard had
 # not ended after 60 minutes beside the engine's detailed route (lde_shard_signoff_5)
-patience = 3
+patience = 6
 
 [files]
 synth = "build/lde_shard/results/1_2_yosys.v"
