@@ -1,7 +1,7 @@
 # The bump pads' feed points are generated from the floorplan by 'make pads'
 # (scripts/bump_pads.tcl): every M9 strap under a 16 um pad gets a point (design review, R8).
 include = ["signoff/lde_engine.limits.toml", "signoff/lde_engine.bumps.toml"]
-# Every tool time-out counts three times: the shard's power check timed out at 60 minutes beside
+# Every tool time-out counts six times: the shard's power check timed out at 60 minutes beside
 # layout runs (lde_shard_signoff_5), and the engine's flat activity build is larger
 patience = 6
 design = "designs/lde_engine.json"
