@@ -51,7 +51,9 @@ SHARD_UNITS := lde_pkg lde_shard lde_shard_ctrl lde_page_buf lde_query_buf lde_d
 	lde_value_array lde_ring_stop lde_sram_256x128 lde_clock_gate lde_sync
 SHARD_SOURCES ?= $(addprefix rtl/,$(addsuffix .sv,$(SHARD_UNITS)))
 
-ORFS_SHARD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs a stage's steps as sibling targets of one make call, so it is held to one job even
+# under make -j (make ci)
+ORFS_SHARD = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LDE_ROOT)/flow/lde_shard/config.mk \
 	LDE_ROOT=$(LDE_ROOT) LDE_SHARD_SOURCES="$(abspath $(SHARD_SOURCES))" \
 	RESULTS_DIR=$(SHARD_RESULTS) LOG_DIR=$(SHARD_DIR)/logs \
@@ -190,7 +192,7 @@ ENGINE_UNITS := lde_pkg lde_engine lde_ahb_regs lde_cdc lde_fill_dist lde_seq ld
 	lde_clock_ctrl lde_reset_ctrl lde_clock_gate lde_clock_mux lde_sync lde_lockup_latch
 ENGINE_SOURCES ?= $(addprefix rtl/,$(addsuffix .sv,$(ENGINE_UNITS)))
 
-ORFS_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ENGINE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LDE_ROOT)/flow/lde_engine/config.mk \
 	LDE_ROOT=$(LDE_ROOT) LDE_ENGINE_SOURCES="$(abspath $(ENGINE_SOURCES))" \
 	LDE_SHARD_VIEWS=$(SHARD_VIEWS) \
@@ -329,15 +331,19 @@ check-shift-clocks-engine:
 
 # CI: lde_shard through global placement. Fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro and an unconnected supply, and on the floorplan targets.
-.PHONY: ci-flow
-ci-flow: $(SHARD_KEYS)/floorplan.done
-	$(ORFS_SHARD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+.PHONY: ci-flow ci-place
+ci-flow: ci-place
 	$(MAKE) --no-print-directory ci-checks
+ci-place: $(SHARD_KEYS)/floorplan.done
+	$(ORFS_SHARD) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-.PHONY: ci-checks
-ci-checks:
+# The grid is checked on the floorplan's database, so make ci runs it beside the placement
+.PHONY: ci-checks ci-checks-grid ci-checks-placed
+ci-checks: ci-checks-grid ci-checks-placed
+ci-checks-grid:
 	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_grid \
 		LDE_DB=$(SHARD_RESULTS)/2_floorplan.odb LDE_CHECKS=grid
+ci-checks-placed:
 	$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 		LDE_DB=$(SHARD_RESULTS)/3_3_place_gp.odb LDE_SDC=$(LDE_ROOT)/constraints/lde_shard.flow.sdc \
 		LDE_CHECKS="constraints placement"
