@@ -128,8 +128,20 @@ The test command, which CI runs:
 It runs the model's own checks, the LANES elaboration check, the four-state reset simulation, `signoff
 run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench,coverage` on the shard, the shard
 flow through global placement with its constraint, placement, grid and floorplan checks, and
-`signoff run --early` on both levels. It took 57 minutes on a clean clone of commit f1e861b with an empty HOME, beside an engine layout run
-(29 minutes on an idle machine at commit f675178, 14 of them in the mutants).
+`signoff run --early` on both levels. The steps run side by side in three lanes (`make -j 3`), one
+step of a lane at a time, and each step's tools get the cores of its lane, 15 in all. The engine's
+function checks have 6. The shard's synthesis, floorplan and placement, and then the engine's early
+run on shard views of that placement, have 6. The short checks, the shard's function checks, the
+grid check once the floorplan exists, the placed checks and the shard's early run share the other 3.
+Each step's output is printed as one block when the step ends. A failed step fails `make ci` once
+the steps that do not wait for it have run. CI took 31 minutes on a clean clone of commit 19f71d0
+with an empty HOME, while layout and sign-off runs of other work held the load average between 12
+and 32 (22 on average) on the machine's 15 cores, which is over the 20 minutes that CI aims at. Both
+early runs, which ended it, waited for the shard's placement (16 minutes), and the engine's function
+checks took 27. Timed one at a time in a checkout of eecf113, at a load average near 17 (11 to 31),
+the same steps added up to 67 minutes. Before, when CI ran them one after another, it took 57
+minutes on a clean clone of f1e861b beside an engine layout run, and 29 on an idle machine at
+f675178.
 
 Beyond CI (`make help` lists them all):
 
