@@ -211,7 +211,7 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 		scripts/scan_stitch.tcl
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
-		flow/lde_engine/clock_balance.tcl \
+		flow/lde_engine/clock_balance.tcl flow/lde_engine/test_hold.tcl \
 		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
 # The global route's repair: design repair in full, timing repair within a bounded number of
 # passes (grt.tcl), since it once stalled for 45 minutes on clock-skew misses that no buffering
@@ -228,7 +228,7 @@ ENGINE_GRT_RESISTANCE_AWARE ?= 1
 # against their views' 100 ps (lde_engine_signoff_3).
 ENGINE_GRT_SLEW_MARGIN ?= 30
 $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/grt.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The engine's GDS takes in the shard's
@@ -256,8 +256,11 @@ $(ENGINE_KEYS)/place.done: $(ENGINE_KEYS)/place.key $(ENGINE_KEYS)/floorplan.don
 
 .PHONY: engine-cts
 engine-cts: $(ENGINE_KEYS)/cts.done
+# Hold into the synchronizers' first stages in the test modes, in a session of its own with the
+# shift mode's constraints (flow/lde_engine/test_hold.tcl); it writes 4_cts.odb anew
 $(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
 	$(ORFS_ENGINE) do-cts
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/flow/lde_engine/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold
 	cp $< $@
 
 # Global routing, judged by its overflow and timing before detailed routing starts
