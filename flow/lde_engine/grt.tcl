@@ -15,6 +15,7 @@ if {[info commands ::lde_detailed_placement_stock] eq ""} {
 if {[info commands ::lde_repair_timing_stock] eq ""} {
   rename ::repair_timing_helper ::lde_repair_timing_stock
   proc ::repair_timing_helper {args} {
+    ::lde_balance_shard_pins_on_routes
     ::lde_balance_ports_on_routes
     ::lde_repair_timing_stock -max_passes 10 {*}$args
   }
@@ -100,4 +101,97 @@ proc lde_balance_ports_on_routes {} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   puts "grt: $padded clock buffers added to the port groups"
+}
+
+# Shard pins to the spine, on the global route
+# The tree's step clocks each shard pin one shard insertion ahead of the spine's mean, on the
+# placement estimate. On the routed wire of lde_engine_route_5 the spine's mean came 43 ps earlier
+# than that estimate (890 to 847 ps at SS) while the pins stayed near 600 ps, so the shards'
+# registers ran about 36 ps after the spine's: flat timing read the port budgets 44 ps worse than
+# sign-off, whose mean leaves the shards out, and hold into the shards 13 ps short. The global
+# route's parasitics gave a spine mean of 855 ps for that layout, near the routed one. Here each
+# shard pin goes to within 8 ps of that mean less the shard's insertion: a late pin loses pad
+# buffers from the tree's step ahead of its root gate, an early one gets more.
+proc lde_shard_pin_pads {shard} {
+  # The pad buffers ahead of a shard's root gate, nearest the gate first
+  set block [ord::get_db_block]
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_shard${shard}_pad_* [$inst getName]]} {
+      lappend pads [$inst getName]
+    }
+  }
+  return [lsort -dictionary -decreasing $pads]
+}
+
+proc lde_balance_shard_pins_on_routes {} {
+  source $::env(LDE_ROOT)/flow/lde_engine/clock_balance.tcl
+  source $::env(LDE_SHARD_VIEWS)/lde_shard_slow_clock.tcl
+  set block [ord::get_db_block]
+  set pad_delay 23.0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+    set target [expr {$mean - $::lde_block_insertion(lde_shard,slow)}]
+    set changes 0
+    global_route -start_incremental
+    for {set shard 0} {$shard < 8} {incr shard} {
+      set arrival [lde_arrival_of u_shard$shard/clk clk]
+      set steps [expr {int(round(($arrival - $target) / $pad_delay))}]
+      if {abs($arrival - $target) <= 8 || $steps == 0} continue
+      set pads [lde_shard_pin_pads $shard]
+      if {$steps > 0} {
+        foreach name [lrange $pads 0 [expr {$steps - 1}]] {
+          set pad [$block findInst $name]
+          set input [[$pad findITerm A] getNet]
+          set output [[$pad findITerm Y] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm disconnect
+              $iterm connect $input
+            }
+          }
+          odb::dbInst_destroy $pad
+          odb::dbNet_destroy $output
+          incr changes
+        }
+      }
+      if {$steps < 0} {
+        set gate_clock [lde_shard_gate_clock $shard]
+        for {set added 0} {$added < -$steps} {incr added} {
+          set index 0
+          while {[$block findInst clkbuf_shard${shard}_route_pad_$index] ne "NULL"} {
+            incr index
+          }
+          lde_insert_before $gate_clock BUFx4_ASAP7_75t_L clkbuf_shard${shard}_route_pad_$index
+          incr changes
+        }
+      }
+      puts [format "grt: shard %d pin at %.0f ps (slow), target %.0f: %+d pad buffers" $shard $arrival \
+        $target [expr {-$steps}]]
+    }
+    if {$changes} {
+      detailed_placement
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {!$changes} break
+  }
+  sta::worst_slack_cmd max
+  set arrivals [lmap shard {0 1 2 3 4 5 6 7} {format %.0f [lde_arrival_of u_shard$shard/clk clk]}]
+  puts [format "grt: shard pins at %s ps (slow); spine mean %.0f ps, target %.0f" [join $arrivals " "] \
+    [mean_clock_arrival clk slow] [expr {[mean_clock_arrival clk slow] - $::lde_block_insertion(lde_shard,slow)}]]
+}
+
+proc lde_shard_gate_clock {shard} {
+  # The clock input of the root gate that drives the shard's clock pin
+  set block [ord::get_db_block]
+  set net [[[$block findInst u_shard$shard] findITerm clk] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver findITerm CLK]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
