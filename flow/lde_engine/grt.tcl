@@ -39,23 +39,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 # place14620 (BUFx3) drove u_shard5 and u_shard6's fill_data[177] over 118 um, 166.5 ps at the
 # pins at SS. After the stock repair, each net whose shard pins see more than 70 ps on the global
 # route gets a buffer at the centre of those pins, which leaves the routed wire 30 ps.
-proc lde_shard_input_edges {limit} {
-  set block [ord::get_db_block]
-  set units [expr {double([$block getDbUnitsPerMicron])}]
+proc lde_shard_input_nets {limit} {
+  # Nets whose shard pins see more than limit ps at SS
   set nets {}
   foreach pin [get_pins -of_objects [get_cells u_shard*] -filter "direction == input"] {
-    if {[get_property $pin slew_max] <= $limit} continue
+    if {[string match */clk [get_full_name $pin]] || [get_property $pin slew_max] <= $limit} continue
     set net [get_nets -of_objects $pin]
     if {$net eq ""} continue
     dict set nets [get_full_name $net] 1
   }
-  set inserted 0
-  foreach name [dict keys $nets] {
-    set net [get_nets $name]
+  return [dict keys $nets]
+}
+
+proc lde_buffer_shard_inputs {names} {
+  # A buffer at the centre of each net's shard pins
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  foreach name $names {
     set loads {}
     set xs {}
     set ys {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
       if {![string match u_shard* [get_full_name $pin]]} continue
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       lappend loads $pin
@@ -66,22 +70,30 @@ proc lde_shard_input_edges {limit} {
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
       -buffer_name shard_edge -net_name shard_edge_net
-    incr inserted
   }
-  puts "grt: $inserted shard input nets over $limit ps buffered at their pins"
-  return $inserted
 }
 
+# The stock repair leaves its buffers unlegalized, and the first timing query after it legalizes
+# them with the default reach, which failed on long-wire buffers over a shard (DPL-0036). So they
+# are legalized with the placement's reach first, and the shard pins read on a fresh estimate.
 if {[info commands ::lde_repair_design_stock] eq ""} {
   rename ::repair_design_helper ::lde_repair_design_stock
   proc ::repair_design_helper {args} {
     ::lde_repair_design_stock {*}$args
     global_route -start_incremental
-    if {[::lde_shard_input_edges 70.0]} {
-      detailed_placement
-    }
+    detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
+    set nets [::lde_shard_input_nets 70.0]
+    puts "grt: [llength $nets] shard input nets over 70 ps, buffered at their pins"
+    if {[llength $nets]} {
+      global_route -start_incremental
+      ::lde_buffer_shard_inputs $nets
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      puts "grt: shard input nets still over 70 ps: [llength [::lde_shard_input_nets 70.0]]"
+    }
   }
 }
 
