@@ -158,8 +158,14 @@ proc lde_pad_before {iterm prefix count} {
     set buffer [lde_route_buffer [lde_unique_name $prefix] BUFx4_ASAP7_75t_L $x $y]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
     [$buffer findITerm A] connect [$iterm getNet]
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect [[$buffer findITerm Y] getNet]
+    $load setDoNotTouch $held
+    # The flow's own clock buffers stay as built through timing repair
+    $buffer setDoNotTouch 1
   }
 }
 
@@ -168,10 +174,15 @@ proc lde_remove_buffer {inst} {
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input
+      $load setDoNotTouch $held
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
