@@ -227,8 +227,10 @@ ENGINE_GRT_RESISTANCE_AWARE ?= 1
 # At a margin of 15, 5 spine buffers still reached 322 to 371 ps, and 29 shard inputs 105 to 261 ps
 # against their views' 100 ps (lde_engine_signoff_3).
 ENGINE_GRT_SLEW_MARGIN ?= 30
+# Shard pins and port groups balanced on the global route's parasitics (flow/lde_engine/grt.tcl)
+ENGINE_GRT_BALANCE ?= 0
 $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
-	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN)"
+	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN) $(ENGINE_GRT_BALANCE)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The engine's GDS takes in the shard's
@@ -269,7 +271,8 @@ engine-grt: $(ENGINE_KEYS)/grt.done
 $(ENGINE_KEYS)/grt.done: $(ENGINE_KEYS)/grt.key $(ENGINE_KEYS)/cts.done
 	$(ORFS_ENGINE) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(LDE_ROOT)/flow/lde_engine/grt.tcl \
 		SKIP_INCREMENTAL_REPAIR=$(ENGINE_GRT_SKIP_REPAIR) GLOBAL_ROUTE_ARGS="$(ENGINE_GRT_ARGS)" \
-		ENABLE_RESISTANCE_AWARE=$(ENGINE_GRT_RESISTANCE_AWARE) SLEW_MARGIN=$(ENGINE_GRT_SLEW_MARGIN)
+		ENABLE_RESISTANCE_AWARE=$(ENGINE_GRT_RESISTANCE_AWARE) SLEW_MARGIN=$(ENGINE_GRT_SLEW_MARGIN) \
+		LDE_GRT_BALANCE=$(ENGINE_GRT_BALANCE)
 	cp $< $@
 
 .PHONY: engine-route

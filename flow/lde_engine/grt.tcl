@@ -9,14 +9,18 @@ if {[info commands ::lde_detailed_placement_stock] eq ""} {
   }
 }
 
+set ::lde_grt_balance [expr {[info exists ::env(LDE_GRT_BALANCE)] && $::env(LDE_GRT_BALANCE)}]
+
 # Timing repair within bounds
 # The step's timing repair once ran 45 minutes on clock-skew misses that buffering cannot mend
 # (lde_engine_route_1). Its passes are bounded; what is left shows in the step's report.
 if {[info commands ::lde_repair_timing_stock] eq ""} {
   rename ::repair_timing_helper ::lde_repair_timing_stock
   proc ::repair_timing_helper {args} {
-    ::lde_balance_shard_pins_on_routes
-    ::lde_balance_ports_on_routes
+    if {$::lde_grt_balance} {
+      ::lde_balance_shard_pins_on_routes
+      ::lde_balance_ports_on_routes
+    }
     ::lde_repair_timing_stock -max_passes 10 {*}$args
   }
 }
@@ -34,6 +38,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 
 # Edits on the global route
+# The shard input buffers, the shard pins' and the port groups' pads below run with
+# ENGINE_GRT_BALANCE=1 only. In lde_engine_route_6 they ran (the shard pins went from 612..637 to
+# 587..606 ps against a target of 597), but the buffers left the shard input nets as slow as
+# before, and the step's timing repair after the edits stopped with EST-0104 (inconsistent
+# parasitics state).
 # Every edit below is made in the database, in one incremental window with one legalization: an
 # edit through the resizer with a timing query after it re-legalized the whole engine and updated
 # its global route each time, about three minutes an edit (lde_engine_route_6, first attempt).
@@ -112,7 +121,7 @@ proc lde_buffer_shard_inputs {names} {
 # The stock repair leaves its buffers unlegalized, and the first timing query after it legalizes
 # them with the default reach, which failed on long-wire buffers over a shard (DPL-0036). So they
 # are legalized with the placement's reach first, and the shard pins read on a fresh estimate.
-if {[info commands ::lde_repair_design_stock] eq ""} {
+if {$::lde_grt_balance && [info commands ::lde_repair_design_stock] eq ""} {
   rename ::repair_design_helper ::lde_repair_design_stock
   proc ::repair_design_helper {args} {
     ::lde_repair_design_stock {*}$args
