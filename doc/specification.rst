@@ -402,9 +402,9 @@ the shard's insertion (``flow/lde_engine/cts.tcl`` and ``cts_repair.tcl``). The 
 sit late in their branch, so that their enables, launched by the spine's registers, meet setup.
 
 Clock latency budget. Every port budget, and every spine-to-shard path past the test mux, loses 5%
-of the clock latency to on-chip variation, so the tree is built to 655 ps at SS at both the spine's
+of the clock latency to on-chip variation, so the tree's budget is 655 ps at SS at both the spine's
 and the shards' registers, which costs 33 ps at a port against 45 ps at the 894.5 ps measured (54
-against 74 ps over the two sides of a spine-to-shard path). The spine's tree is the largest segment
+against 74 ps over the two sides of a spine-to-shard path). No layout meets it yet. The spine's tree is the largest segment
 because every register is padded to its deepest path, 578.9 ps from the mux through a unit's root
 gate and a second gate at the west end of the fill distributor, against at most 426.8 ps behind one
 gate, and the budget assumes test muxes centred under the ``clk`` port, root gates on the straight

@@ -391,6 +391,16 @@ lde_engine
      - not read
      - not run
      - not read
+   * - Test-mode hold step and global-route balance on the views of ``lde_shard_route_6``
+       (``lde_engine_route_6.rst``); where flat timing and sign-off part
+       (``lde_engine_flat_4_trace.rst``)
+     - global route, four attempts stopped (DPL-0036, three minutes an edit, ODB-0370, EST-0104)
+     - not read
+     - not read
+     - +25.9 or more at the 14 first stages in the shift mode (clock tree)
+     - 0 (global route)
+     - not run
+     - not read
    * - Clock latency by segment on ``lde_engine_route_4`` and ``lde_shard_route_5``
        (``lde_engine_clock_segments_4.rst``)
      - measurement of the routed layouts (``make clock-segments``); registers at 894.5 ps (spine)
