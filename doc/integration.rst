@@ -264,9 +264,10 @@ signed off again.
 Misses that stand
 -----------------
 
-Both levels have been through sign-off in full, the shard in ``lde_shard_signoff_5`` and the engine
-on that shard in ``lde_engine_signoff_4``, and later layouts (``lde_shard_route_6``,
-``lde_engine_route_5``) in part. Every miss stands in ``signoff/pending`` with its figure and cause.
+The shard's seventh layout passes its full sign-off run (``lde_shard_signoff_7``). The engine was
+last signed off in full on an earlier shard (``lde_engine_signoff_4``) and its next layout in part
+(``lde_engine_signoff_5_partial``). Every miss stands in ``signoff/pending`` with its figure and
+cause.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +291,8 @@ on that shard in ``lde_engine_signoff_4``, and later layouts (``lde_shard_route_
      - -100.7 ps at SS from ``rst_n`` into the core synchronizer. On the next layout the resets
        pass and ``u_cdc.acknowledge`` misses by 42.9 ps into its synchronizer
      - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
-     - the flow does not yet repair this hold
+     - the flow repairs this hold after the tree since ``lde_engine_route_6``, in no routed layout
+       yet
    * - Engine port skew
      - port registers up to 49.3 ps from the mean at SS (47.2 allowed), 50.0 ps on the next layout
      - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
@@ -309,19 +311,23 @@ on that shard in ``lde_engine_signoff_4``, and later layouts (``lde_shard_route_
        hold -74 ps at SS in shift and capture into the synchronizers
      - ``lde_engine_flat_4`` on ``lde_engine_route_4``
      - open
-   * - Shard port skew and clock slew
-     - 64.9 ps at SS at the first flop of chain 7 (47.2 allowed), clock-pin slew 65.4 ps at TT at
-       one register (60 allowed)
-     - ``lde_shard_signoff_6_partial``
-     - both fixed in the flow (a5dfa6d, eecf113), in no layout yet
    * - Engine levels and record
      - the shard's own sign-off says FAIL, and ``runs/signoff.csv`` has no engine row yet
      - ``lde_engine_signoff_4``
      - follow the shard and the next full run
 
-Beyond these, no layout is built on the views of ``lde_shard_route_6`` yet, neither new layout has
-had a full sign-off run, and no ECO was made on either routed level. The README gives the status
-of each.
+   * - Clock latency
+     - 894.5 ps at the spine's registers and 931.5 ps at the shards' (estimate) at SS, against the
+       specification's budget of 655 ps
+     - ``lde_engine_clock_segments_4``
+     - open
+   * - Output stream at an order error
+     - a beat that waits for ``m_axis_tready`` is withdrawn without a handshake
+     - found by reading the RTL
+     - open, the RTL is frozen (*Thrift-LDE interface*, Where requests meet)
+
+Beyond these, no engine layout is built on the views of ``lde_shard_route_7`` yet. The README gives
+the status of each.
 
 Power
 -----

@@ -1,5 +1,5 @@
 lde_engine: where flat timing and sign-off part on lde_engine_route_4
-====================================================================
+=====================================================================
 
 Runs: a one-off OpenSTA session on the netlists and slow extractions of ``lde_engine_flat_4``
 (``lde_engine_route_4`` with the shard of ``lde_shard_route_5``) with the functional constraints,

@@ -79,5 +79,10 @@ Next
 The test-hold step is in the flow. The global-route steps stay behind ``ENGINE_GRT_BALANCE=1``
 until the edits are made in a way that the step's timing repair accepts (a session of their own
 between the global route and its repair, or the resizer's own commands on the placement
-estimate). A fifth attempt with them off, for a routed layout, ran at the end of this pass and is
-not recorded here.
+estimate).
+
+A fifth attempt with them off (commit 91b1865) finished the global route in 48 minutes: no
+overflow, 473 buffers on 378 nets for slew, setup -35.4 ps before and -22.1 ps after repair on the
+flow's constraints (the fill stream at 480 ps outside, ``u_fill_dist.main_data`` and
+``s_axis_tready``), hold +6.8 ps after 115 hold buffers. Its detailed route was running at the end
+of this pass and is not recorded.
