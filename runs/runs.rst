@@ -200,6 +200,15 @@ lde_shard
      - not run
      - 0 (router), 0 at the rerouted nets (router's check on the database)
      - not read
+   * - Fixed outline, chains from their ``scan_in`` pins, leaf buffers for inner-tree registers
+       (``lde_shard_route_7.rst``)
+     - GDS and views; full sign-off ``lde_shard_signoff_7``: SIGNOFF PASS
+     - +1.0 (sign-off, extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (router); drc passes
+     - 8,492
 
 lde_engine
 ----------

@@ -8,15 +8,15 @@ lde_shard,bench_lanes,8
 lde_shard,bench_logit_interval,7.945
 lde_shard,bench_peak_end_ns,18278.6
 lde_shard,bench_peak_start_ns,13099.7
-lde_shard,cell_area_um2,8402.38
-lde_shard,core_area_um2,31182.1
-lde_shard,die_area_um2,31950
+lde_shard,cell_area_um2,8491.63
+lde_shard,core_area_um2,30787.4
+lde_shard,die_area_um2,31550.7
 lde_shard,excepted_endpoints,0
 lde_shard,exceptions,3
-lde_shard,hold_slack_ns,-0.000648
+lde_shard,hold_slack_ns,0.004799
 lde_shard,period_ns,0.943
-lde_shard,power_mw,67.2529
-lde_shard,setup_slack_ns,0.023616
-lde_shard,synth_cells,47000
-lde_shard,timed_endpoints,63803
-lde_shard,wire_length_um,357729
+lde_shard,power_mw,67.258
+lde_shard,setup_slack_ns,0.001025
+lde_shard,synth_cells,46618
+lde_shard,timed_endpoints,63791
+lde_shard,wire_length_um,357962

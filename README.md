@@ -9,95 +9,97 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 ![lde_engine routed with its eight shards (run lde_engine_route_5)](runs/lde_engine_6_final.png)
 
-The design is **not signed off**. Both levels have been through sign-off in full: the shard's
-fifth layout (`lde_shard_signoff_5`) and the engine built on it (`lde_engine_signoff_4`, which
-passes drc, crossings, exceptions, power, IR, LVS and most of timing). Their misses were mended in
-the flow and the RTL and checked in a sixth shard layout (`lde_shard_route_6`) and a fifth engine
-layout on the same shard views (`lde_engine_route_5`), each routed clean and signed off in part:
-the shard now meets slack and the electrical checks and misses port skew at one chain start and
-clock slew at one pin; the engine closes the stream-input setup, the reset's test-mode hold, the
-latches' clock slew, the scan-mode selects and the missing hold bound, and misses setup at a scan
-input by 59.5 ps, test-mode hold into a synchronizer by 42.9 ps, port skew by 3 ps and slew on
-one long wire. Fixes for the scan-input setup, the long wire and the shard's chain start are
-in the flow but in no layout yet; the rest is open with its cause. Flat timing of both netlists
-(`lde_engine_flat_4`) reads -87 ps of setup on the earlier engine. Every miss stands in
-`signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
+The design is **not signed off**. The shard's seventh layout (`lde_shard_route_7`, on the outline
+fixed at RTL freeze) passes its full sign-off run: `lde_shard_signoff_7` gives SIGNOFF PASS at
+commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The engine
+has no layout on that shard yet: its last routed layout (`lde_engine_route_5`, on the views of
+`lde_shard_route_5`) misses setup at a scan input by 59.5 ps, test-mode hold into the synchronizers
+by 42.9 ps, port skew by 3 ps, and slew on one wire and at the far shards' fill pins, and flat
+timing reads the fill stream 44 ps worse than sign-off because the shards' registers run late of
+the spine's. The flow now repairs the test-mode hold; the rest is open with its cause. Every miss
+stands in `signoff/pending` with its figure. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +20.4 ps (SS), hold +0.8 ps (SS) on `lde_shard_route_6`; +14.5 and +10.5 ps in the full run on `lde_shard_route_5` | `signoff run` in `lde_shard_signoff_6_partial` and `lde_shard_signoff_5` | see runs.rst |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: in the full run on `lde_engine_route_4`, func setup -43.3 ps at `s_axis_tdata`, func hold -4.8 ps (FF), test-mode hold -100.7 ps at `rst_n`; on `lde_engine_route_5` (partial run), func setup -59.5 ps at `scan_in[0]` into a scan input (7 endpoints), func hold -3.7 ps (FF) inside the fill distributor, test-mode hold -42.9 ps into a synchronizer's first stage | `signoff run` in `lde_engine_signoff_4` and `lde_engine_signoff_5_partial` | see runs.rst |
-| Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
+| Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
+| Sign-off, lde_engine | SIGNOFF PASS | not run on the current shard; `lde_engine_signoff_4` (full, FAIL) and `lde_engine_signoff_5_partial` are the latest | `signoff run signoff/lde_engine.toml` | see runs.rst |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_5` (partial run), func setup -59.5 ps at `scan_in[0]` into a scan input (7 endpoints), func hold -3.7 ps (FF) inside the fill distributor, test-mode hold -42.9 ps into a synchronizer's first stage; the flow now repairs that hold after the tree (all 14 first stages at 25 ps or more in the shift mode, `lde_engine_route_6`, not routed) | `lde_engine_signoff_5_partial`, `lde_engine_route_6` | see runs.rst |
+| Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS), 44 ps worse than sign-off because the shards' registers run 16 to 74 ps after the spine's (`lde_engine_flat_4_trace`); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
+| Clock latency at the registers (specification's budget) | 655 ps at SS | open: spine 894.5 ps, shards 931.5 ps (estimate) on `lde_engine_route_4` | `make clock-segments` in `lde_engine_clock_segments_4` | see runs.rst |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
-| Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,738 routed | sign-off `size` in `lde_shard_signoff_5` | see runs.rst |
+| Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,774 routed | sign-off `size`, `make report-targets` on `lde_shard_route_7` | 89bd9ca |
 | Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_4`, `lde_engine_signoff_5_partial`); 31,613 cells as routed in `lde_engine_route_5`, with 3,148 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
-| SLVT share | <= 32% of cells | shard 9.85% (`lde_shard_route_6`); engine's own 9.18%, as built 9.75% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
-| Hold buffers | < 8% of cell area | shard 3.63% (`lde_shard_route_6`); engine's own 4.91%, as built 3.78% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
-| Flops behind clock gates | >= 95% | shard 96.93% of its own; 99.28% of the engine as built | `make report-targets` | see runs.rst |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | closed: shard VDD 0.174%, VSS 0.172% (`lde_shard_power_5`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`) | `signoff run --only power,ir` on `lde_shard_route_5`, `lde_engine_route_4` | see runs.rst |
-| Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make shift-ir` in `lde_engine_scan_sim_2` | see runs.rst |
+| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_7`); engine's own 9.18%, as built 9.75% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
+| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_7`); engine's own 4.91%, as built 3.78% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
+| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_7`); 99.28% of the engine as built (`lde_engine_route_4`) | `make report-targets` | see runs.rst |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_7`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`), which leaves the shards' power out. With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
+| Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make power-reports` (`runs/power_shift.txt`, layouts of `lde_shard_route_5` and `lde_engine_route_4`) | see runs.rst |
 | Idle power | <= 15% of full load | 2.7% for the whole engine (5.92 of 217.0 mW at TT; the top's own cells 4.71 of 15.35 mW, a shard 0.15 of 25.21 mW) | `make idle-power` in `lde_engine_scan_sim_2` | see runs.rst |
-| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops; the flat routed engine's 8 chains of 10,762 and 10,754 cells (586 of the top, 3 lockup latches, a shard chain in each of the 8 shards) pass the shift simulation with the four phases | `make scan-sim` in `lde_engine_scan_sim_2` | see runs.rst |
-| Every scan cell clocked in shift | all | shard 10,171 and engine 4,712 of all, on the routed databases | `make check-shift-clocks` | see runs.rst |
+| Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
+| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_7`), engine 4,712 (`lde_engine_route_5`) | `make check-shift-clocks` | see runs.rst |
+| Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only bench,mutants` (*Thrift-LDE verification*, Mutants) | see runs.rst |
+| CI time | aim 20 min | 25 min on a clean clone of 3afbf85 beside the shard's sign-off and an engine global route | `.ci/run` | 3afbf85 |
 
 ## Status
 
 Closed: the specification with its review table, the reference model, the RTL of both levels at
-full size (frozen, see below), the engine testbench, coverage and mutants in CI, the four-state reset
-simulation, constraints for every mode at both levels, and the project's own checks for the SLVT
-share, hold-buffer area, gated flops, clock insertion, routing layers, floorplan targets, scan
-clocking and the shift simulations of the shard and the flat engine.
+full size (frozen, see below), the engine testbench and the shard's own testbench, coverage and
+mutants in CI, the four-state reset simulation, constraints for every mode at both levels, the
+project's own checks for the SLVT share, hold-buffer area, gated flops, clock insertion and its
+segments, routing layers, floorplan targets, scan clocking, the shift simulations and the power
+reports of both workloads, and the hand-off package (`make handoff`).
 
 This pass, with the runs that judged it:
-- The engine's full sign-off on `lde_engine_route_4` ended (`lde_engine_signoff_4`): drc passes
-  on its 609 windows; it fails `levels` (the shard's own report says FAIL), `record` (no engine row
-  in `runs/signoff.csv` yet; `make signoff` now records) and `rtl` on a pending row that this
-  draw did not need; slack, clocks, electrical and constrained stay open as in
-  `lde_engine_signoff_3`.
-- Flat timing's script applies an exception `-to` hierarchical pins `-through` them and fails on
-  any warning while the constraints are read. Before, OpenSTA dropped the functional false path
-  into the shards' `scan_in` with a warning that the script let pass, so `lde_engine_flat_3`'s
-  worst setup path (-121 ps) was a declared-false hop; `lde_engine_flat_4` reads -87 ps at
-  `s_axis_tdata` on the same layout.
-- The shard's sixth layout (`lde_shard_route_6`): the stitcher adds the missing port buffer on
-  `scan_out`, and the tree step moves leaf clock buffers to their registers. Routed clean in 149
-  minutes; partial sign-off: slack (+20.4 ps setup, +0.8 ps hold) and electrical pass; open: port
-  skew 64.9 ps at the first flop of chain 7 (a port register by its `scan_in`) and clock slew
-  65.4 ps at TT at one register hung on a mid-level tree net. The full run was not made.
-- The engine's fixes (one RTL change after the freeze, see below; the stitcher; the tree step;
-  the flow constraints) on the same shard views (`lde_engine_route_5`), routed clean in 129
-  minutes; partial sign-off as above.
+- The outline is fixed at freeze, 184.896 x 170.640 um for the shard and 777.6 x 388.8 um for the
+  engine, as the locked limits hold it; the floorplan stops if the netlist no longer fits.
+- The shard's seventh layout (`lde_shard_route_7`): chains start on the port register nearest
+  their `scan_in` pin, and a register on an inner tree net gets a leaf buffer. Routed clean in 134
+  minutes. Its full sign-off `lde_shard_signoff_7`
+  (`make signoff-shard`, with `--record`) gives SIGNOFF PASS, the first at either level.
+- The engine flow repairs the hold into the synchronizers' first stages in the test modes, in a
+  step after the tree that reads the shift mode's constraints (`flow/lde_engine/test_hold.tcl`).
+  Balancing the shard pins and port groups on the global route's parasitics brought the pins to
+  within 10 ps of their target in `lde_engine_route_6`, but the step's timing repair then stopped
+  (EST-0104), so these edits are off by default (`ENGINE_GRT_BALANCE`). No engine layout was
+  routed in this pass.
+- Flat timing against sign-off, traced (`lde_engine_flat_4_trace`): both time the scan-input path
+  that only flat timing listed; the 44 ps between them is the shards' registers running after the
+  spine's, whose tree comes out faster routed than estimated while the shard pins do not.
+- The clock latency by segment (`make clock-segments`, `lde_engine_clock_segments_4`) and a budget
+  in the specification (655 ps at SS against 894.5 ps measured).
+- An ECO on the routed shard that routes only the changed nets against the held wiring
+  (`lde_shard_eco_3`): 12 hold buffers on `lde_shard_route_6` in 19 minutes, where the router had
+  reworked the whole shard before (`lde_shard_eco_2`). The router reads a routed database back with
+  violations that its last pass did not report, which is why it worked every window again. The ECO
+  stays off by default until a database from it passes the final stage and sign-off.
+- The shard's own testbench (`tb/lde_shard_tb.sv`) checks the shard's fixed latencies and its ring
+  FIFO with the ring input held back; the shard's draw now catches every mutant. The engine's
+  three survivors: a root gate's test enable stuck at 1 (the reset simulation now checks that the
+  idle engine's gated clocks stay still, on the RTL only), and two that break no specified
+  behaviour.
+- CI runs its steps side by side in three lanes.
+- `make power-reports` (decode and shift workloads at both levels, idle power) and `make handoff`
+  (views, GDS, netlists, SPEF, SDC and chain descriptions of both levels), each run on the older
+  layouts `lde_shard_route_5` and `lde_engine_route_4` (`runs/power_*.txt`, `lde_handoff_1`).
+- The integration notes, the interface's places where requests meet, the shard's timing, and the
+  specification's floorplan, power grid and latency budget as built.
 
-Open, each with its reason (`signoff/pending` holds the sign-off rows):
-- No layout carries the fixes made after `lde_shard_route_6` and `lde_engine_route_5` (commits
-  a5dfa6d and f1e861b): chains start on the port register nearest their `scan_in` pin, the engine
-  times `scan_in` at the functional quarter period as sign-off does, and `scan_mode` gets a
-  repeater. Not yet addressed: the test-mode hold into the synchronizers' first stages (the flow's
-  functional constraints keep the two domains apart), the register on a mid-level tree net in the
-  shard, the shard inputs' 100 ps edge (166.5 ps), and port skew at the fill distributor's skid
-  registers (50.0 ps against 47.2).
-- The engine is not yet built on the views of `lde_shard_route_6`, and neither new layout has a
-  full sign-off run; the next pass builds the shard with the chain-start fix, the engine on its
-  views, and signs both off in full.
-- No ECO was made on either routed level. Given the whole routed database, the router reworked
-  the layout at the cost of a full route (`lde_shard_eco_1`, `lde_shard_eco_2`). The shard's ECO
-  now routes only its changed nets against the fixed wiring of the others, and on a copy of
-  `lde_shard_route_6` its hold step routed 12 buffers in minutes without a new violation
-  (`lde_shard_eco_3`). No ECO database has been through the final stage and sign-off yet.
-- Flat timing lists a functional setup check at the first chain flop's scan input (`scan_in[1]`,
-  -75 ps in `lde_engine_flat_4`) that sign-off's functional timing of that layout did not; the
-  cause was not traced.
-- The engine's mutant draw catches 27 of 30 and 20 of 20 in control logic. Its three survivors
-  change nothing at the engine's ports. One of them, a root gate's test enable stuck at 1, keeps
-  that gate open while the engine is idle, which the four-state reset simulation now checks outside
-  sign-off's draw; the other two break no specified behaviour (*Thrift-LDE verification*). With the
-  shard's own bench, the shard's draw catches 30 of 30 and 20 of 20.
-- Idle power takes about 85 minutes, most of it compiling the testbench's workload; on this
-  pass's layouts its build was stopped twice by memory beside the sign-off runs before the third
-  run passed.
+Open, each with its reason (`signoff/pending` holds the rows):
+- The engine on the views of `lde_shard_route_7`, and its full sign-off; the engine's `levels`
+  and `record` follow from that run.
+- Engine port skew: the fill stream's first group spreads over 53 ps on the global route, too wide
+  for a pad at its gate. Engine slew: the far shards' fill pins (166.5 ps against 100) and ten spine
+  pins at 325 to 367 ps. Flat timing and the shards' late registers: the balance on the global
+  route must run without upsetting the step's timing repair.
+- The clock latency budget: no tree is built to it yet.
+- An order error while an output beat waits withdraws the beat without a handshake
+  (*Thrift-LDE interface*, Where requests meet); the RTL is frozen.
+- CI takes 25 minutes against its aim of 20.
+- Release 1.0 is not made: it needs one `make signoff` from a clean checkout of both levels.
 
 ## RTL freeze
 
@@ -138,10 +140,12 @@ function checks have 6. The shard's synthesis, floorplan and placement, and then
 run on shard views of that placement, have 6. The short checks, the shard's function checks, the
 grid check once the floorplan exists, the placed checks and the shard's early run share the other 3.
 Each step's output is printed as one block when the step ends. A failed step fails `make ci` once
-the steps that do not wait for it have run. CI took 31 minutes on a clean clone of commit 19f71d0
+the steps that do not wait for it have run. CI took 25 minutes on a clean clone of commit 3afbf85
+with an empty HOME, beside the shard's full sign-off run and an engine global route, with the
+shard's own testbench in it. It took 31 minutes on a clean clone of commit 19f71d0
 with an empty HOME, while layout and sign-off runs of other work held the load average between 12
 and 32 (22 on average) on the machine's 15 cores. It took 24 minutes on a clean clone of 1591c26,
-which has the same make files, at a load average of 10 to 20 (16 on average). Both are over the 20
+which has the same make files, at a load average of 10 to 20 (16 on average). All three are over the 20
 minutes that CI aims at. In each run the two early runs, which ended it, waited for the shard's
 placement (16 and 11 minutes), and the engine's function checks took 27 and 20 minutes. Timed one at
 a time in a checkout of eecf113, at a load average near 17 (11 to 31), the same steps added up to 67
@@ -162,7 +166,13 @@ Beyond CI (`make help` lists them all):
 - `make scan-chains scan-sim` (chain descriptions of each level and a shift simulation through
   every chain, the shard in Icarus and Verilator, the flat engine in Verilator), `make shift-ir`
   (static drop of both rails in the shift workload, from that simulation's activity), `make
-  idle-power` (standard-cell power in the workload's idle window against full load).
+  idle-power` (standard-cell power in the workload's idle window against full load), `make
+  power-reports` (static drop of both levels in the decode and shift workloads at 1.25 times their
+  power, idle power and gated flops, with excerpts and drop maps in `runs/`), `make clock-segments`
+  (clock arrival at each segment boundary of the routed levels).
+- `make shard-eco-stage SHARD_SKIP_ECO=0` runs the ECO on the routed shard (off by default), and
+  `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default, see
+  `runs/lde_engine_route_6.rst`).
 
 `make handoff` writes what chip integration takes from the final databases into `build/handoff`:
 views, GDS, scan-inserted netlists, SPEF, SDC and chain descriptions of both levels, with a
