@@ -20,7 +20,8 @@ help:
 	@echo "  shard-final"
 	@echo "                     lde_shard stages, in build/lde_shard"
 	@echo "  shard-views        lde_shard abstract: LEF and one Liberty view per corner"
-	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final"
+	@echo "  engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route"
+	@echo "  engine-eco-stage engine-final"
 	@echo "                     lde_engine stages on the shard abstract, in build/lde_engine"
 	@echo "  ci-flow            lde_shard through global placement, with the constraint, placement,"
 	@echo "                     grid and floorplan checks"
@@ -88,9 +89,9 @@ $(SHARD_KEYS)/route.key: $(SHARD_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 # The ECO on the routed database (mk/eco.mk): hold, slew and the clock buffers on the rails
 # A skipped ECO passes the router's database on, so its scripts are no input then
-SHARD_ECO_INPUTS = $(if $(filter 1,$(SHARD_SKIP_ECO)),,flow/lde_shard/eco.tcl flow/lde_shard/eco_route.tcl \
-	flow/lde_shard/eco_check.tcl flow/lde_shard/clock_rails.tcl mk/eco.mk scripts/eco_def.py \
-	scripts/extract_spef.tcl)
+ECO_INPUTS := flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_check.tcl mk/eco.mk \
+	scripts/eco_def.py scripts/extract_spef.tcl
+SHARD_ECO_INPUTS = $(if $(filter 1,$(SHARD_SKIP_ECO)),,$(ECO_INPUTS) flow/lde_shard/clock_rails.tcl)
 $(SHARD_KEYS)/eco.key: $(SHARD_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< $(SHARD_ECO_INPUTS) -- "skip $(SHARD_SKIP_ECO)$(if $(filter 1,$(SHARD_SKIP_ECO)),, steps $(SHARD_ECO_STEPS))"
 $(SHARD_KEYS)/final.key: $(SHARD_KEYS)/eco.key FORCE
@@ -141,7 +142,7 @@ $(SHARD_KEYS)/route.done: $(SHARD_KEYS)/route.key $(SHARD_KEYS)/grt.done
 	cp $< $@
 
 # ECO on the routed database, which writes 5_route.odb afresh from 5_route_unpatched.odb.
-# SHARD_ECO_STEPS names its steps (flow/lde_shard/eco.tcl): ports buffers every output port that a
+# SHARD_ECO_STEPS names its steps (flow/common/eco.tcl): ports buffers every output port that a
 # non-buffer drives, slew and hold repair on the extracted wire, rails the clock buffers on the
 # supply rails. Only the changed nets are routed, against the fixed wiring of every other net: the
 # hold step's 12 buffers on lde_shard_route_6 routed in minutes without a new violation
@@ -246,8 +247,11 @@ $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN) $(ENGINE_GRT_BALANCE)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
+ENGINE_ECO_INPUTS = $(if $(filter 1,$(ENGINE_SKIP_ECO)),,$(ECO_INPUTS))
+$(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
+	@$(STAMP) $@ $< $(ENGINE_ECO_INPUTS) -- "skip $(ENGINE_SKIP_ECO)$(if $(filter 1,$(ENGINE_SKIP_ECO)),, steps $(ENGINE_ECO_STEPS))"
 # The engine's GDS takes in the shard's
-$(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/route.key FORCE
+$(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/eco.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/final.tcl $(SHARD_RESULTS)/6_final.gds
 
 .PHONY: engine-synth
@@ -292,11 +296,29 @@ $(ENGINE_KEYS)/grt.done: $(ENGINE_KEYS)/grt.key $(ENGINE_KEYS)/cts.done
 engine-route: $(ENGINE_KEYS)/route.done
 $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 	$(ORFS_ENGINE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_unpatched.odb
+	cp $< $@
+
+# ECO on the routed database (flow/common/eco.tcl), as at the shard. ENGINE_ECO_STEPS names its
+# steps: slew repairs the nets over their limit on the extracted wire, the shards' data inputs
+# among them, setup takes ENGINE_ECO_SETUP_PASSES passes, and hold repairs with the flow's margin.
+# The engine's clock buffers are held. The router's database goes on unchanged by default.
+# ENGINE_SKIP_ECO=0 runs the ECO.
+ENGINE_SKIP_ECO ?= 1
+ENGINE_ECO_STEPS ?= slew setup hold
+.PHONY: engine-eco-stage
+engine-eco-stage: $(ENGINE_KEYS)/eco.done
+$(ENGINE_KEYS)/eco.done: $(ENGINE_KEYS)/eco.key $(ENGINE_KEYS)/route.done
+ifeq ($(ENGINE_SKIP_ECO),1)
+	cp $(ENGINE_RESULTS)/5_route_unpatched.odb $(ENGINE_RESULTS)/5_route.odb
+else
+	$(MAKE) --no-print-directory engine-eco ECO_CORES=$(NUM_CORES)
+endif
 	cp $< $@
 
 .PHONY: engine-final
 engine-final: $(ENGINE_KEYS)/final.done
-$(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/route.done
+$(ENGINE_KEYS)/final.done: $(ENGINE_KEYS)/final.key $(ENGINE_KEYS)/eco.done
 	$(ORFS_ENGINE) do-finish do-gds ADDITIONAL_GDS=$(SHARD_RESULTS)/6_final.gds
 	cp $< $@
 

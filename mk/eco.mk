@@ -1,60 +1,77 @@
-# lde_shard ECO on the routed database, between the route and the final stage
-#   make shard-eco   the steps of SHARD_ECO_STEPS (flow/lde_shard/eco.tcl): output buffers at the
-#                    ports, slew and hold repair, clock buffers spread over the supply rails. The
-#                    changed nets alone are then routed in a session of their own, with every other
-#                    net held as fixed wiring (eco_route.tcl), and checked on the database around
-#                    them (eco_check.tcl).
+# ECO on a routed database, between the route and the final stage, at either level
+#   make shard-eco    the steps of SHARD_ECO_STEPS: output buffers at the ports, slew and hold
+#                     repair, clock buffers spread over the supply rails
+#   make engine-eco   the steps of ENGINE_ECO_STEPS: slew, a few passes of setup, and hold repair,
+#                     with the engine's clock tree held
+# Both run flow/common/eco.tcl. The changed nets alone are then routed in a session of their own,
+# with every other net held as fixed wiring (eco_route.tcl), and checked on the database around
+# them (eco_check.tcl).
 #
 # In the stage chain, the route stage keeps its own database as 5_route_unpatched.odb and the ECO
 # writes 5_route.odb, which the final stage reads unchanged:
-#   $(SHARD_KEYS)/route.done: ... do-5_route do-5_route.sdc, then
-#       cp $(SHARD_RESULTS)/5_route.odb $(SHARD_RESULTS)/5_route_unpatched.odb
-#   $(SHARD_KEYS)/eco.key: $(SHARD_KEYS)/route.key FORCE
-#       @$(STAMP) $@ $< flow/lde_shard/eco.tcl
-#   $(SHARD_KEYS)/eco.done: $(SHARD_KEYS)/eco.key $(SHARD_KEYS)/route.done
-#       $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f mk/eco.mk shard-eco
+#   $(KEYS)/route.done: ... do-5_route do-5_route.sdc, then
+#       cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unpatched.odb
+#   $(KEYS)/eco.key: $(KEYS)/route.key FORCE
+#       @$(STAMP) $@ $< flow/common/eco.tcl ...
+#   $(KEYS)/eco.done: $(KEYS)/eco.key $(KEYS)/route.done
+#       $(MAKE) ... shard-eco (or engine-eco)
 #       cp $< $@
 #   final.key then depends on eco.key, and final.done on eco.done.
 
-ECO_DIR ?= $(SHARD_DIR)
-LDE_ECO_IN ?= $(SHARD_RESULTS)/5_route_unpatched.odb
-LDE_ECO_OUT ?= $(SHARD_RESULTS)/5_route.odb
-ECO_SPEF_DIR ?= $(ECO_DIR)/eco_parasitics
 ECO_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_CORES ?= 4
 # Nets to reroute besides the changed ones (eco.tcl, FLW-947): those with a pin that the router
 # found without an access point, and held nets at a rule violation of the new wiring. Each attempt
 # adds to the list and the next one starts again from the routed database. ECO_RETRY_SEED names a
 # list to start from, such as one kept from an earlier run on the same database.
-ECO_RETRY_NETS ?= $(ECO_DIR)/eco_retry_nets.txt
 ECO_RETRY_SEED ?=
 ECO_ATTEMPTS ?= 1 2 3 4 5
 
-# Parasitics of the routed database, then the ECO in a session of its own
-.PHONY: shard-eco
-shard-eco:
-	@test -f $(LDE_ECO_IN) || { echo "shard-eco: no routed database $(LDE_ECO_IN)"; exit 1; }
-	@test $(abspath $(LDE_ECO_IN)) != $(abspath $(LDE_ECO_OUT)) || { echo "shard-eco: LDE_ECO_IN is LDE_ECO_OUT"; exit 1; }
-	rm -f $(LDE_ECO_OUT)
-	mkdir -p $(ECO_SPEF_DIR) $(ECO_DIR)/logs
-	FLAT_DB=$(abspath $(LDE_ECO_IN)) FLAT_OUT=$(ECO_SPEF_DIR) FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
+SHARD_ECO_DIR ?= $(SHARD_DIR)
+SHARD_ECO_IN ?= $(SHARD_RESULTS)/5_route_unpatched.odb
+SHARD_ECO_OUT ?= $(SHARD_RESULTS)/5_route.odb
+SHARD_ECO_HELD_CELLS ?=
+
+ENGINE_ECO_DIR ?= $(ENGINE_DIR)
+ENGINE_ECO_IN ?= $(ENGINE_RESULTS)/5_route_unpatched.odb
+ENGINE_ECO_OUT ?= $(ENGINE_RESULTS)/5_route.odb
+ENGINE_ECO_HELD_CELLS ?= clkbuf_*
+ENGINE_ECO_SETUP_PASSES ?= 3
+
+# Parasitics of the routed database, then the ECO in a session of its own, attempt after attempt:
+# $(call ECO_RUN,ORFS command,level,folder,input,output,steps,held cells,setup passes)
+define ECO_RUN
+@test -f $(4) || { echo "$(2) eco: no routed database $(4)"; exit 1; }
+@test $(abspath $(4)) != $(abspath $(5)) || { echo "$(2) eco: the input is the output"; exit 1; }
+rm -f $(5)
+mkdir -p $(3)/eco_parasitics $(3)/logs
+FLAT_DB=$(abspath $(4)) FLAT_OUT=$(3)/eco_parasitics FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 1 scripts/extract_spef.tcl \
-		> $(ECO_DIR)/logs/eco_parasitics.log 2>&1 || { tail -5 $(ECO_DIR)/logs/eco_parasitics.log; exit 1; }
-	rm -f $(ECO_RETRY_NETS) $(ECO_DIR)/logs/5_eco_route.log $(ECO_DIR)/logs/5_eco_check.log
-	$(if $(ECO_RETRY_SEED),cp $(ECO_RETRY_SEED) $(ECO_RETRY_NETS))
-	for attempt in $(ECO_ATTEMPTS); do \
-		$(ORFS_SHARD) run RUN_SCRIPT=$(LDE_ROOT)/flow/lde_shard/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-			LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects \
-			RESULTS_DIR=$(ECO_DIR)/results NUM_CORES=$(ECO_CORES) \
-			LDE_ECO_IN=$(abspath $(LDE_ECO_IN)) LDE_ECO_OUT=$(abspath $(LDE_ECO_OUT)) \
-			LDE_ECO_SPEF=$(ECO_SPEF_DIR)/lde_shard_slow.spef LDE_ECO_STEPS="$(SHARD_ECO_STEPS)" LDE_ECO_RETRY_NETS=$(abspath $(ECO_RETRY_NETS)) \
+		> $(3)/logs/eco_parasitics.log 2>&1 || { tail -5 $(3)/logs/eco_parasitics.log; exit 1; }
+rm -f $(3)/eco_retry_nets.txt $(3)/logs/5_eco_route.log $(3)/logs/5_eco_check.log
+$(if $(ECO_RETRY_SEED),cp $(ECO_RETRY_SEED) $(3)/eco_retry_nets.txt)
+for attempt in $(ECO_ATTEMPTS); do \
+		$(1) run RUN_SCRIPT=$(LDE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+			LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports OBJECTS_DIR=$(3)/objects \
+			RESULTS_DIR=$(3)/results NUM_CORES=$(ECO_CORES) \
+			LDE_ECO_IN=$(abspath $(4)) LDE_ECO_OUT=$(abspath $(5)) \
+			LDE_ECO_SPEF=$(3)/eco_parasitics/$(2)_slow.spef LDE_ECO_STEPS="$(6)" \
+			LDE_ECO_HELD_CELLS="$(7)" LDE_ECO_SETUP_PASSES=$(8) \
+			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt \
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
-		cp $(ECO_DIR)/logs/5_eco.log $(ECO_DIR)/logs/5_eco_attempt$$attempt.log; \
-		test ! -f $(ECO_DIR)/logs/5_eco_route.log || \
-			cp $(ECO_DIR)/logs/5_eco_route.log $(ECO_DIR)/logs/5_eco_route_attempt$$attempt.log; \
-		grep -q "FLW-0947" $(ECO_DIR)/logs/5_eco.log || { grep "ERROR" $(ECO_DIR)/logs/5_eco.log; exit 1; }; \
-		echo "shard-eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(ECO_RETRY_NETS) | tr '\n' ' '`"; \
+		cp $(3)/logs/5_eco.log $(3)/logs/5_eco_attempt$$attempt.log; \
+		test ! -f $(3)/logs/5_eco_route.log || \
+			cp $(3)/logs/5_eco_route.log $(3)/logs/5_eco_route_attempt$$attempt.log; \
+		grep -q "FLW-0947" $(3)/logs/5_eco.log || { grep "ERROR" $(3)/logs/5_eco.log; exit 1; }; \
+		echo "$(2) eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(3)/eco_retry_nets.txt | tr '\n' ' '`"; \
 	done
-	@grep "^eco:" $(ECO_DIR)/logs/5_eco.log
-	@test -f $(LDE_ECO_OUT) || { echo "shard-eco: no database written"; exit 1; }
+@grep "^eco:" $(3)/logs/5_eco.log
+@test -f $(5) || { echo "$(2) eco: no database written"; exit 1; }
+endef
+
+.PHONY: shard-eco engine-eco
+shard-eco:
+	$(call ECO_RUN,$(ORFS_SHARD),lde_shard,$(SHARD_ECO_DIR),$(SHARD_ECO_IN),$(SHARD_ECO_OUT),$(SHARD_ECO_STEPS),$(SHARD_ECO_HELD_CELLS),0)
+engine-eco:
+	$(call ECO_RUN,$(ORFS_ENGINE),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES))

@@ -1,7 +1,6 @@
-# lde_shard ECO on the routed database: output buffers at the ports, slew and hold repair, and
-# clock buffers spread over the supply rails
-# Run through the ORFS 'run' target of the shard; LDE_ECO_IN and LDE_ECO_OUT name the databases,
-# LDE_ECO_STEPS the steps (ports, slew, hold, rails) that this run takes.
+# ECO on a routed database, for either level
+# Run through the ORFS 'run' target of the level; LDE_ECO_IN and LDE_ECO_OUT name the databases,
+# LDE_ECO_STEPS the steps (ports, slew, setup, hold, rails) that this run takes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -12,13 +11,15 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(LDE_ECO_IN)
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
-set ::clock_tree_built 1
-read_sdc $::env(LDE_ROOT)/constraints/lde_shard.flow.sdc
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(LDE_ECO_SPEF)
 }
+# The engine's port budgets refer to the register nearest the mean clock arrival, so the
+# constraints are read after the parasitics and measure the routed tree
+set ::clock_tree_built 1
+read_sdc $::env(LDE_ROOT)/constraints/$::env(DESIGN_NAME).flow.sdc
+set_propagated_clock [all_clocks]
 source_env_var_if_exists FASTROUTE_TCL
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -26,7 +27,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 set steps $::env(LDE_ECO_STEPS)
 foreach step $steps {
-  if {$step ni {ports slew hold rails}} {
+  if {$step ni {ports slew setup hold rails}} {
     utl::error FLW 949 "eco: unknown step $step in LDE_ECO_STEPS"
   }
 }
@@ -78,6 +79,10 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] \
     [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [llength [$net getITerms]]
+}
 
 global_route -start_incremental
 
@@ -118,6 +123,20 @@ if {"ports" in $steps} {
 }
 puts "eco: $port_buffers output buffers added at the ports"
 
+# Cells that no repair may change
+# The engine's own clock tree (clkbuf_*) was balanced against the shards' clock pins, and the
+# resizer would size its buffers like any other on a net that it repairs
+set held_cells {}
+foreach pattern $::env(LDE_ECO_HELD_CELLS) {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+}
+puts "eco: [llength $held_cells] cells held ($::env(LDE_ECO_HELD_CELLS))"
+
 # Slew repair
 # Only the nets that miss the slew limit may change, so every other net is held while
 # repair_design runs. The margin leaves room for the routed wire of the new buffers.
@@ -143,6 +162,25 @@ if {"slew" in $steps} {
   }
 }
 
+# Setup repair, a few passes
+# It runs ahead of the hold step, which then repairs whatever hold it gave away, since the hold
+# repair never takes setup below its margin. Buffer removal would take out hold buffers, so it is
+# left out.
+proc worst_hold {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    lappend slacks [format %.2f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner $corner] min]]]
+  }
+  return $slacks
+}
+if {"setup" in $steps} {
+  set hold_before [worst_hold]
+  puts "eco: setup repair, at most $::env(LDE_ECO_SETUP_PASSES) passes, margin $::env(SETUP_SLACK_MARGIN) ps"
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(LDE_ECO_SETUP_PASSES) \
+    -skip_buffer_removal -verbose
+  puts "eco: worst hold at $::env(CORNERS) $hold_before ps before the setup repair, [worst_hold] ps after"
+}
+
 # Hold repair
 # The global route's repair keeps 10 ps of hold margin on its own estimate; on the routed wire,
 # six fast-corner endpoints from the fill buffer's address registers still missed by up to
@@ -151,6 +189,9 @@ if {"slew" in $steps} {
 if {"hold" in $steps} {
   puts "eco: hold repair, margin $::env(HOLD_SLACK_MARGIN) ps"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 
 # Legalization of the new and resized cells only
@@ -173,7 +214,11 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $locked] unchanged cells locked for legalization"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+set placement_args {}
+if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
+  set placement_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+detailed_placement {*}$placement_args
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -182,7 +227,7 @@ check_placement -verbose
 # Clock buffers on the supply rails, as after the clock tree (a database from before that step)
 set moves {}
 if {"rails" in $steps} {
-  source $::env(LDE_ROOT)/flow/lde_shard/clock_rails.tcl
+  source $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/clock_rails.tcl
 }
 
 # Wires of every net whose pins changed or moved
@@ -205,6 +250,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells new, moved or resized: $changed"
+foreach name $changed {
+  foreach pattern $::env(LDE_ECO_HELD_CELLS) {
+    if {[string match $pattern $name]} {
+      utl::error FLW 937 "eco: held cell $name was changed"
+    }
+  }
+}
+# A removed buffer leaves a net with other pins but no changed cell on it
+dict for {name count} $connections {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] != $count && ![dict exists $rerouted $name]} {
+    puts "eco: $name rerouted, its pins changed"
+    dict set rerouted $name $net
+  }
+}
 # Nets listed by an earlier attempt (a pin without an access point, or a held net at a violation)
 if {[file exists $::env(LDE_ECO_RETRY_NETS)]} {
   set in [open $::env(LDE_ECO_RETRY_NETS)]
@@ -259,7 +319,7 @@ if {![dict size $rerouted]} {
   set route_log $::env(LOG_DIR)/5_eco_route.log
   set start [clock seconds]
   set failed [catch {exec $::env(LDE_OPENROAD) -exit -no_splash -threads $::env(NUM_CORES) \
-    $::env(LDE_ROOT)/flow/lde_shard/eco_route.tcl > $route_log 2>@1} message]
+    $::env(LDE_ROOT)/flow/common/eco_route.tcl > $route_log 2>@1} message]
   set in [open $route_log]
   set text [read $in]
   close $in
@@ -382,7 +442,7 @@ if {![dict size $rerouted]} {
   set ::env(LDE_ECO_CHECK_DIR) $check_dir
   set check_log $::env(LOG_DIR)/5_eco_check.log
   if {[catch {exec $::env(LDE_OPENROAD) -exit -no_splash -threads $::env(NUM_CORES) \
-    $::env(LDE_ROOT)/flow/lde_shard/eco_check.tcl > $check_log 2>@1} message]} {
+    $::env(LDE_ROOT)/flow/common/eco_check.tcl > $check_log 2>@1} message]} {
     utl::error FLW 940 "eco: rule check failed, see $check_log: $message"
   }
   set found {}

@@ -1,4 +1,4 @@
-# lde_shard ECO: routing of the changed nets, in a session of its own
+# ECO: routing of the changed nets, in a session of its own
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)

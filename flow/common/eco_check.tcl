@@ -1,4 +1,4 @@
-# lde_shard ECO: the router's rule check around the rerouted nets, in a session of its own
+# ECO: the router's rule check around the rerouted nets, in a session of its own
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
