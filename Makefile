@@ -301,11 +301,12 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 
 # ECO on the routed database (flow/common/eco.tcl), as at the shard. ENGINE_ECO_STEPS names its
 # steps: slew repairs the nets over their limit on the extracted wire, the shards' data inputs
-# among them, setup takes ENGINE_ECO_SETUP_PASSES passes, and hold repairs with the flow's margin.
-# The engine's clock buffers are held. The router's database goes on unchanged by default.
-# ENGINE_SKIP_ECO=0 runs the ECO.
+# among them, and hold repairs with the flow's margin. The setup step (ENGINE_ECO_SETUP_PASSES
+# passes) is left out by default: on lde_engine_route_5 its three passes resized 1,114 cells and
+# still missed. The engine's clock buffers are held. The router's database goes on unchanged by
+# default. ENGINE_SKIP_ECO=0 runs the ECO.
 ENGINE_SKIP_ECO ?= 1
-ENGINE_ECO_STEPS ?= slew setup hold
+ENGINE_ECO_STEPS ?= slew hold
 .PHONY: engine-eco-stage
 engine-eco-stage: $(ENGINE_KEYS)/eco.done
 $(ENGINE_KEYS)/eco.done: $(ENGINE_KEYS)/eco.key $(ENGINE_KEYS)/route.done

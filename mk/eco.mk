@@ -1,8 +1,8 @@
 # ECO on a routed database, between the route and the final stage, at either level
 #   make shard-eco    the steps of SHARD_ECO_STEPS: output buffers at the ports, slew and hold
 #                     repair, clock buffers spread over the supply rails
-#   make engine-eco   the steps of ENGINE_ECO_STEPS: slew, a few passes of setup, and hold repair,
-#                     with the engine's clock tree held
+#   make engine-eco   the steps of ENGINE_ECO_STEPS: slew and hold repair, and a few passes of
+#                     setup repair when asked for, with the engine's clock tree held
 # Both run flow/common/eco.tcl. The changed nets alone are then routed in a session of their own,
 # with every other net held as fixed wiring (eco_route.tcl), and checked on the database around
 # them (eco_check.tcl).
@@ -26,6 +26,10 @@ ECO_CORES ?= 4
 # list to start from, such as one kept from an earlier run on the same database.
 ECO_RETRY_SEED ?=
 ECO_ATTEMPTS ?= 1 2 3 4 5
+# Passes of the detailed route. On the engine 20 shorts stood from the fourth pass on, and the
+# seventh, which widens its windows around them, grew to 19 GB before it was stopped
+# (lde_engine_eco_1); the router's report of what is left then names the held nets for a retry.
+ECO_ROUTE_ITERATIONS ?= 6
 
 SHARD_ECO_DIR ?= $(SHARD_DIR)
 SHARD_ECO_IN ?= $(SHARD_RESULTS)/5_route_unpatched.odb
@@ -57,7 +61,7 @@ for attempt in $(ECO_ATTEMPTS); do \
 			LDE_ECO_IN=$(abspath $(4)) LDE_ECO_OUT=$(abspath $(5)) \
 			LDE_ECO_SPEF=$(3)/eco_parasitics/$(2)_slow.spef LDE_ECO_STEPS="$(6)" \
 			LDE_ECO_HELD_CELLS="$(7)" LDE_ECO_SETUP_PASSES=$(8) \
-			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt \
+			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
 		cp $(3)/logs/5_eco.log $(3)/logs/5_eco_attempt$$attempt.log; \

@@ -62,6 +62,7 @@ proc slew_violations {} {
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      puts "eco: slew $line"
       lappend pins $pin
     }
   }
@@ -85,6 +86,9 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+# Nets that a repair changes are estimated from their placement; every other net keeps its
+# extracted parasitics. Without a source the resizer takes wire-load models for them (EST-0027).
+est::set_parasitics_src placement
 
 # Output buffers at the ports
 # The scan stitcher joins each chain's last flop to its scan_out port at placement, after the
@@ -169,7 +173,7 @@ if {"slew" in $steps} {
 proc worst_hold {} {
   set slacks {}
   foreach corner $::env(CORNERS) {
-    lappend slacks [format %.2f [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner $corner] min]]]
+    lappend slacks [format %.2f [sta::worst_slack -min -scene $corner]]
   }
   return $slacks
 }
@@ -230,26 +234,112 @@ if {"rails" in $steps} {
   source $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/clock_rails.tcl
 }
 
+# Pin and blockage shapes of a master on the metal and cut layers
+# The threshold-voltage twins of an ASAP7 cell differ only in their implant layers, so a cell that
+# the setup step swapped in place keeps its wiring.
+proc metal_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+# Violations in rule reports that touch a rerouted net. The held nets at them are routed with the
+# changed nets in the next attempt (FLW-947); a violation of rerouted nets alone stops the ECO.
+proc retry_held_nets {reports rerouted label} {
+  set found {}
+  foreach report $reports {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    foreach {match type sources where} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+      dict set found "$type $sources $where" [split [string trim $sources] " "]
+    }
+  }
+  set routed_names {}
+  foreach name [dict keys $rerouted] {
+    lappend routed_names $name [string map {\\ {}} $name]
+  }
+  set held {}
+  set stuck 0
+  set violations 0
+  dict for {key sources} $found {
+    set own {}
+    set others {}
+    foreach source $sources {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      if {$name in $routed_names || [string map {\\ {}} $name] in $routed_names} {
+        lappend own $name
+      } else {
+        lappend others $name
+      }
+    }
+    if {![llength $own]} continue
+    incr violations
+    puts "eco: violation at a rerouted net: $key"
+    if {[llength $others]} {
+      lappend held {*}$others
+    } else {
+      incr stuck
+    }
+  }
+  puts "eco: $violations violations at the rerouted nets, [dict size $found] in all ($label)"
+  if {[llength $held]} {
+    set out [open $::env(LDE_ECO_RETRY_NETS) a]
+    foreach name [lsort -unique $held] {
+      puts "eco: $name to be rerouted with the changed nets"
+      puts $out $name
+    }
+    close $out
+  }
+  if {$stuck} {
+    utl::error FLW 938 "eco: $stuck violations of rerouted nets alone ($label)"
+  }
+  if {[llength $held]} {
+    utl::error FLW 947 "eco: held nets at violations; they are listed in $::env(LDE_ECO_RETRY_NETS)"
+  }
+}
+
 # Wires of every net whose pins changed or moved
 set changed {}
+set swapped 0
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set kept 0
   if {[dict exists $placed $name]} {
     lassign [dict get $placed $name] location orient master
-    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient &&
-        [[$inst getMaster] getName] eq $master} continue
+    set moved [expr {[$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
+    if {!$moved && [[$inst getMaster] getName] eq $master} continue
+    if {!$moved && [metal_shapes [$inst getMaster]] eq [metal_shapes [[ord::get_db] findMaster $master]]} {
+      set kept 1
+      incr swapped
+    }
   }
   lappend changed $name
-  puts [format "eco: %s (%s) at (%.3f, %.3f)" $name [[$inst getMaster] getName] \
-    {*}[lmap value [$inst getLocation] {expr {$value / $units}}]]
+  puts [format "eco: %s (%s) at (%.3f, %.3f)%s" $name [[$inst getMaster] getName] \
+    {*}[lmap value [$inst getLocation] {expr {$value / $units}}] [expr {$kept ? ", wiring kept" : ""}]]
+  if {$kept} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     dict set rerouted [$net getName] $net
   }
 }
-puts "eco: [llength $changed] cells new, moved or resized: $changed"
+puts "eco: [llength $changed] cells new, moved or resized, $swapped of them swapped in place: $changed"
 foreach name $changed {
   foreach pattern $::env(LDE_ECO_HELD_CELLS) {
     if {[string match $pattern $name]} {
@@ -358,6 +448,7 @@ if {![dict size $rerouted]} {
   }
   puts "eco: $violations routing violations after detailed routing"
   if {$violations > 0} {
+    retry_held_nets [list $::env(REPORTS_DIR)/5_eco_drc.rpt] $rerouted "router, $::env(REPORTS_DIR)/5_eco_drc.rpt"
     utl::error FLW 942 "eco: $violations routing violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
   }
 
@@ -367,7 +458,9 @@ if {![dict size $rerouted]} {
   set tech [ord::get_db_tech]
   set encoder [odb::dbWireEncoder]
   set wire NULL
-  set boxes {}
+  # Tiles of 20 um that the new wiring passes through, for the rule check below
+  set tile [expr {int(20 * $units)}]
+  set tiles {}
   set in [open $route_dir/wires.txt]
   while {[gets $in line] >= 0} {
     set fields [split $line]
@@ -378,7 +471,6 @@ if {![dict size $rerouted]} {
       set name [lindex $fields 1]
       set wire [odb::dbWire_create [$block findNet $name]]
       $encoder begin $wire
-      dict set boxes $name {1e9 1e9 -1e9 -1e9}
       continue
     }
     lassign $fields kind layer x y
@@ -386,10 +478,12 @@ if {![dict size $rerouted]} {
     if {$kind eq "path"} {
       lappend points {*}[lrange $fields 5 6]
     }
-    foreach {px py} $points {
-      lassign [dict get $boxes $name] x0 y0 x1 y1
-      dict set boxes $name [list [expr {min($x0, $px)}] [expr {min($y0, $py)}] \
-        [expr {max($x1, $px)}] [expr {max($y1, $py)}]]
+    set xs [lmap {px py} $points {expr {$px / $tile}}]
+    set ys [lmap {px py} $points {expr {$py / $tile}}]
+    for {set tx [tcl::mathfunc::min {*}$xs]} {$tx <= [tcl::mathfunc::max {*}$xs]} {incr tx} {
+      for {set ty [tcl::mathfunc::min {*}$ys]} {$ty <= [tcl::mathfunc::max {*}$ys]} {incr ty} {
+        dict set tiles "$tx $ty" 1
+      }
     }
     $encoder newPath [$tech findLayer $layer] ROUTED
     switch $kind {
@@ -427,13 +521,18 @@ if {![dict size $rerouted]} {
   # it left one corner spacing (M2) between a new via and a held net's via, which the router's own
   # check on the database finds. Each violation at a rerouted net sends its other nets to
   # LDE_ECO_RETRY_NETS (FLW-947), so that the next attempt routes them together.
+  # The check's time and memory grow with its box: on the engine one box of 200 x 50 um took
+  # 6 minutes and 20 GB, and one of 10 x 10 um 5 s. So each tile of new wiring is checked on its
+  # own, widened by 1 um, and not each rerouted net's whole box.
   set check_dir $route_dir/check
   file delete -force $check_dir
   file mkdir $check_dir
   set out [open $check_dir/boxes.txt w]
-  dict for {name box} $boxes {
-    lassign $box x0 y0 x1 y1
-    puts $out "[expr {int($x0 - $units)}] [expr {int($y0 - $units)}] [expr {int($x1 + $units)}] [expr {int($y1 + $units)}]"
+  foreach key [lsort -dictionary [dict keys $tiles]] {
+    lassign $key tx ty
+    set x0 [expr {int($tx * $tile - $units)}]
+    set y0 [expr {int($ty * $tile - $units)}]
+    puts $out "$x0 $y0 [expr {$x0 + $tile + 2 * int($units)}] [expr {$y0 + $tile + 2 * int($units)}]"
   }
   close $out
   write_db $check_dir/eco_check.odb
@@ -445,60 +544,11 @@ if {![dict size $rerouted]} {
     $::env(LDE_ROOT)/flow/common/eco_check.tcl > $check_log 2>@1} message]} {
     utl::error FLW 940 "eco: rule check failed, see $check_log: $message"
   }
-  set found {}
-  foreach report [lsort [glob -nocomplain $check_dir/box_*.rpt]] {
-    set in [open $report]
-    set text [read $in]
-    close $in
-    foreach {match type sources where} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
-      dict set found "$type $sources $where" [split [string trim $sources] " "]
-    }
+  set reports [lsort [glob -nocomplain $check_dir/box_*.rpt]]
+  if {[dict size $tiles] != [llength $reports]} {
+    utl::error FLW 939 "eco: the rule check wrote no report for some of the [dict size $tiles] boxes"
   }
-  if {[dict size $boxes] != [llength [glob -nocomplain $check_dir/box_*.rpt]]} {
-    utl::error FLW 939 "eco: the rule check wrote no report for some of the [dict size $boxes] boxes"
-  }
-  set routed_names {}
-  foreach name [dict keys $rerouted] {
-    lappend routed_names $name [string map {\\ {}} $name]
-  }
-  set held {}
-  set stuck 0
-  set violations 0
-  dict for {key sources} $found {
-    set own {}
-    set others {}
-    foreach source $sources {
-      if {![string match net:* $source]} continue
-      set name [string range $source 4 end]
-      if {$name in $routed_names || [string map {\\ {}} $name] in $routed_names} {
-        lappend own $name
-      } else {
-        lappend others $name
-      }
-    }
-    if {![llength $own]} continue
-    incr violations
-    puts "eco: violation at a rerouted net: $key"
-    if {[llength $others]} {
-      lappend held {*}$others
-    } else {
-      incr stuck
-    }
-  }
-  puts "eco: $violations rule violations at the rerouted nets ([dict size $found] in [dict size $boxes] boxes, see $check_dir)"
-  if {$stuck} {
-    utl::error FLW 938 "eco: $stuck rule violations of rerouted nets alone, see $check_dir"
-  }
-  if {[llength $held]} {
-    set out [open $::env(LDE_ECO_RETRY_NETS) a]
-    foreach name [lsort -unique $held] {
-      puts "eco: $name to be rerouted with the changed nets"
-      puts $out $name
-    }
-    close $out
-    utl::error FLW 947 "eco: held nets at violations; they are listed in $::env(LDE_ECO_RETRY_NETS)"
-  }
+  retry_held_nets $reports $rerouted "rule check, [dict size $tiles] boxes in $check_dir"
 }
 
 # Fill, supplies and checks
