@@ -26,10 +26,12 @@ ECO_CORES ?= 4
 # list to start from, such as one kept from an earlier run on the same database.
 ECO_RETRY_SEED ?=
 ECO_ATTEMPTS ?= 1 2 3 4 5
-# Passes of the detailed route. On the engine 20 shorts stood from the fourth pass on, and the
-# seventh, which widens its windows around them, grew to 19 GB before it was stopped
-# (lde_engine_eco_1); the router's report of what is left then names the held nets for a retry.
-ECO_ROUTE_ITERATIONS ?= 6
+# Passes of the detailed route. On the engine about 20 shorts on M2 stood from the fourth pass on,
+# and the router's next kind of pass, which widens its windows around them, grew past 19 GB
+# (lde_engine_eco_1). It came as the sixth pass in one run and the seventh in another, and the
+# router takes the last pass index given as inclusive, so the route stops after the fifth; its
+# report of what is left then names the held nets for a retry.
+ECO_ROUTE_ITERATIONS ?= 4
 
 SHARD_ECO_DIR ?= $(SHARD_DIR)
 SHARD_ECO_IN ?= $(SHARD_RESULTS)/5_route_unpatched.odb
