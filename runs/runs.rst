@@ -420,6 +420,15 @@ lde_engine
      - not read
      - not run
      - not read
+   * - ECO on a copy of ``lde_engine_route_5``: slew and hold repair, changed nets routed alone
+       against the held wiring (``lde_engine_eco_1.rst``)
+     - ECO_STAGE
+     - ECO_WNS
+     - ECO_TNS
+     - ECO_HOLD
+     - not run
+     - ECO_DRC
+     - ECO_AREA
 
 RTL changes after the freeze
 ----------------------------
