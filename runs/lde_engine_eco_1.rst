@@ -124,7 +124,33 @@ held net ``u_fill_dist.west_data[199]``::
 
 A third try with that net added began at 20:26.
 
-RESULTS
+Results
+-------
+
+The figures after the repairs are the resizer's own, on the extraction for unchanged nets and a
+placement estimate for new ones. No try has yet written a database, so there is no extraction of
+the ECO's wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (flow constraints)
+     - Before the ECO
+     - After the repairs, estimated
+   * - Slew, slow corner
+     - 24 pins on 10 nets, worst ``scan_mode_phase_buffer/A`` 447.9 ps (320 allowed) and
+       ``u_shard6/fill_data[177]`` 166.5 ps (100 allowed)
+     - 9 of the 10 nets repaired by ``repair_design``; not measured after
+   * - Worst setup, slow and fast
+     - -62.03 ps (``s_axis_tready``), +119.98 ps
+     - unchanged by the slew and hold steps, not measured after
+   * - Worst hold, slow and fast
+     - +13.27 ps, -7.52 ps (``u_shard1/fill_data[117]``)
+     - +10.01 ps at the end of the hold repair
+   * - Changed cells and nets
+     - none
+     - 433 new cells (14 slew buffers, 419 hold buffers), 854 nets, then 875 and 876 with the held
+       nets that the router's report named
 
 Not done
 --------

@@ -422,13 +422,13 @@ lde_engine
      - not read
    * - ECO on a copy of ``lde_engine_route_5``: slew and hold repair, changed nets routed alone
        against the held wiring (``lde_engine_eco_1.rst``)
-     - ECO_STAGE
-     - ECO_WNS
-     - ECO_TNS
-     - ECO_HOLD
+     - ECO routing: one short left after the second try, third try running at the record
+     - -62.0 before (ECO's extraction, flow SDC)
+     - -2,740 before
+     - -7.5 (FF) before; +10.0 on the repair's estimate
      - not run
-     - ECO_DRC
-     - ECO_AREA
+     - 1 (router, second try)
+     - not read
 
 RTL changes after the freeze
 ----------------------------
