@@ -122,14 +122,20 @@ held net ``u_fill_dist.west_data[199]``::
 
   eco: violation at a rerouted net: Short net:u_fill_dist.west_data\[199\] net:fill_data\[194\] (101.6230, 206.4960) - (101.6600, 206.5140) on Layer M2
 
-A third try with that net added began at 20:26.
+The third try, with that net added (876 nets), routed with no violation after pass 3 (280, 25,
+20, 0) in 20 minutes at 7.0 GB. The rule check then took 64 tiles, about 2.5 s each, and its
+session was ended from outside after 40 of them (``FLW-0940 ... child killed: software termination
+signal``), while the ECO's own session was still holding the engine beside it. So no try wrote a
+database. The 40 reports hold 204 violations, 11 of them naming a new buffer's net; they were not
+sorted into held and rerouted nets, and the ones of held nets alone were there before the ECO
+(``lde_shard_eco_3`` found the same on the shard).
 
 Results
 -------
 
 The figures after the repairs are the resizer's own, on the extraction for unchanged nets and a
 placement estimate for new ones. No try has yet written a database, so there is no extraction of
-the ECO's wiring.
+the ECO's wiring. The largest process of the run through the third try was 7.2 GB (``/usr/bin/time``).
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +165,15 @@ Not done
   still missed, and were not routed to the end.
 - The held nets go to the router without their non-default rules (240 clock nets of the engine
   carry one), as at the shard.
-- The rule check in tiles was not seen on a finished route. Its time on 854 nets was not measured.
-- The final stage, the GDS and sign-off were not run on an ECO database of the engine, so
+- The rule check in tiles did not finish (40 of 64 tiles), so no ECO database of the engine was
+  written, and the timing and slew after the ECO were not extracted. The check should run after the
+  ECO's own session has written its database and left, so that the two do not hold the engine at
+  once.
+- The final stage, the GDS and sign-off (``--only electrical,slack``) were not run, so
   ``ENGINE_SKIP_ECO`` stays 1.
+- Each try of the route costs about 20 minutes on the engine, most of it in passes 0 and 1 over
+  every window, and the shorts at new hold buffers needed two retries. Keeping new cells away from
+  sites under held M2 wiring was not tried.
 - The hold step added 419 buffers for a 7.5 ps miss, because the flow's 10 ps margin and the extra
   hold uncertainty at the shard pins cover 355 endpoints. Their share of the engine's cell area was
   not measured.

@@ -422,12 +422,12 @@ lde_engine
      - not read
    * - ECO on a copy of ``lde_engine_route_5``: slew and hold repair, changed nets routed alone
        against the held wiring (``lde_engine_eco_1.rst``)
-     - ECO routing: one short left after the second try, third try running at the record
+     - ECO route clean on the third try (876 nets, 20 min); rule check ended from outside at 40 of 64 tiles, no database
      - -62.0 before (ECO's extraction, flow SDC)
      - -2,740 before
      - -7.5 (FF) before; +10.0 on the repair's estimate
      - not run
-     - 1 (router, second try)
+     - 0 (router, third try); rule check unfinished
      - not read
 
 RTL changes after the freeze
