@@ -5,16 +5,22 @@
 # and the west port groups moved by other amounts: on lde_engine_route_5 the shard pins read 560 to
 # 619 ps at SS against 559 (the spine's mean less the shard insertion), and the fill distributor's
 # skid registers 50 ps before the mean (47.2 allowed). These edits work on the extracted
-# parasitics. Each one is timed before the next, and the nets it touches are listed in
-# ::lde_eco_clock_nets for rerouting.
+# parasitics, and each one is timed before the next. The new pads are named eco_clkpad_*, apart
+# from the flow's clkbuf_* cells, which the later repairs hold.
 
 source $::env(LDE_ROOT)/flow/lde_engine/clock_balance.tcl
 
-set ::lde_eco_clock_nets {}
-
 proc lde_eco_touch {net} {
-  lappend ::lde_eco_clock_nets [$net getName]
   est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+proc lde_eco_is_pad {name} {
+  foreach pattern {clkbuf_*pad_* clkbuf_gate_delay_* eco_clkpad_*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc lde_eco_pad {iterm name} {
@@ -77,8 +83,7 @@ proc lde_eco_center {measure clock_pin prefix tolerance} {
         sta::worst_slack_cmd max
         break
       }
-    } elseif {$deviation > 0 && [string match clkbuf_*pad* [$pad getName]] ||
-              $deviation > 0 && [string match clkbuf_gate_delay_* [$pad getName]]} {
+    } elseif {$deviation > 0 && [lde_eco_is_pad [$pad getName]]} {
       lde_eco_unpad $pad
       sta::worst_slack_cmd max
       if {abs([{*}$measure]) >= abs($deviation)} {
@@ -113,7 +118,7 @@ proc lde_eco_balance_shard_pins {} {
     set before [lde_arrival_of u_shard$shard/clk clk]
     set gate [lde_eco_shard_gate $shard]
     set edits [lde_eco_center [list lde_eco_shard_deviation $shard $target] [$gate findITerm CLK] \
-      clkbuf_shard${shard}_eco_pad 8.0]
+      eco_clkpad_shard${shard} 8.0]
     puts [format "eco: shard %d pin from %.1f to %.1f ps (slow), target %.1f, %d edits" $shard \
       $before [lde_arrival_of u_shard$shard/clk clk] $target $edits]
   }
@@ -152,7 +157,7 @@ proc lde_eco_balance_port_groups {} {
     lassign [lde_range_of $pins clk] first_before last_before
     set reference_before [mean_clock_arrival clk slow]
     set edits [lde_eco_center [list lde_eco_group_deviation $pins] \
-      [[$block findInst $gate] findITerm CLK] clkbuf_port_eco_pad 15.0]
+      [[$block findInst $gate] findITerm CLK] eco_clkpad_port 15.0]
     lassign [lde_range_of $pins clk] first last
     puts [format "eco: gate %s, %d port registers from %.1f..%.1f (mean %.1f) to %.1f..%.1f ps (mean %.1f, slow), %d edits" \
       $gate [llength $pins] $first_before $last_before $reference_before $first $last \
