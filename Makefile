@@ -247,7 +247,8 @@ $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/grt.tcl flow/lde_engine/clock_balance.tcl -- "$(ENGINE_GRT_SKIP_REPAIR) $(ENGINE_GRT_ARGS) $(ENGINE_GRT_RESISTANCE_AWARE) $(ENGINE_GRT_SLEW_MARGIN) $(ENGINE_GRT_BALANCE)"
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
-ENGINE_ECO_INPUTS = $(if $(filter 1,$(ENGINE_SKIP_ECO)),,$(ECO_INPUTS))
+ENGINE_ECO_INPUTS = $(if $(filter 1,$(ENGINE_SKIP_ECO)),,$(ECO_INPUTS) flow/lde_engine/eco_clock.tcl \
+	flow/lde_engine/clock_balance.tcl)
 $(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< $(ENGINE_ECO_INPUTS) -- "skip $(ENGINE_SKIP_ECO)$(if $(filter 1,$(ENGINE_SKIP_ECO)),, steps $(ENGINE_ECO_STEPS))"
 # The engine's GDS takes in the shard's
@@ -304,9 +305,12 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 # among them, and hold repairs with the flow's margin. The setup step (ENGINE_ECO_SETUP_PASSES
 # passes) is left out by default: on lde_engine_route_5 its three passes resized 1,114 cells and
 # still missed. The engine's clock buffers are held. The router's database goes on unchanged by
-# default. ENGINE_SKIP_ECO=0 runs the ECO.
+# default. ENGINE_SKIP_ECO=0 runs the ECO. portclocks pads the port groups' gates on the
+# extracted wire (flow/lde_engine/eco_clock.tcl); shardclocks, on request, moves the shard pins to
+# the spine's mean less the shard insertion, 50 to 75 ps earlier on lde_engine_route_7, which the
+# hold step must then pay for at every shard input.
 ENGINE_SKIP_ECO ?= 1
-ENGINE_ECO_STEPS ?= slew hold
+ENGINE_ECO_STEPS ?= portclocks slew hold
 .PHONY: engine-eco-stage
 engine-eco-stage: $(ENGINE_KEYS)/eco.done
 $(ENGINE_KEYS)/eco.done: $(ENGINE_KEYS)/eco.key $(ENGINE_KEYS)/route.done

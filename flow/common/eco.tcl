@@ -1,6 +1,7 @@
 # ECO on a routed database, for either level
 # Run through the ORFS 'run' target of the level; LDE_ECO_IN and LDE_ECO_OUT name the databases,
-# LDE_ECO_STEPS the steps (ports, slew, setup, hold, rails) that this run takes.
+# LDE_ECO_STEPS the steps (portclocks, shardclocks, ports, slew, setup, hold, rails) that this run
+# takes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -27,7 +28,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 set steps $::env(LDE_ECO_STEPS)
 foreach step $steps {
-  if {$step ni {ports slew setup hold rails}} {
+  if {$step ni {portclocks shardclocks ports slew setup hold rails}} {
     utl::error FLW 949 "eco: unknown step $step in LDE_ECO_STEPS"
   }
 }
@@ -89,6 +90,17 @@ global_route -start_incremental
 # Nets that a repair changes are estimated from their placement; every other net keeps its
 # extracted parasitics. Without a source the resizer takes wire-load models for them (EST-0027).
 est::set_parasitics_src placement
+
+# Clock balance on the extracted parasitics (engine): port groups and shard pins
+if {"portclocks" in $steps || "shardclocks" in $steps} {
+  source $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/eco_clock.tcl
+}
+if {"shardclocks" in $steps} {
+  lde_eco_balance_shard_pins
+}
+if {"portclocks" in $steps} {
+  lde_eco_balance_port_groups
+}
 
 # Output buffers at the ports
 # The scan stitcher joins each chain's last flop to its scan_out port at placement, after the

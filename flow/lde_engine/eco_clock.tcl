@@ -125,9 +125,12 @@ proc lde_eco_balance_shard_pins {} {
 }
 
 # Port groups
-# Sign-off takes each port register's distance from the mean over every register. Each clock gate
-# whose registers include port registers is padded, or loses the flow's pads, while the larger of
-# its earliest and latest register's distance from the mean gets smaller.
+# Sign-off takes each port register's distance from the mean over every register (47.2 ps
+# allowed). Each clock gate whose registers include port registers is padded, or loses the flow's
+# pads, while the larger of its earliest and latest register's distance from the mean is over
+# 40 ps and gets smaller. A gate drives far more registers than its port registers, and moving
+# one unit's gate moved the mean by 9 ps on lde_engine_route_7, so the finer work is left to the
+# leaves below.
 proc lde_eco_group_deviation {pins} {
   set reference [mean_clock_arrival clk slow]
   lassign [lde_range_of $pins clk] first last
@@ -157,10 +160,29 @@ proc lde_eco_balance_port_groups {} {
     lassign [lde_range_of $pins clk] first_before last_before
     set reference_before [mean_clock_arrival clk slow]
     set edits [lde_eco_center [list lde_eco_group_deviation $pins] \
-      [[$block findInst $gate] findITerm CLK] eco_clkpad_port 15.0]
+      [[$block findInst $gate] findITerm CLK] eco_clkpad_port 40.0]
     lassign [lde_range_of $pins clk] first last
     puts [format "eco: gate %s, %d port registers from %.1f..%.1f (mean %.1f) to %.1f..%.1f ps (mean %.1f, slow), %d edits" \
       $gate [llength $pins] $first_before $last_before $reference_before $first $last \
       [mean_clock_arrival clk slow] $edits]
+
+    # Leaves
+    # A group can spread wider than a pad at its gate allows (69 ps for the fill stream's first
+    # group on lde_engine_route_7, whose far leaf came through two long-wire buffers), so each
+    # leaf buffer of the group with port registers is centred in its turn.
+    set leaves {}
+    foreach pin $pins {
+      set driver [[[[$block findInst [file dirname $pin]] findITerm CLK] getNet] getFirstOutput]
+      if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+    set leaf_edits 0
+    dict for {leaf leaf_pins} $leaves {
+      incr leaf_edits [lde_eco_center [list lde_eco_group_deviation $leaf_pins] \
+        [[$block findInst $leaf] findITerm A] eco_clkpad_leaf 15.0]
+    }
+    lassign [lde_range_of $pins clk] first last
+    puts [format "eco: gate %s, %d leaves, %d edits: %.1f..%.1f ps (mean %.1f, slow)" $gate \
+      [dict size $leaves] $leaf_edits $first $last [mean_clock_arrival clk slow]]
   }
 }
