@@ -86,12 +86,9 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [llength [$net getITerms]]
 }
 
-global_route -start_incremental
-# Nets that a repair changes are estimated from their placement; every other net keeps its
-# extracted parasitics. Without a source the resizer takes wire-load models for them (EST-0027).
-est::set_parasitics_src placement
-
 # Clock balance on the extracted parasitics (engine): port groups and shard pins
+# Ahead of the incremental global route: with it started, the session stopped with a
+# segmentation fault before the step's first report (lde_engine_eco_2)
 if {"portclocks" in $steps || "shardclocks" in $steps} {
   source $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/eco_clock.tcl
 }
@@ -101,6 +98,11 @@ if {"shardclocks" in $steps} {
 if {"portclocks" in $steps} {
   lde_eco_balance_port_groups
 }
+
+global_route -start_incremental
+# Nets that a repair changes are estimated from their placement; every other net keeps its
+# extracted parasitics. Without a source the resizer takes wire-load models for them (EST-0027).
+est::set_parasitics_src placement
 
 # Output buffers at the ports
 # The scan stitcher joins each chain's last flop to its scan_out port at placement, after the
