@@ -87,8 +87,6 @@ foreach net [$block getNets] {
 }
 
 # Clock balance on the extracted parasitics (engine): port groups and shard pins
-# Ahead of the incremental global route: with it started, the session stopped with a
-# segmentation fault before the step's first report (lde_engine_eco_2)
 if {"portclocks" in $steps || "shardclocks" in $steps} {
   source $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/eco_clock.tcl
 }

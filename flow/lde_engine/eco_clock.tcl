@@ -10,6 +10,10 @@
 
 source $::env(LDE_ROOT)/flow/lde_engine/clock_balance.tcl
 
+# The tree's own clock-wire model. Without a layer set, the first estimate of a new pad's net
+# stopped the ECO session with a segmentation fault (lde_engine_eco_2).
+set_wire_rc -clock -layer M5
+
 proc lde_eco_touch {net} {
   est::estimate_parasitic_net [get_nets [$net getName]]
 }
