@@ -21,8 +21,30 @@ if {[info commands ::lde_repair_timing_stock] eq ""} {
       ::lde_balance_shard_pins_on_routes
       ::lde_balance_ports_on_routes
     }
-    ::lde_repair_timing_stock -max_passes 10 {*}$args
+    ::lde_repair_timing_stock -setup -max_passes 10 {*}$args
+    ::lde_repair_slew_again
+    ::lde_repair_timing_stock -hold {*}$args
   }
+}
+
+# Design repair between setup and hold repair
+# The setup repair removes and resizes buffers on critical nets (30 removed in lde_engine_route_5),
+# and nothing checks slew after it. On that layout's final database u_shard6/fill_data[177] was
+# driven by a BUFx3 over 118 um (166.5 ps routed, 100 allowed), and repair_design, given that net
+# alone, mended it with three buffers. So the design repair runs again after the setup repair, and
+# the hold repair comes last.
+proc ::lde_repair_slew_again {} {
+  if {[info commands ::lde_repair_design_stock] ne ""} {
+    ::lde_repair_design_stock
+  } else {
+    ::repair_design_helper
+  }
+  global_route -start_incremental
+  detailed_placement
+  set res_aware {}
+  append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
+  global_route -end_incremental {*}$res_aware
+  estimate_parasitics -global_routing
 }
 
 # The test clock's delay ahead of the hclk mux
