@@ -28,11 +28,11 @@ if {[info commands ::lde_repair_timing_stock] eq ""} {
 }
 
 # Design repair between setup and hold repair
-# The setup repair removes and resizes buffers on critical nets (30 removed in lde_engine_route_5),
-# and nothing checks slew after it. On that layout's final database u_shard6/fill_data[177] was
-# driven by a BUFx3 over 118 um (166.5 ps routed, 100 allowed), and repair_design, given that net
-# alone, mended it with three buffers. So the design repair runs again after the setup repair, and
-# the hold repair comes last.
+# The setup repair removes buffers on critical nets, and nothing checks slew after it. In
+# lde_engine_route_7 it removed 75, and the far shards' fill pins came out at up to 414 ps against
+# their views' 100. Run again after the setup repair (lde_engine_route_7b), the design repair found
+# 83 nets over the limit and mended them, and no shard pin missed on the routed wire. The hold
+# repair comes last.
 proc ::lde_repair_slew_again {} {
   if {[info commands ::lde_repair_design_stock] ne ""} {
     ::lde_repair_design_stock
