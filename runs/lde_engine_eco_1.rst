@@ -76,7 +76,7 @@ The shard's held session took 75 s a pass for an area a tenth of the engine's.
      - 854
      - 1.5 min
      - 252, 40, 34, 21, 21 (21 shorts on M2)
-     - pass 5 reached 26 GB and was ended from outside, 31 min in all
+     - pass 5 reached 26 GB and was ended by hand to keep memory for the layout runs beside it, 31 min in all
    * - D (the same, ``-droute_end_iter 5``)
      - 854
      - 1.5 min
@@ -124,7 +124,7 @@ held net ``u_fill_dist.west_data[199]``::
 
 The third try, with that net added (876 nets), routed with no violation after pass 3 (280, 25,
 20, 0) in 20 minutes at 7.0 GB. The rule check then took 64 tiles, about 2.5 s each, and its
-session was ended from outside after 40 of them (``FLW-0940 ... child killed: software termination
+session was ended after 40 of them by a guard that stops the ECO when less than 6 GB of memory is free beside the layout runs (``FLW-0940 ... child killed: software termination
 signal``), while the ECO's own session was still holding the engine beside it. So no try wrote a
 database. The 40 reports hold 204 violations, 11 of them naming a new buffer's net; they were not
 sorted into held and rerouted nets, and the ones of held nets alone were there before the ECO

@@ -422,12 +422,30 @@ lde_engine
      - not read
    * - ECO on a copy of ``lde_engine_route_5``: slew and hold repair, changed nets routed alone
        against the held wiring (``lde_engine_eco_1.rst``)
-     - ECO route clean on the third try (876 nets, 20 min); rule check ended from outside at 40 of 64 tiles, no database
+     - ECO route clean on the third try (876 nets, 20 min); rule check ended by a memory guard at 40 of 64 tiles, no database
      - -62.0 before (ECO's extraction, flow SDC)
      - -2,740 before
      - -7.5 (FF) before; +10.0 on the repair's estimate
      - not run
      - 0 (router, third try); rule check unfinished
+     - not read
+   * - Flow of de34ba2 on the views of ``lde_shard_route_7`` (``lde_engine_route_7.rst``,
+       ``lde_engine_signoff_7``)
+     - routed, full sign-off
+     - -32.7 (sign-off, SS, ``s_axis_tdata[39]``)
+     - -794 (sign-off)
+     - -16.1 (FF, func), -29.0 (FF, shift and capture)
+     - 0 (global route)
+     - 0 (router)
+     - not read
+   * - The same tree, design repair again after the setup repair (``lde_engine_route_7.rst``,
+       ``lde_engine_route_7b``)
+     - routed, partial sign-off (electrical, slack, clocks)
+     - -34.3 (sign-off, SS)
+     - -655 (sign-off)
+     - -12.5 (FF, func), -29.1 (FF, shift and capture)
+     - 0 (global route)
+     - 0 (router)
      - not read
 
 RTL changes after the freeze

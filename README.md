@@ -7,26 +7,27 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_engine routed with its eight shards (run lde_engine_route_5)](runs/lde_engine_6_final.png)
+![lde_engine routed with its eight shards (run lde_engine_route_7)](runs/lde_engine_6_final.png)
 
 The design is **not signed off**. The shard's seventh layout (`lde_shard_route_7`, on the outline
 fixed at RTL freeze) passes its full sign-off run: `lde_shard_signoff_7` gives SIGNOFF PASS at
-commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The engine
-has no layout on that shard yet: its last routed layout (`lde_engine_route_5`, on the views of
-`lde_shard_route_5`) misses setup at a scan input by 59.5 ps, test-mode hold into the synchronizers
-by 42.9 ps, port skew by 3 ps, and slew on one wire and at the far shards' fill pins, and flat
-timing reads the fill stream 44 ps worse than sign-off because the shards' registers run late of
-the spine's. The flow now repairs the test-mode hold; the rest is open with its cause. Every miss
-stands in `signoff/pending` with its figure. The table of runs is `runs/runs.rst`.
+commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The engine's seventh
+layout (`lde_engine_route_7`, built at de34ba2 on the views of that shard) routes clean, and its
+sign-off `lde_engine_signoff_7` misses setup at the fill stream by 32.7 ps, hold by 16.1 ps (FF)
+inside the fill distributor and by 29.0 ps in the test modes at a crossing from the command FIFO,
+port skew by about 2 ps, and slew at 34 pins. The flow now carries a fix for the slew and for the
+test-mode crossings, and an ECO step for the port groups; none of these is in a signed-off layout
+yet. Every miss stands in `signoff/pending` with its figure and cause. The table of runs is
+`runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
-| Sign-off, lde_engine | SIGNOFF PASS | not run on the current shard; `lde_engine_signoff_4` (full, FAIL) and `lde_engine_signoff_5_partial` are the latest | `signoff run signoff/lde_engine.toml` | see runs.rst |
+| Sign-off, lde_engine | SIGNOFF PASS | open: `lde_engine_signoff_7` (full run on `lde_engine_route_7`, the views of `lde_shard_route_7`) misses slack, clocks and electrical (`runs/lde_engine_signoff_7.txt`) | `signoff run signoff/lde_engine.toml --record` | de34ba2 |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_5` (partial run), func setup -59.5 ps at `scan_in[0]` into a scan input (7 endpoints), func hold -3.7 ps (FF) inside the fill distributor, test-mode hold -42.9 ps into a synchronizer's first stage; the flow now repairs that hold after the tree (all 14 first stages at 25 ps or more in the shift mode, `lde_engine_route_6`, not routed) | `lde_engine_signoff_5_partial`, `lde_engine_route_6` | see runs.rst |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_7`, func setup -32.7 ps at `s_axis_tdata[39]` (SS, 100 endpoints), func hold -16.1 ps (FF) inside the fill distributor, shift and capture hold -29.0 ps (FF) from `u_cdc.fifo_words` into `u_seq.fill_last_head`; the test-hold step now covers that crossing (+33.2 ps at the tree, not routed) | `lde_engine_signoff_7`, `lde_engine_route_7` | de34ba2 |
 | Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS), 44 ps worse than sign-off because the shards' registers run 16 to 74 ps after the spine's (`lde_engine_flat_4_trace`); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
 | Clock latency at the registers (specification's budget) | 655 ps at SS | open: spine 894.5 ps, shards 931.5 ps (estimate) on `lde_engine_route_4` | `make clock-segments` in `lde_engine_clock_segments_4` | see runs.rst |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
@@ -54,47 +55,30 @@ segments, routing layers, floorplan targets, scan clocking, the shift simulation
 reports of both workloads, and the hand-off package (`make handoff`).
 
 This pass, with the runs that judged it:
-- The outline is fixed at freeze, 184.896 x 170.640 um for the shard and 777.6 x 388.8 um for the
-  engine, as the locked limits hold it; the floorplan stops if the netlist no longer fits.
-- The shard's seventh layout (`lde_shard_route_7`): chains start on the port register nearest
-  their `scan_in` pin, and a register on an inner tree net gets a leaf buffer. Routed clean in 134
-  minutes. Its full sign-off `lde_shard_signoff_7`
-  (`make signoff-shard`, with `--record`) gives SIGNOFF PASS, the first at either level.
-- The engine flow repairs the hold into the synchronizers' first stages in the test modes, in a
-  step after the tree that reads the shift mode's constraints (`flow/lde_engine/test_hold.tcl`).
-  Balancing the shard pins and port groups on the global route's parasitics brought the pins to
-  within 10 ps of their target in `lde_engine_route_6`, but the step's timing repair then stopped
-  (EST-0104), so these edits are off by default (`ENGINE_GRT_BALANCE`). No engine layout was
-  routed in this pass.
-- Flat timing against sign-off, traced (`lde_engine_flat_4_trace`): both time the scan-input path
-  that only flat timing listed; the 44 ps between them is the shards' registers running after the
-  spine's, whose tree comes out faster routed than estimated while the shard pins do not.
-- The clock latency by segment (`make clock-segments`, `lde_engine_clock_segments_4`) and a budget
-  in the specification (655 ps at SS against 894.5 ps measured).
-- An ECO on the routed shard that routes only the changed nets against the held wiring
-  (`lde_shard_eco_3`): 12 hold buffers on `lde_shard_route_6` in 19 minutes, where the router had
-  reworked the whole shard before (`lde_shard_eco_2`). The router reads a routed database back with
-  violations that its last pass did not report, which is why it worked every window again. The ECO
-  stays off by default until a database from it passes the final stage and sign-off.
-- The shard's own testbench (`tb/lde_shard_tb.sv`) checks the shard's fixed latencies and its ring
-  FIFO with the ring input held back; the shard's draw now catches every mutant. The engine's
-  three survivors: a root gate's test enable stuck at 1 (the reset simulation now checks that the
-  idle engine's gated clocks stay still, on the RTL only), and two that break no specified
-  behaviour.
-- CI runs its steps side by side in three lanes.
-- `make power-reports` (decode and shift workloads at both levels, idle power) and `make handoff`
-  (views, GDS, netlists, SPEF, SDC and chain descriptions of both levels), each run on the older
-  layouts `lde_shard_route_5` and `lde_engine_route_4` (`runs/power_*.txt`, `lde_handoff_1`).
-- The integration notes, the interface's places where requests meet, the shard's timing, and the
-  specification's floorplan, power grid and latency budget as built.
+- The engine's seventh layout (`lde_engine_route_7`), the first on the views of the shard that
+  signs off, routed clean in 94 minutes; its full sign-off is `lde_engine_signoff_7`.
+- The global route's setup repair removed 75 buffers after the design repair, which left the far
+  shards' fill pins at up to 414 ps (100 allowed). The design repair now runs again between the
+  setup and the hold repair: in `lde_engine_route_7b` it mended 83 such nets, and no shard pin
+  missed on the routed wire.
+- The test-hold step delays every crossing between the fabric and the core in the shift mode, not
+  only the synchronizers' first stages (on the tree of `lde_engine_route_7`, the command FIFO's
+  words into the sequencer from -24.6 to +33.2 ps).
+- The ECO stage serves both levels (`flow/common/eco.tcl`, `make engine-eco`, off by default with
+  `ENGINE_SKIP_ECO ?= 1`): the changed nets are routed alone against the held wiring, which took 20
+  minutes for 876 nets on a copy of `lde_engine_route_5` with no router violation
+  (`lde_engine_eco_1`). Its clock steps balance the port groups' leaves and, on request, the shard
+  pins on the extracted wire (`flow/lde_engine/eco_clock.tcl`).
 
 Open, each with its reason (`signoff/pending` holds the rows):
-- The engine on the views of `lde_shard_route_7`, and its full sign-off; the engine's `levels`
-  and `record` follow from that run.
-- Engine port skew: the fill stream's first group spreads over 53 ps on the global route, too wide
-  for a pad at its gate. Engine slew: the far shards' fill pins (166.5 ps against 100) and ten spine
-  pins at 325 to 367 ps. Flat timing and the shards' late registers: the balance on the global
-  route must run without upsetting the step's timing repair.
+- Engine slack, clocks and electrical on `lde_engine_route_7`, with the fixes above not yet in a
+  signed-off layout: the fill stream's port registers sit 49 ps before the mean (port skew and the
+  stream's setup), hold inside the fill distributor, nine spine pins behind long-wire buffers over
+  the slew limit (`lde_engine_route_7b`). No ECO database of the engine has passed the final stage
+  and sign-off.
+- Flat timing: the shards' registers run 50 to 75 ps after the spine's on the routed wire
+  (`lde_engine_route_7`). The ECO's shard-pin step balances them, at the price of hold at every
+  fill input.
 - The clock latency budget: no tree is built to it yet.
 - An order error while an output beat waits withdraws the beat without a handshake
   (*Thrift-LDE interface*, Where requests meet); the RTL is frozen.
