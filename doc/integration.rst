@@ -264,10 +264,10 @@ signed off again.
 Misses that stand
 -----------------
 
-The shard's seventh layout passes its full sign-off run (``lde_shard_signoff_7``). The engine was
-last signed off in full on an earlier shard (``lde_engine_signoff_4``) and its next layout in part
-(``lde_engine_signoff_5_partial``). Every miss stands in ``signoff/pending`` with its figure and
-cause.
+The shard's seventh layout passes its full sign-off run (``lde_shard_signoff_7``). The engine's
+seventh layout, the first on that shard's views, was signed off in full as ``lde_engine_signoff_7``,
+and a second build of the same tree with the global route's slew fix in part
+(``lde_engine_route_7b``). Every miss stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -278,34 +278,30 @@ cause.
      - Run
      - State
    * - Engine setup, functional
-     - -43.3 ps at SS from ``s_axis_tdata[24]`` (25 endpoints). On the next layout the stream
-       inputs pass and ``scan_in[0]`` misses by 59.5 ps into a first chain flop (7 endpoints)
-     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
-     - the flow now times ``scan_in`` as sign-off does (f1e861b), in no layout yet
+     - -32.7 ps at SS from ``s_axis_tdata[39]`` (100 endpoints), with the fill stream's port
+       registers 49 ps before the mean clock arrival
+     - ``lde_engine_signoff_7``
+     - the ECO's ``portclocks`` step balances the group's leaves, in no signed-off layout yet
    * - Engine hold, functional
-     - -4.8 ps at FF at the fill bus into ``u_shard1`` (17 endpoints), and -3.7 ps at FF inside
-       the fill distributor on the next layout (5)
-     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
+     - -16.1 ps at FF inside the fill distributor (90 endpoints)
+     - ``lde_engine_signoff_7``
      - open
    * - Engine hold, shift and capture
-     - -100.7 ps at SS from ``rst_n`` into the core synchronizer. On the next layout the resets
-       pass and ``u_cdc.acknowledge`` misses by 42.9 ps into its synchronizer
-     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
-     - the flow repairs this hold after the tree since ``lde_engine_route_6``, in no routed layout
+     - -29.0 ps at FF from ``u_cdc.fifo_words`` into ``u_seq.fill_last_head`` (117 endpoints);
+       the synchronizers' first stages pass
+     - ``lde_engine_signoff_7``
+     - the test-hold step now covers every crossing (+33.2 ps at the tree), in no routed layout
        yet
    * - Engine port skew
-     - port registers up to 49.3 ps from the mean at SS (47.2 allowed), 50.0 ps on the next layout
-     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
-     - open
-   * - Engine clock slew
-     - 60.86 ps at TT at the lockup latches (60 allowed)
-     - ``lde_engine_signoff_4``
-     - closed on ``lde_engine_route_5``
+     - port registers up to 49.4 ps from the mean at SS (47.15 allowed)
+     - ``lde_engine_route_7b``
+     - as for functional setup
    * - Engine slew
-     - 56 pins at SS, worst 0.92 ns at the phase muxes' selects. On the next layout 24 pins, worst
-       0.448 ns on the ``scan_mode`` wire, and shard inputs up to 166.5 ps against 100 ps
-     - ``lde_engine_signoff_4``, ``lde_engine_signoff_5_partial``
-     - ``scan_mode`` gets a repeater (f1e861b), in no layout yet, and the shard inputs are open
+     - 34 pins at SS, worst 414.3 ps at a far shard's fill pin (100 allowed); the ``scan_mode``
+       wire passes. With the design repair run again after the setup repair, 9 spine pins at the
+       inputs of long-wire buffers, worst 460.9 ps (320 allowed)
+     - ``lde_engine_signoff_7``, ``lde_engine_route_7b``
+     - the shard pins are fixed in the flow; the spine pins are open
    * - Flat timing of both levels
      - setup -87 ps at SS at ``s_axis_tdata``, hold -13 ps at FF at the fill bus into ``u_shard1``,
        hold -74 ps at SS in shift and capture into the synchronizers
