@@ -93,8 +93,19 @@ set_false_path -setup -to [get_pins {u_shard*/scan_in[*]}]
 # scan_in reaches the fabric domain's registers only at their scan inputs, which scan_en = 0
 # deselects in this mode; in the test modes that domain runs on scan_clk0 and the hop is timed
 # there. So it is bounded at the tester's period rather than at one clk period, as a port that is
-# asynchronous to hclk. The hop exists once the chains are stitched, at placement.
-if {[llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]} {
+# asynchronous to hclk. The hop exists only where the stitcher starts a chain on a fabric register
+# (lde_engine_route_5 had one, lde_engine_route_7 none).
+set fabric_registers {}
+foreach cell [all_registers -clock hclk -cells] {
+  dict set fabric_registers [get_full_name $cell] 1
+}
+set fabric_hop 0
+foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat] {
+  if {![catch {get_cells -of_objects $pin} cell] && [dict exists $fabric_registers [get_full_name $cell]]} {
+    set fabric_hop 1
+  }
+}
+if {$fabric_hop} {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
   # scan_in to the fabric domain: no hold relation to a clock it is not timed against
   set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks hclk]

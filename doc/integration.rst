@@ -293,8 +293,8 @@ and a second build of the same tree with the global route's slew fix in part
      - the test-hold step now covers every crossing (+33.2 ps at the tree), in no routed layout
        yet
    * - Engine port skew
-     - port registers up to 49.4 ps from the mean at SS (47.15 allowed)
-     - ``lde_engine_route_7b``
+     - port registers up to 49.2 ps from the mean at SS (47.15 allowed)
+     - ``lde_engine_signoff_7``
      - as for functional setup
    * - Engine slew
      - 34 pins at SS, worst 414.3 ps at a far shard's fill pin (100 allowed); the ``scan_mode``
@@ -308,9 +308,9 @@ and a second build of the same tree with the global route's slew fix in part
      - ``lde_engine_flat_4`` on ``lde_engine_route_4``
      - open
    * - Engine levels and record
-     - the shard's own sign-off says FAIL, and ``runs/signoff.csv`` has no engine row yet
-     - ``lde_engine_signoff_4``
-     - follow the shard and the next full run
+     - pass: the shard's own sign-off says PASS, and the full run recorded its figures
+     - ``lde_engine_signoff_7``
+     - closed
 
    * - Clock latency
      - 894.5 ps at the spine's registers and 931.5 ps at the shards' (estimate) at SS, against the

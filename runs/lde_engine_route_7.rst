@@ -5,7 +5,7 @@ Runs: ``make engine-final NUM_CORES=8`` at commit de34ba2, from synthesis, on th
 ``lde_shard_route_7`` (the shard that signs off, mean register insertion 288.3 ps at SS), in the
 main build folder. Sign-off: ``signoff run signoff/lde_engine.toml -j 8 --record``
 (``lde_engine_signoff_7``, excerpt ``lde_engine_signoff_7.txt``). A second layout from the same
-tree, ``lde_engine_route_7b``, took the global route's fix below (branch commit 5bc474b, 6 threads);
+tree, ``lde_engine_route_7b``, took the global route's fix below (commit 2e2eea0, 6 threads);
 its sign-off is partial (``--only electrical,slack,clocks``). Picture: ``lde_engine_6_final.png``;
 congestion of the global route: ``lde_engine_5_1_grt_congestion.png``.
 
@@ -41,8 +41,13 @@ Stages
 Sign-off
 --------
 
-``lde_engine_signoff_7`` passed the structural, equivalence, crossings, grid, bench, mutants, rtl,
-sdc, lvs, routing, power and ir checks. Open, by class:
+``lde_engine_signoff_7`` gave SIGNOFF FAIL with 24 checks passed, among them drc, lvs, gatesim,
+equiv, crossings, ir, levels (the shard's own run now passes) and record (the run wrote the
+engine's first row in ``runs/signoff.csv``). ``exceptions`` failed: the two scan-input exceptions
+toward the fabric domain (``set_max_delay`` and ``set_false_path -hold`` at
+``lde_engine.func.sdc``) matched no path, because this layout's stitcher starts no chain on a
+fabric register. The functional constraints now set them only where such a hop exists. Open, by
+class:
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +73,8 @@ sdc, lvs, routing, power and ir checks. Open, by class:
      - -29.1 ps (113)
      - a crossing between the fabric and the core that the test-hold step did not cover
    * - clocks, port skew
-     - see the excerpt
+     - 49.2 ps at ``u_fill_dist.main_data[255]`` (794.1 ps against a mean of 843.4, 18 of 656
+       port registers over)
      - 49.4 ps at ``u_fill_dist.main_data[255]`` (793.5 ps against a mean of 843.0, 47.15
        allowed)
      - as for func setup

@@ -447,6 +447,14 @@ lde_engine
      - 0 (global route)
      - 0 (router)
      - not read
+   * - ECO with the clock steps on a copy of ``lde_engine_route_7`` (``lde_engine_eco_2.rst``)
+     - ECO route, second try running at the record; no database
+     - not read
+     - not read
+     - not read
+     - not run
+     - 50 (router, first try)
+     - not read
 
 RTL changes after the freeze
 ----------------------------

@@ -15,7 +15,7 @@ commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The 
 layout (`lde_engine_route_7`, built at de34ba2 on the views of that shard) routes clean, and its
 sign-off `lde_engine_signoff_7` misses setup at the fill stream by 32.7 ps, hold by 16.1 ps (FF)
 inside the fill distributor and by 29.0 ps in the test modes at a crossing from the command FIFO,
-port skew by about 2 ps, and slew at 34 pins. The flow now carries a fix for the slew and for the
+port skew by 2.1 ps, and slew at 34 pins. The flow now carries a fix for the slew and for the
 test-mode crossings, and an ECO step for the port groups; none of these is in a signed-off layout
 yet. Every miss stands in `signoff/pending` with its figure and cause. The table of runs is
 `runs/runs.rst`.
@@ -25,7 +25,7 @@ yet. Every miss stands in `signoff/pending` with its figure and cause. The table
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
-| Sign-off, lde_engine | SIGNOFF PASS | open: `lde_engine_signoff_7` (full run on `lde_engine_route_7`, the views of `lde_shard_route_7`) misses slack, clocks and electrical (`runs/lde_engine_signoff_7.txt`) | `signoff run signoff/lde_engine.toml --record` | de34ba2 |
+| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_7` (full run on `lde_engine_route_7`, the views of `lde_shard_route_7`): 24 checks pass, among them drc, lvs, levels and record; slack, clocks and electrical are open, and exceptions failed on two scan-input exceptions that matched no path (the constraint now applies only where that hop exists) (`runs/lde_engine_signoff_7.txt`) | `signoff run signoff/lde_engine.toml --record` | de34ba2 |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
 | Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_7`, func setup -32.7 ps at `s_axis_tdata[39]` (SS, 100 endpoints), func hold -16.1 ps (FF) inside the fill distributor, shift and capture hold -29.0 ps (FF) from `u_cdc.fifo_words` into `u_seq.fill_last_head`; the test-hold step now covers that crossing (+33.2 ps at the tree, not routed) | `lde_engine_signoff_7`, `lde_engine_route_7` | de34ba2 |
 | Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS), 44 ps worse than sign-off because the shards' registers run 16 to 74 ps after the spine's (`lde_engine_flat_4_trace`); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
