@@ -94,7 +94,9 @@ found 83 nets over the limit that the setup repair had left and mended them with
     [INFO RSZ-0038] Inserted 84 buffers in 83 nets.
 
 Every shard pin then passed. The nine spine pins left are the inputs of long-wire buffers that
-the design repair itself placed (``wire19031`` and its neighbours), not yet traced.
+the design repair itself placed: each is the single load of a net of 225 to 271 um from the
+previous repeater (``wire19198``, a BUFx16f, drives ``wire19031`` 225 um away at 460.9 ps on the
+ORFS extraction). A wire-length bound on the design repair is the fix to try.
 
 Fill stream and port skew. The fill stream's first group (gate ``_35320_``, 261 port registers)
 spread over 69 ps at the tree: 20 leaves at 851 to 869 ps, and one far leaf at 913 to 918 ps

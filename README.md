@@ -73,8 +73,8 @@ This pass, with the runs that judged it:
 Open, each with its reason (`signoff/pending` holds the rows):
 - Engine slack, clocks and electrical on `lde_engine_route_7`, with the fixes above not yet in a
   signed-off layout: the fill stream's port registers sit 49 ps before the mean (port skew and the
-  stream's setup), hold inside the fill distributor, nine spine pins behind long-wire buffers over
-  the slew limit (`lde_engine_route_7b`). No ECO database of the engine has passed the final stage
+  stream's setup), hold inside the fill distributor, nine spine pins at the end of 225 to 271 um
+  single-load nets between repeaters over the slew limit (`lde_engine_route_7b`). No ECO database of the engine has passed the final stage
   and sign-off.
 - Flat timing: the shards' registers run 50 to 75 ps after the spine's on the routed wire
   (`lde_engine_route_7`). The ECO's shard-pin step balances them, at the price of hold at every
