@@ -43,7 +43,7 @@ yet. Every miss stands in `signoff/pending` with its figure and cause. The table
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
 | Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_7`), engine 4,712 (`lde_engine_route_5`) | `make check-shift-clocks` | see runs.rst |
 | Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only bench,mutants` (*Thrift-LDE verification*, Mutants) | see runs.rst |
-| CI time | aim 20 min | 25 min on a clean clone of 3afbf85 beside the shard's sign-off and an engine global route | `.ci/run` | 3afbf85 |
+| CI time | aim 20 min | 18 min on a clean clone of cc4d836 beside an engine ECO run | `.ci/run` | cc4d836 |
 
 ## Status
 
@@ -82,7 +82,6 @@ Open, each with its reason (`signoff/pending` holds the rows):
 - The clock latency budget: no tree is built to it yet.
 - An order error while an output beat waits withdraws the beat without a handshake
   (*Thrift-LDE interface*, Where requests meet); the RTL is frozen.
-- CI takes 25 minutes against its aim of 20.
 - Release 1.0 is not made: it needs one `make signoff` from a clean checkout of both levels.
 
 ## RTL freeze
