@@ -123,17 +123,10 @@ function checks have 6. The shard's synthesis, floorplan and placement, and then
 run on shard views of that placement, have 6. The short checks, the shard's function checks, the
 grid check once the floorplan exists, the placed checks and the shard's early run share the other 3.
 Each step's output is printed as one block when the step ends. A failed step fails `make ci` once
-the steps that do not wait for it have run. CI took 25 minutes on a clean clone of commit 3afbf85
-with an empty HOME, beside the shard's full sign-off run and an engine global route, with the
-shard's own testbench in it. It took 31 minutes on a clean clone of commit 19f71d0
-with an empty HOME, while layout and sign-off runs of other work held the load average between 12
-and 32 (22 on average) on the machine's 15 cores. It took 24 minutes on a clean clone of 1591c26,
-which has the same make files, at a load average of 10 to 20 (16 on average). All three are over the 20
-minutes that CI aims at. In each run the two early runs, which ended it, waited for the shard's
-placement (16 and 11 minutes), and the engine's function checks took 27 and 20 minutes. Timed one at
-a time in a checkout of eecf113, at a load average near 17 (11 to 31), the same steps added up to 67
-minutes. Before, when CI ran them one after another, it took 57 minutes on a clean clone of f1e861b
-beside an engine layout run, and 29 on an idle machine at f675178.
+the steps that do not wait for it have run. CI took 18 minutes on a clean clone of commit cc4d836 with an empty HOME, beside an engine ECO
+run, and 23 minutes on a clean clone of 60d85dc beside the engine's full sign-off, an engine
+detailed route and the ECO. Earlier clones took 24 to 31 minutes under heavier load, and 57 when
+the steps ran one after another.
 
 Beyond CI (`make help` lists them all):
 
