@@ -27,6 +27,6 @@ The third start, on the ECO's own extraction at SS:
 Every port group came within 36 ps of the mean (47.15 allowed), where the worst had been 49.3 ps
 early. The 836 new cells put 1,572 nets in the held route. Its first try took 40 minutes and left
 50 violations after pass 4 (594, 74, 69, 50, 50), so the ECO listed the held nets at them and
-started again with 1,616 nets. That second try was still routing when this record was written, so
-no ECO database has reached the final stage or sign-off. The hold step's margin (10 ps, the flow's)
+started again with 1,616 nets. That second try read 634 violations after pass 0 and was stopped
+there to end the session, so no ECO database has reached the final stage or sign-off. The hold step's margin (10 ps, the flow's)
 makes most of the new cells; a smaller margin on the routed wire would shorten the route.

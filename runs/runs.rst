@@ -448,7 +448,7 @@ lde_engine
      - 0 (router)
      - not read
    * - ECO with the clock steps on a copy of ``lde_engine_route_7`` (``lde_engine_eco_2.rst``)
-     - ECO route, second try running at the record; no database
+     - ECO route, second try stopped after pass 0 (634 violations); no database
      - not read
      - not read
      - not read
