@@ -250,7 +250,7 @@ $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 ENGINE_ECO_INPUTS = $(if $(filter 1,$(ENGINE_SKIP_ECO)),,$(ECO_INPUTS) flow/lde_engine/eco_clock.tcl \
 	flow/lde_engine/clock_balance.tcl)
 $(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
-	@$(STAMP) $@ $< $(ENGINE_ECO_INPUTS) -- "skip $(ENGINE_SKIP_ECO)$(if $(filter 1,$(ENGINE_SKIP_ECO)),, steps $(ENGINE_ECO_STEPS))"
+	@$(STAMP) $@ $< $(ENGINE_ECO_INPUTS) -- "skip $(ENGINE_SKIP_ECO)$(if $(filter 1,$(ENGINE_SKIP_ECO)),, steps $(ENGINE_ECO_STEPS) hold margin $(ENGINE_ECO_HOLD_MARGIN))"
 # The engine's GDS takes in the shard's
 $(ENGINE_KEYS)/final.key: $(ENGINE_KEYS)/eco.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/final.tcl $(SHARD_RESULTS)/6_final.gds

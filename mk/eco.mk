@@ -43,6 +43,11 @@ ENGINE_ECO_IN ?= $(ENGINE_RESULTS)/5_route_unpatched.odb
 ENGINE_ECO_OUT ?= $(ENGINE_RESULTS)/5_route.odb
 ENGINE_ECO_HELD_CELLS ?= clkbuf_*
 ENGINE_ECO_SETUP_PASSES ?= 3
+# Hold margin of the engine's ECO, on the extracted routed wire. At the flow's 10 ps the hold
+# step on lde_engine_route_7 added 836 cells and the held route of their 1,572 nets did not
+# converge (lde_engine_eco_2). The estimate's error that the flow's margin allows for is gone on
+# the extracted wire, so the ECO keeps a smaller margin.
+ENGINE_ECO_HOLD_MARGIN ?= 4
 
 # Parasitics of the routed database, then the ECO in a session of its own, attempt after attempt:
 # $(call ECO_RUN,ORFS command,level,folder,input,output,steps,held cells,setup passes)
@@ -80,4 +85,4 @@ endef
 shard-eco:
 	$(call ECO_RUN,$(ORFS_SHARD),lde_shard,$(SHARD_ECO_DIR),$(SHARD_ECO_IN),$(SHARD_ECO_OUT),$(SHARD_ECO_STEPS),$(SHARD_ECO_HELD_CELLS),0)
 engine-eco:
-	$(call ECO_RUN,$(ORFS_ENGINE),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES))
+	$(call ECO_RUN,$(ORFS_ENGINE) HOLD_SLACK_MARGIN=$(ENGINE_ECO_HOLD_MARGIN),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES))

@@ -455,6 +455,16 @@ lde_engine
      - not run
      - 50 (router, first try)
      - not read
+   * - ECO with the clock steps on a copy of ``lde_engine_route_7b``, hold margin 4 ps
+       (``lde_engine_eco_3.rst``)
+     - held route clean (1,133 nets, 13 min); rule check on the database 61 violations at
+       rerouted nets (FLW-938); no database
+     - -98.2 before (ECO's extraction, flow SDC)
+     - not read
+     - -26.8 (FF) before (flow SDC)
+     - not run
+     - 0 (router); 61 (rule check)
+     - not read
 
 RTL changes after the freeze
 ----------------------------

@@ -359,10 +359,14 @@ foreach name $changed {
     }
   }
 }
-# A removed buffer leaves a net with other pins but no changed cell on it
+# A removed buffer leaves a net with other pins but no changed cell on it. The supplies gain the
+# new cells' pins too, but their wiring is the grid's and the rails': listed here, they reached
+# the copy of the routed wiring, which holds no supply, and stopped the ECO of
+# lde_engine_route_7b after a clean route (eco_def: not in eco_routed.def: VDD VSS).
 dict for {name count} $connections {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] != $count && ![dict exists $rerouted $name]} {
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[llength [$net getITerms]] != $count && ![dict exists $rerouted $name]} {
     puts "eco: $name rerouted, its pins changed"
     dict set rerouted $name $net
   }
