@@ -35,13 +35,14 @@ neither signal nor clock out of that list.
 Second start, seeded with the 38 nets of the first start's retry list: the held route of 1,133
 nets was clean after pass 4 in 13 minutes. The rule check on the database (85 boxes of 22 um
 around the new wiring) then found 314 violations, 61 of them at rerouted nets, which the held
-router had not reported: corner spacing on M2 and M3 between a rerouted and a held net (41), and
-metal spacing and end-of-line keep-out on M2 at a rerouted net alone (20, such as ``net24539``
-at (148.955, 211.482) um). The routed wiring of ``net24539`` in the database equals the held
+router had not reported: 40 corner spacings on M2 and M3 between a rerouted net and another, and
+21 end-of-line keep-out, metal spacing and minimum-width entries on M2 at single rerouted nets
+(20 with no other net named, which stop the ECO: FLW-938), such as ``net24539`` at
+(148.955, 211.482) um. The routed wiring of ``net24539`` in the database equals the held
 router's DEF, so the copy is not the cause; in the held session the other nets are special nets
 with fixed wiring, against which the router does not apply these rules. The ECO stopped with
 FLW-938, so no ECO database reached the final stage or sign-off.
 
 Not done: the rule check's findings were not compared with sign-off's ``drc`` on a merged GDS,
-and no retry with the held nets at the 41 corner-spacing violations was run. Routing the changed
+and no retry with the nets at the 40 corner spacings was run. Routing the changed
 nets on the whole database, with the other nets' wiring and guides kept, remains the other way.
