@@ -465,6 +465,24 @@ lde_engine
      - not run
      - 0 (router); 61 (rule check)
      - not read
+   * - Flow of 6102be4 from the clock tree (``lde_engine_route_8.rst``,
+       ``lde_engine_signoff_8_partial``, ``lde_engine_flat_8.txt``)
+     - routed, partial sign-off; flat timing
+     - -28.3 (sign-off, SS, ``s_axis_tdata[39]``); -97 flat
+     - not read
+     - -13.7 (FF, every mode, inside ``u_fill_dist``)
+     - 0 (global route)
+     - 0 (router)
+     - not read
+   * - ECO on ``lde_engine_route_8`` (``lde_engine_eco_4.rst``)
+     - held route clean on the third attempt; stopped by FLW-946 (6 slew violations left); an
+       open at the unit 0 gate's clock input found and fixed in eco.tcl
+     - -170.8 after (ECO's extraction, flow SDC, with the open)
+     - not read
+     - -18.9 (FF) after (flow SDC)
+     - not run
+     - 0 (router); 0 counted (rule check)
+     - not read
 
 RTL changes after the freeze
 ----------------------------

@@ -81,9 +81,19 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] \
     [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+# Each net's pins by name. A count alone missed a pad that the clock step took out: the pad's
+# input net lost the pad and gained the gate's clock pin, kept its count and its old wiring, and
+# the gate's clock pin was left unrouted (lde_engine_eco_4, first run).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set connections {}
 foreach net [$block getNets] {
-  dict set connections [$net getName] [llength [$net getITerms]]
+  dict set connections [$net getName] [net_pins $net]
 }
 
 # Clock balance on the extracted parasitics (engine): port groups and shard pins
@@ -382,10 +392,10 @@ foreach name $changed {
 # new cells' pins too, but their wiring is the grid's and the rails': listed here, they reached
 # the copy of the routed wiring, which holds no supply, and stopped the ECO of
 # lde_engine_route_7b after a clean route (eco_def: not in eco_routed.def: VDD VSS).
-dict for {name count} $connections {
+dict for {name pins} $connections {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[llength [$net getITerms]] != $count && ![dict exists $rerouted $name]} {
+  if {[net_pins $net] ne $pins && ![dict exists $rerouted $name]} {
     puts "eco: $name rerouted, its pins changed"
     dict set rerouted $name $net
   }
