@@ -7,7 +7,7 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_engine routed with its eight shards (run lde_engine_route_7)](runs/lde_engine_6_final.png)
+![lde_engine routed with its eight shards (run lde_engine_route_8)](runs/lde_engine_6_final.png)
 
 The design is **not signed off**. The shard's seventh layout (`lde_shard_route_7`, on the outline
 fixed at RTL freeze) passes its full sign-off run: `lde_shard_signoff_7` gives SIGNOFF PASS at
