@@ -265,9 +265,8 @@ Misses that stand
 -----------------
 
 The shard's seventh layout passes its full sign-off run (``lde_shard_signoff_7``). The engine's
-seventh layout, the first on that shard's views, was signed off in full as ``lde_engine_signoff_7``,
-and a second build of the same tree with the global route's slew fix in part
-(``lde_engine_route_7b``). Every miss stands in ``signoff/pending`` with its figure and cause.
+eighth layout, the default flow on that shard's views, was signed off in full as
+``lde_engine_signoff_8``. Every miss stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -278,40 +277,34 @@ and a second build of the same tree with the global route's slew fix in part
      - Run
      - State
    * - Engine setup, functional
-     - -32.7 ps at SS from ``s_axis_tdata[39]`` (100 endpoints), with the fill stream's port
-       registers 49 ps before the mean clock arrival
-     - ``lde_engine_signoff_7``
-     - the ECO's ``portclocks`` step balances the group's leaves, in no signed-off layout yet
-   * - Engine hold, functional
-     - -16.1 ps at FF inside the fill distributor (90 endpoints)
-     - ``lde_engine_signoff_7``
-     - open
-   * - Engine hold, shift and capture
-     - -29.0 ps at FF from ``u_cdc.fifo_words`` into ``u_seq.fill_last_head`` (117 endpoints);
-       the synchronizers' first stages pass
-     - ``lde_engine_signoff_7``
-     - the test-hold step now covers every crossing (+33.2 ps at the tree), in no routed layout
-       yet
+     - -28.3 ps at SS from ``s_axis_tdata[39]`` (51 endpoints); the input path carries eight hold
+       buffers, about 270 ps at SS
+     - ``lde_engine_signoff_8``
+     - open: the flow's clock estimates put the fill stream's far leaves after the mean, the
+       routed wire before it (``lde_engine_clock_estimates_7b``)
+   * - Engine hold, every mode
+     - -13.7 ps at FF inside the fill distributor, ``main_data[245]`` to ``west_data[245]`` (100
+       endpoints); the test modes' crossings pass
+     - ``lde_engine_signoff_8``
+     - open, same cause
    * - Engine port skew
-     - port registers up to 49.2 ps from the mean at SS (47.15 allowed)
-     - ``lde_engine_signoff_7``
-     - as for functional setup
-   * - Engine slew
-     - 34 pins at SS, worst 414.3 ps at a far shard's fill pin (100 allowed); the ``scan_mode``
-       wire passes. With the design repair run again after the setup repair, 9 spine pins at the
-       inputs of long-wire buffers, worst 460.9 ps (320 allowed)
-     - ``lde_engine_signoff_7``, ``lde_engine_route_7b``
-     - the shard pins are fixed in the flow; the spine pins are open
-   * - Flat timing of both levels
-     - setup -87 ps at SS at ``s_axis_tdata``, hold -13 ps at FF at the fill bus into ``u_shard1``,
-       hold -74 ps at SS in shift and capture into the synchronizers
-     - ``lde_engine_flat_4`` on ``lde_engine_route_4``
-     - open
-   * - Engine levels and record
-     - pass: the shard's own sign-off says PASS, and the full run recorded its figures
-     - ``lde_engine_signoff_7``
+     - 43.9 ps at SS (47.15 allowed)
+     - ``lde_engine_signoff_8``
      - closed
-
+   * - Engine slew
+     - 9 spine pins at the inputs of long-wire buffers, worst 460.9 ps (320 allowed); no shard pin
+     - ``lde_engine_signoff_8``
+     - the spine pins are open
+   * - Engine levels
+     - passes with the shard's own run in the build folder (``lde_engine_signoff_7``; run again
+       with ``--only levels`` for ``lde_engine_signoff_8``)
+     - ``lde_engine_signoff_8``
+     - closed
+   * - Flat timing of both levels
+     - setup -97 ps at SS at ``s_axis_tdata[39]`` against a mean arrival that counts the shards'
+       registers; hold -13.7 ps at FF on the same fill-distributor path
+     - ``lde_engine_flat_8`` on ``lde_engine_route_8``
+     - open
    * - Clock latency
      - 894.5 ps at the spine's registers and 931.5 ps at the shards' (estimate) at SS, against the
        specification's budget of 655 ps
@@ -322,8 +315,7 @@ and a second build of the same tree with the global route's slew fix in part
      - found by reading the RTL
      - open, the RTL is frozen (*Thrift-LDE interface*, Where requests meet)
 
-Beyond these, no engine layout is built on the views of ``lde_shard_route_7`` yet. The README gives
-the status of each.
+The README gives the status of each.
 
 Power
 -----

@@ -5,7 +5,13 @@ Runs: ``make engine-final NUM_CORES=8`` at commit 6102be4 in the main build fold
 tree on (synthesis, floorplan and placement as for ``lde_engine_route_7``), on the views of
 ``lde_shard_route_7``. Partial sign-off on its unpatched final database:
 ``signoff run signoff/lde_engine.toml -j 6 --only slack,clocks,electrical,exceptions`` in a folder
-of its own (``lde_engine_signoff_8_partial``). The ECO on this layout is ``lde_engine_eco_4``.
+of its own (``lde_engine_signoff_8_partial``), then the full run
+``signoff run signoff/lde_engine.toml -j 14 --record`` at commit fcfc07e (``lde_engine_signoff_8``,
+excerpt ``lde_engine_signoff_8.txt``), both from a second checkout whose build folder held the
+engine's final database and the shard's views and GDS. The project's own checks:
+``lde_engine_route_8_checks.txt``; flat timing: ``lde_engine_flat_8.txt``. Picture:
+``lde_engine_6_final.png``; congestion of the global route: ``lde_engine_5_1_grt_congestion.png``.
+The ECO on this layout is ``lde_engine_eco_4``.
 
 Stages
 ------
@@ -69,3 +75,23 @@ Partial sign-off (``lde_engine_signoff_8_partial``)
 The test-hold step's crossings and the second design repair did what they were for. The fill
 stream's setup, the fill distributor's hold and the nine spine pins are left; the port skew
 passes by 3.3 ps, not by design: the fill stream's group still spreads 69 ps on the routed wire.
+
+Full sign-off (``lde_engine_signoff_8``)
+----------------------------------------
+
+SIGNOFF FAIL with 26 checks passed (lock, size, placement, structure, design, equiv, crossings,
+grid, parasitics, corners, macros, bench, gatesim, exceptions, clocks, constrained, sdc,
+coverage, power, mutants, rtl, routing, ir, lvs, drc, goals), slack and electrical open with the
+figures of the partial run above, and levels failed: the build folder of that checkout held no
+sign-off run of ``lde_shard``. Run again with the folder of ``lde_shard_signoff_7`` linked in
+(``--only levels``, own output folder), levels passed. The power check of the full run counted no
+shard power for the same reason (15.66 mW against 553.7 mW in ``lde_engine_signoff_7``, of which
+538.1 mW were the shards'), and ir ran on that power, so neither figure stands for the engine with
+its shards; the figures that ``--record`` wrote in that checkout were not copied into
+``runs/signoff.csv``.
+
+Where the delay of the worst setup path goes (flat timing, ``lde_engine_flat_8``, SS): the input
+external delay of 420 ps from the mean arrival, then eight hold buffers and the input buffer, 363 ps
+from the pin to ``u_fill_dist.main_data[39]/D``, against a capture clock of 800 ps (760.4 ps with
+the early derate). The global route's parasitics put this group's far leaves up to 67 ps after the
+mean (``lde_engine_clock_estimates_7b``), and the flow's hold repair runs on those estimates.

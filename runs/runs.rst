@@ -466,8 +466,9 @@ lde_engine
      - 0 (router); 61 (rule check)
      - not read
    * - Flow of 6102be4 from the clock tree (``lde_engine_route_8.rst``,
-       ``lde_engine_signoff_8_partial``, ``lde_engine_flat_8.txt``)
-     - routed, partial sign-off; flat timing
+       ``lde_engine_signoff_8``, ``lde_engine_flat_8.txt``)
+     - routed, full sign-off (26 checks pass; slack and electrical open; levels passes with the
+       shard's run present); flat timing
      - -28.3 (sign-off, SS, ``s_axis_tdata[39]``); -97 flat
      - not read
      - -13.7 (FF, every mode, inside ``u_fill_dist``)

@@ -11,13 +11,14 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 The design is **not signed off**. The shard's seventh layout (`lde_shard_route_7`, on the outline
 fixed at RTL freeze) passes its full sign-off run: `lde_shard_signoff_7` gives SIGNOFF PASS at
-commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The engine's seventh
-layout (`lde_engine_route_7`, built at de34ba2 on the views of that shard) routes clean, and its
-sign-off `lde_engine_signoff_7` misses setup at the fill stream by 32.7 ps, hold by 16.1 ps (FF)
-inside the fill distributor and by 29.0 ps in the test modes at a crossing from the command FIFO,
-port skew by 2.1 ps, and slew at 34 pins. The flow now carries a fix for the slew and for the
-test-mode crossings, and an ECO step for the port groups; none of these is in a signed-off layout
-yet. Every miss stands in `signoff/pending` with its figure and cause. The table of runs is
+commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The engine's eighth
+layout (`lde_engine_route_8`, the default flow at 6102be4 on the views of that shard) routes clean,
+and its full sign-off `lde_engine_signoff_8` passes 26 checks, clocks and exceptions among them. It
+misses setup at the fill stream by 28.3 ps (SS) and hold inside the fill distributor by 13.7 ps
+(FF), with one cause: the fill stream's far clock leaves run earlier on the routed wire than on the
+estimates that the flow's clock balance and hold repair use. Nine spine pins miss the slew limit.
+The ECO stage that balances on the extracted wire has not yet written a database that passes its
+own checks. Every miss stands in `signoff/pending` with its figure and cause. The table of runs is
 `runs/runs.rst`.
 
 ## Targets and results
@@ -25,25 +26,25 @@ yet. Every miss stands in `signoff/pending` with its figure and cause. The table
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
-| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_7` (full run on `lde_engine_route_7`, the views of `lde_shard_route_7`): 24 checks pass, among them drc, lvs, levels and record; slack, clocks and electrical are open, and exceptions failed on two scan-input exceptions that matched no path (the constraint now applies only where that hop exists) (`runs/lde_engine_signoff_7.txt`) | `signoff run signoff/lde_engine.toml --record` | de34ba2 |
+| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_8` (full run on `lde_engine_route_8`, the default flow without the ECO, on the views of `lde_shard_route_7`): 26 checks pass, among them drc, lvs, gatesim, clocks and exceptions; slack and electrical are open; levels failed only because that run's build folder held no shard sign-off run, and passed when run again with it (`runs/lde_engine_signoff_8.txt`) | `signoff run signoff/lde_engine.toml --record` | fcfc07e |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_7`, func setup -32.7 ps at `s_axis_tdata[39]` (SS, 100 endpoints), func hold -16.1 ps (FF) inside the fill distributor, shift and capture hold -29.0 ps (FF) from `u_cdc.fifo_words` into `u_seq.fill_last_head`; the test-hold step now covers that crossing (+33.2 ps at the tree, not routed) | `lde_engine_signoff_7`, `lde_engine_route_7` | de34ba2 |
-| Flat timing across the hierarchy | closed | open: func setup -87 ps at `s_axis_tdata` (SS), 44 ps worse than sign-off because the shards' registers run 16 to 74 ps after the spine's (`lde_engine_flat_4_trace`); func hold -13 ps (FF) at the fill bus into `u_shard1`; shift and capture hold -74 ps into the synchronizers' first stages | `make flat-timing` in `lde_engine_flat_4` (layout of `lde_engine_route_4`) | a369230 |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_8`, func setup -28.3 ps at `s_axis_tdata[39]` (SS, 51 endpoints), hold -13.7 ps (FF) inside the fill distributor, the same path in every mode; the test modes' crossings are met | `lde_engine_signoff_8` | fcfc07e |
+| Flat timing across the hierarchy | closed | open: func setup -97 ps at `s_axis_tdata[39]` (SS), read against a mean clock arrival that counts the shards' registers; hold -13.7 ps (FF) on the fill-distributor path that sign-off also reports; the fill bus into the shards and the synchronizers' first stages are met | `make flat-timing` in `lde_engine_flat_8` (layout of `lde_engine_route_8`) | 6102be4 |
 | Clock latency at the registers (specification's budget) | 655 ps at SS | open: spine 894.5 ps, shards 931.5 ps (estimate) on `lde_engine_route_4` | `make clock-segments` in `lde_engine_clock_segments_4` | see runs.rst |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
 | Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,774 routed | sign-off `size`, `make report-targets` on `lde_shard_route_7` | 89bd9ca |
 | Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_4`, `lde_engine_signoff_5_partial`); 31,613 cells as routed in `lde_engine_route_5`, with 3,148 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
-| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_7`); engine's own 9.18%, as built 9.75% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
-| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_7`); engine's own 4.91%, as built 3.78% (`lde_engine_route_5`) | `make report-targets` | see runs.rst |
+| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_7`); engine's own 9.51%, as built 9.75% (`lde_engine_route_8`) | `make report-targets` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
+| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_7`); engine's own 6.32%, as built 3.90% (`lde_engine_route_8`) | `make report-targets` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
 | Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_7`); 99.28% of the engine as built (`lde_engine_route_4`) | `make report-targets` | see runs.rst |
 | Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_7`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`), which leaves the shards' power out. With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make power-reports` (`runs/power_shift.txt`, layouts of `lde_shard_route_5` and `lde_engine_route_4`) | see runs.rst |
 | Idle power | <= 15% of full load | 2.7% for the whole engine (5.92 of 217.0 mW at TT; the top's own cells 4.71 of 15.35 mW, a shard 0.15 of 25.21 mW) | `make idle-power` in `lde_engine_scan_sim_2` | see runs.rst |
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
-| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_7`), engine 4,712 (`lde_engine_route_5`) | `make check-shift-clocks` | see runs.rst |
+| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_7`), engine 4,708 of 4,708 (`lde_engine_route_8`) | `make check-shift-clocks` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
 | Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only bench,mutants` (*Thrift-LDE verification*, Mutants) | see runs.rst |
-| CI time | aim 20 min | 18 min on a clean clone of cc4d836 beside an engine ECO run | `.ci/run` | cc4d836 |
+| CI time | aim 20 min | 17.7 min on a clean clone of 729794e beside the engine's ECO run | `.ci/run` | 729794e |
 
 ## Status
 
@@ -55,30 +56,35 @@ segments, routing layers, floorplan targets, scan clocking, the shift simulation
 reports of both workloads, and the hand-off package (`make handoff`).
 
 This pass, with the runs that judged it:
-- The engine's seventh layout (`lde_engine_route_7`), the first on the views of the shard that
-  signs off, routed clean in 94 minutes; its full sign-off is `lde_engine_signoff_7`.
-- The global route's setup repair removed 75 buffers after the design repair, which left the far
-  shards' fill pins at up to 414 ps (100 allowed). The design repair now runs again between the
-  setup and the hold repair: in `lde_engine_route_7b` it mended 83 such nets, and no shard pin
-  missed on the routed wire.
-- The test-hold step delays every crossing between the fabric and the core in the shift mode, not
-  only the synchronizers' first stages (on the tree of `lde_engine_route_7`, the command FIFO's
-  words into the sequencer from -24.6 to +33.2 ps).
-- The ECO stage serves both levels (`flow/common/eco.tcl`, `make engine-eco`, off by default with
-  `ENGINE_SKIP_ECO ?= 1`): the changed nets are routed alone against the held wiring, which took 20
-  minutes for 876 nets on a copy of `lde_engine_route_5` with no router violation
-  (`lde_engine_eco_1`). Its clock steps balance the port groups' leaves and, on request, the shard
-  pins on the extracted wire (`flow/lde_engine/eco_clock.tcl`).
+- The engine's eighth layout (`lde_engine_route_8`) carries the test-hold step over every crossing
+  between the fabric and the core and the design repair after the setup repair. In its full
+  sign-off (`lde_engine_signoff_8`) no crossing misses in the test modes (-29.0 ps before), no
+  shard pin misses the slew limit (34 pins before), and the port skew passes at 43.9 ps (47.15
+  allowed), so the clocks row left `signoff/pending`. `make check-shift-clocks`, `make
+  report-targets` and `make check-floorplan` pass on it (`runs/lde_engine_route_8_checks.txt`), and
+  flat timing reads the same hold path as sign-off (`lde_engine_flat_8`).
+- Clock arrivals of the port groups on the placement estimate, the global route's parasitics and
+  the extracted wire (`runs/lde_engine_clock_estimates_7b.rst`): both estimates put the fill
+  stream's far leaves after the mean, the routed wire 44 to 50 ps before it. The flow's hold
+  repair, which runs on those estimates, left eight hold buffers (about 270 ps at SS) on
+  `s_axis_tdata[39]`, the setup miss, and the registers that launch into `west_data` run early,
+  the hold miss (read from the worst paths; not traced register by register through the repair).
+- The ECO stage (`make engine-eco`, off by default): the supplies no longer enter the list of nets
+  to reroute (`lde_engine_eco_3`), the hold margin on the extracted wire is 4 ps
+  (`ENGINE_ECO_HOLD_MARGIN`), a net whose pins change by name is rerouted (an open at a clock
+  gate's input in `lde_engine_eco_4`), and its rule check now also reads the router's own wiring
+  before the ECO in the same boxes and counts only violation types not found there (143 such
+  findings on the clean wiring of `lde_engine_route_7b`), leaving the rest to sign-off's drc.
 
 Open, each with its reason (`signoff/pending` holds the rows):
-- Engine slack, clocks and electrical on `lde_engine_route_7`, with the fixes above not yet in a
-  signed-off layout: the fill stream's port registers sit 49 ps before the mean (port skew and the
-  stream's setup), hold inside the fill distributor, nine spine pins at the end of 225 to 271 um
-  single-load nets between repeaters over the slew limit (`lde_engine_route_7b`). No ECO database of the engine has passed the final stage
-  and sign-off.
-- Flat timing: the shards' registers run 50 to 75 ps after the spine's on the routed wire
-  (`lde_engine_route_7`). The ECO's shard-pin step balances them, at the price of hold at every
-  fill input.
+- Engine slack: fill-stream setup -28.3 ps and fill-distributor hold -13.7 ps on
+  `lde_engine_route_8`, both from the clock estimate at the fill stream's far leaves. The ECO's
+  clock step balances that group on the extracted wire; its last run (`lde_engine_eco_4`) was ended
+  on an open it had made (now fixed) and on 6 slew violations that its slew step left.
+- Engine electrical: nine spine pins at the end of 225 to 271 um single-load nets between the
+  design repair's repeaters, worst 460.9 ps against 320.
+- Flat timing: setup -97 ps at the fill stream against a mean arrival that counts the shards'
+  registers, and the hold path above.
 - The clock latency budget: no tree is built to it yet.
 - An order error while an output beat waits withdraws the beat without a handshake
   (*Thrift-LDE interface*, Where requests meet); the RTL is frozen.
