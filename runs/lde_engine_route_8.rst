@@ -95,3 +95,9 @@ external delay of 420 ps from the mean arrival, then eight hold buffers and the 
 from the pin to ``u_fill_dist.main_data[39]/D``, against a capture clock of 800 ps (760.4 ps with
 the early derate). The global route's parasitics put this group's far leaves up to 67 ps after the
 mean (``lde_engine_clock_estimates_7b``), and the flow's hold repair runs on those estimates.
+
+The nine spine pins over the slew limit, read from ``6_final.def`` (length of each 2-pin net by
+layer, um): seven nets between the design repair's repeaters run 207 to 278 um, almost all on M6
+and M7 (``net19197`` into ``wire19031/A``: 188.4 on M6 and 87.5 on M7); two (``net24548``,
+``net24549``) run 194 um on M2. The repeater spacing is the design repair's own, set on the global
+route's estimate.
