@@ -88,7 +88,8 @@ sign-off run of ``lde_shard``. Run again with the folder of ``lde_shard_signoff_
 shard power for the same reason (15.66 mW against 553.7 mW in ``lde_engine_signoff_7``, of which
 538.1 mW were the shards'), and ir ran on that power, so neither figure stands for the engine with
 its shards; the figures that ``--record`` wrote in that checkout were not copied into
-``runs/signoff.csv``.
+``runs/signoff.csv``. The power check alone, run again with the shard's folder linked in, read
+553.73 mW (each shard 67.26 mW from its own run); ir was not run again.
 
 Where the delay of the worst setup path goes (flat timing, ``lde_engine_flat_8``, SS): the input
 external delay of 420 ps from the mean arrival, then eight hold buffers and the input buffer, 363 ps
