@@ -37,7 +37,7 @@ own checks. Every miss stands in `signoff/pending` with its figure and cause. Th
 | Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_4`, `lde_engine_signoff_5_partial`); 31,613 cells as routed in `lde_engine_route_5`, with 3,148 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
 | SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_7`); engine's own 9.51%, as built 9.75% (`lde_engine_route_8`) | `make report-targets` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
 | Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_7`); engine's own 6.32%, as built 3.90% (`lde_engine_route_8`) | `make report-targets` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
-| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_7`); 99.28% of the engine as built (`lde_engine_route_4`) | `make report-targets` | see runs.rst |
+| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_7`); 99.28% of the engine as built (`lde_engine_route_8`, 85,431 of 86,052 flops) | `make report-targets` | see runs.rst |
 | Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_7`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`), which leaves the shards' power out. With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make power-reports` (`runs/power_shift.txt`, layouts of `lde_shard_route_5` and `lde_engine_route_4`) | see runs.rst |
 | Idle power | <= 15% of full load | 2.7% for the whole engine (5.92 of 217.0 mW at TT; the top's own cells 4.71 of 15.35 mW, a shard 0.15 of 25.21 mW) | `make idle-power` in `lde_engine_scan_sim_2` | see runs.rst |
