@@ -44,7 +44,7 @@ own checks. Every miss stands in `signoff/pending` with its figure and cause. Th
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
 | Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_7`), engine 4,708 of 4,708 (`lde_engine_route_8`) | `make check-shift-clocks` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
 | Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only bench,mutants` (*Thrift-LDE verification*, Mutants) | see runs.rst |
-| CI time | aim 20 min | 17.7 min on a clean clone of 729794e beside the engine's ECO run | `.ci/run` | 729794e |
+| CI time | aim 20 min | 16.5 min on a clean clone of 8908c65 beside a sign-off power run, 17.7 min on one of 729794e beside the engine's ECO run | `.ci/run` | 8908c65 |
 
 ## Status
 
