@@ -23,8 +23,17 @@ ECO_CORES ?= 4
 # Nets to reroute besides the changed ones (eco.tcl, FLW-947): those with a pin that the router
 # found without an access point, and held nets at a rule violation of the new wiring. Each attempt
 # adds to the list and the next one starts again from the routed database. ECO_RETRY_SEED names a
-# list to start from, such as one kept from an earlier run on the same database.
+# list to start from, such as one kept from an earlier run on the same database (lines from # on
+# are comments).
 ECO_RETRY_SEED ?=
+# The routed database's nets that the engine's ECO reroutes in full from its first attempt: the
+# list that the attempts of lde_engine_eco_4 wrote on lde_engine_route_8's router database. On
+# another database a name that is missing stops the ECO (FLW-948).
+ENGINE_ECO_RETRY_SEED ?= flow/lde_engine/eco_retry_nets.txt
+# Nets from this half perimeter of their pin box (um) are routed first, on the upper layers
+ECO_LONG_NET ?= 50
+# Longest wire (um) that the slew step leaves on a net that it repairs
+ECO_MAX_WIRE ?= 100
 ECO_ATTEMPTS ?= 1 2 3 4 5
 # Passes of the detailed route. On the engine about 20 shorts on M2 stood from the fourth pass on,
 # and the router's next kind of pass, which widens its windows around them, grew past 19 GB
@@ -50,7 +59,7 @@ ENGINE_ECO_SETUP_PASSES ?= 3
 ENGINE_ECO_HOLD_MARGIN ?= 4
 
 # Parasitics of the routed database, then the ECO in a session of its own, attempt after attempt:
-# $(call ECO_RUN,ORFS command,level,folder,input,output,steps,held cells,setup passes)
+# $(call ECO_RUN,ORFS command,level,folder,input,output,steps,held cells,setup passes,retry seed)
 define ECO_RUN
 @test -f $(4) || { echo "$(2) eco: no routed database $(4)"; exit 1; }
 @test $(abspath $(4)) != $(abspath $(5)) || { echo "$(2) eco: the input is the output"; exit 1; }
@@ -59,8 +68,8 @@ mkdir -p $(3)/eco_parasitics $(3)/logs
 FLAT_DB=$(abspath $(4)) FLAT_OUT=$(3)/eco_parasitics FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 1 scripts/extract_spef.tcl \
 		> $(3)/logs/eco_parasitics.log 2>&1 || { tail -5 $(3)/logs/eco_parasitics.log; exit 1; }
-rm -f $(3)/eco_retry_nets.txt $(3)/logs/5_eco_route.log $(3)/logs/5_eco_check.log
-$(if $(ECO_RETRY_SEED),cp $(ECO_RETRY_SEED) $(3)/eco_retry_nets.txt)
+rm -f $(3)/eco_retry_nets.txt $(3)/logs/5_eco_route_*.log $(3)/logs/5_eco_check*.log
+$(if $(9),grep -v '^#' $(9) > $(3)/eco_retry_nets.txt)
 for attempt in $(ECO_ATTEMPTS); do \
 		$(1) run RUN_SCRIPT=$(LDE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 			LOG_DIR=$(3)/logs REPORTS_DIR=$(3)/reports OBJECTS_DIR=$(3)/objects \
@@ -69,11 +78,14 @@ for attempt in $(ECO_ATTEMPTS); do \
 			LDE_ECO_SPEF=$(3)/eco_parasitics/$(2)_slow.spef LDE_ECO_STEPS="$(6)" \
 			LDE_ECO_HELD_CELLS="$(7)" LDE_ECO_SETUP_PASSES=$(8) \
 			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
+			LDE_ECO_LONG_NET=$(ECO_LONG_NET) LDE_ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
 		cp $(3)/logs/5_eco.log $(3)/logs/5_eco_attempt$$attempt.log; \
-		test ! -f $(3)/logs/5_eco_route.log || \
-			cp $(3)/logs/5_eco_route.log $(3)/logs/5_eco_route_attempt$$attempt.log; \
+		for phase in long short; do \
+			test ! -f $(3)/logs/5_eco_route_$$phase.log || \
+				mv $(3)/logs/5_eco_route_$$phase.log $(3)/logs/5_eco_route_$${phase}_attempt$$attempt.log; \
+		done; \
 		grep -q "FLW-0947" $(3)/logs/5_eco.log || { grep "ERROR" $(3)/logs/5_eco.log; exit 1; }; \
 		echo "$(2) eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(3)/eco_retry_nets.txt | tr '\n' ' '`"; \
 	done
@@ -83,6 +95,6 @@ endef
 
 .PHONY: shard-eco engine-eco
 shard-eco:
-	$(call ECO_RUN,$(ORFS_SHARD),lde_shard,$(SHARD_ECO_DIR),$(SHARD_ECO_IN),$(SHARD_ECO_OUT),$(SHARD_ECO_STEPS),$(SHARD_ECO_HELD_CELLS),0)
+	$(call ECO_RUN,$(ORFS_SHARD),lde_shard,$(SHARD_ECO_DIR),$(SHARD_ECO_IN),$(SHARD_ECO_OUT),$(SHARD_ECO_STEPS),$(SHARD_ECO_HELD_CELLS),0,$(ECO_RETRY_SEED))
 engine-eco:
-	$(call ECO_RUN,$(ORFS_ENGINE) HOLD_SLACK_MARGIN=$(ENGINE_ECO_HOLD_MARGIN),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES))
+	$(call ECO_RUN,$(ORFS_ENGINE) HOLD_SLACK_MARGIN=$(ENGINE_ECO_HOLD_MARGIN),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES),$(ENGINE_ECO_RETRY_SEED))

@@ -182,7 +182,10 @@ if {"slew" in $steps} {
       lappend held $net
     }
   }
-  repair_design -slew_margin 20
+  # The length bound: by slew alone the repair put one buffer at the driver of each of the nine
+  # spine nets of lde_engine_route_8 (2-pin, 194 to 278 um) and left the long wire whole
+  # (lde_engine_eco_4)
+  repair_design -slew_margin 20 -max_wire_length $::env(LDE_ECO_MAX_WIRE)
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -431,34 +434,72 @@ global_route -end_incremental
 # that it had left clean (lde_shard_eco_2: 48 minutes and 694 violations for two nets). So the
 # changed nets are routed in a session of their own, on a DEF in which every other net is a special
 # net with fixed wiring (scripts/eco_def.py), and their wiring is copied back from there.
-if {![dict size $rerouted]} {
-  puts "eco: no net to route"
-} else {
+#
+# Long nets are routed first, in a session of their own on the upper layers, and then held while
+# the others are routed. In lde_engine_eco_4 the slew step's new spine nets (2-pin, 190 to 290 um,
+# that had run on M6 and M7 before the ECO) were routed on M2 and M3 in the one session, whose
+# global route takes the layer with room and the fewest vias, and their slew rose from 461 ps to
+# 814 (320 allowed). A net counts as long from a pin box of LDE_ECO_LONG_NET um (half perimeter);
+# its layers are the clock nets' (MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER).
+proc eco_pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+}
+
+# Tiles of 20 um that the new wiring passes through, for the rule check below
+set tile [expr {int(20 * $units)}]
+set tiles {}
+
+# One routing session for the nets of names, with signal layers set when layers is not empty;
+# the new wiring is copied into the database and its tiles added to the caller's tiles
+proc eco_route_nets {names phase layers} {
+  upvar 1 rerouted rerouted tile tile tiles tiles
+  set block [ord::get_db_block]
   set route_dir $::env(OBJECTS_DIR)/eco_route
   file mkdir $route_dir
-  set nets_file $route_dir/nets.txt
+  set nets_file $route_dir/nets_$phase.txt
   set out [open $nets_file w]
-  puts $out [join [dict keys $rerouted] "\n"]
+  puts $out [join $names "\n"]
   close $out
-  write_def $route_dir/eco_in.def
+  write_def $route_dir/eco_in_$phase.def
   set widths {}
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
       lappend widths "[$layer getName]=[$layer getWidth]"
     }
   }
-  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in.def $nets_file \
-    $route_dir/eco_held.def --width {*}$widths
-  set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held.def
-  set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed.def
-  set route_log $::env(LOG_DIR)/5_eco_route.log
+  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in_$phase.def \
+    $nets_file $route_dir/eco_held_$phase.def --width {*}$widths
+  set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held_$phase.def
+  set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed_$phase.def
+  set ::env(LDE_ECO_SIGNAL_LAYERS) $layers
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc_$phase.rpt
+  set ::env(LDE_ECO_DRC_REPORT) $drc_report
+  set route_log $::env(LOG_DIR)/5_eco_route_$phase.log
   set start [clock seconds]
   set failed [catch {exec $::env(LDE_OPENROAD) -exit -no_splash -threads $::env(NUM_CORES) \
     $::env(LDE_ROOT)/flow/common/eco_route.tcl > $route_log 2>@1} message]
   set in [open $route_log]
   set text [read $in]
   close $in
-  puts "eco: routing of [dict size $rerouted] nets took [expr {[clock seconds] - $start}] s, log $route_log"
+  puts "eco: routing of [llength $names] $phase nets[expr {$layers ne {} ? " on $layers" : {}}] took\
+    [expr {[clock seconds] - $start}] s, log $route_log"
 
   # The router can stop with DRT-1231 (a pin without an access point). On the whole shard this
   # happened at pins of nets that the ECO did not touch (lde_shard_route_4: scan enables of two flops
@@ -491,22 +532,19 @@ if {![dict size $rerouted]} {
   if {![regexp {eco_route: (\d+) routing violations} $text match violations]} {
     utl::error FLW 943 "eco: no violation count in $route_log"
   }
-  puts "eco: $violations routing violations after detailed routing"
+  puts "eco: $violations routing violations after detailed routing ($phase nets)"
   if {$violations > 0} {
-    retry_held_nets [list $::env(REPORTS_DIR)/5_eco_drc.rpt] $rerouted "router, $::env(REPORTS_DIR)/5_eco_drc.rpt"
-    utl::error FLW 942 "eco: $violations routing violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
+    retry_held_nets [list $drc_report] $rerouted "router, $drc_report"
+    utl::error FLW 942 "eco: $violations routing violations, see $drc_report"
   }
 
   # Wiring of the changed nets, copied into the database
-  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py wires $route_dir/eco_routed.def \
-    $nets_file $route_dir/wires.txt
+  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py wires $route_dir/eco_routed_$phase.def \
+    $nets_file $route_dir/wires_$phase.txt
   set tech [ord::get_db_tech]
   set encoder [odb::dbWireEncoder]
   set wire NULL
-  # Tiles of 20 um that the new wiring passes through, for the rule check below
-  set tile [expr {int(20 * $units)}]
-  set tiles {}
-  set in [open $route_dir/wires.txt]
+  set in [open $route_dir/wires_$phase.txt]
   while {[gets $in line] >= 0} {
     set fields [split $line]
     if {[lindex $fields 0] eq "net"} {
@@ -560,6 +598,28 @@ if {![dict size $rerouted]} {
     $encoder end
   }
   close $in
+}
+
+if {![dict size $rerouted]} {
+  puts "eco: no net to route"
+} else {
+  set long {}
+  set short {}
+  dict for {name net} $rerouted {
+    if {[eco_pin_span $net] >= $::env(LDE_ECO_LONG_NET)} {
+      lappend long $name
+    } else {
+      lappend short $name
+    }
+  }
+  puts "eco: [llength $long] long nets (pin box from $::env(LDE_ECO_LONG_NET) um): $long"
+  if {[llength $long]} {
+    eco_route_nets $long long $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  if {[llength $short]} {
+    eco_route_nets $short short {}
+  }
+  set route_dir $::env(OBJECTS_DIR)/eco_route
 
   # Rule check of the copied wiring on the database
   # The router of the held session checks its wiring against the held nets, but in lde_shard_eco_3

@@ -9,6 +9,10 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(LDE_ECO_HELD_DEF)
 source_env_var_if_exists FASTROUTE_TCL
+# Long nets on the upper layers (eco.tcl)
+if {[env_var_exists_and_non_empty LDE_ECO_SIGNAL_LAYERS]} {
+  set_routing_layers -signal $::env(LDE_ECO_SIGNAL_LAYERS)
+}
 
 global_route -verbose
 
@@ -21,7 +25,7 @@ append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$drt_args
+detailed_route -output_drc $::env(LDE_ECO_DRC_REPORT) -verbose 1 {*}$drt_args
 puts "eco_route: [drt::detailed_route_num_drvs] routing violations"
 
 write_def $::env(LDE_ECO_ROUTED_DEF)

@@ -132,9 +132,12 @@ proc lde_eco_balance_shard_pins {} {
 # Sign-off takes each port register's distance from the mean over every register (47.2 ps
 # allowed). Each clock gate whose registers include port registers is padded, or loses the flow's
 # pads, while the larger of its earliest and latest register's distance from the mean is over
-# 40 ps and gets smaller. A gate drives far more registers than its port registers, and moving
+# 44 ps and gets smaller. A gate drives far more registers than its port registers, and moving
 # one unit's gate moved the mean by 9 ps on lde_engine_route_7, so the finer work is left to the
-# leaves below.
+# leaves below. At 40 ps, unit 0's gate lost its pad for three port registers 40.1 ps late on
+# lde_engine_route_8, and its 1,214 registers came 25 ps earlier (lde_engine_eco_4), although
+# that layout's port skew passed sign-off at 43.9 ps; the gate step now acts only within about
+# 3 ps of the limit.
 proc lde_eco_group_deviation {pins} {
   set reference [mean_clock_arrival clk slow]
   lassign [lde_range_of $pins clk] first last
@@ -164,7 +167,7 @@ proc lde_eco_balance_port_groups {} {
     lassign [lde_range_of $pins clk] first_before last_before
     set reference_before [mean_clock_arrival clk slow]
     set edits [lde_eco_center [list lde_eco_group_deviation $pins] \
-      [[$block findInst $gate] findITerm CLK] eco_clkpad_port 40.0]
+      [[$block findInst $gate] findITerm CLK] eco_clkpad_port 44.0]
     lassign [lde_range_of $pins clk] first last
     puts [format "eco: gate %s, %d port registers from %.1f..%.1f (mean %.1f) to %.1f..%.1f ps (mean %.1f, slow), %d edits" \
       $gate [llength $pins] $first_before $last_before $reference_before $first $last \
