@@ -304,12 +304,13 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 # steps: slew repairs the nets over their limit on the extracted wire, the shards' data inputs
 # among them, and hold repairs with the flow's margin. The setup step (ENGINE_ECO_SETUP_PASSES
 # passes) is left out by default: on lde_engine_route_5 its three passes resized 1,114 cells and
-# still missed. The engine's clock buffers are held. The router's database goes on unchanged by
-# default. ENGINE_SKIP_ECO=0 runs the ECO. portclocks pads the port groups' gates on the
+# still missed. The engine's clock buffers are held. The ECO runs by default, since the router's
+# database alone misses setup, hold and slew (lde_engine_signoff_8); ENGINE_SKIP_ECO=1 passes that
+# database on unchanged. portclocks pads the port groups' gates on the
 # extracted wire (flow/lde_engine/eco_clock.tcl); shardclocks, on request, moves the shard pins to
 # the spine's mean less the shard insertion, 50 to 75 ps earlier on lde_engine_route_7, which the
 # hold step must then pay for at every shard input.
-ENGINE_SKIP_ECO ?= 1
+ENGINE_SKIP_ECO ?= 0
 ENGINE_ECO_STEPS ?= portclocks slew hold
 .PHONY: engine-eco-stage
 engine-eco-stage: $(ENGINE_KEYS)/eco.done
