@@ -466,9 +466,10 @@ proc eco_pin_span {net} {
 set tile [expr {int(20 * $units)}]
 set tiles {}
 
-# One routing session for the nets of names, with signal layers set when layers is not empty;
-# the new wiring is copied into the database and its tiles added to the caller's tiles
-proc eco_route_nets {names phase layers} {
+# One routing session for the nets of names, with signal layers set when layers is not empty and
+# the nets of later left out of the session (they have no wiring yet); the new wiring is copied
+# into the database and its tiles added to the caller's tiles
+proc eco_route_nets {names phase layers later} {
   upvar 1 rerouted rerouted tile tile tiles tiles
   set block [ord::get_db_block]
   set route_dir $::env(OBJECTS_DIR)/eco_route
@@ -484,8 +485,12 @@ proc eco_route_nets {names phase layers} {
       lappend widths "[$layer getName]=[$layer getWidth]"
     }
   }
+  set leave_file $route_dir/leave_$phase.txt
+  set out [open $leave_file w]
+  puts $out [join $later "\n"]
+  close $out
   exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in_$phase.def \
-    $nets_file $route_dir/eco_held_$phase.def --width {*}$widths
+    $nets_file $route_dir/eco_held_$phase.def --leave $leave_file --width {*}$widths
   set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held_$phase.def
   set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed_$phase.def
   set ::env(LDE_ECO_SIGNAL_LAYERS) $layers
@@ -614,10 +619,10 @@ if {![dict size $rerouted]} {
   }
   puts "eco: [llength $long] long nets (pin box from $::env(LDE_ECO_LONG_NET) um): $long"
   if {[llength $long]} {
-    eco_route_nets $long long $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    eco_route_nets $long long $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $short
   }
   if {[llength $short]} {
-    eco_route_nets $short short {}
+    eco_route_nets $short short {} {}
   }
   set route_dir $::env(OBJECTS_DIR)/eco_route
 
