@@ -171,6 +171,7 @@ foreach pin $violators {
   lappend repair_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
 set repair_nets [lsort -unique $repair_nets]
+set slew_nets $repair_nets
 if {"slew" in $steps} {
   puts "eco: slew repair on nets $repair_nets"
   set held {}
@@ -185,9 +186,23 @@ if {"slew" in $steps} {
   # The length bound: by slew alone the repair put one buffer at the driver of each of the nine
   # spine nets of lde_engine_route_8 (2-pin, 194 to 278 um) and left the long wire whole
   # (lde_engine_eco_4)
+  set before_slew {}
+  foreach inst [$block getInsts] {
+    dict set before_slew [$inst getName] 1
+  }
   repair_design -slew_margin 20 -max_wire_length $::env(LDE_ECO_MAX_WIRE)
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  # The repaired nets and the nets of the step's new buffers, for the routing below
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_slew [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend slew_nets [$net getName]
+      }
+    }
   }
 }
 
@@ -435,12 +450,15 @@ global_route -end_incremental
 # changed nets are routed in a session of their own, on a DEF in which every other net is a special
 # net with fixed wiring (scripts/eco_def.py), and their wiring is copied back from there.
 #
-# Long nets are routed first, in a session of their own on the upper layers, and then held while
-# the others are routed. In lde_engine_eco_4 the slew step's new spine nets (2-pin, 190 to 290 um,
-# that had run on M6 and M7 before the ECO) were routed on M2 and M3 in the one session, whose
-# global route takes the layer with room and the fewest vias, and their slew rose from 461 ps to
-# 814 (320 allowed). A net counts as long from a pin box of LDE_ECO_LONG_NET um (half perimeter);
-# its layers are the clock nets' (MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER).
+# The slew step's long nets are routed first, in a session of their own on the upper layers, and
+# then held while the others are routed. In lde_engine_eco_4 the slew step's new spine nets (2-pin,
+# 190 to 290 um, that had run on M6 and M7 before the ECO) were routed on M2 and M3 in the one
+# session, whose global route takes the layer with room and the fewest vias, and their slew rose
+# from 461 ps to 814 (320 allowed). A net counts as long from a pin box of LDE_ECO_LONG_NET um (half
+# perimeter); its layers are the clock nets' (MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER). Every
+# long rerouted net in that session stopped the router (lde_engine_eco_5, DRT-0255): shard fill
+# inputs with new hold buffers and a clock net to the new leaf pads, at the fill stream's west
+# edge, found no way down to their pins from M4 among the held wiring there.
 proc eco_pin_span {net} {
   set xs {}
   set ys {}
@@ -611,13 +629,13 @@ if {![dict size $rerouted]} {
   set long {}
   set short {}
   dict for {name net} $rerouted {
-    if {[eco_pin_span $net] >= $::env(LDE_ECO_LONG_NET)} {
+    if {$name in $slew_nets && [eco_pin_span $net] >= $::env(LDE_ECO_LONG_NET)} {
       lappend long $name
     } else {
       lappend short $name
     }
   }
-  puts "eco: [llength $long] long nets (pin box from $::env(LDE_ECO_LONG_NET) um): $long"
+  puts "eco: [llength $long] long nets of the slew step (pin box from $::env(LDE_ECO_LONG_NET) um): $long"
   if {[llength $long]} {
     eco_route_nets $long long $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $short
   }
