@@ -418,6 +418,20 @@ dict for {name pins} $connections {
     dict set rerouted $name $net
   }
 }
+# Nets left without wiring by the repairs. The resizer can hand a net's name to a new net of the
+# same pins when it buffers next to it, so that the pins compare equal and the wiring is gone: 15
+# shard fill inputs (fill_data[56] among them) in lde_engine_eco_4 and 3 in lde_engine_eco_5 were
+# routed in the held session as nets without wiring, and not copied back.
+proc eco_needs_wire {net} {
+  return [expr {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+foreach net [$block getNets] {
+  if {![dict exists $rerouted [$net getName]] && [eco_needs_wire $net]} {
+    puts "eco: [$net getName] rerouted, it has no wiring"
+    dict set rerouted [$net getName] $net
+  }
+}
 # Nets listed by an earlier attempt (a pin without an access point, or a held net at a violation)
 if {[file exists $::env(LDE_ECO_RETRY_NETS)]} {
   set in [open $::env(LDE_ECO_RETRY_NETS)]
@@ -701,6 +715,17 @@ if {![dict size $rerouted]} {
   set kinds [rule_kinds $before_reports]
   puts "eco: types that the rule check finds before the ECO, in the same boxes: [lsort [dict keys $kinds]]"
   retry_held_nets $reports $rerouted "rule check, [dict size $tiles] boxes in $check_dir" $kinds
+}
+
+# Every net with two pins or more has wiring again
+set open {}
+foreach net [$block getNets] {
+  if {[eco_needs_wire $net]} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 936 "eco: [llength $open] nets without wiring after the ECO: $open"
 }
 
 # Fill, supplies and checks
