@@ -38,3 +38,12 @@ ECO is read on that open and is no judgement of the edits. eco.tcl now compares 
 name.
 
 The run was ended there. Not done: the ECO with the fix, its final stage and its sign-off.
+
+Found afterwards, in the held session's input of this run (``objects/eco_route/eco_in.def``, read
+with a short script during ``lde_engine_eco_5``): 15 nets with pins and no wiring that were not on
+the ECO's list of nets to route, 14 of them shard fill inputs (``fill_data[56]`` among them). The
+resizer had given their names to new nets with the same pins, so the comparison by pin name kept
+them off the list; the held session routed them as unwired nets, and their wiring was not copied
+back. The database of this run therefore had these opens as well, and its timing after the ECO is
+no judgement of the edits for that reason too. eco.tcl now routes every net of two pins or more
+that has no wiring, and stops with FLW-936 if one is left at the end.
