@@ -418,20 +418,6 @@ dict for {name pins} $connections {
     dict set rerouted $name $net
   }
 }
-# Nets left without wiring by the repairs. The resizer can hand a net's name to a new net of the
-# same pins when it buffers next to it, so that the pins compare equal and the wiring is gone: 15
-# shard fill inputs (fill_data[56] among them) in lde_engine_eco_4 and 3 in lde_engine_eco_5 were
-# routed in the held session as nets without wiring, and not copied back.
-proc eco_needs_wire {net} {
-  return [expr {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
-    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
-}
-foreach net [$block getNets] {
-  if {![dict exists $rerouted [$net getName]] && [eco_needs_wire $net]} {
-    puts "eco: [$net getName] rerouted, it has no wiring"
-    dict set rerouted [$net getName] $net
-  }
-}
 # Nets listed by an earlier attempt (a pin without an access point, or a held net at a violation)
 if {[file exists $::env(LDE_ECO_RETRY_NETS)]} {
   set in [open $::env(LDE_ECO_RETRY_NETS)]
@@ -456,6 +442,21 @@ global_connect
 
 # Guides of the changed nets, on the layers that the floorplan set
 global_route -end_incremental
+
+# Nets left without wiring. Some nets that the resizer touched keep their pins by name and lose
+# their wiring at the end of the incremental global route: 15 shard fill inputs (fill_data[56]
+# among them) in lde_engine_eco_4 and 3 in lde_engine_eco_5 were routed in the held session as
+# nets without wiring and not copied back, which left them open.
+proc eco_needs_wire {net} {
+  return [expr {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" \
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+foreach net [$block getNets] {
+  if {![dict exists $rerouted [$net getName]] && [eco_needs_wire $net]} {
+    puts "eco: [$net getName] rerouted, it has no wiring"
+    dict set rerouted [$net getName] $net
+  }
+}
 
 # Routing of the changed nets against the fixed wiring of every other net
 # Given the whole routed database, the router keeps the other nets' wiring but still works through
