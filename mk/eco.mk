@@ -30,8 +30,6 @@ ECO_RETRY_SEED ?=
 # list that the attempts of lde_engine_eco_4 wrote on lde_engine_route_8's router database. On
 # another database a name that is missing stops the ECO (FLW-948).
 ENGINE_ECO_RETRY_SEED ?= flow/lde_engine/eco_retry_nets.txt
-# Nets from this half perimeter of their pin box (um) are routed first, on the upper layers
-ECO_LONG_NET ?= 50
 # Longest wire (um) that the slew step leaves on a net that it repairs
 ECO_MAX_WIRE ?= 100
 ECO_ATTEMPTS ?= 1 2 3 4 5
@@ -68,7 +66,7 @@ mkdir -p $(3)/eco_parasitics $(3)/logs
 FLAT_DB=$(abspath $(4)) FLAT_OUT=$(3)/eco_parasitics FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 1 scripts/extract_spef.tcl \
 		> $(3)/logs/eco_parasitics.log 2>&1 || { tail -5 $(3)/logs/eco_parasitics.log; exit 1; }
-rm -f $(3)/eco_retry_nets.txt $(3)/logs/5_eco_route_*.log $(3)/logs/5_eco_check*.log
+rm -f $(3)/eco_retry_nets.txt $(3)/logs/5_eco_route*.log $(3)/logs/5_eco_check*.log
 $(if $(9),grep -v '^#' $(9) > $(3)/eco_retry_nets.txt)
 for attempt in $(ECO_ATTEMPTS); do \
 		$(1) run RUN_SCRIPT=$(LDE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
@@ -78,14 +76,12 @@ for attempt in $(ECO_ATTEMPTS); do \
 			LDE_ECO_SPEF=$(3)/eco_parasitics/$(2)_slow.spef LDE_ECO_STEPS="$(6)" \
 			LDE_ECO_HELD_CELLS="$(7)" LDE_ECO_SETUP_PASSES=$(8) \
 			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
-			LDE_ECO_LONG_NET=$(ECO_LONG_NET) LDE_ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
+			LDE_ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
 		cp $(3)/logs/5_eco.log $(3)/logs/5_eco_attempt$$attempt.log; \
-		for phase in long short; do \
-			test ! -f $(3)/logs/5_eco_route_$$phase.log || \
-				mv $(3)/logs/5_eco_route_$$phase.log $(3)/logs/5_eco_route_$${phase}_attempt$$attempt.log; \
-		done; \
+		test ! -f $(3)/logs/5_eco_route.log || \
+			mv $(3)/logs/5_eco_route.log $(3)/logs/5_eco_route_attempt$$attempt.log; \
 		grep -q "FLW-0947" $(3)/logs/5_eco.log || { grep "ERROR" $(3)/logs/5_eco.log; exit 1; }; \
 		echo "$(2) eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(3)/eco_retry_nets.txt | tr '\n' ' '`"; \
 	done

@@ -45,9 +45,6 @@ def hold(args):
     width = dict(item.split("=") for item in args.width)
     width = {layer: int(value) for layer, value in width.items()}
     route = set(line.strip() for line in open(args.nets) if line.strip())
-    # Nets that a later session routes: left out here, so that this session neither routes them
-    # nor sees them
-    leave = set(line.strip() for line in open(args.leave) if line.strip()) if args.leave else set()
     lines = open(args.deffile).read().split("\n")
     start, end, nets = read_nets(lines)
     special_start = next(i for i, line in enumerate(lines) if line.startswith("SPECIALNETS "))
@@ -58,10 +55,6 @@ def hold(args):
         if re.search(r"\+ (FIXED|COVER|SHIELD)", text):
             sys.exit(f"eco_def: {name} has wiring other than ROUTED")
         found.add(name)
-        if name in leave:
-            if "+ ROUTED" in text:
-                sys.exit(f"eco_def: {name} is to be left out but has wiring")
-            continue
         head = text.split("+ ROUTED")[0].rstrip()
         supply = "USE POWER" in text or "USE GROUND" in text
         if "+ ROUTED" not in text or name in route or supply:
@@ -97,16 +90,14 @@ def hold(args):
         body.extend("      + RECT %s ( %d %d ) ( %d %d )" % rect for rect in rects)
         head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
         special.append(head + "\n" + "\n".join(body) + " ;")
-    missing = (route | leave) - found
+    missing = route - found
     if missing:
         sys.exit(f"eco_def: not in {args.deffile}: {' '.join(sorted(missing))}")
-    if route & leave:
-        sys.exit(f"eco_def: both to route and to leave out: {' '.join(sorted(route & leave))}")
     count = int(lines[special_start].split()[1]) + len(special)
     out = lines[:special_start] + [f"SPECIALNETS {count} ;"] + lines[special_start + 1:special_end]
     out += special + lines[special_end:start] + [f"NETS {len(ordinary)} ;"] + ordinary + lines[end:]
     open(args.out, "w").write("\n".join(out))
-    print(f"eco_def: {len(special)} nets held, {len(ordinary)} ordinary nets, {len(leave)} left out")
+    print(f"eco_def: {len(special)} nets held, {len(ordinary)} ordinary nets")
 
 
 def wires(args):
@@ -139,7 +130,6 @@ parser.add_argument("step", choices=["hold", "wires"],
 parser.add_argument("deffile", help="DEF of the edited design (hold) or of the routing session (wires)")
 parser.add_argument("nets", help="file with the names of the nets to route, one a line")
 parser.add_argument("out")
-parser.add_argument("--leave", help="hold: file with the names of nets to leave out, one a line")
 parser.add_argument("--width", nargs="*", default=[], help="default wire width of each layer, M2=18")
 args = parser.parse_args()
 hold(args) if args.step == "hold" else wires(args)

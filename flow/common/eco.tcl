@@ -171,7 +171,6 @@ foreach pin $violators {
   lappend repair_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
 set repair_nets [lsort -unique $repair_nets]
-set slew_nets $repair_nets
 if {"slew" in $steps} {
   puts "eco: slew repair on nets $repair_nets"
   set held {}
@@ -186,23 +185,9 @@ if {"slew" in $steps} {
   # The length bound: by slew alone the repair put one buffer at the driver of each of the nine
   # spine nets of lde_engine_route_8 (2-pin, 194 to 278 um) and left the long wire whole
   # (lde_engine_eco_4)
-  set before_slew {}
-  foreach inst [$block getInsts] {
-    dict set before_slew [$inst getName] 1
-  }
   repair_design -slew_margin 20 -max_wire_length $::env(LDE_ECO_MAX_WIRE)
   foreach net $held {
     $net setDoNotTouch 0
-  }
-  # The repaired nets and the nets of the step's new buffers, for the routing below
-  foreach inst [$block getInsts] {
-    if {[dict exists $before_slew [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend slew_nets [$net getName]
-      }
-    }
   }
 }
 
@@ -465,79 +450,49 @@ foreach net [$block getNets] {
 # changed nets are routed in a session of their own, on a DEF in which every other net is a special
 # net with fixed wiring (scripts/eco_def.py), and their wiring is copied back from there.
 #
-# The slew step's long nets are routed first, in a session of their own on the upper layers, and
-# then held while the others are routed. In lde_engine_eco_4 the slew step's new spine nets (2-pin,
-# 190 to 290 um, that had run on M6 and M7 before the ECO) were routed on M2 and M3 in the one
-# session, whose global route takes the layer with room and the fewest vias, and their slew rose
-# from 461 ps to 814 (320 allowed). A net counts as long from a pin box of LDE_ECO_LONG_NET um (half
-# perimeter); its layers are the clock nets' (MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER). Every
-# long rerouted net in that session stopped the router (lde_engine_eco_5, DRT-0255): shard fill
-# inputs with new hold buffers and a clock net to the new leaf pads, at the fill stream's west
-# edge, found no way down to their pins from M4 among the held wiring there.
-proc eco_pin_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
-}
+# The slew step's new nets were routed once in a session of their own on M4 to M7, then held
+# while the others were routed: the router then found no way down to the new buffers' pins from M4
+# among the held wiring near the top edge (lde_engine_eco_5, DRT-0255). The global route of the
+# held session does not see the held wiring (0.2% use of M2 and no overflow anywhere in it), so it
+# takes the layers with the fewest vias, M2 and M3; the slew step's length bound keeps each new net
+# short enough for those layers.
 
 # Tiles of 20 um that the new wiring passes through, for the rule check below
 set tile [expr {int(20 * $units)}]
 set tiles {}
 
-# One routing session for the nets of names, with signal layers set when layers is not empty and
-# the nets of later left out of the session (they have no wiring yet); the new wiring is copied
-# into the database and its tiles added to the caller's tiles
-proc eco_route_nets {names phase layers later} {
+# The routing session for the nets of names; the new wiring is copied into the database and its
+# tiles added to the caller's tiles
+proc eco_route_nets {names} {
   upvar 1 rerouted rerouted tile tile tiles tiles
   set block [ord::get_db_block]
   set route_dir $::env(OBJECTS_DIR)/eco_route
   file mkdir $route_dir
-  set nets_file $route_dir/nets_$phase.txt
+  set nets_file $route_dir/nets.txt
   set out [open $nets_file w]
   puts $out [join $names "\n"]
   close $out
-  write_def $route_dir/eco_in_$phase.def
+  write_def $route_dir/eco_in.def
   set widths {}
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
       lappend widths "[$layer getName]=[$layer getWidth]"
     }
   }
-  set leave_file $route_dir/leave_$phase.txt
-  set out [open $leave_file w]
-  puts $out [join $later "\n"]
-  close $out
-  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in_$phase.def \
-    $nets_file $route_dir/eco_held_$phase.def --leave $leave_file --width {*}$widths
-  set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held_$phase.def
-  set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed_$phase.def
-  set ::env(LDE_ECO_SIGNAL_LAYERS) $layers
-  set drc_report $::env(REPORTS_DIR)/5_eco_drc_$phase.rpt
+  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in.def \
+    $nets_file $route_dir/eco_held.def --width {*}$widths
+  set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held.def
+  set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed.def
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
   set ::env(LDE_ECO_DRC_REPORT) $drc_report
-  set route_log $::env(LOG_DIR)/5_eco_route_$phase.log
+  set route_log $::env(LOG_DIR)/5_eco_route.log
   set start [clock seconds]
   set failed [catch {exec $::env(LDE_OPENROAD) -exit -no_splash -threads $::env(NUM_CORES) \
     $::env(LDE_ROOT)/flow/common/eco_route.tcl > $route_log 2>@1} message]
   set in [open $route_log]
   set text [read $in]
   close $in
-  puts "eco: routing of [llength $names] $phase nets[expr {$layers ne {} ? " on $layers" : {}}] took\
-    [expr {[clock seconds] - $start}] s, log $route_log"
+  puts "eco: routing of [llength $names] nets took [expr {[clock seconds] - $start}] s, log $route_log"
 
   # The router can stop with DRT-1231 (a pin without an access point). On the whole shard this
   # happened at pins of nets that the ECO did not touch (lde_shard_route_4: scan enables of two flops
@@ -570,19 +525,19 @@ proc eco_route_nets {names phase layers later} {
   if {![regexp {eco_route: (\d+) routing violations} $text match violations]} {
     utl::error FLW 943 "eco: no violation count in $route_log"
   }
-  puts "eco: $violations routing violations after detailed routing ($phase nets)"
+  puts "eco: $violations routing violations after detailed routing"
   if {$violations > 0} {
     retry_held_nets [list $drc_report] $rerouted "router, $drc_report"
     utl::error FLW 942 "eco: $violations routing violations, see $drc_report"
   }
 
   # Wiring of the changed nets, copied into the database
-  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py wires $route_dir/eco_routed_$phase.def \
-    $nets_file $route_dir/wires_$phase.txt
+  exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py wires $route_dir/eco_routed.def \
+    $nets_file $route_dir/wires.txt
   set tech [ord::get_db_tech]
   set encoder [odb::dbWireEncoder]
   set wire NULL
-  set in [open $route_dir/wires_$phase.txt]
+  set in [open $route_dir/wires.txt]
   while {[gets $in line] >= 0} {
     set fields [split $line]
     if {[lindex $fields 0] eq "net"} {
@@ -641,22 +596,7 @@ proc eco_route_nets {names phase layers later} {
 if {![dict size $rerouted]} {
   puts "eco: no net to route"
 } else {
-  set long {}
-  set short {}
-  dict for {name net} $rerouted {
-    if {$name in $slew_nets && [eco_pin_span $net] >= $::env(LDE_ECO_LONG_NET)} {
-      lappend long $name
-    } else {
-      lappend short $name
-    }
-  }
-  puts "eco: [llength $long] long nets of the slew step (pin box from $::env(LDE_ECO_LONG_NET) um): $long"
-  if {[llength $long]} {
-    eco_route_nets $long long $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $short
-  }
-  if {[llength $short]} {
-    eco_route_nets $short short {} {}
-  }
+  eco_route_nets [dict keys $rerouted]
   set route_dir $::env(OBJECTS_DIR)/eco_route
 
   # Rule check of the copied wiring on the database

@@ -9,10 +9,6 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(LDE_ECO_HELD_DEF)
 source_env_var_if_exists FASTROUTE_TCL
-# Long nets on the upper layers (eco.tcl)
-if {[env_var_exists_and_non_empty LDE_ECO_SIGNAL_LAYERS]} {
-  set_routing_layers -signal $::env(LDE_ECO_SIGNAL_LAYERS)
-}
 
 global_route -verbose
 
