@@ -30,8 +30,8 @@ ECO_RETRY_SEED ?=
 # list that the attempts of lde_engine_eco_4 wrote on lde_engine_route_8's router database. On
 # another database a name that is missing stops the ECO (FLW-948).
 ENGINE_ECO_RETRY_SEED ?= flow/lde_engine/eco_retry_nets.txt
-# Longest wire (um) that the slew step leaves on a net that it repairs
-ECO_MAX_WIRE ?= 100
+# Longest piece (um, driver to load) into which the slew step cuts a 2-pin net over the limit
+ECO_MAX_WIRE ?= 80
 ECO_ATTEMPTS ?= 1 2 3 4 5
 # Passes of the detailed route. On the engine about 20 shorts on M2 stood from the fourth pass on,
 # and the router's next kind of pass, which widens its windows around them, grew past 19 GB

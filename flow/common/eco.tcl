@@ -171,23 +171,80 @@ foreach pin $violators {
   lappend repair_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
 set repair_nets [lsort -unique $repair_nets]
-if {"slew" in $steps} {
-  puts "eco: slew repair on nets $repair_nets"
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$net getName] in $repair_nets} continue
-    if {![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
+# A 2-pin net is cut into pieces of at most LDE_ECO_MAX_WIRE um by buffers on the straight line
+# from its driver to its load. repair_design, by slew alone, put one buffer at the driver of each of
+# the nine spine nets of lde_engine_route_8 (2-pin, 194 to 278 um) and left the long wire whole
+# (lde_engine_eco_4); with -max_wire_length 100 it left 188 um between its two new buffers on each
+# (lde_engine_eco_5, first runs). The held session routes the pieces on M2 and M3 (see the routing
+# below), and a BUFx12f drives such a piece well within the limit.
+proc eco_split_net {net step} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set load $iterm
     }
   }
-  # The length bound: by slew alone the repair put one buffer at the driver of each of the nine
-  # spine nets of lde_engine_route_8 (2-pin, 194 to 278 um) and left the long wire whole
-  # (lde_engine_eco_4)
-  repair_design -slew_margin 20 -max_wire_length $::env(LDE_ECO_MAX_WIRE)
-  foreach net $held {
-    $net setDoNotTouch 0
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $units}]
+  set pieces [expr {int(ceil($length / $step))}]
+  # From the load back to the driver, each buffer takes over the load side of the net
+  set moved $load
+  for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+    set index 0
+    while {[$block findInst eco_split_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master eco_split_$index]
+    set x [expr {$x0 + ($x1 - $x0) * $piece / $pieces - [$master getWidth] / 2}]
+    set y [expr {$y0 + ($y1 - $y0) * $piece / $pieces - [$master getHeight] / 2}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set piece_net [odb::dbNet_create $block eco_split_${index}_net]
+    [$buffer findITerm Y] connect $piece_net
+    $moved connect $piece_net
+    [$buffer findITerm A] connect $net
+    set moved [$buffer findITerm A]
+  }
+  puts [format "eco: %s, %.1f um from %s to %s, cut into %d pieces" [$net getName] $length \
+    "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
+    "[[$load getInst] getName]/[[$load getMTerm] getName]" $pieces]
+  return [expr {$pieces - 1}]
+}
+
+if {"slew" in $steps} {
+  set others {}
+  set cuts 0
+  foreach name $repair_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+      incr cuts [eco_split_net $net $::env(LDE_ECO_MAX_WIRE)]
+    } else {
+      lappend others $name
+    }
+  }
+  puts "eco: $cuts buffers cut the 2-pin nets over the slew limit"
+  if {[llength $others]} {
+    puts "eco: slew repair on nets $others"
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$net getName] in $others} continue
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -slew_margin 20
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
   }
 }
 
