@@ -311,7 +311,11 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 # the spine's mean less the shard insertion, 50 to 75 ps earlier on lde_engine_route_7, which the
 # hold step must then pay for at every shard input.
 ENGINE_SKIP_ECO ?= 0
-ENGINE_ECO_STEPS ?= portclocks slew hold
+# The slew step is left out: on lde_engine_route_8 the nine nets over the limit each cross a
+# shard's top row (188 um over the shard, where no buffer can stand, and a leg in the channel),
+# and the held session rerouted their pieces on M2 and M3, which made slew worse (793 ps against
+# 461 before; lde_engine_eco_5)
+ENGINE_ECO_STEPS ?= portclocks hold
 .PHONY: engine-eco-stage
 engine-eco-stage: $(ENGINE_KEYS)/eco.done
 $(ENGINE_KEYS)/eco.done: $(ENGINE_KEYS)/eco.key $(ENGINE_KEYS)/route.done
