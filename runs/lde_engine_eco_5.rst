@@ -1,0 +1,79 @@
+lde_engine: ECO runs with a slew step on lde_engine_route_8 (no database signed off)
+===================================================================================
+
+Runs: ``make engine-final NUM_CORES=8`` with the ECO in the stage chain, on the router's database
+of ``lde_engine_route_8`` (``5_route_unpatched.odb``), steps ``portclocks slew hold`` at a hold
+margin of 4 ps, from commit 1b84b4c to commit f09a243 (seven starts, each on the fix of the one
+before; the sixth, 1257587, was stopped before its routing in favour of the seventh), with the retry list of ``lde_engine_eco_4`` as the first attempt's seed
+(``flow/lde_engine/eco_retry_nets.txt``). A standalone routing trial ran beside them on the
+held DEF of the third start.
+
+Common to every start (the ECO's extraction, flow SDC, SS):
+
+::
+
+    eco: 9 slew violations before repair (worst wire19031/A 460.9 ps, 320 allowed)
+    eco: gate _35320_, 261 port registers from 802.4..871.2 (mean 846.4) to 802.4..871.2 ps (mean 846.4, slow), 0 edits
+    eco: gate _35320_, 20 leaves, 38 edits: 834.2..860.5 ps (mean 847.9, slow)
+    eco: gate _35321_, 25 leaves, 25 edits: 833.7..840.2 ps (mean 848.4, slow)
+    eco: gate u_clock_ctrl.g_unit\[0\].u_gate.u_icg, 3 port registers from 878.2..889.1 (mean 848.4) to 878.2..889.1 ps (mean 848.4, slow), 0 edits
+
+With the gate step's tolerance at 44 ps (was 40), unit 0's gate keeps its pad: the 3 port
+registers there stand 40.7 ps after the mean, inside the 47.2 ps that sign-off allows, and its
+1,214 registers no longer move (``lde_engine_eco_4`` moved them 25 ps earlier).
+
+The slew step, and what each start found:
+
+1. Long rerouted nets (pin box of 50 um or more) first, in a routing session of their own on the
+   clock layers (M4 to M7), then held while the others were routed. The first start's session
+   also routed the 667 short nets, which had no wiring yet and so were ordinary nets in its DEF
+   (DRT-0255 at the new clock pads). eco_def.py then left them out of that session.
+2. Every long net in that session: DRT-0255 for shard fill inputs with new hold buffers and the
+   clock net to the new leaf pads at the fill stream's west edge (from M4 the router found no way
+   down to their pins among the held wiring). Only the slew step's nets were then sent there.
+3. Three nets, ``fill_data[26]``, ``fill_data[4]`` and ``fill_data[56]``, reached the routing
+   session without wiring and without being on the ECO's list: they keep their pins by name and
+   lose their wiring at ``global_route -end_incremental``. The session routed them as unwired
+   nets, and their wiring would not have been copied back (opens; 15 such nets in
+   ``lde_engine_eco_4``). eco.tcl now adds every net of two pins or more without wiring to the
+   list after the incremental global route, and stops with FLW-936 if one is left at the end
+   (tried on the routed database with the wiring of ``fill_data[56]`` removed: it names that net;
+   with nothing removed: none).
+4. The slew step's own nets on M4 to M7: DRT-0255 at the new buffers near the top edge.
+5. ``repair_design -slew_margin 20 -max_wire_length 100`` (starts 1 to 5) inserted 18 buffers in
+   the 9 nets, two a net, 188 um apart (``RSZ-0065: max wire length less than 151u increases wire delays``).
+6. An explicit cut of each 2-pin net into pieces of at most 80 um, buffers (BUFx12f) on the line
+   from driver to load: 21 buffers, planned 3 or 4 pieces a net. The legalization moved them up
+   to 62 um, into the channels between the shards, next to the repeaters already there. The nine
+   nets each cross the top row of shards (about 188 um over a shard, where no cell can stand, and
+   a leg in the channel), so the long piece stayed, and the held session routed it on M2 and M3
+   (``eco_split_11_net``: 188.5 um on M2 and 81.4 on M3). Two attempts (5 held nets at router
+   violations after the first), then a clean route and a clean rule check (0 counted, types found
+   before the ECO: corner spacing, end-of-line, metal spacing, minimum width); the ECO wrote its
+   database and stopped with FLW-946:
+
+   ::
+
+       eco: 8 slew violations after the ECO (flow SDC, SPEF .../results/5_route.spef)
+       eco: slew eco_split_10/A    320.00  793.27 -473.27 (VIOLATED)
+       eco: slew eco_split_6/A     320.00  554.94 -234.94 (VIOLATED)
+       eco: slew eco_split_19/A    320.00  519.44 -199.44 (VIOLATED)
+       eco: timing after, corner slow: setup -120.95 at u_fill_dist.skid_data[254]/SI (flow SDC)
+       eco: timing after, corner fast: hold -0.91 at u_shard2/fill_data[26] (flow SDC)
+
+   The hold step found 287 endpoints under its margin and inserted 248 buffers; 371 cells were
+   new, moved or resized and 702 nets rerouted. The setup figure is a scan-input path, which the
+   flow's SDC times at the functional clock and sign-off's modes do not.
+
+The routing trial (standalone, the held DEF of start 3 with its 12 slew-step nets, OpenROAD at
+4 threads): the held session's global route does not see the held wiring (M2 use 0.21%, no
+overflow anywhere), so it takes the layers with the fewest vias, M2 and M3, for 188 um runs that
+the router had put on M6 and M7. ``global_route -resistance_aware`` changed nothing there; a
+layer adjustment of 0.9 on M2 and M3 put 5 of the 12 nets on M4 (186 to 189 um each) and the
+detailed route ended with 0 violations, but two 188 um nets stayed on M2.
+
+Decision: the slew step is left out of the engine's default ECO steps (``portclocks hold``), and
+the nine shard-crossing nets stay a listed miss. What would fix them is wiring on M6 and M7 across
+each shard with a buffer at the turn into the channel, which the held session cannot yet place or
+route; a bound on the global route's design repair for such crossings is the other way. The cut
+and the length bound stay in eco.tcl for 2-pin nets over the limit when the step is asked for.
