@@ -750,6 +750,8 @@ set violators [slew_violations]
 puts "eco: [llength $violators] slew violations after the ECO (flow SDC, SPEF $spef)"
 clock_arrivals $moves after
 report_timing_summary after
-if {[llength $violators]} {
+# A slew step that leaves a violation fails; without the step, the violations are listed for
+# sign-off's electrical check, which judges them
+if {[llength $violators] && "slew" in $steps} {
   utl::error FLW 946 "eco: slew still over the limit on $violators"
 }
