@@ -77,3 +77,32 @@ the nine shard-crossing nets stay a listed miss. What would fix them is wiring o
 each shard with a buffer at the turn into the channel, which the held session cannot yet place or
 route; a bound on the global route's design repair for such crossings is the other way. The cut
 and the length bound stay in eco.tcl for 2-pin nets over the limit when the step is asked for.
+
+The run with the default steps (``portclocks hold``)
+----------------------------------------------------
+
+Run: ``make engine-final NUM_CORES=8`` at commit 4ff1a90, same database and seed (now with the 5
+held nets of the slew run's first attempt). The clock steps as above, then:
+
+::
+
+    [INFO RSZ-0046] Found 287 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 248 hold buffers.
+    eco: 350 cells new, moved or resized, 0 of them swapped in place
+    eco: routing of 675 nets took 498 s
+    eco: 0 routing violations after detailed routing
+    eco: 0 violations at the rerouted nets, 0 in all (rule check, 42 boxes)
+    eco: wrote .../results/5_route.odb
+    eco: 9 slew violations after the ECO (the nine of the router's database, unchanged)
+    eco: timing after, corner slow: setup -46.53 at u_fill_dist.main_user[3]/D (flow SDC)
+    eco: timing after, corner fast: hold -0.91 at u_shard2/fill_data[26] (flow SDC)
+
+The held route was clean on the first attempt, and the fill-input nets without wiring were on the
+list this time (eco.tcl of 8dbf88b). The run then stopped with FLW-946 on the nine slew
+violations that it had not been asked to repair. Commit 3c67ebb made that check apply only when
+the slew step runs; it comes after the database is written, so the database was kept: the ECO's
+done mark was set to the new key by hand (``make .../keys/eco.key``, then a copy to ``eco.done``)
+instead of a second run of 30 minutes that would write the same database, and the final stage ran
+on it (``lde_engine_route_8_eco``). The flow SDC's input budget keeps about 60 ps more margin than
+sign-off's at the fill stream (-89.7 against -28.3 ps before the ECO), so its setup figure is no
+sign-off result.
