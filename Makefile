@@ -248,7 +248,7 @@ $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 ENGINE_ECO_INPUTS = $(if $(filter 1,$(ENGINE_SKIP_ECO)),,$(ECO_INPUTS) flow/lde_engine/eco_clock.tcl \
-	flow/lde_engine/clock_balance.tcl $(ENGINE_ECO_RETRY_SEED))
+	flow/lde_engine/clock_balance.tcl flow/lde_engine/eco.sdc $(ENGINE_ECO_RETRY_SEED))
 $(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< $(ENGINE_ECO_INPUTS) -- "skip $(ENGINE_SKIP_ECO)$(if $(filter 1,$(ENGINE_SKIP_ECO)),, steps $(ENGINE_ECO_STEPS) hold margin $(ENGINE_ECO_HOLD_MARGIN))"
 # The engine's GDS takes in the shard's

@@ -20,6 +20,11 @@ foreach corner $::env(CORNERS) {
 # constraints are read after the parasitics and measure the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(LDE_ROOT)/constraints/$::env(DESIGN_NAME).flow.sdc
+# The level's own additions for the ECO, if it has any
+if {[file exists $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/eco.sdc]} {
+  puts "eco: constraints added from flow/$::env(DESIGN_NAME)/eco.sdc"
+  read_sdc $::env(LDE_ROOT)/flow/$::env(DESIGN_NAME)/eco.sdc
+}
 set_propagated_clock [all_clocks]
 source_env_var_if_exists FASTROUTE_TCL
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
