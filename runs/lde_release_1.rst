@@ -3,12 +3,12 @@ Release run 1: make signoff from a clean clone (ended during the shard's sign-of
 
 Run: a clean clone of commit 4d2eaea with an empty ``build`` folder (a link to a new folder under
 ``/var/cache``), ``nice -n 10 make signoff`` at the default ``NUM_CORES=8``, beside the engine's
-ECO runs. Started at 05:08 and ended at 08:36 by hand, when the machine's free memory fell to 1 GB
+ECO runs. Started at 05:12 and ended at 08:36 by hand, when the machine's free memory fell to 1 GB
 with the engine's full sign-off and an ECO routing session beside it; no check had failed.
 
 What it built and compared, from the clone's build folder (``lde_shard`` only):
 
-- Synthesis to GDS in 2 h 45 min (``6_final`` at 07:52). ``5_route.odb``, ``6_final.odb`` and
+- Synthesis to GDS in 2 h 40 min (``6_final`` at 07:52). ``5_route.odb``, ``6_final.odb`` and
   ``6_final.v`` are byte for byte those of ``lde_shard_route_7`` in the main build folder (MD5
   930718dc... for ``6_final.odb``, 9d0b99f7... for ``6_final.v``), and every stage key under
   ``keys/`` is equal. ``6_final.gds`` differs in its bytes; the GDS was not compared by layer.
