@@ -304,13 +304,16 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 # steps: slew repairs the nets over their limit on the extracted wire, the shards' data inputs
 # among them, and hold repairs with the flow's margin. The setup step (ENGINE_ECO_SETUP_PASSES
 # passes) is left out by default: on lde_engine_route_5 its three passes resized 1,114 cells and
-# still missed. The engine's clock buffers are held. The ECO runs by default, since the router's
-# database alone misses setup, hold and slew (lde_engine_signoff_8); ENGINE_SKIP_ECO=1 passes that
-# database on unchanged. portclocks pads the port groups' gates on the
+# still missed. The engine's clock buffers are held. The router's database goes on unchanged by
+# default; ENGINE_SKIP_ECO=0 runs the ECO. On lde_engine_route_8 the ECO met hold in every mode
+# and took the fill stream's setup from -28.3 ps to a pass, leaving -9.2 ps at three fill-bus
+# paths into u_shard6 (lde_engine_eco_5), but its wiring broke sign-off's routing check (corner
+# spacings between rerouted and held nets, lde_engine_signoff_9), and with its rule check counting
+# each violation, it finds 5 among its own rerouted nets that it cannot yet mend. portclocks pads the port groups' gates on the
 # extracted wire (flow/lde_engine/eco_clock.tcl); shardclocks, on request, moves the shard pins to
 # the spine's mean less the shard insertion, 50 to 75 ps earlier on lde_engine_route_7, which the
 # hold step must then pay for at every shard input.
-ENGINE_SKIP_ECO ?= 0
+ENGINE_SKIP_ECO ?= 1
 # The slew step is left out: on lde_engine_route_8 the nine nets over the limit each cross a
 # shard's top row (188 um over the shard, where no buffer can stand, and a leg in the channel),
 # and the held session rerouted their pieces on M2 and M3, which made slew worse (793 ps against

@@ -342,23 +342,24 @@ proc metal_shapes {master} {
   return [lsort $shapes]
 }
 
-# Violation types in rule reports
-proc rule_kinds {reports} {
-  set kinds {}
+# Violations in rule reports, each by its type, nets and box
+proc rule_entries {reports} {
+  set entries {}
   foreach report $reports {
     set in [open $report]
     set text [read $in]
     close $in
-    foreach {match type} [regexp -all -inline {violation type: ([^\n]*)\n} $text] {
-      dict set kinds $type 1
+    foreach {match type sources where} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+      dict set entries "$type $sources $where" 1
     }
   }
-  return $kinds
+  return $entries
 }
 
 # Violations in rule reports that touch a rerouted net. The held nets at them are routed with the
 # changed nets in the next attempt (FLW-947); a violation of rerouted nets alone stops the ECO.
-# A violation of a type in uncounted is listed but counts for neither.
+# A violation in uncounted (the same type, nets and box) is listed but counts for neither.
 proc retry_held_nets {reports rerouted label {uncounted {}}} {
   set found {}
   foreach report $reports {
@@ -367,8 +368,8 @@ proc retry_held_nets {reports rerouted label {uncounted {}}} {
     close $in
     foreach {match type sources where} [regexp -all -inline \
       {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
-      if {[dict exists $uncounted $type]} {
-        puts "eco: not counted, a type that the check also finds before the ECO: $type $sources $where"
+      if {[dict exists $uncounted "$type $sources $where"]} {
+        puts "eco: not counted, found before the ECO as well: $type $sources $where"
         continue
       }
       dict set found "$type $sources $where" [split [string trim $sources] " "]
@@ -673,11 +674,10 @@ if {![dict size $rerouted]} {
   # before the ECO. On lde_engine_route_7b it found 143 violations there (corner spacing, end-of-
   # line, metal spacing and minimum width, M1 to M6) in wiring that the router had finished clean,
   # of the kinds that sign-off's drc passed on lde_engine_route_7 from the same router; the check
-  # after the ECO found the same types (lde_engine_eco_3). A violation at a rerouted net counts only
-  # where its type is not among those found before; the others are listed, and sign-off's drc
-  # judges them. The types are taken over every layer: the check found minimum width on M3 to M5
-  # before the ECO and once on M2 after it, a 5 nm sliver at a corner of net21575 in
-  # lde_engine_eco_3, which sign-off's drc is left to judge.
+  # after the ECO found the same types (lde_engine_eco_3). A violation counts unless the check
+  # found the same one (type, nets and box) before the ECO. Leaving out whole types let 22 corner
+  # spacings on M2 and M3 between rerouted and held nets through (lde_engine_eco_5, default
+  # steps), which sign-off's routing check then failed (lde_engine_signoff_9).
   set check_dir $route_dir/check
   file delete -force $check_dir
   file mkdir $check_dir
@@ -715,9 +715,9 @@ if {![dict size $rerouted]} {
   if {[dict size $tiles] != [llength $reports] || [dict size $tiles] != [llength $before_reports]} {
     utl::error FLW 939 "eco: the rule check wrote no report for some of the [dict size $tiles] boxes"
   }
-  set kinds [rule_kinds $before_reports]
-  puts "eco: types that the rule check finds before the ECO, in the same boxes: [lsort [dict keys $kinds]]"
-  retry_held_nets $reports $rerouted "rule check, [dict size $tiles] boxes in $check_dir" $kinds
+  set before [rule_entries $before_reports]
+  puts "eco: [dict size $before] violations that the rule check finds before the ECO, in the same boxes"
+  retry_held_nets $reports $rerouted "rule check, [dict size $tiles] boxes in $check_dir" $before
 }
 
 # Every net with two pins or more has wiring again
