@@ -106,3 +106,51 @@ instead of a second run of 30 minutes that would write the same database, and th
 on it (``lde_engine_route_8_eco``). The flow SDC's input budget keeps about 60 ps more margin than
 sign-off's at the fill stream (-89.7 against -28.3 ps before the ECO), so its setup figure is no
 sign-off result.
+
+Sign-off's reading of that database, and a second run at 18 ps
+---------------------------------------------------------------
+
+``signoff run signoff/lde_engine.toml --only slack,clocks,electrical`` on it (the final stage's
+database, ``/var/cache/lde-scratch/so5h``): clocks pass (port skew 39.1 ps, 47.15 allowed); hold passes in every mode and corner, and
+the fill stream's inputs meet setup (they missed by 28.3 ps, and hold inside the fill distributor
+by 13.7 ps, on the router's database in ``lde_engine_signoff_8``); func setup misses by 12.0 ps at
+SS on 6 endpoints, ``u_fill_dist.fill_data[105]`` into ``u_shard6/fill_data[105]``, whose path
+carries ``hold24785`` (31.6 ps at SS), a buffer of this ECO's hold step; electrical unchanged (the
+nine pins). The flow's SDC keeps 33 ps of hold uncertainty at the shards' clock pins against
+sign-off's 8, sized for the global route's estimates; ``flow/lde_engine/eco.sdc`` sets 18 ps for
+the ECO session (10 ps kept for flat timing across a shard's edge). The full sign-off of this
+database is ``lde_engine_signoff_9``: its routing check fails on 22 corner spacings (M2, M3)
+between rerouted and held nets.
+
+Second run, commit 0846975 (``make engine-final NUM_CORES=8``):
+
+::
+
+    eco: constraints added from flow/lde_engine/eco.sdc
+    [INFO RSZ-0046] Found 22 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    eco: 85 cells new, moved or resized, 0 of them swapped in place
+    eco: routing of 142 nets took 358 s
+    eco: 0 routing violations after detailed routing
+    eco: 0 violations at the rerouted nets, 0 in all (rule check, 21 boxes)
+    eco: timing after, corner slow: setup -46.61 at u_fill_dist.main_user[3]/D (flow SDC)
+    eco: timing after, corner fast: no hold violation (flow SDC with the 18 ps)
+
+``signoff run ... --only slack,clocks`` on its final database (``/var/cache/lde-scratch/so5i``):
+hold passes everywhere, func setup misses by 9.2 ps at SS on 3 endpoints,
+``u_fill_dist.fill_data[114]`` into ``u_shard6/fill_data[114]``; that path carries no buffer of
+the ECO (two hold buffers of the flow, then the repeaters of the fill bus, 99.6 ps in the last
+repeater's wire to the pin). The cause of its loss against the router's database was not traced.
+
+The rule check's filter. Its 37 uncounted corner spacings in the first run of this section
+included the 22 that sign-off found, because the filter left out every violation of a type that the
+check had also found before the ECO. eco.tcl now leaves out only a violation found before with the
+same type, nets and box. Replayed in tclsh on the reports of the second run (its 21 boxes after and
+before the ECO), it counts 16 violations at rerouted nets: 11 with a held net, which the next
+attempt would reroute, and 5 among rerouted nets alone (end-of-line keep-out and spacing on M3 at
+``eco_clkpad_leaf_37_net``, corner spacings such as ``clknet_leaf_9__18920_`` against
+``clknet_1_0_0__18920_``), which stop the ECO with FLW-938; the reports compared with themselves
+count none. The ECO was not run again with the new filter. The held router reports 0 violations
+where the check on the database finds these, so the held session's wiring still misses rules that
+only the whole database shows; that is the ECO's open problem, and the engine's ECO is off by
+default until it is solved.
