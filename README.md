@@ -11,15 +11,19 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 The design is **not signed off**. The shard's seventh layout (`lde_shard_route_7`, on the outline
 fixed at RTL freeze) passes its full sign-off run: `lde_shard_signoff_7` gives SIGNOFF PASS at
-commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners. The engine's eighth
+commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners, and a clean clone's
+`make signoff` rebuilt that layout byte for byte (`runs/lde_release_1.rst`). The engine's eighth
 layout (`lde_engine_route_8`, the default flow at 6102be4 on the views of that shard) routes clean,
 and its full sign-off `lde_engine_signoff_8` passes 26 checks, clocks and exceptions among them. It
 misses setup at the fill stream by 28.3 ps (SS) and hold inside the fill distributor by 13.7 ps
 (FF), with one cause: the fill stream's far clock leaves run earlier on the routed wire than on the
-estimates that the flow's clock balance and hold repair use. Nine spine pins miss the slew limit.
-The ECO stage that balances on the extracted wire has not yet written a database that passes its
-own checks. Every miss stands in `signoff/pending` with its figure and cause. The table of runs is
-`runs/runs.rst`.
+estimates that the flow's clock balance and hold repair use. Nine spine pins, each at the end of a
+net that crosses a shard, miss the slew limit. The ECO stage, off by default, balances those
+leaves and repairs hold on the extracted wire: on that layout it met hold in every mode and the
+fill stream's setup, leaving 9.2 ps of setup at three fill-bus paths into one shard
+(`lde_engine_eco_5`), but its rerouted wiring failed sign-off's routing check
+(`lde_engine_signoff_9`). Every miss stands in `signoff/pending` with its figure and cause. The
+table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
@@ -28,7 +32,7 @@ own checks. Every miss stands in `signoff/pending` with its figure and cause. Th
 | Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
 | Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_8` (full run on `lde_engine_route_8`, the default flow without the ECO, on the views of `lde_shard_route_7`): 26 checks pass, among them drc, lvs, gatesim, clocks and exceptions; slack and electrical are open; levels failed only because that run's build folder held no shard sign-off run, and passed when run again with it (`runs/lde_engine_signoff_8.txt`) | `signoff run signoff/lde_engine.toml --record` | fcfc07e |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_8`, func setup -28.3 ps at `s_axis_tdata[39]` (SS, 51 endpoints), hold -13.7 ps (FF) inside the fill distributor, the same path in every mode; the test modes' crossings are met | `lde_engine_signoff_8` | fcfc07e |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_8`, func setup -28.3 ps at `s_axis_tdata[39]` (SS, 51 endpoints), hold -13.7 ps (FF) inside the fill distributor, the same path in every mode; the test modes' crossings are met. With the ECO (off by default): hold met everywhere, setup -9.2 ps (SS, 3 endpoints into `u_shard6`), in a partial run whose database fails sign-off's routing check | `lde_engine_signoff_8`; `lde_engine_eco_5` (`signoff run --only slack,clocks`) | fcfc07e; 0846975 |
 | Flat timing across the hierarchy | closed | open: func setup -97 ps at `s_axis_tdata[39]` (SS), read against a mean clock arrival that counts the shards' registers; hold -13.7 ps (FF) on the fill-distributor path that sign-off also reports; the fill bus into the shards and the synchronizers' first stages are met | `make flat-timing` in `lde_engine_flat_8` (layout of `lde_engine_route_8`) | 6102be4 |
 | Clock latency at the registers (specification's budget) | 655 ps at SS | open: spine 894.5 ps, shards 931.5 ps (estimate) on `lde_engine_route_4` | `make clock-segments` in `lde_engine_clock_segments_4` | see runs.rst |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
@@ -56,39 +60,43 @@ segments, routing layers, floorplan targets, scan clocking, the shift simulation
 reports of both workloads, and the hand-off package (`make handoff`).
 
 This pass, with the runs that judged it:
-- The engine's eighth layout (`lde_engine_route_8`) carries the test-hold step over every crossing
-  between the fabric and the core and the design repair after the setup repair. In its full
-  sign-off (`lde_engine_signoff_8`) no crossing misses in the test modes (-29.0 ps before), no
-  shard pin misses the slew limit (34 pins before), and the port skew passes at 43.9 ps (47.15
-  allowed), so the clocks row left `signoff/pending`. `make check-shift-clocks`, `make
-  report-targets` and `make check-floorplan` pass on it (`runs/lde_engine_route_8_checks.txt`), and
-  flat timing reads the same hold path as sign-off (`lde_engine_flat_8`).
-- Clock arrivals of the port groups on the placement estimate, the global route's parasitics and
-  the extracted wire (`runs/lde_engine_clock_estimates_7b.rst`): both estimates put the fill
-  stream's far leaves after the mean, the routed wire 44 to 50 ps before it. The flow's hold
-  repair, which runs on those estimates, left eight hold buffers (about 270 ps at SS) on
-  `s_axis_tdata[39]`, the setup miss, and the registers that launch into `west_data` run early,
-  the hold miss (read from the worst paths; not traced register by register through the repair).
-- The ECO stage (`make engine-eco`, off by default): the supplies no longer enter the list of nets
-  to reroute (`lde_engine_eco_3`), the hold margin on the extracted wire is 4 ps
-  (`ENGINE_ECO_HOLD_MARGIN`), a net whose pins change by name is rerouted (an open at a clock
-  gate's input in `lde_engine_eco_4`), and its rule check now also reads the router's own wiring
-  before the ECO in the same boxes and counts only violation types not found there (143 such
-  findings on the clean wiring of `lde_engine_route_7b`), leaving the rest to sign-off's drc.
+- The engine's ECO on `lde_engine_route_8` (`runs/lde_engine_eco_5.rst`). Its clock step pads 63
+  leaf buffers of the fill stream's port groups on the extracted wire and now edits a unit's gate
+  only within about 3 ps of the skew limit (unit 0's gate and its 1,214 registers stay put). Its
+  hold step works against 18 ps of hold uncertainty at the shards' clock pins in place of the
+  flow's 33 (`flow/lde_engine/eco.sdc`), so that it no longer pads fill-bus paths that sign-off
+  reads short of setup. Sign-off's partial runs on its databases: hold met in every mode and
+  corner, the fill stream's setup met, clocks pass (port skew 39.1 ps), setup -9.2 ps at three
+  fill-bus paths into `u_shard6`.
+- Found and fixed on those runs: nets that lose their wiring at the incremental global route
+  while keeping their pins (15 shard fill inputs in `lde_engine_eco_4`, 3 here) are now rerouted,
+  and the ECO stops (FLW-936) if any net is left without wiring; the rule check now leaves out
+  only violations that it also found before the ECO, the same type, nets and box, and no longer
+  whole types, which had let 22 corner spacings through to sign-off's routing check
+  (`lde_engine_signoff_9`).
+- The slew step failed on the nine shard-crossing spine nets: its buffers cannot stand over a
+  shard and were legalized into the channels beside the repeaters already there, and the held
+  routing session, whose global route does not see the held wiring, put the 188 um pieces on M2
+  and M3 (793 ps against 461 before). It is left out of the default steps.
+- A clean clone's `make signoff` rebuilt the shard byte for byte and passed 16 of its checks
+  before it was ended to free memory (`runs/lde_release_1.rst`).
 
 Open, each with its reason (`signoff/pending` holds the rows):
-- Engine slack: fill-stream setup -28.3 ps and fill-distributor hold -13.7 ps on
-  `lde_engine_route_8`, both from the clock estimate at the fill stream's far leaves. The ECO's
-  clock step balances that group on the extracted wire; its last run (`lde_engine_eco_4`) was ended
-  on an open it had made (now fixed) and on 6 slew violations that its slew step left.
-- Engine electrical: nine spine pins at the end of 225 to 271 um single-load nets between the
-  design repair's repeaters, worst 460.9 ps against 320.
+- Engine slack: fill-stream setup -28.3 ps and fill-distributor hold -13.7 ps on the default
+  flow's `lde_engine_route_8`. The ECO closes hold and the fill stream, leaves -9.2 ps into
+  `u_shard6`, and is off by default: the held routing session leaves rule violations that only the
+  whole database shows (5 among its own rerouted nets on the last run's reports), so its wiring
+  does not yet pass sign-off's routing check.
+- Engine electrical: nine spine pins at the end of 196 to 272 um nets that cross the top row of
+  shards, worst 460.9 ps against 320; the fix is a buffer at each net's turn into the channel with
+  the crossing on M6 and M7, or a bound on the global route's design repair for such crossings.
 - Flat timing: setup -97 ps at the fill stream against a mean arrival that counts the shards'
-  registers, and the hold path above.
+  registers, which run after the spine's, and the hold path above.
 - The clock latency budget: no tree is built to it yet.
 - An order error while an output beat waits withdraws the beat without a handshake
   (*Thrift-LDE interface*, Where requests meet); the RTL is frozen.
-- Release 1.0 is not made: it needs one `make signoff` from a clean checkout of both levels.
+- Release 1.0 is not made: it needs one `make signoff` from a clean checkout of both levels that
+  signs off.
 
 ## RTL freeze
 
@@ -152,7 +160,9 @@ Beyond CI (`make help` lists them all):
   power-reports` (static drop of both levels in the decode and shift workloads at 1.25 times their
   power, idle power and gated flops, with excerpts and drop maps in `runs/`), `make clock-segments`
   (clock arrival at each segment boundary of the routed levels).
-- `make shard-eco-stage SHARD_SKIP_ECO=0` runs the ECO on the routed shard (off by default), and
+- `make shard-eco-stage SHARD_SKIP_ECO=0` and `make engine-final ENGINE_SKIP_ECO=0` run the ECO
+  on the routed level (off by default; the engine's steps are `ENGINE_ECO_STEPS`, its first
+  attempt's retry list `flow/lde_engine/eco_retry_nets.txt`, see `runs/lde_engine_eco_5.rst`), and
   `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default, see
   `runs/lde_engine_route_6.rst`).
 
