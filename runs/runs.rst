@@ -484,6 +484,50 @@ lde_engine
      - not run
      - 0 (router); 0 counted (rule check)
      - not read
+   * - ECO with a slew step on ``lde_engine_route_8``, seven starts (``lde_engine_eco_5.rst``)
+     - last start: held route clean on the second attempt, database written, stopped by FLW-946
+       (8 slew violations, worst 793 ps at the new buffers' pieces on M2 and M3)
+     - -120.95 after (ECO's extraction, flow SDC, a scan input)
+     - not read
+     - -0.91 (FF) after (flow SDC)
+     - not run
+     - 0 (router); 0 counted (rule check)
+     - not read
+   * - ECO ``portclocks hold`` on ``lde_engine_route_8`` (``lde_engine_eco_5.rst``), then final;
+       sign-off's partial run and full run ``lde_engine_signoff_9``
+     - database written (350 cells changed, 248 hold buffers); sign-off: hold met, clocks pass,
+       routing fails (22 corner spacings between rerouted and held nets)
+     - -12.0 (sign-off, SS, 6 endpoints into ``u_shard6``)
+     - -36.7 (sign-off)
+     - met (sign-off, every mode and corner)
+     - not run
+     - 0 (router); 22 in sign-off's routing check
+     - not read
+   * - ECO at 18 ps hold uncertainty at the shard pins (``lde_engine_eco_5.rst``), then final;
+       sign-off's partial run (slack, clocks)
+     - database written (85 cells changed, 22 hold buffers, 142 nets rerouted); its rule check's
+       reports, replayed with the filter by identity, count 16 violations
+     - -9.2 (sign-off, SS, 3 endpoints into ``u_shard6``)
+     - -23.6 (sign-off)
+     - met (sign-off)
+     - not run
+     - 0 (router); 16 counted on replay, not run
+     - not read
+
+Release runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Reached
+     - Result
+   * - ``lde_release_1.rst``: ``make signoff`` from a clean clone, empty build folder
+     - 4d2eaea
+     - the shard to GDS, and 16 checks of its sign-off; ended for memory
+     - the shard's databases byte for byte those of ``lde_shard_route_7``; no verdict
 
 RTL changes after the freeze
 ----------------------------
