@@ -281,20 +281,23 @@ eighth layout, the default flow on that shard's views, was signed off in full as
        buffers, about 270 ps at SS
      - ``lde_engine_signoff_8``
      - open: the flow's clock estimates put the fill stream's far leaves after the mean, the
-       routed wire before it (``lde_engine_clock_estimates_7b``)
+       routed wire before it (``lde_engine_clock_estimates_7b``). The ECO stage (off by default)
+       met it, leaving -9.2 ps at SS on 3 fill-bus paths into ``u_shard6``, on a database that
+       fails sign-off's routing check (``lde_engine_eco_5``, ``lde_engine_signoff_9``)
    * - Engine hold, every mode
      - -13.7 ps at FF inside the fill distributor, ``main_data[245]`` to ``west_data[245]`` (100
        endpoints); the test modes' crossings pass
      - ``lde_engine_signoff_8``
-     - open, same cause
+     - open, same cause; met with the ECO (``lde_engine_eco_5``)
    * - Engine port skew
      - 43.9 ps at SS (47.15 allowed)
      - ``lde_engine_signoff_8``
      - closed
    * - Engine slew
-     - 9 spine pins at the inputs of long-wire buffers, worst 460.9 ps (320 allowed); no shard pin
+     - 9 spine pins at the ends of nets that cross the top row of shards (196 to 272 um), worst
+       460.9 ps (320 allowed); no shard pin
      - ``lde_engine_signoff_8``
-     - the spine pins are open
+     - open; the ECO's slew step made them worse (``lde_engine_eco_5``)
    * - Engine levels
      - passes with the shard's own run in the build folder (``lde_engine_signoff_7``; run again
        with ``--only levels`` for ``lde_engine_signoff_8``)
