@@ -154,3 +154,13 @@ count none. The ECO was not run again with the new filter. The held router repor
 where the check on the database finds these, so the held session's wiring still misses rules that
 only the whole database shows; that is the ECO's open problem, and the engine's ECO is off by
 default until it is solved.
+
+One of the counted violations read in the DEFs of the second run: the corner spacing on M3 between
+``_02097_`` (rerouted) and ``fill_data[201]`` (held) at (152.622, 212.045) um. The held net's wire
+there is an M3 path ending at y = 212.031 um, width 18 nm, in ``eco_in.def``; ``eco_held.def`` holds
+it as the rectangle (152.604, 208.656) to (152.622, 212.040) um, the same shape with the half-width
+extension. So the shape was in the held session, and the router there placed ``_02097_``'s corner
+18 nm by 8 nm from it: it keeps the spacing rules that it applies between its own nets, not corner
+spacing, against special nets' shapes (as ``lde_engine_eco_3`` found on M2). Widening the held
+shapes by the corner spacing, or holding the other nets in another form, is the next thing to try;
+neither was run.
