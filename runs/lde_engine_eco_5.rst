@@ -137,7 +137,8 @@ Second run, commit 0846975 (``make engine-final NUM_CORES=8``):
     eco: timing after, corner fast: no hold violation (flow SDC with the 18 ps)
 
 ``signoff run ... --only slack,clocks`` on its final database (``/var/cache/lde-scratch/so5i``):
-hold passes everywhere, func setup misses by 9.2 ps at SS on 3 endpoints,
+clocks pass (port skew 38.8 ps at SS), hold passes everywhere (worst +3.3 ps), func setup misses
+by 9.2 ps at SS on 3 endpoints,
 ``u_fill_dist.fill_data[114]`` into ``u_shard6/fill_data[114]``; that path carries no buffer of
 the ECO (two hold buffers of the flow, then the repeaters of the fill bus, 99.6 ps in the last
 repeater's wire to the pin). The cause of its loss against the router's database was not traced.
