@@ -307,7 +307,7 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 # still missed. The engine's clock buffers are held. The router's database goes on unchanged by
 # default; ENGINE_SKIP_ECO=0 runs the ECO. On lde_engine_route_8 the ECO met hold in every mode
 # and took the fill stream's setup from -28.3 ps to a pass, leaving -9.2 ps at three fill-bus
-# paths into u_shard6 (lde_engine_eco_5), but its wiring broke sign-off's routing check (corner
+# paths into u_shard6 (lde_engine_eco_5), but its wiring broke sign-off's routing and drc checks (corner
 # spacings between rerouted and held nets, lde_engine_signoff_9), and with its rule check counting
 # each violation, it finds 5 among its own rerouted nets that it cannot yet mend. portclocks pads the port groups' gates on the
 # extracted wire (flow/lde_engine/eco_clock.tcl); shardclocks, on request, moves the shard pins to

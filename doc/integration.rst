@@ -283,7 +283,7 @@ eighth layout, the default flow on that shard's views, was signed off in full as
      - open: the flow's clock estimates put the fill stream's far leaves after the mean, the
        routed wire before it (``lde_engine_clock_estimates_7b``). The ECO stage (off by default)
        met it, leaving -9.2 ps at SS on 3 fill-bus paths into ``u_shard6``, on a database that
-       fails sign-off's routing check (``lde_engine_eco_5``, ``lde_engine_signoff_9``)
+       fails sign-off's routing and drc checks (``lde_engine_eco_5``, ``lde_engine_signoff_9``)
    * - Engine hold, every mode
      - -13.7 ps at FF inside the fill distributor, ``main_data[245]`` to ``west_data[245]`` (100
        endpoints); the test modes' crossings pass

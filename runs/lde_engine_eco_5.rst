@@ -119,7 +119,7 @@ carries ``hold24785`` (31.6 ps at SS), a buffer of this ECO's hold step; electri
 nine pins). The flow's SDC keeps 33 ps of hold uncertainty at the shards' clock pins against
 sign-off's 8, sized for the global route's estimates; ``flow/lde_engine/eco.sdc`` sets 18 ps for
 the ECO session (10 ps kept for flat timing across a shard's edge). The full sign-off of this
-database is ``lde_engine_signoff_9``: its routing check fails on 22 corner spacings (M2, M3)
+database is ``lde_engine_signoff_9``: its routing and drc checks fail on 22 corner spacings (M2, M3)
 between rerouted and held nets.
 
 Second run, commit 0846975 (``make engine-final NUM_CORES=8``):

@@ -496,12 +496,12 @@ lde_engine
    * - ECO ``portclocks hold`` on ``lde_engine_route_8`` (``lde_engine_eco_5.rst``), then final;
        sign-off's partial run and full run ``lde_engine_signoff_9``
      - database written (350 cells changed, 248 hold buffers); sign-off: hold met, clocks pass,
-       routing fails (22 corner spacings between rerouted and held nets)
+       routing and drc fail (22 corner spacings between rerouted and held nets)
      - -12.0 (sign-off, SS, 6 endpoints into ``u_shard6``)
      - -36.7 (sign-off)
      - met (sign-off, every mode and corner)
      - not run
-     - 0 (router); 22 in sign-off's routing check
+     - 0 (router); 22 corner spacings in sign-off's routing and drc checks
      - not read
    * - ECO at 18 ps hold uncertainty at the shard pins (``lde_engine_eco_5.rst``), then final;
        sign-off's partial run (slack, clocks)

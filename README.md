@@ -21,7 +21,7 @@ estimates that the flow's clock balance and hold repair use. Nine spine pins, ea
 net that crosses a shard, miss the slew limit. The ECO stage, off by default, balances those
 leaves and repairs hold on the extracted wire: on that layout it met hold in every mode and the
 fill stream's setup, leaving 9.2 ps of setup at three fill-bus paths into one shard
-(`lde_engine_eco_5`), but its rerouted wiring failed sign-off's routing check
+(`lde_engine_eco_5`), but its rerouted wiring failed sign-off's routing and drc checks
 (`lde_engine_signoff_9`). Every miss stands in `signoff/pending` with its figure and cause. The
 table of runs is `runs/runs.rst`.
 
@@ -30,9 +30,9 @@ table of runs is `runs/runs.rst`.
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
-| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_8` (full run on `lde_engine_route_8`, the default flow without the ECO, on the views of `lde_shard_route_7`): 26 checks pass, among them drc, lvs, gatesim, clocks and exceptions; slack and electrical are open; levels failed only because that run's build folder held no shard sign-off run, and passed when run again with it (`runs/lde_engine_signoff_8.txt`) | `signoff run signoff/lde_engine.toml --record` | fcfc07e |
+| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_8` (full run on `lde_engine_route_8`, the default flow without the ECO, on the views of `lde_shard_route_7`): 26 checks pass, among them drc, lvs, gatesim, clocks and exceptions; slack and electrical are open; levels failed only because that run's build folder held no shard sign-off run, and passed when run again with it (`runs/lde_engine_signoff_8.txt`). On the ECO's database (`lde_engine_signoff_9`): SIGNOFF FAIL, 25 checks pass, hold met, routing and drc fail on 22 corner spacings, setup -12.0 ps, the same nine slew pins | `signoff run signoff/lde_engine.toml --record` | fcfc07e; 0846975 |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_8`, func setup -28.3 ps at `s_axis_tdata[39]` (SS, 51 endpoints), hold -13.7 ps (FF) inside the fill distributor, the same path in every mode; the test modes' crossings are met. With the ECO (off by default): hold met everywhere, setup -9.2 ps (SS, 3 endpoints into `u_shard6`), in a partial run whose database fails sign-off's routing check | `lde_engine_signoff_8`; `lde_engine_eco_5` (`signoff run --only slack,clocks`) | fcfc07e; 0846975 |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_8`, func setup -28.3 ps at `s_axis_tdata[39]` (SS, 51 endpoints), hold -13.7 ps (FF) inside the fill distributor, the same path in every mode; the test modes' crossings are met. With the ECO (off by default): hold met everywhere, setup -9.2 ps (SS, 3 endpoints into `u_shard6`), in a partial run whose database fails sign-off's routing and drc checks | `lde_engine_signoff_8`; `lde_engine_eco_5` (`signoff run --only slack,clocks`) | fcfc07e; 0846975 |
 | Flat timing across the hierarchy | closed | open: func setup -97 ps at `s_axis_tdata[39]` (SS), read against a mean clock arrival that counts the shards' registers; hold -13.7 ps (FF) on the fill-distributor path that sign-off also reports; the fill bus into the shards and the synchronizers' first stages are met | `make flat-timing` in `lde_engine_flat_8` (layout of `lde_engine_route_8`) | 6102be4 |
 | Clock latency at the registers (specification's budget) | 655 ps at SS | open: spine 894.5 ps, shards 931.5 ps (estimate) on `lde_engine_route_4` | `make clock-segments` in `lde_engine_clock_segments_4` | see runs.rst |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
@@ -72,7 +72,7 @@ This pass, with the runs that judged it:
   while keeping their pins (15 shard fill inputs in `lde_engine_eco_4`, 3 here) are now rerouted,
   and the ECO stops (FLW-936) if any net is left without wiring; the rule check now leaves out
   only violations that it also found before the ECO, the same type, nets and box, and no longer
-  whole types, which had let 22 corner spacings through to sign-off's routing check
+  whole types, which had let 22 corner spacings through to sign-off's routing and drc checks
   (`lde_engine_signoff_9`).
 - The slew step failed on the nine shard-crossing spine nets: its buffers cannot stand over a
   shard and were legalized into the channels beside the repeaters already there, and the held
@@ -86,7 +86,7 @@ Open, each with its reason (`signoff/pending` holds the rows):
   flow's `lde_engine_route_8`. The ECO closes hold and the fill stream, leaves -9.2 ps into
   `u_shard6`, and is off by default: the held routing session leaves rule violations that only the
   whole database shows (5 among its own rerouted nets on the last run's reports), so its wiring
-  does not yet pass sign-off's routing check.
+  does not yet pass sign-off's routing and drc checks.
 - Engine electrical: nine spine pins at the end of 196 to 272 um nets that cross the top row of
   shards, worst 460.9 ps against 320; the fix is a buffer at each net's turn into the channel with
   the crossing on M6 and M7, or a bound on the global route's design repair for such crossings.
