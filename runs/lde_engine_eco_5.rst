@@ -101,7 +101,7 @@ The held route was clean on the first attempt, and the fill-input nets without w
 list this time (eco.tcl of 8dbf88b). The run then stopped with FLW-946 on the nine slew
 violations that it had not been asked to repair. Commit 3c67ebb made that check apply only when
 the slew step runs; it comes after the database is written, so the database was kept: the ECO's
-done mark was set to the new key by hand (``make .../keys/eco.key``, then a copy to ``eco.done``)
+done mark was set to the new key directly (``make .../keys/eco.key``, then a copy to ``eco.done``)
 instead of a second run of 30 minutes that would write the same database, and the final stage ran
 on it (``lde_engine_route_8_eco``). The flow SDC's input budget keeps about 60 ps more margin than
 sign-off's at the fill stream (-89.7 against -28.3 ps before the ECO), so its setup figure is no

@@ -3,7 +3,7 @@ Release run 1: make signoff from a clean clone (ended during the shard's sign-of
 
 Run: a clean clone of commit 4d2eaea with an empty ``build`` folder (a link to a new folder under
 ``/var/cache``), ``nice -n 10 make signoff`` at the default ``NUM_CORES=8``, beside the engine's
-ECO runs. Started at 05:12 and ended at 08:36 by hand, when the machine's free memory fell to 1 GB
+ECO runs. Started at 05:12 and stopped at 08:36, when the machine's free memory fell to 1 GB
 with the engine's full sign-off and an ECO routing session beside it; no check had failed.
 
 What it built and compared, from the clone's build folder (``lde_shard`` only):
