@@ -330,16 +330,20 @@ module lde_page_buf
 
 `ifndef SYNTHESIS
   // Checks start with the first reset: a gate-level run starts from random register states, and
-  // the engine's reset synchronizer reaches this unit only a few cycles later
+  // the engine's reset synchronizer reaches this unit only a few cycles later. Scan shift leaves
+  // the state arbitrary, so a shift edge turns the checks off until the next reset, which the
+  // return to function applies (the integration notes, Test access).
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (!rst_n)
       checks_on <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on)
+    if (rst_n && checks_on && !scan_en)
       assert (!collision) else $error("lde_page_buf: two requests on one SRAM in one cycle");
   end
 `endif

@@ -118,6 +118,7 @@ module lde_shard
   lde_shard_ctrl u_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_op             (cmd_op),
     .cmd_arg            (cmd_arg[7:0]),
@@ -249,17 +250,21 @@ module lde_shard
 
 `ifndef SYNTHESIS
   // Checks start with the first reset: a gate-level run starts from random register states, and
-  // the engine's reset synchronizer reaches this unit only a few cycles later
+  // the engine's reset synchronizer reaches this unit only a few cycles later. Scan shift leaves
+  // the state arbitrary, so a shift edge turns the checks off until the next reset, which the
+  // return to function applies (the integration notes, Test access).
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (!rst_n)
       checks_on <= 1'b1;
   end
 
   // Protocol errors have no shard port, so they stop simulation here
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on)
+    if (rst_n && checks_on && !scan_en)
       assert (!(page_error || pair_error || ring_error)) else $error("lde_shard: protocol error (page %0d, pair %0d, ring %0d)", page_error, pair_error, ring_error);
   end
 `endif

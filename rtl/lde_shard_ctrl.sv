@@ -8,6 +8,8 @@ module lde_shard_ctrl
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  // Scan shift enable, read only by the simulation checks
+  input  logic                       scan_en,
 
   input  logic                       cmd_valid,
   input  logic [3:0]                 cmd_op,
@@ -389,17 +391,21 @@ module lde_shard_ctrl
 
 `ifndef SYNTHESIS
   // Checks start with the first reset: a gate-level run starts from random register states, and
-  // the engine's reset synchronizer reaches this unit only a few cycles later
+  // the engine's reset synchronizer reaches this unit only a few cycles later. Scan shift leaves
+  // the state arbitrary, so a shift edge turns the checks off until the next reset, which the
+  // return to function applies (the integration notes, Test access).
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (!rst_n)
       checks_on <= 1'b1;
   end
 
   // The pair of a value token must be buffered before its first update
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on)
+    if (rst_n && checks_on && !scan_en)
       assert (!update_valid || pair_available) else $error("lde_shard_ctrl: value update without a pair");
   end
 `endif
