@@ -66,16 +66,18 @@ tuser   Kind   Beats
 ``tlast`` is high on exactly the last beat of each packet. The packet order of a step is given in
 *Thrift-LDE specification*, Decode step. For example, a resident step of N = 256 and H = 2 sends
 the query (16 beats) and W_UV (1,024) of head 0, pages 0 and 1 (2,048 each), and then the query and
-W_UV of head 1, 6,176 beats in all. Beats offered while no step is active wait, with
-``s_axis_tready`` low.
+W_UV of head 1, 6,176 beats in all. While no step runs, ``s_axis_tready`` is low and no beat is
+taken, except in the error state. At most two beats offered after the last packet of a step are taken,
+and they wait for the next step.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Only aligned word accesses (``ahb_hsize`` = 2, address
 bits [1:0] zero) are accepted. A byte, halfword or misaligned access gets an ERROR response and
-changes nothing. Other addresses read 0 and ignore writes, with an OKAY response. An access with an
-OKAY response has no wait state, unless it starts in the first cycle after a fabric reset.
+changes nothing. Other addresses read 0 and ignore writes, with an OKAY response, and so do the bits
+that no table lists (CTRL [31:2] and STATUS [31:6]). An access with an OKAY response has no wait
+state, unless it starts in the first cycle after a fabric reset.
 
 =======  =================  ======  ============================================================
 Offset   Name               Access  Fields
@@ -88,8 +90,10 @@ Offset   Name               Access  Fields
 0x010    CMD                WO      command word, pushed into the command FIFO; reads return 0
 0x014    STEP_COUNT         RO      steps completed since the last core reset, wraps at 2^32
 0x018    PERF_LOGITS        RO      logits that entered the softmax in the last step
-0x01C    PERF_LOGIT_CYCLES  RO      cycles of the last step's logit passes, from the first to the
-                                    last logit slot of each head, less the cycles frozen at a page
+0x01C    PERF_LOGIT_CYCLES  RO      cycles of the last step's logit passes, from the start of the
+                                    first logit slot of each head to the start of its last, less
+                                    the cycles frozen at a page, so 8(N - 1) per head as built
+                                    and 0 for N = 1
 0x020    PERF_FILL_WAIT     RO      cycles of the last step in which the sequencer waited for a
                                     query, W_UV slice or page to load
 0x024    PERF_HEAD_CYCLES   RO      cycles of the last step, from its start to its last output beat
@@ -111,6 +115,58 @@ CMD_REFUSED) and IRQ_ERROR_EN) one hclk cycle later. STEP_COUNT and the PERF reg
 in the core clock and copied to the fabric side when a step ends, one hclk cycle before STEP_DONE
 is set there, so a read during a step returns the previous step's values. All of them read 0 after
 either reset. An aborted step copies nothing.
+
+Status timing
+~~~~~~~~~~~~~
+
+The core's status reaches the fabric side through two-flop synchronizers, and its events through the
+request and acknowledge handshake of the status crossing. At the rated clocks (943 ps and 2.0 ns) each
+change below happens at a rising hclk edge in the range given, counted from the event, and a read
+whose data phase follows that edge returns it. The lower figure holds when every synchronizer resolves
+at its first edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Event
+     - Change
+     - hclk edges
+   * - STEP popped from the command FIFO
+     - STEP_ACTIVE rises
+     - 2 to 4
+   * - Handshake of a step's last output beat
+     - STEP_ACTIVE falls
+     - 2 to 4
+   * - Handshake of a step's last output beat
+     - STEP_COUNT and the PERF registers copied
+     - 4 to 6
+   * - Handshake of a step's last output beat
+     - STEP_DONE set
+     - 5 to 7
+   * - Beat out of order at the head of the edge buffer (Where requests meet, Fill stream)
+     - STEP_ACTIVE falls
+     - 3 to 5
+   * - Beat out of order at the head of the edge buffer
+     - ORDER_ERROR set
+     - 5 to 7
+   * - Command popped from a full FIFO
+     - CMD_FULL falls
+     - 2 to 3
+   * - ``rst_n`` falls
+     - CORE_RESET rises
+     - 3 to 4
+   * - ``rst_n`` rises
+     - CORE_RESET falls
+     - 4 to 7
+   * - ``hresetn`` rises while a step runs
+     - STEP_ACTIVE reads 1 again
+     - 3 to 5
+
+After ``hresetn`` rises, accesses complete from the second or third edge (Where requests meet,
+Resets), and STEP_ACTIVE reads 0 until the edge above even while a step runs. CORE_RESET follows
+``rst_n`` alone and is not cleared by ``hresetn``, so it reads the core's state from the first access
+after a fabric reset.
 
 Command word
 ~~~~~~~~~~~~
@@ -166,10 +222,12 @@ Register port
    * - Write to a read-only register or an unused address
      - Ignored, OKAY.
    * - CMD write with the FIFO full
-     - ERROR response, CMD_REFUSED set, FIFO unchanged. CMD_FULL trails a pop by about two cycles,
-       so a write made once CMD_FULL reads 0 is accepted.
+     - ERROR response, CMD_REFUSED set, FIFO unchanged. CMD_REFUSED is set at the end of the
+       response's first cycle, so a STATUS read after the write shows it. With IRQ_ERROR_EN set,
+       ``ahb_irq`` rises at the edge that ends the response. CMD_FULL trails a pop (Status timing), so a write made
+       once CMD_FULL reads 0 is accepted.
    * - CMD write while the core is in reset
-     - ERROR response, CMD_REFUSED set.
+     - ERROR response, CMD_REFUSED set as for a full FIFO.
    * - Other register access while the core is in reset
      - Served normally. STATUS.CORE_RESET reads 1, and STEP_COUNT and the PERF registers read 0.
 
@@ -189,14 +247,18 @@ Commands
      - It can stay 1 from one step into the next, since the core is idle for one clk cycle only.
        Software counts steps by STEP_DONE or STEP_COUNT.
    * - STEP_ACTIVE and STEP_DONE at the end of a step
-     - STEP_ACTIVE falls a few cycles before STEP_DONE is set, so a poll can see both at 0.
-       Software waits for STEP_DONE.
+     - STEP_ACTIVE falls at least one cycle before STEP_DONE is set (Status timing), so a poll
+       can see both at 0. Software waits for STEP_DONE.
    * - CLEAR written during a step
      - It waits in the FIFO behind the step. If the step ends normally, CLEAR is popped and has
        no effect. If the step is aborted by an order error, CLEAR is popped at once and ends the
        error state, and the commands queued before it are discarded.
    * - Command popped in the error state
      - Discarded, unless it is a CLEAR.
+   * - STEP_ACTIVE and ORDER_ERROR at an abort
+     - STEP_ACTIVE falls two cycles before ORDER_ERROR is set, and at least one when the two
+       synchronizers resolve differently. So once a poll has seen ORDER_ERROR, STEP_ACTIVE reads 1
+       only for a later step.
    * - ORDER_ERROR in STATUS against the CLEAR command
      - The order is free. The W1C write clears the flag and ``ahb_irq``, and CLEAR ends the core's
        error state. Each needs its own request.
@@ -223,11 +285,18 @@ Fill stream
    * - Packet for a buffer still in use
      - The engine takes at most two beats of it into its edge buffer and then holds
        ``s_axis_tready`` low until the buffer is free. No beat is lost or reordered.
-   * - Beats offered while no step runs, or after the last packet of a step
+   * - Beat out of order
+     - A beat is checked when it reaches the head of the edge buffer, and a bad beat aborts the
+       step there. A bad beat that waits behind a beat held for a busy buffer is found only when
+       that beat moves on, so the abort can come well after the bad beat was taken.
+   * - Beats offered while no step runs
+     - None is taken, and ``s_axis_tready`` stays low. The error state is the exception below.
+   * - Beats offered after the last packet of a step
      - At most two are taken, and they wait for the next step. ``s_axis_tready`` is low otherwise.
    * - Beats offered in the error state
      - ``s_axis_tready`` is high and every beat is dropped until the core pops CLEAR. After that,
-       ``s_axis_tready`` stays low until the next step runs.
+       ``s_axis_tready`` stays low until the next step runs. A dropped beat is not checked, so it
+       never sets ORDER_ERROR again after a W1C write has cleared it.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -245,6 +314,10 @@ Output stream
      - The step is aborted and the output unit is emptied. The waiting beat is withdrawn, with
        ``m_axis_tvalid`` falling without a handshake, and the rest of its head is not sent. This
        is the only case outside reset in which valid falls before ready.
+   * - Outputs of an aborted step
+     - The beats sent are a prefix of the step's outputs, and its length is free. Since a bad beat
+       can be found late (Fill stream), a head whose outputs were already computed can still lose
+       any of its beats, its last included.
 
 Resets
 ~~~~~~

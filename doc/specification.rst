@@ -85,8 +85,10 @@ below 2^40 in magnitude. The shard's partial is then
 
 where sat32 clamps to [-2^31, 2^31 - 1]. The two formats differ because one 32-bit format cannot serve
 both passes. A full-range logit is 512 * 448 * 448, about 1.0e8, which needs 27 integer bits, while a
-head output of 0.03 needs many fraction bits. Logits beyond +-2^23 saturate. Saturation keeps the order
-of the logits, so the best-matching token keeps the largest weight.
+head output of 0.03 needs many fraction bits. Logits beyond +-2^23 saturate. The order of the logits is
+kept only while no partial and no ring sum saturates, because the ring saturates at every hop (Ring). A
+token with a large dot product whose partials change sign can then end below a weakly matching token and
+get the zero weight.
 
 Ring
 ~~~~
@@ -175,23 +177,26 @@ ORDER_ERROR, aborts the step, and discards every beat on the stream until softwa
 Step time
 ~~~~~~~~~
 
-The time per head has three regimes. The figures use D = 15, 4-cycle slots, and about 45 cycles of ring
-and softmax latency.
+The time per head, in clk cycles, has three regimes. A slot is 4 cycles with 16 lanes and 8 cycles with
+the built 8 lanes, and D is 15.
 
-============================  ==================================  ========================================
-Regime                        Bound                               Cycles per head
-============================  ==================================  ========================================
-Resident, N below about 180   fill of W_UV and query              1,040 (1,024 + 16 beats)
-Resident, about 180 to 256    compute                             about 4N + 4D + 300
-Streamed, N above 256         fill of pages, W_UV and query       about 16N + 1,040
-============================  ==================================  ========================================
+========================  ==============================  ======================  ==========================
+Regime                    Bound                           16 lanes                8 lanes, as built
+========================  ==============================  ======================  ==========================
+Resident, small N         fill of W_UV and query          1,040 up to N = 170     1,040 up to about N = 43
+Resident, larger N        compute                         about 4N + 4D + 300     8N + 698 from there to 256
+Streamed, N above 256     fill of pages, W_UV and query   about 16N + 1,040       about 16N + 1,040
+========================  ==============================  ======================  ==========================
 
-In the resident regime a head spends 4N cycles in its logit pass, 4D more until the value pass ends,
-256 in the up-projection, and about 45 for the ring and output. The shard's part of these latencies,
-for the built 8 lanes, is given to the cycle in *Thrift-LDE interface*, Shard timing. The two bounds
-meet where 4N + 360 = 1,040, at N = 170. A streamed head must receive 16 beats for each of its N tokens. The logit
-pass then waits at every page for the fill, and those waits are counted separately, so the pass rate
-(one logit every 4 cycles) does not hide them.
+The fill bound is one cycle for each beat of the W_UV slice (1,024) and the query (16). In the resident
+regime a head spends N slots in its logit pass, D more until the value pass ends, 64 in the
+up-projection, and then the latency of the ring and the output unit, about 45 cycles with 16 lanes and
+66 as built. That gives 4N + 360 with 16 lanes, which meets the fill bound at N = 170, and 8N + 698 with
+8 lanes, which meets it at N = 42.75. The shard's part of these latencies, for the built 8 lanes, is
+given to the cycle in *Thrift-LDE interface*, Shard timing. A streamed head must receive 16 beats for
+each of its N tokens, which takes longer than its compute at either width. The logit pass then waits at
+every page for the fill, and those waits are counted separately, so the pass rate (one logit every slot)
+does not hide them.
 
 Floorplan
 ---------
