@@ -61,10 +61,16 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks h
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Resets
-# rst_n and hresetn are asynchronous at the ports and reach only the first stages of their
-# synchronizers in this mode. Each arrives at its own domain's clock edge, without the tree's
-# latency, and the wire is bounded to one clk period whatever the clock phase. An asynchronous
-# input has no hold relation to the clock that samples it: the synchronizer absorbs any arrival.
+# rst_n and hresetn are asynchronous at the ports. In this mode they reach the first stages of
+# their synchronizers, and hresetn also clears the AHB-Lite data-phase flag (u_ahb_regs.data_phase)
+# directly, so that an access started right after the release is held rather than lost. Each
+# arrives at its own domain's clock edge, without the tree's latency, and the wire is bounded to
+# one clk period whatever the clock phase. An asynchronous input has no hold relation to the clock
+# that samples it. A synchronizer absorbs any arrival. The data-phase flag needs no hold check
+# either. The master is idle when hresetn rises, so on the edge that may or may not see the
+# release the flag takes 0 both ways, and the first access after it waits with HREADYOUT low until
+# the synchronized reset ends. At the assertion an early or late arrival only moves the clear by
+# one edge while the bus is in reset.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]

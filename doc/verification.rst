@@ -250,10 +250,17 @@ arc through a scan input is timed in this mode.
   ``scan_in`` is unread in the RTL and ``scripts/scan_stitch.tcl`` joins each bit to the scan input
   of its chain's first flop alone, so with ``scan_en`` at 0 no value on it is captured. The shift
   mode times the hop at 10 ns, and hold is timed in every mode.
-- ``set_false_path -hold`` from ``rst_n`` and ``hresetn``. In this mode each is used only through
-  the first stage of a two-flop synchronizer (the bypass for scan mode is deselected by
-  ``scan_mode`` = 0; sign-off's crossing check reads the synchronizer's structure), where an
-  arrival at any time is resolved by the second stage; the ports keep a one-period bound on setup.
+- ``set_false_path -hold`` from ``rst_n`` and ``hresetn``. In this mode each reaches the first
+  stage of a two-flop synchronizer (the bypass for scan mode is deselected by ``scan_mode`` = 0;
+  sign-off's crossing check reads the synchronizer's structure), where an arrival at any time is
+  resolved by the second stage; the ports keep a one-period bound on setup. ``hresetn`` also clears
+  the AHB-Lite data-phase flag (``u_ahb_regs.data_phase``) directly, so that an access started
+  right after the release is held rather than lost. That path needs no hold check either. The
+  master is idle when ``hresetn`` rises, so on the edge that may or may not see the release the
+  flag takes 0 both ways, and the first access after it waits with HREADYOUT low until the
+  synchronized reset ends (*Thrift-LDE interface*, Where requests meet, Resets). At the assertion
+  an early or late arrival only moves the clear by one edge while the bus is in reset. The sign-off
+  configuration lists this path as a crossing with the same reason.
   The implementation constraints (``constraints/lde_engine.flow.sdc``) keep this exception out:
   there both inputs have a hold check against the mean register of their clock, 120 ps early, so
   that the flow repairs the hold that the test modes time (the tester drives the resets on
