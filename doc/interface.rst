@@ -122,8 +122,8 @@ Status timing
 The core's status reaches the fabric side through two-flop synchronizers, and its events through the
 request and acknowledge handshake of the status crossing. At the rated clocks (943 ps and 2.0 ns) each
 change below happens at a rising hclk edge in the range given, counted from the event, and a read
-whose data phase follows that edge returns it. The lower figure holds when every synchronizer resolves
-at its first edge.
+whose data phase follows that edge returns it. The range covers every phase of the two clocks, and its
+upper end allows for a synchronizer that resolves one edge late.
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +161,9 @@ at its first edge.
      - 4 to 7
    * - ``hresetn`` rises while a step runs
      - STEP_ACTIVE reads 1 again
-     - 3 to 5
+     - 2 to 5
 
-After ``hresetn`` rises, accesses complete from the second or third edge (Where requests meet,
+After ``hresetn`` rises, the fabric side serves accesses once it has left reset (Where requests meet,
 Resets), and STEP_ACTIVE reads 0 until the edge above even while a step runs. CORE_RESET follows
 ``rst_n`` alone and is not cleared by ``hresetn``, so it reads the core's state from the first access
 after a fabric reset.
