@@ -2,8 +2,9 @@
 // m_axis as eight 128-bit beats, with tlast on the eighth.
 // It stores exactly one head, since beat 0 is packed straight into the output register while tvalid
 // is low and beats 1 to 7 are packed into seven slots that the output register loads in turn.
-// The output register loads only while tvalid is low, so m_axis_tready drives just the tvalid and
-// head_sent registers and beats leave at most every other cycle (outputs need one per 32 cycles).
+// The output register loads only while tvalid is low, so m_axis_tready drives just the tvalid,
+// aborted_beat and head_sent registers and beats leave at most every other cycle (outputs need one
+// per 32 cycles).
 // The sequencer starts an up-projection only while the unit is empty, so a new head never finds
 // the output register or a slot occupied.
 module lde_out
@@ -48,6 +49,7 @@ module lde_out
   logic [127:0] slot_data [1:7];
   logic [7:1]   slot_full;
   logic [2:0]   next_beat;
+  logic         aborted_beat;
 
   // Stage 1: input register, since the ring ends at the spine centre
   always_ff @(posedge clk) begin
@@ -162,10 +164,12 @@ module lde_out
     end
   end
 
-  // m_axis registers
+  // m_axis registers; a flush leaves an offered beat on the bus until its handshake, as AXI4-Stream requires
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+    end else if (flush) begin
+      m_axis_tvalid <= m_axis_tvalid && !m_axis_tready;
     end else if (load || beat0_done) begin
       m_axis_tvalid <= 1'b1;
     end else if (m_axis_tready) begin
@@ -196,12 +200,24 @@ module lde_out
     end
   end
 
+  // A beat that a flush left on the bus belongs to the aborted step, so its tlast does not count as a
+  // sent head of the step that may have started since.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aborted_beat <= 1'b0;
+    end else if (flush) begin
+      aborted_beat <= m_axis_tvalid && !m_axis_tready;
+    end else if (m_axis_tready) begin
+      aborted_beat <= 1'b0;
+    end
+  end
+
   // Status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_sent <= 1'b0;
     end else begin
-      head_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      head_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast && !aborted_beat;
     end
   end
 
