@@ -39,6 +39,7 @@ module lde_ahb_regs
   input  logic status_step_active,
   input  logic status_step_done,
   input  logic status_order_error,
+  input  logic status_error_state,
   input  logic [31:0] snap_step_count,
   input  logic [31:0] snap_perf_logits,
   input  logic [31:0] snap_perf_logit_cycles,
@@ -148,7 +149,8 @@ module lde_ahb_regs
   end
 
   // Read data
-  assign status_value = {26'd0, cmd_full, core_in_reset, cmd_refused_flag, order_error_flag, step_done_flag, status_step_active};
+  assign status_value = {25'd0, status_error_state, cmd_full, core_in_reset, cmd_refused_flag, order_error_flag,
+                         step_done_flag, status_step_active};
 
   always_comb begin
     case (data_phase_address)

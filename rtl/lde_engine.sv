@@ -75,6 +75,7 @@ module lde_engine
   logic        status_step_active;
   logic        status_step_done;
   logic        status_order_error;
+  logic        status_error_state;
   logic [31:0] snap_step_count;
   logic [31:0] snap_perf_logits;
   logic [31:0] snap_perf_logit_cycles;
@@ -82,10 +83,12 @@ module lde_engine
   logic [31:0] snap_perf_head_cycles;
   logic        cmd_valid;
   logic [31:0] cmd_word;
+  logic        cmd_tag;
   logic        cmd_pop;
   logic        step_active;
   logic        step_done;
   logic        order_error;
+  logic        error_state;
   logic [31:0] step_count;
   logic [31:0] perf_logits;
   logic [31:0] perf_logit_cycles;
@@ -207,6 +210,7 @@ module lde_engine
     .status_step_active(status_step_active),
     .status_step_done(status_step_done),
     .status_order_error(status_order_error),
+    .status_error_state(status_error_state),
     .snap_step_count(snap_step_count),
     .snap_perf_logits(snap_perf_logits),
     .snap_perf_logit_cycles(snap_perf_logit_cycles),
@@ -223,6 +227,7 @@ module lde_engine
     .status_step_active(status_step_active),
     .status_step_done(status_step_done),
     .status_order_error(status_order_error),
+    .status_error_state(status_error_state),
     .snap_step_count(snap_step_count),
     .snap_perf_logits(snap_perf_logits),
     .snap_perf_logit_cycles(snap_perf_logit_cycles),
@@ -232,10 +237,12 @@ module lde_engine
     .fifo_rst_n_clk(fifo_rst_n_clk),
     .cmd_valid(cmd_valid),
     .cmd_word(cmd_word),
+    .cmd_tag(cmd_tag),
     .cmd_pop(cmd_pop),
     .step_active(step_active),
     .step_done(step_done),
     .order_error(order_error),
+    .error_state(error_state),
     .step_count(step_count),
     .perf_logits(perf_logits),
     .perf_logit_cycles(perf_logit_cycles),
@@ -274,10 +281,12 @@ module lde_engine
     .rst_n(core_rst_n),
     .cmd_valid(cmd_valid),
     .cmd_word(cmd_word),
+    .cmd_tag(cmd_tag),
     .cmd_pop(cmd_pop),
     .step_active(step_active),
     .step_done(step_done),
     .order_error(order_error),
+    .error_state(error_state),
     .step_count(step_count),
     .perf_logits(perf_logits),
     .perf_logit_cycles(perf_logit_cycles),
