@@ -279,6 +279,7 @@ module lde_engine
   lde_seq u_seq (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_word(cmd_word),
     .cmd_tag(cmd_tag),

@@ -11,6 +11,10 @@ module lde_seq
 (
   input  logic        clk,
   input  logic        rst_n,
+  // Read only by the simulation checks
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Command FIFO, core side
   input  logic        cmd_valid,
@@ -565,11 +569,24 @@ module lde_seq
     end
   end
 
+`ifndef SYNTHESIS
+  // The check starts with the first reset, and a scan shift edge turns it off until the next one,
+  // since shift leaves the state arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && value_issued) begin
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && !scan_en && value_issued) begin
       assert ((probs_seen + {14'd0, prob_seen}) > (shard_cmd_arg[14:0] - LAG))
         else $error("value slot for token %0d issued before its probability word", shard_cmd_arg[14:0] - LAG);
     end
   end
+`endif
 
 endmodule
