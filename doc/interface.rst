@@ -48,9 +48,9 @@ Port                     Dir    Clock   Function
 =======================  =====  ======  ===========================================================
 
 Both streams follow the AXI4-Stream rules. A beat moves in a cycle with valid and ready both high,
-``m_axis_tvalid`` never waits for ``m_axis_tready``, and the output data stays unchanged while valid is
-high and ready is low. The one exception is an order error while an output beat waits, which
-withdraws the beat (see Where requests meet).
+``m_axis_tvalid`` never waits for ``m_axis_tready``, and the output beat stays unchanged while valid is
+high and ready is low, through an abort too. Only a core reset clears it (Where requests meet,
+Resets).
 
 Fill stream packets
 ~~~~~~~~~~~~~~~~~~~
@@ -76,7 +76,7 @@ Registers
 Registers are 32 bits wide at word addresses. Only aligned word accesses (``ahb_hsize`` = 2, address
 bits [1:0] zero) are accepted. A byte, halfword or misaligned access gets an ERROR response and
 changes nothing. Other addresses read 0 and ignore writes, with an OKAY response, and so do the bits
-that no table lists (CTRL [31:2] and STATUS [31:6]). An access with an OKAY response has no wait
+that no table lists (CTRL [31:2] and STATUS [31:7]). An access with an OKAY response has no wait
 state, unless it starts in the first cycle after a fabric reset.
 
 =======  =================  ======  ============================================================
@@ -108,6 +108,7 @@ Bit    STATUS field    Access  Meaning
 3      CMD_REFUSED     W1C     a CMD write was refused (FIFO full or core in reset)
 4      CORE_RESET      RO      the core domain is in reset
 5      CMD_FULL        RO      the command FIFO is full, as the fabric side sees it
+6      ERROR_STATE     RO      the core is in the error state after an order error (Command word)
 =====  ==============  ======  ================================================================
 
 ``ahb_irq`` is a register that follows (STEP_DONE and IRQ_DONE_EN) or ((ORDER_ERROR or
@@ -145,11 +146,17 @@ upper end allows for a synchronizer that resolves one edge late.
      - STEP_DONE set
      - 5 to 7
    * - Beat out of order at the head of the edge buffer (Where requests meet, Fill stream)
+     - ERROR_STATE rises
+     - 2 to 4
+   * - Beat out of order at the head of the edge buffer
      - STEP_ACTIVE falls
      - 3 to 5
    * - Beat out of order at the head of the edge buffer
      - ORDER_ERROR set
      - 5 to 7
+   * - CLEAR that ends the error state popped (Command word)
+     - ERROR_STATE falls
+     - 2 to 4
    * - Command popped from a full FIFO
      - CMD_FULL falls
      - 2 to 3
@@ -162,11 +169,18 @@ upper end allows for a synchronizer that resolves one edge late.
    * - ``hresetn`` rises while a step runs
      - STEP_ACTIVE reads 1 again
      - 2 to 5
+   * - ``hresetn`` rises while the core is in the error state
+     - ERROR_STATE reads 1 again
+     - 2 to 3
 
-After ``hresetn`` rises, the fabric side serves accesses once it has left reset (Where requests meet,
-Resets), and STEP_ACTIVE reads 0 until the edge above even while a step runs. CORE_RESET follows
-``rst_n`` alone and is not cleared by ``hresetn``, so it reads the core's state from the first access
-after a fabric reset.
+In the error state the core pops a command about one hclk cycle after the data phase of its write,
+so when no other command waits ahead of it, ERROR_STATE reads 0 from the second to the fourth hclk
+edge after the data phase of the CLEAR's write. After ``hresetn`` rises, the fabric side serves
+accesses once it has left reset (Where requests meet, Resets), and STEP_ACTIVE reads 0 until the edge
+above even while a step runs. ``hresetn`` clears neither CORE_RESET nor the core's error state, so
+CORE_RESET and ERROR_STATE read the core's state from the first access after a fabric reset. An abort
+in the last cycles of a fabric reset shows in ERROR_STATE at its own edge in the table, if that is
+later.
 
 Command word
 ~~~~~~~~~~~~
@@ -182,10 +196,24 @@ Bits      Field        Meaning
 
 For example, a STEP of N = 256 tokens and H = 3 heads is 0x1000_80FF, and CLEAR is 0x2000_0000.
 Commands run in order. A command written while a step runs waits in the FIFO until that step
-ends. After an order error the core pops and discards every command until it pops a CLEAR, and a
-CLEAR popped without an order error has no effect. Beats offered before the CLEAR has been taken
-are still discarded, so software starts the next step's stream only once STATUS.STEP_ACTIVE shows
-that step running. Beats offered after the last packet of a step wait for the next step.
+ends.
+
+The FIFO stores each command word with a tag, the value of STATUS.ERROR_STATE as the fabric side
+sees it at the write. An order error aborts the step and puts the core in the error state. There
+the core pops and discards every command, except a CLEAR with tag 1 (written while ERROR_STATE read
+1), which ends the error state. Commands queued before the abort are therefore discarded, a CLEAR
+among them. Outside the error state the tag is ignored and a CLEAR has no effect. Every beat
+offered in the error state is taken and dropped. Software recovers from an order error in this
+order:
+
+1. See ORDER_ERROR or ERROR_STATE in STATUS.
+2. Stop the fill source. A beat it has already offered may stay on ``s_axis``, and it is taken and
+   dropped.
+3. Write one CLEAR.
+4. Write again the STEPs that were queued behind the aborted step, since they were discarded.
+5. Start the next step's stream once STATUS.STEP_ACTIVE shows that step running.
+
+ORDER_ERROR is cleared by a W1C write at any point in this order.
 
 Where requests meet
 -------------------
@@ -250,11 +278,20 @@ Commands
      - STEP_ACTIVE falls at least one cycle before STEP_DONE is set (Status timing), so a poll
        can see both at 0. Software waits for STEP_DONE.
    * - CLEAR written during a step
-     - It waits in the FIFO behind the step. If the step ends normally, CLEAR is popped and has
-       no effect. If the step is aborted by an order error, CLEAR is popped at once and ends the
-       error state, and the commands queued before it are discarded.
+     - It waits in the FIFO behind the step, normally with tag 0 (see a second CLEAR below). If
+       the step ends normally, CLEAR is popped and has no effect. If the step is aborted by an
+       order error, CLEAR is popped at once and discarded with the other commands queued before
+       the abort, and the core stays in the error state.
+   * - CLEAR written after an abort but before ERROR_STATE reads 1
+     - It has tag 0 and is discarded. ERROR_STATE rises before ORDER_ERROR is set (Status
+       timing), so a CLEAR written after a poll has seen either has tag 1.
    * - Command popped in the error state
-     - Discarded, unless it is a CLEAR.
+     - Discarded, unless it is a CLEAR with tag 1, which ends the error state.
+   * - A second CLEAR written before ERROR_STATE reads 0 again
+     - It has tag 1 too, since ERROR_STATE trails the end of the error state (Status timing).
+       Popped while the core is idle, it has no effect. If it waits behind a STEP that is then
+       aborted, it ends that step's error state as soon as it is popped, and the rest of that
+       step's stream can reach the next step. Software writes one CLEAR for each abort.
    * - STEP_ACTIVE and ORDER_ERROR at an abort
      - STEP_ACTIVE falls two cycles before ORDER_ERROR is set, and at least one when the two
        synchronizers resolve differently. So once a poll has seen ORDER_ERROR, STEP_ACTIVE reads 1
@@ -294,9 +331,9 @@ Fill stream
    * - Beats offered after the last packet of a step
      - At most two are taken, and they wait for the next step. ``s_axis_tready`` is low otherwise.
    * - Beats offered in the error state
-     - ``s_axis_tready`` is high and every beat is dropped until the core pops CLEAR. After that,
-       ``s_axis_tready`` stays low until the next step runs. A dropped beat is not checked, so it
-       never sets ORDER_ERROR again after a W1C write has cleared it.
+     - ``s_axis_tready`` is high and every beat is dropped until the core pops the CLEAR that ends
+       the error state. After that, ``s_axis_tready`` stays low until the next step runs. A dropped
+       beat is not checked, so it never sets ORDER_ERROR again after a W1C write has cleared it.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -311,9 +348,11 @@ Output stream
      - The up-projection of the next head waits until the output unit has sent the whole previous
        head. Beats leave at most one every other cycle.
    * - Order error while an output beat waits for ``m_axis_tready``
-     - The step is aborted and the output unit is emptied. The waiting beat is withdrawn, with
-       ``m_axis_tvalid`` falling without a handshake, and the rest of its head is not sent. This
-       is the only case outside reset in which valid falls before ready.
+     - The step is aborted and the output unit drops the rest of its head. The waiting beat stays
+       on the bus, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until ``m_axis_tready``
+       takes it. It is the aborted step's last beat, and its ``tlast`` ends no head of a later
+       step. The output unit counts as busy until that beat has gone, so the next step's first
+       up-projection waits for it.
    * - Outputs of an aborted step
      - The beats sent are a prefix of the step's outputs, and its length is free. Since a bad beat
        can be found late (Fill stream), a head whose outputs were already computed can still lose
@@ -356,6 +395,14 @@ Resets
      - A STEP_DONE or ORDER_ERROR raised while either side of the crossing is in reset, or in
        flight when it enters reset, is lost. After ``hresetn`` alone, STEP_COUNT reads 0 until the
        next STEP_DONE, and then counts the steps since the last core reset.
+   * - ``hresetn`` alone while the core is in the error state, or an order error while
+       ``hresetn`` is low
+     - The core stays in the error state, and the FIFO is emptied. ERROR_STATE reads 1 once the
+       fabric side has left reset (Status timing), so STATUS reads 0x40, and software recovers
+       with one CLEAR as after ORDER_ERROR (Command word).
+   * - ``rst_n`` in the error state
+     - The core reset ends the error state. ERROR_STATE reads 0 from the edge at which
+       CORE_RESET rises.
 
 Shard ports
 -----------
