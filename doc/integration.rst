@@ -169,11 +169,12 @@ must run while a reset is applied, since nothing is reset without a clock edge.
 ============  ================  =========================================================
 Reset         Minimum length    Applied alone
 ============  ================  =========================================================
-``rst_n``     16 ns (8 hclk     Ends any step in progress and drops its outputs. Clears
-              cycles), both     the core, the shards, the command FIFO and the status
-              clocks running    crossing, so the copied counters read 0. CTRL and the STATUS
-                                flags keep their values, STATUS shows CORE_RESET, and CMD
-                                writes get an ERROR response until the core has left reset.
+``rst_n``     16 ns (8 hclk     Ends any step in progress, or the error state of an order
+              cycles), both     error, and drops its outputs. Clears the core, the shards,
+              clocks running    the command FIFO and the status crossing, so the copied
+                                counters read 0. CTRL and the STATUS flags keep their
+                                values, STATUS shows CORE_RESET, and CMD writes get an
+                                ERROR response until the core has left reset.
                                 ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
                                 sixth clk edge after the pin falls (the seventh when the
                                 synchronizer's first stage resolves late).
@@ -181,8 +182,11 @@ Reset         Minimum length    Applied alone
               cycles), both     counters and the command FIFO, so queued commands are lost.
               clocks running    A running step goes on and sends its outputs. Its STEP_DONE
                                 is reported only if it ends after the status crossing has
-                                left reset. The AHB-Lite outputs are at their reset values from
-                                the third hclk edge after the pin falls (the fourth when the
+                                left reset. The core's error state after an order error
+                                also survives, and STATUS.ERROR_STATE shows it from the first
+                                access after the reset, so software recovers with CLEAR. The
+                                AHB-Lite outputs are at their reset values from the third
+                                hclk edge after the pin falls (the fourth when the
                                 synchronizer's first stage resolves late).
 ============  ================  =========================================================
 
@@ -313,10 +317,6 @@ eighth layout, the default flow on that shard's views, was signed off in full as
        specification's budget of 655 ps
      - ``lde_engine_clock_segments_4``
      - open
-   * - Output stream at an order error
-     - a beat that waits for ``m_axis_tready`` is withdrawn without a handshake
-     - found by reading the RTL
-     - open, the RTL is frozen (*Thrift-LDE interface*, Where requests meet)
 
 The README gives the status of each.
 

@@ -172,7 +172,12 @@ is free once head h-2 has finished with it, so the stream can run at most one he
 This order is required. A driver that sends three pages before a query would fill both page buffers
 and then wait for a buffer that only the missing query can free. The engine checks the order instead
 of hanging: a packet of the wrong kind, an unknown ``tuser`` value or ``tlast`` on the wrong beat sets
-ORDER_ERROR, aborts the step, and discards every beat on the stream until software sends CLEAR.
+ORDER_ERROR and aborts the step. The step's outputs end there, except for an output beat already
+offered on ``m_axis``, which stays until it is taken. The core then stays in an error state, shown by
+STATUS.ERROR_STATE, in which it drops every beat on the stream and discards every command until a
+CLEAR written in that state. As long as software writes one CLEAR for each abort, no command queued
+before the abort can end the error state, so no step runs on the rest of the aborted step's stream.
+The recovery order for software is in *Thrift-LDE interface*, Command word.
 
 Step time
 ~~~~~~~~~
@@ -480,7 +485,10 @@ shard ``ring_out_valid``, ``busy``        low
 ========================================  ==============================================================
 
 A core reset alone ends any step in progress. Its outputs are lost, the command FIFO is emptied, and
-the stream must be restarted from the first packet of a new step. A fabric reset alone clears the
-registers and the FIFO but lets a running step finish. Its STEP_DONE is reported if the step ends
-after the status crossing has left reset, and is lost if the step ends before. STEP_COUNT, copied at
-the next STEP_DONE, still counts it.
+the stream must be restarted from the first packet of a new step. It also ends the error state of an
+order error. A fabric reset alone clears the registers and the FIFO but lets a running step finish.
+Its STEP_DONE is reported if the step ends after the status crossing has left reset, and is lost if
+the step ends before. STEP_COUNT, copied at the next STEP_DONE, still counts it. A fabric reset
+leaves the core's error state as it is, and an ORDER_ERROR raised while the reset is active is lost.
+STATUS.ERROR_STATE shows the error state from the first access after the reset for as long as it
+lasts, so software recovers with CLEAR as after ORDER_ERROR.

@@ -93,8 +93,6 @@ Open, each with its reason (`signoff/pending` holds the rows):
 - Flat timing: setup -97 ps at the fill stream against a mean arrival that counts the shards'
   registers, which run after the spine's, and the hold path above.
 - The clock latency budget: no tree is built to it yet.
-- An order error while an output beat waits withdraws the beat without a handshake
-  (*Thrift-LDE interface*, Where requests meet); the RTL is frozen.
 - Release 1.0 is not made: it needs one `make signoff` from a clean checkout of both levels that
   signs off.
 
