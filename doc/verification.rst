@@ -67,6 +67,10 @@ Run                                             What it shows
                                                 without synchronizer delay, CMD refused in reset
 ==============================================  ====================================================
 
+The bench does not yet hold an output beat waiting at an abort, queue a CLEAR before an abort, or
+reset the fabric in the error state, so those cases of *Thrift-LDE interface*, Where requests meet,
+are not yet covered by a run.
+
 The shard's bench plays the spine for shard 5's share of three heads of 140 tokens (page 1 and both
 halves of the query and W_UV buffers in use), with vectors from the model in ``tests/cases/shard``. It
 sends the commands on the slot grid, now and then holding a slot up to 16 cycles longer as at a page
@@ -96,6 +100,10 @@ gates open after a step, when every partial has left.
 The page-SRAM conflict of R3 is an assertion in ``lde_page_buf``, and the value-pass lag is an
 assertion in ``lde_seq``: a value slot for a token whose weight has not been broadcast fires it. Both
 were seen to fire on a broken copy of the design (a fill into a buffer being read, and a lag of 13).
+Every simulation check of the engine and the shard (``lde_seq``, ``lde_shard``, ``lde_page_buf`` and
+``lde_shard_ctrl``) starts with the first reset and is turned off by a scan shift edge (``scan_en``
+high) until the next reset. Shift leaves the state arbitrary, and both resets are applied after the
+return to function.
 
 Other checks
 ------------
@@ -261,11 +269,14 @@ arc through a scan input is timed in this mode.
   synchronized reset ends (*Thrift-LDE interface*, Where requests meet, Resets). At the assertion
   an early or late arrival only moves the clear by one edge while the bus is in reset. The sign-off
   configuration lists this path as a crossing with the same reason.
-  The implementation constraints (``constraints/lde_engine.flow.sdc``) keep this exception out:
-  there both inputs have a hold check against the mean register of their clock, 120 ps early, so
-  that the flow repairs the hold that the test modes time (the tester drives the resets on
-  ``scan_clk0``; ``rst_n`` missed it by 100.7 ps at SS in ``lde_engine_signoff_3`` while the flow
-  held it false).
+  The implementation constraints (``constraints/lde_engine.flow.sdc``) keep this exception out.
+  There each path from ``rst_n`` and ``hresetn`` gets a minimum delay of 200 ps of its own
+  (``set_min_delay -ignore_clock_latency``) beside the one-period bound on setup, so that the flow
+  repairs the hold that the test modes time, where the tester drives both resets on
+  ``scan_clk0``. ``rst_n`` missed that hold check by 100.7 ps at SS in ``lde_engine_signoff_3``
+  while the flow held it false. A hold check against the mean register of the clock, as the
+  AHB-Lite inputs have, would also move the setup bound to that register's clock arrival (setup
+  -176 ps at the clock tree in ``lde_engine_cts_5``).
 
 Flat timing
 -----------
