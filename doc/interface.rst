@@ -202,9 +202,8 @@ The FIFO stores each command word with a tag, the value of STATUS.ERROR_STATE as
 sees it at the write. An order error aborts the step and puts the core in the error state. There
 the core pops and discards every command, except a CLEAR with tag 1 (written while ERROR_STATE read
 1), which ends the error state. Commands queued before the abort are therefore discarded, a CLEAR
-among them. Outside the error state the tag is ignored and a CLEAR has no effect. Every beat
-offered in the error state is taken and dropped. Software recovers from an order error in this
-order:
+among them. Outside the error state the tag is ignored and a CLEAR has no effect. Software
+recovers from an order error in this order:
 
 1. See ORDER_ERROR or ERROR_STATE in STATUS.
 2. Stop the fill source. A beat it has already offered may stay on ``s_axis``, and it is taken and
