@@ -79,6 +79,8 @@ module lde_seq
   // the end of a value pass, so the count covers the command path and the shards' reads of the slot.
   localparam logic [5:0] PAGE_RELEASE_CYCLES = 6'd32;
   localparam logic [14:0] LAG = 15'(VALUE_LAG);
+  localparam int AHEAD_BITS = $clog2(VALUE_LAG + 1);
+  localparam logic [AHEAD_BITS-1:0] AHEAD_FULL = AHEAD_BITS'(VALUE_LAG);
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -123,6 +125,8 @@ module lde_seq
   logic [1:0]           wake;
   logic [3:0]           tail;
   logic [7:0]           heads_sent;
+  // Value tokens that the value pass has done ahead of the logit pass at this page boundary
+  logic [AHEAD_BITS-1:0] value_ahead;
 
   // Ring sum routing
   logic [14:0] ring_count;
@@ -177,8 +181,10 @@ module lde_seq
   logic [2:0] page_target;
   logic [2:0] done_target;
   logic       frozen;
+  logic       page_hold;
   logic       issue_head;
   logic       issue_slot;
+  logic       issue_page_end;
   logic       issue_upproj;
   logic       page_done;
   logic       query_end;
@@ -216,12 +222,21 @@ module lde_seq
   // slot_logit, slot_value, slot_last and page_start describe the next slot and are kept in registers.
   assign value_token = slot[7:0] - LAG[7:0];
   assign page_target = FILL_PAGE0 | {2'b00, slot[7]};
-  assign frozen = running & (head_state == HEAD_SLOTS) & grid_ready & page_start & !loaded[page_target];
-  assign issue_slot = running & (head_state == HEAD_SLOTS) & grid_ready & !(page_start & !loaded[page_target]);
+  assign page_hold = page_start & !loaded[page_target];
+  assign issue_slot = running & (head_state == HEAD_SLOTS) & grid_ready & !page_hold;
+
+  // Page-end slots
+  // While the logit pass waits at token 128k for its page, the value pass goes on alone with tokens
+  // 128k-15 to 128k-1 in value-only slots, and the first logit slots of the new page then carry no
+  // value token until the lag is back to VALUE_LAG. The passes share a slot only at that lag, so the
+  // parity rule holds, and the page before is freed while the next one loads.
+  assign issue_page_end = running & (head_state == HEAD_SLOTS) & grid_ready & page_hold & (value_ahead != AHEAD_FULL);
+  assign frozen = running & (head_state == HEAD_SLOTS) & page_start & (grid_ready ? !loaded[page_target] : (value_ahead != '0));
 
   // A streamed page is done once the value pass has issued its last token
-  assign done_target = FILL_PAGE0 | {2'b00, value_token[7]};
-  assign page_done = issue_slot & slot_value & streamed & ((value_token[6:0] == 7'h7F) | slot_last);
+  assign done_target = FILL_PAGE0 | {2'b00, page_hold ? !slot[7] : value_token[7]};
+  assign page_done = streamed & ((issue_slot & slot_value & ((value_token[6:0] == 7'h7F) | slot_last))
+                                 | (issue_page_end & (value_ahead == AHEAD_FULL - 1'b1)));
 
   // Up-projection
   assign issue_upproj = running & (head_state == HEAD_UPPROJ) & grid_ready & loaded[wuv_target] & out_empty;
@@ -338,6 +353,7 @@ module lde_seq
       slot_value <= 1'b0;
       slot_last <= 1'b0;
       page_start <= 1'b0;
+      value_ahead <= '0;
       grid <= '0;
       ring_count <= 15'd0;
       route_logit <= 1'b0;
@@ -361,6 +377,7 @@ module lde_seq
         slot_value <= 1'b0;
         slot_last <= 1'b0;
         page_start <= 1'b0;
+        value_ahead <= '0;
         grid <= GRID_LAST;
         ring_count <= 15'd0;
         route_logit <= 1'b1;
@@ -376,6 +393,10 @@ module lde_seq
         slot <= slot + 15'd1;
         slot_logit <= slot_logit & (slot != {1'b0, last_token});
         slot_value <= slot_value | (slot == LAG - 15'd1);
+        if (value_ahead != '0) begin
+          value_ahead <= value_ahead - 1'b1;
+          slot_value <= value_ahead == AHEAD_BITS'(1);
+        end
         slot_last <= slot == last_slot_before;
         page_start <= slot_logit & (slot != {1'b0, last_token}) & (slot[6:0] == 7'h7F);
         grid <= GRID_LAST;
@@ -385,6 +406,16 @@ module lde_seq
         if (slot_last) begin
           head_state <= HEAD_UPPROJ;
         end
+      end
+
+      // Slot 128k + value_ahead is value token 128k + value_ahead - VALUE_LAG, and slot is a multiple of 128 here
+      if (issue_page_end) begin
+        value_ahead <= value_ahead + 1'b1;
+        slot_value <= 1'b0;
+        grid <= GRID_LAST;
+        shard_cmd_valid <= 1'b1;
+        cmd_op_q <= CMD_SLOT_V[2:0];
+        cmd_arg_q <= {slot[14:AHEAD_BITS], value_ahead};
       end
 
       if (issue_upproj) begin
