@@ -230,11 +230,14 @@ module lde_seq
   // 128k-15 to 128k-1 in value-only slots, and the first logit slots of the new page then carry no
   // value token until the lag is back to VALUE_LAG. The passes share a slot only at that lag, so the
   // parity rule holds, and the page before is freed while the next one loads.
-  assign issue_page_end = running & (head_state == HEAD_SLOTS) & grid_ready & page_hold & (value_ahead != AHEAD_FULL);
-  assign frozen = running & (head_state == HEAD_SLOTS) & page_start & (grid_ready ? !loaded[page_target] : (value_ahead != '0));
+  assign issue_page_end = running & (head_state == HEAD_SLOTS) & grid_ready & page_hold
+                          & (value_ahead != AHEAD_FULL);
+  assign frozen = running & (head_state == HEAD_SLOTS) & page_start
+                  & (grid_ready ? !loaded[page_target] : (value_ahead != '0));
 
-  // A streamed page is done once the value pass has issued its last token
-  assign done_target = FILL_PAGE0 | {2'b00, page_hold ? !slot[7] : value_token[7]};
+  // A streamed page is done once the value pass has issued its last token. At a page-end slot, slot
+  // 128k less VALUE_LAG also lies in the page before, so done_target holds for both kinds of slot.
+  assign done_target = FILL_PAGE0 | {2'b00, value_token[7]};
   assign page_done = streamed & ((issue_slot & slot_value & ((value_token[6:0] == 7'h7F) | slot_last))
                                  | (issue_page_end & (value_ahead == AHEAD_FULL - 1'b1)));
 
@@ -408,7 +411,7 @@ module lde_seq
         end
       end
 
-      // Slot 128k + value_ahead is value token 128k + value_ahead - VALUE_LAG, and slot is a multiple of 128 here
+      // Slot 128k + value_ahead carries value token 128k + value_ahead - VALUE_LAG
       if (issue_page_end) begin
         value_ahead <= value_ahead + 1'b1;
         slot_value <= 1'b0;
