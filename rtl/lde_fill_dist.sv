@@ -57,6 +57,8 @@ module lde_fill_dist
   logic [7:0]  head;
   logic [3:0]  kind;
   logic [6:0]  page;
+  // Page buffer of the next page; the pages take the two buffers in turn across the step's heads
+  logic        page_buffer;
   logic [10:0] beat;
   logic        done;
   logic        error;
@@ -113,7 +115,7 @@ module lde_fill_dist
     end
     if (kind == KIND_PAGE) begin
       last_beat = 11'h7FF;
-      target = FILL_PAGE0 | {2'b00, page[0]};
+      target = FILL_PAGE0 | {2'b00, page_buffer};
       if (page == last_page) begin
         last_beat = {last_token[6:0], 4'hF};
       end
@@ -244,6 +246,7 @@ module lde_fill_dist
       head <= 8'd0;
       kind <= KIND_QUERY;
       page <= 7'd0;
+      page_buffer <= 1'b0;
       beat <= 11'd0;
       packet_start <= 1'b1;
       packet_end <= 1'b0;
@@ -257,6 +260,7 @@ module lde_fill_dist
         if (packet_end) begin
           beat <= 11'd0;
           packet_end <= 1'b0;
+          page_buffer <= page_buffer ^ (kind == KIND_PAGE);
           if (kind == KIND_QUERY) begin
             kind <= KIND_WUV;
           end else if ((kind == KIND_WUV) & (streamed | (head == 8'd0))) begin

@@ -135,6 +135,8 @@ module lde_seq
   logic [7:0]           heads_sent;
   // Value tokens that the value pass has done ahead of the logit pass at this page boundary
   logic [AHEAD_BITS-1:0] value_ahead;
+  // Page buffer of the head's page 0
+  logic                  page_base;
 
   // Ring sum routing
   logic [14:0] ring_count;
@@ -186,6 +188,7 @@ module lde_seq
   logic       slot_last;
   logic       page_start;
   logic [7:0] value_token;
+  logic [7:0] token_base;
   logic [2:0] page_target;
   logic [2:0] done_target;
   logic       frozen;
@@ -224,14 +227,20 @@ module lde_seq
   assign query_target = FILL_QUERY0 | {2'b00, head[0]};
   assign wuv_target = FILL_WUV0 | {2'b00, head[0]};
 
+  // The pages of a streamed step take the two page buffers in turn across its heads, so a head's
+  // page 0 goes into the buffer that is freed first, the one of the head before's second-last page.
+  // After a head with an odd number of pages the next head starts in buffer 1. Its slot arguments
+  // then carry bit 7 inverted, since in the shards that bit alone picks a token's page buffer.
+  assign token_base = {page_base, 7'd0};
+
   // Head start: query and page 0 loaded
-  assign head_ready = loaded[query_target] & loaded[FILL_PAGE0];
+  assign head_ready = loaded[query_target] & loaded[FILL_PAGE0 | {2'b00, page_base}];
   assign issue_head = running & (head_state == HEAD_START) & grid_ready & head_ready;
 
   // Slot c: logit token c below N, value token c - VALUE_LAG from VALUE_LAG on. The flags
   // slot_logit, slot_value, slot_last and page_start describe the next slot and are kept in registers.
   assign value_token = slot[7:0] - LAG[7:0];
-  assign page_target = FILL_PAGE0 | {2'b00, slot[7]};
+  assign page_target = FILL_PAGE0 | {2'b00, slot[7] ^ page_base};
   assign page_hold = page_start & !loaded[page_target];
   assign issue_slot = running & (head_state == HEAD_SLOTS) & grid_ready & !page_hold;
 
@@ -247,7 +256,7 @@ module lde_seq
 
   // A streamed page is done once the value pass has issued its last token. At a page-end slot, slot
   // 128k less VALUE_LAG also lies in the page before, so done_target holds for both kinds of slot.
-  assign done_target = FILL_PAGE0 | {2'b00, value_token[7]};
+  assign done_target = FILL_PAGE0 | {2'b00, value_token[7] ^ page_base};
   assign page_done = streamed & ((issue_slot & slot_value & ((value_token[6:0] == 7'h7F) | slot_last))
                                  | (issue_page_end & (value_ahead == AHEAD_FULL - 1'b1)));
 
@@ -363,6 +372,7 @@ module lde_seq
     if (!rst_n) begin
       head_state <= HEAD_START;
       head <= 8'd0;
+      page_base <= 1'b0;
       heads_sent <= 8'd0;
       slot <= 15'd0;
       slot_logit <= 1'b0;
@@ -418,7 +428,7 @@ module lde_seq
         grid <= GRID_LAST;
         shard_cmd_valid <= slot_logit | slot_value;
         cmd_op_q <= slot_op;
-        cmd_arg_q <= slot;
+        cmd_arg_q <= slot ^ {7'd0, token_base};
         if (slot_last) begin
           head_state <= HEAD_UPPROJ;
         end
@@ -431,7 +441,7 @@ module lde_seq
         grid <= GRID_LAST;
         shard_cmd_valid <= 1'b1;
         cmd_op_q <= CMD_SLOT_V[2:0];
-        cmd_arg_q <= {slot[14:AHEAD_BITS], value_ahead};
+        cmd_arg_q <= {slot[14:AHEAD_BITS], value_ahead} ^ {7'd0, token_base};
       end
 
       if (issue_upproj) begin
@@ -454,6 +464,7 @@ module lde_seq
         route_output <= 1'b0;
         head_state <= HEAD_START;
         head <= head + 8'd1;
+        page_base <= page_base ^ (streamed & !last_token[7]);
         if (head == last_head) begin
           head_state <= HEAD_LAST;
         end
@@ -467,6 +478,7 @@ module lde_seq
       if (start_step) begin
         head_state <= HEAD_START;
         head <= 8'd0;
+        page_base <= 1'b0;
         heads_sent <= 8'd0;
         grid <= '0;
         route_logit <= 1'b0;
@@ -617,8 +629,9 @@ module lde_seq
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_on && !scan_en && value_issued) begin
-      assert ((probs_seen + {14'd0, prob_seen}) > (shard_cmd_arg[14:0] - LAG))
-        else $error("value slot for token %0d issued before its probability word", shard_cmd_arg[14:0] - LAG);
+      assert ((probs_seen + {14'd0, prob_seen}) > ((shard_cmd_arg[14:0] ^ {7'd0, token_base}) - LAG))
+        else $error("value slot for token %0d issued before its probability word",
+                    (shard_cmd_arg[14:0] ^ {7'd0, token_base}) - LAG);
     end
   end
 `endif
