@@ -2,8 +2,9 @@ Thrift-LDE design review
 ========================
 
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete
-cases through it. A second reading of the plan added cases S1 to S6. Every case below held for the plan
-as written, and the fix is part of the specification. The last column names the testbench run or the
+cases through it. A second reading of the plan added cases S1 to S6. Cases R1 to S6 held for the plan
+as written. Case P1 was found by simulating the RTL at the engine's ports, and its fix changed the plan's
+page handling. Every fix is part of the specification. The last column names the testbench run or the
 flow run that covers it; the runs are listed in *Thrift-LDE verification*.
 
 .. list-table::
@@ -33,7 +34,8 @@ flow run that covers it; the runs are listed in *Thrift-LDE verification*.
      - At 384 tokens the logit pass waits for a page; weights already broadcast are lost and the
        restarted value pass reads the same SRAM as the logit pass.
      - medium
-     - Both passes freeze on the slot grid, and each shard queues the weights in flight.
+     - The logit pass waits on the slot grid while the value pass finishes the page before. The two
+       passes share slots only at lag D, and each shard queues the weights in flight.
      - bench run ``stream384``, with the RTL assertion that no page SRAM gets two requests in a cycle
    * - R4
      - With 12 lanes a token takes 5.33 cycles and one cycle needs rows of both SRAMs of a page.
@@ -107,3 +109,14 @@ flow run that covers it; the runs are listed in *Thrift-LDE verification*.
      - The address phase is captured outside the synchronized reset and the data phase waits with
        HREADYOUT low until the slave has left reset.
      - bench run ``resets`` (an access in the first cycle after hresetn)
+   * - P1
+     - A streamed step of N = 2,398 (19 pages, H = 3) on a back-to-back stream. The value pass freezes
+       with the logit pass at each page boundary, so page k+1 is held 150 cycles for the buffer of page
+       k-1, and a head takes 41,958 cycles against 39,408.
+     - medium
+     - Page-end slots: while the logit pass waits for page k, the value pass ends page k-1 in
+       value-only slots and frees its buffer. The pages of a streamed step take the two page buffers
+       in turn across its heads. A short wait remains at the end of a head whose last page holds 8
+       tokens or fewer (*Thrift-LDE specification*, Step time).
+     - bench runs ``fill_rate`` (streamed heads on a back-to-back stream checked against 16N + 1,040
+       cycles) and ``stream384``
