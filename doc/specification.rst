@@ -39,9 +39,15 @@ Parity interleave
 
 A page buffer is two SRAMs. Token t of a page sits in SRAM (t mod 2), rows 4(t/2) to 4(t/2)+3. The logit
 pass reads token c while the value pass reads token c - D. D is odd, so the two passes always read
-different SRAMs, and each SRAM serves one read per cycle. When a page is not loaded in time, both
-passes stop on the slot grid and restart together, so the parity rule holds after the stall (review
-finding R3). Fill writes only a buffer that no pass is reading.
+different SRAMs, and each SRAM serves one read per cycle. Fill writes only a buffer that no pass is
+reading.
+
+When page k of a streamed head is not loaded in time, the logit pass waits at token 128k on the slot
+grid, and the value pass goes on alone. It issues value-only slots for tokens 128k - D to 128k - 1
+(page-end slots), and the last of them frees the buffer of page k - 1. Once page k is in, the page-end
+slots stop and the logit pass restarts with as many logit-only slots as page-end slots were issued.
+After them the two passes again share each slot at lag D. They never share a slot at any other lag,
+so the parity rule holds across the wait (review finding R3).
 
 Data layout
 ~~~~~~~~~~~
@@ -165,9 +171,11 @@ and sends the step's packets on the fill stream in this order, for each head h:
 
 A context of up to 256 tokens is resident: its one or two pages are sent once, after the W_UV slice of
 head 0, and stay in the page buffers for every head of the step. A longer context is streamed: every
-head is followed by all its pages, 0 to ceil(N/128) - 1. The engine accepts beats only into a free
-buffer and holds ``s_axis_tready`` low otherwise. Query half and W_UV slice h mod 2 belong to head h; each
-is free once head h-2 has finished with it, so the stream can run at most one head's query and W_UV ahead.
+head is followed by all its pages, 0 to P - 1 with P = ceil(N/128). The pages of a streamed step take
+the two page buffers in turn across its heads, so page p of head h goes into buffer (hP + p) mod 2.
+The engine accepts beats only into a free buffer and holds ``s_axis_tready`` low otherwise. Query half
+and W_UV slice h mod 2 belong to head h; each is free once head h-2 has finished with it, so the stream
+can run at most one head's query and W_UV ahead.
 
 This order is required. A driver that sends three pages before a query would fill both page buffers
 and then wait for a buffer that only the missing query can free. The engine checks the order instead
@@ -190,7 +198,7 @@ Regime                    Bound                           16 lanes              
 ========================  ==============================  ======================  ==========================
 Resident, small N         fill of W_UV and query          1,040 up to N = 170     1,040 up to about N = 43
 Resident, larger N        compute                         about 4N + 4D + 300     8N + 698 from there to 256
-Streamed, N above 256     fill of pages, W_UV and query   about 16N + 1,040       about 16N + 1,040
+Streamed, N above 256     fill of pages, W_UV and query   about 16N + 1,040       16N + 1,040
 ========================  ==============================  ======================  ==========================
 
 The fill bound is one cycle for each beat of the W_UV slice (1,024) and the query (16). In the resident
@@ -198,10 +206,18 @@ regime a head spends N slots in its logit pass, D more until the value pass ends
 up-projection, and then the latency of the ring and the output unit, about 45 cycles with 16 lanes and
 66 as built. That gives 4N + 360 with 16 lanes, which meets the fill bound at N = 170, and 8N + 698 with
 8 lanes, which meets it at N = 42.75. The shard's part of these latencies, for the built 8 lanes, is
-given to the cycle in *Thrift-LDE interface*, Shard timing. A streamed head must receive 16 beats for
-each of its N tokens, which takes longer than its compute at either width. The logit pass then waits at
-every page for the fill, and those waits are counted separately, so the pass rate (one logit every slot)
-does not hide them.
+given to the cycle in *Thrift-LDE interface*, Shard timing.
+
+A streamed head must receive 16 beats for each of its N tokens, which takes longer than its compute at
+either width. The logit pass then waits at every page for the fill while the value pass ends the page
+before (Parity interleave). These cycles count as fill wait (PERF_FILL_WAIT) and not as logit cycles, so
+the pass rate (one logit every slot) does not hide them. Each page buffer is free before its next page
+is offered, so with the stream offered back to back and ``m_axis_tready`` high, every streamed head
+after the first takes 16N + 1,040 cycles as built. The one exception is a head whose last page holds
+n = 1 to 8 tokens (N mod 128 = n). The next head's page 0 goes into the buffer of that head's second-last
+page, whose value pass and release outlast the fill of the last page, the next query and the next W_UV
+slice. The fill then waits 134 - 16n cycles at the head boundary, so at N = 260 a head takes 5,270
+cycles against 5,200.
 
 Floorplan
 ---------
