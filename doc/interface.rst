@@ -92,10 +92,10 @@ Offset   Name               Access  Fields
 0x018    PERF_LOGITS        RO      logits that entered the softmax in the last step
 0x01C    PERF_LOGIT_CYCLES  RO      cycles of the last step's logit passes, from the start of the
                                     first logit slot of each head to the start of its last, less
-                                    the cycles frozen at a page, so 8(N - 1) per head as built
-                                    and 0 for N = 1
+                                    the cycles in which it waited for a page, so 8(N - 1) per head
+                                    as built and 0 for N = 1
 0x020    PERF_FILL_WAIT     RO      cycles of the last step in which the sequencer waited for a
-                                    query, W_UV slice or page to load
+                                    query, W_UV slice or page to load, page-end slots included
 0x024    PERF_HEAD_CYCLES   RO      cycles of the last step, from its start to its last output beat
 =======  =================  ======  ============================================================
 
@@ -443,6 +443,12 @@ op     Command    cmd_arg
 5      UPPROJ     [1] W_UV slice: requantize and run the 64 outputs
 6      ABORT      end all passes, empty the weight and partial FIFOs
 =====  =========  ===========================================================================
+
+A slot command selects a token's rows by the low 8 bits of its token number alone: bit 7 picks the
+page buffer, bit 0 the SRAM and bits 6:1 the rows. For a streamed head whose page 0 is in page buffer
+1, the spine sends every slot argument with bit 7 inverted, which moves both passes to the other buffer
+and keeps their SRAMs apart. While the logit pass waits for a page, the spine sends SLOT_V alone for
+the last VALUE_LAG tokens of the page before (page-end slots).
 
 The spine issues at most one command per slot. A command that arrives before the previous slot has
 ended starts at once and cuts the earlier slot short, which the spine never does. The weight words
