@@ -40,8 +40,9 @@ Run                                             What it shows
                                                 lanes, head_cycles and fill_wait_cycles and compares
                                                 the step time with the specification's regimes (R2)
 ``test=stream384``                              streamed contexts of 384 and 383 tokens (a short last
-                                                page): page stalls, the frozen slot grid, the weight
-                                                queue and the release of page buffers (R3)
+                                                page) over two and three heads: page waits with
+                                                page-end slots, heads that start in page buffer 1,
+                                                the weight queue and the release of page buffers (R3)
 ``test=flat``                                   flat heads with latents of 8.0 and 448 at 256 tokens
                                                 and a flat streamed head of 640 tokens (R1)
 ``test=range``                                  saturating logits and outputs near 2^-10 (S5), a
@@ -73,9 +74,9 @@ are not yet covered by a run.
 
 The shard's bench plays the spine for shard 5's share of three heads of 140 tokens (page 1 and both
 halves of the query and W_UV buffers in use), with vectors from the model in ``tests/cases/shard``. It
-sends the commands on the slot grid, now and then holding a slot up to 16 cycles longer as at a page
-freeze, each weight word at a random edge between its token's logit slot and the edge before its value
-slot, fill beats two or more edges apart, and random data on every input whose valid is low. Every
+sends the commands on the slot grid, now and then holding a slot up to 16 cycles longer as while a
+page loads, each weight word at a random edge between its token's logit slot and the edge before its
+value slot, fill beats two or more edges apart, and random data on every input whose valid is low. Every
 sum is checked for its value and for the edge at which it leaves, and ``ring_out_data`` must not change
 between sums.
 
