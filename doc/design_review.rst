@@ -114,8 +114,8 @@ flow run that covers it; the runs are listed in *Thrift-LDE verification*.
        with the logit pass at each page boundary, so page k+1 is held 150 cycles for the buffer of page
        k-1, and a head takes 41,958 cycles against 39,408.
      - medium
-     - Page-end slots: while the logit pass waits for page k, the value pass ends page k-1 in
-       value-only slots and frees its buffer. The pages of a streamed step take the two page buffers
+     - While the logit pass waits for page k, the value pass ends page k-1 in value-only slots
+       (page-end slots) and frees its buffer. The pages of a streamed step take the two page buffers
        in turn across its heads. A short wait remains at the end of a head whose last page holds 8
        tokens or fewer (*Thrift-LDE specification*, Step time).
      - bench runs ``fill_rate`` (streamed heads on a back-to-back stream checked against 16N + 1,040

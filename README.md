@@ -94,7 +94,7 @@ Open, each with its reason (`signoff/pending` holds the rows):
   registers, which run after the spine's, and the hold path above.
 - The clock latency budget: no tree is built to it yet.
 - Streamed step time: after a head whose last page holds 1 to 8 tokens, the fill waits up to 118
-  cycles before the next head's page 0, because both page buffers are still busy; a third page
+  cycles before the next head's page 0, because both page buffers are still busy. A third page
   buffer or fill/read arbitration in the shard would remove the wait.
 - Release 1.0 is not made: it needs one `make signoff` from a clean checkout of both levels that
   signs off.
