@@ -42,12 +42,12 @@ pass reads token c while the value pass reads token c - D. D is odd, so the two 
 different SRAMs, and each SRAM serves one read per cycle. Fill writes only a buffer that no pass is
 reading.
 
-When page k of a streamed head is not loaded in time, the logit pass waits at token 128k on the slot
-grid, and the value pass goes on alone. It issues value-only slots for tokens 128k - D to 128k - 1
-(page-end slots), and the last of them frees the buffer of page k - 1. Once page k is in, the page-end
-slots stop and the logit pass restarts with as many logit-only slots as page-end slots were issued.
-After them the two passes again share each slot at lag D. They never share a slot at any other lag,
-so the parity rule holds across the wait (review finding R3).
+When page k is not loaded in time, the logit pass waits at token 128k on the slot grid, and the value
+pass goes on alone. It issues value-only slots for tokens 128k - D to 128k - 1 (page-end slots). In a
+streamed head the last of them frees the buffer of page k - 1, which page k + 1 will need. Once page k
+is in, the page-end slots stop and the logit pass restarts with as many logit-only slots as page-end
+slots were issued. After them the two passes again share each slot at lag D. They never share a slot at
+any other lag, so the parity rule holds across the wait (review finding R3).
 
 Data layout
 ~~~~~~~~~~~
