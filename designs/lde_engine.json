@@ -68,11 +68,11 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +case=stream383 +seed=2",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3",
-      "+test=resets +seed=4",
       "+test=orderbad",
-      "+test=capture"
+      "+test=capture",
+      "+test=abort",
+      "+test=scan_shift",
+      "+test=fill_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,7 @@ module lde_engine_tb;
   localparam int CMD_REFUSED = 3;
   localparam int CORE_RESET = 4;
   localparam int CMD_FULL = 5;
+  localparam int ERROR_STATE = 6;
 
   localparam logic [31:0] IRQ_DONE_EN = 32'h1;
   localparam logic [31:0] IRQ_ERROR_EN = 32'h2;
@@ -54,6 +55,9 @@ module lde_engine_tb;
   localparam int CORE_RESET_EDGES = 7;
   localparam int FABRIC_RESET_EDGES = 5;
 
+  // The reset run makes four passes, which share out the eight hclk cycles of a pointer update
+  localparam int RESET_PASSES = 4;
+
   // In scan_mode the reset synchronizers are bypassed, which takes two edges off each window above.
   // The core reset still passes its three-stage pipeline, and STATUS.CORE_RESET may clear one register
   // and one edge of margin after that.
@@ -62,6 +66,11 @@ module lde_engine_tb;
   localparam real SCAN_PERIOD_NS = 10.0;
 
   localparam int STALL_LIMIT_CYCLES = 20000;
+
+  // A streamed head's fill may take this many cycles above its beats at the fill port, and a page beat
+  // may wait this long for s_axis_tready. A page held for a buffer waits about 150 cycles.
+  localparam int FILL_RATE_SLACK_CYCLES = 40;
+  localparam int PAGE_HOLD_LIMIT_CYCLES = 4;
   localparam int LONG_STALL_CYCLES = 3000;
 
   // With a streamed context a long stall lasts until the stream has been still for this long, so the
@@ -105,8 +114,9 @@ module lde_engine_tb;
   logic scan_clk2;
   logic scan_clk3;
 
-  // Bench clocks, scan_clk0 for both sides in capture
+  // Bench clocks, scan_clk0 for both sides in capture; clk and hclk stop low while held
   bit capture_mode;
+  bit functional_clocks_held;
   logic core_clk;
   logic bus_clk;
   assign core_clk = capture_mode ? scan_clk0 : clk;
@@ -201,6 +211,7 @@ module lde_engine_tb;
   bit stream_flush_request;
   bit stream_ready_seen;
   bit order_error_state;
+  int fill_cycle [STREAM_DEPTH];
 
   // Output sink
   int expect_job_start [JOB_DEPTH];
@@ -289,6 +300,8 @@ module lde_engine_tb;
     end
     forever begin
       #(clk_low_ns);
+      if (functional_clocks_held)
+        wait (!functional_clocks_held);
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -304,6 +317,8 @@ module lde_engine_tb;
     end
     #(hclk_offset_ns);
     forever begin
+      if (functional_clocks_held)
+        wait (!functional_clocks_held);
       hclk = 1'b1;
       #(hclk_period_ns / 2.0);
       hclk = 1'b0;
@@ -338,6 +353,7 @@ module lde_engine_tb;
       stream_accepted++;
       stream_last_cycle = clk_cycle;
       if (stream_left > 0) begin
+        fill_cycle[stream_index] = clk_cycle;
         stream_index++;
         stream_left--;
       end
@@ -1662,18 +1678,21 @@ module lde_engine_tb;
 
     small_start(2);
     small_finish(2, "first step");
-    reset_core_in_traffic();
-    reset_fabric_with_queue();
-    reset_core_with_queue();
-    reset_both_in_traffic();
-    reset_core_idle();
-    reset_long_core();
 
-    // The pointer-update cycles are shared out over the seeds, two of each reset per run
-    first = 2 * ((seed - 1) % 4);
-    for (int cycle = first; cycle < first + 2; cycle++) begin
-      reset_in_pointer_update(1'b1, cycle);
-      reset_in_pointer_update(1'b0, cycle);
+    // Four passes over the resets, the pointer-update cycles shared out two of each reset per pass
+    for (int pass = 0; pass < RESET_PASSES; pass++) begin
+      $display("[%s] pass %0d", test_name, pass);
+      reset_core_in_traffic();
+      reset_fabric_with_queue();
+      reset_core_with_queue();
+      reset_both_in_traffic();
+      reset_core_idle();
+      reset_long_core();
+      first = 2 * ((seed - 1 + pass) % RESET_PASSES);
+      for (int cycle = first; cycle < first + 2; cycle++) begin
+        reset_in_pointer_update(1'b1, cycle);
+        reset_in_pointer_update(1'b0, cycle);
+      end
     end
 
     small_start(2);
@@ -1822,6 +1841,476 @@ module lde_engine_tb;
     check_engine_idle("the steps in capture");
   endtask
 
+  // Order-error recovery, scan shift and fill rate
+
+  // Software stops its source: no new beat is offered, and a beat already on offer stays until taken
+  task automatic stream_stop();
+    int polls;
+    stream_allow = stream_accepted + (s_axis_tvalid ? 1 : 0);
+    polls = 0;
+    while (s_axis_tvalid && polls < STALL_LIMIT_CYCLES) begin
+      @(negedge core_clk);
+      #0.002;
+      polls++;
+    end
+    if (s_axis_tvalid)
+      report_error("stream beat on offer not taken after the source was stopped");
+    stream_flush();
+    stream_allow = 32'h7FFF_FFFF;
+  endtask
+
+  task automatic poll_status(input int field, input bit value, input int reads, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[field] !== value && polls < reads);
+  endtask
+
+  task automatic wait_accepted(input int count, input string what);
+    int polls;
+    polls = 0;
+    while (stream_accepted < count && polls < STALL_LIMIT_CYCLES) begin
+      @(negedge core_clk);
+      polls++;
+    end
+    if (stream_accepted < count)
+      report_error($sformatf("%s: %0d stream beats taken, expected %0d", what, stream_accepted, count));
+  endtask
+
+  // Both resets at once, from any state, with the bench's queues emptied
+  task automatic reset_both(input real length_ns);
+    logic [31:0] status;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait (core_reset_edges >= core_reset_limit && fabric_reset_edges >= fabric_reset_limit);
+    stream_flush();
+    expect_flush();
+    stream_allow = 32'h7FFF_FFFF;
+    output_ready_percent = 100;
+    order_error_state = 1'b0;
+    #(length_ns);
+    avoid_hclk_edge();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    poll_status(CORE_RESET, 1'b0, 50, status);
+    if (status[CORE_RESET])
+      report_error("STATUS.CORE_RESET still set 50 reads after both resets");
+    check_registers_after_reset();
+    step_count_next = 1;
+  endtask
+
+  // After CLEAR has been written, ERROR_STATE falls once the core has popped it; beats offered before
+  // then would be dropped, so the next stream starts after that and a margin
+  task automatic wait_clear_taken(input string what);
+    logic [31:0] status;
+    poll_status(ERROR_STATE, 1'b0, 50, status);
+    if (status[ERROR_STATE])
+      report_error($sformatf("%s: STATUS.ERROR_STATE still set 50 reads after CLEAR (STATUS %h)", what, status));
+    wait_hclk(20);
+  endtask
+
+  // An order error while an output beat waits for m_axis_tready: the beat stays on the bus, unchanged,
+  // until its handshake, and the aborted step sends nothing after it
+  task automatic abort_hold();
+    logic [31:0] status;
+    logic [263:0] good_beat;
+    logic [127:0] held_data;
+    logic held_last;
+    int bad_index;
+    int base;
+    int received;
+    int polls;
+    $display("[%s] order error while an output beat waits for m_axis_tready", test_name);
+    load_case("small");
+    small_tokens = step_tokens[0];
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+
+    // Head 0 goes in whole with m_axis held, then a query beat of head 1 with an unknown kind
+    bad_index = HEAD_LOAD_BEATS + VECTOR_BEATS * small_tokens;
+    good_beat = stream_mem[bad_index];
+    stream_mem[bad_index][263:260] = 4'h9;
+    output_ready_percent = 0;
+    base = stream_accepted;
+    received = beats_received;
+    stream_allow = base + bad_index;
+    stream_push(0, small_beats(2));
+    expect_push(0, 1);
+    push_command(step_word(small_tokens, 2));
+    polls = 0;
+    while (m_axis_tvalid !== 1'b1 && polls < STALL_LIMIT_CYCLES) begin
+      @(negedge core_clk);
+      #0.002;
+      polls++;
+    end
+    if (m_axis_tvalid !== 1'b1) begin
+      report_error("head 0's first output beat never offered");
+      stream_mem[bad_index] = good_beat;
+      return;
+    end
+    held_data = m_axis_tdata;
+    held_last = m_axis_tlast;
+    stream_allow = base + bad_index + 1;
+    wait_accepted(base + bad_index + 1, "bad beat behind head 0");
+    poll_status(ORDER_ERROR, 1'b1, 100, status);
+    if (!status[ORDER_ERROR])
+      report_error($sformatf("ORDER_ERROR not set after a beat of kind 9 (STATUS %h)", status));
+    order_error_state = 1'b1;
+
+    // The beat stays offered for as long as m_axis_tready stays low
+    wait_clk(300);
+    #0.002;
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last)
+      report_error($sformatf("300 cycles after the order error with m_axis_tready low: tvalid %b, tdata %h tlast %b, expected the held beat %h tlast %b",
+                             m_axis_tvalid, m_axis_tdata, m_axis_tlast, held_data, held_last));
+    stream_stop();
+    stream_mem[bad_index] = good_beat;
+
+    // Its handshake, and no beat after it
+    output_ready_percent = 100;
+    wait_clk(1000);
+    check_equal("m_axis beats of the aborted step (head 0's held beat only)", beats_received - received, 1);
+    if (!expect_idle())
+      expect_flush();
+
+    order_error_state = 1'b0;
+    push_command(clear_word());
+    ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    check_irq(1'b0, "after ORDER_ERROR was cleared");
+    wait_clear_taken("abort with m_axis held");
+    small_start(2);
+    small_finish(2, "step after an abort with m_axis held");
+    check_engine_idle("the step after an abort with m_axis held");
+  endtask
+
+  // Commands queued behind a step that an order error aborts are discarded, CLEAR included. Software
+  // waits for ERROR_STATE, stops its source, and writes CLEAR and the step again. Part A has its bad
+  // beat in head 0's W_UV slice with the source running on. In part B head 0's last page lacks tlast
+  // and the source sends head 1 after a pause, before software looks at STATUS.
+  task automatic recover_step(input int tokens, input int stream_first, input int load_first, input int page_first,
+                              input int expect_first, input string what);
+    logic [31:0] status;
+    push_command(clear_word());
+    push_command(step_word(tokens, 1));
+    ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    poll_status(STEP_ACTIVE, 1'b1, 200, status);
+    if (!status[STEP_ACTIVE]) begin
+      report_error($sformatf("%s: the STEP written after CLEAR does not run (STATUS %h)", what, status));
+      return;
+    end
+    if (stream_first >= 0)
+      stream_push(stream_first, step_stream_beats(tokens, 1));
+    else begin
+      stream_push(load_first, HEAD_LOAD_BEATS);
+      stream_push(page_first, VECTOR_BEATS * tokens);
+    end
+    expect_push(expect_first, HEAD_BEATS);
+    wait_traffic_done(what);
+    finish_step(tokens, 1);
+    read_status(status);
+    if (status[ORDER_ERROR])
+      report_error($sformatf("%s: ORDER_ERROR raised again (STATUS %h)", what, status));
+    if (status[ERROR_STATE])
+      report_error($sformatf("%s: STATUS.ERROR_STATE set after the step (STATUS %h)", what, status));
+    check_engine_idle(what);
+  endtask
+
+  task automatic abort_queue();
+    logic [31:0] status;
+    logic [263:0] good_beat;
+    int tokens;
+    int bad_index;
+    int first_beats;
+    int received;
+
+    // Part A: N 64, H 2 with a CLEAR and a STEP of N 64, H 1 queued behind it; head 2's packets feed the second
+    $display("[%s] order error in head 0's W_UV slice with CLEAR and a STEP queued", test_name);
+    load_case("workload");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    tokens = step_tokens[0];
+    first_beats = step_stream_beats(tokens, 2);
+    bad_index = VECTOR_BEATS + 512;
+    good_beat = stream_mem[bad_index];
+    stream_mem[bad_index][263:260] = 4'h9;
+    push_command(step_word(tokens, 2));
+    push_command(clear_word());
+    push_command(step_word(tokens, 1));
+    stream_push(0, first_beats);
+    poll_status(ORDER_ERROR, 1'b1, 200, status);
+    if (!status[ORDER_ERROR])
+      report_error($sformatf("part A: ORDER_ERROR not set after a beat of kind 9 (STATUS %h)", status));
+    stream_stop();
+    stream_mem[bad_index] = good_beat;
+    poll_status(ERROR_STATE, 1'b1, 20, status);
+    if (!status[ERROR_STATE])
+      report_error($sformatf("part A: STATUS.ERROR_STATE not set after an order error (STATUS %h)", status));
+    recover_step(tokens, -1, first_beats, HEAD_LOAD_BEATS, 2 * HEAD_BEATS, "part A, the step written after CLEAR");
+
+    // Part B: N 383, H 2 streamed, head 0's last beat without tlast, CLEAR and a STEP of N 383, H 1 queued;
+    // head 2's packets feed the second step
+    $display("[%s] head 0 ends without tlast, CLEAR and a STEP queued, head 1 sent after a pause", test_name);
+    load_case("stream383");
+    tokens = step_tokens[0];
+    first_beats = step_stream_beats(tokens, 1);
+    bad_index = first_beats - 1;
+    good_beat = stream_mem[bad_index];
+    stream_mem[bad_index][256] = 1'b0;
+    received = beats_received;
+    push_command(step_word(tokens, 2));
+    push_command(clear_word());
+    push_command(step_word(tokens, 1));
+    stream_push(0, first_beats);
+    wait_traffic_done("part B, head 0 of the aborted step");
+    wait_clk(200);
+    stream_push(first_beats, first_beats);
+    wait_traffic_done("part B, head 1 of the aborted step");
+    stream_mem[bad_index] = good_beat;
+    poll_status(ORDER_ERROR, 1'b1, 20, status);
+    if (!status[ORDER_ERROR])
+      report_error($sformatf("part B: ORDER_ERROR not set after a page without tlast (STATUS %h)", status));
+    poll_status(ERROR_STATE, 1'b1, 20, status);
+    if (!status[ERROR_STATE])
+      report_error($sformatf("part B: STATUS.ERROR_STATE not set after an order error (STATUS %h)", status));
+    check_equal("part B: m_axis beats before the step written after CLEAR", beats_received - received, 0);
+    recover_step(tokens, 2 * first_beats, 0, 0, 2 * HEAD_BEATS, "part B, the step written after CLEAR");
+  endtask
+
+  // A fabric reset alone leaves the core in its error state, and STATUS.ERROR_STATE shows it until
+  // software writes CLEAR. The order error comes before the reset, or while hresetn is low.
+  task automatic abort_reset_case(input bit during_reset);
+    logic [31:0] status;
+    logic [263:0] good_beat;
+    int bad_index;
+    int base;
+    real length_ns;
+    string what;
+    what = during_reset ? "order error while hresetn is low" : "fabric reset after an order error";
+    $display("[%s] %s", test_name, what);
+    bad_index = $urandom_range(VECTOR_BEATS - 1, 1);
+    good_beat = stream_mem[bad_index];
+    stream_mem[bad_index][263:260] = 4'h9;
+    length_ns = random_ns(16.0, 26.0);
+    base = stream_accepted;
+    stream_allow = base + bad_index;
+    stream_push(0, small_beats(1));
+    push_command(step_word(small_tokens, 1));
+    wait_accepted(base + bad_index, what);
+    if (during_reset) begin
+      fork
+        fabric_reset_pulse(length_ns);
+        begin
+          #(length_ns / 4.0);
+          stream_allow = base + bad_index + 1;
+        end
+      join
+    end else begin
+      stream_allow = base + bad_index + 1;
+      poll_status(ORDER_ERROR, 1'b1, 100, status);
+      if (!status[ORDER_ERROR])
+        report_error($sformatf("%s: ORDER_ERROR not set after a beat of kind 9 (STATUS %h)", what, status));
+      wait_hclk($urandom_range(20, 0));
+      #(random_ns(0.0, 2.0));
+      fabric_reset_pulse(length_ns);
+    end
+    ctrl_value = 32'h0;
+    step_count_next = -1;
+    $display("[%s]   hresetn low for %0.1f ns, bad beat %0d", test_name, length_ns, bad_index);
+    if (stream_accepted != base + bad_index + 1)
+      report_error($sformatf("%s: %0d beats of the step taken, expected %0d", what, stream_accepted - base, bad_index + 1));
+    stream_stop();
+    stream_mem[bad_index] = good_beat;
+
+    // STATUS shows the error state, and keeps showing it, until CLEAR
+    poll_status(ERROR_STATE, 1'b1, 10, status);
+    if (!status[ERROR_STATE])
+      report_error($sformatf("%s: STATUS.ERROR_STATE not set after the fabric reset (STATUS %h)", what, status));
+    wait_hclk(200);
+    read_status(status);
+    if (!status[ERROR_STATE] || status[STEP_ACTIVE])
+      report_error($sformatf("%s: STATUS %h 200 cycles after the fabric reset, expected ERROR_STATE", what, status));
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    push_command(clear_word());
+    wait_clear_taken(what);
+    if (status[ORDER_ERROR])
+      ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    small_start(1);
+    small_finish(1, {"step after a ", what});
+    check_engine_idle({"the step after a ", what});
+  endtask
+
+  task automatic abort_reset();
+    load_case("small");
+    small_tokens = step_tokens[0];
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    abort_reset_case(1'b0);
+    abort_reset_case(1'b1);
+  endtask
+
+  task automatic test_abort();
+    abort_hold();
+    reset_both(RESET_MIN_NS * 2.0);
+    abort_queue();
+    reset_both(RESET_MIN_NS * 2.0);
+    abort_reset();
+  endtask
+
+  // Scan shift during a step: clk and hclk stop low, the four test clocks shift for 100 cycles with every
+  // other input held, and the return to function applies both resets
+  task automatic shift_cycles(input int cycles);
+    real quarter_ns;
+    quarter_ns = SCAN_PERIOD_NS / 4.0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_clk0 = 1'b1;
+      scan_clk2 = 1'b0;
+      #(quarter_ns);
+      scan_clk1 = 1'b1;
+      scan_clk3 = 1'b0;
+      #(quarter_ns);
+      scan_clk2 = 1'b1;
+      scan_clk0 = 1'b0;
+      #(quarter_ns);
+      scan_clk3 = 1'b1;
+      scan_clk1 = 1'b0;
+      #(quarter_ns);
+    end
+    scan_clk2 = 1'b0;
+    #(quarter_ns);
+    scan_clk3 = 1'b0;
+  endtask
+
+  task automatic test_scan_shift();
+    logic [31:0] status;
+    int tokens;
+    int base;
+    int delay;
+    load_case("workload");
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    tokens = step_tokens[1];
+    base = stream_accepted;
+    stream_push(segment_start[1], step_stream_beats(tokens, 2));
+    expect_push(expect_start[1], 2 * HEAD_BEATS);
+    push_command(step_word(tokens, 2));
+    wait_accepted(base + HEAD_LOAD_BEATS + 40 * VECTOR_BEATS, "head 0's load and 40 tokens of page 0");
+    delay = $urandom_range(1900, 1400);
+    wait_clk(delay);
+    read_status(status);
+    if (!status[STEP_ACTIVE])
+      report_error($sformatf("the step is not running before the shift (STATUS %h)", status));
+    $display("[%s] shift %0d cycles after head 0's load and 40 tokens, %0d stream beats taken", test_name, delay,
+             stream_accepted - base);
+
+    // Functional clocks stopped low, then shift
+    functional_clocks_held = 1'b1;
+    #(2.0 * hclk_period_ns);
+    if (clk !== 1'b0 || hclk !== 1'b0)
+      report_error("clk or hclk not stopped low");
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1'b1;
+    #(SCAN_PERIOD_NS);
+    scan_en = 1'b1;
+    #(SCAN_PERIOD_NS);
+    shift_cycles(100);
+    #(SCAN_PERIOD_NS);
+    scan_en = 1'b0;
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1'b0;
+    #(SCAN_PERIOD_NS);
+
+    // Return to function: both resets from before the clocks start, since the state is arbitrary
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    stream_job_head = stream_job_tail;
+    stream_left = 0;
+    s_axis_tvalid = 1'b0;
+    stream_ready_seen = 1'b0;
+    expect_job_head = expect_job_tail;
+    expect_left = 0;
+    output_valid_seen = 1'b0;
+    m_axis_tready = 1'b0;
+    functional_clocks_held = 1'b0;
+    reset_both(RESET_MIN_NS * 2.0);
+
+    // The step again, from its command
+    stream_push(segment_start[1], step_stream_beats(tokens, 2));
+    expect_push(expect_start[1], 2 * HEAD_BEATS);
+    push_command(step_word(tokens, 2));
+    wait_traffic_done("step after the return from scan shift");
+    finish_step(tokens, 2);
+    check_engine_idle("the step after the return from scan shift");
+  endtask
+
+  // Streamed steps with the fill offered back to back and m_axis always ready. At the fill port a head's
+  // pages take their 16N beats in as many cycles, with no page beat held for a buffer, and head 0 takes
+  // 16N + 1,040. A later head's first page beat may wait for the buffer of the previous head's last
+  // page, which the logit and value passes of that page still read; that wait is printed only.
+  task automatic fill_rate_case(input string name);
+    int tokens;
+    int heads;
+    int head_beats;
+    int first;
+    int pages_first;
+    int last;
+    int held;
+    int hold;
+    int longest;
+    int longest_index;
+    load_case(name);
+    tokens = step_tokens[0];
+    heads = step_heads[0];
+    head_beats = HEAD_LOAD_BEATS + VECTOR_BEATS * tokens;
+    check_equal({"case ", name, " streamed"}, tokens > RESIDENT_TOKENS, 1);
+    stream_gap_percent = 0;
+    output_ready_percent = 100;
+    run_loaded_case(1'b0);
+    for (int head = 0; head < heads; head++) begin
+      first = head * head_beats;
+      pages_first = first + HEAD_LOAD_BEATS;
+      last = first + head_beats - 1;
+
+      // Head 0 from its third beat, since the edge buffer takes two beats before the step starts
+      if (head == 0) begin
+        held = (fill_cycle[last] - fill_cycle[2]) - (last - 2);
+        $display("[%s]   head 0: %0d beats in %0d cycles at the fill port (16N + 1040 = %0d)", test_name, head_beats,
+                 head_beats + held, head_beats);
+        if (held > FILL_RATE_SLACK_CYCLES)
+          report_error($sformatf("case %s head 0: %0d cycles at the fill port, more than 16N + 1040 = %0d by %0d (allowed %0d)",
+                                 name, head_beats + held, head_beats, held, FILL_RATE_SLACK_CYCLES));
+      end else
+        $display("[%s]   head %0d: first page beat taken %0d cycles after its W_UV slice", test_name, head,
+                 fill_cycle[pages_first] - fill_cycle[pages_first - 1]);
+
+      // The page stream
+      held = (fill_cycle[last] - fill_cycle[pages_first]) - (last - pages_first);
+      longest = 0;
+      longest_index = pages_first;
+      for (int index = pages_first + 1; index <= last; index++) begin
+        hold = fill_cycle[index] - fill_cycle[index - 1] - 1;
+        if (hold > longest) begin
+          longest = hold;
+          longest_index = index;
+        end
+      end
+      $display("[%s]   head %0d: %0d page beats in %0d cycles, longest hold %0d cycles at page %0d", test_name, head,
+               last - pages_first + 1, last - pages_first + 1 + held, longest,
+               (longest_index - pages_first) / (VECTOR_BEATS * PAGE_TOKENS));
+      if (held > FILL_RATE_SLACK_CYCLES)
+        report_error($sformatf("case %s head %0d: %0d page beats in %0d cycles at the fill port, %0d more (allowed %0d)",
+                               name, head, last - pages_first + 1, last - pages_first + 1 + held, held,
+                               FILL_RATE_SLACK_CYCLES));
+      if (longest > PAGE_HOLD_LIMIT_CYCLES)
+        report_error($sformatf("case %s head %0d: s_axis_tready held beat %0d of page %0d back for %0d cycles",
+                               name, head, (longest_index - pages_first) % (VECTOR_BEATS * PAGE_TOKENS),
+                               (longest_index - pages_first) / (VECTOR_BEATS * PAGE_TOKENS), longest));
+    end
+  endtask
+
+  task automatic test_fill_rate();
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    fill_rate_case("stream383");
+    fill_rate_case("flatstream");
+  endtask
+
   // Run
 
   initial begin : main
@@ -1831,6 +2320,7 @@ module lde_engine_tb;
     hclk_cycle = 0;
     started = 1'b0;
     clocks_run = 1'b0;
+    functional_clocks_held = 1'b0;
     core_reset_edges = 0;
     fabric_reset_edges = 0;
     stream_job_head = 0;
@@ -1931,9 +2421,13 @@ module lde_engine_tb;
       "flat": watchdog_ns = 70000.0;
       "range": watchdog_ns = 40000.0;
       "backpressure": watchdog_ns = 120000.0;
-      "resets": watchdog_ns = 120000.0;
+      "resets": watchdog_ns = 400000.0;
       "orderbad": watchdog_ns = 40000.0;
       "capture": watchdog_ns = 25000.0 * clk_period_ns;
+      "abort": watchdog_ns = 100000.0;
+      "abort_hold", "abort_queue", "abort_reset": watchdog_ns = 50000.0;
+      "scan_shift": watchdog_ns = 40000.0;
+      "fill_rate": watchdog_ns = 60000.0;
       "case": watchdog_ns = 200000.0;
       default: watchdog_ns = 10000.0;
     endcase
@@ -1960,6 +2454,12 @@ module lde_engine_tb;
       "resets": test_resets();
       "orderbad": test_orderbad();
       "capture": test_capture();
+      "abort": test_abort();
+      "abort_hold": abort_hold();
+      "abort_queue": abort_queue();
+      "abort_reset": abort_reset();
+      "scan_shift": test_scan_shift();
+      "fill_rate": test_fill_rate();
       "case": test_single(case_option, 1'b0);
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
