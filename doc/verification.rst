@@ -54,7 +54,7 @@ Run                                             What it shows
                                                 fill offered into buffers still in use; on the
                                                 383-token case the stream must keep running into the
                                                 next head while an output is held (S3)
-``test=resets`` (four seeds)                    each reset alone in mid-traffic, both together, at
+``test=resets`` (four passes)                   each reset alone in mid-traffic, both together, at
                                                 the minimum length from random points and in each
                                                 hclk cycle of a pointer update, and an access in the
                                                 first cycle after each reset (R5, R6, S6)
@@ -65,6 +65,24 @@ Run                                             What it shows
 ``test=capture``                                the small case on the test clocks (scan_mode = 1,
                                                 scan_en = 0, the four phases in step), resets acting
                                                 without synchronizer delay, CMD refused in reset
+``test=abort``                                  three tests, each also a run of its own name.
+                                                ``abort_hold``: an order error while an output beat
+                                                waits for m_axis_tready, which keeps the beat on the
+                                                bus until its handshake, and nothing follows it.
+                                                ``abort_queue``: CLEAR and a STEP queued behind a
+                                                step that an order error aborts, with the source
+                                                running on into the next head, are discarded, and
+                                                the step written after CLEAR runs on its own data.
+                                                ``abort_reset``: hresetn alone after or during an
+                                                order error, with STATUS.ERROR_STATE set until
+                                                CLEAR and a correct step after it
+``test=scan_shift``                             clk and hclk stopped low during a step, 100 shift
+                                                cycles on the four test clocks with no simulation
+                                                check firing, both resets and a correct step after
+``test=fill_rate``                              streamed steps of 383 and 640 tokens with the fill
+                                                back to back: no page beat waits for a buffer, a
+                                                head's pages take 16N cycles at the fill port and
+                                                head 0 takes 16N + 1,040, each within 40 cycles
 ==============================================  ====================================================
 
 The shard's bench plays the spine for shard 5's share of three heads of 140 tokens (page 1 and both
