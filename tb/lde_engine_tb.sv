@@ -2241,9 +2241,8 @@ module lde_engine_tb;
   endtask
 
   // Streamed steps with the fill offered back to back and m_axis always ready. At the fill port a head's
-  // pages take their 16N beats in as many cycles, with no page beat held for a buffer, and head 0 takes
-  // 16N + 1,040. A later head's first page beat may wait for the buffer of the previous head's last
-  // page, which the logit and value passes of that page still read; that wait is printed only.
+  // pages take their 16N beats in as many cycles, with no page beat after the first held for a buffer,
+  // and head 0 takes 16N + 1,040.
   task automatic fill_rate_case(input string name);
     int tokens;
     int heads;
