@@ -1718,8 +1718,8 @@ module lde_engine_tb;
       read_status(status);
       polls++;
     end while (!status[ORDER_ERROR] && polls < 100);
-    check_equal("STATUS after a step and an order error in the next (STEP_DONE and ORDER_ERROR)", status,
-                (32'h1 << STEP_DONE) | (32'h1 << ORDER_ERROR));
+    check_equal("STATUS after a step and an order error in the next (STEP_DONE, ORDER_ERROR and ERROR_STATE)", status,
+                (32'h1 << STEP_DONE) | (32'h1 << ORDER_ERROR) | (32'h1 << ERROR_STATE));
     order_error_state = status[ORDER_ERROR];
     check_irq(1'b1, "with ORDER_ERROR set and IRQ_ERROR_EN");
     read_step_results();
@@ -1729,7 +1729,7 @@ module lde_engine_tb;
     ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
     check_irq(1'b0, "after ORDER_ERROR was cleared, with STEP_DONE set and IRQ_DONE_EN clear");
     read_status(status);
-    check_equal("STATUS after ORDER_ERROR was cleared", status, 32'h1 << STEP_DONE);
+    check_equal("STATUS after ORDER_ERROR was cleared, before CLEAR", status, (32'h1 << STEP_DONE) | (32'h1 << ERROR_STATE));
     write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
     check_irq(1'b1, "with STEP_DONE set once IRQ_DONE_EN is set");
     ahb_write(REG_STATUS, 32'h1 << STEP_DONE);
