@@ -58,7 +58,8 @@ Run                                             What it shows
 ``test=resets`` (four passes)                   each reset alone in mid-traffic, both together, at
                                                 the minimum length from random points and in each
                                                 hclk cycle of a pointer update, and an access in the
-                                                first cycle after each reset (R5, R6, S6)
+                                                first cycle after each reset (R5, R6, S6); each pass
+                                                after the first draws a new hclk phase
 ``test=orderbad``                               a page where a query is expected, and a W_UV beat
                                                 first behind a queued step: ORDER_ERROR in STATUS and
                                                 on ahb_irq, W1C, the drain, CLEAR and a correct step

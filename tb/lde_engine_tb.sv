@@ -55,7 +55,8 @@ module lde_engine_tb;
   localparam int CORE_RESET_EDGES = 7;
   localparam int FABRIC_RESET_EDGES = 5;
 
-  // The reset run makes four passes, which share out the eight hclk cycles of a pointer update
+  // The reset run makes four passes, each at its own hclk phase, which share out the eight hclk
+  // cycles of a pointer update
   localparam int RESET_PASSES = 4;
 
   // In scan_mode the reset synchronizers are bypassed, which takes two edges off each window above.
@@ -171,6 +172,8 @@ module lde_engine_tb;
   real clk_low_ns;
   real hclk_period_ns;
   real hclk_offset_ns;
+  // A one-off stretch of hclk's low phase, which moves its edges against clk's
+  real hclk_shift_ns = 0.0;
   real watchdog_ns;
   bit clocks_run;
   int error_count;
@@ -323,6 +326,11 @@ module lde_engine_tb;
       #(hclk_period_ns / 2.0);
       hclk = 1'b0;
       #(hclk_period_ns / 2.0);
+      if (hclk_shift_ns > 0.0) begin
+        #(hclk_shift_ns);
+        hclk_offset_ns = hclk_offset_ns + hclk_shift_ns;
+        hclk_shift_ns = 0.0;
+      end
     end
   end
 
@@ -1681,7 +1689,12 @@ module lde_engine_tb;
 
     // Four passes over the resets, the pointer-update cycles shared out two of each reset per pass
     for (int pass = 0; pass < RESET_PASSES; pass++) begin
-      $display("[%s] pass %0d", test_name, pass);
+      // Each pass after the first draws a new phase of hclk against clk
+      if (pass > 0) begin
+        hclk_shift_ns = $urandom_range(1999, 1) * 0.001;
+        wait (hclk_shift_ns == 0.0);
+      end
+      $display("[%s] pass %0d, hclk offset %.3f ns", test_name, pass, hclk_offset_ns);
       reset_core_in_traffic();
       reset_fabric_with_queue();
       reset_core_with_queue();
