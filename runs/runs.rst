@@ -209,6 +209,14 @@ lde_shard
      - 0
      - 0 (router); drc passes
      - 8,492
+   * - RTL whose checks stay quiet in scan shift, same netlist (``lde_shard_route_8.rst``)
+     - GDS and views; full sign-off ``lde_shard_signoff_8``: SIGNOFF PASS
+     - +1.0 (sign-off, extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (router); drc passes
+     - 8,492
 
 lde_engine
 ----------
@@ -534,7 +542,10 @@ RTL changes after the freeze
 
 Each change after the freeze at commit 70aa9f9, with the report that gave its reason. The bench
 (16 runs) and coverage (``signoff run signoff/lde_engine.toml --only lock,design,bench,coverage``)
-passed on the changed RTL before any layout was built from it.
+passed on the changed RTL before any layout was built from it, except for the last four rows:
+there the bench passed before the layouts ``lde_shard_route_8`` and ``lde_engine_route_9``
+started, and coverage and mutants (``--only lock,design,bench,coverage,mutants``, all pass) ended
+while they ran.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +586,23 @@ passed on the changed RTL before any layout was built from it.
        started them at a random value. Bench, coverage and mutants passed on the changed RTL
        (``signoff run signoff/lde_engine.toml --only lock,design,bench,coverage,mutants``); that
        run ended while the first placement of it (``lde_engine_cts_5``) was being built.
+   * - ``lde_out``
+     - An abort's flush leaves a beat already offered on ``m_axis`` until its handshake, and that
+       beat's ``tlast`` counts for no later step (``aborted_beat``).
+     - simulation at the engine's ports (``lde_engine_rtl_repairs_1``): an order error withdrew the
+       beat that waited for ``m_axis_tready``, which AXI4-Stream does not allow.
+   * - ``lde_seq``, ``lde_cdc``, ``lde_ahb_regs``, ``lde_engine``
+     - STATUS[6] ERROR_STATE shows the core's error state through a synchronizer. Each command word
+       carries ERROR_STATE as the fabric side saw it at the write, and in the error state only a
+       CLEAR written while it read 1 ends that state.
+     - the same simulation: a CLEAR queued behind a step let the rest of the aborted stream into
+       the next step, and after a fabric reset STATUS showed nothing of the error state.
+   * - ``lde_shard``, ``lde_shard_ctrl``, ``lde_page_buf``, ``lde_seq``
+     - The simulation checks turn off at a scan shift edge until the next reset; the control unit
+       gets ``scan_en`` for its check. The shard's netlist is unchanged.
+     - the same simulation: the shard's protocol check stopped a run in scan shift.
+   * - ``lde_seq``, ``lde_fill_dist``
+     - The value pass finishes the page before in value-only slots while the logit pass waits for
+       a page, and the page buffers are taken in turn across a streamed step's heads.
+     - the same simulation: a streamed head waited 150 cycles at each page from the third on
+       (16N + 1,040 + 150(P - 2) cycles), and up to 134 at a head boundary.
