@@ -543,9 +543,8 @@ RTL changes after the freeze
 Each change after the freeze at commit 70aa9f9, with the report that gave its reason. The bench
 (16 runs) and coverage (``signoff run signoff/lde_engine.toml --only lock,design,bench,coverage``)
 passed on the changed RTL before any layout was built from it, except for the last four rows:
-there the bench passed before the layouts ``lde_shard_route_8`` and ``lde_engine_route_9``
-started, and coverage and mutants (``--only lock,design,bench,coverage,mutants``, all pass) ended
-while they ran.
+their bench, coverage and mutants (``--only lock,design,bench,coverage,mutants``, all pass) ran
+while the layouts ``lde_shard_route_8`` and ``lde_engine_route_9`` were being built from them.
 
 .. list-table::
    :header-rows: 1
