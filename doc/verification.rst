@@ -239,6 +239,11 @@ in shard 7, so no more than two wait. ``test=ring`` holds the ring input up to s
 and catches both. Extra benches do not count at a release, where the engine's bench alone binds (28 of
 30 and 19 of 20 in this draw, above the bars).
 
+On the RTL of commit f989fee (``signoff run signoff/lde_engine.toml --only
+lock,design,bench,coverage,mutants``) the engine's draws catch 27 of 30 and 20 of 20 again. The same
+three faults survive, numbered 7, 19 and 31 in that draw, since the changed design moved the
+numbering by one.
+
 The engine's three survivors stay, because none of them changes what the engine's ports show and the
 draw runs only the engine's bench:
 
