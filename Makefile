@@ -248,7 +248,8 @@ $(ENGINE_KEYS)/grt.key: $(ENGINE_KEYS)/cts.key FORCE
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/grt.key FORCE
 	@$(STAMP) $@ $<
 ENGINE_ECO_INPUTS = $(if $(filter 1,$(ENGINE_SKIP_ECO)),,$(ECO_INPUTS) flow/lde_engine/eco_clock.tcl \
-	flow/lde_engine/clock_balance.tcl flow/lde_engine/eco.sdc $(ENGINE_ECO_RETRY_SEED))
+	flow/lde_engine/clock_balance.tcl flow/lde_engine/eco.sdc $(ENGINE_ECO_RETRY_SEED) \
+	$(if $(filter moves,$(ENGINE_ECO_STEPS)),$(ENGINE_ECO_MOVES)))
 $(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
 	@$(STAMP) $@ $< $(ENGINE_ECO_INPUTS) -- "skip $(ENGINE_SKIP_ECO)$(if $(filter 1,$(ENGINE_SKIP_ECO)),, steps $(ENGINE_ECO_STEPS) hold margin $(ENGINE_ECO_HOLD_MARGIN))"
 # The engine's GDS takes in the shard's
@@ -300,25 +301,21 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_unpatched.odb
 	cp $< $@
 
-# ECO on the routed database (flow/common/eco.tcl), as at the shard. ENGINE_ECO_STEPS names its
-# steps: slew repairs the nets over their limit on the extracted wire, the shards' data inputs
-# among them, and hold repairs with the flow's margin. The setup step (ENGINE_ECO_SETUP_PASSES
-# passes) is left out by default: on lde_engine_route_5 its three passes resized 1,114 cells and
-# still missed. The engine's clock buffers are held. The router's database goes on unchanged by
-# default; ENGINE_SKIP_ECO=0 runs the ECO. On lde_engine_route_8 the ECO met hold in every mode
-# and took the fill stream's setup from -28.3 ps to a pass, leaving -9.2 ps at three fill-bus
-# paths into u_shard6 (lde_engine_eco_5), but its wiring broke sign-off's routing and drc checks (corner
-# spacings between rerouted and held nets, lde_engine_signoff_9), and with its rule check counting
-# each violation, it finds 5 among its own rerouted nets that it cannot yet mend. portclocks pads the port groups' gates on the
-# extracted wire (flow/lde_engine/eco_clock.tcl); shardclocks, on request, moves the shard pins to
-# the spine's mean less the shard insertion, 50 to 75 ps earlier on lde_engine_route_7, which the
-# hold step must then pay for at every shard input.
-ENGINE_SKIP_ECO ?= 1
-# The slew step is left out: on lde_engine_route_8 the nine nets over the limit each cross a
-# shard's top row (188 um over the shard, where no buffer can stand, and a leg in the channel),
-# and the held session rerouted their pieces on M2 and M3, which made slew worse (793 ps against
-# 461 before; lde_engine_eco_5)
-ENGINE_ECO_STEPS ?= portclocks hold
+# ECO on the routed database (flow/common/eco.tcl), as at the shard, with only the changed nets
+# rerouted against the fixed wiring of the others. ENGINE_ECO_STEPS names its steps. By default it
+# takes only moves, the cells of flow/lde_engine/eco_moves.txt shifted by hand, which mends the one
+# spacing that the router left on lde_engine_route_9. The other steps stay off by default:
+# portclocks pads the port groups' gates on the extracted wire (flow/lde_engine/eco_clock.tcl) and
+# hold repairs hold on it; on lde_engine_route_8 the two met hold in every mode and took the fill
+# stream's setup from -28.3 ps to a pass (lde_engine_eco_5), but their many rerouted nets left
+# corner spacings to held nets that sign-off's routing and drc checks failed
+# (lde_engine_signoff_9). slew cut the nine shard-crossing nets of that layout, and the held
+# session routed their pieces on M2 and M3, which made slew worse (793 ps against 461). setup
+# (ENGINE_ECO_SETUP_PASSES passes) resized 1,114 cells on lde_engine_route_5 and still missed.
+# shardclocks moves the shard pins to the spine's mean less the shard insertion. The engine's
+# clock buffers are held. ENGINE_SKIP_ECO=1 passes the router's database on unchanged.
+ENGINE_SKIP_ECO ?= 0
+ENGINE_ECO_STEPS ?= moves
 .PHONY: engine-eco-stage
 engine-eco-stage: $(ENGINE_KEYS)/eco.done
 $(ENGINE_KEYS)/eco.done: $(ENGINE_KEYS)/eco.key $(ENGINE_KEYS)/route.done

@@ -26,10 +26,14 @@ ECO_CORES ?= 4
 # list to start from, such as one kept from an earlier run on the same database (lines from # on
 # are comments).
 ECO_RETRY_SEED ?=
-# The routed database's nets that the engine's ECO reroutes in full from its first attempt: the
-# list that the attempts of lde_engine_eco_4 wrote on lde_engine_route_8's router database. On
-# another database a name that is missing stops the ECO (FLW-948).
-ENGINE_ECO_RETRY_SEED ?= flow/lde_engine/eco_retry_nets.txt
+# The routed database's nets that the engine's ECO reroutes in full from its first attempt. The
+# list flow/lde_engine/eco_retry_nets.txt is the one that the attempts of lde_engine_eco_4 wrote on
+# lde_engine_route_8's router database, and it serves only there: on another database a name that
+# is missing stops the ECO (FLW-948).
+ENGINE_ECO_RETRY_SEED ?=
+# Cells that the moves step shifts by hand (flow/common/eco.tcl)
+ENGINE_ECO_MOVES ?= flow/lde_engine/eco_moves.txt
+SHARD_ECO_MOVES ?=
 # Longest piece (um, driver to load) into which the slew step cuts a 2-pin net over the limit
 ECO_MAX_WIRE ?= 80
 ECO_ATTEMPTS ?= 1 2 3 4 5
@@ -76,7 +80,7 @@ for attempt in $(ECO_ATTEMPTS); do \
 			LDE_ECO_SPEF=$(3)/eco_parasitics/$(2)_slow.spef LDE_ECO_STEPS="$(6)" \
 			LDE_ECO_HELD_CELLS="$(7)" LDE_ECO_SETUP_PASSES=$(8) \
 			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
-			LDE_ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
+			LDE_ECO_MAX_WIRE=$(ECO_MAX_WIRE) LDE_ECO_MOVES=$(abspath $(10)) \
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
 		cp $(3)/logs/5_eco.log $(3)/logs/5_eco_attempt$$attempt.log; \
@@ -91,6 +95,6 @@ endef
 
 .PHONY: shard-eco engine-eco
 shard-eco:
-	$(call ECO_RUN,$(ORFS_SHARD),lde_shard,$(SHARD_ECO_DIR),$(SHARD_ECO_IN),$(SHARD_ECO_OUT),$(SHARD_ECO_STEPS),$(SHARD_ECO_HELD_CELLS),0,$(ECO_RETRY_SEED))
+	$(call ECO_RUN,$(ORFS_SHARD),lde_shard,$(SHARD_ECO_DIR),$(SHARD_ECO_IN),$(SHARD_ECO_OUT),$(SHARD_ECO_STEPS),$(SHARD_ECO_HELD_CELLS),0,$(ECO_RETRY_SEED),$(SHARD_ECO_MOVES))
 engine-eco:
-	$(call ECO_RUN,$(ORFS_ENGINE) HOLD_SLACK_MARGIN=$(ENGINE_ECO_HOLD_MARGIN),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES),$(ENGINE_ECO_RETRY_SEED))
+	$(call ECO_RUN,$(ORFS_ENGINE) HOLD_SLACK_MARGIN=$(ENGINE_ECO_HOLD_MARGIN),lde_engine,$(ENGINE_ECO_DIR),$(ENGINE_ECO_IN),$(ENGINE_ECO_OUT),$(ENGINE_ECO_STEPS),$(ENGINE_ECO_HELD_CELLS),$(ENGINE_ECO_SETUP_PASSES),$(ENGINE_ECO_RETRY_SEED),$(ENGINE_ECO_MOVES))

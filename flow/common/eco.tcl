@@ -1,7 +1,7 @@
 # ECO on a routed database, for either level
 # Run through the ORFS 'run' target of the level; LDE_ECO_IN and LDE_ECO_OUT name the databases,
-# LDE_ECO_STEPS the steps (portclocks, shardclocks, ports, slew, setup, hold, rails) that this run
-# takes.
+# LDE_ECO_STEPS the steps (portclocks, shardclocks, ports, slew, setup, hold, moves, rails) that this
+# run takes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -33,7 +33,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 set steps $::env(LDE_ECO_STEPS)
 foreach step $steps {
-  if {$step ni {portclocks shardclocks ports slew setup hold rails}} {
+  if {$step ni {portclocks shardclocks ports slew setup hold moves rails}} {
     utl::error FLW 949 "eco: unknown step $step in LDE_ECO_STEPS"
   }
 }
@@ -283,6 +283,26 @@ if {"hold" in $steps} {
 }
 foreach inst $held_cells {
   $inst setDoNotTouch 0
+}
+
+# Cells moved by hand, from LDE_ECO_MOVES: an instance, its move in x and y in um, and the reason
+# after a #. A router violation that stays where it is at every reroute comes from the pin access
+# that the cells' places allow, and a move of a few sites gives the router other access points.
+if {"moves" in $steps} {
+  set in [open $::env(LDE_ECO_MOVES)]
+  while {[gets $in line] >= 0} {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    lassign $line name dx dy
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 950 "eco: no instance $name (from $::env(LDE_ECO_MOVES))"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round($dx * $units)}] [expr {$y + round($dy * $units)}]
+    puts "eco: $name moved by ($dx, $dy) um"
+  }
+  close $in
 }
 
 # Legalization of the new and resized cells only
