@@ -21,10 +21,11 @@
 ECO_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_CORES ?= 4
 # Nets to reroute besides the changed ones (eco.tcl, FLW-947): those with a pin that the router
-# found without an access point, and held nets at a rule violation of the new wiring. Each attempt
-# adds to the list and the next one starts again from the routed database. ECO_RETRY_SEED names a
-# list to start from, such as one kept from an earlier run on the same database (lines from # on
-# are comments).
+# found without an access point, and held nets at a violation that the router leaves. A violation
+# that the rule check finds at the new wiring is kept out of the routing instead (eco_keepouts.txt).
+# Each attempt adds to these lists and the next one starts again from the routed database.
+# ECO_RETRY_SEED names a list of nets to start from, such as one kept from an earlier run on the
+# same database (lines from # on are comments).
 ECO_RETRY_SEED ?=
 # The routed database's nets that the engine's ECO reroutes in full from its first attempt: the
 # list that the attempts of lde_engine_eco_4 wrote on lde_engine_route_8's router database. On
@@ -66,7 +67,7 @@ mkdir -p $(3)/eco_parasitics $(3)/logs
 FLAT_DB=$(abspath $(4)) FLAT_OUT=$(3)/eco_parasitics FLAT_CORNERS=slow FLAT_RULES=$(ECO_RULES) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 1 scripts/extract_spef.tcl \
 		> $(3)/logs/eco_parasitics.log 2>&1 || { tail -5 $(3)/logs/eco_parasitics.log; exit 1; }
-rm -f $(3)/eco_retry_nets.txt $(3)/logs/5_eco_route*.log $(3)/logs/5_eco_check*.log
+rm -f $(3)/eco_retry_nets.txt $(3)/eco_keepouts.txt $(3)/logs/5_eco_route*.log $(3)/logs/5_eco_check*.log
 $(if $(9),grep -v '^#' $(9) > $(3)/eco_retry_nets.txt)
 for attempt in $(ECO_ATTEMPTS); do \
 		$(1) run RUN_SCRIPT=$(LDE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco \
@@ -75,7 +76,8 @@ for attempt in $(ECO_ATTEMPTS); do \
 			LDE_ECO_IN=$(abspath $(4)) LDE_ECO_OUT=$(abspath $(5)) \
 			LDE_ECO_SPEF=$(3)/eco_parasitics/$(2)_slow.spef LDE_ECO_STEPS="$(6)" \
 			LDE_ECO_HELD_CELLS="$(7)" LDE_ECO_SETUP_PASSES=$(8) \
-			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
+			LDE_ECO_RETRY_NETS=$(abspath $(3))/eco_retry_nets.txt LDE_ECO_KEEPOUTS=$(abspath $(3))/eco_keepouts.txt \
+			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) \
 			LDE_ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
 			LDE_PYTHON=$(PYTHON_EXE) LDE_OPENROAD=$(OPENROAD) \
 			> /dev/null && break; \
@@ -83,7 +85,7 @@ for attempt in $(ECO_ATTEMPTS); do \
 		test ! -f $(3)/logs/5_eco_route.log || \
 			mv $(3)/logs/5_eco_route.log $(3)/logs/5_eco_route_attempt$$attempt.log; \
 		grep -q "FLW-0947" $(3)/logs/5_eco.log || { grep "ERROR" $(3)/logs/5_eco.log; exit 1; }; \
-		echo "$(2) eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(3)/eco_retry_nets.txt | tr '\n' ' '`"; \
+		echo "$(2) eco: attempt $$attempt stopped (FLW-947), nets rerouted in full: `sort -u $(3)/eco_retry_nets.txt 2>/dev/null | tr '\n' ' '`boxes kept out: `cat $(3)/eco_keepouts.txt 2>/dev/null | wc -l`"; \
 	done
 @grep "^eco:" $(3)/logs/5_eco.log
 @test -f $(5) || { echo "$(2) eco: no database written"; exit 1; }

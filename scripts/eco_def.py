@@ -94,10 +94,19 @@ def hold(args):
     if missing:
         sys.exit(f"eco_def: not in {args.deffile}: {' '.join(sorted(missing))}")
     count = int(lines[special_start].split()[1]) + len(special)
-    out = lines[:special_start] + [f"SPECIALNETS {count} ;"] + lines[special_start + 1:special_end]
+    keepouts = [line.split() for line in open(args.keepouts) if line.strip()] if args.keepouts else []
+    if keepouts and any(line.startswith("BLOCKAGES ") for line in lines):
+        sys.exit(f"eco_def: {args.deffile} has blockages of its own")
+    blockages = []
+    if keepouts:
+        blockages = [f"BLOCKAGES {len(keepouts)} ;"]
+        blockages += [f"    - LAYER {layer}\n      RECT ( {x0} {y0} ) ( {x1} {y1} ) ;"
+                      for layer, x0, y0, x1, y1 in keepouts]
+        blockages.append("END BLOCKAGES")
+    out = lines[:special_start] + blockages + [f"SPECIALNETS {count} ;"] + lines[special_start + 1:special_end]
     out += special + lines[special_end:start] + [f"NETS {len(ordinary)} ;"] + ordinary + lines[end:]
     open(args.out, "w").write("\n".join(out))
-    print(f"eco_def: {len(special)} nets held, {len(ordinary)} ordinary nets")
+    print(f"eco_def: {len(special)} nets held, {len(ordinary)} ordinary nets, {len(keepouts)} boxes kept out")
 
 
 def wires(args):
@@ -131,5 +140,7 @@ parser.add_argument("deffile", help="DEF of the edited design (hold) or of the r
 parser.add_argument("nets", help="file with the names of the nets to route, one a line")
 parser.add_argument("out")
 parser.add_argument("--width", nargs="*", default=[], help="default wire width of each layer, M2=18")
+parser.add_argument("--keepouts", help="boxes that the routing session keeps out of (hold), one a line: "
+                    "layer x0 y0 x1 y1 in database units")
 args = parser.parse_args()
 hold(args) if args.step == "hold" else wires(args)

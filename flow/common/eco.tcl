@@ -357,10 +357,10 @@ proc rule_entries {reports} {
   return $entries
 }
 
-# Violations in rule reports that touch a rerouted net. The held nets at them are routed with the
-# changed nets in the next attempt (FLW-947); a violation of rerouted nets alone stops the ECO.
-# A violation in uncounted (the same type, nets and box) is listed but counts for neither.
-proc retry_held_nets {reports rerouted label {uncounted {}}} {
+# Violations in the router's report that touch a rerouted net. The held nets at them are routed
+# with the changed nets in the next attempt (FLW-947); a violation of rerouted nets alone stops
+# the ECO.
+proc retry_held_nets {reports rerouted label} {
   set found {}
   foreach report $reports {
     set in [open $report]
@@ -368,10 +368,6 @@ proc retry_held_nets {reports rerouted label {uncounted {}}} {
     close $in
     foreach {match type sources where} [regexp -all -inline \
       {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
-      if {[dict exists $uncounted "$type $sources $where"]} {
-        puts "eco: not counted, found before the ECO as well: $type $sources $where"
-        continue
-      }
       dict set found "$type $sources $where" [split [string trim $sources] " "]
     }
   }
@@ -417,6 +413,62 @@ proc retry_held_nets {reports rerouted label {uncounted {}}} {
   }
   if {[llength $held]} {
     utl::error FLW 947 "eco: held nets at violations; they are listed in $::env(LDE_ECO_RETRY_NETS)"
+  }
+}
+
+# Violations that the rule check finds at the rerouted nets, each kept out of the next attempt's
+# routing. The router does not apply corner spacing between a special net's shape and its own
+# wiring: its check in the held session passes a new via 18 by 2 nm from a held net's via on M3,
+# and finds it once the held net is an ordinary net (lde_shard_route_8). Held nets cannot be
+# ordinary nets there, because the router then routes them again. So each violation's box, 1 nm
+# wider on each side, becomes a routing blockage on its layer in the held DEF (LDE_ECO_KEEPOUTS),
+# the ECO stops with FLW-947, and the next attempt routes the same nets around it, the held nets
+# keeping their wiring.
+proc keep_out_violations {reports rerouted label uncounted} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set routed_names {}
+  foreach name [dict keys $rerouted] {
+    lappend routed_names $name [string map {\\ {}} $name]
+  }
+  set boxes {}
+  set violations 0
+  foreach report $reports {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    foreach {match type sources where} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+      if {[dict exists $uncounted "$type $sources $where"]} {
+        puts "eco: not counted, found before the ECO as well: $type $sources $where"
+        continue
+      }
+      set own 0
+      foreach source [split [string trim $sources] " "] {
+        set name [string range $source 4 end]
+        if {[string match net:* $source] && ($name in $routed_names || [string map {\\ {}} $name] in $routed_names)} {
+          set own 1
+        }
+      }
+      if {!$own} continue
+      if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $where \
+        -> x0 y0 x1 y1 layer]} {
+        utl::error FLW 935 "eco: no box in the violation $type $sources $where"
+      }
+      set box [list $layer {*}[lmap value [list $x0 $y0] {expr {round($value * $units) - 1}}] \
+        {*}[lmap value [list $x1 $y1] {expr {round($value * $units) + 1}}]]
+      puts "eco: violation at a rerouted net, kept out of the next attempt: $type $sources $where"
+      incr violations
+      dict set boxes $box 1
+    }
+  }
+  puts "eco: $violations violations at the rerouted nets, [dict size $boxes] boxes kept out ($label)"
+  if {[dict size $boxes]} {
+    set out [open $::env(LDE_ECO_KEEPOUTS) a]
+    foreach box [dict keys $boxes] {
+      puts $out $box
+    }
+    close $out
+    utl::error FLW 947 "eco: violations at the rerouted nets; their boxes are kept out in $::env(LDE_ECO_KEEPOUTS)"
   }
 }
 
@@ -542,8 +594,12 @@ proc eco_route_nets {names} {
       lappend widths "[$layer getName]=[$layer getWidth]"
     }
   }
+  set keepouts {}
+  if {[file exists $::env(LDE_ECO_KEEPOUTS)]} {
+    set keepouts [list --keepouts $::env(LDE_ECO_KEEPOUTS)]
+  }
   exec $::env(LDE_PYTHON) $::env(LDE_ROOT)/scripts/eco_def.py hold $route_dir/eco_in.def \
-    $nets_file $route_dir/eco_held.def --width {*}$widths
+    $nets_file $route_dir/eco_held.def --width {*}$widths {*}$keepouts
   set ::env(LDE_ECO_HELD_DEF) $route_dir/eco_held.def
   set ::env(LDE_ECO_ROUTED_DEF) $route_dir/eco_routed.def
   set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
@@ -665,8 +721,8 @@ if {![dict size $rerouted]} {
   # Rule check of the copied wiring on the database
   # The router of the held session checks its wiring against the held nets, but in lde_shard_eco_3
   # it left one corner spacing (M2) between a new via and a held net's via, which the router's own
-  # check on the database finds. Each violation at a rerouted net sends its other nets to
-  # LDE_ECO_RETRY_NETS (FLW-947), so that the next attempt routes them together.
+  # check on the database finds. Each violation at a rerouted net is kept out of the next
+  # attempt's routing (keep_out_violations above, FLW-947).
   # The check's time and memory grow with its box: on the engine one box of 200 x 50 um took
   # 6 minutes and 20 GB, and one of 10 x 10 um 5 s. So each tile of new wiring is checked on its
   # own, widened by 1 um, and not each rerouted net's whole box.
@@ -717,7 +773,7 @@ if {![dict size $rerouted]} {
   }
   set before [rule_entries $before_reports]
   puts "eco: [dict size $before] violations that the rule check finds before the ECO, in the same boxes"
-  retry_held_nets $reports $rerouted "rule check, [dict size $tiles] boxes in $check_dir" $before
+  keep_out_violations $reports $rerouted "rule check, [dict size $tiles] boxes in $check_dir" $before
 }
 
 # Every net with two pins or more has wiring again
