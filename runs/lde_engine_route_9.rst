@@ -1,0 +1,81 @@
+lde_engine: ninth layout, on the repaired RTL
+=============================================
+
+Runs: ``make engine-final NUM_CORES=8`` at commit 7d33a49 from an empty engine folder, on the
+views of ``lde_shard_route_8``, with the RTL repairs of ``lde_engine_rtl_repairs_1``; then the ECO
+stage with the new moves step (commit 74cf6ba, ``flow/lde_engine/eco_moves.txt``) and the final
+stage again. Partial sign-off of the router's database before the ECO:
+``signoff run signoff/lde_engine.toml -j 6 --only slack,clocks,electrical,exceptions`` in a folder
+of its own; full sign-off of the ECO's database: ``signoff run signoff/lde_engine.toml -j 8
+--record`` (``lde_engine_signoff_10``, excerpt ``lde_engine_signoff_10.txt``). Own checks:
+``lde_engine_route_9_checks.txt``. Picture: ``lde_engine_6_final.png``.
+
+Stages
+------
+
+==========================  ========  ==========================================================
+Stage                       Time      Result read from the log
+==========================  ========  ==========================================================
+Synthesis to placement      8 min     setup -66.2 ps at ``u_fill_dist.skid_valid`` after the
+                                      placement's repair (ideal clocks)
+Clock tree, test-mode hold  11 min    shard pins padded to 780 ps at SS; spine target raised from
+                                      936 to 1,069 ps by the latest tenth of the leaf groups; 15
+                                      first stages (42 buffers) and 160 other crossing endpoints
+                                      (400 buffers) in the shift mode
+Global route                16 min    no overflow; design repair 476 slew violations (586
+                                      buffers); setup repair ended at -62.6 ps
+                                      (``u_fill_dist.skid_valid``, 3 endpoints); hold repair 178
+                                      buffers, -2.9 ps left
+Detailed route (8 threads)  70 min    9,584 violations after pass 0, then 1,006, 532, 2, and 1 or
+                                      2 from the fifth pass to the last; peak 13.3 GB
+Final report and GDS        6 min
+ECO (moves), final again    5 + 6 min see below
+==========================  ========  ==========================================================
+
+The router's last violation
+---------------------------
+
+The detailed route ended with one violation::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:delaynet_113_clk
+        bbox = (474.3390, 214.6590) - (474.3650, 214.6860) on Layer M2
+
+in the 0.16 um gap between ``delaybuf_113_clk`` and ``delaybuf_114_clk``, two of the spine's
+clock delay buffers in the row below ``u_shard7``. The ECO's held session put it back in the same
+box with the net alone and with VDD rerouted too (FLW-938). Moving ``delaybuf_114_clk`` 0.216 um
+to the right was undone by the legalizer, and 0.162 um to the left gave the same violation on
+``delaynet_114_clk``. Moving ``delaybuf_113_clk`` 0.216 um to the left, onto the filler beside
+``delaybuf_112_clk``, routed both nets clean (``eco: 0 routing violations after detailed
+routing``, ``eco: 0 violations at the rerouted nets, 0 in all``). That move is the engine ECO's
+default step now (``ENGINE_ECO_STEPS = moves``).
+
+Partial sign-off of the router's database
+-----------------------------------------
+
+===================  ===========================================================================
+Check                Result
+===================  ===========================================================================
+slack, setup         -19.2 ps at SS, ``u_fill_dist.fill_data[20]`` to ``u_shard5/fill_data[20]``
+                     (7 endpoints)
+slack, hold          -12.8 ps at FF, ``s_axis_tuser[3]`` to ``u_fill_dist.skid_user[3]`` (163
+                     endpoints); -7.0 ps in shift and capture; -0.5 ps at TT
+electrical           24 pins over the slew limit at SS, worst
+                     ``clone_1_u_clock_ctrl.g_phase[0].u_mux.u_mux/A2`` at 869.7 ps (320 allowed)
+clocks               fails on one clock pin: 103.5 ps of slew at TT at
+                     ``u_reset_ctrl.gates_open`` (60 allowed); port skew 46.7 ps at SS (47.15
+                     allowed)
+exceptions           pass
+===================  ===========================================================================
+
+The worst slew pins are inputs of ``clone_1_u_clock_ctrl.g_phase[0].u_mux.u_mux``, a copy of phase
+0's clock mux. The stock clock-tree step runs ``repair_clock_inverters`` after the flow's hook,
+and in this layout it cloned that mux (``clonenet_1_clk_core``, 8 sinks) and unit 2's clock gate
+(``clone_1_u_clock_ctrl.g_unit[2]``) next to their loads. The clone's inputs reach it over long
+unbuffered nets, and the register behind it, ``u_reset_ctrl.gates_open``, gets the slow clock
+edge. A trial build from this placement with that step left out (branch of the flow, its own
+build folder) was started; its result is not part of this record.
+
+Clock insertion is larger than in ``lde_engine_route_8``: a mean of 1,042 ps at the spine's
+registers against 806 ps, with the shard pins at 729 to 761 ps against 558 to 583 ps
+(``make report-targets``).
