@@ -69,12 +69,15 @@ exceptions           pass
 ===================  ===========================================================================
 
 The worst slew pins are inputs of ``clone_1_u_clock_ctrl.g_phase[0].u_mux.u_mux``, a copy of phase
-0's clock mux. The stock clock-tree step runs ``repair_clock_inverters`` after the flow's hook,
-and in this layout it cloned that mux (``clonenet_1_clk_core``, 8 sinks) and unit 2's clock gate
-(``clone_1_u_clock_ctrl.g_unit[2]``) next to their loads. The clone's inputs reach it over long
-unbuffered nets, and the register behind it, ``u_reset_ctrl.gates_open``, gets the slow clock
-edge. A trial build from this placement with that step left out (branch of the flow, its own
-build folder) was started; its result is not part of this record.
+0's clock mux. The clock tree builder itself makes such copies: the placed database has none, and
+``clock_tree_synthesis`` finds its nets with ``clonenet_1_clk_core`` (8 sinks) and a copy of unit
+2's clock gate already among them. Its inputs reach the copy over long unbuffered nets, and the
+register behind it, ``u_reset_ctrl.gates_open``, gets the slow clock edge. Two trials on this
+placement, in a build folder of their own: the stock ``repair_clock_inverters`` step replaced by a
+message gave the same copies and the same tree (stopped at the global route, whose figures were
+those above), and ``set_dont_touch`` on the 21 cells of ``u_clock_ctrl`` before the builder kept
+the mux and the gate from being copied but stopped the builder with ODB-0370 (it must disconnect a
+gate's clock pin). The copy is left for the tree's repair step to mend, and that is not done yet.
 
 Clock insertion is larger than in ``lde_engine_route_8``: a mean of 1,042 ps at the spine's
 registers against 806 ps, with the shard pins at 729 to 761 ps against 558 to 583 ps

@@ -60,26 +60,20 @@ segments, routing layers, floorplan targets, scan clocking, the shift simulation
 reports of both workloads, and the hand-off package (`make handoff`).
 
 This pass, with the runs that judged it:
-- The engine's ECO on `lde_engine_route_8` (`runs/lde_engine_eco_5.rst`). Its clock step pads 63
-  leaf buffers of the fill stream's port groups on the extracted wire and now edits a unit's gate
-  only within about 3 ps of the skew limit (unit 0's gate and its 1,214 registers stay put). Its
-  hold step works against 18 ps of hold uncertainty at the shards' clock pins in place of the
-  flow's 33 (`flow/lde_engine/eco.sdc`), so that it no longer pads fill-bus paths that sign-off
-  reads short of setup. Sign-off's partial runs on its databases: hold met in every mode and
-  corner, the fill stream's setup met, clocks pass (port skew 39.1 ps), setup -9.2 ps at three
-  fill-bus paths into `u_shard6`.
-- Found and fixed on those runs: nets that lose their wiring at the incremental global route
-  while keeping their pins (15 shard fill inputs in `lde_engine_eco_4`, 3 here) are now rerouted,
-  and the ECO stops (FLW-936) if any net is left without wiring; the rule check now leaves out
-  only violations that it also found before the ECO, the same type, nets and box, and no longer
-  whole types, which had let 22 corner spacings through to sign-off's routing and drc checks
-  (`lde_engine_signoff_9`).
-- The slew step failed on the nine shard-crossing spine nets: its buffers cannot stand over a
-  shard and were legalized into the channels beside the repeaters already there, and the held
-  routing session, whose global route does not see the held wiring, put the 188 um pieces on M2
-  and M3 (793 ps against 461 before). It is left out of the default steps.
-- A clean clone's `make signoff` rebuilt the shard byte for byte and passed 16 of its checks
-  before it was ended to free memory (`runs/lde_release_1.rst`).
+- RTL repairs found by simulation at the engine's ports (`runs/lde_engine_rtl_repairs_1.rst`). An
+  order error no longer withdraws a waiting output beat. A CLEAR ends the error state only when it
+  was written while the new STATUS.ERROR_STATE read 1, so commands queued before an abort are
+  discarded and no later step takes the rest of the aborted stream. ERROR_STATE also shows the
+  core's error state after a fabric reset. The simulation checks stay quiet in scan shift. A
+  streamed head takes 16N + 1,040 cycles, where it took 150 cycles more at each page from the third
+  on. Five new bench tests fail on the RTL before the repairs and pass after them, and coverage and
+  both mutant draws pass.
+- The specification and the interface state the status crossing's timing in hclk edges, the
+  8-lane step times, the reserved register bits, when an order error is found, and the other
+  points that a verifier had to guess; the saturation sentence of Products and partial sums is
+  corrected.
+- `lde_shard_route_8`, built from an empty folder on the repaired RTL, has the netlist of
+  `lde_shard_route_7` and signs off with the same figures (`lde_shard_signoff_8`).
 
 Open, each with its reason (`signoff/pending` holds the rows):
 - Engine slack: fill-stream setup -28.3 ps and fill-distributor hold -13.7 ps on the default
@@ -117,7 +111,12 @@ it (`signoff run signoff/lde_engine.toml --only lock,design,bench,coverage,mutan
 declarations it reads, for Icarus, with no change in function. Coverage of the engine bench at 70aa9f9 was 98.5% of lines and
 98.1% of branches at the engine, and 98.8% and 98.2% over the shard's units, with no exclusion
 (`signoff run --only coverage`, which CI runs). A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit and in `runs/runs.rst`.
+review finding or a failing test, named in its commit and in `runs/runs.rst`. The latest change,
+for defects that simulation at the engine's ports found (`runs/lde_engine_rtl_repairs_1.rst`),
+landed at commits 55c0470 (the shards' checks in scan shift), f7b634b (the abort's output beat,
+the error state and its status bit), 9721d1f and 518869b (the streamed fill rate). Its bench,
+coverage and mutants pass (98.7% of lines and 98.3% of branches at the engine), and
+`lde_shard_route_8` and `lde_engine_route_9` are built from it.
 
 ## Using it
 
@@ -161,11 +160,16 @@ Beyond CI (`make help` lists them all):
   power-reports` (static drop of both levels in the decode and shift workloads at 1.25 times their
   power, idle power and gated flops, with excerpts and drop maps in `runs/`), `make clock-segments`
   (clock arrival at each segment boundary of the routed levels).
-- `make shard-eco-stage SHARD_SKIP_ECO=0` and `make engine-final ENGINE_SKIP_ECO=0` run the ECO
-  on the routed level (off by default; the engine's steps are `ENGINE_ECO_STEPS`, its first
-  attempt's retry list `flow/lde_engine/eco_retry_nets.txt`, see `runs/lde_engine_eco_5.rst`), and
-  `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default, see
-  `runs/lde_engine_route_6.rst`).
+- The engine's ECO stage runs by default with its moves step alone, which shifts the cells of
+  `flow/lde_engine/eco_moves.txt` and reroutes their nets (`runs/lde_engine_route_9.rst`).
+  `ENGINE_ECO_STEPS` adds its other steps (portclocks, hold, slew, setup), which are off by
+  default because their rerouted wiring leaves corner spacings to held nets
+  (`runs/lde_shard_eco_4.rst`). They ran last with `ENGINE_SKIP_ECO=0
+  ENGINE_ECO_STEPS="portclocks hold" ENGINE_ECO_RETRY_SEED=flow/lde_engine/eco_retry_nets.txt` at
+  commit df29fa2 on `lde_engine_route_8` (`runs/lde_engine_eco_5.rst`); that retry list names
+  nets of that layout only. `make shard-eco-stage SHARD_SKIP_ECO=0` runs the shard's ECO (off by
+  default), and `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default,
+  see `runs/lde_engine_route_6.rst`).
 
 `make handoff` writes what chip integration takes from the final databases into `build/handoff`:
 views, GDS, scan-inserted netlists, SPEF, SDC and chain descriptions of both levels, with a
