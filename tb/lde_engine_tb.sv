@@ -2194,6 +2194,7 @@ module lde_engine_tb;
 
   task automatic test_scan_shift();
     logic [31:0] status;
+    int ready_percent;
     int tokens;
     int base;
     int delay;
@@ -2230,7 +2231,11 @@ module lde_engine_tb;
     scan_mode = 1'b0;
     #(SCAN_PERIOD_NS);
 
-    // Return to function: both resets from before the clocks start, since the state is arbitrary
+    // Return to function: both resets from before the clocks start, since the state is arbitrary.
+    // Shift leaves m_axis_tvalid at any value until the reset reaches it (the interface, Resets),
+    // so the sink takes nothing until the reset is over.
+    ready_percent = output_ready_percent;
+    output_ready_percent = 0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     stream_job_head = stream_job_tail;
@@ -2243,6 +2248,7 @@ module lde_engine_tb;
     m_axis_tready = 1'b0;
     functional_clocks_held = 1'b0;
     reset_both(RESET_MIN_NS * 2.0);
+    output_ready_percent = ready_percent;
 
     // The step again, from its command
     stream_push(segment_start[1], step_stream_beats(tokens, 2));
