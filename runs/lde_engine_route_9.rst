@@ -82,3 +82,25 @@ gate's clock pin). The copy is left for the tree's repair step to mend, and that
 Clock insertion is larger than in ``lde_engine_route_8``: a mean of 1,042 ps at the spine's
 registers against 806 ps, with the shard pins at 729 to 761 ps against 558 to 583 ps
 (``make report-targets``).
+
+Full sign-off of the ECO's database (``lde_engine_signoff_10``)
+-------------------------------------------------------------
+
+``SIGNOFF FAIL lde_engine (not signed off): 25 passed; failed: gatesim, clocks; open: slack,
+electrical``. The slack, electrical and clocks items are those of the partial run above. routing,
+drc (609 of 3,042 windows, no judged marker), lvs, rtl, crossings, power (554.2 mW, 538.1 mW of
+it in the shards) and ir (VDD 1.69%, VSS 1.51% at the bump pads, with the shards' power) pass,
+as does levels with the shard's run in the same build folder.
+
+gatesim failed only in the new ``test=scan_shift``, at every seed::
+
+    ERROR [scan_shift] 4261.444 ns, clk cycle 3389: unexpected m_axis beat 66e47bf900000000020f0adc8a03e3a7, tlast 1
+
+Shift fills the netlist's registers with the chains' data, so ``m_axis_tvalid`` can be high when
+the clocks return, and the interface lets it stand until the sixth clk edge after ``rst_n`` falls.
+The bench had emptied its expected beats before the reset while its sink kept taking beats at
+random, so it took one. The RTL cannot show this, having no chains to shift. The bench's sink now
+holds ``m_axis_tready`` low through that reset (commit a95295f), and ``signoff run
+signoff/lde_engine.toml -j 4 --only gatesim`` on the same netlist then passed 24 of 24.
+
+Not run on this layout: the flat timing, the shift simulation and the power reports.

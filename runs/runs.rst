@@ -521,6 +521,27 @@ lde_engine
      - not run
      - 0 (router); 16 counted on replay, not run
      - not read
+   * - Repaired RTL on the views of ``lde_shard_route_8`` (``lde_engine_route_9.rst``), router's
+       database; sign-off's partial run
+     - GDS; partial sign-off: slack and electrical open, clocks fail (103.5 ps of clock slew behind
+       the tree builder's copy of phase 0's mux)
+     - -19.2 (sign-off, SS, 7 endpoints into ``u_shard5``)
+     - -67.4 (sign-off)
+     - -12.8 (FF, ``s_axis_tuser[3]`` into ``u_fill_dist``)
+     - 0 (global route)
+     - 1 (router: VDD to ``delaynet_113_clk`` on M2)
+     - 4,843
+   * - The same with the ECO's moves step (``lde_engine_route_9.rst``); full sign-off
+       ``lde_engine_signoff_10``
+     - SIGNOFF FAIL: 25 pass (routing, drc, lvs, rtl, crossings, ir among them), gatesim and
+       clocks fail, slack and electrical open; gatesim again with the bench's sink mended: 24 of
+       24
+     - -19.2 (sign-off, SS)
+     - -67.4 (sign-off)
+     - -12.8 (FF)
+     - 0
+     - 0 (router, ECO); drc passes
+     - 4,843
 
 Release runs
 ------------

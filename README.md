@@ -7,48 +7,45 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_engine routed with its eight shards (run lde_engine_route_8)](runs/lde_engine_6_final.png)
+![lde_engine routed with its eight shards (run lde_engine_route_9)](runs/lde_engine_6_final.png)
 
-The design is **not signed off**. The shard's seventh layout (`lde_shard_route_7`, on the outline
-fixed at RTL freeze) passes its full sign-off run: `lde_shard_signoff_7` gives SIGNOFF PASS at
-commit 89bd9ca, with setup +1.0 ps and hold +4.8 ps at their worst corners, and a clean clone's
-`make signoff` rebuilt that layout byte for byte (`runs/lde_release_1.rst`). The engine's eighth
-layout (`lde_engine_route_8`, the default flow at 6102be4 on the views of that shard) routes clean,
-and its full sign-off `lde_engine_signoff_8` passes 26 checks, clocks and exceptions among them. It
-misses setup at the fill stream by 28.3 ps (SS) and hold inside the fill distributor by 13.7 ps
-(FF), with one cause: the fill stream's far clock leaves run earlier on the routed wire than on the
-estimates that the flow's clock balance and hold repair use. Nine spine pins, each at the end of a
-net that crosses a shard, miss the slew limit. The ECO stage, off by default, balances those
-leaves and repairs hold on the extracted wire: on that layout it met hold in every mode and the
-fill stream's setup, leaving 9.2 ps of setup at three fill-bus paths into one shard
-(`lde_engine_eco_5`), but its rerouted wiring failed sign-off's routing and drc checks
-(`lde_engine_signoff_9`). Every miss stands in `signoff/pending` with its figure and cause. The
-table of runs is `runs/runs.rst`.
+The design is **not signed off**. The shard signs off: `lde_shard_route_8`, built from an empty
+folder on the current RTL, has the netlist of `lde_shard_route_7` and passes its full sign-off run
+(`lde_shard_signoff_8`, SIGNOFF PASS, setup +1.0 ps and hold +4.8 ps at their worst corners). The
+engine's ninth layout (`lde_engine_route_9`, on that shard's views, with the ECO stage's moves
+step) routes clean, and its full sign-off `lde_engine_signoff_10` passes routing, drc, lvs, rtl,
+crossings, power, ir and the function checks. It misses setup by 19.2 ps at the fill bus into
+`u_shard5` (SS) and hold by 12.8 ps at the fill stream's `s_axis_tuser[3]` (FF), and the clock tree
+builder's copy of phase 0's clock mux takes its inputs over long unbuffered nets, which breaks the
+slew limit at 24 pins and the clock slew limit at one register. Its gate-level run of the new
+scan-shift test failed on the bench's sink, which took a beat that the interface lets stand in the
+first edges of a reset; with the sink mended, gatesim passes 24 of 24 on that netlist. Every miss
+stands in `signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | `make signoff-shard` (`signoff run signoff/lde_shard.toml --record`) in `lde_shard_signoff_7` | 89bd9ca |
-| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_8` (full run on `lde_engine_route_8`, the default flow without the ECO, on the views of `lde_shard_route_7`): 26 checks pass, among them drc, lvs, gatesim, clocks and exceptions; slack and electrical are open; levels failed only because that run's build folder held no shard sign-off run, and passed when run again with it (`runs/lde_engine_signoff_8.txt`). On the ECO's database (`lde_engine_signoff_9`): SIGNOFF FAIL, 25 checks pass, hold met, routing and drc fail on 22 corner spacings, setup -12.0 ps, the same nine slew pins | `signoff run signoff/lde_engine.toml --record` | fcfc07e; 0846975 |
-| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_7` | 89bd9ca |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_8`, func setup -28.3 ps at `s_axis_tdata[39]` (SS, 51 endpoints), hold -13.7 ps (FF) inside the fill distributor, the same path in every mode; the test modes' crossings are met. With the ECO (off by default): hold met everywhere, setup -9.2 ps (SS, 3 endpoints into `u_shard6`), in a partial run whose database fails sign-off's routing and drc checks | `lde_engine_signoff_8`; `lde_engine_eco_5` (`signoff run --only slack,clocks`) | fcfc07e; 0846975 |
+| Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) on `lde_shard_route_8`, with the figures of `lde_shard_route_7` | `signoff run signoff/lde_shard.toml --record` in `lde_shard_signoff_8` | 7d33a49 |
+| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_10` (full run on `lde_engine_route_9` with the ECO's moves step, on the views of `lde_shard_route_8`): 25 checks pass, among them routing, drc, lvs, rtl, crossings, power, ir and levels; slack and electrical are open, clocks fails on one clock pin's slew, and gatesim failed on a bench fault in `test=scan_shift` that is mended since (gatesim then 24 of 24 on that netlist, `--only gatesim`) (`runs/lde_engine_signoff_10.txt`) | `signoff run signoff/lde_engine.toml --record` | a1e1fe6; a95295f |
+| Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_8` | 7d33a49 |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_9`, func setup -19.2 ps from `u_fill_dist.fill_data[20]` into `u_shard5` (SS, 7 endpoints), hold -12.8 ps (FF) from `s_axis_tuser[3]` into the fill distributor (163 endpoints), -7.0 ps in shift and capture. The ECO's clock and hold steps, off by default, closed hold and the fill stream on `lde_engine_route_8` (`lde_engine_eco_5`) but leave corner spacings (`lde_shard_eco_4`) | `lde_engine_signoff_10` | a1e1fe6 |
 | Flat timing across the hierarchy | closed | open: func setup -97 ps at `s_axis_tdata[39]` (SS), read against a mean clock arrival that counts the shards' registers; hold -13.7 ps (FF) on the fill-distributor path that sign-off also reports; the fill bus into the shards and the synchronizers' first stages are met | `make flat-timing` in `lde_engine_flat_8` (layout of `lde_engine_route_8`) | 6102be4 |
-| Clock latency at the registers (specification's budget) | 655 ps at SS | open: spine 894.5 ps, shards 931.5 ps (estimate) on `lde_engine_route_4` | `make clock-segments` in `lde_engine_clock_segments_4` | see runs.rst |
+| Clock latency at the registers (specification's budget) | 655 ps at SS | open: mean insertion 1,042.2 ps at the spine's registers and 1,039.0 ps at the shards' on `lde_engine_route_9` | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
 | Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,774 routed | sign-off `size`, `make report-targets` on `lde_shard_route_7` | 89bd9ca |
-| Engine own cells | plan 15,000, limit 30,000 | sign-off `size` passes (`lde_engine_signoff_4`, `lde_engine_signoff_5_partial`); 31,613 cells as routed in `lde_engine_route_5`, with 3,148 hold buffers (`report-targets`) | `signoff run`, `make report-targets` | see runs.rst |
-| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_7`); engine's own 9.51%, as built 9.75% (`lde_engine_route_8`) | `make report-targets` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
-| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_7`); engine's own 6.32%, as built 3.90% (`lde_engine_route_8`) | `make report-targets` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
-| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_7`); 99.28% of the engine as built (`lde_engine_route_8`, 85,431 of 86,052 flops) | `make report-targets` | see runs.rst |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_7`); engine VDD 0.914%, VSS 0.983% at the bump pads (`lde_engine_ir_3`), which leaves the shards' power out. With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
+| Engine own cells | plan 15,000, limit 30,000 | 21,377 synthesized, 32,927 placed as routed in `lde_engine_route_9`; sign-off `size` passes | `lde_engine_signoff_10` | a1e1fe6 |
+| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_8`); engine's own 13.29%, as built 10.02% (`lde_engine_route_9`) | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
+| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_8`); engine's own 5.86%, as built 3.87% (`lde_engine_route_9`) | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
+| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_8`); 99.27% of the engine as built (`lde_engine_route_9`, 85,437 of 86,066 flops) | `make report-targets` | 74cf6ba |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_8`); engine VDD 1.69%, VSS 1.51% at the bump pads with the shards' power (`lde_engine_signoff_10`). With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make power-reports` (`runs/power_shift.txt`, layouts of `lde_shard_route_5` and `lde_engine_route_4`) | see runs.rst |
 | Idle power | <= 15% of full load | 2.7% for the whole engine (5.92 of 217.0 mW at TT; the top's own cells 4.71 of 15.35 mW, a shard 0.15 of 25.21 mW) | `make idle-power` in `lde_engine_scan_sim_2` | see runs.rst |
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
-| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_7`), engine 4,708 of 4,708 (`lde_engine_route_8`) | `make check-shift-clocks` (`runs/lde_engine_route_8_checks.txt`) | 6102be4 |
-| Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only bench,mutants` (*Thrift-LDE verification*, Mutants) | see runs.rst |
-| CI time | aim 20 min | 16.6 min on a clean clone of 675c92e with no other run; 21.5 min on one of 172e7a8 beside the engine's full sign-off | `.ci/run` | 675c92e |
+| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_8`), engine 4,722 of 4,722 (`lde_engine_route_9`) | `make check-shift-clocks` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
+| Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` (*Thrift-LDE verification*, Mutants) | f989fee |
+| CI time | aim 20 min | 13.1 min on a clean clone of d4da907 with an empty HOME, beside the engine's full sign-off at 8 cores | `.ci/run` | d4da907 |
 
 ## Status
 
@@ -76,17 +73,22 @@ This pass, with the runs that judged it:
   `lde_shard_route_7` and signs off with the same figures (`lde_shard_signoff_8`).
 
 Open, each with its reason (`signoff/pending` holds the rows):
-- Engine slack: fill-stream setup -28.3 ps and fill-distributor hold -13.7 ps on the default
-  flow's `lde_engine_route_8`. The ECO closes hold and the fill stream, leaves -9.2 ps into
-  `u_shard6`, and is off by default: the held routing session leaves rule violations that only the
-  whole database shows (5 among its own rerouted nets on the last run's reports), so its wiring
-  does not yet pass sign-off's routing and drc checks.
-- Engine electrical: nine spine pins at the end of 196 to 272 um nets that cross the top row of
-  shards, worst 460.9 ps against 320; the fix is a buffer at each net's turn into the channel with
-  the crossing on M6 and M7, or a bound on the global route's design repair for such crossings.
-- Flat timing: setup -97 ps at the fill stream against a mean arrival that counts the shards'
-  registers, which run after the spine's, and the hold path above.
-- The clock latency budget: no tree is built to it yet.
+- Engine slack on `lde_engine_route_9`: setup -19.2 ps at the fill bus into `u_shard5` and hold
+  -12.8 ps at the fill stream's `s_axis_tuser[3]`. The flow balances clocks and repairs hold on the
+  global route's estimates, which put the fill stream's far clock leaves later than the routed
+  wire. The ECO's clock and hold steps work on the extracted wire and closed both on
+  `lde_engine_route_8`, but they stay off by default: the router keeps no corner spacing to the
+  held nets' shapes in the ECO's routing session, and keep-outs at the violations it leaves mend
+  small changes only (`runs/lde_shard_eco_4.rst`).
+- Engine electrical and clocks: the clock tree builder copies phase 0's clock mux next to its
+  loads, and the copy's inputs arrive over long unbuffered nets (869.7 ps against 320, and 103.5
+  ps of clock slew at the register behind it, 60 allowed). The tree's repair step should fold the
+  copy back or buffer its inputs; keeping the builder from copying (`set_dont_touch`) stops it with
+  ODB-0370. On `lde_engine_route_8` the slew misses were nine nets across the top row of shards.
+- Flat timing (last run on `lde_engine_route_8`): setup -97 ps at the fill stream against a mean
+  arrival that counts the shards' registers, which run after the spine's.
+- The clock latency budget (655 ps): the spine's registers sit at 1,042 ps on `lde_engine_route_9`,
+  and no tree is built to the budget yet.
 - Streamed step time: after a head whose last page holds 1 to 8 tokens, the fill waits up to 118
   cycles before the next head's page 0, because both page buffers are still busy. A third page
   buffer or fill/read arbitration in the shard would remove the wait.
