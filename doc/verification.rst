@@ -80,16 +80,13 @@ Run                                             What it shows
                                                 CLEAR and a correct step after it
 ``test=scan_shift``                             clk and hclk stopped low during a step, 100 shift
                                                 cycles on the four test clocks with no simulation
-                                                check firing, both resets and a correct step after
+                                                check firing, both resets (the sink takes no beat
+                                                until they end) and a correct step after
 ``test=fill_rate``                              streamed steps of 383 and 640 tokens with the fill
                                                 back to back: no page beat waits for a buffer, a
                                                 head's pages take 16N cycles at the fill port and
                                                 head 0 takes 16N + 1,040, each within 40 cycles
 ==============================================  ====================================================
-
-The bench does not yet hold an output beat waiting at an abort, queue a CLEAR before an abort, or
-reset the fabric in the error state, so those cases of *Thrift-LDE interface*, Where requests meet,
-are not yet covered by a run.
 
 The shard's bench plays the spine for shard 5's share of three heads of 140 tokens (page 1 and both
 halves of the query and W_UV buffers in use), with vectors from the model in ``tests/cases/shard``. It
