@@ -71,6 +71,15 @@ This pass, with the runs that judged it:
   corrected.
 - `lde_shard_route_8`, built from an empty folder on the repaired RTL, has the netlist of
   `lde_shard_route_7` and signs off with the same figures (`lde_shard_signoff_8`).
+- `lde_engine_route_9` on the repaired RTL (`runs/lde_engine_route_9.rst`). The router left one
+  M2 spacing between VDD and a clock delay net and put it back at every reroute, so the ECO gained
+  a moves step for cells shifted by hand, and four sites to the left for `delaybuf_113_clk` routed
+  it clean. Sign-off's gate-level run showed that the new scan-shift test's sink took a beat in
+  the first edges of the return-to-function reset, which the interface allows, and the sink now
+  waits out that reset.
+- The ECO's corner spacings were traced to the router, which keeps no corner spacing to special
+  nets' shapes (`runs/lde_shard_eco_4.rst`). The ECO now keeps the boxes of violations that its
+  rule check finds out of the next attempt's routing.
 
 Open, each with its reason (`signoff/pending` holds the rows):
 - Engine slack on `lde_engine_route_9`: setup -19.2 ps at the fill bus into `u_shard5` and hold
