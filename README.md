@@ -45,7 +45,7 @@ stands in `signoff/pending` with its figure and cause. The table of runs is `run
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
 | Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_8`), engine 4,722 of 4,722 (`lde_engine_route_9`) | `make check-shift-clocks` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
 | Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` (*Thrift-LDE verification*, Mutants) | f989fee |
-| CI time | aim 20 min | 13.1 min on a clean clone of d4da907 with an empty HOME, beside the engine's full sign-off at 8 cores | `.ci/run` | d4da907 |
+| CI time | aim 20 min | 13.3 min on a clean clone of 0213d63 with an empty HOME, beside the flat parasitic extraction; 13.1 min on one of d4da907 beside the engine's full sign-off at 8 cores | `.ci/run` | 0213d63 |
 
 ## Status
 
@@ -148,9 +148,9 @@ function checks have 6. The shard's synthesis, floorplan and placement, and then
 run on shard views of that placement, have 6. The short checks, the shard's function checks, the
 grid check once the floorplan exists, the placed checks and the shard's early run share the other 3.
 Each step's output is printed as one block when the step ends. A failed step fails `make ci` once
-the steps that do not wait for it have run. CI took 16.6 minutes on a clean clone of commit 675c92e
-with an empty HOME and no other run on the machine, and 21.5 minutes on one of 172e7a8 beside the
-engine's full sign-off at 10 cores. Earlier clones took 24 to 31 minutes under heavier load, and
+the steps that do not wait for it have run. CI took 13.3 minutes on a clean clone of commit 0213d63
+with an empty HOME, beside the flat parasitic extraction, and 13.1 minutes on one of d4da907 beside
+the engine's full sign-off at 8 cores. Earlier clones took 24 to 31 minutes under heavier load, and
 57 when the steps ran one after another.
 
 Beyond CI (`make help` lists them all):
