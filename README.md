@@ -30,7 +30,7 @@ stands in `signoff/pending` with its figure and cause. The table of runs is `run
 | Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_10` (full run on `lde_engine_route_9` with the ECO's moves step, on the views of `lde_shard_route_8`): 25 checks pass, among them routing, drc, lvs, rtl, crossings, power, ir and levels; slack and electrical are open, clocks fails on one clock pin's slew, and gatesim failed on a bench fault in `test=scan_shift` that is mended since (gatesim then 24 of 24 on that netlist, `--only gatesim`) (`runs/lde_engine_signoff_10.txt`) | `signoff run signoff/lde_engine.toml --record` | a1e1fe6; a95295f |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_8` | 7d33a49 |
 | Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_9`, func setup -19.2 ps from `u_fill_dist.fill_data[20]` into `u_shard5` (SS, 7 endpoints), hold -12.8 ps (FF) from `s_axis_tuser[3]` into the fill distributor (163 endpoints), -7.0 ps in shift and capture. The ECO's clock and hold steps, off by default, closed hold and the fill stream on `lde_engine_route_8` (`lde_engine_eco_5`) but leave corner spacings (`lde_shard_eco_4`) | `lde_engine_signoff_10` | a1e1fe6 |
-| Flat timing across the hierarchy | closed | open: func setup -97 ps at `s_axis_tdata[39]` (SS), read against a mean clock arrival that counts the shards' registers; hold -13.7 ps (FF) on the fill-distributor path that sign-off also reports; the fill bus into the shards and the synchronizers' first stages are met | `make flat-timing` in `lde_engine_flat_8` (layout of `lde_engine_route_8`) | 6102be4 |
+| Flat timing across the hierarchy | closed | open: func setup -21 ps at the fill bus into `u_shard5` (SS), hold -12.2 ps (FF) at the fill stream's skid registers, the paths that sign-off reports; shift and capture at SS pass | `make flat-timing` in `lde_engine_flat_9` (layout of `lde_engine_route_9`) | 0213d63 |
 | Clock latency at the registers (specification's budget) | 655 ps at SS | open: mean insertion 1,042.2 ps at the spine's registers and 1,039.0 ps at the shards' on `lde_engine_route_9` | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
@@ -94,8 +94,8 @@ Open, each with its reason (`signoff/pending` holds the rows):
   ps of clock slew at the register behind it, 60 allowed). The tree's repair step should fold the
   copy back or buffer its inputs; keeping the builder from copying (`set_dont_touch`) stops it with
   ODB-0370. On `lde_engine_route_8` the slew misses were nine nets across the top row of shards.
-- Flat timing (last run on `lde_engine_route_8`): setup -97 ps at the fill stream against a mean
-  arrival that counts the shards' registers, which run after the spine's.
+- Flat timing on `lde_engine_route_9`: setup -21 ps and hold -12.2 ps on the paths that sign-off
+  reports (`runs/lde_engine_flat_9.txt`).
 - The clock latency budget (655 ps): the spine's registers sit at 1,042 ps on `lde_engine_route_9`,
   and no tree is built to the budget yet.
 - Streamed step time: after a head whose last page holds 1 to 8 tokens, the fill waits up to 118
