@@ -1,8 +1,8 @@
 // Command FIFO from hclk to clk and the status crossing from clk to hclk.
 // The FIFO holds four words, and its Gray-coded pointers are synchronized by two flops into the other clock.
 // Status events travel in a four-phase request and acknowledge handshake, and the hclk side copies the core's step
-// values when it takes a step_done, one cycle before it reports it. The step-active and error-state levels cross
-// through synchronizers alone. A side that is reset only drops its request or acknowledge, which the other side
+// values when it takes a step_done, one cycle before it reports it. The step-active level and the two bits of the
+// Gray-coded error count cross through synchronizers alone. A side that is reset only drops its request or acknowledge, which the other side
 // never takes as an event. Both sides are held in reset while either port reset is active.
 module lde_cdc
   import lde_pkg::*;
@@ -28,12 +28,12 @@ module lde_cdc
   input  logic fifo_rst_n_clk,
   output logic cmd_valid,
   output logic [31:0] cmd_word,
-  output logic cmd_tag,
+  output logic [1:0] cmd_tag,
   input  logic cmd_pop,
   input  logic step_active,
   input  logic step_done,
   input  logic order_error,
-  input  logic error_state,
+  input  logic [1:0] error_count,
   input  logic [31:0] step_count,
   input  logic [31:0] perf_logits,
   input  logic [31:0] perf_logit_cycles,
@@ -45,8 +45,8 @@ module lde_cdc
   localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam logic [POINTER_BITS-1:0] FULL_FLIP = {2'b11, {(POINTER_BITS-2){1'b0}}};
 
-  // Each word carries a tag, the error state as this side saw it at the write
-  logic [32:0] fifo_words [CMD_FIFO_DEPTH];
+  // Each word carries a tag, the error count as this side saw it at the write
+  logic [33:0] fifo_words [CMD_FIFO_DEPTH];
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_pointer_next;
@@ -71,7 +71,7 @@ module lde_cdc
   logic request_hclk;
   logic acknowledge;
   logic active_hclk;
-  logic error_hclk;
+  logic [1:0] error_count_hclk;
   logic take;
 
   // FIFO write side (hclk); the register block pushes only while cmd_full is low
@@ -90,7 +90,7 @@ module lde_cdc
 
   always_ff @(posedge hclk) begin
     if (write_enable) begin
-      fifo_words[write_pointer[INDEX_BITS-1:0]] <= {status_error_state, cmd_push_word};
+      fifo_words[write_pointer[INDEX_BITS-1:0]] <= {error_count_hclk, cmd_push_word};
     end
   end
 
@@ -114,7 +114,7 @@ module lde_cdc
   // FIFO read side (clk)
   assign cmd_valid = fifo_rst_n_clk & (read_gray != write_gray_clk);
   assign cmd_word = fifo_words[read_pointer[INDEX_BITS-1:0]][31:0];
-  assign cmd_tag = fifo_words[read_pointer[INDEX_BITS-1:0]][32];
+  assign cmd_tag = fifo_words[read_pointer[INDEX_BITS-1:0]][33:32];
   assign read_enable = cmd_pop & cmd_valid;
   assign read_pointer_next = read_pointer + 1'b1;
 
@@ -185,16 +185,20 @@ module lde_cdc
     .q(active_hclk)
   );
 
-  // The core's error level comes straight from its register, which no fabric reset clears
-  lde_sync u_error_sync (
-    .clk(hclk),
-    .d(error_state),
-    .q(error_hclk)
-  );
+  // The core's error count comes straight from its registers, which no fabric reset clears. It is
+  // Gray-coded and steps at most once in many hclk cycles, so its bits cross one by one, and its
+  // parity is the error state.
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_error_sync
+    lde_sync u_error_sync (
+      .clk(hclk),
+      .d(error_count[bit_index]),
+      .q(error_count_hclk[bit_index])
+    );
+  end
 
   assign take = request_hclk & ~acknowledge;
   assign status_step_active = fifo_rst_n_hclk & active_hclk;
-  assign status_error_state = fifo_rst_n_hclk & error_hclk;
+  assign status_error_state = fifo_rst_n_hclk & (error_count_hclk[1] ^ error_count_hclk[0]);
 
   always_ff @(posedge hclk) begin
     if (!fifo_rst_n_hclk) begin

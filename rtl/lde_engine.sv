@@ -83,12 +83,12 @@ module lde_engine
   logic [31:0] snap_perf_head_cycles;
   logic        cmd_valid;
   logic [31:0] cmd_word;
-  logic        cmd_tag;
+  logic [1:0]  cmd_tag;
   logic        cmd_pop;
   logic        step_active;
   logic        step_done;
   logic        order_error;
-  logic        error_state;
+  logic [1:0]  error_count;
   logic [31:0] step_count;
   logic [31:0] perf_logits;
   logic [31:0] perf_logit_cycles;
@@ -242,7 +242,7 @@ module lde_engine
     .step_active(step_active),
     .step_done(step_done),
     .order_error(order_error),
-    .error_state(error_state),
+    .error_count(error_count),
     .step_count(step_count),
     .perf_logits(perf_logits),
     .perf_logit_cycles(perf_logit_cycles),
@@ -287,7 +287,7 @@ module lde_engine
     .step_active(step_active),
     .step_done(step_done),
     .order_error(order_error),
-    .error_state(error_state),
+    .error_count(error_count),
     .step_count(step_count),
     .perf_logits(perf_logits),
     .perf_logit_cycles(perf_logit_cycles),

@@ -4,7 +4,7 @@
 // UPPROJ once the value pass is over, the W_UV slice is loaded and the output unit is empty. We track
 // which fill buffers hold live data and free each one when its last reader is done, route the ring sums
 // to the softmax or the output unit, and count the step's performance figures. An order error from the
-// fill distributor aborts the step and holds the stream in drain until a CLEAR command written in the
+// fill distributor aborts the step and holds the stream in drain until a CLEAR command written in that
 // error state. Every other command popped in that state is discarded.
 module lde_seq
   import lde_pkg::*;
@@ -22,15 +22,17 @@ module lde_seq
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] cmd_word,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        cmd_tag,
+  input  logic [1:0]  cmd_tag,
   output logic        cmd_pop,
 
   // Status and counters for the fabric side
   output logic        step_active,
   output logic        step_done,
   output logic        order_error,
-  // A register of its own, since it crosses to hclk and a decode of the phase could glitch
-  output logic        error_state,
+  // Gray count of error states, registers of their own since they cross to hclk and a decode of the
+  // phase could glitch. It steps at each abort and at each CLEAR that ends an error state, so it is
+  // odd in an error state and names which one.
+  output logic [1:0]  error_count,
   output logic [31:0] step_count,
   output logic [31:0] perf_logits,
   output logic [31:0] perf_logit_cycles,
@@ -213,13 +215,14 @@ module lde_seq
   logic [5:0] unload_mask;
 
   // Commands from the fabric side. In the error state every command is popped, and only a CLEAR
-  // tagged as written in that state ends it, so that no command queued before the abort lets the
-  // rest of the aborted stream into a later step.
+  // tagged with this error state's count, so written while the fabric side saw this error state,
+  // ends it. No command queued before the abort then lets the rest of the aborted stream into a later
+  // step, not even a CLEAR written in an earlier error state.
   assign cmd_opcode = cmd_word[31:28];
   assign take_cmd = cmd_valid & ((phase == PHASE_IDLE) | (phase == PHASE_ERROR));
   assign cmd_pop = take_cmd;
   assign start_step = take_cmd & (phase == PHASE_IDLE) & (cmd_opcode == OP_STEP) & !fill_order_error;
-  assign clear_error = take_cmd & (phase == PHASE_ERROR) & (cmd_opcode == OP_CLEAR) & cmd_tag;
+  assign clear_error = take_cmd & (phase == PHASE_ERROR) & (cmd_opcode == OP_CLEAR) & (cmd_tag == error_count);
   assign abort = fill_order_error & (phase != PHASE_ERROR);
 
   assign running = phase == PHASE_RUN;
@@ -323,7 +326,7 @@ module lde_seq
       wake <= 2'd0;
       tail <= 4'd0;
       order_error <= 1'b0;
-      error_state <= 1'b0;
+      error_count <= 2'b00;
       busy_any <= 1'b0;
       shard_clk_en <= 8'd0;
       unit_clk_en <= 3'd0;
@@ -337,14 +340,14 @@ module lde_seq
       end
       if (abort) begin
         phase <= PHASE_ERROR;
-        error_state <= 1'b1;
+        error_count <= {error_count[0], ~error_count[1]};
         tail <= TAIL_CYCLES;
       end else if (start_step) begin
         phase <= PHASE_WAKE;
         wake <= WAKE_LAST;
       end else if (clear_error) begin
         phase <= PHASE_IDLE;
-        error_state <= 1'b0;
+        error_count <= {error_count[0], ~error_count[1]};
         tail <= TAIL_CYCLES;
       end else if (end_step) begin
         phase <= PHASE_IDLE;

@@ -45,13 +45,13 @@ reason = "AHB-Lite burst, protection and htrans[0] are not used, and no register
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.acknowledge", "u_cdc.active_clk", "u_cdc.read_gray", "u_cdc.request", "u_cdc.write_gray",
-  "u_seq.error_state"]
-reason = "the command FIFO's Gray pointers, the status handshake's request and acknowledge, and the step-active and error-state levels, each through a two-flop synchronizer"
+  "u_seq.error_count"]
+reason = "the command FIFO's Gray pointers, the status handshake's request and acknowledge, the step-active level and the two bits of the Gray-coded error count, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.fifo_words"]
-reason = "FIFO words with their error-state tags, read in clk only where the synchronized write pointer shows them written"
+reason = "FIFO words with their error-count tags, read in clk only where the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
