@@ -208,10 +208,10 @@ up-projection, and then the latency of the ring and the output unit, about 45 cy
 8 lanes, which meets it at N = 42.75. The shard's part of these latencies, for the built 8 lanes, is
 given to the cycle in *Thrift-LDE interface*, Shard timing.
 
-The fill bound holds once the stream's lead is used up, the query and W_UV slice of one head that
-the second query and W_UV buffers take ahead of the head that uses them. Until then, as at the start of a step, a resident head takes
-only its compute time, 8N + 698 cycles as built, and the heads that follow approach the fill bound
-over a few heads as the lead shrinks.
+The fill bound holds once the stream's lead is used up, the query and W_UV slice of one head that the
+second query and W_UV buffers take ahead of the head that uses them. Until then, as at the start of a
+step, a resident head takes only its compute time, 8N + 698 cycles as built, and the heads that follow
+approach the fill bound over a few heads as the lead shrinks.
 
 A streamed head must receive 16 beats for each of its N tokens, which takes longer than its compute at
 either width. The logit pass then waits at every page for the fill while the value pass ends the page
