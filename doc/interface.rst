@@ -198,17 +198,20 @@ For example, a STEP of N = 256 tokens and H = 3 heads is 0x1000_80FF, and CLEAR 
 Commands run in order. A command written while a step runs waits in the FIFO until that step
 ends.
 
-The FIFO stores each command word with a tag, the value of STATUS.ERROR_STATE as the fabric side
-sees it at the write. An order error aborts the step and puts the core in the error state. There
-the core pops and discards every command, except a CLEAR with tag 1 (written while ERROR_STATE read
-1), which ends the error state. Commands queued before the abort are therefore discarded, a CLEAR
-among them. Outside the error state the tag is ignored and a CLEAR has no effect. Software
+The core numbers its error states with a two-bit count that steps at each abort and at each CLEAR
+that ends an error state, so the count is odd in an error state and names which one. ERROR_STATE is
+its parity. The FIFO stores each command word with a tag, the count as the fabric side sees it at
+the write. An order error aborts the step and puts the core in the error state. There the core pops
+and discards every command, except a CLEAR whose tag is the count of this error state, that is a
+CLEAR written while ERROR_STATE read 1 for this abort. That CLEAR ends the error state. Commands
+queued before the abort are therefore discarded, CLEARs among them, whenever they were written.
+Outside the error state the tag is ignored and a CLEAR has no effect. Software
 recovers from an order error in this order:
 
 1. See ORDER_ERROR or ERROR_STATE in STATUS.
 2. Stop the fill source. A beat it has already offered may stay on ``s_axis``, and it is taken and
    dropped.
-3. Write one CLEAR.
+3. Write a CLEAR.
 4. Write again the STEPs that were queued behind the aborted step, since they were discarded.
 5. Start the next step's stream once STATUS.STEP_ACTIVE shows that step running.
 
@@ -277,20 +280,19 @@ Commands
      - STEP_ACTIVE falls at least one cycle before STEP_DONE is set (Status timing), so a poll
        can see both at 0. Software waits for STEP_DONE.
    * - CLEAR written during a step
-     - It waits in the FIFO behind the step, normally with tag 0 (see a second CLEAR below). If
-       the step ends normally, CLEAR is popped and has no effect. If the step is aborted by an
-       order error, CLEAR is popped at once and discarded with the other commands queued before
-       the abort, and the core stays in the error state.
+     - It waits in the FIFO behind the step. If the step ends normally, CLEAR is popped and has no
+       effect. If the step is aborted by an order error, CLEAR is popped at once and discarded with
+       the other commands queued before the abort, and the core stays in the error state.
    * - CLEAR written after an abort but before ERROR_STATE reads 1
-     - It has tag 0 and is discarded. ERROR_STATE rises before ORDER_ERROR is set (Status
-       timing), so a CLEAR written after a poll has seen either has tag 1.
+     - Its tag is the count from before the abort, so it is discarded. ERROR_STATE rises before
+       ORDER_ERROR is set (Status timing), so a CLEAR written after a poll has seen either ends the
+       error state.
    * - Command popped in the error state
-     - Discarded, unless it is a CLEAR with tag 1, which ends the error state.
+     - Discarded, unless it is a CLEAR tagged with this error state's count, which ends it.
    * - A second CLEAR written before ERROR_STATE reads 0 again
-     - It has tag 1 too, since ERROR_STATE trails the end of the error state (Status timing).
-       Popped while the core is idle, it has no effect. If it waits behind a STEP that is then
-       aborted, it ends that step's error state as soon as it is popped, and the rest of that
-       step's stream can reach the next step. Software writes one CLEAR for each abort.
+     - Its tag is the count of the error state that the first CLEAR ends. Popped while the core
+       is idle, it has no effect. If it waits behind a STEP that is then aborted, it is discarded
+       with the other commands queued before that abort, and the core stays in the error state.
    * - STEP_ACTIVE and ORDER_ERROR at an abort
      - STEP_ACTIVE falls two cycles before ORDER_ERROR is set, and at least one when the two
        synchronizers resolve differently. So once a poll has seen ORDER_ERROR, STEP_ACTIVE reads 1
@@ -398,7 +400,7 @@ Resets
        ``hresetn`` is low
      - The core stays in the error state, and the FIFO is emptied. ERROR_STATE reads 1 once the
        fabric side has left reset (Status timing), so STATUS reads 0x40, and software recovers
-       with one CLEAR as after ORDER_ERROR (Command word).
+       with a CLEAR as after ORDER_ERROR (Command word).
    * - ``rst_n`` in the error state
      - The core reset ends the error state. ERROR_STATE reads 0 from the edge at which
        CORE_RESET rises.

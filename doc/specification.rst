@@ -183,9 +183,10 @@ of hanging: a packet of the wrong kind, an unknown ``tuser`` value or ``tlast`` 
 ORDER_ERROR and aborts the step. The step's outputs end there, except for an output beat already
 offered on ``m_axis``, which stays until it is taken. The core then stays in an error state, shown by
 STATUS.ERROR_STATE, in which it drops every beat on the stream and discards every command until a
-CLEAR written in that state. As long as software writes one CLEAR for each abort, no command queued
-before the abort can end the error state, so no step runs on the rest of the aborted step's stream.
-The recovery order for software is in *Thrift-LDE interface*, Command word.
+CLEAR written while the fabric side saw that same error state. Each command carries a count of the
+core's error states, taken at its write, so no command queued before the abort, not even a CLEAR
+written in an earlier error state, can end it, and no step runs on the rest of the aborted step's
+stream. The recovery order for software is in *Thrift-LDE interface*, Command word.
 
 Step time
 ~~~~~~~~~
