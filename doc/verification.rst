@@ -67,7 +67,7 @@ Run                                             What it shows
 ``test=capture``                                the small case on the test clocks (scan_mode = 1,
                                                 scan_en = 0, the four phases in step), resets acting
                                                 without synchronizer delay, CMD refused in reset
-``test=abort``                                  three tests, each also a run of its own name.
+``test=abort``                                  four tests, each also a run of its own name.
                                                 ``abort_hold``: an order error while an output beat
                                                 waits for m_axis_tready, which keeps the beat on the
                                                 bus until its handshake, and nothing follows it.
@@ -77,7 +77,18 @@ Run                                             What it shows
                                                 the step written after CLEAR runs on its own data.
                                                 ``abort_reset``: hresetn alone after or during an
                                                 order error, with STATUS.ERROR_STATE set until
-                                                CLEAR and a correct step after it
+                                                CLEAR and a correct step after it.
+                                                ``abort_stale_clear``: after an order error,
+                                                CLEAR, a STEP of N = 274 and H = 2, a second
+                                                CLEAR and a one-head STEP written in consecutive
+                                                hclk cycles, so the second CLEAR comes before
+                                                ERROR_STATE reads 0. The first STEP is aborted at
+                                                the end of head 0, and the second CLEAR and the
+                                                STEP behind it are discarded. ERROR_STATE stays
+                                                set and STEP_ACTIVE clear while head 1 is dropped
+                                                with s_axis_tready high, no output beat appears,
+                                                and a CLEAR written after the abort ends the
+                                                error state before a correct step
 ``test=scan_shift``                             clk and hclk stopped low during a step, 100 shift
                                                 cycles on the four test clocks with no simulation
                                                 check firing, both resets (the sink takes no beat

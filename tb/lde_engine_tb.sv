@@ -720,6 +720,50 @@ module lde_engine_tb;
       report_error($sformatf("command %h refused", word));
   endtask
 
+  // Four commands in consecutive hclk cycles, the address phase of each in the data phase of the one
+  // before, so their data phases end at four consecutive edges
+  task automatic push_commands_back_to_back(input logic [31:0] words [4]);
+    bit ready;
+    bit response;
+    int waits;
+    ahb_busy = 1'b1;
+    @(negedge bus_clk);
+    for (int slot = 0; slot <= 4; slot++) begin
+      if (slot < 4) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = REG_CMD;
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+        ahb_hburst = 3'b000;
+        ahb_hprot = 4'b0011;
+      end else
+        ahb_idle();
+      if (slot > 0)
+        ahb_hwdata = words[slot - 1];
+      #0.001;
+      ready = (ahb_hreadyout === 1'b1);
+      response = (ahb_hresp === 1'b1);
+      @(posedge bus_clk);
+      if (!ready || response) begin
+        report_error($sformatf("back-to-back command %0d (%h) not taken with a zero-wait OKAY (hreadyout %b hresp %b)",
+                               slot - 1, words[slot - 1], ready, response));
+        @(negedge bus_clk);
+        ahb_idle();
+        waits = 0;
+        while (ahb_hreadyout !== 1'b1 && waits < 64) begin
+          @(negedge bus_clk);
+          waits++;
+        end
+        ahb_busy = 1'b0;
+        return;
+      end
+      @(negedge bus_clk);
+    end
+    ahb_end_ns = $realtime;
+    ahb_busy = 1'b0;
+  endtask
+
   // A command right after a reset. A core still in reset refuses it, with CMD_REFUSED set, and the
   // bench then retries once CORE_RESET has cleared. A command taken with OKAY must run exactly once.
   task automatic push_command_after_reset(input logic [31:0] word, input bit immediate);
@@ -2160,12 +2204,146 @@ module lde_engine_tb;
     abort_reset_case(1'b1);
   endtask
 
+  // CLEAR, STEP B, CLEAR and STEP C written back to back in the error state. The first CLEAR ends the
+  // error state and B runs. The second CLEAR is written before ERROR_STATE reads 0, so it still carries
+  // the error state that the first one ended. B's head 0 ends without tlast, and its abort must discard
+  // the second CLEAR and C, so the core stays in the error state and drops B's head 1 with ready high.
+  task automatic abort_stale_clear();
+    logic [31:0] status;
+    logic [31:0] words [4];
+    logic [31:0] wrong_status;
+    int tokens;
+    int head_beats;
+    int second_head;
+    int received;
+    int status_reads;
+    int wrong_reads;
+    int ready_low;
+    int ready_low_first;
+    bit draining;
+
+    // An order error in the first beat of a one-head step
+    $display("[%s] stale CLEAR queued behind a STEP that an order error aborts", test_name);
+    load_case("small");
+    small_tokens = step_tokens[0];
+    write_ctrl(IRQ_DONE_EN | IRQ_ERROR_EN);
+    stream_mem[0][263:260] = 4'hF;
+    stream_push(0, small_beats(1));
+    push_command(step_word(small_tokens, 1));
+    poll_status(ORDER_ERROR, 1'b1, 100, status);
+    if (!status[ORDER_ERROR])
+      report_error($sformatf("ORDER_ERROR not set after a first beat of kind 15 (STATUS %h)", status));
+    stream_stop();
+    poll_status(ERROR_STATE, 1'b1, 20, status);
+    check_equal("STATUS after an order error in the first beat (ORDER_ERROR and ERROR_STATE)", status,
+                (32'h1 << ORDER_ERROR) | (32'h1 << ERROR_STATE));
+    ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    check_irq(1'b0, "after ORDER_ERROR was cleared");
+
+    // B and C stream 274 tokens, so their last page holds 18. Their beats come from the 383-token case,
+    // whose heads have the same packets up to a longer last page. B's head 0 stops after 274 tokens,
+    // where that case has no tlast, and head 1 gets its tlast there.
+    load_case("stream383");
+    tokens = 274;
+    head_beats = step_stream_beats(tokens, 1);
+    second_head = step_stream_beats(step_tokens[0], 1);
+    check_equal("tlast of B's last beat of head 0, taken from the 383-token case", stream_mem[head_beats - 1][256], 0);
+    stream_mem[second_head + head_beats - 1][256] = 1'b1;
+
+    // CLEAR's data phase ends at edge E and the second CLEAR's at E + 2, before ERROR_STATE can fall.
+    // We write without idle cycles, because with one between writes, as push_command leaves, the second
+    // CLEAR ends at E + 4 and may already carry the error state's end.
+    words[0] = clear_word();
+    words[1] = step_word(tokens, 2);
+    words[2] = clear_word();
+    words[3] = step_word(tokens, 1);
+    push_commands_back_to_back(words);
+    $display("[%s]   %h %h %h %h written in four consecutive hclk cycles", test_name, words[0], words[1], words[2],
+             words[3]);
+    poll_status(STEP_ACTIVE, 1'b1, 50, status);
+    check_equal("STATUS once B runs after the first CLEAR (STEP_ACTIVE)", status, 32'h1 << STEP_ACTIVE);
+
+    // B's head 0 back to back, its last beat without tlast
+    received = beats_received;
+    stream_push(0, head_beats);
+    wait_traffic_done("B's head 0, its last page without tlast");
+
+    // Head 1 after a pause. The core stays in the error state and drops it, ready high.
+    draining = 1'b1;
+    status_reads = 0;
+    wrong_reads = 0;
+    wrong_status = 32'h0;
+    ready_low = 0;
+    ready_low_first = 0;
+    fork
+      begin
+        wait_clk(200);
+        stream_push(second_head, head_beats);
+        wait_traffic_done("B's head 1 in the error state");
+        draining = 1'b0;
+      end
+      while (draining) begin
+        @(negedge core_clk);
+        #0.002;
+        if (s_axis_tready !== 1'b1) begin
+          if (ready_low == 0)
+            ready_low_first = clk_cycle;
+          ready_low++;
+        end
+      end
+      begin
+        poll_status(ERROR_STATE, 1'b1, 10, status);
+        if (!status[ERROR_STATE])
+          report_error($sformatf("STATUS.ERROR_STATE not set after B's abort (STATUS %h)", status));
+        while (draining) begin
+          read_status(status);
+          status_reads++;
+          if (!status[ERROR_STATE] || status[STEP_ACTIVE]) begin
+            if (wrong_reads == 0)
+              wrong_status = status;
+            wrong_reads++;
+          end
+        end
+      end
+    join
+    $display("[%s]   B's head 1 offered, %0d STATUS reads meanwhile", test_name, status_reads);
+    if (wrong_reads > 0)
+      report_error($sformatf("%0d of %0d STATUS reads while B's head 1 was offered show the error state ended or a step running, the first %h",
+                             wrong_reads, status_reads, wrong_status));
+    if (ready_low > 0)
+      report_error($sformatf("s_axis_tready low in %0d cycles after B's abort, the first at clk cycle %0d",
+                             ready_low, ready_low_first));
+    read_status(status);
+    check_equal("STATUS after B's head 1 (ORDER_ERROR and ERROR_STATE)", status,
+                (32'h1 << ORDER_ERROR) | (32'h1 << ERROR_STATE));
+
+    // A step run on head 1 would send its outputs within about 1,000 cycles of the last beat
+    wait_clk(2000);
+    check_equal("m_axis beats after B's abort", beats_received - received, 0);
+
+    // A CLEAR written in B's error state ends it, and a short step runs on its own data
+    ahb_write(REG_STATUS, 32'h1 << ORDER_ERROR);
+    check_irq(1'b0, "after ORDER_ERROR was cleared");
+    read_status(status);
+    check_equal("STATUS before the CLEAR of B's error state (ERROR_STATE)", status, 32'h1 << ERROR_STATE);
+    push_command(clear_word());
+    wait_clear_taken("CLEAR after B's abort");
+    read_status(status);
+    check_equal("STATUS after the CLEAR of B's error state", status, 0);
+    load_case("small");
+    small_start(2);
+    small_finish(2, "step after the stale CLEAR");
+    check_engine_idle("the step after the stale CLEAR");
+  endtask
+
   task automatic test_abort();
     abort_hold();
     reset_both(RESET_MIN_NS * 2.0);
     abort_queue();
     reset_both(RESET_MIN_NS * 2.0);
     abort_reset();
+    reset_both(RESET_MIN_NS * 2.0);
+    abort_stale_clear();
   endtask
 
   // Scan shift during a step: clk and hclk stop low, the four test clocks shift for 100 cycles with every
@@ -2443,7 +2621,7 @@ module lde_engine_tb;
       "orderbad": watchdog_ns = 40000.0;
       "capture": watchdog_ns = 25000.0 * clk_period_ns;
       "abort": watchdog_ns = 100000.0;
-      "abort_hold", "abort_queue", "abort_reset": watchdog_ns = 50000.0;
+      "abort_hold", "abort_queue", "abort_reset", "abort_stale_clear": watchdog_ns = 50000.0;
       "scan_shift": watchdog_ns = 40000.0;
       "fill_rate": watchdog_ns = 60000.0;
       "case": watchdog_ns = 200000.0;
@@ -2476,6 +2654,7 @@ module lde_engine_tb;
       "abort_hold": abort_hold();
       "abort_queue": abort_queue();
       "abort_reset": abort_reset();
+      "abort_stale_clear": abort_stale_clear();
       "scan_shift": test_scan_shift();
       "fill_rate": test_fill_rate();
       "case": test_single(case_option, 1'b0);
