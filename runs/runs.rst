@@ -626,3 +626,13 @@ while the layouts ``lde_shard_route_8`` and ``lde_engine_route_9`` were being bu
        a page, and the page buffers are taken in turn across a streamed step's heads.
      - the same simulation: a streamed head waited 150 cycles at each page from the third on
        (16N + 1,040 + 150(P - 2) cycles), and up to 134 at a head boundary.
+   * - ``lde_seq``, ``lde_cdc``, ``lde_engine``
+     - The command tag is a two-bit Gray count of the core's error states, which steps at each
+       abort and at each CLEAR that ends one. Its bits cross to hclk one by one, ERROR_STATE is its
+       parity, each FIFO word stores the count as the fabric side saw it, and a CLEAR ends the error
+       state only when its tag equals the core's count (commit 0f229e4).
+     - simulation at the engine's ports, bench pass ``abort_stale_clear`` (``test=abort``): a
+       second CLEAR written before ERROR_STATE read 0 was tagged 1 and, queued behind a STEP that
+       was then aborted, ended that abort's error state at once, so the next queued STEP took the
+       rest of the aborted stream as its own and sent 8 output beats. The pass fails on the RTL
+       before the change (17 errors, hclk phases of seeds 1 to 24) and passes after it.
