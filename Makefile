@@ -302,19 +302,21 @@ $(ENGINE_KEYS)/route.done: $(ENGINE_KEYS)/route.key $(ENGINE_KEYS)/grt.done
 	cp $< $@
 
 # ECO on the routed database (flow/common/eco.tcl), as at the shard, with only the changed nets
-# rerouted against the fixed wiring of the others. ENGINE_ECO_STEPS names its steps. By default it
-# takes only moves, the cells of flow/lde_engine/eco_moves.txt shifted by hand, which mends the one
-# spacing that the router left on lde_engine_route_9. The other steps stay off by default:
-# portclocks pads the port groups' gates on the extracted wire (flow/lde_engine/eco_clock.tcl) and
-# hold repairs hold on it; on lde_engine_route_8 the two met hold in every mode and took the fill
+# rerouted against the fixed wiring of the others. The router's database of lde_engine_route_10
+# routes clean, so by default the stage passes it on unchanged (ENGINE_SKIP_ECO = 1).
+# ENGINE_SKIP_ECO=0 runs the steps that ENGINE_ECO_STEPS names. moves shifts the cells of
+# ENGINE_ECO_MOVES by hand; flow/lde_engine/eco_moves.txt mends the one spacing that the router
+# left on lde_engine_route_9 (commit 0da369f), and names cells of that layout only. portclocks
+# pads the port groups' gates on the extracted wire (flow/lde_engine/eco_clock.tcl) and hold
+# repairs hold on it; on lde_engine_route_8 the two met hold in every mode and took the fill
 # stream's setup from -28.3 ps to a pass (lde_engine_eco_5), but their many rerouted nets left
 # corner spacings to held nets that sign-off's routing and drc checks failed
 # (lde_engine_signoff_9). slew cut the nine shard-crossing nets of that layout, and the held
 # session routed their pieces on M2 and M3, which made slew worse (793 ps against 461). setup
 # (ENGINE_ECO_SETUP_PASSES passes) resized 1,114 cells on lde_engine_route_5 and still missed.
 # shardclocks moves the shard pins to the spine's mean less the shard insertion. The engine's
-# clock buffers are held. ENGINE_SKIP_ECO=1 passes the router's database on unchanged.
-ENGINE_SKIP_ECO ?= 0
+# clock buffers are held.
+ENGINE_SKIP_ECO ?= 1
 ENGINE_ECO_STEPS ?= moves
 .PHONY: engine-eco-stage
 engine-eco-stage: $(ENGINE_KEYS)/eco.done
