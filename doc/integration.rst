@@ -268,9 +268,9 @@ signed off again.
 Misses that stand
 -----------------
 
-The shard's seventh layout passes its full sign-off run (``lde_shard_signoff_7``). The engine's
-eighth layout, the default flow on that shard's views, was signed off in full as
-``lde_engine_signoff_8``. Every miss stands in ``signoff/pending`` with its figure and cause.
+The shard's eighth layout passes its full sign-off run (``lde_shard_signoff_8``). The engine's
+tenth layout, the default flow on that shard's views, was signed off in full as
+``lde_engine_signoff_11``. Every miss stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -281,41 +281,34 @@ eighth layout, the default flow on that shard's views, was signed off in full as
      - Run
      - State
    * - Engine setup, functional
-     - -28.3 ps at SS from ``s_axis_tdata[39]`` (51 endpoints); the input path carries eight hold
-       buffers, about 270 ps at SS
-     - ``lde_engine_signoff_8``
-     - open: the flow's clock estimates put the fill stream's far leaves after the mean, the
-       routed wire before it (``lde_engine_clock_estimates_7b``). The ECO stage (off by default)
-       met it, leaving -9.2 ps at SS on 3 fill-bus paths into ``u_shard6``, on a database that
-       fails sign-off's routing and drc checks (``lde_engine_eco_5``, ``lde_engine_signoff_9``)
+     - -58.3 ps at SS from ``scan_in[4]`` into ``u_fill_dist.skid_last``'s scan input (3
+       endpoints); output setup -15.2 ps at ``scan_out[0]`` from ``u_shard7/scan_out[0]``
+     - ``lde_engine_signoff_11``
+     - open: the scan ports' nets are buffered along the north edge over the top row of shards,
+       where no repeater can stand, and their long pieces on M6 and M7 are slow
    * - Engine hold, every mode
-     - -13.7 ps at FF inside the fill distributor, ``main_data[245]`` to ``west_data[245]`` (100
-       endpoints); the test modes' crossings pass
-     - ``lde_engine_signoff_8``
-     - open, same cause; met with the ECO (``lde_engine_eco_5``)
+     - met, worst +0.8 ps at FF inside the fill distributor
+     - ``lde_engine_signoff_11``
+     - closed
    * - Engine port skew
-     - 43.9 ps at SS (47.15 allowed)
-     - ``lde_engine_signoff_8``
-     - closed
+     - 75.0 ps at SS and 52.2 ps at TT (47.15 allowed), the fill distributor's port registers
+       early on the routed wire
+     - ``lde_engine_signoff_11``
+     - open: the tree's step balances them on the placement's estimate of the clock wires
    * - Engine slew
-     - 9 spine pins at the ends of nets that cross the top row of shards (196 to 272 um), worst
-       460.9 ps (320 allowed); no shard pin
-     - ``lde_engine_signoff_8``
-     - open; the ECO's slew step made them worse (``lde_engine_eco_5``)
-   * - Engine levels
-     - passes with the shard's own run in the build folder (``lde_engine_signoff_7``; run again
-       with ``--only levels`` for ``lde_engine_signoff_8``)
-     - ``lde_engine_signoff_8``
-     - closed
+     - 8 pins, worst 454.7 ps (320 allowed) at repeater inputs on the scan ports' nets; two shard
+       ring inputs at 101.4 and 100.8 ps against the views' 100 ps edge
+     - ``lde_engine_signoff_11``
+     - open, with the scan ports' setup
    * - Flat timing of both levels
-     - setup -97 ps at SS at ``s_axis_tdata[39]`` against a mean arrival that counts the shards'
-       registers; hold -13.7 ps at FF on the same fill-distributor path
-     - ``lde_engine_flat_8`` on ``lde_engine_route_8``
+     - setup -21 ps at SS at the fill bus into ``u_shard5``, hold -12.2 ps at FF at the fill
+       stream's skid registers
+     - ``lde_engine_flat_9`` on ``lde_engine_route_9``; not run on ``lde_engine_route_10``
      - open
    * - Clock latency
-     - 894.5 ps at the spine's registers and 931.5 ps at the shards' (estimate) at SS, against the
+     - 858.0 ps at the spine's registers and 881.1 ps at the shards' at SS, against the
        specification's budget of 655 ps
-     - ``lde_engine_clock_segments_4``
+     - ``make report-targets`` on ``lde_engine_route_10``
      - open
 
 The README gives the status of each.

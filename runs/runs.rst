@@ -542,6 +542,26 @@ lde_engine
      - 0
      - 0 (router, ECO); drc passes
      - 4,843
+   * - Error-count RTL on the views of ``lde_shard_route_8`` (``lde_engine_route_10.rst``),
+       router's database unchanged; full sign-off ``lde_engine_signoff_11``
+     - SIGNOFF FAIL: 25 pass (routing, drc, lvs, gatesim, rtl, crossings, ir among them), levels
+       fails (the shard's run predates the RTL change), slack, clocks (port skew 75.0 ps) and
+       electrical (8 pins) open
+     - -58.3 (sign-off, SS, ``scan_in[4]`` into a scan input)
+     - -108.5 (sign-off)
+     - +0.8 (FF)
+     - 0
+     - 0 (router); drc passes
+     - 4,748
+   * - ECO portclocks on it (``lde_engine_route_10.rst``)
+     - port groups within 20 ps of the mean on the extracted wire; no database: 1 to 11
+       violations at the rerouted nets in each of five attempts
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 5, 1, 11, 1, 6 (held session)
+     - not written
 
 Release runs
 ------------

@@ -8,22 +8,22 @@ lde_engine,bench_lanes,8
 lde_engine,bench_logit_interval,7.945
 lde_engine,bench_peak_end_ns,18278.6
 lde_engine,bench_peak_start_ns,13099.7
-lde_engine,cell_area_um2,4843.27
+lde_engine,cell_area_um2,4748.09
 lde_engine,core_area_um2,297311
 lde_engine,die_area_um2,302331
-lde_engine,excepted_endpoints,988
+lde_engine,excepted_endpoints,992
 lde_engine,exceptions,16
 lde_engine,head_period,2754
-lde_engine,hold_slack_ns,-0.01276
+lde_engine,hold_slack_ns,0.000797
 lde_engine,logit_throughput,63.56
 lde_engine,max_delays_ns,0.943
 lde_engine,multicycles,3
 lde_engine,period_ns,0.943
-lde_engine,power_mw,554.209
-lde_engine,setup_slack_ns,-0.0192
-lde_engine,synth_cells,21377
-lde_engine,timed_endpoints,37340
-lde_engine,wire_length_um,478868
+lde_engine,power_mw,553.7
+lde_engine,setup_slack_ns,-0.05828
+lde_engine,synth_cells,21498
+lde_engine,timed_endpoints,37382
+lde_engine,wire_length_um,480522
 lde_shard,bench_cycles,19278
 lde_shard,bench_fill_wait_cycles,6179
 lde_shard,bench_head_cycles,2754

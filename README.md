@@ -7,43 +7,42 @@ partial outputs and sum them on a ring that ends in the `lde_engine` spine, wher
 returns normalized weights and the output unit streams BF16 results. Work arrives on a 256-bit
 AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Stream.
 
-![lde_engine routed with its eight shards (run lde_engine_route_9)](runs/lde_engine_6_final.png)
+![lde_engine routed with its eight shards (run lde_engine_route_10)](runs/lde_engine_6_final.png)
 
 The design is **not signed off**. The shard signs off: `lde_shard_route_8`, built from an empty
 folder on the current RTL, has the netlist of `lde_shard_route_7` and passes its full sign-off run
 (`lde_shard_signoff_8`, SIGNOFF PASS, setup +1.0 ps and hold +4.8 ps at their worst corners). The
-engine's ninth layout (`lde_engine_route_9`, on that shard's views, with the ECO stage's moves
-step) routes clean, and its full sign-off `lde_engine_signoff_10` passes routing, drc, lvs, rtl,
-crossings, power, ir and the function checks. It misses setup by 19.2 ps at the fill bus into
-`u_shard5` (SS) and hold by 12.8 ps at the fill stream's `s_axis_tuser[3]` (FF), and the clock tree
-builder's copy of phase 0's clock mux takes its inputs over long unbuffered nets, which breaks the
-slew limit at 24 pins and the clock slew limit at one register. Its gate-level run of the new
-scan-shift test failed on the bench's sink, which took a beat that the interface lets stand in the
-first edges of a reset; with the sink mended, gatesim passes 24 of 24 on that netlist. Every miss
-stands in `signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
+engine's tenth layout (`lde_engine_route_10`, on the current RTL and that shard's views) routes
+clean, and its full sign-off `lde_engine_signoff_11` passes routing, drc, lvs, gatesim, rtl,
+crossings, power, ir, hold in every mode and corner, and the function checks. It misses functional
+setup by 58.3 ps at `scan_in[4]` into its chain's first scan input and by 15.2 ps at `scan_out[0]`
+(SS), port skew by 75.0 ps against 47.15 at the fill distributor's port registers, and the slew
+limit at 8 pins. The scan misses and six of the slew pins have one cause: the flow buffers the scan
+ports' nets along the north edge over the top row of shards, where no repeater can stand. Every
+miss stands in `signoff/pending` with its figure and cause. The table of runs is `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
 | Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) on `lde_shard_route_8`, with the figures of `lde_shard_route_7` | `signoff run signoff/lde_shard.toml --record` in `lde_shard_signoff_8` | 7d33a49 |
-| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_10` (full run on `lde_engine_route_9` with the ECO's moves step, on the views of `lde_shard_route_8`): 25 checks pass, among them routing, drc, lvs, rtl, crossings, power, ir and levels; slack and electrical are open, clocks fails on one clock pin's slew, and gatesim failed on a bench fault in `test=scan_shift` that is mended since (gatesim then 24 of 24 on that netlist, `--only gatesim`) (`runs/lde_engine_signoff_10.txt`) | `signoff run signoff/lde_engine.toml --record` | a1e1fe6; a95295f |
+| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_11` (full run on `lde_engine_route_10`, on the views of `lde_shard_route_8`): 25 checks pass, among them routing, drc, lvs, gatesim, rtl, crossings, power, ir and the function checks; slack, clocks and electrical are open, and levels failed because the shard's run in the build folder predates the RTL change (`runs/lde_engine_signoff_11.txt`) | `signoff run signoff/lde_engine.toml --record` | ebfd024 |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_8` | 7d33a49 |
-| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_9`, func setup -19.2 ps from `u_fill_dist.fill_data[20]` into `u_shard5` (SS, 7 endpoints), hold -12.8 ps (FF) from `s_axis_tuser[3]` into the fill distributor (163 endpoints), -7.0 ps in shift and capture. The ECO's clock and hold steps, off by default, closed hold and the fill stream on `lde_engine_route_8` (`lde_engine_eco_5`) but leave corner spacings (`lde_shard_eco_4`) | `lde_engine_signoff_10` | a1e1fe6 |
-| Flat timing across the hierarchy | closed | open: func setup -21 ps at the fill bus into `u_shard5` (SS), hold -12.2 ps (FF) at the fill stream's skid registers, the paths that sign-off reports; shift and capture at SS pass | `make flat-timing` in `lde_engine_flat_9` (layout of `lde_engine_route_9`) | 0213d63 |
-| Clock latency at the registers (specification's budget) | 655 ps at SS | open: mean insertion 1,042.2 ps at the spine's registers and 1,039.0 ps at the shards' on `lde_engine_route_9` | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
+| Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_10`, func setup -58.3 ps from `scan_in[4]` into its chain's first scan input (SS, 3 endpoints) and output setup -15.2 ps at `scan_out[0]`; hold met in every mode and corner (worst +0.8 ps at FF) | `lde_engine_signoff_11` | ebfd024 |
+| Flat timing across the hierarchy | closed | open: on `lde_engine_route_9`, func setup -21 ps at the fill bus into `u_shard5` (SS), hold -12.2 ps (FF) at the fill stream's skid registers; not run on `lde_engine_route_10` | `make flat-timing` in `lde_engine_flat_9` | 0213d63 |
+| Clock latency at the registers (specification's budget) | 655 ps at SS | open: mean insertion 858.0 ps at the spine's registers and 881.1 ps at the shards' on `lde_engine_route_10` | `make report-targets` (`runs/lde_engine_route_10_checks.txt`) | ebfd024 |
 | Throughput, logit_interval x lanes | <= 64 | 7.945 x 8 = 63.6 | bench `test=workload` | 17bb4bc |
 | head_period (recorded) | none | 2,754 cycles (mean over the workload's heads) | bench in `lde_shard_signoff_5` | see runs.rst |
 | Shard cells | plan 27,000, limit 54,000 | 46,618 synthesized, 52,774 routed | sign-off `size`, `make report-targets` on `lde_shard_route_7` | 89bd9ca |
-| Engine own cells | plan 15,000, limit 30,000 | 21,377 synthesized, 32,927 placed as routed in `lde_engine_route_9`; sign-off `size` passes | `lde_engine_signoff_10` | a1e1fe6 |
-| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_8`); engine's own 13.29%, as built 10.02% (`lde_engine_route_9`) | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
-| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_8`); engine's own 5.86%, as built 3.87% (`lde_engine_route_9`) | `make report-targets` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
-| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_8`); 99.27% of the engine as built (`lde_engine_route_9`, 85,437 of 86,066 flops) | `make report-targets` | 74cf6ba |
-| Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_8`); engine VDD 1.69%, VSS 1.51% at the bump pads with the shards' power (`lde_engine_signoff_10`). With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
+| Engine own cells | plan 15,000, limit 30,000 | 21,498 synthesized; sign-off `size` counts 20,035 cells of `lde_engine_route_10` without buffers and ties (45,000 allowed) | `lde_engine_signoff_11` | ebfd024 |
+| SLVT share | <= 32% of cells | shard 9.76% (`lde_shard_route_8`); engine's own 9.85%, as built 9.77% (`lde_engine_route_10`) | `make report-targets` (`runs/lde_engine_route_10_checks.txt`) | ebfd024 |
+| Hold buffers | < 8% of cell area | shard 3.73% (`lde_shard_route_8`); engine's own 5.70%, as built 3.86% (`lde_engine_route_10`) | `make report-targets` (`runs/lde_engine_route_10_checks.txt`) | ebfd024 |
+| Flops behind clock gates | >= 95% | shard 96.93% of its own (`lde_shard_route_8`); 99.27% of the engine as built (`lde_engine_route_10`, 85,441 of 86,073 flops) | `make report-targets` | ebfd024 |
+| Static IR drop, decode workload | shard 0.4%, engine 2.0% | sign-off's `ir`: shard VDD 0.188%, VSS 0.171% (`lde_shard_signoff_8`); engine VDD 1.70%, VSS 1.51% at the bump pads with the shards' power (`lde_engine_signoff_11`). With the shards' power, at 1.25 times the workload's power: engine 2.375% and 2.460% against its 2.5% share, shard 0.413% and 0.407% against 0.5% (estimates, `lde_shard_route_5` and `lde_engine_route_4`) | `signoff run`; `make power-reports` (`runs/power_decode.txt`) | see runs.rst |
 | Static IR drop, shift workload | shard 0.5%, engine 2.5% at 1.25 times the shift power | closed: shard VDD 0.073%, VSS 0.084%; engine VDD 0.278%, VSS 0.275% | `make power-reports` (`runs/power_shift.txt`, layouts of `lde_shard_route_5` and `lde_engine_route_4`) | see runs.rst |
 | Idle power | <= 15% of full load | 2.7% for the whole engine (5.92 of 217.0 mW at TT; the top's own cells 4.71 of 15.35 mW, a shard 0.15 of 25.21 mW) | `make idle-power` in `lde_engine_scan_sim_2` | see runs.rst |
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
-| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_8`), engine 4,722 of 4,722 (`lde_engine_route_9`) | `make check-shift-clocks` (`runs/lde_engine_route_9_checks.txt`) | 74cf6ba |
+| Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_8`), engine 4,729 of 4,729 (`lde_engine_route_10`) | `make check-shift-clocks` (`runs/lde_engine_route_10_checks.txt`) | ebfd024 |
 | Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` (*Thrift-LDE verification*, Mutants) | f989fee |
 | CI time | aim 20 min | 13.3 min on a clean clone of 0213d63 with an empty HOME, beside the flat parasitic extraction; 13.1 min on one of d4da907 beside the engine's full sign-off at 8 cores | `.ci/run` | 0213d63 |
 
@@ -57,46 +56,41 @@ segments, routing layers, floorplan targets, scan clocking, the shift simulation
 reports of both workloads, and the hand-off package (`make handoff`).
 
 This pass, with the runs that judged it:
-- RTL repairs found by simulation at the engine's ports (`runs/lde_engine_rtl_repairs_1.rst`). An
-  order error no longer withdraws a waiting output beat. A CLEAR ends the error state only when it
-  was written while the new STATUS.ERROR_STATE read 1, so commands queued before an abort are
-  discarded and no later step takes the rest of the aborted stream. ERROR_STATE also shows the
-  core's error state after a fabric reset. The simulation checks stay quiet in scan shift. A
-  streamed head takes 16N + 1,040 cycles, where it took 150 cycles more at each page from the third
-  on. Five new bench tests fail on the RTL before the repairs and pass after them, and coverage and
-  both mutant draws pass.
-- The specification and the interface state the status crossing's timing in hclk edges, the
-  8-lane step times, the reserved register bits, when an order error is found, and the other
-  points that a verifier had to guess; the saturation sentence of Products and partial sums is
-  corrected.
-- `lde_shard_route_8`, built from an empty folder on the repaired RTL, has the netlist of
-  `lde_shard_route_7` and signs off with the same figures (`lde_shard_signoff_8`).
-- `lde_engine_route_9` on the repaired RTL (`runs/lde_engine_route_9.rst`). The router left one
-  M2 spacing between VDD and a clock delay net and put it back at every reroute, so the ECO gained
-  a moves step for cells shifted by hand, and four sites to the left for `delaybuf_113_clk` routed
-  it clean. Sign-off's gate-level run showed that the new scan-shift test's sink took a beat in
-  the first edges of the return-to-function reset, which the interface allows, and the sink now
-  waits out that reset.
-- The ECO's corner spacings were traced to the router, which keeps no corner spacing to special
-  nets' shapes (`runs/lde_shard_eco_4.rst`). The ECO now keeps the boxes of violations that its
-  rule check finds out of the next attempt's routing.
+- The order-error recovery counts the core's error states. Each command word carries the count as
+  the fabric side saw it at the write, STATUS.ERROR_STATE is its parity, and a CLEAR ends the error
+  state only when it was written in that same error state. A second CLEAR written before
+  ERROR_STATE read 0 again, queued behind a step that was then aborted, used to end that abort's
+  error state and let the next queued step run on the rest of the aborted stream. The bench's new
+  pass `abort_stale_clear` (in `test=abort`) fails on the RTL before the change and passes after
+  it; bench 16 of 16, coverage 98.7% of lines and 98.3% of branches, mutants 27 of 30 and 20 of
+  20 (`signoff run --only lock,design,bench,coverage,mutants`).
+- The specification's step times say that a resident head takes its compute time until the
+  stream's lead of one head is used up, and the interface and the specification state the error
+  count.
+- `lde_engine_route_10` on that RTL (`runs/lde_engine_route_10.rst`): routed clean by the router,
+  so the ECO stage passes the database on unchanged by default now. The clock tree builder made no
+  copy of phase 0's clock mux this time, and the slew at that copy's select and the clock slew
+  behind it are gone. The mean clock insertion fell to 858 ps at the spine's registers (1,042 ps
+  on `lde_engine_route_9`). Folding the builder's copies back into their originals, tried on
+  `lde_engine_route_9`'s placement, raised the spine's latest leaf groups by 223 ps and was not
+  kept.
 
 Open, each with its reason (`signoff/pending` holds the rows):
-- Engine slack on `lde_engine_route_9`: setup -19.2 ps at the fill bus into `u_shard5` and hold
-  -12.8 ps at the fill stream's `s_axis_tuser[3]`. The flow balances clocks and repairs hold on the
-  global route's estimates, which put the fill stream's far clock leaves later than the routed
-  wire. The ECO's clock and hold steps work on the extracted wire and closed both on
-  `lde_engine_route_8`, but they stay off by default: the router keeps no corner spacing to the
-  held nets' shapes in the ECO's routing session, and keep-outs at the violations it leaves mend
-  small changes only (`runs/lde_shard_eco_4.rst`).
-- Engine electrical and clocks: the clock tree builder copies phase 0's clock mux next to its
-  loads, and the copy's inputs arrive over long unbuffered nets (869.7 ps against 320, and 103.5
-  ps of clock slew at the register behind it, 60 allowed). The tree's repair step should fold the
-  copy back or buffer its inputs; keeping the builder from copying (`set_dont_touch`) stops it with
-  ODB-0370. On `lde_engine_route_8` the slew misses were nine nets across the top row of shards.
-- Flat timing on `lde_engine_route_9`: setup -21 ps and hold -12.2 ps on the paths that sign-off
-  reports (`runs/lde_engine_flat_9.txt`).
-- The clock latency budget (655 ps): the spine's registers sit at 1,042 ps on `lde_engine_route_9`,
+- Engine slack and electrical on `lde_engine_route_10`: functional setup -58.3 ps at `scan_in[4]`
+  into its chain's first scan input and -15.2 ps at `scan_out[0]`, and 8 pins over the slew limit
+  (worst 454.7 ps against 320). The scan ports stand on the north edge over the middle channel,
+  their chains begin at the fill distributor's port registers at the west end of the spine and end
+  on `u_shard7`, and the flow buffers these nets along Steiner trees over the top row of shards,
+  where no repeater can stand. The fix is to build the scan nets' repeaters down the middle channel
+  and along the spine before the tree.
+- Engine clocks on `lde_engine_route_10`: port skew 75.0 ps at SS against 47.15, the fill
+  distributor's port registers early on the routed wire. The tree's step balances them on the
+  placement's estimate; the ECO's portclocks step, which balances them on the extracted wire, is
+  off by default because its rerouted wiring leaves shorts and corner spacings to held nets
+  (`runs/lde_shard_eco_4.rst`).
+- Flat timing: last run on `lde_engine_route_9` (setup -21 ps and hold -12.2 ps on the paths that
+  sign-off reported there, `runs/lde_engine_flat_9.txt`); not run on `lde_engine_route_10`.
+- The clock latency budget (655 ps): the spine's registers sit at 858 ps on `lde_engine_route_10`,
   and no tree is built to the budget yet.
 - Streamed step time: after a head whose last page holds 1 to 8 tokens, the fill waits up to 118
   cycles before the next head's page 0, because both page buffers are still busy. A third page
@@ -125,9 +119,11 @@ declarations it reads, for Icarus, with no change in function. Coverage of the e
 review finding or a failing test, named in its commit and in `runs/runs.rst`. The latest change,
 for defects that simulation at the engine's ports found (`runs/lde_engine_rtl_repairs_1.rst`),
 landed at commits 55c0470 (the shards' checks in scan shift), f7b634b (the abort's output beat,
-the error state and its status bit), 9721d1f and 518869b (the streamed fill rate). Its bench,
-coverage and mutants pass (98.7% of lines and 98.3% of branches at the engine), and
-`lde_shard_route_8` and `lde_engine_route_9` are built from it.
+the error state and its status bit), 9721d1f and 518869b (the streamed fill rate), and
+`lde_shard_route_8` is built from it. The latest change, at commit 0f229e4, gives the order-error
+recovery its error count, for the failing bench pass `abort_stale_clear`; bench, coverage (98.7% of
+lines and 98.3% of branches at the engine) and mutants pass on it, and `lde_engine_route_10` is
+built from it. The shard's RTL did not change.
 
 ## Using it
 
@@ -171,16 +167,18 @@ Beyond CI (`make help` lists them all):
   power-reports` (static drop of both levels in the decode and shift workloads at 1.25 times their
   power, idle power and gated flops, with excerpts and drop maps in `runs/`), `make clock-segments`
   (clock arrival at each segment boundary of the routed levels).
-- The engine's ECO stage runs by default with its moves step alone, which shifts the cells of
-  `flow/lde_engine/eco_moves.txt` and reroutes their nets (`runs/lde_engine_route_9.rst`).
-  `ENGINE_ECO_STEPS` adds its other steps (portclocks, hold, slew, setup), which are off by
-  default because their rerouted wiring leaves corner spacings to held nets
-  (`runs/lde_shard_eco_4.rst`). They ran last with `ENGINE_SKIP_ECO=0
-  ENGINE_ECO_STEPS="portclocks hold" ENGINE_ECO_RETRY_SEED=flow/lde_engine/eco_retry_nets.txt` at
-  commit df29fa2 on `lde_engine_route_8` (`runs/lde_engine_eco_5.rst`); that retry list names
-  nets of that layout only. `make shard-eco-stage SHARD_SKIP_ECO=0` runs the shard's ECO (off by
-  default), and `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default,
-  see `runs/lde_engine_route_6.rst`).
+- The engine's ECO stage passes the router's database on unchanged by default, since
+  `lde_engine_route_10` routed clean. `ENGINE_SKIP_ECO=0` runs the steps that `ENGINE_ECO_STEPS`
+  names. Its moves step shifts the cells of `flow/lde_engine/eco_moves.txt`, which names cells of
+  `lde_engine_route_9` only, and ran last at commit 0da369f on that layout
+  (`runs/lde_engine_route_9.rst`). Its other steps (portclocks, hold, slew, setup) leave corner
+  spacings and shorts to held nets in their rerouted wiring (`runs/lde_shard_eco_4.rst`). They ran
+  last with `ENGINE_SKIP_ECO=0 ENGINE_ECO_STEPS="portclocks hold"
+  ENGINE_ECO_RETRY_SEED=flow/lde_engine/eco_retry_nets.txt` at commit df29fa2 on
+  `lde_engine_route_8` (`runs/lde_engine_eco_5.rst`); that retry list names nets of that layout
+  only. `make shard-eco-stage SHARD_SKIP_ECO=0` runs the shard's ECO (off by default), and
+  `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default, see
+  `runs/lde_engine_route_6.rst`).
 
 `make handoff` writes what chip integration takes from the final databases into `build/handoff`:
 views, GDS, scan-inserted netlists, SPEF, SDC and chain descriptions of both levels, with a
