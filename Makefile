@@ -223,10 +223,17 @@ $(ENGINE_KEYS)/floorplan.key: $(ENGINE_KEYS)/synth.key FORCE
 $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
 		scripts/scan_stitch.tcl
+# Scan ports' nets rebuilt down the middle channel before the tree (flow/lde_engine/scan_wires.tcl).
+# Off by default: tried on lde_engine_route_10's placement (runs/lde_engine_route_10.rst), not yet
+# signed off in a layout.
+ENGINE_SCAN_WIRES ?= 0
+ENGINE_SCAN_WIRES_INPUTS = $(if $(filter 1,$(ENGINE_SCAN_WIRES)),flow/lde_engine/scan_wires.tcl \
+	flow/lde_engine/cts_scan_wires.tcl)
 $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/cts.mk flow/lde_engine/cts.tcl flow/lde_engine/cts_repair.tcl \
 		flow/lde_engine/clock_balance.tcl flow/lde_engine/test_hold.tcl \
-		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl
+		$(SHARD_VIEWS)/lde_shard_slow_clock.tcl $(SHARD_VIEWS)/lde_shard_fast_clock.tcl \
+		$(ENGINE_SCAN_WIRES_INPUTS)
 # The global route's repair: design repair in full, timing repair within a bounded number of
 # passes (grt.tcl), since it once stalled for 45 minutes on clock-skew misses that no buffering
 # mends (runs/lde_engine_route_1.rst). ENGINE_GRT_SKIP_REPAIR=1 skips both.
@@ -280,7 +287,7 @@ engine-cts: $(ENGINE_KEYS)/cts.done
 # Hold into the synchronizers' first stages in the test modes, in a session of its own with the
 # shift mode's constraints (flow/lde_engine/test_hold.tcl); it writes 4_cts.odb anew
 $(ENGINE_KEYS)/cts.done: $(ENGINE_KEYS)/cts.key $(ENGINE_KEYS)/place.done
-	$(ORFS_ENGINE) do-cts
+	$(ORFS_ENGINE) do-cts $(if $(filter 1,$(ENGINE_SCAN_WIRES)),PRE_CTS_TCL=$(LDE_ROOT)/flow/lde_engine/cts_scan_wires.tcl)
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(LDE_ROOT)/flow/lde_engine/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold
 	cp $< $@
 
