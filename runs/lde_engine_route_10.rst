@@ -52,7 +52,9 @@ the bump pads, with the shards' power), the function checks (bench 16 of 16, cov
 and goals pass. levels failed because the shard's own sign-off run in the build folder predates
 the RTL change: the shard's configuration reads the engine's RTL for its bench, so its recorded
 inputs changed although the shard's netlist did not. The shard's full run is made again on the
-same layout (``lde_shard_signoff_9``) and levels is read again after it (below).
+same layout (``lde_shard_signoff_9``, ``signoff run signoff/lde_shard.toml -j 8 --record``:
+SIGNOFF PASS, 28 passed, the figures of ``lde_shard_signoff_8``), and ``signoff run
+signoff/lde_engine.toml --only levels`` in a folder of its own then passes levels.
 
 ==============  ============================================================================
 Check           Result

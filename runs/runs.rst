@@ -217,6 +217,15 @@ lde_shard
      - 0
      - 0 (router); drc passes
      - 8,492
+   * - The same layout, full sign-off again on the error-count RTL, which the shard's bench reads
+       (``lde_shard_signoff_9``)
+     - SIGNOFF PASS (28 passed)
+     - +1.0 (sign-off, extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0; drc passes
+     - 8,492
 
 lde_engine
 ----------

@@ -11,10 +11,12 @@ AXI4-Stream and an AHB-Lite register port; results leave on a 128-bit AXI4-Strea
 
 The design is **not signed off**. The shard signs off: `lde_shard_route_8`, built from an empty
 folder on the current RTL, has the netlist of `lde_shard_route_7` and passes its full sign-off run
-(`lde_shard_signoff_8`, SIGNOFF PASS, setup +1.0 ps and hold +4.8 ps at their worst corners). The
+(`lde_shard_signoff_8`, SIGNOFF PASS, setup +1.0 ps and hold +4.8 ps at their worst corners), and
+again on the current RTL, which its bench reads (`lde_shard_signoff_9`, SIGNOFF PASS, same figures). The
 engine's tenth layout (`lde_engine_route_10`, on the current RTL and that shard's views) routes
 clean, and its full sign-off `lde_engine_signoff_11` passes routing, drc, lvs, gatesim, rtl,
-crossings, power, ir, hold in every mode and corner, and the function checks. It misses functional
+crossings, power, ir, hold in every mode and corner, and the function checks, and levels passes
+when read again after the shard's new run (`--only levels`). It misses functional
 setup by 58.3 ps at `scan_in[4]` into its chain's first scan input and by 15.2 ps at `scan_out[0]`
 (SS), port skew by 75.0 ps against 47.15 at the fill distributor's port registers, and the slew
 limit at 8 pins. The scan misses and six of the slew pins have one cause: the flow buffers the scan
@@ -25,8 +27,8 @@ miss stands in `signoff/pending` with its figure and cause. The table of runs is
 
 | Target | Limit | Result | Run or check | Commit |
 |---|---|---|---|---|
-| Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) on `lde_shard_route_8`, with the figures of `lde_shard_route_7` | `signoff run signoff/lde_shard.toml --record` in `lde_shard_signoff_8` | 7d33a49 |
-| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_11` (full run on `lde_engine_route_10`, on the views of `lde_shard_route_8`): 25 checks pass, among them routing, drc, lvs, gatesim, rtl, crossings, power, ir and the function checks; slack, clocks and electrical are open, and levels failed because the shard's run in the build folder predates the RTL change (`runs/lde_engine_signoff_11.txt`) | `signoff run signoff/lde_engine.toml --record` | ebfd024 |
+| Sign-off, lde_shard | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) on `lde_shard_route_8`, with the figures of `lde_shard_route_7`, again on the current RTL | `signoff run signoff/lde_shard.toml --record` in `lde_shard_signoff_9` (`runs/lde_shard_signoff_9.txt`) | d016470 |
+| Sign-off, lde_engine | SIGNOFF PASS | SIGNOFF FAIL in `lde_engine_signoff_11` (full run on `lde_engine_route_10`, on the views of `lde_shard_route_8`): 25 checks pass, among them routing, drc, lvs, gatesim, rtl, crossings, power, ir and the function checks; slack, clocks and electrical are open, and levels failed because the shard's run in the build folder predated the RTL change; it passes read again after `lde_shard_signoff_9` (`--only levels`) (`runs/lde_engine_signoff_11.txt`) | `signoff run signoff/lde_engine.toml --record` | ebfd024 |
 | Setup and hold, lde_shard, every mode, SS/TT/FF | closed | met: setup +1.0 ps (SS), hold +4.8 ps (FF); port skew 29.0 ps (47.2 allowed), clock-pin slew 35.2 ps at TT (60 allowed) | `lde_shard_signoff_8` | 7d33a49 |
 | Setup and hold, lde_engine, every mode, SS and FF | closed | open: on `lde_engine_route_10`, func setup -58.3 ps from `scan_in[4]` into its chain's first scan input (SS, 3 endpoints) and output setup -15.2 ps at `scan_out[0]`; hold met in every mode and corner (worst +0.8 ps at FF) | `lde_engine_signoff_11` | ebfd024 |
 | Flat timing across the hierarchy | closed | open: on `lde_engine_route_9`, func setup -21 ps at the fill bus into `u_shard5` (SS), hold -12.2 ps (FF) at the fill stream's skid registers; not run on `lde_engine_route_10` | `make flat-timing` in `lde_engine_flat_9` | 0213d63 |
@@ -44,7 +46,7 @@ miss stands in `signoff/pending` with its figure and cause. The table of runs is
 | Scan chains within a partition | equal within one flop | shard: 1,271 and 1,272 flops (`lde_shard_route_7`); the flat routed engine's 8 chains of 10,762 and 10,754 cells pass the shift simulation with the four phases (`lde_engine_scan_sim_2`) | `make check-floorplan`, `make scan-sim` | see runs.rst |
 | Every scan cell clocked in shift | all | shard 10,171 of 10,171 (`lde_shard_route_8`), engine 4,729 of 4,729 (`lde_engine_route_10`) | `make check-shift-clocks` (`runs/lde_engine_route_10_checks.txt`) | ebfd024 |
 | Mutants | sign-off's bars | shard 30 of 30 and 20 of 20 in control logic; engine 27 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` (*Thrift-LDE verification*, Mutants) | f989fee |
-| CI time | aim 20 min | 13.3 min on a clean clone of 0213d63 with an empty HOME, beside the flat parasitic extraction; 13.1 min on one of d4da907 beside the engine's full sign-off at 8 cores | `.ci/run` | 0213d63 |
+| CI time | aim 20 min | 19.1 min on a clean clone of d016470 with an empty HOME, beside the shard's full sign-off at 8 cores and a detailed route at 6 threads; 13.3 min on one of 0213d63 beside the flat parasitic extraction | `.ci/run` | d016470 |
 
 ## Status
 
@@ -81,8 +83,8 @@ Open, each with its reason (`signoff/pending` holds the rows):
   (worst 454.7 ps against 320). The scan ports stand on the north edge over the middle channel,
   their chains begin at the fill distributor's port registers at the west end of the spine and end
   on `u_shard7`, and the flow buffers these nets along Steiner trees over the top row of shards,
-  where no repeater can stand. The fix is to build the scan nets' repeaters down the middle channel
-  and along the spine before the tree.
+  where no repeater can stand. `ENGINE_SCAN_WIRES=1` builds their repeaters down the middle channel
+  and along the spine before the tree; it is tried, not yet signed off.
 - Engine clocks on `lde_engine_route_10`: port skew 75.0 ps at SS against 47.15, the fill
   distributor's port registers early on the routed wire. The tree's step balances them on the
   placement's estimate; the ECO's portclocks step, which balances them on the extracted wire, is
@@ -144,10 +146,10 @@ function checks have 6. The shard's synthesis, floorplan and placement, and then
 run on shard views of that placement, have 6. The short checks, the shard's function checks, the
 grid check once the floorplan exists, the placed checks and the shard's early run share the other 3.
 Each step's output is printed as one block when the step ends. A failed step fails `make ci` once
-the steps that do not wait for it have run. CI took 13.3 minutes on a clean clone of commit 0213d63
-with an empty HOME, beside the flat parasitic extraction, and 13.1 minutes on one of d4da907 beside
-the engine's full sign-off at 8 cores. Earlier clones took 24 to 31 minutes under heavier load, and
-57 when the steps ran one after another.
+the steps that do not wait for it have run. CI took 19.1 minutes on a clean clone of commit d016470
+with an empty HOME, beside the shard's full sign-off at 8 cores and a detailed route at 6 threads,
+and 13.3 minutes on one of 0213d63 beside the flat parasitic extraction. Earlier clones took 24 to
+31 minutes under heavier load, and 57 when the steps ran one after another.
 
 Beyond CI (`make help` lists them all):
 
@@ -178,7 +180,9 @@ Beyond CI (`make help` lists them all):
   `lde_engine_route_8` (`runs/lde_engine_eco_5.rst`); that retry list names nets of that layout
   only. `make shard-eco-stage SHARD_SKIP_ECO=0` runs the shard's ECO (off by default), and
   `ENGINE_GRT_BALANCE=1` the engine's balance on the global route (off by default, see
-  `runs/lde_engine_route_6.rst`).
+  `runs/lde_engine_route_6.rst`). `ENGINE_SCAN_WIRES=1` rebuilds the scan ports' nets with held
+  repeaters down the middle channel and along the spine before the clock tree (off by default; its
+  trial is in `runs/lde_engine_route_10.rst`).
 
 `make handoff` writes what chip integration takes from the final databases into `build/handoff`:
 views, GDS, scan-inserted netlists, SPEF, SDC and chain descriptions of both levels, with a
