@@ -224,8 +224,8 @@ $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	@$(STAMP) $@ $< flow/lde_engine/place.tcl flow/lde_engine/place_repair.tcl \
 		scripts/scan_stitch.tcl
 # Scan ports' nets rebuilt down the middle channel before the tree (flow/lde_engine/scan_wires.tcl).
-# Off by default: tried on lde_engine_route_10's placement (runs/lde_engine_route_10.rst), not yet
-# signed off in a layout.
+# Off by default: tried to a routed layout on lde_engine_route_10's placement, it cleared the slew
+# limit but not the scan ports' setup (runs/lde_engine_route_10.rst).
 ENGINE_SCAN_WIRES ?= 0
 ENGINE_SCAN_WIRES_INPUTS = $(if $(filter 1,$(ENGINE_SCAN_WIRES)),flow/lde_engine/scan_wires.tcl \
 	flow/lde_engine/cts_scan_wires.tcl)

@@ -97,6 +97,41 @@ leaves in the first two, then corner spacings on M2 and M3 between the new pad n
 signal nets, which moved to the next spot as each box was kept out. No database was written, so
 the step stays off (``lde_shard_eco_4`` gives the router's cause).
 
+Trial: the scan ports' nets down the middle channel
+---------------------------------------------------
+
+``flow/lde_engine/scan_wires.tcl`` (``ENGINE_SCAN_WIRES=1``, commit d016470) strips the buffers of
+the 16 scan port nets before the tree and places repeaters every 80 um along the path that the
+floorplan gives them: from the port down the middle channel to the spine and along it to the
+chain's register or the shard pin (524 to 572 um for ``scan_in``, about 402 um for ``scan_out``,
+96 repeaters). Runs in a build folder of their own from this layout's synthesis, 6 threads.
+
+==========================================  ====================================================
+Try                                         Result
+==========================================  ====================================================
+BUFx4 repeaters, repeaters and nets held    clock tree: ``scan_out[4]`` -215 ps on the
+                                            placement's estimate; global route: -142.3 ps after
+                                            repair (15 endpoints). Stopped there
+BUFx8 repeaters held, nets left to the      clock tree: -114.3 ps; global route: setup repair
+repairs                                     ended at -41.5 ps at ``scan_out[4]`` (3 endpoints),
+                                            hold +10.0 ps, no overflow; detailed route 80 min,
+                                            9,685 violations after pass 0, then 929, 461, 9, 1,
+                                            1, 0. Partial sign-off (``--only
+                                            slack,clocks,electrical``): electrical passes, no pin
+                                            over the slew limit; setup -65.3 ps at ``scan_in[4]``
+                                            into ``u_fill_dist.skid_last``'s scan input (9
+                                            endpoints) and output setup -79.7 ps at
+                                            ``scan_out[4]`` (2 endpoints); port skew 74.0 ps at SS, as on
+                                            this layout
+==========================================  ====================================================
+
+So the channel path mends the slew but not the scan ports' setup. The paths are long by their
+ends' places, not by their buffering: ``u_shard7``'s view gives 649.8 ps from its clock pin to
+``scan_out[4]`` at SS, which leaves about 280 ps for some 400 um to the port, and the chains begin
+at the fill distributor's port registers at the west end of the spine, 520 to 570 um from
+``scan_in``. Ending the chains on a shard nearer the port, or starting them at a register near
+the middle channel, would shorten both; neither is tried. The option stays off by default.
+
 Own checks (``lde_engine_route_10_checks.txt``): SLVT 9.85% of the engine's own cells (9.77% as
 built), hold buffers 5.70% (3.86%), flops behind clock gates 99.27%, floorplan targets met, 4,729
 of 4,729 scan cells clocked in shift.

@@ -571,6 +571,15 @@ lde_engine
      - 0
      - 5, 1, 11, 1, 6 (held session)
      - not written
+   * - Scan ports' nets down the middle channel (``ENGINE_SCAN_WIRES=1``, BUFx8 repeaters held;
+       ``lde_engine_route_10.rst``); partial sign-off
+     - GDS; electrical passes; slack and clocks (port skew 74.0 ps) open
+     - -79.7 (sign-off, SS, output ``scan_out[4]``); -65.3 at ``scan_in[4]``
+     - -436.6 (sign-off)
+     - not read
+     - 0
+     - 0 (router)
+     - not read
 
 Release runs
 ------------

@@ -84,7 +84,10 @@ Open, each with its reason (`signoff/pending` holds the rows):
   their chains begin at the fill distributor's port registers at the west end of the spine and end
   on `u_shard7`, and the flow buffers these nets along Steiner trees over the top row of shards,
   where no repeater can stand. `ENGINE_SCAN_WIRES=1` builds their repeaters down the middle channel
-  and along the spine before the tree; it is tried, not yet signed off.
+  and along the spine before the tree. Tried to a routed layout, it cleared the slew limit at every
+  pin but left setup at -65.3 ps (`scan_in[4]`) and -79.7 ps (`scan_out[4]`): the paths are long by
+  where the chains end, shard outputs 560 to 650 ps after their clock pin and first registers 520 to
+  570 um from `scan_in`, so it stays off by default.
 - Engine clocks on `lde_engine_route_10`: port skew 75.0 ps at SS against 47.15, the fill
   distributor's port registers early on the routed wire. The tree's step balances them on the
   placement's estimate; the ECO's portclocks step, which balances them on the extracted wire, is
